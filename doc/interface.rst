@@ -1,0 +1,442 @@
+Bullace-MRX interface
+=====================
+
+This document gives every port and register of the two levels, ``bullace_mrx`` and
+``detect_partition``, with the rules that a testbench needs to check them. Arithmetic and
+timing inside the block are in the specification (Bullace-MRX specification).
+
+Conventions
+-----------
+
+All ports of both levels are synchronous to ``clk`` except ``rst_n``, ``axi_aresetn`` and the
+AXI4-Lite port, which is synchronous to the forwarded clock ``axi_aclk``. A transfer on a
+valid/ready port happens on a rising edge of its clock at which both valid and ready are high.
+Numbers in data words are two's complement unless the table says unsigned. Bit 0 is the least
+significant bit.
+
+Top level ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 5 6 8 63
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - south
+     - Core clock, 150 MHz. Placed at the southwest corner.
+   * - ``rst_n``
+     - in
+     - 1
+     - south
+     - Core reset, active low, asynchronous to ``clk`` (see Resets).
+   * - ``sample_valid``
+     - in
+     - 1
+     - west
+     - One sample of each of the four streams is present. High on at most every second cycle.
+   * - ``sample_sync``
+     - in
+     - 1
+     - west
+     - With ``sample_valid``: this sample is the first prefix sample of a pilot symbol.
+   * - ``sample_frame``
+     - in
+     - 1
+     - west
+     - With ``sample_sync``: this pilot symbol is the first of a pilot sequence (rotation 0).
+   * - ``sample_data``
+     - in
+     - 48
+     - west
+     - Stream ``j`` is bits ``12j+11`` to ``12j``, signed 12 bits.
+   * - ``result_valid``
+     - out
+     - 1
+     - east
+     - A result word is present.
+   * - ``result_ready``
+     - in
+     - 1
+     - east
+     - The receiver takes the result word. Feeds only the output skid buffer.
+   * - ``result_last``
+     - out
+     - 1
+     - east
+     - With ``result_valid``: the word is tone 127, the last of its symbol.
+   * - ``result_symbol``
+     - out
+     - 8
+     - east
+     - With ``result_valid``: the symbol number of the word, unsigned, modulo 256.
+   * - ``result_data``
+     - out
+     - 40
+     - east
+     - Decisions in bits 15:0 and weights in bits 39:16 (see Result word).
+   * - ``axi_aclk``
+     - out
+     - 1
+     - north
+     - AXI4-Lite clock, ``clk`` divided by two. Stopped low while the core is in reset.
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - north
+     - AXI reset, active low, asynchronous to ``axi_aclk`` (see Resets).
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - 
+     - 
+     - north
+     - AXI4-Lite slave: ``awaddr`` 12, ``awprot`` 3, ``awvalid``, ``awready``, ``wdata`` 32,
+       ``wstrb`` 4, ``wvalid``, ``wready``, ``bresp`` 2, ``bvalid``, ``bready``, ``araddr`` 12,
+       ``arprot`` 3, ``arvalid``, ``arready``, ``rdata`` 32, ``rresp`` 2, ``rvalid``, ``rready``.
+   * - ``scan_en``
+     - in
+     - 1
+     - south
+     - Scan shift enable. Low in functional mode.
+   * - ``test_mode``
+     - in
+     - 1
+     - south
+     - Test mode. Low in functional mode. High: ``clk`` clocks the AXI registers and the resets
+       bypass their synchronizers.
+   * - ``scan_in``
+     - in
+     - 20
+     - south
+     - Scan chain inputs. Chains 0 to 15 run through partitions 0 to 3 (four each), chains 16
+       to 19 through the top's own logic.
+   * - ``scan_out``
+     - out
+     - 20
+     - south
+     - Scan chain outputs, in the same order.
+
+Every top input and output is registered at the pin. Port timing is in the specification
+(Clocking and port timing).
+
+Sample port
+~~~~~~~~~~~
+
+The front end sends 288 samples per symbol on each stream, a 32-sample cyclic prefix and 256
+useful samples, with ``sample_valid`` high every second cycle while a symbol is sent. A gap in
+``sample_valid`` is allowed anywhere. ``sample_sync`` is high with the first prefix sample of
+every fourth symbol, the pilot symbol, and the block counts samples from there.
+``sample_frame`` is high with ``sample_sync`` on the first pilot symbol of each sequence of
+four pilot symbols (every sixteenth symbol). ``sample_sync`` and ``sample_frame`` are ignored
+when ``sample_valid`` is low.
+
+The block classifies each ``sample_sync`` as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - On the sample where the count expects a pilot symbol to start
+     - Normal. If ``sample_frame`` is high and the pilot count is not 0, it is a resynchronisation.
+   * - On any other sample (early or late)
+     - Resynchronisation: the symbol being received and the symbol still inside the FFT are
+       dropped and counted in ``CUT_DROPS``, and framing restarts on this sample.
+   * - Missing where a pilot symbol is expected
+     - Ignored. The count goes on and the symbol is taken as a pilot symbol.
+   * - First ``sample_sync`` after reset
+     - Starts framing. Samples before it are discarded.
+
+If no sample arrives for 576 cycles, the stream has stopped. A symbol of which only part was
+received is dropped and counted in ``CUT_DROPS``. The FFT is then flushed with zeros until the
+last complete symbol has left it, and that symbol is detected normally. When samples return
+without ``sample_sync`` they continue the count as if no gap had occurred.
+
+Result port
+~~~~~~~~~~~
+
+Each data symbol gives exactly 128 result words, tones 0 to 127 in order, and ``result_last``
+is high on tone 127. Pilot symbols give no result words. ``result_symbol`` is the number of the
+symbol, counted at the sample input over every symbol that starts after framing begins, pilot
+and dropped symbols included. A gap in ``result_symbol`` between two data symbols other than
+the pilot symbol shows a dropped symbol. ``result_valid`` stays high and the word stays
+unchanged until it is taken. ``result_ready`` may be low for any time. Back-pressure reaches
+the corner-turn buffer, which drops a whole symbol and counts it in ``BUSY_DROPS`` when that
+symbol's bank is still being read (specification, Back-pressure). No word of a symbol that has
+started to leave is ever dropped.
+
+Result word
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 3:0
+     - Decision of layer 0: bits 1:0 the in-phase level, bits 3:2 the quadrature level
+   * - 7:4, 11:8, 15:12
+     - Decisions of layers 1, 2, 3, coded alike
+   * - 21:16
+     - Weight of layer 0, unsigned 6 bits
+   * - 27:22, 33:28, 39:34
+     - Weights of layers 1, 2, 3
+
+A level code ``c`` stands for the amplitude ``2c - 3``, so 0, 1, 2 and 3 are -3, -1, +1 and +3.
+A tone without valid factors (tone 0, and every tone until its channel has been measured after
+a reset or resynchronisation) gives all decisions and weights zero. When ``DETECT_ENABLE`` is 0
+every word is zero.
+
+AXI4-Lite port
+~~~~~~~~~~~~~~
+
+The port is a 32-bit AXI4-Lite slave with a 12-bit byte address. ``awprot`` and ``arprot`` are
+ignored. Address bits 1:0 are ignored. The slave takes one write and one read at a time:
+``awready`` and ``wready`` rise together once both ``awvalid`` and ``wvalid`` are high, and no
+new write is accepted until its response has been taken. ``arready`` is high while no read
+response is waiting. A write updates the register on the edge that accepts it, honouring
+``wstrb`` byte by byte, and ``bvalid`` rises on the next edge. ``rvalid`` rises on the edge
+after the read is accepted, with the value that the register held on the accepting edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Requests that meet
+     - Outcome
+   * - A read and a write to one register accepted on the same edge
+     - The read returns the value before the write.
+   * - A write to a configuration register during a symbol
+     - The register changes at once. The core uses the new value from the next pilot symbol
+       whose dispatch starts after the write (Configuration timing).
+   * - A counter increments on the edge that a read of it is accepted
+     - The read returns the value before the increment.
+   * - Read or write of an unmapped address
+     - ``SLVERR``, write ignored, read data zero.
+
+The AXI clock is stopped while the core is in reset, so no transfer takes place then. While
+the AXI domain is in reset, ``awready``, ``wready`` and ``arready`` are low and ``bvalid`` and
+``rvalid`` are low.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 16 7 12 56
+
+   * - Offset
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D525801
+     - Block identifier and version.
+   * - 0x004
+     - ``CONTROL``
+     - RW
+     - 0x00000001
+     - Bit 0 ``DETECT_ENABLE``. Other bits read 0.
+   * - 0x008
+     - ``NOISE``
+     - RW
+     - 0x00000040
+     - Bits 11:0 ``SIGMA``, unsigned, the noise term of the MMSE matrix in channel units.
+   * - 0x00C
+     - ``PILOT_GAIN``
+     - RW
+     - 0x00000040
+     - Bits 7:0 ``GAIN``, unsigned, the channel estimate scale.
+   * - 0x010
+     - ``LEVEL``
+     - RW
+     - 0x00000100
+     - Bits 11:0 ``LEVEL``, unsigned with 8 fraction bits, the data level in channel units.
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - 0
+     - Bit 0 ``FRAMED``: framing has started. Bits 2:1 ``PILOT_COUNT``, the rotation of the
+       last pilot symbol.
+   * - 0x024
+     - ``SYMBOL_COUNT``
+     - RO
+     - 0
+     - Symbols started since framing began, 32 bits, wrapping.
+   * - 0x028
+     - ``CUT_DROPS``
+     - RO
+     - 0
+     - Symbols dropped at a stop or resynchronisation, 16 bits, saturating.
+   * - 0x02C
+     - ``BUSY_DROPS``
+     - RO
+     - 0
+     - Symbols dropped because their corner-turn bank was still being read, 16 bits,
+       saturating.
+   * - 0x030
+     - ``RESYNC_COUNT``
+     - RO
+     - 0
+     - Resynchronisations, 16 bits, saturating.
+
+Bits of a field that the table doesn't list read 0 and ignore writes. The configuration
+registers (``CONTROL``, ``NOISE``, ``PILOT_GAIN``, ``LEVEL``) are reset by ``axi_aresetn``
+alone. The status registers are counted in the core domain and reset by ``rst_n`` alone.
+
+Configuration timing
+~~~~~~~~~~~~~~~~~~~~
+
+The core keeps shadow copies of the configuration registers. The copies are loaded in the
+cycle in which the corner-turn buffer dispatches the first tone of a pilot symbol, so a whole
+pilot symbol and the data symbols that follow it use one set. A partition latches its
+``cfg_*`` inputs with each pilot tone. ``GAIN`` applies to that pilot tone, ``SIGMA`` to the
+factoring that the pilot tone starts, and ``LEVEL`` and ``DETECT_ENABLE`` to every data tone
+accepted after it.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Behaviour
+   * - ``rst_n`` low
+     - Sampled by ``clk`` through two registers, so it takes effect on the second rising edge
+       of ``clk`` after it falls and ends on the second edge after it rises. It clears the whole
+       core domain: framing, FFT, corner turn, partitions, results and the status counters. The
+       AXI clock stops low at the end of its current high phase, so the configuration registers
+       keep their values and the AXI port accepts nothing. Minimum length: 16 cycles of ``clk``.
+   * - ``axi_aresetn`` low
+     - Sampled by the AXI clock through two registers, so it takes effect on the second rising
+       edge of ``axi_aclk`` after it falls and ends on the second edge after it rises. It
+       returns the configuration registers to their reset values and ends any AXI transfer
+       without a response. The core domain keeps its shadow copies until the next pilot
+       symbol. The AXI clock must run, so the core must be out of reset. Minimum length: 4
+       cycles of ``axi_aclk`` with the core out of reset.
+   * - Both low
+     - The AXI reset takes effect once the core reset has ended and the AXI clock runs.
+
+After a core reset the result port is idle until a symbol has been received and detected, and
+the first words of every tone carry zero weights until its channel has been measured. A
+transfer may be offered on any port in the first cycle after its reset ends.
+
+Partition ports
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 5 6 8 63
+
+   * - Port
+     - Dir
+     - Width
+     - Edge
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - west
+     - Core clock.
+   * - ``rst_n``
+     - in
+     - 1
+     - west
+     - Core reset, active low, synchronous to ``clk`` (already synchronized at the top).
+   * - ``tone_valid``
+     - in
+     - 1
+     - west
+     - A beat of a tone vector is present.
+   * - ``tone_ready``
+     - out
+     - 1
+     - west
+     - The partition takes the beat.
+   * - ``tone_first``
+     - in
+     - 1
+     - west
+     - With ``tone_valid``: first beat (stream 0) of a tone vector.
+   * - ``tone_pilot``
+     - in
+     - 1
+     - west
+     - The tone belongs to a pilot symbol. Held on all four beats.
+   * - ``tone_restart``
+     - in
+     - 1
+     - west
+     - The tone is a pilot tone of the first pilot symbol after a reset of framing or a
+       resynchronisation. Held on all four beats.
+   * - ``tone_column``
+     - in
+     - 2
+     - west
+     - For a pilot tone: the LED that sends its pilot, so the channel column that it measures.
+   * - ``tone_index``
+     - in
+     - 5
+     - west
+     - Local tone index ``i``, tone ``k = 4i + p`` in partition ``p``.
+   * - ``tone_data``
+     - in
+     - 32
+     - west
+     - One stream of the tone vector, bits 15:0 real and 31:16 imaginary, streams 0 to 3 in
+       order.
+   * - ``cfg_noise``, ``cfg_gain``, ``cfg_level``, ``cfg_enable``
+     - in
+     - 12, 8, 12, 1
+     - west
+     - Shadow copies of ``SIGMA``, ``GAIN``, ``LEVEL`` and ``DETECT_ENABLE``. Constant while
+       a pilot symbol is dispatched.
+   * - ``result_valid``
+     - out
+     - 1
+     - east
+     - A result word is present.
+   * - ``result_ready``
+     - in
+     - 1
+     - east
+     - The top takes the word.
+   * - ``result_last``
+     - out
+     - 1
+     - east
+     - The word is local tone 31 of its symbol.
+   * - ``result_data``
+     - out
+     - 40
+     - east
+     - Result word as at the top.
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - west
+     - As at the top.
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4, 4
+     - west
+     - The partition's four scan chains.
+
+A beat is transferred on a rising edge with ``tone_valid`` and ``tone_ready`` both high. The
+four beats of a tone come in order and another tone's beats never interleave with them. Every
+data tone gives exactly one result word, in the order in which the tones came in. Pilot tones
+give none. A pilot tone whose channel column is still needed by a running refresh is held with
+``tone_ready`` low until the refresh has read it. Every partition port is registered on both
+sides of the boundary, with only buffers between pin and register.

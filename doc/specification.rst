@@ -1,0 +1,532 @@
+Bullace-MRX specification
+=========================
+
+Bullace-MRX detects four 16-QAM layers sent by four LEDs and received by four photodiodes of a
+Li-Fi access point. The four streams of each DCO-OFDM symbol are transformed by one streaming
+real FFT, turned from time order into tone order in a corner-turn buffer, and sent tone by tone
+to four identical detection partitions. A partition measures the 4x4 channel of each of its
+tones from pilot symbols, factors the MMSE-augmented channel matrix into Q and R by CORDIC
+Givens rotations, and detects each data tone by rotating the received vector with Q^H and
+cancelling the layers in a fixed order. The block runs on a 150 MHz core clock in IHP SG13G2
+and is built in two levels, the top ``bullace_mrx`` and the hardened partition
+``detect_partition``, which is placed four times.
+
+Ports and registers are in the Bullace-MRX interface document. This document defines the
+function bit-exactly, the symbol timing, the rules of each unit, and the floorplan and clocking
+with their main sizes. The reference model in ``model/`` implements the arithmetic of this
+document and gives the expected results of both testbenches.
+
+Signal format
+-------------
+
+Each stream carries 12-bit signed samples at 75 MS/s, so ``sample_valid`` is high every second
+core cycle. A symbol is 288 samples, a 32-sample cyclic prefix and 256 useful samples, and lasts
+576 core cycles. The 128 tones ``k = 0`` to 127 of the real 256-point transform are used. Tone
+0 (DC) carries neither pilot nor data.
+
+Every fourth symbol is a pilot symbol. On a pilot tone exactly one LED sends a known real pilot
+and the other three are silent. Pilot symbols form sequences of four, marked by
+``sample_frame``, and the LED of tone ``k`` in pilot symbol ``m`` of a sequence (its rotation)
+is
+
+    led(k, m) = ((k div 4) + m) mod 4
+
+Tone ``k`` is handled by partition ``p = k mod 4`` as local tone ``i = k div 4``, so in a
+partition local tone ``i`` measures channel column ``(i + m) mod 4`` in pilot symbol ``m``.
+Over one sequence every tone measures all four columns itself, and no interpolation between
+tones is used. This keeps the estimate exact for every channel delay within the cyclic prefix,
+where interpolation between pilots 16 tones apart fails once the delay approaches 8 samples.
+
+Data symbols carry independent 16-QAM symbols on every tone but tone 0. The amplitude of a
+level is ``2c - 3`` for the level code ``c`` in 0 to 3.
+
+Symbol timing
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Step, for symbol ``n`` (cycles after its first prefix sample)
+     - Cycles
+   * - Useful samples enter the FFT
+     - 64 to 575
+   * - FFT output of symbol ``n``, pushed out by symbol ``n+1``
+     - about 640 to 1150
+   * - Corner-turn dispatch, at most one tone every 2 cycles
+     - about 1160 to 1420 (1680 with one pipe)
+   * - Detection in a partition
+     - at most 40 per tone
+   * - Symbol ``n+2`` starts to overwrite symbol ``n``'s corner-turn bank
+     - about 1720
+
+Sample input
+------------
+
+``sample_input`` registers the four streams at the pins and counts samples from the first
+``sample_sync``. It keeps a sample count ``c`` (0 to 287) within the symbol, a symbol count
+``q`` (0 to 3, 0 for a pilot symbol), the rotation ``m`` of the last pilot symbol, and the
+32-bit symbol number. A symbol starts at ``c = 0``. Its number is the value of
+``SYMBOL_COUNT`` before the count is incremented, and ``result_symbol`` carries the low 8 bits.
+
+Each useful sample (``c`` from 32 to 287) is packed into two complex words, frame A from
+streams 0 and 1 and frame B from streams 2 and 3:
+
+    A = (s0 << 3) + j (s1 << 3),   B = (s2 << 3) + j (s3 << 3)
+
+as 16-bit parts, and pushed into the FFT, A first. A pilot symbol's rotation is 0 when
+``sample_frame`` is high with its ``sample_sync``, and the previous rotation plus one (mod 4)
+otherwise. The rotation before the first pilot after framing starts is 3.
+
+Synchronisation and drops
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A ``sample_sync`` on a sample other than ``c = 0, q = 0`` is a resynchronisation. It drops the
+symbol being received, if any of its samples have arrived, and the symbol still inside the FFT,
+if any of its output has not yet left, and counts each in ``CUT_DROPS``. A half-written
+corner-turn bank is released without dispatch. The FFT restarts empty, and the new pilot
+symbol starts at this sample. A ``sample_frame`` on a pilot symbol whose rotation would not be
+0 is also a resynchronisation, but drops nothing. Each resynchronisation is counted in
+``RESYNC_COUNT`` and makes the next dispatched pilot symbol a restart (``tone_restart``), which
+clears every partition's channel and factor state.
+
+When ``sample_valid`` has been low for 576 consecutive cycles the stream has stopped. A
+symbol of which part has arrived is then dropped and counted in ``CUT_DROPS``, and the FFT is
+flushed with zero words, one per cycle, until the last complete symbol has left it (if no
+useful sample of the dropped symbol had entered, 512 zero words). The remaining samples of a
+dropped symbol are discarded when the stream resumes, and the count continues as if no gap had
+occurred. A ``sample_sync`` during a flush is a resynchronisation.
+
+A symbol dropped at the FFT is never written to the corner-turn buffer, and no partition sees
+any of it. Its number is still used.
+
+FFT
+---
+
+``fft`` is a streaming 256-point radix-2^2 single-path delay-feedback FFT on 16-bit complex
+words. Frames A and B are interleaved word by word, so every delay line holds twice the words
+of a single-frame design, and the FFT advances one word per push. The two longest delay lines
+(256 and 128 words) are two-port SRAMs, the others (126 words) are registers. The output of
+each frame is in bit-reversed order, A and B interleaved, and leaves as the next symbol's
+words are pushed in.
+
+The arithmetic is that of the radix-2^2 decimation-in-frequency algorithm with fixed scaling.
+For each frame, with ``d`` the 256 input words, four stage pairs ``p = 0`` to 3 with block
+length ``L = 256 / 4^p`` do, for every block and every ``n`` from 0 to ``L/4 - 1`` with
+``a0`` to ``a3`` the words at ``n``, ``n + L/4``, ``n + L/2`` and ``n + 3L/4`` of the block:
+
+::
+
+    b0 = (a0 + a2) >>> 1      b2 = (a0 - a2) >>> 1
+    b1 = (a1 + a3) >>> 1      b3 = (a1 - a3) >>> 1
+    b3 = -j b3                (re, im) -> (im, -re)
+    c0 = (b0 + b1) >>> 1      c1 = (b0 - b1) >>> 1
+    c2 = (b2 + b3) >>> 1      c3 = (b2 - b3) >>> 1
+    positions n, n+L/4, n+L/2, n+3L/4 receive
+    c0,  c1 * W(2 n 4^p),  c2 * W(n 4^p),  c3 * W(3 n 4^p)
+
+``>>>`` is an arithmetic shift right (rounding toward minus infinity) of the real and the
+imaginary part. ``W(m)`` multiplies by exp(-j 2 pi m / 256) with the 16-bit coefficients
+``C(m) = round(16384 cos(2 pi m / 256))`` and ``S(m) = round(16384 sin(2 pi m / 256))``
+(rounded half away from zero):
+
+::
+
+    z * W(m) = ((zr C + zi S + 8192) >>> 14,  (zi C - zr S + 8192) >>> 14)
+
+``W(0)`` leaves a word unchanged, so the last stage pair needs no multiplier. After the four
+pairs, position ``pos`` holds bin ``bitrev8(pos)``. Inputs are at most 16376 in magnitude, so
+the magnitude of a word never exceeds 23159 and no stage overflows 16 bits. The output is
+``DFT / 32`` of the 12-bit samples.
+
+Corner turn
+-----------
+
+``corner_turn`` writes each frame's 256 words into its own two-port SRAM at the address of its
+bin, so bank ``b`` is a pair of SRAMs (frame A and frame B) and two banks alternate. A bank is
+busy from its first write until its last tone has been dispatched. A symbol whose first FFT
+word arrives while its bank is busy is dropped whole, counted in ``BUSY_DROPS``, and not
+written.
+
+A complete bank is dispatched in tone order. For tone ``k`` with ``a = Z(k)`` and
+``b = Z((256 - k) mod 256)`` of one frame, the two streams of that frame are
+
+::
+
+    even = ((ar + br) >>> 1,  (ai - bi) >>> 1)
+    odd  = ((ai + bi) >>> 1,  (br - ar) >>> 1)
+
+Streams 0 and 1 are even and odd of frame A, streams 2 and 3 of frame B. Tone ``k`` goes to
+partition ``k mod 4`` as local tone ``k div 4`` in four beats, stream 0 first, and the
+partitions are served in turn, at most one tone every 2 cycles. Tone 0 of a pilot symbol is not
+sent. A pilot tone carries ``tone_column = led(k, m)``, and every tone of the first pilot
+symbol dispatched after a resynchronisation or the start of framing carries ``tone_restart``.
+The configuration shadow copies are loaded as the first tone of a pilot symbol is dispatched.
+The number of each data symbol is queued at the start of its dispatch for the result merge.
+
+Detection partition
+-------------------
+
+A partition holds ``tone_input``, ``channel_estimate``, ``factor_store``, ``result_output``
+and ``PIPES`` copies of ``pipe``, each with a ``factor_engine`` and a ``detect_engine`` that
+run at the same time on different tones. ``PIPES`` is a parameter of ``detect_partition`` (1
+to 3, set in that module). With ``PIPES`` pipes a partition takes a data tone every
+``16 / PIPES`` cycles and factors a tone every ``64 / PIPES`` cycles.
+
+Channel estimate
+~~~~~~~~~~~~~~~~
+
+A pilot tone of local index ``i`` with ``tone_column = l`` and stream values ``y0`` to ``y3``
+gives column ``l`` of the channel matrix of tone ``i``:
+
+::
+
+    H(r, l) = (sat12((yr.re * GAIN) >>> 8),  sat12((yr.im * GAIN) >>> 8))
+
+``sat12`` saturates to -2048 to 2047. The column is written to the channel SRAM and its valid
+bit is set. A tone whose four columns are valid is factored again after every pilot tone that
+writes one of them (a refresh).
+
+Refresh and bank rules
+~~~~~~~~~~~~~~~~~~~~~~
+
+Refreshes run in the order of their pilot tones. A refresh reads the tone's channel matrix
+from the channel SRAM, factors it with the ``SIGMA`` latched at its pilot tone, and writes
+Q1^H and R into the factor bank that the tone is not using. Each tone has its own bank select,
+flipped when its new factors are complete, and then the tone's factors are valid. A refresh is
+never restarted or dropped. A pilot tone that would write a column of a tone whose refresh has
+not yet read the channel matrix waits with ``tone_ready`` low. At the real pilot spacing this
+never happens with 1 to 3 pipes.
+
+``tone_restart`` clears every column valid bit and every factor valid bit before the tone is
+taken, and a refresh that was started before it completes without setting a factor valid bit.
+
+A data tone is detected with the factors that are valid when its first beat is taken. Whether
+the first data tones after a refresh use the old or the new factors depends on timing, so the
+testbench accepts either, but a tone never goes back to older factors. A data tone without
+valid factors gives decisions and weights of zero.
+
+QR factoring
+~~~~~~~~~~~~
+
+The engine works on an 8 x 8 matrix ``M`` of complex 16-bit integers, columns 0 to 3 holding
+the augmented channel ``[H; sigma I]`` and columns 4 to 7 the identity ``[I; 0]``:
+
+::
+
+    M(r, c)     = 2 H(r, c)                  r < 4, c < 4
+    M(4 + c, c) = 2 SIGMA                    c < 4
+    M(r, 4 + r) = 2048                       r < 4
+    all other entries 0
+
+and applies CORDIC rotations in this order:
+
+::
+
+    for j in 0..3:
+        phase(j, j)
+        for r in j+1..3, then 4..4+j:
+            if r != 4 + j: phase(r, j)
+            givens(j, r, j)
+
+``phase(r, j)`` makes ``M(r, j)`` real and not negative. It vectors the pair
+``(x, y) = M(r, j)`` and rotates the pair ``(re, im)`` of every ``M(r, c)``, ``c > j``, with the
+same steps. ``givens(j, r, j)`` zeroes ``M(r, j)``. It vectors ``(x, y) = (M(j, j), M(r, j))``,
+both real, and rotates the pairs ``(M(j, c).re, M(r, c).re)`` and ``(M(j, c).im, M(r, c).im)``
+of every ``c > j``, the first element of each pair going to row ``j``. Row ``4 + j`` is still
+``2 SIGMA`` at column ``j`` and zero elsewhere when it is reached, so it needs no phase step.
+Each of the 32 operations is one CORDIC:
+
+::
+
+    pre-rotation (phase only): if x < 0, negate x, y and both parts of every rotated pair
+    for i in 0..11:
+        d = +1 if y < 0 else -1
+        tx = y >>> i;  ty = x >>> i
+        x = x - d tx;  y = y + d ty            (vectored pair)
+        u = u - d (v >>> i);  v = v + d (u >>> i)   (every rotated pair, old u and v)
+    every result w = (w >>> 1) + (w >>> 3) - (w >>> 6) - (w >>> 9)
+    the vectored x becomes the new real entry, its y is replaced by 0
+
+The last line compensates the CORDIC gain (1.64676) with 0.607422. A rotated pair of zeros
+stays zero, so an engine may skip entries that are known to be zero. All values stay within 16
+bits: a column of ``M`` keeps its norm up to the gain, at most 14180 before the gain and 23354
+inside a CORDIC.
+
+The stored factors are
+
+::
+
+    R(r, c) = sat12(M(r, c) >>> 2)          r <= c < 4 (R(r, r) real, not negative)
+    Q(r, c) = sat12(M(r, 4 + c) >>> 1)      r, c < 4   (Q1^H, scale 1024)
+
+so that ``R`` is half the factor of ``[H; sigma I]`` in channel units.
+
+Detection
+~~~~~~~~~
+
+For a data tone with stream values ``y0`` to ``y3`` and the latched ``LEVEL``:
+
+::
+
+    z(r)  = (sum over c of Q(r, c) * y(c)) >>> 11         complex, each part
+    t(k, i) = (R(k, i) * LEVEL) >>> 8                     k < i, each part
+    th(i) = (2 R(i, i) * LEVEL) >>> 8
+    w = z
+    for i in 3, 2, 1, 0:
+        a(i) = (slice(w(i).re, th(i)), slice(w(i).im, th(i)))
+        for k < i: w(k) = w(k) - t(k, i) * a(i)            complex product
+    slice(v, t) = -3 if v < -t, -1 if v < 0, +1 if v < t, else +3
+    weight(i) = min(63, th(i) >>> 3)
+
+The decision code of a level ``a`` is ``(a + 3) / 2``. The partial sums ``w`` need 22 bits. With
+``LEVEL`` equal to 256 times the ratio of the data level to the channel scale
+``GAIN * pilot / 256``, ``z(i)`` of a noiseless tone is ``R(i, i)`` times the level of layer
+``i`` plus the interference of layers above it, which the loop cancels.
+
+Results
+~~~~~~~
+
+Each data tone gives one result word, in the order in which the tones came in, and
+``result_last`` is high on local tone 31. A tone is latched with the ``LEVEL`` and
+``DETECT_ENABLE`` of the last pilot tone before it, and ``DETECT_ENABLE = 0`` gives a word of
+zeros. Results wait in a buffer in the partition, and a data tone is taken only when there is
+room for its result, so ``result_ready`` low stops ``tone_ready``.
+
+Latency and rates
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Step, from the first beat at the partition input with ``result_ready`` high
+     - Cycles
+   * - Input register
+     - 1
+   * - Dispatch to a pipe and read request
+     - 2
+   * - SRAM read and its register
+     - 2
+   * - Sixteen complex products, 3-stage multiplier
+     - 19
+   * - Four cancellation layers, 2 cycles each
+     - 8
+   * - Weights and output registers
+     - 3
+   * - Total (bound 40)
+     - 35
+
+A pipe detects a tone every 16 cycles and factors one every 64 cycles. With two pipes a
+partition takes a tone every 8 cycles, dispatch of a symbol takes about 260 cycles, and a
+refresh of 32 tones takes 1,024 cycles, well inside the four-symbol pilot spacing of 2,304
+cycles. A refresh reads tone ``i`` about ``1240 + 64 i / PIPES`` cycles after its pilot symbol
+starts and the next pilot writes it about ``3540 + 16 i`` cycles after, so no pilot tone waits
+with 1 to 3 pipes.
+
+Back-pressure
+~~~~~~~~~~~~~
+
+When ``result_ready`` stays low, the result buffers fill, the partitions hold ``tone_ready``
+low and the corner turn stops dispatching. A symbol is dispatched whole or not at all, so the
+next symbol that needs a busy bank is dropped and counted in ``BUSY_DROPS``. No word of a
+symbol whose dispatch has started is lost.
+
+Result merge
+------------
+
+``result_merge`` takes the partitions' words in tone order, tone ``k`` from partition
+``k mod 4``, and drives the result port through a two-entry skid buffer, adding
+``result_symbol`` from the queue that the corner turn fills. ``result_ready`` feeds only the
+skid buffer's registers.
+
+Configuration
+-------------
+
+``axi_config`` holds the AXI4-Lite slave and the configuration registers in the AXI clock
+domain, and the status counters in the core domain. Every crossing between ``clk`` and the AXI
+clock is synchronous, since the AXI clock is ``clk`` divided by two, and is timed. The core
+loads its shadow copies when the corner turn starts a pilot symbol.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 15 10
+
+   * - Clock
+     - Source
+     - Period
+     - Mode
+   * - ``clk``
+     - port ``clk``, southwest corner
+     - 6.666 ns
+     - func
+   * - ``axi_clk``
+     - divide by two from ``clk``, on the clock mux after the divider register
+     - 13.332 ns
+     - func
+   * - ``axi_aclk``
+     - forwarded on the output port ``axi_aclk``
+     - 13.332 ns
+     - func
+   * - ``clk``
+     - port ``clk``, scan shift
+     - 40 ns
+     - shift
+
+The divider sits beside the AXI logic in the north. In test mode the clock mux selects ``clk``
+for the AXI registers. Each reset is sampled by its own clock through a two-register
+synchronizer, so it both asserts and releases on a clock edge. The divider is cleared by the
+synchronized core reset alone, on a rising edge of ``clk``, so the AXI clock always ends a
+high phase at its full length and never sends a short pulse to its registers or to the AXI
+master. The AXI reset runs on the AXI clock, which keeps running through it, and clears the
+configuration registers on one edge, so a shadow load in the core sees either the old or the
+reset values, never a mix. In test mode both resets bypass their synchronizers so that the
+tester controls them.
+
+The synchronized core reset is registered again at each partition's boundary and inside the
+partition before its buffer tree. The core reset needs at least 16 cycles of ``clk``: two for
+its synchronizer, two for the partition's registers, and the rest for the handshakes to
+settle. The AXI reset needs at least 4 cycles of the AXI clock with the core out of reset.
+
+Every register is a scan register. There are 20 chains, four in the top's own logic and four
+in each partition. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with
+the test enable on ``scan_en``. Each factor engine, detect engine and the FFT have a gate.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 40 10 25
+
+   * - Use
+     - Macro
+     - Count
+     - Wrapper
+   * - FFT delay lines (256 and 128 words)
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 2
+     - ``sram_2p_256x32``
+   * - Corner-turn banks
+     - RM_IHPSG13_2P_256x32_c2_bm_bist
+     - 4
+     - ``sram_2p_256x32``
+   * - Channel store, per partition
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 1
+     - ``sram_1p_256x48``
+   * - Factor banks, per partition
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 4
+     - ``sram_1p_256x48``
+
+The wrappers tie ``A_DLY`` and ``B_DLY`` to 1, the BIST inputs inactive and the bit masks to
+all ones. Neither port of a two-port SRAM reads an address in the cycle that the other port
+writes it, since the macro has no collision handling. Each read data word goes straight into a
+register beside the macro, because the read access takes up to 5.5 ns at the slow corner. A
+word of the channel and factor SRAMs holds two complex numbers of 12 plus 12 bits. A tone has
+8 words of H, 8 of Q1^H and 4 of R, and a factor bank spreads each tone's 12 words over both
+of its SRAMs, 6 in each.
+
+Clocking and port timing
+------------------------
+
+Of the 6.666 ns period, 0.2 ns goes to uncertainty, about 0.3 ns to the 5% derates, 0.18 ns to
+scan registers and 0.5 ns to clock-to-output and setup, which leaves about 5.4 ns of logic and
+wire. The RTL aims at 4.8 ns a stage before placement, so a stage holds at most two CORDIC
+micro-rotations or one 16-bit carry chain of the cancellation loop. An SRAM read path has no
+logic after the macro: 5.35 ns of access, derated to 5.62 ns, plus 0.29 ns of setup and 0.2 ns
+of uncertainty, leaves about 0.5 ns for the wire to the capture register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Budget (slow corner, from the mean clock arrival at the registers)
+   * - ``sample_*``
+     - 2.7 ns input delay
+   * - ``result_*`` outputs
+     - 3.0 ns output delay
+   * - ``result_ready``
+     - 3.0 ns input delay
+   * - ``axi_*``
+     - 6.7 ns each way, against the ``axi_aclk`` pin
+   * - every port in shift mode
+     - 10 ns each way
+   * - partition ports
+     - each side owns half of the period
+
+The clock tree keeps insertion delay at most 5.1 ns and skew at most 0.8 ns over every
+flip-flop and SRAM clock pin of ``clk`` in both levels, at the slow corner with OCV. The plan is
+2.2 ns of top trunk to the four partition clock pins, matched within 50 ps, 1.8 ns inside a
+partition, and the top's own registers delayed on the common trunk to meet the partitions'
+leaves, which gives about 4.0 ns of insertion and 0.5 ns of skew. SRAM clock pins are balanced
+with the registers, and SRAM input hold (up to 1.08 ns at the slow corner) is met with delay
+cells.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle of at most 3240 x 2160 um (7.0 mm2) with a 40 um power ring on
+each side, so the core is 3160 x 2080 um. Data flows from west to east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Region
+     - x (um)
+     - y (um)
+   * - Top logic: input, FFT, corner turn, AXI, clocks
+     - 40 to 800
+     - 40 to 2120
+   * - Partition 0
+     - 810 to 3150
+     - 40 to 547.5
+   * - Partition 1
+     - 810 to 3150
+     - 557.5 to 1065
+   * - Partition 2
+     - 810 to 3150
+     - 1095 to 1602.5
+   * - Partition 3
+     - 810 to 3150
+     - 1612.5 to 2120
+   * - Result merge
+     - 3160 to 3200
+     - 40 to 2120
+
+The partitions are 2340 x 507.5 um, placed R0 in one column. The channels between partitions 0
+and 1 and between 2 and 3 are 10 um and carry only the top's power straps. The channel between
+partitions 1 and 2 is 30 um and has placement rows for the buffered clock, reset, scan enable
+and scan chain that reach the result merge from the southwest corner, 2.4 mm away. That branch
+is part of the top trunk's budget. No other signal crosses a channel: each partition's west
+edge faces the corner turn and its east edge the result merge.
+
+In the top region the clock and reset logic sits at the southwest corner, the FFT and its two
+SRAMs beside the sample pins in the lower half, the corner turn and its four SRAMs in the middle
+with a register stage beside each partition's tone pins, and the AXI logic, registers and
+divider under the north pins. The top SRAMs (702.8 x 137.0 um) span the region's width with
+their pins facing the logic that they serve.
+
+Inside a partition the channel SRAM and factor bank A run along the north edge and factor bank
+B along the south edge, under bank A, with every SRAM's pins facing the middle band in which the
+pipes sit (north row R0, south row MX, since the pins are on the macro's lower edge). Tone input
+and estimation are at the west end, result output at the east end, and the clock pin at the
+middle of the west edge. Partitions route signals on Metal1 to Metal5, with their power grid on
+Metal5 and TopMetal1 and their power pins on TopMetal1. The top routes signals up to TopMetal1
+and uses TopMetal2 for power alone. SRAM supply pins on Metal4 are crossed by Metal5 straps.
+TopMetal2 lines wider than 5 um keep 5 um from any neighbour that they run beside for over
+50 um. The static IR drop limit of 3% is shared as 1.5% at the top and 1.5% in a partition.
+
+Area
+~~~~
+
+A partition of 2340 x 507.5 um is 1.188 mm2. Its five SRAMs with 10 um halos take 0.390 mm2,
+and 62% of the remaining 0.797 mm2 is 0.494 mm2 of cells, about 24,700 cells at 20 um2 with
+scan. The top region of 760 x 2080 um less its six SRAMs with halos leaves 0.952 mm2, 0.59 mm2
+of cells at 62%. The measured sizes are recorded with each run.
