@@ -250,17 +250,17 @@ Registers
    * - 0x008
      - ``NOISE``
      - RW
-     - 0x00000040
+     - 0x00000006
      - Bits 11:0 ``SIGMA``, unsigned, the noise term of the MMSE matrix in channel units.
    * - 0x00C
      - ``PILOT_GAIN``
      - RW
-     - 0x00000040
-     - Bits 7:0 ``GAIN``, unsigned, the channel estimate scale.
+     - 0x000000F0
+     - Bits 7:0 ``GAIN``, unsigned with 6 fraction bits, the channel estimate scale.
    * - 0x010
      - ``LEVEL``
      - RW
-     - 0x00000100
+     - 0x00000020
      - Bits 11:0 ``LEVEL``, unsigned with 8 fraction bits, the data level in channel units.
    * - 0x020
      - ``STATUS``
@@ -379,8 +379,9 @@ Partition ports
      - in
      - 1
      - west
-     - The tone is a pilot tone of the first pilot symbol after a reset of framing or a
-       resynchronisation. Held on all four beats.
+     - The tone is the first that the partition receives of the first pilot symbol after the
+       start of framing or a resynchronisation. It clears the partition's channel and factor
+       state before its own column is written. Held on all four beats.
    * - ``tone_column``
      - in
      - 2

@@ -159,8 +159,9 @@ A complete bank is dispatched in tone order. For tone ``k`` with ``a = Z(k)`` an
 Streams 0 and 1 are even and odd of frame A, streams 2 and 3 of frame B. Tone ``k`` goes to
 partition ``k mod 4`` as local tone ``k div 4`` in four beats, stream 0 first, and the
 partitions are served in turn, at most one tone every 2 cycles. Tone 0 of a pilot symbol is not
-sent. A pilot tone carries ``tone_column = led(k, m)``, and every tone of the first pilot
-symbol dispatched after a resynchronisation or the start of framing carries ``tone_restart``.
+sent. A pilot tone carries ``tone_column = led(k, m)``. In the first pilot symbol dispatched
+after a resynchronisation or the start of framing, the first tone sent to each partition
+carries ``tone_restart`` (tones 4, 1, 2 and 3 for partitions 0 to 3).
 The configuration shadow copies are loaded as the first tone of a pilot symbol is dispatched.
 The number of each data symbol is queued at the start of its dispatch for the result merge.
 
@@ -181,9 +182,10 @@ gives column ``l`` of the channel matrix of tone ``i``:
 
 ::
 
-    H(r, l) = (sat12((yr.re * GAIN) >>> 8),  sat12((yr.im * GAIN) >>> 8))
+    H(r, l) = (sat12((yr.re * GAIN) >>> 6),  sat12((yr.im * GAIN) >>> 6))
 
-``sat12`` saturates to -2048 to 2047. The column is written to the channel SRAM and its valid
+``sat12`` saturates to -2048 to 2047. ``GAIN`` can amplify by up to four, because the pilot
+amplitude is limited by the peak that the pilot comb reaches in the time domain. The column is written to the channel SRAM and its valid
 bit is set. A tone whose four columns are valid is factored again after every pilot tone that
 writes one of them (a refresh).
 
@@ -198,8 +200,9 @@ never restarted or dropped. A pilot tone that would write a column of a tone who
 not yet read the channel matrix waits with ``tone_ready`` low. At the real pilot spacing this
 never happens with 1 to 3 pipes.
 
-``tone_restart`` clears every column valid bit and every factor valid bit before the tone is
-taken, and a refresh that was started before it completes without setting a factor valid bit.
+``tone_restart`` clears every column valid bit and every factor valid bit before the tone's
+own column is written, and a refresh that was started before it completes without setting a
+factor valid bit. Only one tone of a pilot symbol carries it.
 
 A data tone is detected with the factors that are valid when its first beat is taken. Whether
 the first data tones after a refresh use the old or the new factors depends on timing, so the
@@ -242,13 +245,18 @@ Each of the 32 operations is one CORDIC:
     pre-rotation (phase only): if x < 0, negate x, y and both parts of every rotated pair
     for i in 0..11:
         d = +1 if y < 0 else -1
-        tx = y >>> i;  ty = x >>> i
-        x = x - d tx;  y = y + d ty            (vectored pair)
-        u = u - d (v >>> i);  v = v + d (u >>> i)   (every rotated pair, old u and v)
-    every result w = (w >>> 1) + (w >>> 3) - (w >>> 6) - (w >>> 9)
+        tx = rs(y, i);  ty = rs(x, i)
+        x = x - d tx;  y = y + d ty                   (vectored pair)
+        u = u - d rs(v, i);  v = v + d rs(u, i)       (every rotated pair, old u and v)
+    every result w = rs(w, 1) + rs(w, 3) - rs(w, 6) - rs(w, 9)
     the vectored x becomes the new real entry, its y is replaced by 0
 
-The last line compensates the CORDIC gain (1.64676) with 0.607422. A rotated pair of zeros
+    rs(v, 0) = v,  rs(v, i) = (v + 2^(i-1)) >>> i      (shift rounding half up)
+
+The compensation line scales by 0.607422 for the CORDIC gain of 1.64676. The shifts round,
+because shifts that round down bias every CORDIC toward a larger magnitude, which made small
+diagonal entries of R up to 47% large in the model. In hardware the rounding bit is the carry
+into the adder. A rotated pair of zeros
 stays zero, so an engine may skip entries that are known to be zero. All values stay within 16
 bits: a column of ``M`` keeps its norm up to the gain, at most 14180 before the gain and 23354
 inside a CORDIC.
@@ -257,10 +265,10 @@ The stored factors are
 
 ::
 
-    R(r, c) = sat12(M(r, c) >>> 2)          r <= c < 4 (R(r, r) real, not negative)
+    R(r, c) = sat12(M(r, c) >>> 1)          r <= c < 4 (R(r, r) real, not negative)
     Q(r, c) = sat12(M(r, 4 + c) >>> 1)      r, c < 4   (Q1^H, scale 1024)
 
-so that ``R`` is half the factor of ``[H; sigma I]`` in channel units.
+so that ``R`` is the factor of ``[H; sigma I]`` in channel units.
 
 Detection
 ~~~~~~~~~
@@ -269,7 +277,7 @@ For a data tone with stream values ``y0`` to ``y3`` and the latched ``LEVEL``:
 
 ::
 
-    z(r)  = (sum over c of Q(r, c) * y(c)) >>> 11         complex, each part
+    z(r)  = (sum over c of Q(r, c) * y(c)) >>> 10         complex, each part
     t(k, i) = (R(k, i) * LEVEL) >>> 8                     k < i, each part
     th(i) = (2 R(i, i) * LEVEL) >>> 8
     w = z
@@ -281,8 +289,13 @@ For a data tone with stream values ``y0`` to ``y3`` and the latched ``LEVEL``:
 
 The decision code of a level ``a`` is ``(a + 3) / 2``. The partial sums ``w`` need 22 bits. With
 ``LEVEL`` equal to 256 times the ratio of the data level to the channel scale
-``GAIN * pilot / 256``, ``z(i)`` of a noiseless tone is ``R(i, i)`` times the level of layer
+``GAIN * pilot / 64``, ``z(i)`` of a noiseless tone is ``R(i, i)`` times the level of layer
 ``i`` plus the interference of layers above it, which the loop cancels.
+
+With the model's test levels (data level 60 and pilot 128 at the FFT output for a channel gain
+of 1, ``GAIN`` 240, ``LEVEL`` 32, ``SIGMA`` 6), channel estimates are about 480 per unit gain
+and the diagonal of R is 200 to 400, and the floating-point check decides every tone correctly
+at 40 dB and without noise, like a floating-point MMSE receiver.
 
 Results
 ~~~~~~~
