@@ -1,0 +1,62 @@
+module clock_reset (
+  input  wire clk,
+  input  wire rst_n,
+  input  wire axi_aresetn,
+  input  wire test_mode,
+  output wire core_reset_n,
+  output wire axi_clock,
+  output reg  axi_clock_high,
+  output wire axi_reset_n,
+  output wire axi_aclk
+);
+
+  // core reset
+  reset_sync u_core_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (rst_n),
+    .test_mode   (test_mode),
+    .reset_out_n (core_reset_n)
+  );
+
+  // the divider is cleared synchronously by the core reset, so that a high phase
+  // of the AXI clock is never cut short. its own reset pin follows two cycles
+  // later, when the register is already low.
+  wire divider_reset_n;
+
+  reset_sync u_divider_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (divider_reset_n)
+  );
+
+  always @(posedge clk or negedge divider_reset_n) begin
+    if (!divider_reset_n) begin
+      axi_clock_high <= 1'b0;
+    end else begin
+      axi_clock_high <= core_reset_n & ~axi_clock_high;
+    end
+  end
+
+  // AXI clock, clk itself in test mode
+  clock_mux u_axi_clock_mux (
+    .clock_0   (axi_clock_high),
+    .clock_1   (clk),
+    .select    (test_mode),
+    .clock_out (axi_clock)
+  );
+
+  clock_buffer u_axi_clock_buffer (
+    .clock_in  (axi_clock),
+    .clock_out (axi_aclk)
+  );
+
+  // AXI reset
+  reset_sync u_axi_reset_sync (
+    .clk         (axi_clock),
+    .reset_in_n  (axi_aresetn),
+    .test_mode   (test_mode),
+    .reset_out_n (axi_reset_n)
+  );
+
+endmodule
