@@ -172,7 +172,7 @@ A partition holds ``tone_input``, ``channel_estimate``, ``factor_store``, ``resu
 and ``PIPES`` copies of ``pipe``, each with a ``factor_engine`` and a ``detect_engine`` that
 run at the same time on different tones. ``PIPES`` is a parameter of ``detect_partition`` (1
 to 3, set in that module). With ``PIPES`` pipes a partition takes a data tone every
-``16 / PIPES`` cycles and factors a tone every ``64 / PIPES`` cycles.
+``16 / PIPES`` cycles and factors a tone every ``84 / PIPES`` cycles.
 
 Channel estimate
 ~~~~~~~~~~~~~~~~
@@ -196,9 +196,10 @@ Refreshes run in the order of their pilot tones. A refresh reads the tone's chan
 from the channel SRAM, factors it with the ``SIGMA`` latched at its pilot tone, and writes
 Q1^H and R into the factor bank that the tone is not using. Each tone has its own bank select,
 flipped when its new factors are complete, and then the tone's factors are valid. A refresh is
-never restarted or dropped. A pilot tone that would write a column of a tone whose refresh has
-not yet read the channel matrix waits with ``tone_ready`` low. At the real pilot spacing this
-never happens with 1 to 3 pipes.
+never restarted or dropped. A pilot tone of a tone whose refresh is queued but has not started
+writes its column, which that refresh then reads, and queues no second refresh (the refreshes
+merge). A pilot tone waits with ``tone_ready`` low only while a refresh is reading its tone's
+channel words, so that a refresh never reads half of an old column and half of a new one.
 
 ``tone_restart`` clears every column valid bit and every factor valid bit before the tone's
 own column is written, and a refresh that was started before it completes without setting a
@@ -330,12 +331,13 @@ Latency and rates
    * - Total (bound 40)
      - 35
 
-A pipe detects a tone every 16 cycles and factors one every 64 cycles. With two pipes a
-partition takes a tone every 8 cycles, dispatch of a symbol takes about 260 cycles, and a
-refresh of 32 tones takes 1,024 cycles, well inside the four-symbol pilot spacing of 2,304
-cycles. A refresh reads tone ``i`` about ``1240 + 64 i / PIPES`` cycles after its pilot symbol
-starts and the next pilot writes it about ``3540 + 16 i`` cycles after, so no pilot tone waits
-with 1 to 3 pipes.
+A pipe detects a tone every 16 cycles. Its factor engine overlaps up to four tones and
+completes one every 84 cycles, against the 64 cycles that the plan assumed. A factor engine of
+four CORDIC pipelines is about 20,800 cells, so ``PIPES`` is 1, and a partition takes a tone
+every 16 cycles and dispatch of a symbol takes about 512 cycles. A refresh of 32 tones then
+takes 2,688 cycles, longer than the four-symbol pilot spacing of 2,304 cycles, so refreshes of
+one tone merge as described above, and each tone is refreshed at least every second pilot
+symbol. Detection never waits for a refresh.
 
 Back-pressure
 ~~~~~~~~~~~~~
