@@ -117,7 +117,9 @@ module fft (
     .OFFSET (384)
   ) stage2 (
     .clk       (gated_clk),
+    .free_clk  (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear),
     .in_valid  (twiddle0_valid),
     .in_data   (twiddle0_data),
@@ -131,7 +133,9 @@ module fft (
     .OFFSET (448)
   ) stage3 (
     .clk       (gated_clk),
+    .free_clk  (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear),
     .in_valid  (stage2_valid),
     .in_data   (stage2_data),
@@ -168,7 +172,9 @@ module fft (
     .OFFSET (480)
   ) stage4 (
     .clk       (gated_clk),
+    .free_clk  (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear),
     .in_valid  (twiddle1_valid),
     .in_data   (twiddle1_data),
@@ -182,7 +188,9 @@ module fft (
     .OFFSET (496)
   ) stage5 (
     .clk       (gated_clk),
+    .free_clk  (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear),
     .in_valid  (stage4_valid),
     .in_data   (stage4_data),
@@ -190,8 +198,7 @@ module fft (
     .out_data  (stage5_data)
   );
 
-  fft_twiddle #(
-    .PAIR   (2),
+  fft_last_twiddle #(
     .OFFSET (504)
   ) twiddle2 (
     .clk       (gated_clk),
@@ -216,7 +223,9 @@ module fft (
     .OFFSET (504)
   ) stage6 (
     .clk       (gated_clk),
+    .free_clk  (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear),
     .in_valid  (twiddle2_valid),
     .in_data   (twiddle2_data),
@@ -230,7 +239,9 @@ module fft (
     .OFFSET (508)
   ) stage7 (
     .clk       (gated_clk),
+    .free_clk  (clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .clear     (clear),
     .in_valid  (stage6_valid),
     .in_data   (stage6_data),

@@ -4,7 +4,9 @@ module fft_stage #(
   parameter OFFSET = 384
 ) (
   input  wire        clk,
+  input  wire        free_clk,
   input  wire        rst_n,
+  input  wire        scan_en,
   input  wire        clear,
   input  wire        in_valid,
   input  wire [31:0] in_data,
@@ -41,11 +43,12 @@ module fft_stage #(
   fft_delay_line #(
     .WORDS (WORDS)
   ) delay_line (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .shift (in_valid),
-    .in    (feedback),
-    .out   (delayed)
+    .clk     (free_clk),
+    .rst_n   (rst_n),
+    .scan_en (scan_en),
+    .shift   (in_valid),
+    .in      (feedback),
+    .out     (delayed)
   );
 
   fft_butterfly butterfly (
