@@ -46,6 +46,18 @@ module bullace_mrx (
 );
 
   // clocks and resets
+  // the top's own registers run on a free-running gate, so that every register of
+  // both levels sits one gate stage from clk, as the gated engines do. this keeps
+  // the tree balanced alike and makes zero-delay simulation order match silicon.
+  wire core_clk;
+
+  clock_gate u_core_clock_gate (
+    .clk         (clk),
+    .enable      (1'b1),
+    .test_enable (scan_en),
+    .gated_clk   (core_clk)
+  );
+
   wire core_reset_n;
   wire axi_clock;
   wire axi_reset_n;
@@ -53,6 +65,7 @@ module bullace_mrx (
 
   clock_reset u_clock_reset (
     .clk            (clk),
+    .core_clk       (core_clk),
     .rst_n          (rst_n),
     .axi_aresetn    (axi_aresetn),
     .test_mode      (test_mode),
@@ -86,7 +99,7 @@ module bullace_mrx (
   wire [15:0] resync_count;
 
   sample_input u_sample_input (
-    .clk                 (clk),
+    .clk                 (core_clk),
     .reset_n             (core_reset_n),
     .sample_valid        (sample_valid),
     .sample_sync         (sample_sync),
@@ -144,7 +157,7 @@ module bullace_mrx (
   wire [3:0]   cfg_enable;
 
   corner_turn u_corner_turn (
-    .clk                 (clk),
+    .clk                 (core_clk),
     .reset_n             (core_reset_n),
     .fft_valid           (fft_valid),
     .fft_data            (fft_data),
@@ -187,7 +200,7 @@ module bullace_mrx (
   wire [159:0] part_data;
   reg  [3:0]   partition_reset_n;
 
-  always @(posedge clk or negedge core_reset_n) begin
+  always @(posedge core_clk or negedge core_reset_n) begin
     if (!core_reset_n) begin
       partition_reset_n <= 4'b0000;
     end else begin
@@ -300,7 +313,7 @@ module bullace_mrx (
 
   // results
   result_merge u_result_merge (
-    .clk           (clk),
+    .clk           (core_clk),
     .reset_n       (core_reset_n),
     .part_valid    (part_valid),
     .part_last     (part_last),
@@ -319,7 +332,7 @@ module bullace_mrx (
   axi_config u_axi_config (
     .axi_clock      (axi_clock),
     .axi_reset_n    (axi_reset_n),
-    .clk            (clk),
+    .clk            (core_clk),
     .core_reset_n   (core_reset_n),
     .axi_clock_high (axi_clock_high),
     .axi_awaddr     (axi_awaddr),

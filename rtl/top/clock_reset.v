@@ -1,5 +1,6 @@
 module clock_reset (
   input  wire clk,
+  input  wire core_clk,
   input  wire rst_n,
   input  wire axi_aresetn,
   input  wire test_mode,
@@ -12,7 +13,7 @@ module clock_reset (
 
   // core reset
   reset_sync u_core_reset_sync (
-    .clk         (clk),
+    .clk         (core_clk),
     .reset_in_n  (rst_n),
     .test_mode   (test_mode),
     .reset_out_n (core_reset_n)
@@ -24,13 +25,13 @@ module clock_reset (
   wire divider_reset_n;
 
   reset_sync u_divider_reset_sync (
-    .clk         (clk),
+    .clk         (core_clk),
     .reset_in_n  (core_reset_n),
     .test_mode   (test_mode),
     .reset_out_n (divider_reset_n)
   );
 
-  always @(posedge clk or negedge divider_reset_n) begin
+  always @(posedge core_clk or negedge divider_reset_n) begin
     if (!divider_reset_n) begin
       axi_clock_high <= 1'b0;
     end else begin
@@ -38,7 +39,8 @@ module clock_reset (
     end
   end
 
-  // AXI clock, clk itself in test mode
+  // AXI clock, clk itself in test mode. the mux takes clk ungated, so that in test
+  // mode the AXI registers sit one cell from clk like every other register.
   clock_mux u_axi_clock_mux (
     .clock_0   (axi_clock_high),
     .clock_1   (clk),
