@@ -1,0 +1,97 @@
+LEVEL ?= detect_partition
+BUILD ?= build
+THREADS ?= 2
+THREADS_LAYOUT ?= 4
+PDK_ROOT ?= /opt/pdk
+SDC_HELPER_DIR ?= /opt/signoff
+OPENROAD ?= openroad
+
+include tools/tools.mk
+
+.PHONY: all synth floorplan place abstract picture check tech clean FORCE
+all: place
+
+KIT := $(PDK_ROOT)/ihp-sg13g2
+TECH := $(BUILD)/tech
+FLOW_COMMON := flow/common/load.tcl
+RTL_COMMON := $(sort $(wildcard rtl/common/*.v))
+RTL_PARTITION := $(sort $(wildcard rtl/partition/*.v))
+RTL_TOP := $(sort $(wildcard rtl/top/*.v))
+
+RTL_detect_partition := $(RTL_COMMON) $(RTL_PARTITION)
+RTL_bullace_mrx := $(RTL_COMMON) $(RTL_TOP) $(RTL_PARTITION)
+BLACKBOXES_bullace_mrx := detect_partition
+
+# the hardened partition, as the top sees it
+PARTITION_VIEWS := $(BUILD)/detect_partition/abstract/detect_partition.lef $(BUILD)/detect_partition/abstract/detect_partition_slow.lib
+BLOCK_LEF_bullace_mrx := $(word 1,$(PARTITION_VIEWS))
+BLOCK_LIB_bullace_mrx := $(word 2,$(PARTITION_VIEWS))
+
+# Stages rerun when the content of their inputs changes, not their dates: each stage has a list of input
+# hashes that is rewritten only when it differs, and the stage depends on that list.
+# $(call inputs,LIST,FILES,WORDS)
+define inputs
+$(1): $(2) FORCE
+	@mkdir -p $$(dir $$@)
+	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# technology set-up from the kit
+$(eval $(call inputs,$(TECH)/inputs.sha,flow/tech/make_tech.tcl $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules,))
+$(TECH)/layer_rc.tcl: $(TECH)/inputs.sha
+	tclsh flow/tech/make_tech.tcl $(KIT) $(TECH) 1.12
+tech: $(TECH)/layer_rc.tcl
+
+# $(call level_rules,LEVEL)
+define level_rules
+$(eval B := $(BUILD)/$(1))
+$(eval CELLS := flow/cells/dont_use.txt flow/cells/clock_tree.txt flow/cells/hold_fix.txt)
+$(eval LEVEL_FILES := flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(TECH)/layer_rc.tcl)
+
+$(call inputs,$(B)/synth/inputs.sha,$(RTL_$(1)) tools/synth.tcl $(CELLS) $(LEVEL_FILES),$(SYNTHESIS_VERSION) $(BLACKBOXES_$(1)))
+$(B)/synth/netlist.v: $(B)/synth/inputs.sha
+	$$(call synthesize,$(1),$(RTL_$(1)),$(BLACKBOXES_$(1)),$(B)/synth/synth.log)
+	@grep -E "FLOW-040|Chip area" $(B)/synth/synth.log
+
+$(call inputs,$(B)/floorplan/inputs.sha,$(B)/synth/netlist.v $(FLOW_COMMON) flow/common/floorplan.tcl flow/common/pins.tcl flow/common/scan_swap.tcl flow/$(1)/floorplan.tcl $(CELLS) $(LEVEL_FILES) $(BLOCK_LEF_$(1)) $(BLOCK_LIB_$(1)),$(LAYOUT_VERSION))
+$(B)/floorplan/floorplan.odb: $(B)/floorplan/inputs.sha $(BLOCK_LEF_$(1)) $(BLOCK_LIB_$(1))
+	$$(call layout,$(1),flow/common/floorplan.tcl,$(B)/floorplan/floorplan.log,$(B)/synth/netlist.v,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
+
+$(call inputs,$(B)/place/inputs.sha,$(B)/floorplan/floorplan.odb $(FLOW_COMMON) flow/common/place.tcl flow/common/scan_stitch.tcl $(CELLS) $(LEVEL_FILES) $(BLOCK_LEF_$(1)) $(BLOCK_LIB_$(1)),$(LAYOUT_VERSION) $(THREADS_LAYOUT))
+$(B)/place/place.odb: $(B)/place/inputs.sha
+	$$(call layout,$(1),flow/common/place.tcl,$(B)/place/place.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
+
+$(B)/place/place.png: $(B)/place/place.odb flow/common/picture.tcl
+	LEVEL=$(1) DEF=$(B)/place/place.def IMAGE=$$@ TECH_DIR=$(TECH) PDK_ROOT=$(PDK_ROOT) BLOCK_LEF="$(BLOCK_LEF_$(1))" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(B)/place/picture.log 2>&1
+
+$(B)/place/check.rpt: $(B)/place/place.odb flow/check_floorplan.tcl
+	$$(call layout,$(1),flow/check_floorplan.tcl,$$@,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
+	@cat $$@
+
+synth-$(1): $(B)/synth/netlist.v
+floorplan-$(1): $(B)/floorplan/floorplan.odb
+place-$(1): $(B)/place/place.odb
+picture-$(1): $(B)/place/place.png
+check-$(1): $(B)/place/check.rpt
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1)
+endef
+
+$(eval $(call level_rules,detect_partition))
+$(eval $(call level_rules,bullace_mrx))
+
+# partition views for the top, from its placed database for now
+$(eval $(call inputs,$(BUILD)/detect_partition/abstract/inputs.sha,$(BUILD)/detect_partition/place/place.odb flow/common/abstract.tcl flow/detect_partition/setup.tcl,$(LAYOUT_VERSION)))
+$(PARTITION_VIEWS) &: $(BUILD)/detect_partition/abstract/inputs.sha
+	$(call layout,detect_partition,flow/common/abstract.tcl,$(BUILD)/detect_partition/abstract/abstract.log,,,)
+abstract: $(PARTITION_VIEWS)
+
+synth: synth-$(LEVEL)
+floorplan: floorplan-$(LEVEL)
+place: place-$(LEVEL)
+picture: picture-$(LEVEL)
+check: check-$(LEVEL)
+
+clean:
+	rm -rf $(BUILD)/tech $(BUILD)/detect_partition $(BUILD)/bullace_mrx

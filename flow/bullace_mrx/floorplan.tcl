@@ -1,0 +1,77 @@
+# partitions
+# The four partitions stand in one column, R0, so that every west edge faces the corner turn and every east
+# edge the result merge.
+set block [ord::get_db_block]
+set partitions [lsort -dictionary [lmap inst [masters_of $partition_master] { $inst getName }]]
+if {[llength $partitions] != [llength $partition_y]} { error "[llength $partitions] partitions for [llength $partition_y] places" }
+# The rows start on their own grid just inside the core, so the places, which the floorplan fixes to the
+# micron, are set on the database rather than through the macro placer, which holds macros to the rows.
+foreach name $partitions y $partition_y {
+    set inst [$block findInst $name]
+    $inst setOrient R0
+    $inst setLocation [expr {round($partition_x * 1000)}] [expr {round($y * 1000)}]
+    $inst setPlacementStatus FIRM
+}
+
+# srams
+# Each pair of SRAMs faces the band of logic between them: the lower one is mirrored so that its pins,
+# on the lower edge of the macro, face up.
+foreach patterns [list $fft_sram_patterns $corner_turn_sram_patterns] heights [list $fft_sram_y $corner_turn_sram_y] \
+        orientations [list $fft_sram_orientations $corner_turn_sram_orientations] {
+    foreach pattern $patterns y $heights orientation $orientations {
+        set inst [instance_of $sram_master $pattern]
+        place_macro -macro_name [$inst getName] -location [list $sram_x $y] -orientation $orientation
+    }
+}
+
+# keep-outs
+foreach inst [masters_of $sram_master] {
+    set box [$inst getBBox]
+    create_blockage -region [list \
+        [expr {[$box xMin] / 1000.0 - $sram_halo}] [expr {[$box yMin] / 1000.0 - $sram_halo}] \
+        [expr {[$box xMax] / 1000.0 + $sram_halo}] [expr {[$box yMax] / 1000.0 + $sram_halo}]]
+}
+set partition_width [expr {[[[$block findInst [lindex $partitions 0]] getMaster] getWidth] / 1000.0}]
+set partition_height [expr {[[[$block findInst [lindex $partitions 0]] getMaster] getHeight] / 1000.0}]
+foreach y $partition_y {
+    create_blockage -region [list [expr {$partition_x - $sram_halo}] $y $partition_x [expr {$y + $partition_height}]]
+    create_blockage -region [list [expr {$partition_x + $partition_width}] $y [expr {$partition_x + $partition_width + $sram_halo}] [expr {$y + $partition_height}]]
+}
+
+# The channels between partitions 0 and 1 and between 2 and 3 carry only power straps. The channel between
+# 1 and 2 keeps its rows for the clock, reset and scan branch to the result merge.
+foreach {lower upper} [list [lindex $partition_y 0] [lindex $partition_y 1] [lindex $partition_y 2] [lindex $partition_y 3]] {
+    create_blockage -region [list $partition_x [expr {$lower + $partition_height}] [expr {$partition_x + $partition_width}] $upper]
+}
+
+# pins
+# Samples enter on the west edge beside the FFT, results leave on the east edge at the result merge, the
+# AXI port is on the north edge over the AXI logic, and clock, reset and scan are on the south edge.
+source $flow_dir/common/pins.tcl
+
+# power grid
+# A ring in the margin feeds TopMetal2 straps over the whole die, which join each partition's TopMetal1
+# pins. Cells of the top take their supply from Metal1 rails under TopMetal1 straps, and the SRAMs from
+# Metal5 straps across their Metal4 pins. TopMetal2 lines wider than 5 um keep 5 um from any neighbour.
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VDD -pin_pattern {^VDD!$}
+add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+add_global_connection -net VSS -pin_pattern {^VSS!$}
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+define_pdn_grid -name core -voltage_domains CORE -pins TopMetal2
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 12.0 -spacings 6.0 -core_offsets 4.0
+add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
+add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 50.0 -offset 25.0 -extend_to_core_ring
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
+
+define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -grid_over_boundary
+add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 Metal5}
+add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+
+define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}

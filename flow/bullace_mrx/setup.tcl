@@ -1,0 +1,42 @@
+# outline
+set die_width 3240.0
+set die_height 2160.0
+set core_margin 40.0
+
+# macros
+set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
+set macro_masters [list $sram_master]
+set fft_sram_patterns {*u_fft.stage0.* *u_fft.stage1.*}
+set corner_turn_sram_patterns {*u_bank0_frame_a* *u_bank0_frame_b* *u_bank1_frame_a* *u_bank1_frame_b*}
+set sram_x 50.0
+set fft_sram_y {200.0 530.0}
+set fft_sram_orientations {MX R0}
+set corner_turn_sram_y {760.0 1060.0 1260.0 1560.0}
+set corner_turn_sram_orientations {MX R0 MX R0}
+set sram_halo 10.0
+set partition_master detect_partition
+set partition_x 810.0
+set partition_y {40.0 557.5 1095.0 1612.5}
+
+# pins, first matching pattern wins; spans in um along the edge
+set pin_sides [list clk south rst_n south sample_* west result_* east axi_* north * south]
+set pin_spans [dict create west {345.0 525.0} east {960.0 1200.0} north {60.0 780.0} south {100.0 780.0}]
+set fixed_pins [dict create clk {south 60.0} rst_n {south 72.0}]
+
+# routing layers
+set signal_layers Metal2-TopMetal1
+set clock_layers Metal3-TopMetal1
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# placement
+set placement_density 0.70
+
+# stage margins
+set place_setup_margin 0.20
+set cts_setup_margin 0.15
+set groute_setup_margin 0.10
+
+# scan
+set scan_chains 4
+set synchronizer_first_stage_pattern *first_stage*

@@ -1,0 +1,166 @@
+source [file join [file dirname [info script]] common load.tcl]
+
+set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
+read_db $build_dir/$stage/$stage.odb
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set misses 0
+
+proc miss {what} {
+    puts "MISS $what"
+    incr ::misses
+}
+proc microns {dbu} { expr {$dbu / 1000.0} }
+proc grown {box margin} {
+    list [expr {[microns [$box xMin]] - $margin}] [expr {[microns [$box yMin]] - $margin}] \
+         [expr {[microns [$box xMax]] + $margin}] [expr {[microns [$box yMax]] + $margin}]
+}
+proc overlaps {a b} {
+    lassign $a ax0 ay0 ax1 ay1
+    lassign $b bx0 by0 bx1 by1
+    expr {$ax0 < $bx1 && $bx0 < $ax1 && $ay0 < $by1 && $by0 < $ay1}
+}
+
+# limits of the level
+set channel [open $flow_dir/../signoff/$level.limits.toml]
+set limits [read $channel]
+close $channel
+regexp {top_layer\s*=\s*"(\w+)"} $limits - top_layer
+regexp {top_supply_layer\s*=\s*"(\w+)"} $limits - top_supply_layer
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+
+# routing layers
+if {[lindex [split $signal_layers -] end] ne $top_layer} { miss "signal layers $signal_layers do not end at $top_layer" }
+if {[$block getMaxRoutingLayer] != $top_level} { miss "the database routes signals up to level [$block getMaxRoutingLayer], not $top_layer" }
+
+# pins on their sides and layers
+set die [$block getDieArea]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set box [$bterm getBBox]
+    set supply [expr {[$bterm getSigType] in {POWER GROUND}}]
+    foreach pin [$bterm getBPins] {
+        foreach shape [$pin getBoxes] {
+            set layer [[$shape getTechLayer] getName]
+            if {$supply && $layer ne $top_supply_layer} { miss "supply pin $name on $layer, not $top_supply_layer" }
+            if {!$supply && [[$shape getTechLayer] getRoutingLevel] > $top_level} { miss "pin $name on $layer, above $top_layer" }
+        }
+    }
+    if {$supply} continue
+    set side [side_of $name]
+    set at [dict create west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
+        south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}]]
+    if {![dict get $at $side]} { miss "pin $name is not on the $side edge" }
+    set along [expr {$side in {west east} ? [microns [$box yCenter]] : [microns [$box xCenter]]}]
+    if {[dict exists $fixed_pins $name]} {
+        set wanted [lindex [dict get $fixed_pins $name] 1]
+        if {abs($along - $wanted) > 2.0} { miss "pin $name at $along um along the $side edge, not $wanted" }
+    } else {
+        lassign [dict get $pin_spans $side] begin end
+        if {$along < $begin || $along > $end} { miss "pin $name at $along um, outside $begin to $end on the $side edge" }
+    }
+}
+
+# macros: orientation and place
+set srams [masters_of $sram_master]
+set core [$block getCoreArea]
+set middle [expr {([$core yMin] + [$core yMax]) / 2}]
+if {$level eq "detect_partition"} {
+    foreach inst $srams {
+        set wanted [expr {[[$inst getBBox] yCenter] > $middle ? "R0" : "MX"}]
+        if {[$inst getOrient] ne $wanted} { miss "[$inst getName] is [$inst getOrient], so its pins miss the middle band" }
+    }
+} else {
+    foreach patterns [list $fft_sram_patterns $corner_turn_sram_patterns] heights [list $fft_sram_y $corner_turn_sram_y] \
+            orientations [list $fft_sram_orientations $corner_turn_sram_orientations] {
+        foreach pattern $patterns y $heights orientation $orientations {
+            set inst [instance_of $sram_master $pattern]
+            lassign [$inst getLocation] x0 y0
+            if {[$inst getOrient] ne $orientation} { miss "[$inst getName] is [$inst getOrient], not $orientation" }
+            if {abs([microns $y0] - $y) > 1.0} { miss "[$inst getName] at y [microns $y0], not $y" }
+        }
+    }
+    set partitions [lsort -dictionary [lmap inst [masters_of $partition_master] { $inst getName }]]
+    foreach name $partitions y $partition_y {
+        set inst [$block findInst $name]
+        lassign [$inst getLocation] x0 y0
+        if {[$inst getOrient] ne "R0" || abs([microns $x0] - $partition_x) > 0.01 || abs([microns $y0] - $y) > 0.01} {
+            miss "$name at [microns $x0] [microns $y0] [$inst getOrient], not $partition_x $y R0"
+        }
+    }
+}
+
+# keep-outs
+set keep_outs [lmap inst $srams { grown [$inst getBBox] $sram_halo }]
+if {$level eq "bullace_mrx"} {
+    # the narrow channels between partitions 0 and 1 and between 2 and 3 carry only power straps
+    set partition [lindex [masters_of $partition_master] 0]
+    set width [microns [[$partition getMaster] getWidth]]
+    set height [microns [[$partition getMaster] getHeight]]
+    foreach {lower upper} [list [lindex $partition_y 0] [lindex $partition_y 1] [lindex $partition_y 2] [lindex $partition_y 3]] {
+        lappend keep_outs [list $partition_x [expr {$lower + $height}] [expr {$partition_x + $width}] $upper]
+    }
+}
+set cell_area 0.0
+set flops 0
+set scan_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set box [grown [$inst getBBox] 0]
+    foreach keep_out $keep_outs {
+        if {[overlaps $box $keep_out]} { miss "[$inst getName] lies in the keep-out $keep_out" }
+    }
+    if {[$master getType] eq "CORE" && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+        set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    }
+    if {[string match sg13g2_*df* [$master getName]]} { incr flops }
+    if {[string match sg13g2_sdf* [$master getName]]} { incr scan_flops }
+}
+
+# utilization over the core less the macros and their halos
+set free [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set blocks [expr {[info exists partition_master] ? [masters_of $partition_master] : {}}]
+foreach inst [concat $srams $blocks] {
+    lassign [grown [$inst getBBox] [expr {$inst in $srams ? $sram_halo : 0}]] x0 y0 x1 y1
+    set free [expr {$free - ($x1 - $x0) * ($y1 - $y0)}]
+}
+set utilization [expr {$cell_area / $free}]
+puts [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2)" [expr {100 * $utilization}] $cell_area $free]
+if {[info exists utilization_target] && $utilization > $utilization_target} {
+    miss [format "utilization %.1f%% over the target of %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
+}
+
+# scan
+if {$scan_flops != $flops} { miss "[expr {$flops - $scan_flops}] of $flops flip-flops are not scan flip-flops" }
+set chained 0
+foreach bterm [$block getBTerms] {
+    if {![string match scan_out* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set length 0
+    while 1 {
+        set driver {}
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+        if {$driver eq {}} break
+        set inst [$driver getInst]
+        # repair may put buffers and pairs of inverters on a chain
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+            set net [[$inst findITerm A] getNet]
+            continue
+        }
+        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} break
+        if {$length == 0 && [string match $synchronizer_first_stage_pattern [$inst getName]]} {
+            miss "chain [$bterm getName] ends on the synchronizer stage [$inst getName]"
+        }
+        incr length
+        set net [[$inst findITerm SCD] getNet]
+    }
+    set start [join [lmap port [$net getBTerms] { $port getName }]]
+    if {$length && ![string match scan_in* $start]} { miss "chain [$bterm getName] does not start at a scan input" }
+    if {$length} { puts "scan chain [$bterm getName]: $length flip-flops from $start" }
+    incr chained $length
+}
+if {$chained != $scan_flops} { miss "[expr {$scan_flops - $chained}] of $scan_flops scan flip-flops are on no chain" }
+
+puts "$misses misses"
+if {$misses} { exit 1 }

@@ -1,0 +1,88 @@
+set level $::env(LEVEL)
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+set build_dir $::env(BUILD_DIR)
+set tech_dir $::env(TECH_DIR)
+source $flow_dir/$level/setup.tcl
+
+set kit $::env(PDK_ROOT)/ihp-sg13g2
+set stdcell_dir $kit/libs.ref/sg13g2_stdcell
+set sram_dir $kit/libs.ref/sg13g2_sram
+set_thread_count $::env(THREADS)
+
+# views, slow corner
+read_lef $tech_dir/sg13g2_tech.lef
+read_lef $stdcell_dir/lef/sg13g2_stdcell.lef
+foreach master $macro_masters { read_lef $sram_dir/lef/$master.lef }
+foreach lef $::env(BLOCK_LEF) { read_lef $lef }
+read_liberty $stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+foreach master $macro_masters { read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib }
+foreach lib $::env(BLOCK_LIB) { read_liberty $lib }
+
+proc cell_list {name {where {}}} {
+    set channel [open $::flow_dir/cells/$name.txt]
+    set names {}
+    while {[gets $channel line] >= 0} {
+        if {[string match #* $line] || [llength $line] == 0} continue
+        if {$where eq {} || [lindex $line 1] in $where} { lappend names [lindex $line 0] }
+    }
+    close $channel
+    return $names
+}
+
+proc read_constraints {} {
+    read_sdc $::flow_dir/../constraints/$::level/func.sdc
+    source $::tech_dir/layer_rc.tcl
+    set_dont_use [cell_list dont_use all]
+}
+
+proc masters_of {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [[$inst getMaster] getName]]} { lappend found $inst }
+    }
+    return $found
+}
+
+# names of the netlist keep the escapes of their brackets, which patterns leave out
+proc instance_of {master pattern} {
+    set found {}
+    foreach inst [masters_of $master] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { lappend found $inst }
+    }
+    if {[llength $found] != 1} { error "[llength $found] instances of $master match $pattern" }
+    return [lindex $found 0]
+}
+
+# worst endpoints over every path group, for the margin check at sign-off
+proc write_endpoint_slacks {path {count 1000}} {
+    set ends {}
+    foreach end [find_timing_paths -path_delay max -group_path_count $count -endpoint_path_count 1 -sort_by_slack] {
+        lappend ends [list [get_full_name [get_property $end endpoint]] [get_property $end slack]]
+    }
+    set channel [open $path w]
+    puts $channel "endpoint\tslack_ns"
+    foreach end [lrange [lsort -real -index 1 $ends] 0 [expr {$count - 1}]] {
+        puts $channel "[lindex $end 0]\t[format %.4f [lindex $end 1]]"
+    }
+    close $channel
+}
+
+proc save_stage {stage} {
+    set folder $::build_dir/$stage
+    file mkdir $folder
+    write_db $folder/$stage.odb
+    write_def $folder/$stage.def
+    write_sdc $folder/$stage.sdc
+    write_endpoint_slacks $folder/endpoint_slacks.tsv
+    report_checks -path_delay max -group_path_count 20 -format end > $folder/setup_ends.rpt
+    report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $folder/setup_paths.rpt
+    report_tns > $folder/summary.rpt
+    report_wns >> $folder/summary.rpt
+    report_design_area >> $folder/summary.rpt
+}
+
+proc side_of {port} {
+    foreach {pattern side} $::pin_sides {
+        if {[string match $pattern $port]} { return $side }
+    }
+}

@@ -1,0 +1,21 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $build_dir/floorplan/floorplan.odb
+read_constraints
+
+# global placement
+global_placement -timing_driven -routability_driven -density $placement_density
+source $flow_dir/common/scan_stitch.tcl
+global_placement -incremental -timing_driven -routability_driven -density $placement_density
+save_stage global_place
+
+# repair at the slow corner
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $place_setup_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+save_stage place
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/place/electrical.rpt

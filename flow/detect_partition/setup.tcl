@@ -1,0 +1,37 @@
+# outline
+set die_width 2340.0
+set die_height 507.5
+set core_margin 2.0
+
+# macros
+set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
+set macro_masters [list $sram_master]
+set channel_sram_pattern *channel_store*
+set bank_a_patterns [list {*bank_memory\[0\]*} {*bank_memory\[1\]*}]
+set bank_b_patterns [list {*bank_memory\[2\]*} {*bank_memory\[3\]*}]
+set sram_halo 10.0
+set north_row_x 265.0
+
+# pins, first matching pattern wins; spans in um along the edge
+set pin_sides [list result_* east * west]
+set pin_spans [dict create west {143.75 363.75} east {183.75 323.75}]
+set fixed_pins [dict create clk {west 253.75}]
+
+# routing layers
+set signal_layers Metal2-Metal5
+set clock_layers Metal3-Metal5
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+
+# placement
+set utilization_target 0.62
+set placement_density 0.70
+
+# stage margins
+set place_setup_margin 0.20
+set cts_setup_margin 0.15
+set groute_setup_margin 0.10
+
+# scan
+set scan_chains 4
+set synchronizer_first_stage_pattern *first_stage*

@@ -1,0 +1,435 @@
+module factor_store #(
+    parameter PIPES = 2,
+    parameter READERS = 2
+) (
+    input clk,
+    input rst_n,
+
+    input restart_clear,
+
+    input channel_write,
+    input [7:0] channel_address,
+    input [47:0] channel_data,
+    input refresh_claim,
+    input [4:0] claim_tone,
+    input [11:0] claim_sigma,
+    input open_valid,
+    input [4:0] open_tone,
+    input tail_valid,
+    input [4:0] tail_tone,
+
+    output reg [31:0] refresh_reading,
+    output reg candidate_valid,
+    output reg [4:0] candidate_tone,
+    output reg [31:0] bank_select,
+    output reg [31:0] factor_valid,
+
+    output reg [PIPES-1:0] factor_start,
+    output reg [4:0] factor_start_tone,
+    output reg [11:0] factor_start_sigma,
+    input [PIPES-1:0] factor_ready,
+    input [PIPES-1:0] h_request,
+    input [PIPES*3-1:0] h_word,
+    output reg [PIPES-1:0] h_grant,
+    output reg [PIPES-1:0] h_read_valid,
+    output [47:0] h_read_data,
+    input [PIPES-1:0] f_write_valid,
+    input [PIPES*4-1:0] f_word,
+    input [PIPES*48-1:0] f_write_data,
+    output reg [PIPES-1:0] f_write_ready,
+    input [PIPES-1:0] factor_done,
+    input [PIPES*5-1:0] factor_done_tone,
+
+    input [READERS-1:0] read_request,
+    input [READERS*4-1:0] read_word,
+    input [READERS-1:0] read_bank,
+    input [READERS*5-1:0] read_tone,
+    output reg [READERS-1:0] read_valid,
+    output [READERS*48-1:0] read_data
+);
+
+    localparam HOLD = 5'd31;
+
+    integer e;
+    integer p;
+    integer r;
+    integer t;
+
+    // refresh queue in pilot order, at most one entry per tone, since a pilot
+    // tone of a queued tone joins that refresh; the sigma of the latest pilot
+    // tone of each tone is kept beside it
+    reg [5:0] queue_count;
+    reg [4:0] queue_write;
+    reg [4:0] queue_read;
+    reg [31:0] queued;
+    wire [32*5-1:0] queue_flat;
+    wire [32*12-1:0] sigma_flat;
+    wire [4:0] head_tone = queue_flat[queue_read*5 +: 5];
+    wire [11:0] head_sigma = sigma_flat[head_tone*12 +: 12];
+    wire enqueue = refresh_claim & ~queued[claim_tone];
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < 32; slot = slot + 1) begin : queue
+            reg [4:0] entry;
+            reg [11:0] sigma;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    entry <= 5'd0;
+                else if (enqueue && queue_write == slot)
+                    entry <= claim_tone;
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    sigma <= 12'd0;
+                else if (refresh_claim && claim_tone == slot)
+                    sigma <= claim_sigma;
+            end
+
+            assign queue_flat[slot*5 +: 5] = entry;
+            assign sigma_flat[slot*12 +: 12] = sigma;
+        end
+    endgenerate
+
+    // tones inside each engine: the newest reads the channel, the oldest writes
+    // its twelve factor words and finishes first, and done comes a cycle after
+    // the last word, when the next tone may already be writing
+    wire [PIPES*5-1:0] channel_tone;
+    wire [PIPES*5-1:0] write_tone;
+    wire [PIPES-1:0] write_bank;
+    wire [PIPES-1:0] done_stale;
+    wire [PIPES-1:0] tone_inside;
+    wire [PIPES-1:0] reading_done;
+
+    // a flipped tone gets no new refresh for a while, so that no detect engine
+    // that started on the old bank is still reading it when it is written again
+    reg [31:0] recent;
+    reg [4:0] recent_count;
+
+    // hand-out in queue order
+    reg engine_found;
+    reg [PIPES-1:0] chosen;
+
+    always @(*) begin
+        engine_found = 1'b0;
+        chosen = {PIPES{1'b0}};
+        for (e = 0; e < PIPES; e = e + 1) begin
+            if (!engine_found && factor_ready[e] && !factor_start[e]) begin
+                chosen[e] = 1'b1;
+                engine_found = 1'b1;
+            end
+        end
+    end
+
+    // the head is judged a cycle ahead and offered to tone_input, which holds
+    // back a pilot tone of it, and a head is not issued in the cycle after it
+    // changed, so the judgement is never stale
+    reg head_changed;
+    wire head_open = (open_valid & (open_tone == head_tone)) | (tail_valid & (tail_tone == head_tone));
+    wire tone_in_use = (|tone_inside) | recent[head_tone] | head_open;
+    wire issue = (queue_count != 6'd0) & candidate_valid & ~head_changed & engine_found & ~head_open;
+    wire issue_bank = ~bank_select[head_tone];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            candidate_valid <= 1'b0;
+            candidate_tone <= 5'd0;
+            head_changed <= 1'b0;
+        end else begin
+            candidate_valid <= (queue_count != 6'd0) & ~tone_in_use & engine_found & ~restart_clear;
+            candidate_tone <= head_tone;
+            head_changed <= issue | restart_clear | (enqueue & (queue_count == 6'd0));
+        end
+    end
+
+    genvar engine;
+    generate
+        for (engine = 0; engine < PIPES; engine = engine + 1) begin : flight
+            reg [19:0] tones;
+            reg [3:0] banks;
+            reg [3:0] stales;
+            reg [3:0] occupied;
+            reg [1:0] head;
+            reg [1:0] tail;
+            reg [1:0] writing;
+            reg [3:0] written;
+            reg [4:0] newest;
+            reg [7:0] mask;
+            reg cleared;
+
+            wire push = issue & chosen[engine];
+            wire pop = factor_done[engine];
+            wire word_taken = f_write_valid[engine] & f_write_ready[engine];
+            wire [7:0] mask_next = h_grant[engine] ? (mask | (8'd1 << h_word[engine*3 +: 3])) : mask;
+            wire [3:0] same_tone;
+
+            genvar place;
+            for (place = 0; place < 4; place = place + 1) begin : match
+                assign same_tone[place] = occupied[place] & (tones[place*5 +: 5] == head_tone);
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    tones <= 20'd0;
+                    banks <= 4'd0;
+                    stales <= 4'd0;
+                    occupied <= 4'd0;
+                    head <= 2'd0;
+                    tail <= 2'd0;
+                    writing <= 2'd0;
+                    written <= 4'd0;
+                    newest <= 5'd0;
+                    mask <= 8'd0;
+                    cleared <= 1'b1;
+                end else begin
+                    if (pop) begin
+                        head <= head + 2'd1;
+                        occupied[head] <= 1'b0;
+                    end
+                    if (word_taken && written == 4'd11) begin
+                        written <= 4'd0;
+                        writing <= writing + 2'd1;
+                    end else if (word_taken) begin
+                        written <= written + 4'd1;
+                    end
+                    if (restart_clear)
+                        stales <= 4'hf;
+                    if (push) begin
+                        tail <= tail + 2'd1;
+                        occupied[tail] <= 1'b1;
+                        tones[tail*5 +: 5] <= head_tone;
+                        banks[tail] <= issue_bank;
+                        stales[tail] <= restart_clear;
+                        newest <= head_tone;
+                        mask <= 8'd0;
+                        cleared <= 1'b0;
+                    end else begin
+                        mask <= mask_next;
+                        if (&mask_next)
+                            cleared <= 1'b1;
+                    end
+                end
+            end
+
+            assign channel_tone[engine*5 +: 5] = newest;
+            assign write_tone[engine*5 +: 5] = tones[writing*5 +: 5];
+            assign write_bank[engine] = banks[writing];
+            assign done_stale[engine] = stales[head];
+            assign tone_inside[engine] = |same_tone;
+            assign reading_done[engine] = ~cleared & (&mask_next);
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            factor_start <= {PIPES{1'b0}};
+            factor_start_tone <= 5'd0;
+            factor_start_sigma <= 12'd0;
+        end else begin
+            factor_start <= issue ? chosen : {PIPES{1'b0}};
+            if (issue) begin
+                factor_start_tone <= head_tone;
+                factor_start_sigma <= head_sigma;
+            end
+        end
+    end
+
+    // a restart drops the refreshes that have not started
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            queue_count <= 6'd0;
+            queue_write <= 5'd0;
+            queue_read <= 5'd0;
+            queued <= 32'd0;
+        end else if (restart_clear) begin
+            queue_count <= 6'd0;
+            queue_read <= queue_write;
+            queued <= 32'd0;
+        end else begin
+            queue_count <= queue_count + {5'd0, enqueue} - {5'd0, issue};
+            if (enqueue)
+                queue_write <= queue_write + 5'd1;
+            if (issue)
+                queue_read <= queue_read + 5'd1;
+            for (t = 0; t < 32; t = t + 1) begin
+                if (enqueue && claim_tone == t)
+                    queued[t] <= 1'b1;
+                else if (issue && head_tone == t)
+                    queued[t] <= 1'b0;
+            end
+        end
+    end
+
+    // channel store: estimate writes first, then engine reads by index
+    reg [PIPES-1:0] h_grant_delay;
+    reg [7:0] channel_read_address;
+    reg channel_read;
+
+    always @(*) begin
+        h_grant = {PIPES{1'b0}};
+        channel_read = 1'b0;
+        channel_read_address = 8'd0;
+        for (e = 0; e < PIPES; e = e + 1) begin
+            if (h_request[e] && !channel_write && !channel_read) begin
+                h_grant[e] = 1'b1;
+                channel_read = 1'b1;
+                channel_read_address = {channel_tone[e*5 +: 5], h_word[e*3 +: 3]};
+            end
+        end
+    end
+
+    sram_1p_256x48 channel_store (
+        .clk(clk),
+        .rst_n(rst_n),
+        .enable(channel_write | channel_read),
+        .write(channel_write),
+        .address(channel_write ? channel_address : channel_read_address),
+        .write_data(channel_data),
+        .read_data(h_read_data)
+    );
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            h_grant_delay <= {PIPES{1'b0}};
+            h_read_valid <= {PIPES{1'b0}};
+        end else begin
+            h_grant_delay <= h_grant;
+            h_read_valid <= h_grant_delay;
+        end
+    end
+
+    // factor banks: memory 2b+h is half h of bank b
+    reg [3:0] read_hit;
+    reg [4*8-1:0] read_address;
+    reg [READERS*2-1:0] reader_memory;
+    reg [PIPES*2-1:0] writer_memory;
+    reg [3:0] write_taken;
+    reg [4*8-1:0] write_address;
+    reg [4*48-1:0] write_data;
+
+    always @(*) begin
+        read_hit = 4'd0;
+        read_address = 32'd0;
+        for (p = 0; p < READERS; p = p + 1) begin
+            reader_memory[p*2 +: 2] = {read_bank[p], read_word[p*4]};
+            if (read_request[p]) begin
+                read_hit[reader_memory[p*2 +: 2]] = 1'b1;
+                read_address[reader_memory[p*2 +: 2]*8 +: 8] = read_address[reader_memory[p*2 +: 2]*8 +: 8] | {read_tone[p*5 +: 5], read_word[p*4+1 +: 3]};
+            end
+        end
+    end
+
+    always @(*) begin
+        write_taken = 4'd0;
+        write_address = 32'd0;
+        write_data = 192'd0;
+        f_write_ready = {PIPES{1'b0}};
+        for (e = 0; e < PIPES; e = e + 1) begin
+            writer_memory[e*2 +: 2] = {write_bank[e], f_word[e*4]};
+            if (!read_hit[writer_memory[e*2 +: 2]] && !write_taken[writer_memory[e*2 +: 2]]) begin
+                f_write_ready[e] = 1'b1;
+                if (f_write_valid[e]) begin
+                    write_taken[writer_memory[e*2 +: 2]] = 1'b1;
+                    write_address[writer_memory[e*2 +: 2]*8 +: 8] = {write_tone[e*5 +: 5], f_word[e*4+1 +: 3]};
+                    write_data[writer_memory[e*2 +: 2]*48 +: 48] = f_write_data[e*48 +: 48];
+                end
+            end
+        end
+    end
+
+    wire [4*48-1:0] bank_read_data;
+
+    genvar memory;
+    generate
+        for (memory = 0; memory < 4; memory = memory + 1) begin : bank_memory
+            sram_1p_256x48 store (
+                .clk(clk),
+                .rst_n(rst_n),
+                .enable(read_hit[memory] | write_taken[memory]),
+                .write(~read_hit[memory]),
+                .address(read_hit[memory] ? read_address[memory*8 +: 8] : write_address[memory*8 +: 8]),
+                .write_data(write_data[memory*48 +: 48]),
+                .read_data(bank_read_data[memory*48 +: 48])
+            );
+        end
+    endgenerate
+
+    // read data returns two cycles after the request
+    reg [READERS-1:0] read_request_delay;
+    reg [READERS*2-1:0] memory_delay;
+    reg [READERS*4-1:0] memory_select;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            read_request_delay <= {READERS{1'b0}};
+            read_valid <= {READERS{1'b0}};
+            memory_delay <= {READERS*2{1'b0}};
+            memory_select <= {READERS*4{1'b0}};
+        end else begin
+            read_request_delay <= read_request;
+            read_valid <= read_request_delay;
+            memory_delay <= reader_memory;
+            for (r = 0; r < READERS; r = r + 1)
+                memory_select[r*4 +: 4] <= 4'd1 << memory_delay[r*2 +: 2];
+        end
+    end
+
+    genvar reader;
+    generate
+        for (reader = 0; reader < READERS; reader = reader + 1) begin : read_return
+            wire [3:0] select = memory_select[reader*4 +: 4];
+
+            assign read_data[reader*48 +: 48] = ({48{select[0]}} & bank_read_data[47:0])
+                                              | ({48{select[1]}} & bank_read_data[95:48])
+                                              | ({48{select[2]}} & bank_read_data[143:96])
+                                              | ({48{select[3]}} & bank_read_data[191:144]);
+        end
+    endgenerate
+
+    // per-tone state
+    reg [31:0] flip;
+    reg [31:0] reading_set;
+    reg [31:0] reading_reset;
+
+    always @(*) begin
+        flip = 32'd0;
+        reading_set = 32'd0;
+        reading_reset = 32'd0;
+        if (issue)
+            reading_set[head_tone] = 1'b1;
+        for (e = 0; e < PIPES; e = e + 1) begin
+            if (factor_done[e] && !done_stale[e] && !restart_clear)
+                flip[factor_done_tone[e*5 +: 5]] = 1'b1;
+            if (reading_done[e])
+                reading_reset[channel_tone[e*5 +: 5]] = 1'b1;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            refresh_reading <= 32'd0;
+            bank_select <= 32'd0;
+            factor_valid <= 32'd0;
+            recent <= 32'd0;
+            recent_count <= 5'd0;
+        end else begin
+            refresh_reading <= (refresh_reading & ~reading_reset) | reading_set;
+            bank_select <= bank_select ^ flip;
+            if (restart_clear)
+                factor_valid <= 32'd0;
+            else
+                factor_valid <= factor_valid | flip;
+            if (|flip) begin
+                recent <= recent | flip;
+                recent_count <= HOLD;
+            end else if (recent_count != 5'd0) begin
+                recent_count <= recent_count - 5'd1;
+                if (recent_count == 5'd1)
+                    recent <= 32'd0;
+            end
+        end
+    end
+
+endmodule

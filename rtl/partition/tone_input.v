@@ -1,0 +1,245 @@
+module tone_input #(
+    parameter PIPES = 2,
+    parameter RESULT_SLOTS = 8
+) (
+    input clk,
+    input rst_n,
+
+    input tone_valid_in,
+    input tone_first_in,
+    input tone_pilot_in,
+    input tone_restart_in,
+    input [1:0] tone_column_in,
+    input [4:0] tone_index_in,
+    input [31:0] tone_data_in,
+    input [11:0] cfg_noise_in,
+    input [7:0] cfg_gain_in,
+    input [11:0] cfg_level_in,
+    input cfg_enable_in,
+    output reg tone_ready,
+
+    input [31:0] refresh_reading,
+    input candidate_valid,
+    input [4:0] candidate_tone,
+    input [31:0] bank_select,
+    input [31:0] factor_valid,
+    input [PIPES-1:0] detect_ready,
+    input result_released,
+
+    output reg beat_first,
+    output reg [4:0] beat_index,
+    output reg [1:0] beat_column,
+    output reg [31:0] beat_data,
+    output reg pilot_valid,
+    output reg restart_clear,
+    output reg [7:0] pilot_gain,
+    output reg [11:0] pilot_sigma,
+
+    output reg [PIPES-1:0] detect_start,
+    output reg [PIPES-1:0] detect_beat,
+    output reg detect_bank,
+    output reg detect_factors_valid,
+    output reg [11:0] detect_level,
+    output reg detect_enable,
+    output reg detect_last
+);
+
+    // the detect engines read the factor banks in a fixed pattern after their
+    // start, so data starts are kept this far apart to keep their reads apart
+    localparam SPACING = (16 + PIPES - 1) / PIPES;
+    localparam [3:0] SPACING_LAST = SPACING - 1;
+    localparam QUEUE_DEPTH = 4;
+    localparam WORD = 42;
+    localparam [PIPES-1:0] FIRST_PIPE = 1;
+    localparam [4:0] SLOTS = RESULT_SLOTS;
+
+    // arrival from the boundary registers
+    reg ready_seen;
+    wire arrival = tone_valid_in & ready_seen;
+    wire [WORD-1:0] arrival_word = {tone_first_in, tone_pilot_in, tone_restart_in, tone_column_in, tone_index_in, tone_data_in};
+
+    // beat queue
+    reg [2:0] queue_count;
+    reg [1:0] write_pointer;
+    reg [1:0] read_pointer;
+    wire [QUEUE_DEPTH*WORD-1:0] queue_flat;
+    wire queue_empty = (queue_count == 3'd0);
+
+    wire head_valid = queue_empty ? arrival : 1'b1;
+    wire [WORD-1:0] head_word = queue_empty ? arrival_word : queue_flat[read_pointer*WORD +: WORD];
+    wire head_first = head_word[41];
+    wire head_pilot = head_word[40];
+    wire head_restart = head_word[39];
+    wire [1:0] head_column = head_word[38:37];
+    wire [4:0] head_index = head_word[36:32];
+    wire [31:0] head_data = head_word[31:0];
+
+    // tone in progress
+    reg current_pilot;
+    reg [PIPES-1:0] current_pipe;
+    reg [PIPES-1:0] next_pipe;
+
+    // pipes in turn, one-hot
+    wire [PIPES-1:0] rotated_pipe;
+
+    generate
+        if (PIPES == 1) begin : single
+            assign rotated_pipe = next_pipe;
+        end else begin : several
+            assign rotated_pipe = {next_pipe[PIPES-2:0], next_pipe[PIPES-1]};
+        end
+    endgenerate
+
+    // data start rules
+    reg [3:0] spacing_count;
+    reg [4:0] outstanding;
+    wire spacing_done = (spacing_count == 4'd0);
+    wire credit_available = (outstanding < SLOTS);
+    wire data_allowed = spacing_done & credit_available & |(detect_ready & next_pipe);
+
+    // a pilot waits while a refresh of its tone reads the channel, or may start
+    // reading it this cycle
+    wire pilot_allowed = ~refresh_reading[head_index] & ~(candidate_valid & (candidate_tone == head_index));
+
+    wire first_allowed = head_pilot ? pilot_allowed : data_allowed;
+    wire take = head_valid & (~head_first | first_allowed);
+    wire take_first = take & head_first;
+    wire data_start = head_valid & head_first & ~head_pilot & data_allowed;
+    wire pilot_start = take_first & head_pilot;
+    wire beat_is_pilot = head_first ? head_pilot : current_pilot;
+    wire [PIPES-1:0] beat_pipe = head_first ? next_pipe : current_pipe;
+
+    wire push = arrival & ~(queue_empty & take);
+    wire pop = ~queue_empty & take;
+    wire [2:0] queue_count_next = queue_count + {2'd0, push} - {2'd0, pop};
+
+    // tone_ready is a register, so a beat can still arrive after it falls, and
+    // the room is counted as if nothing left the queue this cycle
+    wire [3:0] queue_demand = {1'b0, queue_count} + {3'd0, arrival} + {3'd0, tone_ready};
+    wire room = (queue_demand <= QUEUE_DEPTH - 1);
+
+    // a first beat is let in only when a data tone could start as it reaches the
+    // head, so that a waiting tone adds no latency at the pins
+    reg [1:0] beats_seen;
+    wire [1:0] beats_seen_next = beats_seen + {1'b0, arrival};
+    wire maybe_first = (beats_seen_next == 2'd0) | ((beats_seen_next == 2'd3) & tone_ready);
+    wire [3:0] spacing_next = data_start ? SPACING_LAST : spacing_count - {3'd0, ~spacing_done};
+    wire [4:0] outstanding_next = outstanding + {4'd0, data_start} - {4'd0, result_released};
+    wire start_soon = (spacing_next <= 4'd1) & (outstanding_next < SLOTS);
+    wire ready_next = room & (~maybe_first | start_soon);
+
+    genvar slot;
+    generate
+        for (slot = 0; slot < QUEUE_DEPTH; slot = slot + 1) begin : queue
+            reg [WORD-1:0] word;
+
+            // written on every arrival, and counted only when the beat is queued
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    word <= {WORD{1'b0}};
+                else if (arrival && write_pointer == slot)
+                    word <= arrival_word;
+            end
+
+            assign queue_flat[slot*WORD +: WORD] = word;
+        end
+    endgenerate
+
+    // queue control
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ready_seen <= 1'b0;
+            tone_ready <= 1'b0;
+            queue_count <= 3'd0;
+            write_pointer <= 2'd0;
+            read_pointer <= 2'd0;
+        end else begin
+            ready_seen <= tone_ready;
+            tone_ready <= ready_next;
+            queue_count <= queue_count_next;
+            if (push)
+                write_pointer <= write_pointer + 2'd1;
+            if (pop)
+                read_pointer <= read_pointer + 2'd1;
+        end
+    end
+
+    // tone state
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            current_pilot <= 1'b0;
+            current_pipe <= {PIPES{1'b0}};
+            next_pipe <= FIRST_PIPE;
+        end else if (take_first) begin
+            current_pilot <= head_pilot;
+            current_pipe <= next_pipe;
+            if (!head_pilot)
+                next_pipe <= rotated_pipe;
+        end
+    end
+
+    // spacing and result credits
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            spacing_count <= 4'd0;
+            outstanding <= 5'd0;
+            beats_seen <= 2'd0;
+        end else begin
+            spacing_count <= spacing_next;
+            outstanding <= outstanding_next;
+            beats_seen <= beats_seen_next;
+        end
+    end
+
+    // configuration latched with each pilot tone
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            pilot_gain <= 8'd0;
+            pilot_sigma <= 12'd0;
+            detect_level <= 12'd0;
+            detect_enable <= 1'b0;
+        end else if (pilot_start) begin
+            pilot_gain <= cfg_gain_in;
+            pilot_sigma <= cfg_noise_in;
+            detect_level <= cfg_level_in;
+            detect_enable <= cfg_enable_in;
+        end
+    end
+
+    // dispatch registers
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            beat_first <= 1'b0;
+            beat_index <= 5'd0;
+            beat_column <= 2'd0;
+            beat_data <= 32'd0;
+            pilot_valid <= 1'b0;
+            restart_clear <= 1'b0;
+            detect_start <= {PIPES{1'b0}};
+            detect_beat <= {PIPES{1'b0}};
+            detect_bank <= 1'b0;
+            detect_factors_valid <= 1'b0;
+            detect_last <= 1'b0;
+        end else begin
+            beat_first <= take_first;
+            pilot_valid <= take & beat_is_pilot;
+            restart_clear <= pilot_start & head_restart;
+            detect_start <= data_start ? next_pipe : {PIPES{1'b0}};
+            detect_beat <= (take & ~beat_is_pilot) ? beat_pipe : {PIPES{1'b0}};
+            // the strobes say which of these are taken, so the head is copied
+            // whether or not it moves on
+            if (head_valid)
+                beat_data <= head_data;
+            if (head_valid && head_first) begin
+                beat_index <= head_index;
+                beat_column <= head_column;
+            end
+            if (data_start) begin
+                detect_bank <= bank_select[head_index];
+                detect_factors_valid <= factor_valid[head_index];
+                detect_last <= (head_index == 5'd31);
+            end
+        end
+    end
+
+endmodule

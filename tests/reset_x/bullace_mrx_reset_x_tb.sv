@@ -1,0 +1,239 @@
+module bullace_mrx_reset_x_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam real PERIOD_NS = 6.666;
+  localparam int RUN_CYCLES = 3000;
+
+  logic clk;
+  logic rst_n;
+  logic sample_valid;
+  logic sample_sync;
+  logic sample_frame;
+  logic [47:0] sample_data;
+  logic result_valid;
+  logic result_ready;
+  logic result_last;
+  logic [7:0] result_symbol;
+  logic [39:0] result_data;
+  logic axi_aclk;
+  logic axi_aresetn;
+  logic [11:0] axi_awaddr;
+  logic axi_awvalid;
+  logic axi_awready;
+  logic [31:0] axi_wdata;
+  logic [3:0] axi_wstrb;
+  logic axi_wvalid;
+  logic axi_wready;
+  logic [1:0] axi_bresp;
+  logic axi_bvalid;
+  logic axi_bready;
+  logic [11:0] axi_araddr;
+  logic axi_arvalid;
+  logic axi_arready;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic axi_rvalid;
+  logic axi_rready;
+  logic [19:0] scan_out;
+
+  bullace_mrx dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .sample_valid(sample_valid),
+    .sample_sync(sample_sync),
+    .sample_frame(sample_frame),
+    .sample_data(sample_data),
+    .result_valid(result_valid),
+    .result_ready(result_ready),
+    .result_last(result_last),
+    .result_symbol(result_symbol),
+    .result_data(result_data),
+    .axi_aclk(axi_aclk),
+    .axi_aresetn(axi_aresetn),
+    .axi_awaddr(axi_awaddr),
+    .axi_awprot(3'd0),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_bresp(axi_bresp),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_araddr(axi_araddr),
+    .axi_arprot(3'd0),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .scan_en(1'b0),
+    .test_mode(1'b0),
+    .scan_in(20'd0),
+    .scan_out(scan_out)
+  );
+
+  initial begin
+    clk = 1'b0;
+    forever #(PERIOD_NS / 2.0) clk = ~clk;
+  end
+
+  int cycle;
+  int errors;
+  bit core_checked;
+  bit axi_checked;
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // control outputs, judged mid-cycle once the reset behind them has acted
+  always @(negedge clk) begin
+    if (core_checked && $isunknown({result_valid, result_last, axi_aclk, scan_out})) begin
+      errors = errors + 1;
+      $error("cycle %0d: unknown core output: result_valid %b result_last %b axi_aclk %b scan_out %b",
+             cycle, result_valid, result_last, axi_aclk, scan_out);
+    end
+    if (axi_checked && $isunknown({axi_awready, axi_wready, axi_bvalid, axi_arready,
+                                   axi_rvalid})) begin
+      errors = errors + 1;
+      $error("cycle %0d: unknown axi output: awready %b wready %b bvalid %b arready %b rvalid %b",
+             cycle, axi_awready, axi_wready, axi_bvalid, axi_arready, axi_rvalid);
+    end
+  end
+
+  // a handshake output seen mid-cycle while axi_aclk is low holds at the next axi edge
+  function automatic logic handshake_output(input int which);
+    case (which)
+      0: return axi_awready;
+      1: return axi_bvalid;
+      2: return axi_arready;
+      default: return axi_rvalid;
+    endcase
+  endfunction
+
+  task automatic wait_axi_handshake(input int which);
+    while (!(axi_aclk === 1'b0 && handshake_output(which) === 1'b1))
+      @(negedge clk);
+    @(posedge axi_aclk);
+    @(negedge clk);
+  endtask
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data);
+    @(negedge clk);
+    axi_awaddr = address;
+    axi_wdata = data;
+    axi_wstrb = 4'hF;
+    axi_awvalid = 1'b1;
+    axi_wvalid = 1'b1;
+    wait_axi_handshake(0);
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b1;
+    wait_axi_handshake(1);
+    axi_bready = 1'b0;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address);
+    @(negedge clk);
+    axi_araddr = address;
+    axi_arvalid = 1'b1;
+    wait_axi_handshake(2);
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b1;
+    wait_axi_handshake(3);
+    axi_rready = 1'b0;
+  endtask
+
+  initial begin
+    cycle = 0;
+    errors = 0;
+    core_checked = 1'b0;
+    axi_checked = 1'b0;
+    rst_n = 1'b0;
+    axi_aresetn = 1'b0;
+    sample_valid = 1'b0;
+    sample_sync = 1'b0;
+    sample_frame = 1'b0;
+    sample_data = 48'd0;
+    result_ready = 1'b1;
+    axi_awaddr = 12'd0;
+    axi_awvalid = 1'b0;
+    axi_wdata = 32'd0;
+    axi_wstrb = 4'd0;
+    axi_wvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_araddr = 12'd0;
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+
+    // core reset at its minimum length; the divider is known one edge after it acts
+    repeat (4)
+      @(negedge clk);
+    core_checked = 1'b1;
+    repeat (12)
+      @(negedge clk);
+    rst_n = 1'b1;
+
+    // axi reset for four cycles of the running axi clock
+    repeat (4)
+      @(negedge clk);
+    repeat (3)
+      @(posedge axi_aclk);
+    @(negedge clk);
+    axi_checked = 1'b1;
+    @(posedge axi_aclk);
+    @(negedge clk);
+    axi_aresetn = 1'b1;
+
+    // a little traffic on every port
+    fork
+      begin
+        for (int n = 0; n < 600; n++) begin
+          @(negedge clk);
+          sample_valid = 1'b1;
+          sample_sync = n == 0;
+          sample_frame = n == 0;
+          sample_data = {4{12'(n * 37)}};
+          @(negedge clk);
+          sample_valid = 1'b0;
+          sample_sync = 1'b0;
+          sample_frame = 1'b0;
+        end
+      end
+      begin
+        axi_write(12'h010, 32'h0000_0080);
+        axi_read(12'h010);
+        axi_read(12'h024);
+        axi_read(12'h100);
+      end
+    join
+    while (cycle < RUN_CYCLES)
+      @(negedge clk);
+
+    // a core reset alone in the traffic, then the axi reset alone
+    rst_n = 1'b0;
+    repeat (16)
+      @(negedge clk);
+    rst_n = 1'b1;
+    repeat (20)
+      @(negedge clk);
+    axi_aresetn = 1'b0;
+    repeat (8)
+      @(negedge clk);
+    axi_aresetn = 1'b1;
+    repeat (40)
+      @(negedge clk);
+    axi_read(12'h004);
+
+    if (errors == 0)
+      $display("RESET X PASS");
+    else
+      $display("RESET X FAIL: %0d unknown outputs", errors);
+    $finish;
+  end
+
+endmodule
