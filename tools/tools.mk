@@ -1,0 +1,19 @@
+# synthesis and layout tools of the flow; everything that names them stays in this folder
+
+SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
+LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
+
+# $(call synthesize,LEVEL,RTL,BLACKBOXES,LOG)
+define synthesize
+	LEVEL=$(1) RTL="$(2)" BLACKBOXES="$(3)" OUTPUT=$(BUILD)/$(1)/synth/netlist.v \
+	FLOW_DIR=flow TECH_DIR=$(BUILD)/tech CONSTRAINTS_DIR=constraints SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
+	PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS) \
+	gatesyn tools/synth.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
+# $(call layout,LEVEL,SCRIPT,LOG,NETLIST,BLOCK_LEF,BLOCK_LIB)
+define layout
+	LEVEL=$(1) NETLIST=$(4) BLOCK_LEF="$(5)" BLOCK_LIB="$(6)" BUILD_DIR=$(BUILD)/$(1) TECH_DIR=$(BUILD)/tech \
+	PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS_LAYOUT) \
+	laypnr -exit -no_splash -threads $(THREADS_LAYOUT) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
+endef
