@@ -38,6 +38,8 @@ $(1): $(2) FORCE
 endef
 
 # technology set-up from the kit
+# The layer capacitance is scaled by 1.12, the spread of the kit's max-RC rules over its nominal ones,
+# because setup is signed off on the max-RC extraction.
 $(eval $(call inputs,$(TECH)/inputs.sha,flow/tech/make_tech.tcl $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules,))
 $(TECH)/layer_rc.tcl: $(TECH)/inputs.sha
 	tclsh flow/tech/make_tech.tcl $(KIT) $(TECH) 1.12
@@ -81,10 +83,11 @@ endef
 $(eval $(call level_rules,detect_partition))
 $(eval $(call level_rules,bullace_mrx))
 
-# partition views for the top, from its placed database for now
-$(eval $(call inputs,$(BUILD)/detect_partition/abstract/inputs.sha,$(BUILD)/detect_partition/place/place.odb flow/common/abstract.tcl flow/detect_partition/setup.tcl,$(LAYOUT_VERSION)))
+# partition views for the top, from the partition's latest stage (floorplan or place for now)
+ABSTRACT_STAGE ?= place
+$(eval $(call inputs,$(BUILD)/detect_partition/abstract/inputs.sha,$(BUILD)/detect_partition/$(ABSTRACT_STAGE)/$(ABSTRACT_STAGE).odb flow/common/abstract.tcl flow/detect_partition/setup.tcl constraints/detect_partition/func.sdc,$(LAYOUT_VERSION) $(ABSTRACT_STAGE)))
 $(PARTITION_VIEWS) &: $(BUILD)/detect_partition/abstract/inputs.sha
-	$(call layout,detect_partition,flow/common/abstract.tcl,$(BUILD)/detect_partition/abstract/abstract.log,,,)
+	ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(call layout,detect_partition,flow/common/abstract.tcl,$(BUILD)/detect_partition/abstract/abstract.log,,,)
 abstract: $(PARTITION_VIEWS)
 
 synth: synth-$(LEVEL)

@@ -143,8 +143,8 @@ foreach bterm [$block getBTerms] {
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
         if {$driver eq {}} break
         set inst [$driver getInst]
-        # repair may put buffers and pairs of inverters on a chain
-        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+        # repair may put buffers, delay cells and pairs of inverters on a chain
+        if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
             set net [[$inst findITerm A] getNet]
             continue
         }

@@ -35,13 +35,31 @@ set partition_width [expr {[[[$block findInst [lindex $partitions 0]] getMaster]
 set partition_height [expr {[[[$block findInst [lindex $partitions 0]] getMaster] getHeight] / 1000.0}]
 foreach y $partition_y {
     create_blockage -region [list [expr {$partition_x - $sram_halo}] $y $partition_x [expr {$y + $partition_height}]]
-    create_blockage -region [list [expr {$partition_x + $partition_width}] $y [expr {$partition_x + $partition_width + $sram_halo}] [expr {$y + $partition_height}]]
 }
 
 # The channels between partitions 0 and 1 and between 2 and 3 carry only power straps. The channel between
 # 1 and 2 keeps its rows for the clock, reset and scan branch to the result merge.
 foreach {lower upper} [list [lindex $partition_y 0] [lindex $partition_y 1] [lindex $partition_y 2] [lindex $partition_y 3]] {
     create_blockage -region [list $partition_x [expr {$lower + $partition_height}] [expr {$partition_x + $partition_width}] $upper]
+}
+
+# fences
+# The result merge is held to the strip east of the partitions, beside their result pins and the result
+# port, and the clock and reset logic to the southwest corner beside clk and rst_n; the placer would else
+# pull both towards the middle of their fan-out, along the wide channel.
+dict for {name fence} $fences {
+    lassign $fence pattern box
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box { expr {round($value * 1000)} }]
+    set group [odb::dbGroup_create $region $name]
+    set members 0
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]]} {
+            $group addInst $inst
+            incr members
+        }
+    }
+    puts "fence $name: $members cells in [join $box]"
 }
 
 # pins

@@ -3,6 +3,9 @@ set die_width 3240.0
 set die_height 2160.0
 set core_margin 40.0
 
+# units kept apart in synthesis, so that every cell carries its unit's path
+set kept_modules {sample_input fft corner_turn result_merge axi_config}
+
 # macros
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_masters [list $sram_master]
@@ -17,6 +20,11 @@ set sram_halo 10.0
 set partition_master detect_partition
 set partition_x 810.0
 set partition_y {40.0 557.5 1095.0 1612.5}
+
+# fences: the result merge in the strip east of the partitions, clocks and resets at the southwest corner
+set fences [dict create \
+    result_merge {u_result_merge.* {3150.0 41.58 3199.68 2116.8}} \
+    clock_reset {u_clock_reset.* {40.32 41.58 110.0 105.0}}]
 
 # pins, first matching pattern wins; spans in um along the edge
 set pin_sides [list clk south rst_n south sample_* west result_* east axi_* north * south]

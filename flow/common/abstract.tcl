@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] load.tcl]
 
-read_db $build_dir/place/place.odb
+set stage $::env(ABSTRACT_STAGE)
+read_db $build_dir/$stage/$stage.odb
 
 # The views are timed without the boundary drivers, which the top replaces with its own cells, so the
 # constraints are read from a copy without those lines.

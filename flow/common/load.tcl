@@ -23,7 +23,7 @@ proc cell_list {name {where {}}} {
     set names {}
     while {[gets $channel line] >= 0} {
         if {[string match #* $line] || [llength $line] == 0} continue
-        if {$where eq {} || [lindex $line 1] in $where} { lappend names [lindex $line 0] }
+        if {$where eq {} || [lindex $line 1] eq "all" || $where in [split [lindex $line 1] ,]} { lappend names [lindex $line 0] }
     }
     close $channel
     return $names
@@ -32,7 +32,7 @@ proc cell_list {name {where {}}} {
 proc read_constraints {} {
     read_sdc $::flow_dir/../constraints/$::level/func.sdc
     source $::tech_dir/layer_rc.tcl
-    set_dont_use [cell_list dont_use all]
+    set_dont_use [cell_list dont_use placement]
 }
 
 proc masters_of {pattern} {
@@ -76,8 +76,8 @@ proc save_stage {stage} {
     write_endpoint_slacks $folder/endpoint_slacks.tsv
     report_checks -path_delay max -group_path_count 20 -format end > $folder/setup_ends.rpt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $folder/setup_paths.rpt
-    report_tns > $folder/summary.rpt
-    report_wns >> $folder/summary.rpt
+    report_worst_slack -max > $folder/summary.rpt
+    report_tns >> $folder/summary.rpt
     report_design_area >> $folder/summary.rpt
 }
 

@@ -5,4 +5,5 @@ foreach lef [glob $kit/libs.ref/sg13g2_sram/lef/RM_IHPSG13_*P_256x*_c2_bm_bist.l
 foreach lef $::env(BLOCK_LEF) { read_lef $lef }
 read_def $::env(DEF)
 
-save_image -width 2400 $::env(IMAGE)
+# the grid hides the cells, so supply nets are left out
+save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(IMAGE)

@@ -4,9 +4,9 @@ read_db $build_dir/floorplan/floorplan.odb
 read_constraints
 
 # global placement
-global_placement -timing_driven -routability_driven -density $placement_density
+global_placement -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow 0
 source $flow_dir/common/scan_stitch.tcl
-global_placement -incremental -timing_driven -routability_driven -density $placement_density
+global_placement -incremental -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow 0
 save_stage global_place
 
 # repair at the slow corner

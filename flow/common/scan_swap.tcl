@@ -15,12 +15,14 @@ foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} { dict set nets [[$iterm getMTerm] getName] [$iterm getNet] }
     }
+    set group [$inst getGroup]
     if {![dict exists $nets Q]} {
         dict set nets Q [odb::dbNet_create $block ${name}_scan_q]
     }
     odb::dbInst_destroy $inst
     set scan_inst [odb::dbInst_create $block $scan_master $name]
     dict for {pin net} $nets { [$scan_inst findITerm $pin] connect $net }
+    if {$group ne "NULL"} { $group addInst $scan_inst }
     [$scan_inst findITerm SCE] connect $scan_enable
     [$scan_inst findITerm SCD] connect [dict get $nets Q]
     incr swapped

@@ -3,7 +3,6 @@
 # macro, facing the pipes in the middle band; bank B is mirrored under bank A so that its pins face north.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set core_left [expr {[$core xMin] / 1000.0}]
 set core_bottom [expr {[$core yMin] / 1000.0}]
 set core_top [expr {[$core yMax] / 1000.0}]
 

@@ -3,6 +3,9 @@ set die_width 2340.0
 set die_height 507.5
 set core_margin 2.0
 
+# units kept apart in synthesis, so that every cell carries its unit's path
+set kept_modules {tone_input channel_estimate factor_store result_output factor_engine detect_engine}
+
 # macros
 set sram_master RM_IHPSG13_1P_256x48_c2_bm_bist
 set macro_masters [list $sram_master]
