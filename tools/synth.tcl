@@ -21,12 +21,12 @@ proc cell_list {path where} {
     set names {}
     while {[gets $channel line] >= 0} {
         if {[string match #* $line] || [llength $line] == 0} continue
-        if {[lindex $line 1] in $where} { lappend names [lindex $line 0] }
+        if {[lindex $line 1] eq "all" || $where in [split [lindex $line 1] ,]} { lappend names [lindex $line 0] }
     }
     close $channel
     return $names
 }
-set_dont_use [cell_list $flow_dir/cells/dont_use.txt {all synthesis}]
+set_dont_use [cell_list $flow_dir/cells/dont_use.txt synthesis]
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 
 # design
@@ -34,6 +34,7 @@ set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+set_keep_hierarchy {*}$kept_modules
 foreach box $::env(BLACKBOXES) { read_rtl -blackbox $box }
 read_rtl -top $top {*}$::env(RTL)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(CONSTRAINTS_DIR)/$top/func.sdc
@@ -44,4 +45,4 @@ report_design_area
 report_checks -path_count 50 -format end
 report_wns
 report_tns
-write_netlist $output
+write_netlist -flat -paths $output
