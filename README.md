@@ -20,7 +20,7 @@ integration notes and design review are in `doc/`.
 
 Figures come from the runs recorded in `runs/runs.rst` on the commit that adds this README.
 Nothing is signed off. Open: the partition's refresh writes into the wrong tone's bank (both
-benches fail, listed in `tb/pending`), the top has not been placed, and scan stitching, clock
+benches fail, listed in `signoff/pending`), the top has not been placed, and scan stitching, clock
 trees, routing and the hand-off views are not built. The design needs the `signoff` command
 for sign-off; the tools used for each step are listed in `tools/README.rst`.
 
