@@ -30,13 +30,26 @@ module detect_partition #(
 
     localparam RESULT_DEPTH = 3;
 
+    // every register of the partition sits one clock gate from the pin: this
+    // free-running gate drives all but the pipes' engines, whose own gates take
+    // the pin's clock, so the tree is balanced alike and zero-delay simulation
+    // orders same-edge updates as the silicon does
+    wire core_clk;
+
+    clock_gate core_gate (
+        .clk(clk),
+        .enable(1'b1),
+        .test_enable(scan_en),
+        .gated_clk(core_clk)
+    );
+
     // reset, once at the pin and once before the buffer tree
     reg reset_input;
     reg reset_tree;
     wire reset_n = test_mode ? rst_n : reset_tree;
 
     // these two carry the reset itself, so they have no reset of their own
-    always @(posedge clk) begin
+    always @(posedge core_clk) begin
         reset_input <= rst_n;
         reset_tree <= reset_input;
     end
@@ -54,7 +67,7 @@ module detect_partition #(
     reg [11:0] cfg_level_in;
     reg cfg_enable_in;
 
-    always @(posedge clk or negedge reset_n) begin
+    always @(posedge core_clk or negedge reset_n) begin
         if (!reset_n) begin
             tone_valid_in <= 1'b0;
             tone_first_in <= 1'b0;
@@ -113,7 +126,7 @@ module detect_partition #(
         .PIPES(PIPES),
         .RESULT_SLOTS(PIPES * RESULT_DEPTH)
     ) input_stage (
-        .clk(clk),
+        .clk(core_clk),
         .rst_n(reset_n),
         .tone_valid_in(tone_valid_in),
         .tone_first_in(tone_first_in),
@@ -164,7 +177,7 @@ module detect_partition #(
     wire [47:0] channel_data;
 
     channel_estimate estimate (
-        .clk(clk),
+        .clk(core_clk),
         .rst_n(reset_n),
         .pilot_valid(pilot_valid),
         .beat_first(beat_first),
@@ -213,7 +226,7 @@ module detect_partition #(
         .PIPES(PIPES),
         .READERS(PIPES)
     ) store (
-        .clk(clk),
+        .clk(core_clk),
         .rst_n(reset_n),
         .restart_clear(restart_clear),
         .channel_write(channel_write),
@@ -311,7 +324,7 @@ module detect_partition #(
         .PIPES(PIPES),
         .DEPTH(RESULT_DEPTH)
     ) output_stage (
-        .clk(clk),
+        .clk(core_clk),
         .rst_n(reset_n),
         .detect_valid(pipe_result_valid),
         .detect_data(pipe_result_data),

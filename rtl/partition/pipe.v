@@ -45,16 +45,20 @@ module pipe (
     wire factor_clock;
     wire detect_clock;
 
+    // the engines' clocks also run while the reset is asserted, so that every
+    // register of an engine is cleared however the gate's enable came up
+    wire resetting = ~rst_n;
+
     clock_gate factor_gate (
         .clk(clk),
-        .enable(factor_busy | factor_start),
+        .enable(factor_busy | factor_start | resetting),
         .test_enable(scan_en),
         .gated_clk(factor_clock)
     );
 
     clock_gate detect_gate (
         .clk(clk),
-        .enable(detect_busy | detect_start),
+        .enable(detect_busy | detect_start | resetting),
         .test_enable(scan_en),
         .gated_clk(detect_clock)
     );
