@@ -76,11 +76,14 @@ module detect_engine (
     // read sequence
     // Step 0 reads the diagonal of R, odd steps the Q words of rows 3 to 0, and
     // steps 4, 8 and 12 the words of R(1,3), R(0,3) and R(0,1). The first Q word
-    // waits for streams 0 and 1, the second for all four.
+    // waits for streams 0 and 1, the second for all four. A stream arriving in
+    // the cycle of its step counts, since the read data that it multiplies comes
+    // two cycles later and the stream is held from the next cycle.
     reg active;
     reg [3:0] step;
 
-    wire waiting = (step == 4'd1 && beat_count < 3'd2) || (step == 4'd3 && beat_count != 3'd4);
+    wire [2:0] beats_by_data = beat_count + {2'd0, y_valid};
+    wire waiting = (step == 4'd1 && beats_by_data < 3'd2) || (step == 4'd3 && beats_by_data != 3'd4);
     wire advance = active && !waiting;
     wire issue = advance && step[1:0] != 2'b10;
 

@@ -48,7 +48,7 @@ module tone_input #(
     // start, so data starts are kept this far apart to keep their reads apart
     localparam SPACING = (16 + PIPES - 1) / PIPES;
     localparam [3:0] SPACING_LAST = SPACING - 1;
-    localparam QUEUE_DEPTH = 4;
+    localparam QUEUE_DEPTH = 8;
     localparam WORD = 42;
     localparam [PIPES-1:0] FIRST_PIPE = 1;
     localparam [4:0] SLOTS = RESULT_SLOTS;
@@ -59,11 +59,11 @@ module tone_input #(
     wire [WORD-1:0] arrival_word = {tone_first_in, tone_pilot_in, tone_restart_in, tone_column_in, tone_index_in, tone_data_in};
 
     // beat queue
-    reg [2:0] queue_count;
-    reg [1:0] write_pointer;
-    reg [1:0] read_pointer;
+    reg [3:0] queue_count;
+    reg [2:0] write_pointer;
+    reg [2:0] read_pointer;
     wire [QUEUE_DEPTH*WORD-1:0] queue_flat;
-    wire queue_empty = (queue_count == 3'd0);
+    wire queue_empty = (queue_count == 4'd0);
 
     wire head_valid = queue_empty ? arrival : 1'b1;
     wire [WORD-1:0] head_word = queue_empty ? arrival_word : queue_flat[read_pointer*WORD +: WORD];
@@ -101,32 +101,45 @@ module tone_input #(
     // reading it this cycle
     wire pilot_allowed = ~refresh_reading[head_index] & ~(candidate_valid & (candidate_tone == head_index));
 
-    wire first_allowed = head_pilot ? pilot_allowed : data_allowed;
+    // a data tone starts only when all four of its beats are here, so that the
+    // detect engine takes them one per cycle and never waits for a stream
+    wire whole_tone = (queue_count >= 4'd4) | ((queue_count == 4'd3) & arrival);
+    wire first_allowed = head_pilot ? pilot_allowed : (data_allowed & whole_tone);
     wire take = head_valid & (~head_first | first_allowed);
     wire take_first = take & head_first;
-    wire data_start = head_valid & head_first & ~head_pilot & data_allowed;
+    wire data_start = head_valid & head_first & ~head_pilot & data_allowed & whole_tone;
     wire pilot_start = take_first & head_pilot;
     wire beat_is_pilot = head_first ? head_pilot : current_pilot;
     wire [PIPES-1:0] beat_pipe = head_first ? next_pipe : current_pipe;
 
     wire push = arrival & ~(queue_empty & take);
     wire pop = ~queue_empty & take;
-    wire [2:0] queue_count_next = queue_count + {2'd0, push} - {2'd0, pop};
+    wire [3:0] queue_count_next = queue_count + {3'd0, push} - {3'd0, pop};
 
     // tone_ready is a register, so a beat can still arrive after it falls, and
     // the room is counted as if nothing left the queue this cycle
-    wire [3:0] queue_demand = {1'b0, queue_count} + {3'd0, arrival} + {3'd0, tone_ready};
+    wire [4:0] queue_demand = {1'b0, queue_count} + {4'd0, arrival} + {4'd0, tone_ready};
     wire room = (queue_demand <= QUEUE_DEPTH - 1);
 
-    // a first beat is let in only when a data tone could start as it reaches the
-    // head, so that a waiting tone adds no latency at the pins
+    // a first beat is let in only when a data tone could start about when its
+    // last beat arrives, so that a waiting tone adds little latency at the pins.
+    // The lead covers a sender that registers tone_ready and shows a beat every
+    // other cycle: three cycles from a ready to the first beat's arrival and six
+    // more to the last.
+    localparam [3:0] FIRST_LEAD = 4'd11;
     reg [1:0] beats_seen;
     wire [1:0] beats_seen_next = beats_seen + {1'b0, arrival};
     wire maybe_first = (beats_seen_next == 2'd0) | ((beats_seen_next == 2'd3) & tone_ready);
     wire [3:0] spacing_next = data_start ? SPACING_LAST : spacing_count - {3'd0, ~spacing_done};
     wire [4:0] outstanding_next = outstanding + {4'd0, data_start} - {4'd0, result_released};
-    wire start_soon = (spacing_next <= 4'd1) & (outstanding_next < SLOTS);
-    wire ready_next = room & (~maybe_first | start_soon);
+    wire start_soon = (spacing_next <= FIRST_LEAD) & (outstanding_next < SLOTS);
+    // at most one first beat waits here at a time: another may be let in only
+    // once the waiting one has been taken, so that the configuration that came
+    // with it can be held in one register until its tone starts
+    reg first_pending;
+    wire first_arriving = arrival & tone_first_in;
+    wire first_held = (first_pending | first_arriving) & ~take_first;
+    wire ready_next = room & (~maybe_first | (start_soon & ~first_held));
 
     genvar slot;
     generate
@@ -151,16 +164,16 @@ module tone_input #(
             ready_seen <= 1'b0;
             tone_ready <= 1'b0;
             queue_count <= 3'd0;
-            write_pointer <= 2'd0;
-            read_pointer <= 2'd0;
+            write_pointer <= 3'd0;
+            read_pointer <= 3'd0;
         end else begin
             ready_seen <= tone_ready;
             tone_ready <= ready_next;
             queue_count <= queue_count_next;
             if (push)
-                write_pointer <= write_pointer + 2'd1;
+                write_pointer <= write_pointer + 3'd1;
             if (pop)
-                read_pointer <= read_pointer + 2'd1;
+                read_pointer <= read_pointer + 3'd1;
         end
     end
 
@@ -191,7 +204,37 @@ module tone_input #(
         end
     end
 
-    // configuration latched with each pilot tone
+    // configuration that came with the waiting first beat
+    reg [11:0] held_noise;
+    reg [7:0] held_gain;
+    reg [11:0] held_level;
+    reg held_enable;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            first_pending <= 1'b0;
+            held_noise <= 12'd0;
+            held_gain <= 8'd0;
+            held_level <= 12'd0;
+            held_enable <= 1'b0;
+        end else begin
+            first_pending <= first_held;
+            if (first_arriving) begin
+                held_noise <= cfg_noise_in;
+                held_gain <= cfg_gain_in;
+                held_level <= cfg_level_in;
+                held_enable <= cfg_enable_in;
+            end
+        end
+    end
+
+    // configuration latched with each pilot tone, as it came with the tone's
+    // first beat; a first beat taken as it arrives brings it along
+    wire [11:0] start_noise = queue_empty ? cfg_noise_in : held_noise;
+    wire [7:0] start_gain = queue_empty ? cfg_gain_in : held_gain;
+    wire [11:0] start_level = queue_empty ? cfg_level_in : held_level;
+    wire start_enable = queue_empty ? cfg_enable_in : held_enable;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             pilot_gain <= 8'd0;
@@ -199,10 +242,10 @@ module tone_input #(
             detect_level <= 12'd0;
             detect_enable <= 1'b0;
         end else if (pilot_start) begin
-            pilot_gain <= cfg_gain_in;
-            pilot_sigma <= cfg_noise_in;
-            detect_level <= cfg_level_in;
-            detect_enable <= cfg_enable_in;
+            pilot_gain <= start_gain;
+            pilot_sigma <= start_noise;
+            detect_level <= start_level;
+            detect_enable <= start_enable;
         end
     end
 

@@ -15,9 +15,11 @@ module fft (
   wire gated_clk;
   wire busy;
 
+  // the clock also runs while the reset is asserted, so that every register
+  // is cleared however the gate's enable came up
   clock_gate gate (
     .clk         (clk),
-    .enable      (push || clear || busy),
+    .enable      (push || clear || busy || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

@@ -1,6 +1,7 @@
 // a clock gate in place of a load enable saves the multiplexer in front of
 // every bit. it runs from the free clock, so that the line's clock passes one
-// gate like the rest of the fft.
+// gate like the rest of the fft. it also runs during the reset, so that the
+// line is cleared however the gate's enable came up.
 module fft_delay_line #(
   parameter WORDS = 64
 ) (
@@ -16,7 +17,7 @@ module fft_delay_line #(
 
   clock_gate gate (
     .clk         (clk),
-    .enable      (shift),
+    .enable      (shift || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (line_clk)
   );

@@ -50,15 +50,16 @@ module tone_link (
 
   wire taken = waiting & ready_in;
   wire finished = taken & (beat == 2'd3);
-  wire resend = waiting & ~ready_in;
   wire next_tone = finished & tail_valid;
-  wire start = ~waiting & ~tone_valid & head_valid;
-
-  wire [1:0]   show_beat = taken & ~finished ? beat + 2'd1 : (next_tone | start ? 2'd0 : beat);
+  // a beat that was not taken, or the first beat of a tone, is shown only
+  // once the partition's ready was seen high, so that a link that shows every
+  // other cycle does not lock in step with a ready that falls every other cycle
+  wire idle = ~waiting & ~tone_valid;
+  wire offer = idle & head_valid & ready_in;
+  wire [1:0]   show_beat = taken & ~finished ? beat + 2'd1 : (next_tone ? 2'd0 : beat);
   wire [127:0] show_data = next_tone ? tail_data : head_data;
   wire [8:0]   show_tag = next_tone ? tail_tag : head_tag;
-  wire         show = start | resend | next_tone | (taken & ~finished);
-
+  wire         show = offer | next_tone | (taken & ~finished);
   reg [31:0] show_word;
 
   always @(*) begin
@@ -89,8 +90,11 @@ module tone_link (
       waiting <= tone_valid;
       tone_done <= finished;
       tone_valid <= show;
-      if (show) begin
+      if (finished && !tail_valid)
+        beat <= 2'd0;
+      else if (show)
         beat <= show_beat;
+      if (show) begin
         tone_first <= (show_beat == 2'd0);
         tone_pilot <= show_tag[8];
         tone_restart <= show_tag[7];

@@ -657,12 +657,16 @@ def case_workload(pool, blocks):
     case.configure(CONFIG)
     case.wait_axi()
     names = stream("a", 32) + stream("b", 24)
+    # the window is set before the symbols are sent, since the steps run in order
+    # and the first symbol of the window gives its results while later ones are sent.
+    # It ends one symbol early: the last symbol leaves the FFT only when the stream
+    # has been seen to stop and the FFT is flushed, which is not throughput.
+    case.window(17, len(names) - 2)
     for n, name in enumerate(names):
         if n % 6 == 3:
             send_with(case, name, 150, lambda: case.read("SYMBOL_COUNT"))
         else:
             case.send(name)
-    case.window(17, len(names) - 1)
     case.drain()
     final_reads(case, cut=0, resync=0)
     return case
