@@ -402,7 +402,8 @@ reset values, never a mix. In test mode both resets bypass their synchronizers s
 tester controls them.
 
 The synchronized core reset is registered again at each partition's boundary and inside the
-partition before its buffer tree. The core reset needs at least 16 cycles of ``clk``: two for
+partition before its buffer tree, and twice beside the result merge before the merge's own
+tree, because the merge sits at the far edge of the die from the reset synchronizer. The core reset needs at least 16 cycles of ``clk``: two for
 its synchronizer, two for the partition's registers, and the rest for the handshakes to
 settle. The AXI reset needs at least 4 cycles of the AXI clock with the core out of reset.
 

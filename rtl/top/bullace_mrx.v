@@ -314,7 +314,8 @@ module bullace_mrx (
   // results
   result_merge u_result_merge (
     .clk           (core_clk),
-    .reset_n       (core_reset_n),
+    .core_reset_n  (core_reset_n),
+    .test_mode     (test_mode),
     .part_valid    (part_valid),
     .part_last     (part_last),
     .part_data     (part_data),

@@ -1,6 +1,7 @@
 module result_merge (
   input  wire         clk,
-  input  wire         reset_n,
+  input  wire         core_reset_n,
+  input  wire         test_mode,
 
   // partitions, partition p in the p-th field of each bus
   input  wire [3:0]   part_valid,
@@ -19,6 +20,19 @@ module result_merge (
   output reg  [7:0]   result_symbol,
   output reg  [39:0]  result_data
 );
+
+  // the core reset comes from the far corner, so it is sampled twice here and
+  // the merge's own tree starts beside it, as in a partition. These two carry
+  // the reset itself and have no reset of their own.
+  reg reset_near;
+  reg reset_local;
+
+  always @(posedge clk) begin
+    reset_near <= core_reset_n;
+    reset_local <= reset_near;
+  end
+
+  wire reset_n = test_mode ? core_reset_n : reset_local;
 
   // partition words, registered at the boundary and queued
   reg [3:0]   taken;
