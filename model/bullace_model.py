@@ -1,11 +1,5 @@
 """Bit-exact reference model of Bullace-MRX.
 
-NOTE FOR RTL AND BENCH WORK IN PROGRESS: the specification's arithmetic was revised; this
-model follows the revision: CORDIC shifts round half up (rs(v, i) = (v + 2^(i-1)) >>> i, also
-in the gain compensation), stored R = sat12(M >>> 1), detection z = (sum Q y) >>> 10, channel
-estimate H = sat12((y GAIN) >>> 6), tone_restart only on the first tone each partition receives
-of a restart pilot symbol, register reset values NOISE 6, PILOT_GAIN 0xF0, LEVEL 0x20.
-
 The receiver arithmetic follows the Bullace-MRX specification exactly and works on Python
 integers only. A complex number is a tuple (re, im). Matrices are lists of rows, indexed
 [row][column]. Shifts are arithmetic (Python's >> rounds toward minus infinity).
