@@ -26,6 +26,13 @@ sdc = ["constraints/bullace_mrx/func.sdc"]
 name = "shift"
 sdc = ["constraints/bullace_mrx/shift.sdc"]
 
+# scan ports in the functional mode, where they carry no data
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

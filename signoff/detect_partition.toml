@@ -17,6 +17,26 @@ sdc = ["constraints/detect_partition/func.sdc"]
 name = "shift"
 sdc = ["constraints/detect_partition/shift.sdc"]
 
+# port budgets: each side of the boundary owns half of the period
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 3.333]
+output_ns = [0.0, 3.333]
+
+# scan shift from the top's chains
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+# the top drives each input from a buffer beside the pin and loads each output with one register
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_2"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -18,7 +18,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # functional mode
+# the tester holds test_mode low, so the resets come through their synchronizers
 set_case_analysis 0 [get_ports test_mode]
+# scan enable stays low in operation, so every register takes its functional data
 set_case_analysis 0 [get_ports scan_en]
 
 # port drivers and loads
@@ -55,7 +57,10 @@ set_max_delay -ignore_clock_latency 3.333 -from [get_ports {rst_n axi_aresetn}]
 set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
 
 # scan ports
-# scan_in feeds only scan data pins and scan_out only leaves the end of a chain, and neither carries
-# data while scan_en is held at 0; the shift mode times both.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]
+# they carry no data while scan_en is low, so they get the partition boundary's half period
+set scan_inputs [get_ports scan_in*]
+set scan_outputs [get_ports scan_out*]
+set_input_delay {*}$outside -max 3.333 $scan_inputs
+set_input_delay {*}$outside -min 0.0 $scan_inputs
+set_output_delay {*}$outside -max 3.333 $scan_outputs
+set_output_delay {*}$outside -min 0.0 $scan_outputs

@@ -11,7 +11,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan shift
+# test mode takes the resets and the AXI clock straight from the pins
 set_case_analysis 1 [get_ports test_mode]
+# scan enable stays high, so that only the shift paths are timed here
 set_case_analysis 1 [get_ports scan_en]
 
 # port drivers and loads

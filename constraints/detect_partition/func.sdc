@@ -10,7 +10,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # functional mode
+# the tester holds test_mode low, so the resets come through their register stages
 set_case_analysis 0 [get_ports test_mode]
+# scan enable stays low in operation, so every register takes its functional data
 set_case_analysis 0 [get_ports scan_en]
 
 # boundary drivers and loads
@@ -22,15 +24,9 @@ set_load 0.010 [all_outputs]
 # boundary budgets, half of the period on each side
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
-set boundary_inputs [get_ports {rst_n tone_valid tone_first tone_pilot tone_restart tone_column* tone_index* tone_data* cfg_* result_ready}]
-set boundary_outputs [get_ports {tone_ready result_valid result_last result_data*}]
+set boundary_inputs [get_ports {rst_n tone_valid tone_first tone_pilot tone_restart tone_column* tone_index* tone_data* cfg_* result_ready scan_in*}]
+set boundary_outputs [get_ports {tone_ready result_valid result_last result_data* scan_out*}]
 set_input_delay {*}$outside -max 3.333 $boundary_inputs
 set_input_delay {*}$outside -min 0.0 $boundary_inputs
 set_output_delay {*}$outside -max 3.333 $boundary_outputs
 set_output_delay {*}$outside -min 0.0 $boundary_outputs
-
-# scan ports
-# scan_in feeds only scan data pins and scan_out only leaves the end of a chain, and neither carries
-# data while scan_en is held at 0; the shift mode times both.
-set_false_path -from [get_ports scan_in*]
-set_false_path -to [get_ports scan_out*]

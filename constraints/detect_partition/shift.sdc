@@ -10,7 +10,9 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # scan shift
+# test mode takes the resets straight from the pin, as the tester drives them
 set_case_analysis 1 [get_ports test_mode]
+# scan enable stays high, so that only the shift paths are timed here
 set_case_analysis 1 [get_ports scan_en]
 
 # boundary drivers and loads, as in the functional mode

@@ -325,6 +325,7 @@ module detect_engine (
     reg result_valid;
     reg [39:0] result_data;
     reg result_last;
+    integer slot;
 
     wire [1:0] layer = final_slice ? 2'd0 : 2'd0 - k[3:2];
     wire signed [21:0] level_re = sum_re[31:10];
@@ -352,8 +353,12 @@ module detect_engine (
         end else if (final_slice && output_blank) begin
             result_data <= 40'd0;
         end else if (slice_row || final_slice) begin
-            result_data[4 * layer +: 4] <= {code_im, code_re};
-            result_data[16 + 6 * layer +: 6] <= layer_weight;
+            for (slot = 0; slot < 4; slot = slot + 1) begin
+                if (layer == slot) begin
+                    result_data[4 * slot +: 4] <= {code_im, code_re};
+                    result_data[16 + 6 * slot +: 6] <= layer_weight;
+                end
+            end
         end
     end
 

@@ -134,16 +134,12 @@ module factor_output (
         end
     endfunction
 
-    reg [47:0] factor [0:16];
+    wire [17*48-1:0] factor;
     reg [16:0] complete;
     reg [11:0] complete_parity;
     reg write_parity;
     reg [3:0] written;
 
-    integer row;
-    integer entry;
-    integer part;
-    integer slot;
     integer candidate;
     integer pick;
     integer position;
@@ -179,41 +175,97 @@ module factor_output (
         chosen_index = 4'd0;
         for (pick = 0; pick < 17; pick = pick + 1) begin
             if (choice == pick[4:0]) begin
-                chosen_word = factor[pick];
+                chosen_word = factor[48*pick +: 48];
                 chosen_index = slot_word(pick);
             end
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            for (slot = 0; slot < 17; slot = slot + 1)
-                factor[slot] <= 48'd0;
-            complete <= 17'd0;
-            complete_parity <= 12'd0;
-        end else begin
-            if (load)
-                complete[choice] <= 1'b0;
-            for (row = 0; row < 4; row = row + 1) begin
-                for (entry = 0; entry < 8 - row; entry = entry + 1) begin
-                    for (part = 0; part < 2; part = part + 1) begin
-                        if (result_valid[row] && result_entry[3*row +: 3] == entry[2:0] && result_word[row] == part[0]
-                                && (entry != 0 || part == 0)) begin
-                            if (banked({1'b0, field_word({row[1:0], entry[2:0]})}) && result_parity[row]) begin
-                                factor[odd_slot({1'b0, field_word({row[1:0], entry[2:0]})})][12*(field_slot({row[1:0], entry[2:0]}) + part[1:0]) +: 12] <= result_value[12*row +: 12];
-                                if ((field_slot({row[1:0], entry[2:0]}) + part[1:0]) == 2'd3)
-                                    complete[odd_slot({1'b0, field_word({row[1:0], entry[2:0]})})] <= 1'b1;
-                            end else begin
-                                factor[{1'b0, field_word({row[1:0], entry[2:0]})}][12*(field_slot({row[1:0], entry[2:0]}) + part[1:0]) +: 12] <= result_value[12*row +: 12];
-                                if ((field_slot({row[1:0], entry[2:0]}) + part[1:0]) == 2'd3) begin
-                                    complete[{1'b0, field_word({row[1:0], entry[2:0]})}] <= 1'b1;
-                                    complete_parity[field_word({row[1:0], entry[2:0]})] <= result_parity[row];
+    // a result goes to the field that its row and entry name, in the odd
+    // slots for a banked word of an odd tone. Each field is its own register
+    // with a decoded write, so that no tool has to follow indexed part-selects
+    // into an array.
+    reg [16:0] filled;
+    reg [11:0] filled_parity;
+    reg [11:0] filled_word;
+    integer row;
+    integer entry;
+    integer part;
+
+    always @(*) begin
+        filled = 17'd0;
+        filled_parity = 12'd0;
+        filled_word = 12'd0;
+        for (row = 0; row < 4; row = row + 1) begin
+            for (entry = 0; entry < 8 - row; entry = entry + 1) begin
+                for (part = 0; part < 2; part = part + 1) begin
+                    if ((entry != 0 || part == 0) && result_valid[row] && result_entry[3*row +: 3] == entry[2:0]
+                            && result_word[row] == part[0]
+                            && field_slot({row[1:0], entry[2:0]}) + part[1:0] == 2'd3) begin
+                        filled[(banked({1'b0, field_word({row[1:0], entry[2:0]})}) && result_parity[row])
+                               ? odd_slot({1'b0, field_word({row[1:0], entry[2:0]})})
+                               : {1'b0, field_word({row[1:0], entry[2:0]})}] = 1'b1;
+                        if (!(banked({1'b0, field_word({row[1:0], entry[2:0]})}) && result_parity[row])) begin
+                            filled_word[field_word({row[1:0], entry[2:0]})] = 1'b1;
+                            filled_parity[field_word({row[1:0], entry[2:0]})] = result_parity[row];
+                        end
+                    end
+                end
+            end
+        end
+    end
+
+    genvar slot;
+    genvar field;
+    generate
+        for (slot = 0; slot < 17; slot = slot + 1) begin : slots
+            for (field = 0; field < 4; field = field + 1) begin : fields
+                reg write;
+                reg [11:0] data;
+                reg [11:0] value;
+                integer r;
+                integer e;
+                integer q;
+
+                always @(*) begin
+                    write = 1'b0;
+                    data = 12'd0;
+                    for (r = 0; r < 4; r = r + 1) begin
+                        for (e = 0; e < 8 - r; e = e + 1) begin
+                            for (q = 0; q < 2; q = q + 1) begin
+                                if ((e != 0 || q == 0) && result_valid[r] && result_entry[3*r +: 3] == e[2:0]
+                                        && result_word[r] == q[0]
+                                        && ((banked({1'b0, field_word({r[1:0], e[2:0]})}) && result_parity[r])
+                                            ? odd_slot({1'b0, field_word({r[1:0], e[2:0]})})
+                                            : {1'b0, field_word({r[1:0], e[2:0]})}) == slot
+                                        && field_slot({r[1:0], e[2:0]}) + q[1:0] == field) begin
+                                    write = 1'b1;
+                                    data = result_value[12*r +: 12];
                                 end
                             end
                         end
                     end
                 end
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n)
+                        value <= 12'd0;
+                    else if (write)
+                        value <= data;
+                end
+
+                assign factor[48*slot + 12*field +: 12] = value;
             end
+        end
+    endgenerate
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            complete <= 17'd0;
+            complete_parity <= 12'd0;
+        end else begin
+            complete <= (complete & ~({16'd0, load} << choice)) | filled;
+            complete_parity <= (complete_parity & ~filled_word) | (filled_parity & filled_word);
         end
     end
 

@@ -158,6 +158,7 @@ module factor_store #(
             reg [4:0] newest;
             reg [7:0] mask;
             reg cleared;
+            integer position;
 
             wire push = issue & chosen[engine];
             wire pop = factor_done[engine];
@@ -199,7 +200,10 @@ module factor_store #(
                     if (push) begin
                         tail <= tail + 2'd1;
                         occupied[tail] <= 1'b1;
-                        tones[tail*5 +: 5] <= head_tone;
+                        for (position = 0; position < 4; position = position + 1) begin
+                            if (tail == position)
+                                tones[position*5 +: 5] <= head_tone;
+                        end
                         banks[tail] <= issue_bank;
                         stales[tail] <= restart_clear;
                         newest <= head_tone;
@@ -308,15 +312,18 @@ module factor_store #(
     reg [3:0] write_taken;
     reg [4*8-1:0] write_address;
     reg [4*48-1:0] write_data;
+    integer m;
 
     always @(*) begin
         read_hit = 4'd0;
         read_address = 32'd0;
         for (p = 0; p < READERS; p = p + 1) begin
             reader_memory[p*2 +: 2] = {read_bank[p], read_word[p*4]};
-            if (read_request[p]) begin
-                read_hit[reader_memory[p*2 +: 2]] = 1'b1;
-                read_address[reader_memory[p*2 +: 2]*8 +: 8] = read_address[reader_memory[p*2 +: 2]*8 +: 8] | {read_tone[p*5 +: 5], read_word[p*4+1 +: 3]};
+            for (m = 0; m < 4; m = m + 1) begin
+                if (read_request[p] && reader_memory[p*2 +: 2] == m) begin
+                    read_hit[m] = 1'b1;
+                    read_address[m*8 +: 8] = read_address[m*8 +: 8] | {read_tone[p*5 +: 5], read_word[p*4+1 +: 3]};
+                end
             end
         end
     end
@@ -331,9 +338,13 @@ module factor_store #(
             if (!read_hit[writer_memory[e*2 +: 2]] && !write_taken[writer_memory[e*2 +: 2]]) begin
                 f_write_ready[e] = 1'b1;
                 if (f_write_valid[e]) begin
-                    write_taken[writer_memory[e*2 +: 2]] = 1'b1;
-                    write_address[writer_memory[e*2 +: 2]*8 +: 8] = {write_tone[e*5 +: 5], f_word[e*4+1 +: 3]};
-                    write_data[writer_memory[e*2 +: 2]*48 +: 48] = f_write_data[e*48 +: 48];
+                    for (m = 0; m < 4; m = m + 1) begin
+                        if (writer_memory[e*2 +: 2] == m) begin
+                            write_taken[m] = 1'b1;
+                            write_address[m*8 +: 8] = {write_tone[e*5 +: 5], f_word[e*4+1 +: 3]};
+                            write_data[m*48 +: 48] = f_write_data[e*48 +: 48];
+                        end
+                    end
                 end
             end
         end

@@ -65,6 +65,7 @@ module result_output #(
             reg [1:0] write_pointer;
             reg [1:0] read_pointer;
             reg [DEPTH*41-1:0] words;
+            integer slot;
 
             wire selected = turn[pipe_index];
             wire push = detect_valid[pipe_index] & ~(load & turn_bypass & selected);
@@ -79,7 +80,10 @@ module result_output #(
                 end else begin
                     count <= count + {2'd0, push} - {2'd0, pop};
                     if (push) begin
-                        words[write_pointer*41 +: 41] <= {detect_last[pipe_index], detect_data[pipe_index*40 +: 40]};
+                        for (slot = 0; slot < DEPTH; slot = slot + 1) begin
+                            if (write_pointer == slot)
+                                words[slot*41 +: 41] <= {detect_last[pipe_index], detect_data[pipe_index*40 +: 40]};
+                        end
                         if (write_pointer == DEPTH - 1)
                             write_pointer <= 2'd0;
                         else
