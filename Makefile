@@ -28,13 +28,13 @@ BLOCK_LEF_bullace_mrx := $(word 1,$(PARTITION_VIEWS))
 BLOCK_LIB_bullace_mrx := $(word 2,$(PARTITION_VIEWS))
 
 # Stages rerun when the content of their inputs changes, not their dates: each stage has a list of input
-# hashes that is rewritten only when it differs, and the stage depends on that list.
+# hashes that is rewritten only when it differs, and the stage depends on that list. The new list has a
+# name of its own, so that two levels built side by side don't race on a shared stage.
 # $(call inputs,LIST,FILES,WORDS)
 define inputs
 $(1): $(2) FORCE
 	@mkdir -p $$(dir $$@)
-	@{ sha256sum $(2); echo "$(3)"; } > $$@.new
-	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+	@new=$$@.new.$$$$$$$$; { sha256sum $(2); echo "$(3)"; } > $$$$new; if cmp -s $$$$new $$@; then rm $$$$new; else mv $$$$new $$@; fi
 endef
 
 # technology set-up from the kit
