@@ -85,7 +85,9 @@ A ``sample_sync`` on a sample other than ``c = 0, q = 0`` is a resynchronisation
 symbol being received, if any of its samples have arrived, and the symbol still inside the FFT,
 if any of its output has not yet left, and counts each in ``CUT_DROPS``. A half-written
 corner-turn bank is released without dispatch. The FFT restarts empty, and the new pilot
-symbol starts at this sample. A ``sample_frame`` on a pilot symbol whose rotation would not be
+symbol starts at this sample. The FFT is cleared 32 cycles after the resynchronisation, so the
+output words that earlier pushes have released still reach the corner turn, and a symbol whose
+every word was released is kept. A ``sample_frame`` on a pilot symbol whose rotation would not be
 0 is also a resynchronisation, but drops nothing. Each resynchronisation is counted in
 ``RESYNC_COUNT`` and makes the next dispatched pilot symbol a restart (``tone_restart``), which
 clears every partition's channel and factor state.

@@ -36,6 +36,7 @@ module sample_input (
   localparam LAST_POSITION = 9'd287;
   localparam FIRST_USEFUL = 9'd32;
   localparam STOP_CYCLES = 10'd576;
+  localparam [4:0] DRAIN_CYCLES = 5'd31;
 
   // pin registers
   reg        valid_in;
@@ -230,6 +231,29 @@ module sample_input (
     end
   end
 
+  // The FFT is cleared a fixed time after a resynchronisation, so that the words
+  // that earlier pushes released leave its register pipeline first and the symbol
+  // they complete is kept. No push comes meanwhile, because the first useful
+  // sample of the new symbol is 32 samples away.
+  reg [4:0] drain_count;
+  reg       draining;
+
+  always @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      drain_count <= 5'd0;
+      draining <= 1'b0;
+    end else if (clear) begin
+      drain_count <= DRAIN_CYCLES;
+      draining <= 1'b1;
+    end else if (draining) begin
+      drain_count <= drain_count - 5'd1;
+      if (drain_count == 5'd0)
+        draining <= 1'b0;
+    end
+  end
+
+  wire drained = draining & (drain_count == 5'd0) & ~clear;
+
   // FFT input and descriptors
   always @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
@@ -245,7 +269,7 @@ module sample_input (
       descriptor_restart <= 1'b0;
       descriptor_drop <= 1'b0;
     end else begin
-      fft_clear <= clear;
+      fft_clear <= drained;
       fft_push <= any_push & ~clear;
       b_pending <= push_a;
 
