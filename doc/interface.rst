@@ -387,11 +387,12 @@ Partition ports
      - 2
      - west
      - For a pilot tone: the LED that sends its pilot, so the channel column that it measures.
+       Read with the first beat.
    * - ``tone_index``
      - in
      - 5
      - west
-     - Local tone index ``i``, tone ``k = 4i + p`` in partition ``p``.
+     - Local tone index ``i``, tone ``k = 4i + p`` in partition ``p``. Read with the first beat.
    * - ``tone_data``
      - in
      - 32

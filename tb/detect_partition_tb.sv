@@ -103,6 +103,8 @@ module detect_partition_tb;
   // errors, figures and the end of a run
   int errors;
   bit finished;
+  // detection latency of the specification, first beat in to result out
+  localparam int LATENCY_LIMIT = 40;
   int worst_latency;
   int latency_count;
   longint first_tone_cycle;
@@ -209,6 +211,9 @@ module detect_partition_tb;
       latency_count = latency_count + 1;
       if (int'(cycle - longint'(expected.accepted)) > worst_latency)
         worst_latency = int'(cycle - longint'(expected.accepted));
+      if (int'(cycle - longint'(expected.accepted)) > LATENCY_LIMIT)
+        fail($sformatf("tone %0d took %0d cycles from its first beat to its result",
+                       expected.index, int'(cycle - longint'(expected.accepted))));
     end
     last_word_cycle = cycle;
   endtask
@@ -313,8 +318,9 @@ module detect_partition_tb;
     tone_first = first;
     tone_pilot = pilot;
     tone_restart = restart;
-    tone_column = pilot ? column : 2'($urandom_range(3));
-    tone_index = index;
+    // index and column are read with the first beat only
+    tone_column = (pilot && first) ? column : 2'($urandom_range(3));
+    tone_index = first ? index : 5'($urandom);
     tone_data = data;
     if (wiggle && !pilot) begin
       cfg_noise = 12'($urandom);

@@ -52,9 +52,14 @@ module result_merge (
   end
 
   wire [3:0]   queue_empty;
+  // two words a partition: a partition gives a word every 16 cycles at most, and
+  // the strip east of the partitions has room for no more
+  localparam QUEUE_LOG2 = 1;
+  localparam [3:0] QUEUE_LAST = (1 << QUEUE_LOG2) - 1;
+
   wire [163:0] queue_head;
   wire [3:0]   queue_pop;
-  wire [2:0]   queue_count [0:3];
+  wire [QUEUE_LOG2:0] queue_count [0:3];
 
   genvar p;
   generate
@@ -63,7 +68,7 @@ module result_merge (
 
       register_fifo #(
         .WIDTH      (41),
-        .DEPTH_LOG2 (2)
+        .DEPTH_LOG2 (QUEUE_LOG2)
       ) u_fifo (
         .clk       (clk),
         .reset_n   (reset_n),
@@ -80,13 +85,13 @@ module result_merge (
       // ready comes from a register here and is registered in the partition, so
       // it stays high only while a word taken now and one more still fit.
       reg        ready;
-      wire [3:0] committed = queue_count[p] + taken[p] + ready;
+      wire [3:0] committed = {{(3 - QUEUE_LOG2){1'b0}}, queue_count[p]} + {3'd0, taken[p]} + {3'd0, ready};
 
       always @(posedge clk or negedge reset_n) begin
         if (!reset_n) begin
           ready <= 1'b0;
         end else begin
-          ready <= (committed <= 4'd3);
+          ready <= (committed <= QUEUE_LAST);
         end
       end
 
