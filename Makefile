@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place abstract picture check tech clean FORCE
+.PHONY: all synth floorplan place abstract picture check cts groute tech clean FORCE
 all: place
 
 KIT := $(PDK_ROOT)/ihp-sg13g2
@@ -64,6 +64,14 @@ $(call inputs,$(B)/place/inputs.sha,$(B)/floorplan/floorplan.odb $(FLOW_COMMON) 
 $(B)/place/place.odb: $(B)/place/inputs.sha
 	$$(call layout,$(1),flow/common/place.tcl,$(B)/place/place.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
 
+$(call inputs,$(B)/cts/inputs.sha,$(B)/place/place.odb $(FLOW_COMMON) flow/common/cts.tcl $(CELLS) $(LEVEL_FILES) $(BLOCK_LEF_$(1)) $(BLOCK_LIB_$(1)),$(LAYOUT_VERSION) $(THREADS_LAYOUT))
+$(B)/cts/cts.odb: $(B)/cts/inputs.sha
+	$$(call layout,$(1),flow/common/cts.tcl,$(B)/cts/cts.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
+
+$(call inputs,$(B)/groute/inputs.sha,$(B)/cts/cts.odb $(FLOW_COMMON) flow/common/groute.tcl $(CELLS) $(LEVEL_FILES) $(BLOCK_LEF_$(1)) $(BLOCK_LIB_$(1)),$(LAYOUT_VERSION) $(THREADS_LAYOUT))
+$(B)/groute/groute.odb: $(B)/groute/inputs.sha
+	$$(call layout,$(1),flow/common/groute.tcl,$(B)/groute/groute.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
+
 $(B)/place/place.png: $(B)/place/place.odb flow/common/picture.tcl
 	LEVEL=$(1) DEF=$(B)/place/place.def IMAGE=$$@ TECH_DIR=$(TECH) PDK_ROOT=$(PDK_ROOT) BLOCK_LEF="$(BLOCK_LEF_$(1))" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(B)/place/picture.log 2>&1
@@ -77,7 +85,9 @@ floorplan-$(1): $(B)/floorplan/floorplan.odb
 place-$(1): $(B)/place/place.odb
 picture-$(1): $(B)/place/place.png
 check-$(1): $(B)/place/check.rpt
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1)
+cts-$(1): $(B)/cts/cts.odb
+groute-$(1): $(B)/groute/groute.odb
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) cts-$(1) groute-$(1)
 endef
 
 $(eval $(call level_rules,detect_partition))
@@ -95,6 +105,8 @@ floorplan: floorplan-$(LEVEL)
 place: place-$(LEVEL)
 picture: picture-$(LEVEL)
 check: check-$(LEVEL)
+cts: cts-$(LEVEL)
+groute: groute-$(LEVEL)
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/detect_partition $(BUILD)/bullace_mrx

@@ -30,8 +30,8 @@ sdc = ["constraints/bullace_mrx/shift.sdc"]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func"]
-input_ns = [0.0, 3.333]
-output_ns = [0.0, 3.333]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -57,10 +57,11 @@ set_max_delay -ignore_clock_latency 3.333 -from [get_ports {rst_n axi_aresetn}]
 set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
 
 # scan ports
-# they carry no data while scan_en is low, so they get the partition boundary's half period
+# they carry no data while scan_en is low, so their budget is kept small enough never to bind the
+# layout; the shift mode times them against the tester
 set scan_inputs [get_ports scan_in*]
 set scan_outputs [get_ports scan_out*]
-set_input_delay {*}$outside -max 3.333 $scan_inputs
+set_input_delay {*}$outside -max 0.5 $scan_inputs
 set_input_delay {*}$outside -min 0.0 $scan_inputs
-set_output_delay {*}$outside -max 3.333 $scan_outputs
+set_output_delay {*}$outside -max 0.5 $scan_outputs
 set_output_delay {*}$outside -min 0.0 $scan_outputs

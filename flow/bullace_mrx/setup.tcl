@@ -43,6 +43,8 @@ set placement_density 0.70
 # stage margins
 set place_setup_margin 0.20
 set cts_setup_margin 0.15
+set cts_hold_margin 0.10
+set cts_max_skew 0.5
 set groute_setup_margin 0.10
 
 # scan

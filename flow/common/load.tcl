@@ -29,10 +29,10 @@ proc cell_list {name {where {}}} {
     return $names
 }
 
-proc read_constraints {} {
+proc read_constraints {{stage placement}} {
     read_sdc $::flow_dir/../constraints/$::level/func.sdc
     source $::tech_dir/layer_rc.tcl
-    set_dont_use [cell_list dont_use placement]
+    set_dont_use [cell_list dont_use $stage]
 }
 
 proc masters_of {pattern} {

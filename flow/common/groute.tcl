@@ -1,0 +1,14 @@
+source [file join [file dirname [info script]] load.tcl]
+
+read_db $build_dir/cts/cts.odb
+read_constraints cts
+
+# less room on the crowded lower layers, as the router needs it for pin access
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion -verbose
+
+estimate_parasitics -global_routing
+save_stage groute
+report_worst_slack -min >> $build_dir/groute/summary.rpt
