@@ -45,6 +45,8 @@ Scan shift runs at 25 MHz with ``scan_en`` high, through 20 chains from ``scan_i
 Hand-off views
 --------------
 
-``make handoff`` builds, for each level, the GDS, the LEF abstract, the Liberty views at the
-slow, typical and fast corners, the netlist, the SPEF of each corner and the SDC of each mode.
-These are built from the committed sources and are not kept in the repository.
+The hand-off set for each level is the GDS, the LEF abstract, the Liberty views at the slow,
+typical and fast corners, the netlist, the SPEF of each corner and the SDC of each mode. The
+layout flow does not reach routing yet, so no hand-off target exists. ``make abstract`` writes
+the partition's LEF and slow Liberty view from its floorplan or placement, which is what the
+top is placed against today.

@@ -1,6 +1,9 @@
 Runs
 ====
 
+Each row is a layout run from a netlist of the commit named in its record. Timing is at the
+slow corner with placement parasitics, before any clock tree.
+
 .. list-table::
    :header-rows: 1
 
@@ -12,7 +15,7 @@ Runs
      - Hold
      - Overflow
      - DRC
-     - Cell area (um2)
+     - Area
    * - first placement
      - detect_partition
      - placement
@@ -21,7 +24,16 @@ Runs
      - not run
      - not run
      - not run
-     - 357,685 (61.7% with SRAMs)
+     - 357,685 um2 of cells, 61.7% (intermediate RTL, 24,814 cells)
+   * - second placement
+     - detect_partition
+     - floorplan; placement stops (GPL-0301)
+     - not reached
+     - not reached
+     - not run
+     - not run
+     - not run
+     - 804,158 um2 of cells with padding in 761,307 um2 of rows (105.6%)
    * - first floorplan
      - bullace_mrx
      - floorplan
@@ -30,10 +42,24 @@ Runs
      - not run
      - not run
      - not run
-     - 1,221,404 after synthesis, with SRAMs
+     - 1,221,404 um2 after synthesis, with SRAMs
+   * - first placement
+     - bullace_mrx
+     - placement
+     - -0.81
+     - -9.32
+     - not run
+     - not run
+     - not run
+     - 96% of the rows
+   * - second placement
+     - bullace_mrx
+     - placement
+     - +0.28
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 873,755 um2 of cells over 1,125,391 um2 of the top region (77.6%)
 
-The partition was placed from a netlist of an intermediate partition RTL (24,814 cells, 1,937
-registers), before the factor store took the overlapping factor engine, so its size is below
-the final design's. The top's synthesis gave 32,175 cells and met 6.666 ns by the synthesis
-estimate; its placement has not been run. First synthesis of the units: FFT 19,526 cells,
-factor engine 20,849, detection engine 7,349, top control units about 12,440.
+The records Partition area, Top placement and Bench closure stand beside this table.

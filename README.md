@@ -4,24 +4,51 @@ Bullace-MRX is a 4x4 optical MIMO-OFDM detector for a Li-Fi access point: one st
 FFT, a corner-turn buffer and four hardened detection partitions (`detect_partition`) that
 estimate the channel from rotating pilots, factor it by CORDIC Givens QR and detect four 16-QAM
 layers by successive cancellation, at 150 MHz on IHP SG13G2. The specification, interface,
-integration notes and design review are in `doc/`.
+integration notes and design review are in `doc/`, the runs and their records in `runs/`.
 
-![detect_partition after placement](doc/detect_partition_placed.png)
+![bullace_mrx after placement](doc/bullace_mrx_placed.png)
+
+The picture is written by `make picture LEVEL=bullace_mrx` and copied to `doc/`.
+
+Nothing is signed off. The figures below come from commit `FIGURES_COMMIT`, the benches from
+`signoff run --only bench` and the rest from `.ci/run` on a clean checkout of it.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
-| Core clock | 6.666 ns | partition placed WNS 0.00 ns (intermediate RTL) | open |
-| Partition utilization | 62% | 61.7% (intermediate RTL) | open |
-| Detection latency | 40 cycles | not measured: partition bench fails | open |
-| Tone rate | 18 cycles | not measured | open |
-| Symbol rate | 576 cycles | not measured: top bench fails | open |
-| Factor rate | 64 cycles per pipe | 84 cycles (factor engine unit bench) | open |
-| Sign-off | SIGNOFF PASS | not run beyond lock, design and bench | open |
+| Partition bench | BENCH PASS | 7 of 7 runs | closed |
+| Top bench | BENCH PASS | 7 of 7 runs | closed |
+| Detection latency | 40 cycles | 36 | met |
+| Tone rate | 18 cycles | 14 | met |
+| Symbol rate | 576 cycles | 575 | met |
+| Partition mutants | 26 of 30, 14 of 20 in control | 23 of 30, control passes | open |
+| Top mutants | 26 of 30, 14 of 20 in control | 22 of 30, control passes | open |
+| Early constraint checks | PASS | both levels | closed |
+| Partition utilization | 62% | 105.6% of the rows, does not place | open |
+| Top placement | 6.666 ns | WNS +0.28 ns, TNS 0 at placement | open until routed |
+| Factor rate | 64 cycles per pipe | 84 cycles | open |
+| Clock tree, routing, GDS, views per corner | SIGNOFF PASS | not built | open |
 
-Figures come from the runs recorded in `runs/runs.rst` on the commit that adds this README.
-Nothing is signed off. Open: the partition's refresh writes into the wrong tone's bank (both
-benches fail, listed in `signoff/pending`), the top has not been placed, and scan stitching, clock
-trees, routing and the hand-off views are not built. The design needs the `signoff` command
-for sign-off; the tools used for each step are listed in `tools/README.rst`.
+What is open:
 
-Build: `make LEVEL=detect_partition place-detect_partition`; CI: `.ci/run`.
+- The partition's cells need 804,158 um2 with padding in 761,307 um2 of rows, against a 62%
+  target. Its 7,399 scan registers take 470,000 um2 alone, and 4,488 of them are in the factor
+  engine (run record Partition area, in `runs/`). Without a leaner factor engine the partition cannot be
+  placed, so the top is placed against the partition's floorplan views, which have no clock
+  tree. Clock trees, routing, GDS, the hand-off views and every layout check of the sign-off
+  command are therefore not built at either level.
+- Mutants: 23 of 30 are caught at the partition and 22 of 30 at the top, against 26. Seven
+  survive the partition bench. Four change nothing that a partition pin shows
+  under the specified operation (a lost reset of a pipeline register that the running clock
+  clears, a clock gate held open outside reset, a field counter that rewrites equal values),
+  one moves the latency to exactly the 40-cycle limit, one changes a 1-LSB channel product that
+  the decisions do not show, and one needs two pilot symbols with different noise to meet in
+  the factor engine, which the specified pilot spacing never gives. At the top, besides such
+  lost resets, the survivors need bench cases for bank hand-over after a dropped symbol.
+- Every item is listed in `signoff/pending`, and CI counts those as open.
+
+The design needs the `signoff` command for sign-off. The tools used for each step and their
+versions are listed in `tools/README.rst`.
+
+Build a level with `make synth|floorplan|place|check|picture LEVEL=detect_partition` (or
+`bullace_mrx`, after `make abstract ABSTRACT_STAGE=floorplan`). Stages are redone when the
+content of their inputs changes. CI is `.ci/run`.
