@@ -1,8 +1,9 @@
 Runs
 ====
 
-Each row is a layout run from a netlist of the commit named in its record. Timing is at the
-slow corner with placement parasitics, before any clock tree.
+Each row is a layout run. Timing is at the slow corner, with placement parasitics up to the
+clock tree and global-route parasitics after it. The top is placed against the partition's
+floorplan views, which carry no clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -61,5 +62,32 @@ slow corner with placement parasitics, before any clock tree.
      - not run
      - not run
      - 873,755 um2 of cells over 1,125,391 um2 of the top region (77.6%)
+   * - third placement, two-word merge queues, 4 threads
+     - bullace_mrx
+     - placement
+     - -0.20
+     - -0.56
+     - not run
+     - not run
+     - not run
+     - 898,184 um2 of cells over 1,125,391 um2 (79.8%)
+   * - first clock tree
+     - bullace_mrx
+     - clock tree, setup and hold repair
+     - -2.91
+     - -34.61
+     - -1.27
+     - not run
+     - not run
+     - 96% of the die with the partitions
+   * - first global route
+     - bullace_mrx
+     - global route
+     - -5.51
+     - -301.00
+     - -0.24
+     - 13% of the die over capacity, up to 638%
+     - not run
+     - as the clock tree
 
 The records Partition area, Top placement and Bench closure stand beside this table.

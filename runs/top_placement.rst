@@ -50,5 +50,29 @@ The floorplan check passes with no misses::
     ...
     0 misses
 
-The worst reset recovery endpoints now have 0.51 ns (sample input) and 0.61 ns (FFT). Clock
-tree synthesis, global routing and hold repair were not run at the top.
+The worst reset recovery endpoints now have 0.51 ns (sample input) and 0.61 ns (FFT).
+
+Third placement, clock tree and global route
+--------------------------------------------
+
+The merge's strip east of the partitions then ran 166 sites short at detailed placement
+(DPL-0036), so the merge's queues went from four words a partition to two. With four threads,
+as CI runs it, the next placement read -0.20 ns on the FFT's second twiddle multiplier, at 79.8%
+of the top region.
+
+The first clock tree (leaves of eight, skew bound 0.5 ns) gave insertion delays of 2.27 to
+2.75 ns and reported that the clock reaches the FFT's gates 2.0 ns before the last register.
+After setup and hold repair the worst setup slack was -2.91 ns, again in the twiddle
+multiplier, whose launch and capture registers sit behind different gates, and hold was
+-1.27 ns. Global routing then left 13% of the die over capacity, up to 638% in the top logic
+region between the corner-turn SRAMs, and setup fell to -5.51 ns with the detours::
+
+    Metal2          122314         93410           76.37%             0 / 12 / 30800
+    TopMetal1        35956         31856           88.60%             0 /  3 / 14803
+    [WARNING GRT-9012] 13% of the die asks for more than detailed routing can fill, up to
+    638% near (648.0, 1569.6) um.
+
+The top region holds its cells at 79.8% against the plan's 62%, and its SRAMs take most of its
+height, so the next steps are a lower placement density with the SRAM channels kept free of
+logic, and a clock tree that balances the FFT's gated registers against their gates. Detailed
+routing was not started.

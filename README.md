@@ -24,9 +24,10 @@ Nothing is signed off. The figures below come from commit `FIGURES_COMMIT`, the 
 | Top mutants | 26 of 30, 14 of 20 in control | 22 of 30, control passes | open |
 | Early constraint checks | PASS | both levels | closed |
 | Partition utilization | 62% | 105.6% of the rows, does not place | open |
-| Top placement | 6.666 ns | WNS +0.28 ns, TNS 0 at placement | open until routed |
+| Top placement | 6.666 ns | WNS -0.20 ns, TNS -0.56 ns | open |
+| Top clock tree and global route | 6.666 ns, no overflow | WNS -2.91 ns after the tree, -5.51 ns and 13% of the die over capacity at global route | open |
 | Factor rate | 64 cycles per pipe | 84 cycles | open |
-| Clock tree, routing, GDS, views per corner | SIGNOFF PASS | not built | open |
+| Partition clock tree, routing, GDS, views per corner | SIGNOFF PASS | not built | open |
 
 What is open:
 
@@ -34,8 +35,11 @@ What is open:
   target. Its 7,399 scan registers take 470,000 um2 alone, and 4,488 of them are in the factor
   engine (run record Partition area, in `runs/`). Without a leaner factor engine the partition cannot be
   placed, so the top is placed against the partition's floorplan views, which have no clock
-  tree. Clock trees, routing, GDS, the hand-off views and every layout check of the sign-off
-  command are therefore not built at either level.
+  tree. The partition's clock tree, routing, GDS and hand-off views, and every layout check of
+  the sign-off command, are therefore not built.
+- The top reaches global routing, with 13% of the die over capacity in its crowded logic
+  region and the FFT's gated registers unbalanced by the tree (run record Top placement, in
+  `runs/`). Detailed routing was not started.
 - Mutants: 23 of 30 are caught at the partition and 22 of 30 at the top, against 26. Seven
   survive the partition bench. Four change nothing that a partition pin shows
   under the specified operation (a lost reset of a pipeline register that the running clock
