@@ -23,6 +23,7 @@ Nothing is signed off. The figures below come from commit `FIGURES_COMMIT`, the 
 | Partition mutants | 26 of 30, 14 of 20 in control | 23 of 30, control passes | open |
 | Top mutants | 26 of 30, 14 of 20 in control | 22 of 30, control passes | open |
 | Early constraint checks | PASS | both levels | closed |
+| Partition at PIPES = 1 and 3, own workload | BENCH PASS | 1 passes, 3 fails (1,046 errors) | open |
 | Partition utilization | 62% | 105.6% of the rows, does not place | open |
 | Top placement | 6.666 ns | WNS -0.20 ns, TNS -0.56 ns | open |
 | Top clock tree and global route | 6.666 ns, no overflow | WNS -2.91 ns after the tree, -5.51 ns and 13% of the die over capacity at global route | open |
@@ -48,6 +49,8 @@ What is open:
   the decisions do not show, and one needs two pilot symbols with different noise to meet in
   the factor engine, which the specified pilot spacing never gives. At the top, besides such
   lost resets, the survivors need bench cases for bank hand-over after a dropped symbol.
+- At `PIPES = 3` the three detect engines' factor reads meet on the single-port banks, so the
+  partition's own workload fails there. `PIPES = 1` is the design's setting.
 - Every item is listed in `signoff/pending`, and CI counts those as open.
 
 The design needs the `signoff` command for sign-off. The tools used for each step and their
