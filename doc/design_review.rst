@@ -4,7 +4,8 @@ Bullace-MRX design review
 The plan was reviewed before design work by readers who had only the requirements and the plan,
 and again later by a second reading of both. Each row gives a case that fails in the plan as
 first written, its severity, the change made or the reason for none, and the test or run that
-shows the case closed. Rows R1 to R7 come from the first review, R8 to R13 from the second.
+shows the case closed. Rows R1 to R7 come from the first review, R8 to R13 from the second, and
+R14 from the first placement of the full partition.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +123,12 @@ shows the case closed. Rows R1 to R7 come from the first review, R8 to R13 from 
      - The channel between partitions 1 and 2 is 30 um with placement rows for that branch, and
        the partitions are 507.5 um high. The branch is in the clock trunk's budget.
      - Top floorplan and clock tree runs; floorplan check script (channel widths).
+   * - R14
+     - The plan sizes a partition at 23,000 cells of about 20 um2, but every register is a scan
+       flip-flop of 63.5 um2. The partition at one pipe holds 7,399 registers (470,000 um2) and
+       needs 804,158 um2 with padding in 761,307 um2 of rows, against the 62% target.
+     - high
+     - None yet. The factor engine holds 4,488 of the registers in four column pipelines, and
+       the target needs it at about a third of its area, which is a change of the engine's
+       architecture. The item stays open.
+     - Partition placement (GPL-0301); run record Partition area.
