@@ -72,7 +72,12 @@ region between the corner-turn SRAMs, and setup fell to -5.51 ns with the detour
     [WARNING GRT-9012] 13% of the die asks for more than detailed routing can fill, up to
     638% near (648.0, 1569.6) um.
 
+A second global route from the same tree with half the layer adjustments (0.3 on Metal2, 0.2
+on Metal3, 0.1 above) left the same share over capacity (13.3%, up to 580%), so the overflow
+comes from the density of the cells, not from the router's settings.
+
 The top region holds its cells at 79.8% against the plan's 62%, and its SRAMs take most of its
-height, so the next steps are a lower placement density with the SRAM channels kept free of
-logic, and a clock tree that balances the FFT's gated registers against their gates. Detailed
+height, and 8,376 of its 31,021 cells are registers (4,032 in the FFT's register delay lines), so the next
+steps are fewer or smaller cells in the top region, the SRAM channels kept free of logic, and a
+clock tree that balances the FFT's gated registers against their gates. Detailed
 routing was not started.
