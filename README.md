@@ -10,7 +10,7 @@ integration notes and design review are in `doc/`, the runs and their records in
 
 The picture is written by `make picture LEVEL=bullace_mrx` and copied to `doc/`.
 
-Nothing is signed off. The figures below come from commit `FIGURES_COMMIT`, the benches from
+Nothing is signed off. The figures below come from commit `7ad2d70`, the benches from
 `signoff run --only bench` and the rest from `.ci/run` on a clean checkout of it.
 
 | Target | Limit | Measured | Status |
@@ -34,8 +34,8 @@ What is open:
 
 - The partition's cells need 804,158 um2 with padding in 761,307 um2 of rows, against a 62%
   target. Its 7,399 scan registers take 470,000 um2 alone, and 4,488 of them are in the factor
-  engine (run record Partition area, in `runs/`). Without a leaner factor engine the partition cannot be
-  placed, so the top is placed against the partition's floorplan views, which have no clock
+  engine (run record Partition area, in `runs/`). Without a leaner factor engine the partition
+  cannot be placed, so the top is placed against the partition's floorplan views, which have no clock
   tree. The partition's clock tree, routing, GDS and hand-off views, and every layout check of
   the sign-off command, are therefore not built.
 - The top reaches global routing, with 13% of the die over capacity in its crowded logic
@@ -51,11 +51,13 @@ What is open:
   lost resets, the survivors need bench cases for bank hand-over after a dropped symbol.
 - At `PIPES = 3` the three detect engines' factor reads meet on the single-port banks, so the
   partition's own workload fails there. `PIPES = 1` is the design's setting.
+- Equivalence of the netlists with the RTL, gate-level simulation, coverage, crossings and the
+  full sign-off run have not been run at either level.
 - Every item is listed in `signoff/pending`, and CI counts those as open.
 
 The design needs the `signoff` command for sign-off. The tools used for each step and their
 versions are listed in `tools/README.rst`.
 
-Build a level with `make synth|floorplan|place|check|picture LEVEL=detect_partition` (or
+Build a level with `make synth|floorplan|place|check|cts|groute|picture LEVEL=detect_partition` (or
 `bullace_mrx`, after `make abstract ABSTRACT_STAGE=floorplan`). Stages are redone when the
 content of their inputs changes. CI is `.ci/run`.
