@@ -5,11 +5,10 @@
     "rtl/partition/complex_multiplier.v",
     "rtl/partition/detect_engine.v",
     "rtl/partition/detect_partition.v",
-    "rtl/partition/factor_column.v",
     "rtl/partition/factor_cordic.v",
     "rtl/partition/factor_cordic_stage.v",
     "rtl/partition/factor_engine.v",
-    "rtl/partition/factor_input.v",
+    "rtl/partition/factor_matrix.v",
     "rtl/partition/factor_output.v",
     "rtl/partition/factor_store.v",
     "rtl/partition/pipe.v",

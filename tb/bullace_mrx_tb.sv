@@ -7,6 +7,7 @@ module bullace_mrx_tb;
   localparam int BLOCK_WORDS = 128 * 256;
   localparam int STEP_COUNT = 1024;
   localparam int OUTCOME_COUNT = 1024;
+  localparam logic [7:0] ANY_EPOCH = 8'hff;
   localparam int ERROR_LIMIT = 8;
 
   localparam logic [7:0] OP_END = 8'h00;
@@ -142,7 +143,7 @@ module bullace_mrx_tb;
   // case files
   string test_name;
   logic [63:0] steps [0:STEP_COUNT-1];
-  logic [95:0] outcomes [0:OUTCOME_COUNT-1];
+  logic [159:0] outcomes [0:OUTCOME_COUNT-1];
   logic [47:0] samples [0:POOL_SAMPLES-1];
   logic [39:0] block_words [0:BLOCK_WORDS-1];
 
@@ -215,7 +216,7 @@ module bullace_mrx_tb;
   int core_run_cycles;
   int core_reset_cycles;
 
-  function automatic logic [95:0] outcome(input int symbol);
+  function automatic logic [159:0] outcome(input int symbol);
     return outcomes[segment_base + symbol];
   endfunction
 
@@ -230,7 +231,7 @@ module bullace_mrx_tb;
   endtask
 
   task automatic skip_symbol(input int symbol);
-    if (outcome(symbol)[63:62] != 2'd1)
+    if (outcome(symbol)[127:126] != 2'd1)
       return;
     if (busy_allowed)
       missing = missing + 1;
@@ -239,7 +240,7 @@ module bullace_mrx_tb;
   endtask
 
   task automatic take_word();
-    logic [95:0] entry;
+    logic [159:0] entry;
     int symbol;
     int candidates;
     int chosen;
@@ -259,11 +260,11 @@ module bullace_mrx_tb;
       next_symbol = symbol + 1;
       current_symbol = symbol;
       entry = outcome(symbol);
-      if (entry[63:62] != 2'd1) begin
+      if (entry[127:126] != 2'd1) begin
         fail($sformatf("result for symbol %0d, which gives none", symbol));
         return;
       end
-      if (int'(entry[95:64]) > segment_samples) begin
+      if (int'(entry[159:128]) > segment_samples) begin
         fail($sformatf("result for symbol %0d before its last sample", symbol));
         return;
       end
@@ -279,15 +280,20 @@ module bullace_mrx_tb;
                      current_symbol));
 
     entry = outcome(current_symbol);
-    candidates = int'(entry[61:60]);
+    candidates = int'(entry[125:123]);
     chosen = -1;
     chosen_epoch = 0;
     older = 1'b0;
     for (int c = 0; c < candidates; c++) begin
       logic [19:0] candidate;
-      candidate = entry[59 - 20 * c -: 20];
+      candidate = entry[119 - 20 * c -: 20];
       if (block_words[int'(candidate[19:8]) * 128 + tone] == result_data) begin
-        if (int'(candidate[7:0]) < tone_epoch[tone])
+        if (candidate[7:0] == ANY_EPOCH) begin
+          if (chosen < 0) begin
+            chosen = c;
+            chosen_epoch = tone_epoch[tone];
+          end
+        end else if (int'(candidate[7:0]) < tone_epoch[tone])
           older = 1'b1;
         else if (chosen < 0) begin
           chosen = c;
@@ -296,7 +302,7 @@ module bullace_mrx_tb;
       end
     end
     if (chosen < 0) begin
-      expected = block_words[int'(entry[59:48]) * 128 + tone];
+      expected = block_words[int'(entry[119:108]) * 128 + tone];
       if (older)
         fail($sformatf("symbol %0d tone %0d went back to older factors", current_symbol,
                        tone));
@@ -922,7 +928,7 @@ module bullace_mrx_tb;
       end
     end
     for (int s = next_symbol; s < segment_count; s++)
-      if (int'(outcome(s)[95:64]) <= segment_samples)
+      if (int'(outcome(s)[159:128]) <= segment_samples)
         skip_symbol(s);
     next_symbol = segment_count;
     if (tone != 0)

@@ -7,6 +7,7 @@ module detect_partition_tb;
   localparam int BLOCK_WORDS = 32 * 256;
   localparam int STEP_COUNT = 512;
   localparam int OUTCOME_COUNT = 512;
+  localparam logic [7:0] ANY_EPOCH = 8'hff;
   localparam int ERROR_LIMIT = 8;
   localparam int PENDING_LIMIT = 48;
   localparam int RESET_DELAY = 3;
@@ -96,7 +97,7 @@ module detect_partition_tb;
   // case files
   string test_name;
   logic [63:0] steps [0:STEP_COUNT-1];
-  logic [95:0] outcomes [0:OUTCOME_COUNT-1];
+  logic [159:0] outcomes [0:OUTCOME_COUNT-1];
   logic [31:0] beats [0:POOL_BEATS-1];
   logic [39:0] block_words [0:BLOCK_WORDS-1];
 
@@ -164,7 +165,7 @@ module detect_partition_tb;
 
   task automatic take_word();
     pending_t expected;
-    logic [95:0] entry;
+    logic [159:0] entry;
     int candidates;
     int chosen;
     int chosen_epoch;
@@ -179,15 +180,20 @@ module detect_partition_tb;
     if (result_last != (expected.index == 5'd31))
       fail($sformatf("result_last %0d on tone %0d", result_last, expected.index));
 
-    candidates = int'(entry[61:60]);
+    candidates = int'(entry[125:123]);
     chosen = -1;
     chosen_epoch = 0;
     older = 1'b0;
     for (int c = 0; c < candidates; c++) begin
       logic [19:0] candidate;
-      candidate = entry[59 - 20 * c -: 20];
+      candidate = entry[119 - 20 * c -: 20];
       if (block_words[int'(candidate[19:8]) * 32 + int'(expected.index)] == result_data) begin
-        if (int'(candidate[7:0]) < tone_epoch[expected.index])
+        if (candidate[7:0] == ANY_EPOCH) begin
+          if (chosen < 0) begin
+            chosen = c;
+            chosen_epoch = tone_epoch[expected.index];
+          end
+        end else if (int'(candidate[7:0]) < tone_epoch[expected.index])
           older = 1'b1;
         else if (chosen < 0) begin
           chosen = c;
@@ -202,7 +208,7 @@ module detect_partition_tb;
       else
         fail($sformatf("data symbol %0d tone %0d: %h, expected %h%s",
                        int'(expected.outcome) - segment_base, expected.index, result_data,
-                       block_words[int'(entry[59:48]) * 32 + int'(expected.index)],
+                       block_words[int'(entry[119:108]) * 32 + int'(expected.index)],
                        candidates > 1 ? " or a newer word" : ""));
     end else begin
       tone_epoch[expected.index] = chosen_epoch;

@@ -16,163 +16,234 @@ module factor_engine (
     output [47:0] f_wdata,
     input f_wready,
     output done,
-    output [4:0] done_tone
+    output reg [4:0] done_tone
 );
 
-    wire pending;
-    wire loaded;
-    wire [11:0] pending_sigma;
-    wire pending_parity;
-    wire [2:0] in_flight;
+    localparam [1:0] IDLE = 2'd0;
+    localparam [1:0] LOAD = 2'd1;
+    localparam [1:0] RUN = 2'd2;
 
-    wire [3:0] slot_start;
-    wire [3:0] active;
-    wire [3:0] current_valid;
-    wire [47:0] current_sigma;
-    wire [3:0] current_parity;
-    wire [7:0] row_time;
-    wire [19:0] position;
-    wire [11:0] row_entry;
-    wire [63:0] row_out;
+    reg [1:0] state;
+    reg [4:0] tone;
+    reg [11:0] sigma;
+    reg [3:0] request_count;
+    reg [2:0] granted_word;
+    reg [2:0] arriving_word;
+    reg [2:0] receive_count;
 
-    wire [3:0] result_valid;
-    wire [11:0] result_entry;
-    wire [3:0] result_word;
-    wire [47:0] result_value;
-    wire [3:0] result_parity;
+    // operation counters: column j, operation (phases 0 to 3, givens 4 to 7)
+    // and element, the vector first
+    reg [1:0] column;
+    reg [2:0] operation;
+    reg [3:0] element;
 
-    // the columns run while a tone is inside; when the last one has left they
-    // return to their starting phase, so the next tone enters at once
-    wire advance = (|active) | loaded;
-    wire take = advance & slot_start[0] & loaded;
+    wire output_empty;
+    wire output_busy;
 
-    // a new start is taken once the last one has entered the first column, so
-    // several tones are in flight: reads belong to the newest tone, factor
-    // writes and done to the oldest, in start order
-    assign ready = ~pending & (in_flight != 3'd4);
-    assign busy = (in_flight != 3'd0) | done | (|active);
+    assign ready = state == IDLE;
 
-    wire [15:0] first_real;
-    wire [15:0] first_imaginary;
+    // channel load
+    assign h_req = (state == LOAD) & ~request_count[3];
+    assign h_word = request_count[2:0];
 
-    factor_input input_buffer (
-        .clk(clk),
-        .rst_n(rst_n),
-        .start(start),
-        .start_sigma(start_sigma),
-        .pending(pending),
-        .loaded(loaded),
-        .pending_sigma(pending_sigma),
-        .pending_parity(pending_parity),
-        .take(take),
-        .first_row_time(row_time[1:0]),
-        .first_position(position[4:0]),
-        .advance(advance),
-        .h_req(h_req),
-        .h_word(h_word),
-        .h_grant(h_grant),
-        .h_rvalid(h_rvalid),
-        .h_rdata(h_rdata),
-        .read_row(row_time[1:0]),
-        .read_entry(row_entry[2:0]),
-        .read_real(first_real),
-        .read_imaginary(first_imaginary)
-    );
+    wire load_last = h_rvalid & (receive_count == 3'd7);
 
-    // a later column takes a row from the givens outputs of the column before:
-    // the real part one cycle old, the imaginary part as it leaves. The second
-    // column starts one cycle later, because the first column's entry 7 leaves
-    // out of step, so it takes the other entries one cycle older.
-    reg [47:0] row_previous;
-    reg [15:0] row_older;
+    // the row that finishes a column waits for room for its three factor words
+    wire last_element = operation[2] ? (element == 4'd14 - {1'b0, column, 1'b0})
+                                     : (element == 4'd7 - {2'd0, column});
+    wire hold = (operation == 3'd7) & (element == 4'd0) & ~output_empty;
+    wire issue = (state == RUN) & ~hold;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            row_previous <= 48'd0;
-            row_older <= 16'd0;
+            state <= IDLE;
+            tone <= 5'd0;
+            sigma <= 12'd0;
+            request_count <= 4'd0;
+            receive_count <= 3'd0;
+            column <= 2'd0;
+            operation <= 3'd0;
+            element <= 4'd0;
+            done_tone <= 5'd0;
         end else begin
-            row_previous <= row_out[47:0];
-            row_older <= row_previous[15:0];
+            case (state)
+                IDLE: begin
+                    if (start) begin
+                        state <= LOAD;
+                        tone <= start_tone;
+                        sigma <= start_sigma;
+                        request_count <= 4'd0;
+                        receive_count <= 3'd0;
+                    end
+                end
+                LOAD: begin
+                    if (h_req && h_grant)
+                        request_count <= request_count + 4'd1;
+                    if (h_rvalid)
+                        receive_count <= receive_count + 3'd1;
+                    if (load_last) begin
+                        state <= RUN;
+                        column <= 2'd0;
+                        operation <= 3'd0;
+                        element <= 4'd0;
+                    end
+                end
+                default: begin
+                    if (issue) begin
+                        if (!last_element) begin
+                            element <= element + 4'd1;
+                        end else begin
+                            element <= 4'd0;
+                            operation <= operation + 3'd1;
+                            if (operation == 3'd7) begin
+                                column <= column + 2'd1;
+                                if (column == 2'd3) begin
+                                    state <= IDLE;
+                                    done_tone <= tone;
+                                end
+                            end
+                        end
+                    end
+                end
+            endcase
         end
     end
 
-    wire last_entry = row_entry[5:3] == 3'd6;
-
-    genvar column;
-    generate
-        for (column = 0; column < 4; column = column + 1) begin : columns
-            wire enter_valid;
-            wire [11:0] enter_sigma;
-            wire enter_parity;
-            wire [15:0] row_real;
-            wire [15:0] row_imaginary;
-
-            if (column == 0) begin : first
-                assign enter_valid = loaded;
-                assign enter_sigma = pending_sigma;
-                assign enter_parity = pending_parity;
-                assign row_real = first_real;
-                assign row_imaginary = first_imaginary;
-            end else if (column == 1) begin : second
-                assign enter_valid = current_valid[0];
-                assign enter_sigma = current_sigma[11:0];
-                assign enter_parity = current_parity[0];
-                assign row_real = last_entry ? row_previous[15:0] : row_older;
-                assign row_imaginary = last_entry ? row_out[15:0] : row_previous[15:0];
-            end else begin : later
-                assign enter_valid = current_valid[column - 1];
-                assign enter_sigma = current_sigma[12*(column - 1) +: 12];
-                assign enter_parity = current_parity[column - 1];
-                assign row_real = row_previous[16*(column - 1) +: 16];
-                assign row_imaginary = row_out[16*(column - 1) +: 16];
-            end
-
-            factor_column #(
-                .COLUMN(column)
-            ) stage (
-                .clk(clk),
-                .rst_n(rst_n),
-                .advance(advance),
-                .slot_start(slot_start[column]),
-                .row_time(row_time[2*column +: 2]),
-                .position(position[5*column +: 5]),
-                .enter_valid(enter_valid),
-                .enter_sigma(enter_sigma),
-                .enter_parity(enter_parity),
-                .current_valid(current_valid[column]),
-                .current_sigma(current_sigma[12*column +: 12]),
-                .current_parity(current_parity[column]),
-                .active(active[column]),
-                .row_entry(row_entry[3*column +: 3]),
-                .row_real(row_real),
-                .row_imaginary(row_imaginary),
-                .row_out(row_out[16*column +: 16]),
-                .result_valid(result_valid[column]),
-                .result_entry(result_entry[3*column +: 3]),
-                .result_word(result_word[column]),
-                .result_value(result_value[12*column +: 12]),
-                .result_parity(result_parity[column])
-            );
+    // read data returns two cycles after the grant
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            granted_word <= 3'd0;
+            arriving_word <= 3'd0;
+        end else begin
+            granted_word <= h_word;
+            arriving_word <= granted_word;
         end
-    endgenerate
+    end
 
-    factor_output output_buffer (
+    // operands of the element issued now. A phase step takes the real and
+    // imaginary parts of one entry of row p = j + k; a givens step pairs the
+    // pivot row j with row q = j + k + 1, one part at a time, and its last
+    // operation meets the constant row 4 + j, which it leaves in row j.
+    wire issue_phase = ~operation[2];
+    wire [1:0] issue_row = column + operation[1:0];
+    wire [1:0] issue_other = column + operation[1:0] + 2'd1;
+    wire [3:0] issue_half = (element + 4'd1) >> 1;
+    wire [2:0] issue_column = issue_phase ? {1'b0, column} + element[2:0] : {1'b0, column} + issue_half[2:0];
+    wire issue_part = ~issue_phase & (element != 4'd0) & ~element[0];
+    wire issue_sigma_row = ~issue_phase & (operation[1:0] == 2'd3);
+
+    wire [5:0] u_address = issue_phase ? {issue_row, issue_column, 1'b0} : {column, issue_column, issue_part};
+    wire [5:0] v_address = issue_phase ? {issue_row, issue_column, 1'b1} : {issue_other, issue_column, issue_part};
+
+    wire [15:0] u_value;
+    wire [15:0] v_value;
+    wire [15:0] sigma_value = (element == 4'd0) ? {3'd0, sigma, 1'b0} : 16'd0;
+
+    wire [15:0] cordic_u = issue ? u_value : 16'd0;
+    wire [15:0] cordic_v = issue ? (issue_sigma_row ? sigma_value : v_value) : 16'd0;
+    wire cordic_vector = issue & (element == 4'd0);
+    wire cordic_phase = issue & issue_phase;
+
+    // element tags, as long as the cordic
+    reg [7:0] tag_valid;
+    reg [1:0] tag_column [0:7];
+    reg [2:0] tag_operation [0:7];
+    reg [3:0] tag_element [0:7];
+    integer stage;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            tag_valid <= 8'd0;
+            for (stage = 0; stage < 8; stage = stage + 1) begin
+                tag_column[stage] <= 2'd0;
+                tag_operation[stage] <= 3'd0;
+                tag_element[stage] <= 4'd0;
+            end
+        end else begin
+            tag_valid <= {tag_valid[6:0], issue};
+            tag_column[0] <= column;
+            tag_operation[0] <= operation;
+            tag_element[0] <= element;
+            for (stage = 1; stage < 8; stage = stage + 1) begin
+                tag_column[stage] <= tag_column[stage - 1];
+                tag_operation[stage] <= tag_operation[stage - 1];
+                tag_element[stage] <= tag_element[stage - 1];
+            end
+        end
+    end
+
+    wire [15:0] out_u;
+    wire [15:0] out_v;
+
+    factor_cordic cordic (
         .clk(clk),
         .rst_n(rst_n),
-        .start(start),
-        .start_tone(start_tone),
-        .in_flight(in_flight),
-        .result_valid(result_valid),
-        .result_entry(result_entry),
-        .result_word(result_word),
-        .result_value(result_value),
-        .result_parity(result_parity),
+        .in_vector(cordic_vector),
+        .in_phase(cordic_phase),
+        .in_late(1'b0),
+        .in_u(cordic_u),
+        .in_v(cordic_v),
+        .out_u(out_u),
+        .out_v(out_v)
+    );
+
+    // results of the element leaving the cordic now go back where they came
+    // from. Rows 4 to 7 are not needed after the last column, so its givens
+    // steps write only the pivot row.
+    wire [1:0] retire_column = tag_column[7];
+    wire [2:0] retire_operation = tag_operation[7];
+    wire [3:0] retire_element = tag_element[7];
+    wire retire_phase = ~retire_operation[2];
+    wire [1:0] retire_row = retire_column + retire_operation[1:0];
+    wire [1:0] retire_other = retire_column + retire_operation[1:0] + 2'd1;
+    wire [3:0] retire_half = (retire_element + 4'd1) >> 1;
+    wire [2:0] retire_entry = retire_phase ? {1'b0, retire_column} + retire_element[2:0]
+                                           : {1'b0, retire_column} + retire_half[2:0];
+    wire retire_part = ~retire_phase & (retire_element != 4'd0) & ~retire_element[0];
+    wire retire_sigma_row = ~retire_phase & (retire_operation[1:0] == 2'd3);
+
+    wire u_write = tag_valid[7] & ~retire_sigma_row;
+    wire v_write = tag_valid[7] & (retire_phase | (retire_column != 2'd3));
+    wire [5:0] u_write_address = retire_phase ? {retire_row, retire_entry, 1'b0} : {retire_column, retire_entry, retire_part};
+    wire [5:0] v_write_address = retire_phase ? {retire_row, retire_entry, 1'b1}
+                                              : (retire_sigma_row ? {retire_column, retire_entry, retire_part}
+                                                                  : {retire_other, retire_entry, retire_part});
+
+    factor_matrix matrix (
+        .clk(clk),
+        .rst_n(rst_n),
+        .u_address(u_address),
+        .u_value(u_value),
+        .v_address(v_address),
+        .v_value(v_value),
+        .u_write(u_write),
+        .u_write_address(u_write_address),
+        .u_write_value(out_u),
+        .v_write(v_write),
+        .v_write_address(v_write_address),
+        .v_write_value(out_v),
+        .identity(ready & start),
+        .load(h_rvalid),
+        .load_word(arriving_word),
+        .load_data(h_rdata)
+    );
+
+    factor_output output_words (
+        .clk(clk),
+        .rst_n(rst_n),
+        .strobe(tag_valid[7] & retire_sigma_row),
+        .row(retire_column),
+        .element(retire_element),
+        .value(out_u),
+        .empty(output_empty),
+        .busy(output_busy),
         .f_wvalid(f_wvalid),
         .f_word(f_word),
         .f_wdata(f_wdata),
         .f_wready(f_wready),
-        .done(done),
-        .done_tone(done_tone)
+        .done(done)
     );
+
+    assign busy = (state != IDLE) | (|tag_valid) | output_busy;
 
 endmodule

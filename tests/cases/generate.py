@@ -31,9 +31,11 @@ CONFIG = {"enable": model.DEFAULT_CONFIG["enable"], "sigma": model.DEFAULT_CONFI
           "gain": model.DEFAULT_CONFIG["gain"], "level": model.DEFAULT_CONFIG["level"]}
 OTHER_CONFIG = {"enable": 1, "sigma": 12, "gain": 200, "level": 28}
 
-# a tone is refreshed at least every second pilot symbol, so its factors may be as old as
-# the state two pilot symbols back
-STALE_PILOTS = 2
+# a refresh of all 32 tones takes about 10,000 cycles, over four pilot spacings, so a tone's
+# factors may be as old as the state six pilot symbols back
+STALE_PILOTS = 6
+CANDIDATES = 6
+ANY_EPOCH = 0xFF
 
 # top program operations
 OP_END = 0x00
@@ -176,10 +178,11 @@ class Blocks:
 class Detection:
     """Channel columns and factors of a set of tones, and their history by pilot symbol.
 
-    A data symbol may use, tone by tone, the factors that any refresh since the state two
-    pilot symbols back has produced, but none from before a restart. The candidates carry
-    the pilot index of their state as an epoch, which lets the testbench check that no tone
-    goes back to older factors.
+    A data symbol may use, tone by tone, the factors that any refresh since the state
+    STALE_PILOTS pilot symbols back has produced, but none from before a restart. Each
+    candidate carries the last pilot index of the states that give its words as an epoch,
+    which lets the testbench check that no tone goes back to older factors. Words of zeros
+    with detection disabled tell nothing of the factors and carry ANY_EPOCH.
     """
 
     def __init__(self, tones):
@@ -221,18 +224,23 @@ class Detection:
         for epoch in range(first, self.pilot_index + 1):
             words = [self.words(self.history[epoch], tone, ys[tone])
                      for tone in range(self.tones)]
-            if not result or result[-1][0] != words:
+            if result and result[-1][0] == words:
+                result[-1] = (words, epoch)
+            else:
                 result.append((words, epoch))
+        if not self.enable:
+            return [(result[-1][0], ANY_EPOCH)]
         return result
 
 
 def outcome_entry(kind, candidates, blocks, complete_count):
-    """96-bit outcome: complete sample or tone count, kind, candidate count, candidates."""
-    word = (complete_count << 64) | (kind << 62) | (len(candidates) << 60)
+    """160-bit outcome: complete sample or tone count, kind, candidate count, candidates."""
+    assert len(candidates) <= CANDIDATES, ("too many candidate words", len(candidates))
+    word = (complete_count << 128) | (kind << 126) | (len(candidates) << 123)
     for slot, (words, epoch) in enumerate(candidates):
         block = blocks.add(words)
         assert block < 4096 and 0 <= epoch < 256
-        word |= ((block << 8) | epoch) << (40 - 20 * slot)
+        word |= ((block << 8) | epoch) << (100 - 20 * slot)
     return word
 
 
@@ -1080,7 +1088,7 @@ def main():
         case = make(pool, top_blocks)
         outcome = case.finish()
         write_hex(os.path.join(top, case.name + ".steps"), case.steps, 16)
-        write_hex(os.path.join(top, case.name + ".outcome"), outcome, 24)
+        write_hex(os.path.join(top, case.name + ".outcome"), outcome, 40)
     write_hex(os.path.join(top, "samples.hex"),
               [model.pack_sample_data(sample) for symbol in pool.symbols
                for sample in symbol["samples"]], 12)
@@ -1090,7 +1098,7 @@ def main():
         case = make(pool, partition_blocks)
         outcome = case.finish()
         write_hex(os.path.join(partition, case.name + ".steps"), case.steps, 16)
-        write_hex(os.path.join(partition, case.name + ".outcome"), outcome, 24)
+        write_hex(os.path.join(partition, case.name + ".outcome"), outcome, 40)
     beats = []
     for symbol in pool.symbols:
         tones = pool.tones(symbol["name"])

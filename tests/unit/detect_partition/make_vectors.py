@@ -17,6 +17,9 @@ import bullace_model as model  # noqa: E402
 
 PARTITION = 0
 
+# a refresh of all 32 tones at one pipe, with margin
+REFRESH_CYCLES = 10500
+
 
 class Writer:
     def __init__(self, folder, seed):
@@ -130,7 +133,7 @@ def build(folder, seed):
     # a pilot sequence from a restart, then data at full speed with ready high
     for rotation in range(4):
         pilot_symbol(writer, first, rotation, restart=(rotation == 0))
-    writer.settle(2400)
+    writer.settle(REFRESH_CYCLES)
     writer.command("L", 1)
     data_symbol(writer, first)
     data_symbol(writer, first)
@@ -186,7 +189,7 @@ def build(folder, seed):
     writer.set_config(sigma=9, level=30)
     pilot_symbol(writer, second, 0)
     data_symbol(writer, second)
-    writer.settle(2400)
+    writer.settle(REFRESH_CYCLES)
     data_symbol(writer, second)
 
     # a restart while refreshes are still queued: none of them may validate
@@ -194,21 +197,21 @@ def build(folder, seed):
     pilot_symbol(writer, first, 1)
     pilot_symbol(writer, second, 0, restart=True)
     data_symbol(writer, second)
-    writer.settle(2400)
+    writer.settle(REFRESH_CYCLES)
     data_symbol(writer, second)
     for rotation in (1, 2, 3):
         pilot_symbol(writer, second, rotation)
-    writer.settle(2400)
+    writer.settle(REFRESH_CYCLES)
     data_symbol(writer, second)
 
     # detection disabled by the pilot symbol before
     writer.set_config(enable=0)
     pilot_symbol(writer, second, 0)
-    writer.settle(2400)
+    writer.settle(REFRESH_CYCLES)
     data_symbol(writer, second)
     writer.set_config(enable=1)
     pilot_symbol(writer, second, 1)
-    writer.settle(2400)
+    writer.settle(REFRESH_CYCLES)
     data_symbol(writer, second)
 
     # a reset in mid-traffic, then a new channel from a restart
@@ -220,7 +223,7 @@ def build(folder, seed):
     data_symbol(writer, first)
     for rotation in range(4):
         pilot_symbol(writer, first, rotation, restart=(rotation == 0))
-    writer.settle(2400)
+    writer.settle(REFRESH_CYCLES)
     data_symbol(writer, first)
 
     writer.close()
