@@ -7,6 +7,11 @@ read_constraints cts
 clock_tree_synthesis -root_buf [lindex [cell_list clock_tree] 0] -buf_list [cell_list clock_tree] \
     -sink_clustering_size 8 -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
+
+# port budgets count from the tree's mean arrival once it exists, so the constraints are read again
+set ::clock_tree_built 1
+read_constraints cts
+set_propagated_clock [all_clocks]
 report_clock_skew > $build_dir/cts/skew.rpt
 report_clock_latency > $build_dir/cts/latency.rpt
 
