@@ -128,7 +128,9 @@ R14 from the first placement of the full partition.
        flip-flop of 63.5 um2. The partition at one pipe holds 7,399 registers (470,000 um2) and
        needs 804,158 um2 with padding in 761,307 um2 of rows, against the 62% target.
      - high
-     - None yet. The factor engine holds 4,488 of the registers in four column pipelines, and
-       the target needs it at about a third of its area, which is a change of the engine's
-       architecture. The item stays open.
-     - Partition placement (GPL-0301); run record Partition area.
+     - The factor engine's four column pipelines (4,488 registers) were replaced by one CORDIC
+       pipeline on a four-row working matrix (about 1,730 registers). The partition then
+       places at 74.0% utilization, still over the 62% target, and a tone is factored in 308
+       cycles instead of the plan's 64, so a refresh of 32 tones takes about 9,900 cycles.
+       Both figures stay open.
+     - Partition placement and floorplan check; run records Partition area and Factor engine.

@@ -174,7 +174,7 @@ A partition holds ``tone_input``, ``channel_estimate``, ``factor_store``, ``resu
 and ``PIPES`` copies of ``pipe``, each with a ``factor_engine`` and a ``detect_engine`` that
 run at the same time on different tones. ``PIPES`` is a parameter of ``detect_partition`` (1
 to 3, set in that module). With ``PIPES`` pipes a partition takes a data tone every
-``16 / PIPES`` cycles and factors a tone every ``84 / PIPES`` cycles.
+``16 / PIPES`` cycles, and each pipe factors a tone in 308 cycles.
 
 Channel estimate
 ~~~~~~~~~~~~~~~~
@@ -333,13 +333,29 @@ Latency and rates
    * - Total (bound 40)
      - 35
 
-A pipe detects a tone every 16 cycles. Its factor engine overlaps up to four tones and
-completes one every 84 cycles, against the 64 cycles that the plan assumed. A factor engine of
-four CORDIC pipelines is about 20,800 cells, so ``PIPES`` is 1, and a partition takes a tone
-every 16 cycles and dispatch of a symbol takes about 512 cycles. A refresh of 32 tones then
-takes 2,688 cycles, longer than the four-symbol pilot spacing of 2,304 cycles, so refreshes of
-one tone merge as described above, and each tone is refreshed at least every second pilot
-symbol. Detection never waits for a refresh.
+A pipe detects a tone every 16 cycles. Its factor engine has one CORDIC pipeline of eight
+stages and works on one tone at a time, in 308 cycles, so ``PIPES`` is 1, a partition takes a
+tone every 16 cycles and dispatch of a symbol takes about 512 cycles. A refresh of 32 tones
+takes about 9,900 cycles, over four pilot spacings of 2,304 cycles, so refreshes of one tone
+merge as described above, and a tone's factors may come from a channel state up to six pilot
+symbols old. Detection never waits for a refresh. The plan's rate of 64 cycles a tone needs
+four CORDIC pipelines, whose registers alone exceed the partition's area budget.
+
+Factor engine
+~~~~~~~~~~~~~
+
+The engine loads the eight channel words of a tone into a matrix of four working rows of eight
+complex entries, with the identity in columns 4 to 7, and runs the 32 operations of the QR
+factoring on it, one element a cycle: the vector pair first, then the rotated pairs in column
+order, the real part of a givens pair before the imaginary part. A result goes back to where
+its operands came from, eight cycles after issue. In column ``j`` the four phase steps come
+first (pivot row ``j``, then rows ``j + 1`` to 3 and the earlier sigma rows), since each
+touches one row only, and then the four givens steps in the specified order. Row ``4 + j`` is
+created by the last givens step of column ``j`` in the working row of row ``j``, whose final
+values leave as factor words at the same time. An operation is 8 - ``j`` elements for a
+phase step and 15 - 2 ``j`` for a givens step, at least the eight-cycle loop, so the engine
+never waits for a result. It only waits before the last givens step of a column until its
+queue of three factor words is empty, since that step gives the three words of one row.
 
 Back-pressure
 ~~~~~~~~~~~~~
