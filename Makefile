@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place abstract picture check cts groute tech clean FORCE
+.PHONY: all synth floorplan place abstract views picture check cts groute route final tech clean FORCE
 all: place
 
 KIT := $(PDK_ROOT)/ihp-sg13g2
@@ -22,10 +22,20 @@ RTL_detect_partition := $(RTL_COMMON) $(RTL_PARTITION)
 RTL_bullace_mrx := $(RTL_COMMON) $(RTL_TOP) $(RTL_PARTITION)
 BLACKBOXES_bullace_mrx := detect_partition
 
-# the hardened partition, as the top sees it
+# the hardened partition, as the top sees it: views of an early stage (floorplan or place), or of
+# the routed partition with its GDS
+ABSTRACT_STAGE ?= place
+ifeq ($(ABSTRACT_STAGE),route)
+PARTITION_VIEWS := $(BUILD)/detect_partition/views/detect_partition.lef $(BUILD)/detect_partition/views/detect_partition_slow.lib
+BLOCK_GDS_bullace_mrx := $(BUILD)/detect_partition/final/final.gds
+else
 PARTITION_VIEWS := $(BUILD)/detect_partition/abstract/detect_partition.lef $(BUILD)/detect_partition/abstract/detect_partition_slow.lib
+endif
 BLOCK_LEF_bullace_mrx := $(word 1,$(PARTITION_VIEWS))
 BLOCK_LIB_bullace_mrx := $(word 2,$(PARTITION_VIEWS))
+PYTHON_EXE ?= python3
+MACRO_LEFS_detect_partition := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
+MACRO_LEFS_bullace_mrx := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(BLOCK_LEF_bullace_mrx)
 
 # Stages rerun when the content of their inputs changes, not their dates: each stage has a list of input
 # hashes that is rewritten only when it differs, and the stage depends on that list. The new list has a
@@ -72,6 +82,19 @@ $(call inputs,$(B)/groute/inputs.sha,$(B)/cts/cts.odb $(FLOW_COMMON) flow/common
 $(B)/groute/groute.odb: $(B)/groute/inputs.sha
 	$$(call layout,$(1),flow/common/groute.tcl,$(B)/groute/groute.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
 
+$(call inputs,$(B)/route/inputs.sha,$(B)/groute/groute.odb $(FLOW_COMMON) flow/common/route.tcl $(CELLS) flow/cells/filler.txt $(LEVEL_FILES) $(BLOCK_LEF_$(1)) $(BLOCK_LIB_$(1)),$(LAYOUT_VERSION) $(THREADS_LAYOUT))
+$(B)/route/route.odb: $(B)/route/inputs.sha
+	$$(call layout,$(1),flow/common/route.tcl,$(B)/route/route.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
+
+# the routed database as sign-off reads it, and its GDS with the cells' and blocks' layouts
+$(B)/final/final.gds: $(B)/route/route.odb flow/common/gds.py $(BLOCK_GDS_$(1))
+	@mkdir -p $(B)/final
+	cp $(B)/route/route.def $(B)/final/final.def
+	cp $(B)/route/$(1).v $(B)/final/final.v
+	cp $(B)/route/$(1).spef $(B)/final/final.spef
+	$(PYTHON_EXE) flow/common/gds.py $(KIT) $(TECH)/sg13g2_tech.lef $(B)/final/final.def $$@ $(MACRO_LEFS_$(1)) $(BLOCK_GDS_$(1)) \
+	    > $(B)/final/gds.log 2>&1 || { cat $(B)/final/gds.log; exit 1; }
+
 $(B)/place/place.png: $(B)/place/place.odb flow/common/picture.tcl
 	LEVEL=$(1) DEF=$(B)/place/place.def IMAGE=$$@ TECH_DIR=$(TECH) PDK_ROOT=$(PDK_ROOT) BLOCK_LEF="$(BLOCK_LEF_$(1))" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(B)/place/picture.log 2>&1
@@ -87,18 +110,28 @@ picture-$(1): $(B)/place/place.png
 check-$(1): $(B)/place/check.rpt
 cts-$(1): $(B)/cts/cts.odb
 groute-$(1): $(B)/groute/groute.odb
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) cts-$(1) groute-$(1)
+route-$(1): $(B)/route/route.odb
+final-$(1): $(B)/final/final.gds
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1)
 endef
 
 $(eval $(call level_rules,detect_partition))
 $(eval $(call level_rules,bullace_mrx))
 
-# partition views for the top, from the partition's latest stage (floorplan or place for now)
-ABSTRACT_STAGE ?= place
+# partition views for the top from an early stage
 $(eval $(call inputs,$(BUILD)/detect_partition/abstract/inputs.sha,$(BUILD)/detect_partition/$(ABSTRACT_STAGE)/$(ABSTRACT_STAGE).odb flow/common/abstract.tcl flow/detect_partition/setup.tcl constraints/detect_partition/func.sdc,$(LAYOUT_VERSION) $(ABSTRACT_STAGE)))
 $(PARTITION_VIEWS) &: $(BUILD)/detect_partition/abstract/inputs.sha
 	ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(call layout,detect_partition,flow/common/abstract.tcl,$(BUILD)/detect_partition/abstract/abstract.log,,,)
 abstract: $(PARTITION_VIEWS)
+
+# views of the routed partition, each corner in a session of its own
+VIEWS := $(BUILD)/detect_partition/views
+$(eval $(call inputs,$(VIEWS)/inputs.sha,$(BUILD)/detect_partition/route/route.odb $(FLOW_COMMON) flow/common/views.tcl flow/detect_partition/setup.tcl constraints/detect_partition/func.sdc,$(LAYOUT_VERSION)))
+$(VIEWS)/detect_partition.lef $(VIEWS)/detect_partition_slow.lib &: $(VIEWS)/inputs.sha
+	CORNER=slow $(call layout,detect_partition,flow/common/views.tcl,$(VIEWS)/slow.log,,,)
+$(VIEWS)/detect_partition_%.lib: $(VIEWS)/inputs.sha
+	CORNER=$* $(call layout,detect_partition,flow/common/views.tcl,$(VIEWS)/$*.log,,,)
+views: $(VIEWS)/detect_partition.lef $(VIEWS)/detect_partition_slow.lib $(VIEWS)/detect_partition_typ.lib $(VIEWS)/detect_partition_fast.lib
 
 synth: synth-$(LEVEL)
 floorplan: floorplan-$(LEVEL)
@@ -107,6 +140,8 @@ picture: picture-$(LEVEL)
 check: check-$(LEVEL)
 cts: cts-$(LEVEL)
 groute: groute-$(LEVEL)
+route: route-$(LEVEL)
+final: final-$(LEVEL)
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/detect_partition $(BUILD)/bullace_mrx

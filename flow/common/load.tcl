@@ -9,13 +9,17 @@ set stdcell_dir $kit/libs.ref/sg13g2_stdcell
 set sram_dir $kit/libs.ref/sg13g2_sram
 set_thread_count $::env(THREADS)
 
-# views, slow corner
+# views of one corner, the slow one unless CORNER names another
+set corner slow
+if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} { set corner $::env(CORNER) }
+set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
+set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_lef $tech_dir/sg13g2_tech.lef
 read_lef $stdcell_dir/lef/sg13g2_stdcell.lef
 foreach master $macro_masters { read_lef $sram_dir/lef/$master.lef }
 foreach lef $::env(BLOCK_LEF) { read_lef $lef }
-read_liberty $stdcell_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-foreach master $macro_masters { read_liberty $sram_dir/lib/${master}_slow_1p08V_125C.lib }
+read_liberty $stdcell_dir/lib/sg13g2_stdcell_$cell_corner.lib
+foreach master $macro_masters { read_liberty $sram_dir/lib/${master}_$sram_corner.lib }
 foreach lib $::env(BLOCK_LIB) { read_liberty $lib }
 
 proc cell_list {name {where {}}} {
