@@ -53,13 +53,14 @@ endef
 $(eval $(call inputs,$(TECH)/inputs.sha,flow/tech/make_tech.tcl $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules,))
 $(TECH)/layer_rc.tcl: $(TECH)/inputs.sha
 	tclsh flow/tech/make_tech.tcl $(KIT) $(TECH) 1.12
+$(TECH)/sg13g2_tech.lef: $(TECH)/layer_rc.tcl ;
 tech: $(TECH)/layer_rc.tcl
 
 # $(call level_rules,LEVEL)
 define level_rules
 $(eval B := $(BUILD)/$(1))
 $(eval CELLS := flow/cells/dont_use.txt flow/cells/clock_tree.txt flow/cells/hold_fix.txt)
-$(eval LEVEL_FILES := flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(TECH)/layer_rc.tcl)
+$(eval LEVEL_FILES := flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(TECH)/layer_rc.tcl $(TECH)/sg13g2_tech.lef)
 
 $(call inputs,$(B)/synth/inputs.sha,$(RTL_$(1)) tools/synth.tcl $(CELLS) $(LEVEL_FILES),$(SYNTHESIS_VERSION) $(BLACKBOXES_$(1)))
 $(B)/synth/netlist.v: $(B)/synth/inputs.sha

@@ -1,3 +1,5 @@
+# hold is repaired at the corners that the level names
+set repair_corners 1
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $build_dir/place/place.odb

@@ -12,15 +12,23 @@ set_thread_count $::env(THREADS)
 # views of one corner, the slow one unless CORNER names another
 set corner slow
 if {[info exists ::env(CORNER)] && $::env(CORNER) ne ""} { set corner $::env(CORNER) }
-set cell_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
-set sram_corner [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 read_lef $tech_dir/sg13g2_tech.lef
 read_lef $stdcell_dir/lef/sg13g2_stdcell.lef
 foreach master $macro_masters { read_lef $sram_dir/lef/$master.lef }
 foreach lef $::env(BLOCK_LEF) { read_lef $lef }
-read_liberty $stdcell_dir/lib/sg13g2_stdcell_$cell_corner.lib
-foreach master $macro_masters { read_liberty $sram_dir/lib/${master}_$sram_corner.lib }
-foreach lib $::env(BLOCK_LIB) { read_liberty $lib }
+
+# a stage that repairs at several corners names them in corners before it sources this file;
+# a block's view of another corner has that corner's name in place of slow
+if {[info exists repair_corners]} { set corners $hold_corners } else { set corners [list $corner] }
+if {[llength $corners] > 1} { define_corners {*}$corners }
+foreach each $corners {
+    set which [expr {[llength $corners] > 1 ? [list -corner $each] : {}}]
+    set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $each]
+    set memories [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $each]
+    read_liberty {*}$which $stdcell_dir/lib/sg13g2_stdcell_$cells.lib
+    foreach master $macro_masters { read_liberty {*}$which $sram_dir/lib/${master}_$memories.lib }
+    foreach lib $::env(BLOCK_LIB) { read_liberty {*}$which [string map [list _slow.lib _$each.lib] $lib] }
+}
 
 proc cell_list {name {where {}}} {
     set channel [open $::flow_dir/cells/$name.txt]

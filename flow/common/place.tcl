@@ -11,6 +11,8 @@ save_stage global_place
 
 # repair at the slow corner
 estimate_parasitics -placement
+# a buffer at every port, so that the boundary sees one cell whatever the logic behind it
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement

@@ -34,6 +34,8 @@ set placement_density 0.70
 set place_setup_margin 0.20
 set cts_setup_margin 0.15
 set cts_hold_margin 0.10
+# corners of the hold repair after the tree; hold into the SRAMs binds at the fast corner
+set hold_corners {slow fast}
 set cts_max_skew 0.5
 set groute_setup_margin 0.10
 

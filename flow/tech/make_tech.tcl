@@ -21,7 +21,9 @@ proc write_text {path text} {
 }
 
 # technology lef
-set lef [read_text $tech_lef]
+# The top via rules take the names under which sign-off's own technology file knows them, because a
+# routed DEF names the rule of each generated via and would not read there otherwise.
+set lef [string map {viaTop1Array viagen56 viaTop2Array viagen67} [read_text $tech_lef]]
 write_text $output/sg13g2_tech.lef $lef
 
 # layers, read line by line
