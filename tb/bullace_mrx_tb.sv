@@ -24,6 +24,7 @@ module bullace_mrx_tb;
   localparam logic [7:0] OP_WAIT_AXI = 8'h0C;
   localparam logic [7:0] OP_LIMIT = 8'h0D;
   localparam logic [7:0] OP_SEGMENT = 8'h0E;
+  localparam logic [7:0] OP_TEST_RESET = 8'h0F;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -869,6 +870,10 @@ module bullace_mrx_tb;
     core_checks = 1'b1;
     repeat (13)
       @(negedge clk);
+    leave_reset();
+  endtask
+
+  task automatic leave_reset();
     rst_n = 1'b1;
     wait_core_reset_end();
     repeat (2)
@@ -880,6 +885,40 @@ module bullace_mrx_tb;
     @(negedge clk);
     axi_aresetn = 1'b1;
     wait_axi_reset_end();
+  endtask
+
+  // Test mode is entered in mid-traffic and left with both resets already low at the
+  // pins, as after a scan test. It is done twice, a cycle apart, so that the reset
+  // meets the divider in each of its phases.
+  task automatic test_mode_reset(input int cycles);
+    wait_axi();
+    for (int phase = 0; phase < 2; phase++) begin
+      core_checks = 1'b0;
+      axi_checks = 1'b0;
+      quiet_samples();
+      test_mode = 1'b1;
+      for (int n = 0; n < 6 + phase; n++) begin
+        @(posedge clk);
+        #(agent_delay_ns);
+        if (!axi_aclk)
+          fail("axi_aclk low while clk is high in test mode");
+        @(negedge clk);
+        #(agent_delay_ns);
+        if (axi_aclk)
+          fail("axi_aclk high while clk is low in test mode");
+      end
+      @(negedge clk);
+      rst_n = 1'b0;
+      axi_aresetn = 1'b0;
+      end_segment();
+      repeat (2)
+        @(negedge clk);
+      test_mode = 1'b0;
+      core_checks = 1'b1;
+      repeat (cycles)
+        @(negedge clk);
+      leave_reset();
+    end
   endtask
 
   // sample stream
@@ -1088,6 +1127,7 @@ module bullace_mrx_tb;
           axi_reset(int'(b));
         join_none
         OP_CORE_RESET: core_reset(int'(b), a[0], a[1]);
+        OP_TEST_RESET: test_mode_reset(int'(b));
         OP_READY: begin
           if (int'(a) == READY_LOW) begin
             ready_low_left = int'(b);

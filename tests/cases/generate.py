@@ -51,6 +51,7 @@ OP_SELFTEST = 0x0B
 OP_WAIT_AXI = 0x0C
 OP_LIMIT = 0x0D
 OP_SEGMENT = 0x0E
+OP_TEST_RESET = 0x0F
 
 # partition program operations
 OP_TONES = 0x01
@@ -509,6 +510,17 @@ class TopCase:
         self.new_segment()
         self.segments[-1]["reset"] = True
 
+    def test_mode_reset(self, cycles=16):
+        """Test mode entered, then left with both resets low, twice."""
+        self.framing.end(self.time)
+        self.segments[-1]["end"] = self.time
+        self.steps.append(step(OP_TEST_RESET, 0, cycles))
+        self.time += 2 * (cycles + 30)
+        self.registers = dict(REGISTER_DEFAULTS)
+        self.change(self.time, self.registers)
+        self.new_segment()
+        self.segments[-1]["reset"] = True
+
     def ready(self, mode, parameter=0):
         self.steps.append(step(OP_READY, mode, parameter))
         if mode != READY_HIGH:
@@ -718,6 +730,11 @@ def case_sweep(pool, blocks):
     case.selftest(SELFTEST_SWEEP_AXI, 0, 4000)
     case.selftest(SELFTEST_SWEEP_BOTH, 0, 6000)
     case.core_reset(16, axi=True, junk=False)
+    case.configure(CONFIG)
+    case.wait_axi()
+    case.sequence(stream("a", 5))
+    case.send("a_data1", count=60)
+    case.test_mode_reset(16)
     case.configure(CONFIG)
     case.wait_axi()
     case.sequence(stream("a", 10))
