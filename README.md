@@ -47,8 +47,9 @@ What is open:
   clears, a clock gate held open outside reset, a field counter that rewrites equal values),
   one moves the latency to exactly the 40-cycle limit, one changes a 1-LSB channel product that
   the decisions do not show, and one needs two pilot symbols with different noise to meet in
-  the factor engine, which the specified pilot spacing never gives. At the top, besides such
-  lost resets, the survivors need bench cases for bank hand-over after a dropped symbol.
+  the factor engine, which the specified pilot spacing never gives. At the top, six survivors
+  change no pin, two change only timing that the documents leave free, and one needs the factor
+  engine's refresh timing (run record Bench closure, in `runs/`).
 - At `PIPES = 3` the three detect engines' factor reads meet on the single-port banks, so the
   partition's own workload fails there. `PIPES = 1` is the design's setting.
 - Equivalence of the netlists with the RTL, gate-level simulation, coverage, crossings and the
