@@ -100,6 +100,10 @@ $(B)/place/place.png: $(B)/place/place.odb flow/common/picture.tcl
 	LEVEL=$(1) DEF=$(B)/place/place.def IMAGE=$$@ TECH_DIR=$(TECH) PDK_ROOT=$(PDK_ROOT) BLOCK_LEF="$(BLOCK_LEF_$(1))" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(B)/place/picture.log 2>&1
 
+$(B)/route/route.png: $(B)/route/route.odb flow/common/picture.tcl
+	LEVEL=$(1) DEF=$(B)/route/route.def IMAGE=$$@ TECH_DIR=$(TECH) PDK_ROOT=$(PDK_ROOT) BLOCK_LEF="$(BLOCK_LEF_$(1))" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(B)/route/picture.log 2>&1
+
 $(B)/place/check.rpt: $(B)/place/place.odb flow/check_floorplan.tcl
 	$$(call layout,$(1),flow/check_floorplan.tcl,$$@,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
 	@cat $$@
@@ -108,6 +112,7 @@ synth-$(1): $(B)/synth/netlist.v
 floorplan-$(1): $(B)/floorplan/floorplan.odb
 place-$(1): $(B)/place/place.odb
 picture-$(1): $(B)/place/place.png
+routed-picture-$(1): $(B)/route/route.png
 check-$(1): $(B)/place/check.rpt
 cts-$(1): $(B)/cts/cts.odb
 groute-$(1): $(B)/groute/groute.odb
