@@ -89,5 +89,41 @@ floorplan views, which carry no clock tree.
      - 13% of the die over capacity, up to 638%
      - not run
      - as the clock tree
+   * - one-CORDIC factor engine, 83bf73e
+     - detect_partition
+     - placement
+     - +0.45
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 546,013 um2 of cells over 737,396 um2 of free core (74.0%)
+   * - clock tree and global route, 83bf73e
+     - detect_partition
+     - global route
+     - -0.96
+     - -39.40
+     - -0.23
+     - 29 gcell edges over, none above 100%
+     - not run
+     - 913,879 um2 with the SRAMs
+   * - constraints read again with the tree, 59889b1
+     - detect_partition
+     - global route
+     - +0.06
+     - 0.00
+     - +0.09
+     - 54 gcell edges over, none above 100%
+     - not run
+     - as before
+   * - port buffers, hold at slow and fast, d398618
+     - detect_partition
+     - detailed route, GDS, views; whole sign-off at ca8ff17
+     - +0.63 (sign-off, all modes and corners)
+     - 0.00
+     - +0.05 (sign-off)
+     - none left
+     - 0 (router and sign-off DRC)
+     - 560,878 um2 of cells (sign-off)
 
-The records Partition area, Top placement and Bench closure stand beside this table.
+The records Partition area, Factor engine, Partition sign-off, Top placement and Bench closure stand beside this table.
