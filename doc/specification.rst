@@ -203,6 +203,11 @@ writes its column, which that refresh then reads, and queues no second refresh (
 merge). A pilot tone waits with ``tone_ready`` low only while a refresh is reading its tone's
 channel words, so that a refresh never reads half of an old column and half of a new one.
 
+The partition keeps the two latest values of ``SIGMA`` and one bit per tone that selects the
+value of the tone's latest pilot tone. Two values are enough because ``SIGMA`` changes only
+between pilot symbols and every pilot symbol reaches every tone that waits for a refresh, so
+no waiting tone still needs the value from before the last change when the next one comes.
+
 ``tone_restart`` clears every column valid bit and every factor valid bit before the tone's
 own column is written, and a refresh that was started before it completes without setting a
 factor valid bit. Only one tone of a pilot symbol carries it.

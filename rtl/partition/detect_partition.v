@@ -99,7 +99,8 @@ module detect_partition #(
     assign scan_out = 4'd0;
 
     // dispatch
-    wire [31:0] refresh_reading;
+    wire [PIPES-1:0] reading_valid;
+    wire [PIPES*5-1:0] reading_tone;
     wire candidate_valid;
     wire [4:0] candidate_tone;
     wire [31:0] bank_select;
@@ -140,7 +141,8 @@ module detect_partition #(
         .cfg_level_in(cfg_level_in),
         .cfg_enable_in(cfg_enable_in),
         .tone_ready(tone_ready),
-        .refresh_reading(refresh_reading),
+        .reading_valid(reading_valid),
+        .reading_tone(reading_tone),
         .candidate_valid(candidate_valid),
         .candidate_tone(candidate_tone),
         .bank_select(bank_select),
@@ -239,7 +241,8 @@ module detect_partition #(
         .open_tone(open_tone),
         .tail_valid(tail_valid),
         .tail_tone(tail_tone),
-        .refresh_reading(refresh_reading),
+        .reading_valid(reading_valid),
+        .reading_tone(reading_tone),
         .candidate_valid(candidate_valid),
         .candidate_tone(candidate_tone),
         .bank_select(bank_select),

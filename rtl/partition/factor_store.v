@@ -18,7 +18,8 @@ module factor_store #(
     input tail_valid,
     input [4:0] tail_tone,
 
-    output reg [31:0] refresh_reading,
+    output [PIPES-1:0] reading_valid,
+    output [PIPES*5-1:0] reading_tone,
     output reg candidate_valid,
     output reg [4:0] candidate_tone,
     output reg [31:0] bank_select,
@@ -56,23 +57,19 @@ module factor_store #(
     integer t;
 
     // refresh queue in pilot order, at most one entry per tone, since a pilot
-    // tone of a queued tone joins that refresh; the sigma of the latest pilot
-    // tone of each tone is kept beside it
+    // tone of a queued tone joins that refresh
     reg [5:0] queue_count;
     reg [4:0] queue_write;
     reg [4:0] queue_read;
     reg [31:0] queued;
     wire [32*5-1:0] queue_flat;
-    wire [32*12-1:0] sigma_flat;
     wire [4:0] head_tone = queue_flat[queue_read*5 +: 5];
-    wire [11:0] head_sigma = sigma_flat[head_tone*12 +: 12];
     wire enqueue = refresh_claim & ~queued[claim_tone];
 
     genvar slot;
     generate
         for (slot = 0; slot < 32; slot = slot + 1) begin : queue
             reg [4:0] entry;
-            reg [11:0] sigma;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
@@ -81,17 +78,33 @@ module factor_store #(
                     entry <= claim_tone;
             end
 
-            always @(posedge clk or negedge rst_n) begin
-                if (!rst_n)
-                    sigma <= 12'd0;
-                else if (refresh_claim && claim_tone == slot)
-                    sigma <= claim_sigma;
-            end
-
             assign queue_flat[slot*5 +: 5] = entry;
-            assign sigma_flat[slot*12 +: 12] = sigma;
         end
     endgenerate
+
+    // SIGMA changes only between pilot symbols, and every pilot symbol claims
+    // every tone that waits, so the waiting tones never need more than the two
+    // latest values; each tone keeps a bit that says which of the two it uses
+    reg [11:0] sigma_value [0:1];
+    reg sigma_newer;
+    reg [31:0] sigma_select;
+    wire sigma_same = claim_sigma == sigma_value[sigma_newer];
+    wire [11:0] head_sigma = sigma_value[sigma_select[head_tone]];
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            sigma_value[0] <= 12'd0;
+            sigma_value[1] <= 12'd0;
+            sigma_newer <= 1'b0;
+            sigma_select <= 32'd0;
+        end else if (refresh_claim) begin
+            if (!sigma_same) begin
+                sigma_value[~sigma_newer] <= claim_sigma;
+                sigma_newer <= ~sigma_newer;
+            end
+            sigma_select[claim_tone] <= sigma_same ? sigma_newer : ~sigma_newer;
+        end
+    end
 
     // tones inside each engine: the newest reads the channel, the oldest writes
     // its twelve factor words and finishes first, and done comes a cycle after
@@ -101,12 +114,10 @@ module factor_store #(
     wire [PIPES-1:0] write_bank;
     wire [PIPES-1:0] done_stale;
     wire [PIPES-1:0] tone_inside;
-    wire [PIPES-1:0] reading_done;
 
     // a flipped tone gets no new refresh for a while, so that no detect engine
     // that started on the old bank is still reading it when it is written again
-    reg [31:0] recent;
-    reg [4:0] recent_count;
+    wire [PIPES-1:0] recent_hit;
 
     // hand-out in queue order
     reg engine_found;
@@ -128,7 +139,7 @@ module factor_store #(
     // changed, so the judgement is never stale
     reg head_changed;
     wire head_open = (open_valid & (open_tone == head_tone)) | (tail_valid & (tail_tone == head_tone));
-    wire tone_in_use = (|tone_inside) | recent[head_tone] | head_open;
+    wire tone_in_use = (|tone_inside) | (|recent_hit) | head_open;
     wire issue = (queue_count != 6'd0) & candidate_valid & ~head_changed & engine_found & ~head_open;
     wire issue_bank = ~bank_select[head_tone];
 
@@ -158,11 +169,14 @@ module factor_store #(
             reg [4:0] newest;
             reg [7:0] mask;
             reg cleared;
+            reg [4:0] recent_tone;
+            reg [4:0] recent_count;
             integer position;
 
             wire push = issue & chosen[engine];
             wire pop = factor_done[engine];
             wire word_taken = f_write_valid[engine] & f_write_ready[engine];
+            wire flipped = factor_done[engine] & ~stales[head] & ~restart_clear;
             wire [7:0] mask_next = h_grant[engine] ? (mask | (8'd1 << h_word[engine*3 +: 3])) : mask;
             wire [3:0] same_tone;
 
@@ -184,7 +198,15 @@ module factor_store #(
                     newest <= 5'd0;
                     mask <= 8'd0;
                     cleared <= 1'b1;
+                    recent_tone <= 5'd0;
+                    recent_count <= 5'd0;
                 end else begin
+                    if (flipped) begin
+                        recent_tone <= factor_done_tone[engine*5 +: 5];
+                        recent_count <= HOLD;
+                    end else if (recent_count != 5'd0) begin
+                        recent_count <= recent_count - 5'd1;
+                    end
                     if (pop) begin
                         head <= head + 2'd1;
                         occupied[head] <= 1'b0;
@@ -222,7 +244,9 @@ module factor_store #(
             assign write_bank[engine] = banks[writing];
             assign done_stale[engine] = stales[head];
             assign tone_inside[engine] = |same_tone;
-            assign reading_done[engine] = ~cleared & (&mask_next);
+            assign reading_valid[engine] = ~cleared;
+            assign reading_tone[engine*5 +: 5] = newest;
+            assign recent_hit[engine] = (recent_count != 5'd0) & (recent_tone == head_tone);
         end
     endgenerate
 
@@ -401,45 +425,25 @@ module factor_store #(
 
     // per-tone state
     reg [31:0] flip;
-    reg [31:0] reading_set;
-    reg [31:0] reading_reset;
 
     always @(*) begin
         flip = 32'd0;
-        reading_set = 32'd0;
-        reading_reset = 32'd0;
-        if (issue)
-            reading_set[head_tone] = 1'b1;
         for (e = 0; e < PIPES; e = e + 1) begin
             if (factor_done[e] && !done_stale[e] && !restart_clear)
                 flip[factor_done_tone[e*5 +: 5]] = 1'b1;
-            if (reading_done[e])
-                reading_reset[channel_tone[e*5 +: 5]] = 1'b1;
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            refresh_reading <= 32'd0;
             bank_select <= 32'd0;
             factor_valid <= 32'd0;
-            recent <= 32'd0;
-            recent_count <= 5'd0;
         end else begin
-            refresh_reading <= (refresh_reading & ~reading_reset) | reading_set;
             bank_select <= bank_select ^ flip;
             if (restart_clear)
                 factor_valid <= 32'd0;
             else
                 factor_valid <= factor_valid | flip;
-            if (|flip) begin
-                recent <= recent | flip;
-                recent_count <= HOLD;
-            end else if (recent_count != 5'd0) begin
-                recent_count <= recent_count - 5'd1;
-                if (recent_count == 5'd1)
-                    recent <= 32'd0;
-            end
         end
     end
 

@@ -18,7 +18,8 @@ module tone_input #(
     input cfg_enable_in,
     output reg tone_ready,
 
-    input [31:0] refresh_reading,
+    input [PIPES-1:0] reading_valid,
+    input [PIPES*5-1:0] reading_tone,
     input candidate_valid,
     input [4:0] candidate_tone,
     input [31:0] bank_select,
@@ -99,7 +100,18 @@ module tone_input #(
 
     // a pilot waits while a refresh of its tone reads the channel, or may start
     // reading it this cycle
-    wire pilot_allowed = ~refresh_reading[head_index] & ~(candidate_valid & (candidate_tone == head_index));
+    reg refresh_reading;
+    integer engine;
+
+    always @(*) begin
+        refresh_reading = 1'b0;
+        for (engine = 0; engine < PIPES; engine = engine + 1) begin
+            if (reading_valid[engine] && reading_tone[engine*5 +: 5] == head_index)
+                refresh_reading = 1'b1;
+        end
+    end
+
+    wire pilot_allowed = ~refresh_reading & ~(candidate_valid & (candidate_tone == head_index));
 
     // a data tone starts only when all four of its beats are here, so that the
     // detect engine takes them one per cycle and never waits for a stream

@@ -196,9 +196,12 @@ module partition_smoke #(
 
     // a refresh never reads a tone whose channel words are being written
     always @(posedge clk) begin
-        if (rst_n && dut.channel_write && dut.store.refresh_reading[dut.channel_address[7:3]]) begin
-            $display("ERROR cycle %0d: channel of tone %0d written while a refresh reads it", cycle, dut.channel_address[7:3]);
-            errors++;
+        if (rst_n && dut.channel_write) begin
+            for (int e = 0; e < dut.PIPES; e++)
+                if (dut.reading_valid[e] && dut.reading_tone[e*5 +: 5] == dut.channel_address[7:3]) begin
+                    $display("ERROR cycle %0d: channel of tone %0d written while a refresh reads it", cycle, dut.channel_address[7:3]);
+                    errors++;
+                end
         end
     end
 
