@@ -267,7 +267,10 @@ diagonal entries of R up to 47% large in the model. In hardware the rounding bit
 into the adder. A rotated pair of zeros
 stays zero, so an engine may skip entries that are known to be zero. All values stay within 16
 bits: a column of ``M`` keeps its norm up to the gain, at most 14180 before the gain and 23354
-inside a CORDIC.
+inside a CORDIC. Between operations an entry of columns 0 to 3 stays within 15 bits and one of
+columns 4 to 7, whose norm is 2048, within 13 bits (the model gives at most 14221 and 2050 over
+20,000 random and full-scale channels with ``SIGMA`` up to 4095), and the engine stores them
+at those widths.
 
 The stored factors are
 
