@@ -49,31 +49,42 @@ module tone_input #(
     // start, so data starts are kept this far apart to keep their reads apart
     localparam SPACING = (16 + PIPES - 1) / PIPES;
     localparam [3:0] SPACING_LAST = SPACING - 1;
-    localparam QUEUE_DEPTH = 8;
-    localparam WORD = 42;
+    // With one pipe a first beat is let in at most eleven cycles before its tone
+    // can start, by when the tone before has left, so the queue holds one tone;
+    // more pipes start tones closer together and keep two.
+    localparam QUEUE_DEPTH = (PIPES == 1) ? 4 : 8;
+    localparam POINTER = (PIPES == 1) ? 2 : 3;
+    localparam WORD = 33;
     localparam [PIPES-1:0] FIRST_PIPE = 1;
     localparam [4:0] SLOTS = RESULT_SLOTS;
 
     // arrival from the boundary registers
     reg ready_seen;
     wire arrival = tone_valid_in & ready_seen;
-    wire [WORD-1:0] arrival_word = {tone_first_in, tone_pilot_in, tone_restart_in, tone_column_in, tone_index_in, tone_data_in};
+    wire [WORD-1:0] arrival_word = {tone_first_in, tone_data_in};
 
     // beat queue
     reg [3:0] queue_count;
-    reg [2:0] write_pointer;
-    reg [2:0] read_pointer;
+    reg [POINTER-1:0] write_pointer;
+    reg [POINTER-1:0] read_pointer;
     wire [QUEUE_DEPTH*WORD-1:0] queue_flat;
     wire queue_empty = (queue_count == 4'd0);
 
     wire head_valid = queue_empty ? arrival : 1'b1;
     wire [WORD-1:0] head_word = queue_empty ? arrival_word : queue_flat[read_pointer*WORD +: WORD];
-    wire head_first = head_word[41];
-    wire head_pilot = head_word[40];
-    wire head_restart = head_word[39];
-    wire [1:0] head_column = head_word[38:37];
-    wire [4:0] head_index = head_word[36:32];
+    wire head_first = head_word[32];
     wire [31:0] head_data = head_word[31:0];
+
+    // the fields of a first beat, held for it until it is taken, like its
+    // configuration below
+    reg held_pilot;
+    reg held_restart;
+    reg [1:0] held_column;
+    reg [4:0] held_index;
+    wire head_pilot = queue_empty ? tone_pilot_in : held_pilot;
+    wire head_restart = queue_empty ? tone_restart_in : held_restart;
+    wire [1:0] head_column = queue_empty ? tone_column_in : held_column;
+    wire [4:0] head_index = queue_empty ? tone_index_in : held_index;
 
     // tone in progress
     reg current_pilot;
@@ -176,16 +187,16 @@ module tone_input #(
             ready_seen <= 1'b0;
             tone_ready <= 1'b0;
             queue_count <= 3'd0;
-            write_pointer <= 3'd0;
-            read_pointer <= 3'd0;
+            write_pointer <= {POINTER{1'b0}};
+            read_pointer <= {POINTER{1'b0}};
         end else begin
             ready_seen <= tone_ready;
             tone_ready <= ready_next;
             queue_count <= queue_count_next;
             if (push)
-                write_pointer <= write_pointer + 3'd1;
+                write_pointer <= write_pointer + 1'b1;
             if (pop)
-                read_pointer <= read_pointer + 3'd1;
+                read_pointer <= read_pointer + 1'b1;
         end
     end
 
@@ -216,7 +227,7 @@ module tone_input #(
         end
     end
 
-    // configuration that came with the waiting first beat
+    // fields and configuration that came with the waiting first beat
     reg [11:0] held_noise;
     reg [7:0] held_gain;
     reg [11:0] held_level;
@@ -225,6 +236,10 @@ module tone_input #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             first_pending <= 1'b0;
+            held_pilot <= 1'b0;
+            held_restart <= 1'b0;
+            held_column <= 2'd0;
+            held_index <= 5'd0;
             held_noise <= 12'd0;
             held_gain <= 8'd0;
             held_level <= 12'd0;
@@ -232,6 +247,10 @@ module tone_input #(
         end else begin
             first_pending <= first_held;
             if (first_arriving) begin
+                held_pilot <= tone_pilot_in;
+                held_restart <= tone_restart_in;
+                held_column <= tone_column_in;
+                held_index <= tone_index_in;
                 held_noise <= cfg_noise_in;
                 held_gain <= cfg_gain_in;
                 held_level <= cfg_level_in;
