@@ -3,7 +3,6 @@ module factor_cordic (
     input rst_n,
     input in_vector,
     input in_phase,
-    input in_late,
     input [15:0] in_u,
     input [15:0] in_v,
     output reg [15:0] out_u,
@@ -23,22 +22,16 @@ module factor_cordic (
     end
 
     reg entry_vector;
-    reg entry_phase;
-    reg entry_late;
     reg [15:0] entry_u;
     reg [15:0] entry_v;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             entry_vector <= 1'b0;
-            entry_phase <= 1'b0;
-            entry_late <= 1'b0;
             entry_u <= 16'd0;
             entry_v <= 16'd0;
         end else begin
             entry_vector <= in_vector;
-            entry_phase <= in_phase;
-            entry_late <= in_late;
             entry_u <= negate ? 16'd0 - in_u : in_u;
             entry_v <= negate ? 16'd0 - in_v : in_v;
         end
@@ -46,14 +39,10 @@ module factor_cordic (
 
     // twelve micro-rotations, two per stage
     wire [6:0] stage_vector;
-    wire [6:0] stage_phase;
-    wire [6:0] stage_late;
     wire [16*7-1:0] stage_u;
     wire [16*7-1:0] stage_v;
 
     assign stage_vector[0] = entry_vector;
-    assign stage_phase[0] = entry_phase;
-    assign stage_late[0] = entry_late;
     assign stage_u[15:0] = entry_u;
     assign stage_v[15:0] = entry_v;
 
@@ -66,13 +55,9 @@ module factor_cordic (
                 .clk(clk),
                 .rst_n(rst_n),
                 .in_vector(stage_vector[step]),
-                .in_phase(stage_phase[step]),
-                .in_late(stage_late[step]),
                 .in_u(stage_u[16*step +: 16]),
                 .in_v(stage_v[16*step +: 16]),
                 .out_vector(stage_vector[step + 1]),
-                .out_phase(stage_phase[step + 1]),
-                .out_late(stage_late[step + 1]),
                 .out_u(stage_u[16*(step + 1) +: 16]),
                 .out_v(stage_v[16*(step + 1) +: 16])
             );

@@ -4,13 +4,9 @@ module factor_cordic_stage #(
     input clk,
     input rst_n,
     input in_vector,
-    input in_phase,
-    input in_late,
     input [15:0] in_u,
     input [15:0] in_v,
     output reg out_vector,
-    output reg out_phase,
-    output reg out_late,
     output reg [15:0] out_u,
     output reg [15:0] out_v
 );
@@ -19,15 +15,9 @@ module factor_cordic_stage #(
     localparam SECOND = 2 * STEP + 1;
     localparam FIRST_ROUND = (FIRST == 0) ? 0 : FIRST - 1;
 
-    // directions of the last vector of each kind: phase steps and givens steps
-    // interleave slot by slot, so each keeps its own pair of direction bits. The
-    // first column's last givens pairs come after the next givens vector, so the
-    // directions of the givens step before are kept as well.
-    reg [1:0] phase_direction;
-    reg [1:0] givens_direction;
-    reg [1:0] earlier_direction;
-
-    wire [1:0] stored_direction = in_phase ? phase_direction : (in_late ? earlier_direction : givens_direction);
+    // directions of the last vector; elements pass in order, so every rotated
+    // pair follows the vector of its own operation
+    reg [1:0] stored_direction;
 
     // first micro-rotation
     wire first_down = in_vector ? in_v[15] : stored_direction[0];
@@ -52,30 +42,19 @@ module factor_cordic_stage #(
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            phase_direction <= 2'b00;
-            givens_direction <= 2'b00;
-            earlier_direction <= 2'b00;
+            stored_direction <= 2'b00;
         end else if (in_vector) begin
-            if (in_phase) begin
-                phase_direction <= {second_down, first_down};
-            end else begin
-                givens_direction <= {second_down, first_down};
-                earlier_direction <= givens_direction;
-            end
+            stored_direction <= {second_down, first_down};
         end
     end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_vector <= 1'b0;
-            out_phase <= 1'b0;
-            out_late <= 1'b0;
             out_u <= 16'd0;
             out_v <= 16'd0;
         end else begin
             out_vector <= in_vector;
-            out_phase <= in_phase;
-            out_late <= in_late;
             out_u <= u_next;
             out_v <= v_next;
         end

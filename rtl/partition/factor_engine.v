@@ -144,30 +144,38 @@ module factor_engine (
     wire cordic_vector = issue & (element == 4'd0);
     wire cordic_phase = issue & issue_phase;
 
-    // element tags, as long as the cordic
-    reg [7:0] tag_valid;
-    reg [1:0] tag_column [0:7];
-    reg [2:0] tag_operation [0:7];
-    reg [3:0] tag_element [0:7];
-    integer stage;
+    // elements leave the cordic in the order that they entered, so a second set
+    // of counters steps through the same sequence as each one leaves
+    reg [7:0] in_flight;
+    reg [1:0] retire_column;
+    reg [2:0] retire_operation;
+    reg [3:0] retire_element;
+
+    wire retire = in_flight[7];
+    wire retire_last = retire_operation[2] ? (retire_element == 4'd14 - {1'b0, retire_column, 1'b0})
+                                           : (retire_element == 4'd7 - {2'd0, retire_column});
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            tag_valid <= 8'd0;
-            for (stage = 0; stage < 8; stage = stage + 1) begin
-                tag_column[stage] <= 2'd0;
-                tag_operation[stage] <= 3'd0;
-                tag_element[stage] <= 4'd0;
-            end
+            in_flight <= 8'd0;
+            retire_column <= 2'd0;
+            retire_operation <= 3'd0;
+            retire_element <= 4'd0;
         end else begin
-            tag_valid <= {tag_valid[6:0], issue};
-            tag_column[0] <= column;
-            tag_operation[0] <= operation;
-            tag_element[0] <= element;
-            for (stage = 1; stage < 8; stage = stage + 1) begin
-                tag_column[stage] <= tag_column[stage - 1];
-                tag_operation[stage] <= tag_operation[stage - 1];
-                tag_element[stage] <= tag_element[stage - 1];
+            in_flight <= {in_flight[6:0], issue};
+            if (load_last) begin
+                retire_column <= 2'd0;
+                retire_operation <= 3'd0;
+                retire_element <= 4'd0;
+            end else if (retire) begin
+                if (!retire_last) begin
+                    retire_element <= retire_element + 4'd1;
+                end else begin
+                    retire_element <= 4'd0;
+                    retire_operation <= retire_operation + 3'd1;
+                    if (retire_operation == 3'd7)
+                        retire_column <= retire_column + 2'd1;
+                end
             end
         end
     end
@@ -180,7 +188,6 @@ module factor_engine (
         .rst_n(rst_n),
         .in_vector(cordic_vector),
         .in_phase(cordic_phase),
-        .in_late(1'b0),
         .in_u(cordic_u),
         .in_v(cordic_v),
         .out_u(out_u),
@@ -190,9 +197,6 @@ module factor_engine (
     // results of the element leaving the cordic now go back where they came
     // from. Rows 4 to 7 are not needed after the last column, so its givens
     // steps write only the pivot row.
-    wire [1:0] retire_column = tag_column[7];
-    wire [2:0] retire_operation = tag_operation[7];
-    wire [3:0] retire_element = tag_element[7];
     wire retire_phase = ~retire_operation[2];
     wire [1:0] retire_row = retire_column + retire_operation[1:0];
     wire [1:0] retire_other = retire_column + retire_operation[1:0] + 2'd1;
@@ -202,8 +206,8 @@ module factor_engine (
     wire retire_part = ~retire_phase & (retire_element != 4'd0) & ~retire_element[0];
     wire retire_sigma_row = ~retire_phase & (retire_operation[1:0] == 2'd3);
 
-    wire u_write = tag_valid[7] & ~retire_sigma_row;
-    wire v_write = tag_valid[7] & (retire_phase | (retire_column != 2'd3));
+    wire u_write = retire & ~retire_sigma_row;
+    wire v_write = retire & (retire_phase | (retire_column != 2'd3));
     wire [5:0] u_write_address = retire_phase ? {retire_row, retire_entry, 1'b0} : {retire_column, retire_entry, retire_part};
     wire [5:0] v_write_address = retire_phase ? {retire_row, retire_entry, 1'b1}
                                               : (retire_sigma_row ? {retire_column, retire_entry, retire_part}
@@ -231,7 +235,7 @@ module factor_engine (
     factor_output output_words (
         .clk(clk),
         .rst_n(rst_n),
-        .strobe(tag_valid[7] & retire_sigma_row),
+        .strobe(retire & retire_sigma_row),
         .row(retire_column),
         .element(retire_element),
         .value(out_u),
@@ -244,6 +248,6 @@ module factor_engine (
         .done(done)
     );
 
-    assign busy = (state != IDLE) | (|tag_valid) | output_busy;
+    assign busy = (state != IDLE) | (|in_flight) | output_busy;
 
 endmodule
