@@ -278,7 +278,9 @@ module detect_partition #(
     genvar index;
     generate
         for (index = 0; index < PIPES; index = index + 1) begin : pipes
-            pipe lane (
+            pipe #(
+                .PIPES(PIPES)
+            ) lane (
                 .clk(clk),
                 .rst_n(reset_n),
                 .scan_en(scan_en),

@@ -1,4 +1,6 @@
-module factor_engine (
+module factor_engine #(
+    parameter OUTPUT_DEPTH = 3
+) (
     input clk,
     input rst_n,
     input start,
@@ -232,7 +234,9 @@ module factor_engine (
         .load_data(h_rdata)
     );
 
-    factor_output output_words (
+    factor_output #(
+        .DEPTH(OUTPUT_DEPTH)
+    ) output_words (
         .clk(clk),
         .rst_n(rst_n),
         .strobe(retire & retire_sigma_row),

@@ -1,4 +1,6 @@
-module factor_output (
+module factor_output #(
+    parameter DEPTH = 3
+) (
     input clk,
     input rst_n,
 
@@ -87,10 +89,10 @@ module factor_output (
         end
     end
 
-    // three words of one row wait for the store
+    // words of one row wait for the store
     reg [1:0] count;
-    reg [3:0] queue_word [0:2];
-    reg [47:0] queue_data [0:2];
+    reg [3:0] queue_word [0:DEPTH-1];
+    reg [47:0] queue_data [0:DEPTH-1];
     reg [3:0] taken;
     integer slot;
 
@@ -105,19 +107,19 @@ module factor_output (
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             count <= 2'd0;
-            for (slot = 0; slot < 3; slot = slot + 1) begin
+            for (slot = 0; slot < DEPTH; slot = slot + 1) begin
                 queue_word[slot] <= 4'd0;
                 queue_data[slot] <= 48'd0;
             end
         end else begin
             count <= count + {1'b0, push} - {1'b0, take};
-            for (slot = 0; slot < 3; slot = slot + 1) begin
+            for (slot = 0; slot < DEPTH; slot = slot + 1) begin
                 if (push && push_slot == slot) begin
                     queue_word[slot] <= push_word;
                     queue_data[slot] <= push_data;
-                end else if (take && slot < 2) begin
-                    queue_word[slot] <= queue_word[(slot < 2) ? slot + 1 : slot];
-                    queue_data[slot] <= queue_data[(slot < 2) ? slot + 1 : slot];
+                end else if (take && slot < DEPTH - 1) begin
+                    queue_word[slot] <= queue_word[(slot < DEPTH - 1) ? slot + 1 : slot];
+                    queue_data[slot] <= queue_data[(slot < DEPTH - 1) ? slot + 1 : slot];
                 end
             end
         end
