@@ -128,7 +128,9 @@ R14 from the first placement of the full partition.
        flip-flop of 63.5 um2. The partition at one pipe holds 7,399 registers (470,000 um2) and
        needs 804,158 um2 with padding in 761,307 um2 of rows, against the 62% target.
      - high
-     - None yet. The factor engine holds 4,488 of the registers in four column pipelines, and
-       the target needs it at about a third of its area, which is a change of the engine's
-       architecture. The item stays open.
-     - Partition placement (GPL-0301); run record Partition area.
+     - The factor engine takes a tone through one CORDIC pipeline on a four-row register
+       matrix, and the RTL keeps no more state than the function needs (two SIGMA values
+       instead of one per tone, the matrix at 15 and 13 bits, shorter queues). The partition
+       places at 61.6% of its core.
+     - Partition placement and floorplan check script (utilization); run record Partition
+       area.

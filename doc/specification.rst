@@ -174,7 +174,7 @@ A partition holds ``tone_input``, ``channel_estimate``, ``factor_store``, ``resu
 and ``PIPES`` copies of ``pipe``, each with a ``factor_engine`` and a ``detect_engine`` that
 run at the same time on different tones. ``PIPES`` is a parameter of ``detect_partition`` (1
 to 3, set in that module). With ``PIPES`` pipes a partition takes a data tone every
-``16 / PIPES`` cycles and factors a tone every ``84 / PIPES`` cycles.
+``16 / PIPES`` cycles and factors a tone every ``308 / PIPES`` cycles.
 
 Channel estimate
 ~~~~~~~~~~~~~~~~
@@ -341,13 +341,12 @@ Latency and rates
    * - Total (bound 40)
      - 35
 
-A pipe detects a tone every 16 cycles. Its factor engine overlaps up to four tones and
-completes one every 84 cycles, against the 64 cycles that the plan assumed. A factor engine of
-four CORDIC pipelines is about 20,800 cells, so ``PIPES`` is 1, and a partition takes a tone
-every 16 cycles and dispatch of a symbol takes about 512 cycles. A refresh of 32 tones then
-takes 2,688 cycles, longer than the four-symbol pilot spacing of 2,304 cycles, so refreshes of
-one tone merge as described above, and each tone is refreshed at least every second pilot
-symbol. Detection never waits for a refresh.
+A pipe detects a tone every 16 cycles. Its factor engine takes the 32 CORDIC operations of a
+tone through one pipeline and starts a tone every 308 cycles (factor engine unit bench), against
+the 64 cycles that the plan assumed. ``PIPES`` is 1, so a partition takes a tone every 16
+cycles and dispatch of a symbol takes about 512 cycles. A refresh of 32 tones then takes about
+9,900 cycles, more than four pilot spacings of 2,304 cycles, so refreshes of one tone merge as
+described above. Detection never waits for a refresh.
 
 Back-pressure
 ~~~~~~~~~~~~~

@@ -52,3 +52,90 @@ this one every 84), which is a change of the architecture and is not started. Sm
 that keep the schedule (factor fields written straight into the SRAMs, the channel read from its SRAM at use, one noise
 value per pilot symbol in the queue) would save about 1,600 registers, which is not enough to
 place.
+
+Area recovery
+-------------
+
+After the one-pipeline factor engine (commit ``83bf73e``) the partition placed, but its cells
+took 74.0% of the core against the 62% target. The area was then taken out of the RTL in the
+commits below, without a change of function: every bench passes, with the same latency (36
+cycles) and tone rate (14 cycles) as before. Synthesis was split by module first. The
+factor engine's working matrix alone was 107,131 um2, 57,000 of it in its two 64-to-1 read
+ports and four write sources per word, and the factor store held 384 bits of SIGMA, one value
+for each tone.
+
+- ``14e888b``: two SIGMA values and one select bit per tone in the factor store, and the
+  refresh-reading and recent-flip sets taken from each engine's own tone.
+- ``a0fabb2``: the working matrix stored at 15 bits (columns 0 to 3) and 13 bits (columns
+  4 to 7), the widths that the column norms allow.
+- ``766fcf4``: a four-beat tone queue with the first beat's fields held once.
+- ``85cf050``: the factor engine's CORDIC tags replaced by retire counters, one direction pair
+  per CORDIC stage, the unused late-givens path removed.
+- ``44ead37``: one factor word of output room with one pipe, since the store refuses a word
+  for at most two cycles and the words of a row come four cycles apart.
+
+Placement (``make ABSTRACT_STAGE=floorplan build/detect_partition/place/check.rpt``, 4 threads)
+of the last commit reports::
+
+    utilization 61.6% (454391 um2 of cells over 737396 um2)
+    0 misses
+    worst slack max 0.48
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Cells
+     - Registers
+     - Area after synthesis, with SRAMs (um2)
+     - Cells after placement (um2)
+     - Utilization
+     - Setup slack at placement (ns)
+   * - ``83bf73e``
+     - 29,880
+     - 4,632
+     - 811,428
+     - 546,013
+     - 74.0%
+     - +0.45
+   * - ``14e888b``
+     - 28,165
+     - 4,246
+     - 781,923
+     - not placed
+     - not placed
+     - not placed
+   * - ``a0fabb2``
+     - 27,416
+     - 4,117
+     - 769,518
+     - not placed
+     - not placed
+     - not placed
+   * - ``766fcf4``
+     - 26,327
+     - 3,920
+     - 752,317
+     - 473,460
+     - 64.2%
+     - +0.55
+   * - ``85cf050``
+     - 25,880
+     - 3,821
+     - 745,345
+     - not placed
+     - not placed
+     - not placed
+   * - ``44ead37``
+     - 25,525
+     - 3,717
+     - 738,124
+     - 454,391
+     - 61.6%
+     - +0.48
+
+The figures of ``83bf73e`` are those recorded with that commit. The partition's clock tree,
+routing and hold repair were not run, so the growth that they bring is not yet measured.
+The two-SIGMA store relies on SIGMA changing only between pilot symbols, as the configuration
+timing gives. The one-word output room holds only at one pipe, so more pipes keep three words.
+At two and three pipes the partition's own workload still fails, as it did at ``83bf73e``.

@@ -44,6 +44,15 @@ floorplan views, which carry no clock tree.
      - not run
      - not run
      - 1,221,404 um2 after synthesis, with SRAMs
+   * - placement of 44ead37, area recovered in the RTL
+     - detect_partition
+     - placement
+     - +0.48
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 454,391 um2 of cells over 737,396 um2 (61.6%), 25,525 cells after synthesis
    * - first placement
      - bullace_mrx
      - placement
