@@ -129,8 +129,10 @@ R14 from the first placement of the full partition.
        needs 804,158 um2 with padding in 761,307 um2 of rows, against the 62% target.
      - high
      - The factor engine's four column pipelines (4,488 registers) were replaced by one CORDIC
-       pipeline on a four-row working matrix (about 1,730 registers). The partition then
-       places at 74.0% utilization, still over the 62% target, and a tone is factored in 308
-       cycles instead of the plan's 64, so a refresh of 32 tones takes about 9,900 cycles.
-       Both figures stay open.
-     - Partition placement and floorplan check; run records Partition area and Factor engine.
+       pipeline on a four-row register matrix, and the RTL keeps no more state than the
+       function needs (two SIGMA values instead of one per tone, the matrix at 15 and 13 bits,
+       shorter queues). The partition places at 61.6% of its core. A tone is now factored in
+       308 cycles instead of the plan's 64, so a refresh of 32 tones takes about 9,900 cycles,
+       which stays open.
+     - Partition placement and floorplan check script (utilization); run records Partition
+       area and Factor engine.

@@ -203,6 +203,11 @@ writes its column, which that refresh then reads, and queues no second refresh (
 merge). A pilot tone waits with ``tone_ready`` low only while a refresh is reading its tone's
 channel words, so that a refresh never reads half of an old column and half of a new one.
 
+The partition keeps the two latest values of ``SIGMA`` and one bit per tone that selects the
+value of the tone's latest pilot tone. Two values are enough because ``SIGMA`` changes only
+between pilot symbols and every pilot symbol reaches every tone that waits for a refresh, so
+no waiting tone still needs the value from before the last change when the next one comes.
+
 ``tone_restart`` clears every column valid bit and every factor valid bit before the tone's
 own column is written, and a refresh that was started before it completes without setting a
 factor valid bit. Only one tone of a pilot symbol carries it.
@@ -262,7 +267,10 @@ diagonal entries of R up to 47% large in the model. In hardware the rounding bit
 into the adder. A rotated pair of zeros
 stays zero, so an engine may skip entries that are known to be zero. All values stay within 16
 bits: a column of ``M`` keeps its norm up to the gain, at most 14180 before the gain and 23354
-inside a CORDIC.
+inside a CORDIC. Between operations an entry of columns 0 to 3 stays within 15 bits and one of
+columns 4 to 7, whose norm is 2048, within 13 bits (the model gives at most 14221 and 2050 over
+20,000 random and full-scale channels with ``SIGMA`` up to 4095), and the engine stores them
+at those widths.
 
 The stored factors are
 
@@ -355,7 +363,9 @@ created by the last givens step of column ``j`` in the working row of row ``j``,
 values leave as factor words at the same time. An operation is 8 - ``j`` elements for a
 phase step and 15 - 2 ``j`` for a givens step, at least the eight-cycle loop, so the engine
 never waits for a result. It only waits before the last givens step of a column until its
-queue of three factor words is empty, since that step gives the three words of one row.
+queue of factor words is empty, since that step gives the three words of one row, four cycles
+apart. The queue holds three words, or one with one pipe, where the factor store refuses a word
+for at most two cycles in a row.
 
 Back-pressure
 ~~~~~~~~~~~~~

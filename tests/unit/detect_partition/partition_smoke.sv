@@ -194,11 +194,25 @@ module partition_smoke #(
             merges++;
     end
 
+    // the factor engine's output room is never overrun: with one pipe it holds one word, on the
+    // store refusing a word for at most two cycles in a row
+    always @(posedge clk) begin
+        if (rst_n && dut.pipes[0].lane.factor.output_words.push
+                && dut.pipes[0].lane.factor.output_words.count == dut.pipes[0].lane.factor.output_words.DEPTH
+                && !dut.pipes[0].lane.factor.output_words.take) begin
+            $display("ERROR cycle %0d: factor word pushed into a full output queue", cycle);
+            errors++;
+        end
+    end
+
     // a refresh never reads a tone whose channel words are being written
     always @(posedge clk) begin
-        if (rst_n && dut.channel_write && dut.store.refresh_reading[dut.channel_address[7:3]]) begin
-            $display("ERROR cycle %0d: channel of tone %0d written while a refresh reads it", cycle, dut.channel_address[7:3]);
-            errors++;
+        if (rst_n && dut.channel_write) begin
+            for (int e = 0; e < dut.PIPES; e++)
+                if (dut.reading_valid[e] && dut.reading_tone[e*5 +: 5] == dut.channel_address[7:3]) begin
+                    $display("ERROR cycle %0d: channel of tone %0d written while a refresh reads it", cycle, dut.channel_address[7:3]);
+                    errors++;
+                end
         end
     end
 
