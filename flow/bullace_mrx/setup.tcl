@@ -47,6 +47,8 @@ set cts_hold_margin 0.10
 # corners of the hold repair after the tree; the partitions have early views of the slow corner alone
 set hold_corners {slow}
 set cts_max_skew 0.5
+# setup repair at global routing; repair there is slow while the region overflows
+set groute_repair 0
 set groute_setup_margin 0.10
 
 # scan

@@ -10,7 +10,15 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion -verbose
-
 estimate_parasitics -global_routing
+
+# setup repair on the routes' parasitics, where the level asks for it, with the guides kept up to date
+if {$groute_repair} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $groute_setup_margin
+    detailed_placement
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+}
 save_stage groute
 report_worst_slack -min >> $build_dir/groute/summary.rpt

@@ -37,6 +37,8 @@ set cts_hold_margin 0.10
 # corners of the hold repair after the tree; hold into the SRAMs binds at the fast corner
 set hold_corners {slow fast}
 set cts_max_skew 0.5
+# setup repair at global routing; the read ports of the factor matrix lose about 0.5 ns to their routes
+set groute_repair 1
 set groute_setup_margin 0.10
 
 # scan
