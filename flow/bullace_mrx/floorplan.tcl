@@ -45,18 +45,22 @@ foreach {lower upper} [list [lindex $partition_y 0] [lindex $partition_y 1] [lin
 
 # fences
 # The result merge is held to the strip east of the partitions, beside their result pins and the result
-# port, and the clock and reset logic to the southwest corner beside clk and rst_n; the placer would else
-# pull both towards the middle of their fan-out, along the wide channel.
+# port, and the clock and reset logic with the core clock gate to the southwest corner beside clk and
+# rst_n; the placer would else pull them towards the middle of their fan-out, along the wide channel.
 dict for {name fence} $fences {
-    lassign $fence pattern box
+    lassign $fence patterns box
     set region [odb::dbRegion_create $block $name]
     odb::dbBox_create $region {*}[lmap value $box { expr {round($value * 1000)} }]
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
-        if {[string match $pattern [$inst getName]]} {
-            $group addInst $inst
-            incr members
+        set inst_name [string map {\\ {}} [$inst getName]]
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                $group addInst $inst
+                incr members
+                break
+            }
         }
     }
     puts "fence $name: $members cells in [join $box]"

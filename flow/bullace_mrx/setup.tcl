@@ -24,7 +24,7 @@ set partition_y {40.0 557.5 1095.0 1612.5}
 # fences: the result merge in the strip east of the partitions, clocks and resets at the southwest corner
 set fences [dict create \
     result_merge {u_result_merge.* {3150.0 41.58 3199.68 2116.8}} \
-    clock_reset {u_clock_reset.* {40.32 41.58 110.0 105.0}}]
+    clock_reset {{u_clock_reset.* u_core_clock_gate.*} {40.32 41.58 110.0 105.0}}]
 
 # pins, first matching pattern wins; spans in um along the edge
 set pin_sides [list clk south rst_n south sample_* west result_* east axi_* north * south]
@@ -44,9 +44,14 @@ set placement_density 0.70
 set place_setup_margin 0.20
 set cts_setup_margin 0.15
 set cts_hold_margin 0.10
-set cts_max_skew 0.5
+# a bound of 0.5 ns left the SRAM clock pins up to 0.55 ns ahead of the registers
+set cts_max_skew 0.3
 set groute_setup_margin 0.10
 
 # scan
 set scan_chains 4
 set synchronizer_first_stage_pattern *first_stage*
+
+# clock tree
+# the AXI clock's divider, taken from the head of the core clock's tree
+set clock_dividers {u_clock_reset.axi_clock_high*}

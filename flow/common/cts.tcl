@@ -7,8 +7,45 @@ read_constraints cts
 clock_tree_synthesis -root_buf [lindex [cell_list clock_tree] 0] -buf_list [cell_list clock_tree] \
     -sink_clustering_size 8 -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
-report_clock_skew > $build_dir/cts/skew.rpt
-report_clock_latency > $build_dir/cts/latency.rpt
+
+# dividers at the head of their tree
+# The tree builder takes a divider register for a leaf, so the divided clock starts a whole tree late
+# and its own tree then lands about 2 ns behind the registers that it exchanges data with. Each divider
+# is moved onto the net at the head of its branch, which is the same net in the netlist.
+if {[info exists clock_dividers]} {
+    set tree_cells [cell_list clock_tree]
+    foreach pattern $clock_dividers {
+        set divider [instance_of sg13g2_sdfrb* $pattern]
+        set clock_pin [$divider findITerm CLK]
+        set head [$clock_pin getNet]
+        while {[set driver [driver_of $head]] ne {} && [[$driver getMaster] getName] in $tree_cells} {
+            set head [[$driver findITerm A] getNet]
+        }
+        $clock_pin disconnect
+        $clock_pin connect $head
+        puts "clock divider [$divider getName] now on [$head getName]"
+
+        # Its data loads, the next register of the divider and of the scan chain, get a buffer of their
+        # own, so that hold repair can delay them without delaying the divided clock.
+        set data_loads {}
+        foreach iterm [[[$divider findITerm Q] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {![$iterm isInputSignal] || [[$load getMaster] isBlock]} continue
+            set outputs [get_pins -of_objects [get_cells [$load getName]] -filter "direction == output"]
+            if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
+            lappend data_loads [get_pins [$load getName]/[[$iterm getMTerm] getName]]
+        }
+        insert_buffer -buffer_cell [lindex [cell_list hold_fix] end] -load_pins $data_loads \
+            -buffer_name divider_data -net_name divider_data
+    }
+}
+
+# The port budgets count from the mean clock arrival at the registers, which exists only now, so the
+# constraints are read again before any repair. Read before the tree, they time every input against an
+# ideal edge and ask hold repair for the whole insertion delay.
+set ::clock_tree_built 1
+read_constraints cts
+set_propagated_clock [all_clocks]
 
 # repair with the tree, setup first, then hold from the delay cells
 estimate_parasitics -placement
@@ -20,4 +57,6 @@ check_placement -verbose
 estimate_parasitics -placement
 save_stage cts
 report_worst_slack -min >> $build_dir/cts/summary.rpt
+report_clock_skew > $build_dir/cts/skew.rpt
+report_clock_latency > $build_dir/cts/latency.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/cts/electrical.rpt

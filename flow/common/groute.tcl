@@ -1,7 +1,9 @@
 source [file join [file dirname [info script]] load.tcl]
 
 read_db $build_dir/cts/cts.odb
+set ::clock_tree_built 1
 read_constraints cts
+set_propagated_clock [all_clocks]
 
 # less room on the crowded lower layers, as the router needs it for pin access
 set_global_routing_layer_adjustment Metal2 0.65

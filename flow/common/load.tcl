@@ -43,6 +43,13 @@ proc masters_of {pattern} {
     return $found
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return {}
+}
+
 # names of the netlist keep the escapes of their brackets, which patterns leave out
 proc instance_of {master pattern} {
     set found {}

@@ -3,13 +3,7 @@
 # into chains of equal length; each chain runs from a free scan_in port to a scan_out port that the RTL ties low.
 set block [ord::get_db_block]
 
-# the cell that drives a net, and whether a tie cell lies behind it, through buffers
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
-    }
-    return {}
-}
+# whether a tie cell lies behind a net, through buffers
 proc tied {net} {
     set inst [driver_of $net]
     while {$inst ne {} && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
