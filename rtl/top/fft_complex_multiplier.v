@@ -40,24 +40,46 @@ module fft_complex_multiplier (
     end
   end
 
-  // products
-  reg signed [32:0] common_product;
-  reg signed [31:0] imag_product;
-  reg signed [31:0] real_product;
+  // partial products
+  // Each factor is split into a signed upper byte and an unsigned lower byte, and the two halves of
+  // each product are added in the rounding stage. A whole 17 by 16 bit product did not fit the period
+  // after placement, and the split keeps the latency and every bit of the result.
+  wire signed [8:0] cosine_low = {1'b0, cosine_factor[7:0]};
+  wire signed [7:0] cosine_high = cosine_factor[15:8];
+  wire signed [8:0] difference_low = {1'b0, difference_factor[7:0]};
+  wire signed [7:0] difference_high = difference_factor[15:8];
+  wire signed [8:0] sum_low = {1'b0, sum_factor[7:0]};
+  wire signed [7:0] sum_high = sum_factor[15:8];
+
+  reg signed [25:0] common_low;
+  reg signed [24:0] common_high;
+  reg signed [24:0] imag_low;
+  reg signed [23:0] imag_high;
+  reg signed [24:0] real_low;
+  reg signed [23:0] real_high;
 
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      common_product <= 33'sd0;
-      imag_product <= 32'sd0;
-      real_product <= 32'sd0;
+      common_low <= 26'sd0;
+      common_high <= 25'sd0;
+      imag_low <= 25'sd0;
+      imag_high <= 24'sd0;
+      real_low <= 25'sd0;
+      real_high <= 24'sd0;
     end else begin
-      common_product <= data_sum * cosine_factor;
-      imag_product <= imag_part * difference_factor;
-      real_product <= real_part * sum_factor;
+      common_low <= data_sum * cosine_low;
+      common_high <= data_sum * cosine_high;
+      imag_low <= imag_part * difference_low;
+      imag_high <= imag_part * difference_high;
+      real_low <= real_part * sum_low;
+      real_high <= real_part * sum_high;
     end
   end
 
-  // rounding
+  // whole products and rounding
+  wire signed [32:0] common_product = (common_high <<< 8) + common_low;
+  wire signed [32:0] imag_product = (imag_high <<< 8) + imag_low;
+  wire signed [32:0] real_product = (real_high <<< 8) + real_low;
   wire signed [32:0] real_sum = common_product - imag_product + 33'sd8192;
   wire signed [32:0] imag_sum = common_product - real_product + 33'sd8192;
 
