@@ -38,7 +38,11 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # placement
+# Sizing alone took placement setup from -0.86 to +0.09 ns, and buffering then added about 9,000
+# buffers for the last 0.2 ns to a region that was already full, so the top's setup repair only sizes,
+# swaps pins, rebuilds logic and removes buffers.
 set placement_density 0.70
+set place_repair_options {-sequence {size swap remap unbuffer}}
 
 # stage margins
 set place_setup_margin 0.20

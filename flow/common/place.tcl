@@ -12,7 +12,9 @@ save_stage global_place
 # repair at the slow corner
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin $place_setup_margin
+# A level whose rows are full limits setup repair to the cells of failing paths (place_repair_options).
+set repair_options [expr {[info exists place_repair_options] ? $place_repair_options : {}}]
+repair_timing -setup -setup_margin $place_setup_margin {*}$repair_options
 detailed_placement
 check_placement -verbose
 
