@@ -89,5 +89,104 @@ floorplan views, which carry no clock tree.
      - 13% of the die over capacity, up to 638%
      - not run
      - as the clock tree
+   * - clock tree with the constraints read after it (run 1)
+     - bullace_mrx
+     - clock tree, setup and hold repair
+     - -2.84
+     - -34.05
+     - -1.27
+     - not run
+     - not run
+     - as the first clock tree, 653 hold cells
+   * - AXI divider at the head of its tree (run 2)
+     - bullace_mrx
+     - clock tree, setup and hold repair
+     - -4.05
+     - -202.57
+     - -1.89
+     - not run
+     - not run
+     - core clock gate 1.2 mm from ``clk``, 1,423 hold cells
+   * - core clock gate fenced at the clock corner (run 3)
+     - bullace_mrx
+     - clock tree, setup and hold repair
+     - -20.18
+     - -281.03
+     - -1.30
+     - not run
+     - not run
+     - placement at 0.00 ns; repair after the tree moved 2,286 cells over 100 um
+   * - twiddle products split (run A)
+     - bullace_mrx
+     - global route
+     - -4.00
+     - -100.42
+     - -0.17
+     - 15% of the die, up to 721%
+     - not run
+     - 928,363 um2 of cells (82.5%)
+   * - soft blockage on the channel, repair of failing paths only (run B)
+     - bullace_mrx
+     - global route
+     - -3.26
+     - -136.87
+     - -1.74
+     - 10%, up to 625%
+     - not run
+     - 800,404 um2 (71.1%), placement at -2.29 ns
+   * - one fence for the top's units (run C)
+     - bullace_mrx
+     - global route
+     - -20.80
+     - -72,160.83
+     - -4.94
+     - 66%, up to 2,995%
+     - not run
+     - 798,541 um2, cells moved up to 1.8 mm
+   * - soft blockage on the channel (run D)
+     - bullace_mrx
+     - global route
+     - -8.16
+     - -622.93
+     - -0.41
+     - 36%, up to 962%
+     - not run
+     - 921,830 um2, cells moved up to 2.4 mm
+   * - repair of failing paths only (run E)
+     - bullace_mrx
+     - global route
+     - -1.70
+     - -79.96
+     - -1.69
+     - 12%, up to 468%
+     - not run
+     - 800,032 um2 (71.1%), placement at -1.64 ns
+   * - sample input and partition link fences (run F2)
+     - bullace_mrx
+     - global route
+     - -5.27
+     - -857.87
+     - -1.26
+     - 20%, up to 1,512%
+     - not run
+     - 808,297 um2
+   * - placement repair by sizing alone (run G)
+     - bullace_mrx
+     - global route
+     - -1.50
+     - -16.14
+     - -1.83
+     - 9%, up to 446%
+     - not run
+     - 851,964 um2 (75.7%), placement at +0.33 ns
+   * - divider data buffer, skew bound 0.3 ns (run H)
+     - bullace_mrx
+     - global route
+     - -1.33
+     - -19.70
+     - -0.36
+     - 9.0%, up to 440%
+     - not run
+     - 851,964 um2 (75.7%); placement +0.33 ns, clock tree +0.44 ns and hold +0.10 ns
 
-The records Partition area, Top placement and Bench closure stand beside this table.
+The records Partition area, Top placement, Top clock tree and Bench closure stand beside this table.

@@ -1,0 +1,151 @@
+Top clock tree
+==============
+
+These runs took the top from placement through the clock tree to global routing, on the
+partition's floorplan views, at 4 threads. Runs 1 to 3 start from the placement of the third
+placement in the record Top placement, which they repeat exactly (-0.20 ns). The partition views
+carry no clock tree, so every figure here is an estimate for the top's own logic.
+
+Clock tree
+----------
+
+The first tree did balance the FFT's gated registers. Measured at every clock pin after the
+tree, they lay at 2.52 to 2.68 ns against 2.47 to 2.70 ns for the other core registers. The
+warning that the clock reaches a gate 2.0 ns before the last register (CTS-0927) counts the gates'
+own clock pins, which sit at the head of their branches by nature. It was not the cause of the
+misses, which were these:
+
+- The constraints were read before the tree alone, so the port budgets counted from an ideal
+  edge. Hold repair then met the sample inputs at -2.44 ns and spent 885 cells. Reading them
+  again once the tree is built took that miss to -0.12 ns (run 1).
+- The AXI clock's divider was a leaf of the core tree, at 2.56 ns. The AXI registers then landed
+  at 4.6 ns, 2.0 ns after the core registers, and 120 endpoints (32 crossings into
+  ``axi_rdata`` and 88 scan inputs) missed hold by up to 1.73 ns. The divider now hangs on the
+  head of its branch, and its data loads sit behind a buffer of their own, so that hold repair
+  can delay them without delaying the AXI clock.
+- The core clock gate had been placed at (1212, 1085) um, in the channel between partitions 1
+  and 2, so moving the divider to its output first made things worse (run 2, the gate drove
+  0.41 pF at 2.5 ns of slew). The gate now joins the clock and reset fence.
+- The setup miss of -2.91 ns was a data path. The twiddle multiplier's cells had spread into
+  that channel, and repair after the tree moved one buffer 650 um, so one net carried 0.18 pF.
+
+With a skew bound of 0.5 ns the SRAM clock pins stood up to 0.55 ns ahead of the latest
+register, against the plan's rule that they are balanced with the registers. A bound of 0.3 ns
+(run H) gives the following, on the top's own sinks at the slow corner before routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks
+     - First tree (ns)
+     - Run H (ns)
+   * - Core registers
+     - 2.47 to 2.70
+     - 2.38 to 2.59
+   * - FFT gated registers
+     - 2.52 to 2.68
+     - 2.39 to 2.53
+   * - AXI registers
+     - 4.56 to 4.68
+     - 2.48 to 2.52
+   * - SRAM clock pins
+     - 2.18 to 2.23
+     - 2.25 to 2.35
+   * - Partition clock pins (views without a tree)
+     - 2.52 to 2.65
+     - 2.46 to 2.51
+
+Twiddle products
+----------------
+
+After global placement each 17 by 16 bit twiddle product ran 4.8 ns over the period. Each factor
+is now split into a signed upper and an unsigned lower byte, the partial products are
+registered, and they are added in the rounding stage. The latency and every bit of the result
+are unchanged. The new multiplier gave the same outputs as the former one on 2,000,000 random
+and corner operand sets (a copy with one product bit dropped failed that comparison), and the top
+testbench passes, 10 of 10 runs.
+
+Placement repair
+----------------
+
+In run A, sizing alone took placement setup from -0.86 to +0.09 ns. The buffering step then
+added 9,023 buffers for the last 0.2 ns, most of them on paths that met, and legalizing the
+full region moved cells up to 1.1 mm::
+
+       1s |       0 |   10598 |        0 |      0 |    35 |    +0.7% |    0.093 |  ...
+       2b |     216 |   15908 |     9023 |      0 |    53 |    +2.0% |    0.296 |  ...
+
+The top's placement repair now sizes, swaps pins, rebuilds logic and removes buffers, but adds
+none (run G). Limiting repair to the cells of failing paths instead (runs B and E) let the
+repair judge the target out of reach and stop early, at -2.29 and -1.64 ns.
+
+Global routing
+--------------
+
+The overflow is mostly vertical and over the SRAM rows. At least 10,000 of the 12,779 listed
+edges are vertical, and the tightest gcells lie over ``u_bank1_frame_b`` (near (130, 1570) um
+in run H, (648, 1570) um before). The SRAMs take 703 of the region's 760 um, so over them only
+TopMetal1 runs upright, one or two tracks a gcell beside its straps, and a 37 um strip east of
+them takes the rest. Every net between logic bands crosses there. The placer spreads the
+units across the bands because the region is full. In run H the four partition links, the AXI
+logic, half of the sample input and the FFT's last stages stand in the north band, while the
+FFT's first stages fill the south::
+
+    u_corner_turn.partition_link[0]  n=  357 north:322 mid:18 thin1:17
+    u_fft.stage2                     n= 2089 south:1174 thin1:282 fftband:230 ctband0:193 ...
+    u_fft.stage6                     n=  165 north:160 ctband1:5
+    u_sample_input                   n=  806 north:468 fftband:223 ctband1:95 ...
+
+Fewer cells helped most. The sizing-only repair took 76,000 um2 of cells out and the overflow
+from 15% to 9% of the die. Three floorplan changes were tried and dropped:
+
+- A soft blockage over the channel between partitions 1 and 2 (runs B and D) kept the top's
+  logic out of it. It also kept the repair's buffers for the reset branch to the result merge
+  out, and with full repair it moved cells up to 2.4 mm at legalization (36% over capacity).
+- One fence for all of the top's units over the top region (run C) broke legalization (cells
+  moved 1.8 mm, 66% over capacity).
+- Fences for the sample input beside its pins and for each partition link beside its
+  partition's tone pins (run F2) raised the overflow to 20%. A link takes the whole 128-bit
+  tone vector and sends it in 32-bit beats, so the placer's choice, which runs the narrow bus to
+  the partition, is the cheaper one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First clock tree and global route
+     - Run H
+   * - Placement setup WNS, TNS (ns)
+     - -0.20, -0.56
+     - +0.33, 0.00
+   * - Clock tree setup WNS, TNS (ns)
+     - -2.91, -34.61
+     - +0.44, 0.00
+   * - Clock tree hold WNS (ns)
+     - -1.27
+     - +0.10
+   * - Hold cells after the tree
+     - 885
+     - 265
+   * - Global route setup WNS, TNS (ns)
+     - -5.51, -301.00
+     - -1.33, -19.70
+   * - Global route hold WNS (ns)
+     - -0.24
+     - -0.36
+   * - Die over capacity, worst gcell
+     - 13%, 638%
+     - 9.0%, 440%
+   * - Cells after placement (um2)
+     - 898,184
+     - 851,964
+
+Still open: 9% of the die is over capacity, so detailed routing was not started. The global
+route stage has no repair, and its setup miss (-1.33 ns, in the twiddle multipliers and the FFT
+gate's enable) comes from detours around the overflow. The top region holds 697,000 um2 of cells
+before any repair in about 871,000 um2 of rows (929,044 um2 with the channel between partitions 1
+and 2), so it cannot reach the plan's 62% in this outline. The next candidates are a floorplan with the SRAMs in abutting pairs, which turns the
+43 and 73 um bands into rows of the wide bands, and fewer cells in the top region. Timing here
+rests on the partition's floorplan views, and the partition's own clock tree will add about
+1.8 ns at its pins, which the top's registers have not been matched to. Hold was judged at the
+slow corner only.
