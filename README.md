@@ -11,7 +11,8 @@ integration notes and design review are in `doc/`, the runs and their records in
 The picture is written by `make picture LEVEL=bullace_mrx` and copied to `doc/`.
 
 Nothing is signed off. The figures below come from commit `7ad2d70`, the benches from
-`signoff run --only bench` and the rest from `.ci/run` on a clean checkout of it.
+`signoff run --only bench` and the rest from `.ci/run` on a clean checkout of it. The top's
+layout rows come from run H of the run record Top clock tree, on the partition's floorplan views.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
@@ -25,8 +26,9 @@ Nothing is signed off. The figures below come from commit `7ad2d70`, the benches
 | Early constraint checks | PASS | both levels | closed |
 | Partition at PIPES = 1 and 3, own workload | BENCH PASS | 1 passes, 3 fails (1,046 errors) | open |
 | Partition utilization | 62% | 105.6% of the rows, does not place | open |
-| Top placement | 6.666 ns | WNS -0.20 ns, TNS -0.56 ns | open |
-| Top clock tree and global route | 6.666 ns, no overflow | WNS -2.91 ns after the tree, -5.51 ns and 13% of the die over capacity at global route | open |
+| Top placement | 6.666 ns | WNS +0.33 ns | met |
+| Top clock tree | 6.666 ns, hold met | WNS +0.44 ns, hold +0.10 ns at the slow corner | met |
+| Top global route | 6.666 ns, no overflow | WNS -1.33 ns, TNS -19.70 ns, 9.0% of the die over capacity | open |
 | Factor rate | 64 cycles per pipe | 84 cycles | open |
 | Partition clock tree, routing, GDS, views per corner | SIGNOFF PASS | not built | open |
 
@@ -38,9 +40,10 @@ What is open:
   cannot be placed, so the top is placed against the partition's floorplan views, which have no clock
   tree. The partition's clock tree, routing, GDS and hand-off views, and every layout check of
   the sign-off command, are therefore not built.
-- The top reaches global routing, with 13% of the die over capacity in its crowded logic
-  region and the FFT's gated registers unbalanced by the tree (run record Top placement, in
-  `runs/`). Detailed routing was not started.
+- The top reaches global routing with 9.0% of the die over capacity, mostly where wires
+  cross the SRAM rows of its logic region, which holds about 80% cells before repair
+  against the plan's 62% (run record Top clock tree, in `runs/`). Detailed routing was not
+  started.
 - Mutants: 23 of 30 are caught at the partition and 22 of 30 at the top, against 26. Seven
   survive the partition bench. Four change nothing that a partition pin shows
   under the specified operation (a lost reset of a pipeline register that the running clock
