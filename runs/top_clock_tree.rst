@@ -11,7 +11,7 @@ Clock tree
 
 The first tree did balance the FFT's gated registers. Measured at every clock pin after the
 tree, they lay at 2.52 to 2.68 ns against 2.47 to 2.70 ns for the other core registers. The
-warning that the clock reaches a gate 2.0 ns before the last register (CTS-0927) counts the gates'
+tree builder's warning that the clock reaches a gate 2.0 ns before the last register counts the gates'
 own clock pins, which sit at the head of their branches by nature. It was not the cause of the
 misses, which were these:
 
@@ -68,12 +68,9 @@ testbench passes, 10 of 10 runs.
 Placement repair
 ----------------
 
-In run A, sizing alone took placement setup from -0.86 to +0.09 ns. The buffering step then
-added 9,023 buffers for the last 0.2 ns, most of them on paths that met, and legalizing the
-full region moved cells up to 1.1 mm::
-
-       1s |       0 |   10598 |        0 |      0 |    35 |    +0.7% |    0.093 |  ...
-       2b |     216 |   15908 |     9023 |      0 |    53 |    +2.0% |    0.296 |  ...
+In run A, sizing alone took placement setup from -0.86 to +0.09 ns, for 0.7% of the core's area.
+The buffering step that followed added 9,023 buffers, 1.3% of the core's area, for the last
+0.2 ns, most of them on paths that met, and legalizing the full region moved cells up to 1.1 mm.
 
 The top's placement repair now sizes, swaps pins, rebuilds logic and removes buffers, but adds
 none (run G). Limiting repair to the cells of failing paths instead (runs B and E) let the
