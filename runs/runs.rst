@@ -188,5 +188,14 @@ floorplan views, which carry no clock tree.
      - 9.0%, up to 440%
      - not run
      - 851,964 um2 (75.7%); placement +0.33 ns, clock tree +0.44 ns and hold +0.10 ns
+   * - SRAMs flush with the core's west edge (run I)
+     - bullace_mrx
+     - global route
+     - -1.08
+     - -58.31
+     - -0.29
+     - 10%, up to 431%
+     - not run
+     - 851,589 um2 (75.7%), placement at -0.02 ns; dropped
 
 The records Partition area, Top placement, Top clock tree and Bench closure stand beside this table.
