@@ -197,5 +197,14 @@ floorplan views, which carry no clock tree.
      - 10%, up to 431%
      - not run
      - 851,589 um2 (75.7%), placement at -0.02 ns; dropped
+   * - placement density 0.82 (run J)
+     - bullace_mrx
+     - global route
+     - -2.03
+     - -34.39
+     - -1.63
+     - 10%, up to 425%
+     - not run
+     - 856,682 um2 (76.1%), placement at -0.07 ns; dropped
 
 The records Partition area, Top placement, Top clock tree and Bench closure stand beside this table.

@@ -94,7 +94,7 @@ FFT's first stages fill the south::
     u_sample_input                   n=  806 north:468 fftband:223 ctband1:95 ...
 
 Fewer cells helped most. The sizing-only repair took 76,000 um2 of cells out and the overflow
-from 15% to 9% of the die. Four floorplan changes were tried and dropped:
+from 15% to 9% of the die. Five floorplan and placement changes were tried and dropped:
 
 - A soft blockage over the channel between partitions 1 and 2 (runs B and D) kept the top's
   logic out of it. It also kept the repair's buffers for the reset branch to the result merge
@@ -108,6 +108,9 @@ from 15% to 9% of the die. Four floorplan changes were tried and dropped:
 - The SRAMs flush with the core's west edge (run I, after run H), which widens the strip east
   of them from 37 to 47 um, left 10% of the die over capacity, up to 431%, and placement at
   -0.02 ns.
+- A placement density of 0.82 in place of 0.70 (run J), to keep each unit within fewer bands,
+  left 10% of the die over capacity, up to 425%, with placement at -0.07 ns and hold at
+  -1.34 ns after the tree.
 
 .. list-table::
    :header-rows: 1
