@@ -24,7 +24,7 @@ set partition_y {40.0 557.5 1095.0 1612.5}
 # fences: the result merge in the strip east of the partitions, clocks and resets at the southwest corner
 set fences [dict create \
     result_merge {u_result_merge.* {3150.0 41.58 3199.68 2116.8}} \
-    clock_reset {u_clock_reset.* {40.32 41.58 110.0 105.0}}]
+    clock_reset {{u_clock_reset.* u_core_clock_gate.*} {40.32 41.58 110.0 105.0}}]
 
 # pins, first matching pattern wins; spans in um along the edge
 set pin_sides [list clk south rst_n south sample_* west result_* east axi_* north * south]
@@ -38,7 +38,11 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # placement
+# Sizing alone took placement setup from -0.86 to +0.09 ns, and buffering then added about 9,000
+# buffers for the last 0.2 ns to a region that was already full, so the top's setup repair only sizes,
+# swaps pins, rebuilds logic and removes buffers.
 set placement_density 0.70
+set place_repair_options {-sequence {size swap remap unbuffer}}
 
 # stage margins
 set place_setup_margin 0.20
@@ -46,7 +50,8 @@ set cts_setup_margin 0.15
 set cts_hold_margin 0.10
 # corners of the hold repair after the tree; the partitions have early views of the slow corner alone
 set hold_corners {slow}
-set cts_max_skew 0.5
+# a bound of 0.5 ns left the SRAM clock pins up to 0.55 ns ahead of the registers
+set cts_max_skew 0.3
 # setup repair at global routing; repair there is slow while the region overflows
 set groute_repair 0
 set groute_setup_margin 0.10
@@ -54,3 +59,7 @@ set groute_setup_margin 0.10
 # scan
 set scan_chains 4
 set synchronizer_first_stage_pattern *first_stage*
+
+# clock tree
+# the AXI clock's divider, taken from the head of the core clock's tree
+set clock_dividers {u_clock_reset.axi_clock_high*}
