@@ -38,6 +38,8 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # placement
+# port buffers; with them the result merge strip overflowed at 614% (its clock leaves and the output buffers); sign-off will ask for them
+set port_buffers 0
 # Sizing alone took placement setup from -0.86 to +0.09 ns, and buffering then added about 9,000
 # buffers for the last 0.2 ns to a region that was already full, so the top's setup repair only sizes,
 # swaps pins, rebuilds logic and removes buffers.

@@ -12,7 +12,7 @@ save_stage global_place
 # repair at the slow corner
 estimate_parasitics -placement
 # a buffer at every port, so that the boundary sees one cell whatever the logic behind it
-buffer_ports -inputs -outputs
+if {$port_buffers} { buffer_ports -inputs -outputs }
 repair_design
 # A level whose rows are full limits setup repair to the cells of failing paths (place_repair_options).
 set repair_options [expr {[info exists place_repair_options] ? $place_repair_options : {}}]

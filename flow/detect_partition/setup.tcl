@@ -27,6 +27,8 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # placement
+# port buffers; sign-off asks for a buffer at every port
+set port_buffers 1
 set utilization_target 0.62
 set placement_density 0.70
 
