@@ -2,40 +2,40 @@ Partition sign-off
 ==================
 
 The partition was taken through the clock tree, global and detailed routing, its GDS and its
-views of each corner at commit ca8ff17, and the sign-off command was run on it whole
-(``signoff run signoff/detect_partition.toml -j 4 --record``). It reports 28 checks passed and
-mutants open, so the partition is not signed off. The command's summary::
+views of each corner at commit 4de7643, after the area changes, and the sign-off command was
+run on it whole (``signoff run signoff/detect_partition.toml -j 4 --record``). It reports 28
+checks passed and mutants open, so the partition is not signed off. The command's summary::
 
     PASS  lock         2 of 2 items passed, 0 s
-    N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
     PASS  design       14 of 14 items passed, 1 s
     PASS  size         2 of 2 items passed, 6 s
-    PASS  structure    6 of 6 items passed, 20 s
-    PASS  placement    3 of 3 items passed, 22 s
-    PASS  grid         7 of 7 items passed, 52 s
-    PASS  antenna      1 of 1 items passed, 52 s
-    PASS  bench        10 of 10 items passed, 73 s
-    PASS  crossings    2 of 2 items passed, 105 s
-    PASS  equiv        6 of 6 items passed, 118 s
-    PASS  coverage     3 of 3 items passed, 154 s
-    PASS  parasitics   3 of 3 items passed, 229 s
-    PASS  electrical   19 of 19 items passed, 229 s
-    PASS  corners      12 of 12 items passed, 229 s
-    PASS  slack        42 of 42 items passed, 229 s
-    PASS  macros       7 of 7 items passed, 230 s
-    PASS  exceptions   3 of 3 items passed, 279 s
-    PASS  constrained  19 of 19 items passed, 279 s
-    PASS  clocks       10 of 10 items passed, 279 s
-    PASS  sdc          20 of 20 items passed, 279 s
-    PASS  routing      6 of 6 items passed, 344 s
-    PASS  lvs          10 of 10 items passed, 374 s
-    PASS  power        3 of 3 items passed, 395 s
-    PASS  ir           2 of 2 items passed, 791 s
-    PASS  rtl          7 of 7 items passed, 812 s
-    PASS  gatesim      14 of 14 items passed, 985 s
-    PASS  drc          3 of 3 items passed, 1208 s
-    OPEN  mutants      1 of 2 items passed, 1270 s
+    PASS  structure    6 of 6 items passed, 29 s
+    PASS  placement    3 of 3 items passed, 36 s
+    PASS  crossings    2 of 2 items passed, 52 s
+    PASS  grid         7 of 7 items passed, 74 s
+    PASS  antenna      1 of 1 items passed, 79 s
+    PASS  equiv        6 of 6 items passed, 80 s
+    PASS  coverage     3 of 3 items passed, 118 s
+    PASS  bench        10 of 10 items passed, 169 s
+    PASS  routing      6 of 6 items passed, 237 s
+    PASS  macros       7 of 7 items passed, 237 s
+    PASS  parasitics   3 of 3 items passed, 263 s
+    PASS  corners      12 of 12 items passed, 263 s
+    PASS  electrical   19 of 19 items passed, 263 s
+    PASS  slack        42 of 42 items passed, 263 s
+    PASS  lvs          10 of 10 items passed, 370 s
+    PASS  constrained  19 of 19 items passed, 465 s
+    PASS  clocks       10 of 10 items passed, 465 s
+    PASS  exceptions   3 of 3 items passed, 465 s
+    PASS  sdc          20 of 20 items passed, 465 s
+    PASS  power        3 of 3 items passed, 570 s
+    PASS  ir           2 of 2 items passed, 727 s
+    PASS  rtl          7 of 7 items passed, 903 s
+    PASS  gatesim      14 of 14 items passed, 943 s
+    PASS  drc          3 of 3 items passed, 1020 s
+    OPEN  mutants      1 of 2 items passed, 1178 s
     N/A   levels       no macro is a hardened block with a gds and no netlist
     PASS  goals        2 of 2 items passed, 0 s
     N/A   faults       no [[fault]] is listed for this run
@@ -44,8 +44,8 @@ mutants open, so the partition is not signed off. The command's summary::
 Notes that the command printed with these checks: the rule file of the extraction is nominal
 only, so the slow and fast corners scale its capacitance by 1.12 and 0.88; the SRAMs are black
 boxes to DRC and LVS, and density was not checked; equivalence was proved with scan_en and
-test_mode low, and 371 of 15,019 compare points of the RTL check rest on 20,000 random cycles
-rather than a proof; static IR drop was computed with ideal supplies on the 39 TopMetal1 pin
+test_mode low, and some compare points of the RTL check rest on 20,000 random cycles rather
+than a proof (371 of 15,019 at ca8ff17); static IR drop was computed with ideal supplies on the 39 TopMetal1 pin
 shapes of each rail.
 
 Runs that led here
@@ -75,11 +75,14 @@ Runs that led here
        and fast corners (d398618); slack 42 of 42 and electrical 19 of 19 since
    * - whole sign-off with record, ca8ff17
      - 28 passed, mutants open (24 of 30 against 26)
+     - the partition's area changes (61.7% at placement) and setup repair at global routing
+   * - whole sign-off with record, 4de7643
+     - 28 passed, mutants open (23 of 30 against 26, two more proved equivalent)
      - survivors listed in the list of open items
 
-Figures of the last run (runs/signoff.csv, written by the command): setup slack +0.632 ns and
-hold slack +0.052 ns over both modes and corners, 560,878 um2 of cells, 29,875 cells after
-synthesis, 46.9 mW, 1.83 m of wire. The floorplan check still reads 74.0% utilization of the
-free core against the 62% target.
+Figures of the last run (runs/signoff.csv, written by the command): setup slack +0.746 ns and
+hold slack +0.023 ns over both modes and corners, 469,004 um2 of cells, 25,520 cells after
+synthesis, 39.6 mW, 1.59 m of wire. The floorplan check reads 61.7% utilization of the free
+core after placement, against the 62% target.
 
 .. image:: ../doc/detect_partition_routed.png

@@ -6,13 +6,20 @@ estimate the channel from rotating pilots, factor it by CORDIC Givens QR and det
 layers by successive cancellation, at 150 MHz on IHP SG13G2. The specification, interface,
 integration notes and design review are in `doc/`, the runs and their records in `runs/`.
 
+![detect_partition after detailed routing](doc/detect_partition_routed.png)
+
 ![bullace_mrx after placement](doc/bullace_mrx_placed.png)
 
-The picture is written by `make picture LEVEL=bullace_mrx` and copied to `doc/`.
+The pictures are written by `make routed-picture-detect_partition` and `make picture
+LEVEL=bullace_mrx` and copied to `doc/`.
 
-Nothing is signed off. The figures below come from commit `7ad2d70`, the benches from
-`signoff run --only bench` and the rest from `.ci/run` on a clean checkout of it. The top's
-layout rows come from run H of the run record Top clock tree, on the partition's floorplan views.
+Nothing is signed off. The partition is routed, and the sign-off command passes every check on
+it except the mutant count (`SIGNOFF OPEN`, run record Partition sign-off). The top is placed
+and globally routed against the partition's floorplan views and overflows. The partition's figures
+come from the whole sign-off run at commit `4de7643`, whose layout later commits rebuild
+unchanged; the top's from its layout stages at commit `80e8d79` (`.ci/run` runs the same stages);
+the mutant and coverage figures from `signoff run --only lock,design,bench,coverage,mutants` at
+both levels.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
@@ -21,47 +28,50 @@ layout rows come from run H of the run record Top clock tree, on the partition's
 | Detection latency | 40 cycles | 36 | met |
 | Tone rate | 18 cycles | 14 | met |
 | Symbol rate | 576 cycles | 575 | met |
-| Partition mutants | 26 of 30, 14 of 20 in control | 23 of 30, control passes | open |
-| Top mutants | 26 of 30, 14 of 20 in control | 22 of 30, control passes | open |
+| Factor rate | 64 cycles per pipe | 308 cycles, a refresh of 32 tones in about 9,900 | open |
+| Partition mutants | 26 of 30, 14 of 20 in control | 23 of 30 (2 more proved equivalent), control 15 of 20 | open |
+| Top mutants | 26 of 30, 14 of 20 in control | 23 of 30 (2 more proved equivalent), control 16 of 20 | open |
+| Coverage, lines and branches | 90% | partition passes; top branches 88.1% | open |
 | Early constraint checks | PASS | both levels | closed |
-| Partition at PIPES = 1 and 3, own workload | BENCH PASS | 1 passes, 3 fails (1,046 errors) | open |
-| Partition utilization | 62% | 105.6% of the rows, does not place | open |
-| Top placement | 6.666 ns | WNS +0.33 ns | met |
-| Top clock tree | 6.666 ns, hold met | WNS +0.44 ns, hold +0.10 ns at the slow corner | met |
-| Top global route | 6.666 ns, no overflow | WNS -1.33 ns, TNS -19.70 ns, 9.0% of the die over capacity | open |
-| Factor rate | 64 cycles per pipe | 84 cycles | open |
-| Partition clock tree, routing, GDS, views per corner | SIGNOFF PASS | not built | open |
+| Partition at PIPES = 1 and 3, own workload | BENCH PASS | 1 passes, 3 fails (1,014 errors) | open |
+| Partition utilization | 62% | 61.7% after placement | met |
+| Partition layout | SIGNOFF PASS | 28 checks pass, mutants open (`SIGNOFF OPEN`) | open (mutants) |
+| Partition setup and hold, all modes and corners, extracted | 0 ns | setup +0.746 ns, hold +0.023 ns | met |
+| Partition scan chains | every chain shifts | 4 chains pass the scan shift simulation of the routed netlist | met |
+| Top placement | 6.666 ns | WNS +0.03 ns | met |
+| Top clock tree | 6.666 ns, hold met | WNS +0.36 ns, hold +0.10 ns at the slow corner | met |
+| Top global route | 6.666 ns, no overflow | WNS -1.99 ns, hold -0.77 ns, 10% of the die over capacity, up to 460% | open |
+| Top detailed routing, GDS, sign-off | SIGNOFF PASS | not started | open |
 
 What is open:
 
-- The partition's cells need 804,158 um2 with padding in 761,307 um2 of rows, against a 62%
-  target. Its 7,399 scan registers take 470,000 um2 alone, and 4,488 of them are in the factor
-  engine (run record Partition area, in `runs/`). Without a leaner factor engine the partition
-  cannot be placed, so the top is placed against the partition's floorplan views, which have no clock
-  tree. The partition's clock tree, routing, GDS and hand-off views, and every layout check of
-  the sign-off command, are therefore not built.
-- The top reaches global routing with 9.0% of the die over capacity, mostly where wires
-  cross the SRAM rows of its logic region, which holds about 80% cells before repair
-  against the plan's 62% (run record Top clock tree, in `runs/`). Detailed routing was not
-  started.
-- Mutants: 23 of 30 are caught at the partition and 22 of 30 at the top, against 26. Seven
-  survive the partition bench. Four change nothing that a partition pin shows
-  under the specified operation (a lost reset of a pipeline register that the running clock
-  clears, a clock gate held open outside reset, a field counter that rewrites equal values),
-  one moves the latency to exactly the 40-cycle limit, one changes a 1-LSB channel product that
-  the decisions do not show, and one needs two pilot symbols with different noise to meet in
-  the factor engine, which the specified pilot spacing never gives. At the top, six survivors
-  change no pin, two change only timing that the documents leave free, and one needs the factor
-  engine's refresh timing (run record Bench closure, in `runs/`).
-- At `PIPES = 3` the three detect engines' factor reads meet on the single-port banks, so the
+- The factor engine works through a tone with one CORDIC pipeline on a four-row register
+  matrix, in 308 cycles against the plan's 64, because four CORDIC pipelines did not fit the
+  partition's area (run records Factor engine and Partition area). A refresh of all 32 tones
+  takes about 9,900 cycles, over four pilot spacings, so a tone's factors may come from a
+  channel state up to six pilot symbols old.
+- The top's logic region holds about 80% cells against the plan's 62%, and global routing
+  leaves about a tenth of the die over capacity, mostly where wires cross its SRAM rows (run
+  record Top clock tree). Its timing rests on the partition's floorplan views, which carry no
+  clock tree: with the routed partition's views the top's tree is not yet balanced to the
+  partitions' 1.8 ns of internal insertion delay (a trial gave -9.0 ns after the tree). The top
+  places no port buffers yet, since they overflowed its result merge strip, and sign-off will
+  ask for them. Detailed routing of the top was not started.
+- Mutants: both levels stay under 26 of 30. Most survivors change nothing a pin shows under the
+  specified operation; the reasons, and the two partition survivors that still need a test,
+  are in `signoff/pending` and the run record Bench closure.
+- At `PIPES = 3` (and 2) the detect engines' factor reads meet on the single-port banks, so the
   partition's own workload fails there. `PIPES = 1` is the design's setting.
-- Equivalence of the netlists with the RTL, gate-level simulation, coverage, crossings and the
-  full sign-off run have not been run at either level.
+- Not run yet: flat timing across the hierarchy, the project's insertion-delay and skew script,
+  the TopMetal2 spacing and layer RC correlation scripts, the stage margin check, equivalence
+  and the sign-off command at the top, and RTL freeze.
 - Every item is listed in `signoff/pending`, and CI counts those as open.
 
 The design needs the `signoff` command for sign-off. The tools used for each step and their
 versions are listed in `tools/README.rst`.
 
-Build a level with `make synth|floorplan|place|check|cts|groute|picture LEVEL=detect_partition` (or
-`bullace_mrx`, after `make abstract ABSTRACT_STAGE=floorplan`). Stages are redone when the
-content of their inputs changes. CI is `.ci/run`.
+Build a level with `make synth|floorplan|place|check|cts|groute|route|final LEVEL=detect_partition`,
+the partition's views of each corner with `make views`, and the top with `LEVEL=bullace_mrx`
+after `make abstract ABSTRACT_STAGE=floorplan` (or `ABSTRACT_STAGE=route` for the routed views
+and GDS). The scan shift simulation of a routed netlist is `tools/scan_shift.sh`. Stages are
+redone when the content of their inputs changes. CI is `.ci/run`.
