@@ -149,5 +149,13 @@ groute: groute-$(LEVEL)
 route: route-$(LEVEL)
 final: final-$(LEVEL)
 
+# sign-off of a level: its GDS, the partition's views, the scan shift simulation of the routed
+# netlist and the sign-off command, whole
+signoff-detect_partition: $(BUILD)/detect_partition/final/final.gds views
+	bash tools/scan_shift.sh detect_partition 4
+	signoff run signoff/detect_partition.toml -j $(THREADS_LAYOUT) --out $(BUILD)/signoff/detect_partition
+signoff: signoff-$(LEVEL)
+.PHONY: signoff signoff-detect_partition
+
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/detect_partition $(BUILD)/bullace_mrx

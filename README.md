@@ -71,7 +71,8 @@ The design needs the `signoff` command for sign-off. The tools used for each ste
 versions are listed in `tools/README.rst`.
 
 Build a level with `make synth|floorplan|place|check|cts|groute|route|final LEVEL=detect_partition`,
-the partition's views of each corner with `make views`, and the top with `LEVEL=bullace_mrx`
+the partition's views of each corner with `make views`, its whole sign-off with `make signoff
+LEVEL=detect_partition`, and the top with `LEVEL=bullace_mrx`
 after `make abstract ABSTRACT_STAGE=floorplan` (or `ABSTRACT_STAGE=route` for the routed views
 and GDS). The scan shift simulation of a routed netlist is `tools/scan_shift.sh`. Stages are
 redone when the content of their inputs changes. CI is `.ci/run`.
