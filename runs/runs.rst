@@ -2,8 +2,9 @@ Runs
 ====
 
 Each row is a layout run. Timing is at the slow corner, with placement parasitics up to the
-clock tree and global-route parasitics after it. The top is placed against the partition's
-floorplan views, which carry no clock tree.
+clock tree and global-route parasitics after it. The top was placed against the partition's
+floorplan views, which carry no clock tree, up to its last row, which uses the routed
+partition's views.
 
 .. list-table::
    :header-rows: 1
@@ -251,5 +252,14 @@ floorplan views, which carry no clock tree.
      - 10%, up to 425%
      - not run
      - 856,682 um2 (76.1%), placement at -0.07 ns; dropped
+   * - top on the routed partition's views
+     - bullace_mrx
+     - global route
+     - -2.27
+     - -55.33
+     - -0.28
+     - 11%, up to 445%
+     - not run
+     - placement +0.38 ns, clock tree +0.30 ns and hold +0.11 ns
 
 The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree and Bench closure stand beside this table.

@@ -152,3 +152,14 @@ and 2), so it cannot reach the plan's 62% in this outline. The next candidates a
 rests on the partition's floorplan views, and the partition's own clock tree will add about
 1.8 ns at its pins, which the top's registers have not been matched to. Hold was judged at the
 slow corner only.
+
+Routed partition views
+----------------------
+
+Once the partition was routed, the top was placed again against its routed views (LEF and the
+slow Liberty view written after detailed routing), with the scan hop after the AXI divider given
+a delay cell of its own. The CI stages then gave placement +0.38 ns, clock tree +0.30 ns with
+hold +0.11 ns, and global route -2.27 ns (TNS -55.33 ns, hold -0.28 ns) with 11% of the die over
+capacity, up to 445% near (648, 1570) um. The partition's internal insertion delay, which its
+views carry, left the top's tree and interface timing met at the slow corner; the overflow and
+its detours remain the top's limit.

@@ -15,7 +15,7 @@ LEVEL=bullace_mrx` and copied to `doc/`.
 
 Nothing is signed off. The partition is routed, and the sign-off command passes every check on
 it except the mutant count (`SIGNOFF OPEN`, run record Partition sign-off). The top is placed
-and globally routed against the partition's floorplan views and overflows. The partition's figures
+and globally routed against the routed partition's views and overflows. The partition's figures
 come from the whole sign-off run at commit `4de7643`, whose partition later commits rebuild
 with the same stage slacks; the top's from its layout stages at commit `80e8d79` (`.ci/run` runs the same stages);
 the mutant and coverage figures from `signoff run --only lock,design,bench,coverage,mutants` at
@@ -38,9 +38,9 @@ both levels.
 | Partition layout | SIGNOFF PASS | 28 checks pass, mutants open (`SIGNOFF OPEN`) | open (mutants) |
 | Partition setup and hold, all modes and corners, extracted | 0 ns | setup +0.746 ns, hold +0.023 ns | met |
 | Partition scan chains | every chain shifts | 4 chains pass the scan shift simulation of the routed netlist | met |
-| Top placement | 6.666 ns | WNS +0.03 ns | met |
-| Top clock tree | 6.666 ns, hold met | WNS +0.36 ns, hold +0.10 ns at the slow corner | met |
-| Top global route | 6.666 ns, no overflow | WNS -1.99 ns, hold -0.77 ns, 10% of the die over capacity, up to 460% | open |
+| Top placement | 6.666 ns | WNS +0.38 ns | met |
+| Top clock tree | 6.666 ns, hold met | WNS +0.30 ns, hold +0.11 ns at the slow corner | met |
+| Top global route | 6.666 ns, no overflow | WNS -2.27 ns, hold -0.28 ns, 11% of the die over capacity, up to 445% | open |
 | Top detailed routing, GDS, sign-off | SIGNOFF PASS | not started | open |
 
 What is open:
@@ -52,11 +52,10 @@ What is open:
   channel state up to six pilot symbols old.
 - The top's logic region holds about 80% cells against the plan's 62%, and global routing
   leaves about a tenth of the die over capacity, mostly where wires cross its SRAM rows (run
-  record Top clock tree). Its timing rests on the partition's floorplan views, which carry no
-  clock tree: with the routed partition's views the top's tree is not yet balanced to the
-  partitions' 1.8 ns of internal insertion delay (a trial gave -9.0 ns after the tree). The top
-  places no port buffers yet, since they overflowed its result merge strip, and sign-off will
-  ask for them. Detailed routing of the top was not started.
+  record Top clock tree). The top is timed against the routed partition's views of the slow
+  corner; its hold repair does not yet use the fast views. The top places no port buffers yet,
+  since they overflowed its result merge strip, and sign-off will ask for them. Detailed
+  routing of the top was not started.
 - Mutants: both levels stay under 26 of 30. Most survivors change nothing a pin shows under the
   specified operation; the reasons, and the two partition survivors that still need a test,
   are in `signoff/pending` and the run record Bench closure.
