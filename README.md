@@ -17,7 +17,7 @@ Nothing is signed off. The partition is routed, and the sign-off command passes 
 it except the mutant count (`SIGNOFF OPEN`, run record Partition sign-off). The top is placed
 and globally routed against the routed partition's views and overflows. The partition's figures
 come from the whole sign-off run at commit `4de7643`, whose partition later commits rebuild
-with the same stage slacks; the top's from its layout stages at commit `80e8d79` (`.ci/run` runs the same stages);
+with the same stage slacks; the top's from its layout stages at commit `59336e3`, on the routed partition's views (`.ci/run` runs the same stages);
 the mutant and coverage figures from `signoff run --only lock,design,bench,coverage,mutants` at
 both levels.
 
