@@ -208,9 +208,13 @@ module bullace_mrx (
     end
   end
 
+  // In test mode the partitions take the reset pin's level, since the registers above sit on a scan chain
+  // and would reset the partitions at random while their own chains shift.
+  wire [3:0] partition_rst_n = test_mode ? {4{core_reset_n}} : partition_reset_n;
+
   detect_partition u_partition0 (
     .clk          (clk),
-    .rst_n        (partition_reset_n[0]),
+    .rst_n        (partition_rst_n[0]),
     .tone_valid   (tone_valid[0]),
     .tone_ready   (tone_ready[0]),
     .tone_first   (tone_first[0]),
@@ -235,7 +239,7 @@ module bullace_mrx (
 
   detect_partition u_partition1 (
     .clk          (clk),
-    .rst_n        (partition_reset_n[1]),
+    .rst_n        (partition_rst_n[1]),
     .tone_valid   (tone_valid[1]),
     .tone_ready   (tone_ready[1]),
     .tone_first   (tone_first[1]),
@@ -260,7 +264,7 @@ module bullace_mrx (
 
   detect_partition u_partition2 (
     .clk          (clk),
-    .rst_n        (partition_reset_n[2]),
+    .rst_n        (partition_rst_n[2]),
     .tone_valid   (tone_valid[2]),
     .tone_ready   (tone_ready[2]),
     .tone_first   (tone_first[2]),
@@ -285,7 +289,7 @@ module bullace_mrx (
 
   detect_partition u_partition3 (
     .clk          (clk),
-    .rst_n        (partition_reset_n[3]),
+    .rst_n        (partition_rst_n[3]),
     .tone_valid   (tone_valid[3]),
     .tone_ready   (tone_ready[3]),
     .tone_first   (tone_first[3]),
