@@ -60,6 +60,7 @@ set groute_setup_margin 0.10
 
 # scan
 set scan_chains 4
+set scan_shift_segments 1
 set synchronizer_first_stage_pattern *first_stage*
 
 # clock tree

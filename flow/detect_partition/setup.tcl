@@ -45,4 +45,6 @@ set groute_setup_margin 0.10
 
 # scan
 set scan_chains 4
+# shift segments would leave 33 flip-flops plain (about 480 um2), too few to reopen the routed layout
+set scan_shift_segments 0
 set synchronizer_first_stage_pattern *first_stage*
