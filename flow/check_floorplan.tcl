@@ -103,7 +103,6 @@ if {$level eq "bullace_mrx"} {
 }
 set cell_area 0.0
 set flops 0
-set scan_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock]} continue
@@ -115,7 +114,6 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     if {[string match sg13g2_*df* [$master getName]]} { incr flops }
-    if {[string match sg13g2_sdf* [$master getName]]} { incr scan_flops }
 }
 
 # utilization over the core less the macros and their halos
@@ -131,14 +129,13 @@ if {[info exists utilization_target] && $utilization > $utilization_target} {
     miss [format "utilization %.1f%% over the target of %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
 }
 
-# scan
-if {$scan_flops != $flops} { miss "[expr {$flops - $scan_flops}] of $flops flip-flops are not scan flip-flops" }
+# scan chains, where a plain flip-flop of a shift segment is scanned through its D
 set chained 0
 foreach bterm [$block getBTerms] {
     if {![string match scan_out* [$bterm getName]]} continue
     set net [$bterm getNet]
     set length 0
-    while 1 {
+    while {$net ne "NULL"} {
         set driver {}
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
         if {$driver eq {}} break
@@ -148,19 +145,19 @@ foreach bterm [$block getBTerms] {
             set net [[$inst findITerm A] getNet]
             continue
         }
-        if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} break
+        if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [[$driver getMTerm] getName] ne "Q"} break
         if {$length == 0 && [string match $synchronizer_first_stage_pattern [$inst getName]]} {
             miss "chain [$bterm getName] ends on the synchronizer stage [$inst getName]"
         }
         incr length
-        set net [[$inst findITerm SCD] getNet]
+        set net [[$inst findITerm [expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? "SCD" : "D"}]] getNet]
     }
-    set start [join [lmap port [$net getBTerms] { $port getName }]]
+    set start [expr {$net eq "NULL" ? {} : [join [lmap port [$net getBTerms] { $port getName }]]}]
     if {$length && ![string match scan_in* $start]} { miss "chain [$bterm getName] does not start at a scan input" }
     if {$length} { puts "scan chain [$bterm getName]: $length flip-flops from $start" }
     incr chained $length
 }
-if {$chained != $scan_flops} { miss "[expr {$scan_flops - $chained}] of $scan_flops scan flip-flops are on no chain" }
+if {$chained != $flops} { miss "[expr {$flops - $chained}] of $flops flip-flops are on no chain" }
 
 puts "$misses misses"
 if {$misses} { exit 1 }
