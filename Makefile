@@ -157,5 +157,33 @@ signoff-detect_partition: $(BUILD)/detect_partition/final/final.gds views
 signoff: signoff-$(LEVEL)
 .PHONY: signoff signoff-detect_partition
 
+# flat timing of both levels, each partition instance with the partition's own netlist and parasitics
+FLAT := $(BUILD)/flat
+TOP_NETLIST ?= $(BUILD)/bullace_mrx/final/final.v
+TOP_SPEF ?= $(BUILD)/bullace_mrx/final/final.spef
+PARTITION_NETLIST ?= $(BUILD)/detect_partition/final/final.v
+PARTITION_SPEF ?= $(BUILD)/detect_partition/final/final.spef
+FLAT_RUNS := func_slow func_fast shift_slow shift_fast
+
+flat-timing:
+	@mkdir -p $(FLAT)
+	@status=0; \
+	for run in $(FLAT_RUNS); do \
+	    rm -rf $(FLAT)/$$run; \
+	    $(call flat_session,flow/flat_timing.tcl,$${run%_*},$${run#*_},$(FLAT)/$$run) || { status=1; tail -2 $(FLAT)/$$run.log; }; \
+	done; \
+	for run in $(FLAT_RUNS); do cat $(FLAT)/$$run/summary.rpt 2>/dev/null || echo "$$run not timed"; done \
+	    | awk 'NR == 1 || !/^mode/' > $(FLAT)/timing.rpt; \
+	cat $(FLAT)/timing.rpt; \
+	exit $$status
+
+# insertion delay and skew of clk over both levels, at the slow corner
+clock-check:
+	@mkdir -p $(FLAT)
+	@rm -rf $(FLAT)/clock_tree
+	@$(call flat_session,flow/clock_tree_check.tcl,func,slow,$(FLAT)/clock_tree) || { tail -20 $(FLAT)/clock_tree.log; exit 1; }
+	@cat $(FLAT)/clock_tree/clock_tree.rpt
+.PHONY: flat-timing clock-check
+
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/detect_partition $(BUILD)/bullace_mrx
