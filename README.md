@@ -42,6 +42,8 @@ both levels.
 | Top clock tree | 6.666 ns, hold met | WNS +0.30 ns, hold +0.11 ns at the slow corner | met |
 | Top global route | 6.666 ns, no overflow | WNS -2.27 ns, hold -0.28 ns, 11% of the die over capacity, up to 445% | open |
 | Top detailed routing, GDS, sign-off | SIGNOFF PASS | not started | open |
+| Flat timing of both levels, all modes and corners | 0 ns | provisional top from global route: setup -2.27 ns, hold -0.67 ns | open |
+| Clock tree over both levels, slow corner with OCV | insertion 5.1 ns, skew 0.8 ns | provisional top: 3.56 ns, 1.54 ns | open |
 
 What is open:
 
@@ -61,9 +63,12 @@ What is open:
   are in `signoff/pending` and the run record Bench closure.
 - At `PIPES = 3` (and 2) the detect engines' factor reads meet on the single-port banks, so the
   partition's own workload fails there. `PIPES = 1` is the design's setting.
-- Not run yet: flat timing across the hierarchy, the project's insertion-delay and skew script,
-  the TopMetal2 spacing and layer RC correlation scripts, the stage margin check, equivalence
-  and the sign-off command at the top, and RTL freeze.
+- Flat timing of both levels and the insertion-delay and skew script have run only on a
+  provisional top from global routing. They fail there: hold out of the partitions at -0.38 ns
+  (fast corner), and 1.54 ns of skew against 0.8 ns with 3.56 ns of insertion (run record Flat
+  timing).
+- Not run yet: the TopMetal2 spacing and layer RC correlation scripts, the stage margin check,
+  equivalence and the sign-off command at the top, and RTL freeze.
 - Every item is listed in `signoff/pending`, and CI counts those as open.
 
 The design needs the `signoff` command for sign-off. The tools used for each step and their
@@ -73,5 +78,9 @@ Build a level with `make synth|floorplan|place|check|cts|groute|route|final LEVE
 the partition's views of each corner with `make views`, its whole sign-off with `make signoff
 LEVEL=detect_partition`, and the top with `LEVEL=bullace_mrx`
 after `make abstract ABSTRACT_STAGE=floorplan` (or `ABSTRACT_STAGE=route` for the routed views
-and GDS). The scan shift simulation of a routed netlist is `tools/scan_shift.sh`. Stages are
+and GDS). The scan shift simulation of a routed netlist is `tools/scan_shift.sh`. Flat timing
+of both levels is `make flat-timing` and the clock tree's insertion delay and skew `make
+clock-check`, both on each level's `final/final.v` and `final/final.spef` unless `TOP_NETLIST`,
+`TOP_SPEF`, `PARTITION_NETLIST` or `PARTITION_SPEF` name others; their reports go to
+`build/flat/`. Stages are
 redone when the content of their inputs changes. CI is `.ci/run`.
