@@ -1,8 +1,5 @@
 source [file join [file dirname [info script]] flat_load.tcl]
 
-set insertion_limit 5.1
-set skew_limit 0.8
-
 # sinks: every flip-flop and SRAM clock pin of clk in both levels
 # Clock gates and the AXI clock divider are left out. The divider is taken from the head of the tree on
 # purpose, and its clock pin is a node of the tree of axi_clk, not a leaf of clk.
@@ -122,6 +119,8 @@ foreach group [lsort [dict keys $groups]] {
 }
 
 lassign $worst_skew skew skew_late_pin skew_early_pin skew_branch
+set insertion_limit 5.1
+set skew_limit 0.8
 set result pass
 if {$latest > $insertion_limit || $skew > $skew_limit} { set result fail }
 set text "clock tree of clk, mode $mode, corner $corner, 5% derate\n\n$table\n"
