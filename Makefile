@@ -139,6 +139,15 @@ $(VIEWS)/detect_partition_%.lib: $(VIEWS)/inputs.sha
 	CORNER=$* $(call layout,detect_partition,flow/common/views.tcl,$(VIEWS)/$*.log,,,)
 views: $(VIEWS)/detect_partition.lef $(VIEWS)/detect_partition_slow.lib $(VIEWS)/detect_partition_typ.lib $(VIEWS)/detect_partition_fast.lib
 
+# The project's own checks of a level, each with a report in build/LEVEL/checks. They read what the build
+# holds and build nothing, so a missing stage fails them. STAGE or DATABASE in the environment points the
+# floorplan check elsewhere.
+check-floorplan-%:
+	@mkdir -p $(BUILD)/$*/checks
+	@rm -f $(BUILD)/$*/checks/floorplan.rpt
+	@( REPORT=$(BUILD)/$*/checks/floorplan.rpt $(call layout,$*,flow/check_floorplan.tcl,$(BUILD)/$*/checks/floorplan.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ); \
+	    status=$$?; cat $(BUILD)/$*/checks/floorplan.rpt 2>/dev/null; exit $$status
+
 synth: synth-$(LEVEL)
 floorplan: floorplan-$(LEVEL)
 place: place-$(LEVEL)
@@ -148,6 +157,7 @@ cts: cts-$(LEVEL)
 groute: groute-$(LEVEL)
 route: route-$(LEVEL)
 final: final-$(LEVEL)
+check-floorplan: check-floorplan-$(LEVEL)
 
 # sign-off of a level: its GDS, the partition's views, the scan shift simulation of the routed
 # netlist and the sign-off command, whole
@@ -155,7 +165,7 @@ signoff-detect_partition: $(BUILD)/detect_partition/final/final.gds views
 	bash tools/scan_shift.sh detect_partition 4
 	signoff run signoff/detect_partition.toml -j $(THREADS_LAYOUT) --out $(BUILD)/signoff/detect_partition
 signoff: signoff-$(LEVEL)
-.PHONY: signoff signoff-detect_partition
+.PHONY: signoff signoff-detect_partition check-floorplan
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/detect_partition $(BUILD)/bullace_mrx

@@ -1,19 +1,72 @@
 source [file join [file dirname [info script]] common load.tcl]
 
-set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "place"}]
-read_db $build_dir/$stage/$stage.odb
-set block [ord::get_db_block]
-set tech [ord::get_db_tech]
+# the placed database, or the stage or database that the environment names
+set stage [expr {[info exists ::env(STAGE)] && $::env(STAGE) ne "" ? $::env(STAGE) : "place"}]
+set design $build_dir/$stage/$stage.odb
+if {[info exists ::env(DATABASE)] && $::env(DATABASE) ne ""} { set design $::env(DATABASE) }
+set report [expr {[info exists ::env(REPORT)] && $::env(REPORT) ne "" ? [open $::env(REPORT) w] : ""}]
 set misses 0
 
+proc note {text} {
+    if {$::report ne ""} { puts $::report $text } else { puts $text }
+}
 proc miss {what} {
-    puts "MISS $what"
+    note "MISS $what"
     incr ::misses
 }
+proc finish {} {
+    note "$::misses misses"
+    if {$::report ne ""} { close $::report }
+    if {$::misses} { exit 1 }
+}
+
+if {![file readable $design]} {
+    miss "no database to check: $design is missing"
+    finish
+}
+read_db $design
+note "database $design"
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 proc microns {dbu} { expr {$dbu / 1000.0} }
 proc grown {box margin} {
     list [expr {[microns [$box xMin]] - $margin}] [expr {[microns [$box yMin]] - $margin}] \
          [expr {[microns [$box xMax]] + $margin}] [expr {[microns [$box yMax]] + $margin}]
+}
+proc pin_edges {box die} {
+    dict create west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
+        south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}]
+}
+# area of the union of boxes, within a window
+proc covered {window boxes} {
+    lassign $window left bottom right top
+    set clipped {}
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x0 [expr {max($x0, $left)}]
+        set y0 [expr {max($y0, $bottom)}]
+        set x1 [expr {min($x1, $right)}]
+        set y1 [expr {min($y1, $top)}]
+        if {$x0 < $x1 && $y0 < $y1} { lappend clipped [list $x0 $y0 $x1 $y1] }
+    }
+    set edges [lsort -real -unique [concat {*}[lmap box $clipped { list [lindex $box 0] [lindex $box 2] }]]]
+    set area 0.0
+    foreach x0 [lrange $edges 0 end-1] x1 [lrange $edges 1 end] {
+        set spans [lsort -real -index 0 [lmap box $clipped {
+            if {[lindex $box 0] > $x0 || [lindex $box 2] < $x1} continue
+            list [lindex $box 1] [lindex $box 3]
+        }]]
+        set length 0.0
+        set reach -1e30
+        foreach span $spans {
+            lassign $span y0 y1
+            if {$y1 <= $reach} continue
+            set length [expr {$length + $y1 - max($y0, $reach)}]
+            set reach $y1
+        }
+        set area [expr {$area + ($x1 - $x0) * $length}]
+    }
+    return $area
 }
 proc overlaps {a b} {
     lassign $a ax0 ay0 ax1 ay1
@@ -28,6 +81,14 @@ close $channel
 regexp {top_layer\s*=\s*"(\w+)"} $limits - top_layer
 regexp {top_supply_layer\s*=\s*"(\w+)"} $limits - top_supply_layer
 set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+
+# The specification's edges, utilization and channel width stand here rather than in the level's
+# setup, so that a change of the flow's settings can't move them.
+set plan_edges [dict create \
+    bullace_mrx {clk south rst_n south sample_* west result_* east axi_* north scan_* south test_mode south} \
+    detect_partition {result_* east clk west rst_n west tone_* west cfg_* west scan_* west test_mode west}]
+set utilization_limits [dict create detect_partition 0.62]
+set channel_limit 30.0
 
 # routing layers
 if {[lindex [split $signal_layers -] end] ne $top_layer} { miss "signal layers $signal_layers do not end at $top_layer" }
@@ -47,10 +108,20 @@ foreach bterm [$block getBTerms] {
         }
     }
     if {$supply} continue
+    set edge {}
+    foreach {pattern plan_edge} [dict get $plan_edges $level] {
+        if {[string match $pattern $name]} {
+            set edge $plan_edge
+            break
+        }
+    }
+    if {$edge eq {}} {
+        miss "pin $name has no edge in the plan"
+    } elseif {![dict get [pin_edges $box $die] $edge]} {
+        miss "pin $name is not on the $edge edge that the plan gives it"
+    }
     set side [side_of $name]
-    set at [dict create west [expr {[$box xMin] == [$die xMin]}] east [expr {[$box xMax] == [$die xMax]}] \
-        south [expr {[$box yMin] == [$die yMin]}] north [expr {[$box yMax] == [$die yMax]}]]
-    if {![dict get $at $side]} { miss "pin $name is not on the $side edge" }
+    if {![dict get [pin_edges $box $die] $side]} { miss "pin $name is not on the $side edge of the level's settings" }
     set along [expr {$side in {west east} ? [microns [$box yCenter]] : [microns [$box xCenter]]}]
     if {[dict exists $fixed_pins $name]} {
         set wanted [lindex [dict get $fixed_pins $name] 1]
@@ -111,24 +182,50 @@ foreach inst [$block getInsts] {
     foreach keep_out $keep_outs {
         if {[overlaps $box $keep_out]} { miss "[$inst getName] lies in the keep-out $keep_out" }
     }
-    if {[$master getType] eq "CORE" && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
+    if {[string match CORE* [$master getType]] && ![string match sg13g2_fill* [$master getName]] && ![string match sg13g2_decap* [$master getName]]} {
         set cell_area [expr {$cell_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
     }
     if {[string match sg13g2_*df* [$master getName]]} { incr flops }
     if {[string match sg13g2_sdf* [$master getName]]} { incr scan_flops }
 }
 
-# utilization over the core less the macros and their halos
-set free [expr {[microns [$core dx]] * [microns [$core dy]]}]
+# utilization: cell area over the rows outside the SRAMs, their halos and the partitions
 set blocks [expr {[info exists partition_master] ? [masters_of $partition_master] : {}}]
-foreach inst [concat $srams $blocks] {
-    lassign [grown [$inst getBBox] [expr {$inst in $srams ? $sram_halo : 0}]] x0 y0 x1 y1
-    set free [expr {$free - ($x1 - $x0) * ($y1 - $y0)}]
+set taken [concat [lmap inst $srams { grown [$inst getBBox] $sram_halo }] [lmap inst $blocks { grown [$inst getBBox] 0 }]]
+set free 0.0
+foreach row [$block getRows] {
+    set window [grown [$row getBBox] 0]
+    lassign $window x0 y0 x1 y1
+    set free [expr {$free + ($x1 - $x0) * ($y1 - $y0) - [covered $window $taken]}]
 }
 set utilization [expr {$cell_area / $free}]
-puts [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2)" [expr {100 * $utilization}] $cell_area $free]
-if {[info exists utilization_target] && $utilization > $utilization_target} {
-    miss [format "utilization %.1f%% over the target of %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_target}]]
+note [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows)" [expr {100 * $utilization}] $cell_area $free]
+if {[dict exists $utilization_limits $level] && $utilization > [dict get $utilization_limits $level]} {
+    miss [format "utilization %.1f%% over the limit of %.0f%%" [expr {100 * $utilization}] [expr {100 * [dict get $utilization_limits $level]}]]
+}
+
+# channels between partitions, each to its nearest neighbour above and to the east
+foreach inst $blocks {
+    lassign [grown [$inst getBBox] 0] x0 y0 x1 y1
+    set above {}
+    set east {}
+    foreach other $blocks {
+        if {$other eq $inst} continue
+        lassign [grown [$other getBBox] 0] u0 v0 u1 v1
+        if {$u0 < $x1 && $x0 < $u1 && $v0 >= $y0 && ($above eq {} || $v0 - $y1 < [lindex $above 0])} {
+            set above [list [expr {$v0 - $y1}] [$other getName]]
+        }
+        if {$v0 < $y1 && $y0 < $v1 && $u0 >= $x0 && ($east eq {} || $u0 - $x1 < [lindex $east 0])} {
+            set east [list [expr {$u0 - $x1}] [$other getName]]
+        }
+    }
+    foreach neighbour [list $above $east] {
+        if {$neighbour eq {}} continue
+        lassign $neighbour width name
+        note [format "channel %s to %s: %.2f um" [$inst getName] $name $width]
+        if {$width < 0} { miss "[$inst getName] overlaps $name" }
+        if {$width > $channel_limit} { miss [format "channel between %s and %s is %.2f um, over %.0f um" [$inst getName] $name $width $channel_limit] }
+    }
 }
 
 # scan
@@ -157,10 +254,9 @@ foreach bterm [$block getBTerms] {
     }
     set start [join [lmap port [$net getBTerms] { $port getName }]]
     if {$length && ![string match scan_in* $start]} { miss "chain [$bterm getName] does not start at a scan input" }
-    if {$length} { puts "scan chain [$bterm getName]: $length flip-flops from $start" }
+    if {$length} { note "scan chain [$bterm getName]: $length flip-flops from $start" }
     incr chained $length
 }
 if {$chained != $scan_flops} { miss "[expr {$scan_flops - $chained}] of $scan_flops scan flip-flops are on no chain" }
 
-puts "$misses misses"
-if {$misses} { exit 1 }
+finish
