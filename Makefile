@@ -140,13 +140,19 @@ $(VIEWS)/detect_partition_%.lib: $(VIEWS)/inputs.sha
 views: $(VIEWS)/detect_partition.lef $(VIEWS)/detect_partition_slow.lib $(VIEWS)/detect_partition_typ.lib $(VIEWS)/detect_partition_fast.lib
 
 # The project's own checks of a level, each with a report in build/LEVEL/checks. They read what the build
-# holds and build nothing, so a missing stage fails them. STAGE or DATABASE in the environment points the
-# floorplan check elsewhere.
+# holds and build nothing, so a missing stage fails them. STAGE, DATABASE or DEF in the environment point
+# the floorplan and TopMetal2 checks elsewhere.
 check-floorplan-%:
 	@mkdir -p $(BUILD)/$*/checks
 	@rm -f $(BUILD)/$*/checks/floorplan.rpt
 	@( REPORT=$(BUILD)/$*/checks/floorplan.rpt $(call layout,$*,flow/check_floorplan.tcl,$(BUILD)/$*/checks/floorplan.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ); \
 	    status=$$?; cat $(BUILD)/$*/checks/floorplan.rpt 2>/dev/null; exit $$status
+
+check-topmetal2-%:
+	@mkdir -p $(BUILD)/$*/checks
+	@rm -f $(BUILD)/$*/checks/topmetal2.rpt
+	@( REPORT=$(BUILD)/$*/checks/topmetal2.rpt $(call layout,$*,flow/check_topmetal2.tcl,$(BUILD)/$*/checks/topmetal2.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ); \
+	    status=$$?; cat $(BUILD)/$*/checks/topmetal2.rpt 2>/dev/null; exit $$status
 
 synth: synth-$(LEVEL)
 floorplan: floorplan-$(LEVEL)
@@ -158,6 +164,7 @@ groute: groute-$(LEVEL)
 route: route-$(LEVEL)
 final: final-$(LEVEL)
 check-floorplan: check-floorplan-$(LEVEL)
+check-topmetal2: check-topmetal2-$(LEVEL)
 
 # sign-off of a level: its GDS, the partition's views, the scan shift simulation of the routed
 # netlist and the sign-off command, whole
@@ -165,7 +172,7 @@ signoff-detect_partition: $(BUILD)/detect_partition/final/final.gds views
 	bash tools/scan_shift.sh detect_partition 4
 	signoff run signoff/detect_partition.toml -j $(THREADS_LAYOUT) --out $(BUILD)/signoff/detect_partition
 signoff: signoff-$(LEVEL)
-.PHONY: signoff signoff-detect_partition check-floorplan
+.PHONY: signoff signoff-detect_partition check-floorplan check-topmetal2
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/detect_partition $(BUILD)/bullace_mrx
