@@ -145,14 +145,27 @@ views: $(VIEWS)/detect_partition.lef $(VIEWS)/detect_partition_slow.lib $(VIEWS)
 check-floorplan-%:
 	@mkdir -p $(BUILD)/$*/checks
 	@rm -f $(BUILD)/$*/checks/floorplan.rpt
-	@( REPORT=$(BUILD)/$*/checks/floorplan.rpt $(call layout,$*,flow/check_floorplan.tcl,$(BUILD)/$*/checks/floorplan.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ); \
-	    status=$$?; cat $(BUILD)/$*/checks/floorplan.rpt 2>/dev/null; exit $$status
+	@( REPORT=$(BUILD)/$*/checks/floorplan.rpt $(call layout,$*,flow/check_floorplan.tcl,$(BUILD)/$*/checks/floorplan.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null; \
+	    status=$$?; cat $(BUILD)/$*/checks/floorplan.rpt 2>/dev/null; \
+	    [ $$status -eq 0 ] || echo "log: $(BUILD)/$*/checks/floorplan.log"; exit $$status
 
 check-topmetal2-%:
 	@mkdir -p $(BUILD)/$*/checks
 	@rm -f $(BUILD)/$*/checks/topmetal2.rpt
-	@( REPORT=$(BUILD)/$*/checks/topmetal2.rpt $(call layout,$*,flow/check_topmetal2.tcl,$(BUILD)/$*/checks/topmetal2.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ); \
-	    status=$$?; cat $(BUILD)/$*/checks/topmetal2.rpt 2>/dev/null; exit $$status
+	@( REPORT=$(BUILD)/$*/checks/topmetal2.rpt $(call layout,$*,flow/check_topmetal2.tcl,$(BUILD)/$*/checks/topmetal2.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null; \
+	    status=$$?; cat $(BUILD)/$*/checks/topmetal2.rpt 2>/dev/null; \
+	    [ $$status -eq 0 ] || echo "log: $(BUILD)/$*/checks/topmetal2.log"; exit $$status
+
+check-margins-%:
+	@mkdir -p $(BUILD)/$*/checks
+	@rm -f $(BUILD)/$*/checks/margins*.rpt
+	@status=0; for stage in place cts groute; do \
+	    ( STAGE=$$stage REPORT=$(BUILD)/$*/checks/margins_$$stage.rpt \
+	        $(call layout,$*,flow/check_margins.tcl,$(BUILD)/$*/checks/margins_$$stage.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null || \
+	        { status=1; echo "log: $(BUILD)/$*/checks/margins_$$stage.log" >> $(BUILD)/$*/checks/margins_$$stage.rpt; }; \
+	    cat $(BUILD)/$*/checks/margins_$$stage.rpt >> $(BUILD)/$*/checks/margins.rpt; \
+	done; \
+	cat $(BUILD)/$*/checks/margins.rpt; exit $$status
 
 synth: synth-$(LEVEL)
 floorplan: floorplan-$(LEVEL)
@@ -165,6 +178,7 @@ route: route-$(LEVEL)
 final: final-$(LEVEL)
 check-floorplan: check-floorplan-$(LEVEL)
 check-topmetal2: check-topmetal2-$(LEVEL)
+check-margins: check-margins-$(LEVEL)
 
 # sign-off of a level: its GDS, the partition's views, the scan shift simulation of the routed
 # netlist and the sign-off command, whole
@@ -172,7 +186,7 @@ signoff-detect_partition: $(BUILD)/detect_partition/final/final.gds views
 	bash tools/scan_shift.sh detect_partition 4
 	signoff run signoff/detect_partition.toml -j $(THREADS_LAYOUT) --out $(BUILD)/signoff/detect_partition
 signoff: signoff-$(LEVEL)
-.PHONY: signoff signoff-detect_partition check-floorplan check-topmetal2
+.PHONY: signoff signoff-detect_partition check-floorplan check-topmetal2 check-margins
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/detect_partition $(BUILD)/bullace_mrx
