@@ -156,6 +156,16 @@ check-topmetal2-%:
 	    status=$$?; cat $(BUILD)/$*/checks/topmetal2.rpt 2>/dev/null; \
 	    [ $$status -eq 0 ] || echo "log: $(BUILD)/$*/checks/topmetal2.log"; exit $$status
 
+check-rc-%:
+	@mkdir -p $(BUILD)/$*/checks
+	@rm -f $(BUILD)/$*/checks/rc_route.tsv $(BUILD)/$*/checks/rc_groute.tsv $(BUILD)/$*/checks/rc.rpt
+	@for stage in route groute; do \
+	    ( STAGE=$$stage TABLE=$(BUILD)/$*/checks/rc_$$stage.tsv \
+	        $(call layout,$*,flow/check_rc.tcl,$(BUILD)/$*/checks/rc_$$stage.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null || \
+	        echo "log: $(BUILD)/$*/checks/rc_$$stage.log"; \
+	done; \
+	python3 flow/check_rc.py $(BUILD)/$* $(TECH)/layer_rc.tcl $(BUILD)/$*/checks/rc.rpt
+
 check-margins-%:
 	@mkdir -p $(BUILD)/$*/checks
 	@rm -f $(BUILD)/$*/checks/margins*.rpt
@@ -178,6 +188,7 @@ route: route-$(LEVEL)
 final: final-$(LEVEL)
 check-floorplan: check-floorplan-$(LEVEL)
 check-topmetal2: check-topmetal2-$(LEVEL)
+check-rc: check-rc-$(LEVEL)
 check-margins: check-margins-$(LEVEL)
 
 # sign-off of a level: its GDS, the partition's views, the scan shift simulation of the routed
@@ -186,7 +197,7 @@ signoff-detect_partition: $(BUILD)/detect_partition/final/final.gds views
 	bash tools/scan_shift.sh detect_partition 4
 	signoff run signoff/detect_partition.toml -j $(THREADS_LAYOUT) --out $(BUILD)/signoff/detect_partition
 signoff: signoff-$(LEVEL)
-.PHONY: signoff signoff-detect_partition check-floorplan check-topmetal2 check-margins
+.PHONY: signoff signoff-detect_partition check-floorplan check-topmetal2 check-rc check-margins
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/detect_partition $(BUILD)/bullace_mrx
