@@ -177,6 +177,17 @@ check-margins-%:
 	done; \
 	cat $(BUILD)/$*/checks/margins.rpt; exit $$status
 
+# every check of a level, run to the end whatever fails
+CHECK_NAMES := floorplan topmetal2 rc margins
+checks-%:
+	@mkdir -p $(BUILD)/$*/checks
+	@rm -f $(BUILD)/$*/checks/summary.new; status=0; for name in $(CHECK_NAMES); do \
+	    if $(MAKE) --no-print-directory check-$$name-$* > $(BUILD)/$*/checks/$$name.out 2>&1; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    echo "$$verdict  $$name" | tee -a $(BUILD)/$*/checks/summary.new; \
+	    grep -h "^MISS" $(BUILD)/$*/checks/$$name.out | sort -u | head -5 | sed 's/^/    /'; \
+	done; \
+	mv $(BUILD)/$*/checks/summary.new $(BUILD)/$*/checks/summary.rpt; exit $$status
+
 synth: synth-$(LEVEL)
 floorplan: floorplan-$(LEVEL)
 place: place-$(LEVEL)
@@ -190,6 +201,7 @@ check-floorplan: check-floorplan-$(LEVEL)
 check-topmetal2: check-topmetal2-$(LEVEL)
 check-rc: check-rc-$(LEVEL)
 check-margins: check-margins-$(LEVEL)
+checks: checks-$(LEVEL)
 
 # sign-off of a level: its GDS, the partition's views, the scan shift simulation of the routed
 # netlist and the sign-off command, whole
@@ -197,7 +209,7 @@ signoff-detect_partition: $(BUILD)/detect_partition/final/final.gds views
 	bash tools/scan_shift.sh detect_partition 4
 	signoff run signoff/detect_partition.toml -j $(THREADS_LAYOUT) --out $(BUILD)/signoff/detect_partition
 signoff: signoff-$(LEVEL)
-.PHONY: signoff signoff-detect_partition check-floorplan check-topmetal2 check-rc check-margins
+.PHONY: signoff signoff-detect_partition check-floorplan check-topmetal2 check-rc check-margins checks
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/detect_partition $(BUILD)/bullace_mrx
