@@ -18,6 +18,8 @@ it except the mutant count (`SIGNOFF OPEN`, run record Partition sign-off). The 
 and globally routed against the routed partition's views and overflows. The partition's figures
 come from the whole sign-off run at commit `4de7643`, whose partition later commits rebuild
 with the same stage slacks; the top's from its layout stages at commit `59336e3`, on the routed partition's views (`.ci/run` runs the same stages);
+the utilization, channel, TopMetal2, RC and margin figures from `make checks` at both levels on
+the build of commit `0cdac1d`;
 the mutant and coverage figures from `signoff run --only lock,design,bench,coverage,mutants` at
 both levels.
 
@@ -34,7 +36,12 @@ both levels.
 | Coverage, lines and branches | 90% | partition passes; top branches 88.1% | open |
 | Early constraint checks | PASS | both levels | closed |
 | Partition at PIPES = 1 and 3, own workload | BENCH PASS | 1 passes, 3 fails (1,014 errors) | open |
-| Partition utilization | 62% | 61.7% after placement | met |
+| Partition utilization | 62% | 59.0% after placement, 60.7% routed | met |
+| Channels between partitions | 30 um | 10, 30 and 10 um | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | partition has none; top's grid 6.0 um at global route | open (top not routed) |
+| Partition layer R and C | 10% a layer | R 0.2%, C 7.7% | met |
+| Partition capacitance of nets over 200 um | 10% median, 25% at the 95th percentile | 9.3%, 32.1% | open |
+| Partition stage margins | 0.20, 0.15, 0.10 ns | 0.484, 0.373, 0.053 ns lost | open |
 | Partition layout | SIGNOFF PASS | 28 checks pass, mutants open (`SIGNOFF OPEN`) | open (mutants) |
 | Partition setup and hold, all modes and corners, extracted | 0 ns | setup +0.746 ns, hold +0.023 ns | met |
 | Partition scan chains | every chain shifts | 4 chains pass the scan shift simulation of the routed netlist | met |
@@ -61,9 +68,12 @@ What is open:
   are in `signoff/pending` and the run record Bench closure.
 - At `PIPES = 3` (and 2) the detect engines' factor reads meet on the single-port banks, so the
   partition's own workload fails there. `PIPES = 1` is the design's setting.
+- The partition's global-route capacitance of long nets misses its 95th-percentile bound, and
+  the placement and clock tree margins do not cover the slack that the factor matrix registers
+  lose to their routes (run record Layout checks). The top's TopMetal2, RC and margin checks
+  wait for its detailed route.
 - Not run yet: flat timing across the hierarchy, the project's insertion-delay and skew script,
-  the TopMetal2 spacing and layer RC correlation scripts, the stage margin check, equivalence
-  and the sign-off command at the top, and RTL freeze.
+  equivalence and the sign-off command at the top, and RTL freeze.
 - Every item is listed in `signoff/pending`, and CI counts those as open.
 
 The design needs the `signoff` command for sign-off. The tools used for each step and their
@@ -73,5 +83,8 @@ Build a level with `make synth|floorplan|place|check|cts|groute|route|final LEVE
 the partition's views of each corner with `make views`, its whole sign-off with `make signoff
 LEVEL=detect_partition`, and the top with `LEVEL=bullace_mrx`
 after `make abstract ABSTRACT_STAGE=floorplan` (or `ABSTRACT_STAGE=route` for the routed views
-and GDS). The scan shift simulation of a routed netlist is `tools/scan_shift.sh`. Stages are
+and GDS). The scan shift simulation of a routed netlist is `tools/scan_shift.sh`. `make checks
+LEVEL=...` runs the project's layout checks on what the build holds (floorplan limits, TopMetal2
+spacing, layer RC correlation and stage margins, each also as `make check-NAME`) and writes
+their reports to `build/LEVEL/checks/`. Stages are
 redone when the content of their inputs changes. CI is `.ci/run`.
