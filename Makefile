@@ -139,6 +139,55 @@ $(VIEWS)/detect_partition_%.lib: $(VIEWS)/inputs.sha
 	CORNER=$* $(call layout,detect_partition,flow/common/views.tcl,$(VIEWS)/$*.log,,,)
 views: $(VIEWS)/detect_partition.lef $(VIEWS)/detect_partition_slow.lib $(VIEWS)/detect_partition_typ.lib $(VIEWS)/detect_partition_fast.lib
 
+# The project's own checks of a level, each with a report in build/LEVEL/checks. They read what the build
+# holds and build nothing, so a missing stage fails them. STAGE, DATABASE or DEF in the environment point
+# the floorplan and TopMetal2 checks elsewhere.
+check-floorplan-%:
+	@mkdir -p $(BUILD)/$*/checks
+	@rm -f $(BUILD)/$*/checks/floorplan.rpt
+	@( REPORT=$(BUILD)/$*/checks/floorplan.rpt $(call layout,$*,flow/check_floorplan.tcl,$(BUILD)/$*/checks/floorplan.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null; \
+	    status=$$?; cat $(BUILD)/$*/checks/floorplan.rpt 2>/dev/null; \
+	    [ $$status -eq 0 ] || echo "log: $(BUILD)/$*/checks/floorplan.log"; exit $$status
+
+check-topmetal2-%:
+	@mkdir -p $(BUILD)/$*/checks
+	@rm -f $(BUILD)/$*/checks/topmetal2.rpt
+	@( REPORT=$(BUILD)/$*/checks/topmetal2.rpt $(call layout,$*,flow/check_topmetal2.tcl,$(BUILD)/$*/checks/topmetal2.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null; \
+	    status=$$?; cat $(BUILD)/$*/checks/topmetal2.rpt 2>/dev/null; \
+	    [ $$status -eq 0 ] || echo "log: $(BUILD)/$*/checks/topmetal2.log"; exit $$status
+
+check-rc-%:
+	@mkdir -p $(BUILD)/$*/checks
+	@rm -f $(BUILD)/$*/checks/rc_route.tsv $(BUILD)/$*/checks/rc_groute.tsv $(BUILD)/$*/checks/rc.rpt
+	@for stage in route groute; do \
+	    ( STAGE=$$stage TABLE=$(BUILD)/$*/checks/rc_$$stage.tsv \
+	        $(call layout,$*,flow/check_rc.tcl,$(BUILD)/$*/checks/rc_$$stage.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null || \
+	        echo "log: $(BUILD)/$*/checks/rc_$$stage.log"; \
+	done; \
+	python3 flow/check_rc.py $(BUILD)/$* $(TECH)/layer_rc.tcl $(BUILD)/$*/checks/rc.rpt
+
+check-margins-%:
+	@mkdir -p $(BUILD)/$*/checks
+	@rm -f $(BUILD)/$*/checks/margins*.rpt
+	@status=0; for stage in place cts groute; do \
+	    ( STAGE=$$stage REPORT=$(BUILD)/$*/checks/margins_$$stage.rpt \
+	        $(call layout,$*,flow/check_margins.tcl,$(BUILD)/$*/checks/margins_$$stage.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null || \
+	        { status=1; echo "log: $(BUILD)/$*/checks/margins_$$stage.log" >> $(BUILD)/$*/checks/margins_$$stage.rpt; }; \
+	    cat $(BUILD)/$*/checks/margins_$$stage.rpt >> $(BUILD)/$*/checks/margins.rpt; \
+	done; \
+	cat $(BUILD)/$*/checks/margins.rpt; exit $$status
+
+# every check of a level, run to the end whatever fails
+CHECK_NAMES := floorplan topmetal2 rc margins
+checks-%:
+	@mkdir -p $(BUILD)/$*/checks
+	@rm -f $(BUILD)/$*/checks/summary.new; status=0; for name in $(CHECK_NAMES); do \
+	    if $(MAKE) --no-print-directory check-$$name-$* > $(BUILD)/$*/checks/$$name.out 2>&1; then verdict=pass; else verdict=FAIL; status=1; fi; \
+	    echo "$$verdict  $$name" | tee -a $(BUILD)/$*/checks/summary.new; \
+	    grep -h "^MISS" $(BUILD)/$*/checks/$$name.out | sort -u | head -5 | sed 's/^/    /'; \
+	done; \
+	mv $(BUILD)/$*/checks/summary.new $(BUILD)/$*/checks/summary.rpt; exit $$status
+
 synth: synth-$(LEVEL)
 floorplan: floorplan-$(LEVEL)
 place: place-$(LEVEL)
@@ -148,6 +197,11 @@ cts: cts-$(LEVEL)
 groute: groute-$(LEVEL)
 route: route-$(LEVEL)
 final: final-$(LEVEL)
+check-floorplan: check-floorplan-$(LEVEL)
+check-topmetal2: check-topmetal2-$(LEVEL)
+check-rc: check-rc-$(LEVEL)
+check-margins: check-margins-$(LEVEL)
+checks: checks-$(LEVEL)
 
 # sign-off of a level: its GDS, the partition's views, the scan shift simulation of the routed
 # netlist and the sign-off command, whole
@@ -155,7 +209,7 @@ signoff-detect_partition: $(BUILD)/detect_partition/final/final.gds views
 	bash tools/scan_shift.sh detect_partition 4
 	signoff run signoff/detect_partition.toml -j $(THREADS_LAYOUT) --out $(BUILD)/signoff/detect_partition
 signoff: signoff-$(LEVEL)
-.PHONY: signoff signoff-detect_partition
+.PHONY: signoff signoff-detect_partition check-floorplan check-topmetal2 check-rc check-margins checks
 
 # flat timing of both levels, each partition instance with the partition's own netlist and parasitics
 FLAT := $(BUILD)/flat
