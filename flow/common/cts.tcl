@@ -9,6 +9,7 @@ read_constraints cts
 clock_tree_synthesis -root_buf [lindex [cell_list clock_tree] 0] -buf_list [cell_list clock_tree] \
     -sink_clustering_size 8 -max_skew $cts_max_skew
 set_propagated_clock [all_clocks]
+join_groups
 
 # dividers at the head of their tree
 # The tree builder takes a divider register for a leaf, so the divided clock starts a whole tree late
@@ -78,6 +79,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
+join_groups
 detailed_placement
 check_placement -verbose
 

@@ -16,6 +16,7 @@ estimate_parasitics -global_routing
 if {$groute_repair} {
     global_route -start_incremental
     repair_timing -setup -setup_margin $groute_setup_margin
+    join_groups
     detailed_placement
     global_route -end_incremental -allow_congestion
     estimate_parasitics -global_routing

@@ -86,6 +86,44 @@ proc write_endpoint_slacks {path {count 1000}} {
     close $channel
 }
 
+# New buffers join no group, so a tree or repair chain that feeds only a fenced unit would be legalized
+# outside its fence, far from its loads. A cell whose loads all lie in one group joins that group.
+proc join_groups {} {
+    set block [ord::get_db_block]
+    if {[llength [$block getGroups]] == 0} return
+    set joined 0
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set outputs {}
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs $iterm }
+            }
+            if {[llength $outputs] != 1} continue
+            set net [[lindex $outputs 0] getNet]
+            if {[llength [$net getBTerms]]} continue
+            set group {}
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                set load_group [[$load getInst] getGroup]
+                if {$load_group eq "NULL" || ($group ne {} && [$group getName] ne [$load_group getName])} {
+                    set group {}
+                    break
+                }
+                set group $load_group
+            }
+            if {$group ne {}} {
+                $group addInst $inst
+                incr joined
+                set changed 1
+            }
+        }
+    }
+    puts "join groups: $joined cells joined the group of their loads"
+}
+
 proc save_stage {stage} {
     set folder $::build_dir/$stage
     file mkdir $folder

@@ -17,6 +17,7 @@ repair_design
 # A level whose rows are full limits setup repair to the cells of failing paths (place_repair_options).
 set repair_options [expr {[info exists place_repair_options] ? $place_repair_options : {}}]
 repair_timing -setup -setup_margin $place_setup_margin {*}$repair_options
+join_groups
 detailed_placement
 check_placement -verbose
 
