@@ -43,6 +43,12 @@ foreach {lower upper} [list [lindex $partition_y 0] [lindex $partition_y 1] [lin
     create_blockage -region [list $partition_x [expr {$lower + $partition_height}] [expr {$partition_x + $partition_width}] $upper]
 }
 
+# The channel between partitions 1 and 2 holds the clock, reset and scan branch to the result merge, and
+# little else, since the region's logic spills into it when left open.
+set lower [expr {[lindex $partition_y 1] + $partition_height}]
+create_blockage -region [list $partition_x $lower [expr {$partition_x + $partition_width}] [lindex $partition_y 2]] \
+    -max_density $channel_max_density
+
 # fences
 # The result merge is held to the strip east of the partitions, beside their result pins and the result
 # port, and the clock and reset logic with the core clock gate to the southwest corner beside clk and
