@@ -87,7 +87,9 @@ proc write_endpoint_slacks {path {count 1000}} {
 }
 
 # New buffers join no group, so a tree or repair chain that feeds only a fenced unit would be legalized
-# outside its fence, far from its loads. A cell whose loads all lie in one group joins that group.
+# outside its fence, far from its loads. A buffer or delay cell whose loads all lie in one group joins
+# that group, and is kept from later repairs, which would else hang loads outside the fence on it. Logic
+# is left alone, since its inputs may come from far away.
 proc join_groups {} {
     set block [ord::get_db_block]
     if {[llength [$block getGroups]] == 0} return
@@ -96,7 +98,8 @@ proc join_groups {} {
     while {$changed} {
         set changed 0
         foreach inst [$block getInsts] {
-            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            set master [[$inst getMaster] getName]
+            if {[$inst getGroup] ne "NULL" || !([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} continue
             set outputs {}
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs $iterm }
@@ -116,6 +119,7 @@ proc join_groups {} {
             }
             if {$group ne {}} {
                 $group addInst $inst
+                $inst setDoNotTouch 1
                 incr joined
                 set changed 1
             }
