@@ -142,14 +142,11 @@ if {$level eq "detect_partition"} {
         if {[$inst getOrient] ne $wanted} { miss "[$inst getName] is [$inst getOrient], so its pins miss the middle band" }
     }
 } else {
-    foreach patterns [list $fft_sram_patterns $corner_turn_sram_patterns] heights [list $fft_sram_y $corner_turn_sram_y] \
-            orientations [list $fft_sram_orientations $corner_turn_sram_orientations] {
-        foreach pattern $patterns y $heights orientation $orientations {
-            set inst [instance_of $sram_master $pattern]
-            lassign [$inst getLocation] x0 y0
-            if {[$inst getOrient] ne $orientation} { miss "[$inst getName] is [$inst getOrient], not $orientation" }
-            if {abs([microns $y0] - $y) > 1.0} { miss "[$inst getName] at y [microns $y0], not $y" }
-        }
+    foreach {pattern x y orientation} $sram_places {
+        set inst [instance_of $sram_master $pattern]
+        lassign [$inst getLocation] x0 y0
+        if {[$inst getOrient] ne $orientation} { miss "[$inst getName] is [$inst getOrient], not $orientation" }
+        if {abs([microns $x0] - $x) > 1.0 || abs([microns $y0] - $y) > 1.0} { miss "[$inst getName] at [microns $x0] [microns $y0], not $x $y" }
     }
     set partitions [lsort -dictionary [lmap inst [masters_of $partition_master] { $inst getName }]]
     foreach name $partitions y $partition_y {

@@ -14,14 +14,9 @@ foreach name $partitions y $partition_y {
 }
 
 # srams
-# Each pair of SRAMs faces the band of logic between them: the lower one is mirrored so that its pins,
-# on the lower edge of the macro, face up.
-foreach patterns [list $fft_sram_patterns $corner_turn_sram_patterns] heights [list $fft_sram_y $corner_turn_sram_y] \
-        orientations [list $fft_sram_orientations $corner_turn_sram_orientations] {
-    foreach pattern $patterns y $heights orientation $orientations {
-        set inst [instance_of $sram_master $pattern]
-        place_macro -macro_name [$inst getName] -location [list $sram_x $y] -orientation $orientation
-    }
+foreach {pattern x y orientation} $sram_places {
+    set inst [instance_of $sram_master $pattern]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
 }
 
 # keep-outs
@@ -79,8 +74,9 @@ source $flow_dir/common/pins.tcl
 
 # power grid
 # A ring in the margin feeds TopMetal2 straps over the whole die, which join each partition's TopMetal1
-# pins. Cells of the top take their supply from Metal1 rails under TopMetal1 straps, and the SRAMs from
-# Metal5 straps across their Metal4 pins. TopMetal2 lines wider than 5 um keep 5 um from any neighbour.
+# pins. Cells of the top take their supply from Metal1 rails under TopMetal1 straps. The SRAMs stand on
+# their side, so their Metal4 supply pins run across the die and TopMetal1 straps cross them, with vias
+# through Metal5. TopMetal2 lines wider than 5 um keep 5 um from any neighbour.
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VDD -pin_pattern {^VDD!$}
 add_global_connection -net VDD -pin_pattern {^VDDARRAY!$}
@@ -97,9 +93,9 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 define_pdn_grid -name sram -macro -cells $sram_master -voltage_domains CORE -grid_over_boundary
-add_pdn_stripe -grid sram -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
-add_pdn_connect -grid sram -layers {Metal4 Metal5}
-add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
+add_pdn_stripe -grid sram -layer TopMetal1 -width 2.0 -pitch 20.0 -offset 5.0
+add_pdn_connect -grid sram -layers {Metal4 TopMetal1}
+add_pdn_connect -grid sram -layers {TopMetal1 TopMetal2}
 
 define_pdn_grid -name partition -macro -cells $partition_master -voltage_domains CORE -grid_over_boundary
 add_pdn_connect -grid partition -layers {TopMetal1 TopMetal2}

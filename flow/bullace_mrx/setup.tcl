@@ -9,13 +9,16 @@ set kept_modules {sample_input fft corner_turn result_merge axi_config}
 # macros
 set sram_master RM_IHPSG13_2P_256x32_c2_bm_bist
 set macro_masters [list $sram_master]
-set fft_sram_patterns {*u_fft.stage0.* *u_fft.stage1.*}
-set corner_turn_sram_patterns {*u_bank0_frame_a* *u_bank0_frame_b* *u_bank1_frame_a* *u_bank1_frame_b*}
-set sram_x 50.0
-set fft_sram_y {200.0 530.0}
-set fft_sram_orientations {MX R0}
-set corner_turn_sram_y {760.0 1060.0 1260.0 1560.0}
-set corner_turn_sram_orientations {MX R0 MX R0}
+# Each SRAM stands on its side, two to a column, so that wires between the logic columns cross the SRAMs on
+# Metal5, whose tracks run across them, rather than on TopMetal1 alone. R90 turns the pins to the east
+# edge and R270 to the west edge.
+set sram_places [list \
+    {*u_fft.stage0.*} 40.32 115.0 R90 \
+    {*u_fft.stage1.*} 40.32 817.83 R90 \
+    {*u_bank0_frame_a*} 357.5 115.0 R270 \
+    {*u_bank0_frame_b*} 357.5 817.83 R270 \
+    {*u_bank1_frame_a*} 663.03 115.0 R270 \
+    {*u_bank1_frame_b*} 663.03 817.83 R270]
 set sram_halo 10.0
 set partition_master detect_partition
 set partition_x 810.0
@@ -28,7 +31,7 @@ set fences [dict create \
 
 # pins, first matching pattern wins; spans in um along the edge
 set pin_sides [list clk south rst_n south sample_* west result_* east axi_* north * south]
-set pin_spans [dict create west {345.0 525.0} east {960.0 1200.0} north {60.0 780.0} south {100.0 780.0}]
+set pin_spans [dict create west {300.0 480.0} east {960.0 1200.0} north {60.0 780.0} south {100.0 780.0}]
 set fixed_pins [dict create clk {south 60.0} rst_n {south 72.0}]
 
 # routing layers
@@ -56,8 +59,9 @@ set cts_hold_margin 0.10
 set hold_corners {slow}
 # a bound of 0.5 ns left the SRAM clock pins up to 0.55 ns ahead of the registers
 set cts_max_skew 0.3
-# setup repair at global routing; repair there is slow while the region overflows
-set groute_repair 0
+# setup and electrical repair at global routing
+set groute_repair 1
+set groute_repair_design 1
 set groute_setup_margin 0.10
 
 # scan

@@ -15,6 +15,7 @@ estimate_parasitics -global_routing
 # setup repair on the routes' parasitics, where the level asks for it, with the guides kept up to date
 if {$groute_repair} {
     global_route -start_incremental
+    if {[info exists groute_repair_design] && $groute_repair_design} { repair_design }
     repair_timing -setup -setup_margin $groute_setup_margin
     join_groups
     detailed_placement
