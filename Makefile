@@ -203,13 +203,37 @@ check-rc: check-rc-$(LEVEL)
 check-margins: check-margins-$(LEVEL)
 checks: checks-$(LEVEL)
 
-# sign-off of a level: its GDS, the partition's views, the scan shift simulation of the routed
-# netlist and the sign-off command, whole
+# sign-off of a level: its GDS, the scan shift simulation of the routed netlist, the layout checks,
+# flat timing and the clock tree check at the top, and the sign-off command, whole; every step runs,
+# and the target fails if any of them failed
+# $(call signoff_step,NAME,COMMAND)
+define signoff_step
+if $(2) > $(BUILD)/signoff/$(1).log 2>&1; then echo "pass  $(1)"; else echo "FAIL  $(1) (log $(BUILD)/signoff/$(1).log)"; status=1; fi
+endef
+
 signoff-detect_partition: $(BUILD)/detect_partition/final/final.gds views
-	bash tools/scan_shift.sh detect_partition 4
-	signoff run signoff/detect_partition.toml -j $(THREADS_LAYOUT) --out $(BUILD)/signoff/detect_partition
-signoff: signoff-$(LEVEL)
-.PHONY: signoff signoff-detect_partition check-floorplan check-topmetal2 check-rc check-margins checks
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	$(call signoff_step,scan-detect_partition,bash tools/scan_shift.sh detect_partition 4); \
+	$(call signoff_step,checks-detect_partition,$(MAKE) --no-print-directory checks-detect_partition); \
+	$(call signoff_step,run-detect_partition,signoff run signoff/detect_partition.toml -j $(THREADS_LAYOUT) --out $(BUILD)/signoff/detect_partition); \
+	tail -1 $(BUILD)/signoff/run-detect_partition.log; exit $$status
+
+signoff-bullace_mrx: $(BUILD)/bullace_mrx/final/final.gds views
+	@mkdir -p $(BUILD)/signoff; status=0; \
+	$(call signoff_step,scan-bullace_mrx,bash tools/scan_shift.sh bullace_mrx 20); \
+	$(call signoff_step,checks-bullace_mrx,$(MAKE) --no-print-directory checks-bullace_mrx); \
+	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing); \
+	$(call signoff_step,clock-check,$(MAKE) --no-print-directory clock-check); \
+	$(call signoff_step,run-bullace_mrx,signoff run signoff/bullace_mrx.toml -j $(THREADS_LAYOUT) --out $(BUILD)/signoff/bullace_mrx); \
+	tail -1 $(BUILD)/signoff/run-bullace_mrx.log; exit $$status
+
+# both levels from a clean checkout, the partition first, since the top reads its routed views and GDS
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-detect_partition ABSTRACT_STAGE=route || status=1; \
+	$(MAKE) --no-print-directory signoff-bullace_mrx ABSTRACT_STAGE=route || status=1; \
+	exit $$status
+.PHONY: signoff signoff-detect_partition signoff-bullace_mrx check-floorplan check-topmetal2 check-rc check-margins checks
 
 # flat timing of both levels, each partition instance with the partition's own netlist and parasitics
 FLAT := $(BUILD)/flat
