@@ -39,7 +39,8 @@ foreach box $::env(BLACKBOXES) { read_rtl -blackbox $box }
 read_rtl -top $top {*}$::env(RTL)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(CONSTRAINTS_DIR)/$top/func.sdc
 
-synthesize -effort medium
+# inner stages, which guide the equivalence check
+synthesize -effort medium -stages [file dirname $output]/stages
 report_cell_usage
 report_design_area
 report_checks -path_count 50 -format end
