@@ -17,3 +17,15 @@ define layout
 	PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS_LAYOUT) \
 	laypnr -exit -no_splash -threads $(THREADS_LAYOUT) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
+
+# equivalence of a netlist with the RTL; the checker's time limit in seconds
+EQUIVALENCE_BUDGET ?= 600
+
+# $(call equivalence,LEVEL,RTL,BLACKBOXES,NETLIST,RESETS,LOG)
+define equivalence
+	LEVEL=$(1) RTL="$(2)" BLACKBOXES="$(3)" NETLIST=$(4) RESETS="$(5)" RESET_CYCLES=$(RESET_CYCLES) \
+	STAGES=$(BUILD)/$(1)/synth/stages FOLDER=$(BUILD)/$(1)/equiv FLOW_DIR=flow CONSTRAINTS_DIR=constraints \
+	PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS) BUDGET=$(EQUIVALENCE_BUDGET) \
+	bash tools/equiv.sh > $(6) 2>&1 || { tail -20 $(6); exit 1; }
+	@tail -1 $(6)
+endef
