@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place abstract views picture check cts groute route final tech clean FORCE
+.PHONY: all synth floorplan place abstract views picture check cts groute route final equiv tech clean FORCE
 all: place
 
 KIT := $(PDK_ROOT)/ihp-sg13g2
@@ -36,6 +36,15 @@ BLOCK_LIB_bullace_mrx := $(word 2,$(PARTITION_VIEWS))
 PYTHON_EXE ?= python3
 MACRO_LEFS_detect_partition := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x48_c2_bm_bist.lef
 MACRO_LEFS_bullace_mrx := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(BLOCK_LEF_bullace_mrx)
+
+# the last stage that each level's flow reaches, whose netlist is checked against the RTL
+LAST_STAGE_detect_partition ?= route
+LAST_STAGE_bullace_mrx ?= groute
+
+# resets of each level, active low, held for the shortest core reset in cycles of clk
+RESETS_detect_partition := rst_n
+RESETS_bullace_mrx := rst_n axi_aresetn
+RESET_CYCLES := 16
 
 # Stages rerun when the content of their inputs changes, not their dates: each stage has a list of input
 # hashes that is rewritten only when it differs, and the stage depends on that list. The new list has a
@@ -96,6 +105,18 @@ $(B)/final/final.gds: $(B)/route/route.odb flow/common/gds.py $(BLOCK_GDS_$(1))
 	$(PYTHON_EXE) flow/common/gds.py $(KIT) $(TECH)/sg13g2_tech.lef $(B)/final/final.def $$@ $(MACRO_LEFS_$(1)) $(BLOCK_GDS_$(1)) \
 	    > $(B)/final/gds.log 2>&1 || { cat $(B)/final/gds.log; exit 1; }
 
+# netlists of the layout, from the routed stage or written from another stage's database
+$(B)/route/$(1).v: $(B)/route/route.odb ;
+$(B)/groute/$(1).v: $(B)/groute/groute.odb flow/common/netlist.tcl
+	STAGE=groute $$(call layout,$(1),flow/common/netlist.tcl,$(B)/groute/netlist.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
+
+# equivalence of the last netlist with the RTL, at the SRAMs' and partitions' pins; NETLIST_$(1)
+# names another netlist
+$(eval NETLIST_$(1) ?= $(B)/$(LAST_STAGE_$(1))/$(1).v)
+equiv-$(1): $(NETLIST_$(1)) $(B)/synth/netlist.v
+	@mkdir -p $(B)/equiv
+	$$(call equivalence,$(1),$(RTL_$(1)),$(BLACKBOXES_$(1)),$(NETLIST_$(1)),$(RESETS_$(1)),$(B)/equiv/equiv.log)
+
 $(B)/place/place.png: $(B)/place/place.odb flow/common/picture.tcl
 	LEVEL=$(1) DEF=$(B)/place/place.def IMAGE=$$@ TECH_DIR=$(TECH) PDK_ROOT=$(PDK_ROOT) BLOCK_LEF="$(BLOCK_LEF_$(1))" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(B)/place/picture.log 2>&1
@@ -118,7 +139,7 @@ cts-$(1): $(B)/cts/cts.odb
 groute-$(1): $(B)/groute/groute.odb
 route-$(1): $(B)/route/route.odb
 final-$(1): $(B)/final/final.gds
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) equiv-$(1)
 endef
 
 $(eval $(call level_rules,detect_partition))
@@ -148,6 +169,7 @@ cts: cts-$(LEVEL)
 groute: groute-$(LEVEL)
 route: route-$(LEVEL)
 final: final-$(LEVEL)
+equiv: equiv-$(LEVEL)
 
 # sign-off of a level: its GDS, the partition's views, the scan shift simulation of the routed
 # netlist and the sign-off command, whole
