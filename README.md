@@ -42,6 +42,7 @@ both levels.
 | Top clock tree | 6.666 ns, hold met | WNS +0.30 ns, hold +0.11 ns at the slow corner | met |
 | Top global route | 6.666 ns, no overflow | WNS -2.27 ns, hold -0.28 ns, 11% of the die over capacity, up to 445% | open |
 | Top detailed routing, GDS, sign-off | SIGNOFF PASS | not started | open |
+| Last netlist against the RTL | equivalent | partition routed and top at global route equivalent (run record Equivalence) | met so far |
 
 What is open:
 
@@ -62,8 +63,8 @@ What is open:
 - At `PIPES = 3` (and 2) the detect engines' factor reads meet on the single-port banks, so the
   partition's own workload fails there. `PIPES = 1` is the design's setting.
 - Not run yet: flat timing across the hierarchy, the project's insertion-delay and skew script,
-  the TopMetal2 spacing and layer RC correlation scripts, the stage margin check, equivalence
-  and the sign-off command at the top, and RTL freeze.
+  the TopMetal2 spacing and layer RC correlation scripts, the stage margin check, the sign-off
+  command at the top, and RTL freeze.
 - Every item is listed in `signoff/pending`, and CI counts those as open.
 
 The design needs the `signoff` command for sign-off. The tools used for each step and their
@@ -73,5 +74,6 @@ Build a level with `make synth|floorplan|place|check|cts|groute|route|final LEVE
 the partition's views of each corner with `make views`, its whole sign-off with `make signoff
 LEVEL=detect_partition`, and the top with `LEVEL=bullace_mrx`
 after `make abstract ABSTRACT_STAGE=floorplan` (or `ABSTRACT_STAGE=route` for the routed views
-and GDS). The scan shift simulation of a routed netlist is `tools/scan_shift.sh`. Stages are
+and GDS). The scan shift simulation of a routed netlist is `tools/scan_shift.sh`, and `make equiv
+LEVEL=...` checks the last netlist of a level's flow against its RTL. Stages are
 redone when the content of their inputs changes. CI is `.ci/run`.
