@@ -26,3 +26,15 @@ MODE=$(2) CORNER=$(3) REPORT_DIR=$(4) PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS_LAY
 TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) PARTITION_NETLIST=$(PARTITION_NETLIST) PARTITION_SPEF=$(PARTITION_SPEF) \
 laypnr -exit -no_splash -threads $(THREADS_LAYOUT) $(1) > $(4).log 2>&1 && ! grep WARNING $(4).log | grep -v LPN-0068
 endef
+
+# equivalence of a netlist with the RTL; the checker's time limit in seconds
+EQUIVALENCE_BUDGET ?= 600
+
+# $(call equivalence,LEVEL,RTL,BLACKBOXES,NETLIST,RESETS,LOG)
+define equivalence
+	LEVEL=$(1) RTL="$(2)" BLACKBOXES="$(3)" NETLIST=$(4) RESETS="$(5)" RESET_CYCLES=$(RESET_CYCLES) \
+	STAGES=$(BUILD)/$(1)/synth/stages FOLDER=$(BUILD)/$(1)/equiv FLOW_DIR=flow CONSTRAINTS_DIR=constraints \
+	PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS) BUDGET=$(EQUIVALENCE_BUDGET) \
+	bash tools/equiv.sh > $(6) 2>&1 || { tail -20 $(6); exit 1; }
+	@tail -1 $(6)
+endef

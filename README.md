@@ -51,6 +51,7 @@ both levels.
 | Top detailed routing, GDS, sign-off | SIGNOFF PASS | not started | open |
 | Flat timing of both levels, all modes and corners | 0 ns | provisional top from global route: setup -2.27 ns, hold -0.67 ns | open |
 | Clock tree over both levels, slow corner with OCV | insertion 5.1 ns, skew 0.8 ns | provisional top: 3.56 ns, 1.54 ns | open |
+| Last netlist against the RTL | equivalent | partition routed and top at global route equivalent (run record Equivalence) | met so far |
 
 What is open:
 
@@ -78,7 +79,7 @@ What is open:
   the placement and clock tree margins do not cover the slack that the factor matrix registers
   lose to their routes (run record Layout checks). The top's TopMetal2, RC and margin checks
   wait for its detailed route.
-- Not run yet:  equivalence and the sign-off command at the top, and RTL freeze.
+- Not run yet: the sign-off command at the top, and RTL freeze.
 - Every item is listed in `signoff/pending`, and CI counts those as open.
 
 The design needs the `signoff` command for sign-off. The tools used for each step and their
@@ -95,5 +96,6 @@ clock-check`, both on each level's `final/final.v` and `final/final.spef` unless
 `build/flat/`. `make checks
 LEVEL=...` runs the project's layout checks on what the build holds (floorplan limits, TopMetal2
 spacing, layer RC correlation and stage margins, each also as `make check-NAME`) and writes
-their reports to `build/LEVEL/checks/`. Stages are
+their reports to `build/LEVEL/checks/`. `make equiv LEVEL=...` checks the last netlist of a
+level's flow against its RTL. Stages are
 redone when the content of their inputs changes. CI is `.ci/run`.
