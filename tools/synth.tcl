@@ -40,7 +40,8 @@ read_rtl -top $top {*}$::env(RTL)
 read_sdc -read_dir $::env(SDC_HELPER_DIR) $::env(CONSTRAINTS_DIR)/$top/func.sdc
 
 # inner stages, which guide the equivalence check
-synthesize -effort medium -stages [file dirname $output]/stages
+set effort [expr {[info exists synthesis_effort] ? $synthesis_effort : "medium"}]
+synthesize -effort $effort -stages [file dirname $output]/stages
 report_cell_usage
 report_design_area
 report_checks -path_count 50 -format end
