@@ -75,8 +75,35 @@ set ::clock_tree_built 1
 read_constraints cts
 set_propagated_clock [all_clocks]
 
-# repair with the tree, setup first, then hold from the delay cells
 estimate_parasitics -placement
+
+# SRAM clock pins level with the registers
+# The tree builder hangs the SRAMs on a macro branch of their own, which reached them about 0.35 ns ahead
+# of the registers, against the plan's rule that they are balanced. Each SRAM's clock pins get clock
+# buffers in series until they arrive within a buffer's delay of the registers' mean.
+if {[info exists macro_clock_balance] && $macro_clock_balance} {
+    set arrivals {}
+    foreach pin [all_registers -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival ne "" && $arrival > -1e20} { lappend arrivals $arrival }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set added 0
+    foreach inst [concat {*}[lmap master $macro_masters { masters_of $master }]] {
+        foreach pin [get_pins -quiet [list [$inst getName]/A_CLK [$inst getName]/B_CLK]] {
+            for {set step 0} {$step < 4} {incr step} {
+                if {$mean - [get_property $pin arrival_max_rise] < 0.08} break
+                set name sram_clock_[$inst getId]_[incr added]
+                insert_buffer -buffer_cell [lindex [cell_list clock_tree] end] -load_pins [list $pin] -buffer_name $name -net_name $name
+                estimate_parasitics -placement
+            }
+            puts [format "macro clock %s: %.3f ns against the registers' %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise] $mean]
+        }
+    }
+    puts "macro clock balance: $added buffers"
+}
+
+# repair with the tree, setup first, then hold from the delay cells
 repair_timing -setup -setup_margin $cts_setup_margin
 repair_timing -hold -hold_margin $cts_hold_margin
 join_groups

@@ -39,9 +39,15 @@ set cts_hold_margin 0.10
 # corners of the hold repair after the tree; hold into the SRAMs binds at the fast corner
 set hold_corners {slow fast}
 set cts_max_skew 0.5
+# SRAM clock pins brought level with the registers after the tree
+set macro_clock_balance 1
 # setup repair at global routing; the read ports of the factor matrix lose about 0.5 ns to their routes
 set groute_repair 1
 set groute_setup_margin 0.10
+
+# repair on the routed database
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02
 
 # scan
 set scan_chains 4
