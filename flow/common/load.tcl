@@ -86,10 +86,10 @@ proc write_endpoint_slacks {path {count 1000}} {
     close $channel
 }
 
-# New buffers join no group, so a tree or repair chain that feeds only a fenced unit would be legalized
-# outside its fence, far from its loads. A buffer or delay cell whose loads all lie in one group joins
-# that group, and is kept from later repairs, which would else hang loads outside the fence on it. Logic
-# is left alone, since its inputs may come from far away.
+# New cells join no group, so a tree or repair chain that feeds only a fenced unit would be legalized
+# outside its fence, far from its loads. A buffer or delay cell, or a cell that repair made, whose loads
+# all lie in one group joins that group, and is kept from later repairs, which would else hang loads
+# outside the fence on it. Logic of the netlist is left alone, since its inputs may come from far away.
 proc join_groups {} {
     set block [ord::get_db_block]
     if {[llength [$block getGroups]] == 0} return
@@ -99,7 +99,8 @@ proc join_groups {} {
         set changed 0
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
-            if {[$inst getGroup] ne "NULL" || !([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} continue
+            set repaired [regexp {^(remap|rebuffer|split|clone|load_slew|max_cap|max_length|fanout)[0-9]+$} [$inst getName]]
+            if {[$inst getGroup] ne "NULL" || !($repaired || [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} continue
             set outputs {}
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs $iterm }

@@ -97,8 +97,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set units [lindex $chains $chain]
     if {![llength $units]} { error "scan stitch: chain $chain is empty" }
 
-    # A chain may not end on the first stage of a synchronizer, whose output the shift would sample.
-    if {[string match $synchronizer_first_stage_pattern [[lindex $units end end] getName]]} {
+    # A chain may not end on the first stage of a synchronizer, whose output the shift would sample, nor on
+    # a clock divider, whose clock comes from the head of the tree, 1.8 ns ahead of the other registers
+    # that drive a scan output.
+    set last [string map {\\ {}} [[lindex $units end end] getName]]
+    set avoided [expr {[string match $synchronizer_first_stage_pattern $last]}]
+    foreach pattern [expr {[info exists clock_dividers] ? $clock_dividers : {}}] {
+        if {[string match $pattern $last]} { set avoided 1 }
+    }
+    if {$avoided} {
         set units [lreplace $units end-1 end [lindex $units end] [lindex $units end-1]]
     }
 
