@@ -8,7 +8,7 @@ OPENROAD ?= openroad
 
 include tools/tools.mk
 
-.PHONY: all synth floorplan place abstract views picture check cts groute route final equiv tech clean FORCE
+.PHONY: all synth floorplan place abstract views picture check cts groute route eco final equiv tech clean FORCE
 all: place
 
 KIT := $(PDK_ROOT)/ihp-sg13g2
@@ -24,12 +24,16 @@ BLACKBOXES_bullace_mrx := detect_partition
 
 # the hardened partition, as the top sees it: views of an early stage (floorplan or place), or of
 # the routed partition with its GDS
-ABSTRACT_STAGE ?= place
+ABSTRACT_STAGE ?= route
 ifeq ($(ABSTRACT_STAGE),route)
 PARTITION_VIEWS := $(BUILD)/detect_partition/views/detect_partition.lef $(BUILD)/detect_partition/views/detect_partition_slow.lib
 BLOCK_GDS_bullace_mrx := $(BUILD)/detect_partition/final/final.gds
 else
 PARTITION_VIEWS := $(BUILD)/detect_partition/abstract/detect_partition.lef $(BUILD)/detect_partition/abstract/detect_partition_slow.lib
+endif
+# the hold repair after the tree also reads the routed partition's fast view
+ifeq ($(ABSTRACT_STAGE),route)
+HOLD_VIEWS_bullace_mrx := $(BUILD)/detect_partition/views/detect_partition_fast.lib
 endif
 BLOCK_LEF_bullace_mrx := $(word 1,$(PARTITION_VIEWS))
 BLOCK_LIB_bullace_mrx := $(word 2,$(PARTITION_VIEWS))
@@ -38,8 +42,8 @@ MACRO_LEFS_detect_partition := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/R
 MACRO_LEFS_bullace_mrx := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_256x32_c2_bm_bist.lef $(BLOCK_LEF_bullace_mrx)
 
 # the last stage that each level's flow reaches, whose netlist is checked against the RTL
-LAST_STAGE_detect_partition ?= route
-LAST_STAGE_bullace_mrx ?= groute
+LAST_STAGE_detect_partition ?= eco
+LAST_STAGE_bullace_mrx ?= eco
 
 # resets of each level, active low, held for the shortest core reset in cycles of clk
 RESETS_detect_partition := rst_n
@@ -84,7 +88,7 @@ $(call inputs,$(B)/place/inputs.sha,$(B)/floorplan/floorplan.odb $(FLOW_COMMON) 
 $(B)/place/place.odb: $(B)/place/inputs.sha
 	$$(call layout,$(1),flow/common/place.tcl,$(B)/place/place.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
 
-$(call inputs,$(B)/cts/inputs.sha,$(B)/place/place.odb $(FLOW_COMMON) flow/common/cts.tcl $(CELLS) $(LEVEL_FILES) $(BLOCK_LEF_$(1)) $(BLOCK_LIB_$(1)),$(LAYOUT_VERSION) $(THREADS_LAYOUT))
+$(call inputs,$(B)/cts/inputs.sha,$(B)/place/place.odb $(FLOW_COMMON) flow/common/cts.tcl $(CELLS) $(LEVEL_FILES) $(BLOCK_LEF_$(1)) $(BLOCK_LIB_$(1)) $(HOLD_VIEWS_$(1)),$(LAYOUT_VERSION) $(THREADS_LAYOUT))
 $(B)/cts/cts.odb: $(B)/cts/inputs.sha
 	$$(call layout,$(1),flow/common/cts.tcl,$(B)/cts/cts.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
 
@@ -96,17 +100,23 @@ $(call inputs,$(B)/route/inputs.sha,$(B)/groute/groute.odb $(FLOW_COMMON) flow/c
 $(B)/route/route.odb: $(B)/route/inputs.sha
 	$$(call layout,$(1),flow/common/route.tcl,$(B)/route/route.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
 
+# repair of the last violations on the routed database
+$(call inputs,$(B)/eco/inputs.sha,$(B)/route/route.odb $(FLOW_COMMON) flow/common/eco.tcl $(CELLS) flow/cells/filler.txt $(LEVEL_FILES) $(BLOCK_LEF_$(1)) $(BLOCK_LIB_$(1)),$(LAYOUT_VERSION) $(THREADS_LAYOUT))
+$(B)/eco/eco.odb: $(B)/eco/inputs.sha
+	$$(call layout,$(1),flow/common/eco.tcl,$(B)/eco/eco.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
+
 # the routed database as sign-off reads it, and its GDS with the cells' and blocks' layouts
-$(B)/final/final.gds: $(B)/route/route.odb flow/common/gds.py $(BLOCK_GDS_$(1))
+$(B)/final/final.gds: $(B)/eco/eco.odb flow/common/gds.py $(BLOCK_GDS_$(1))
 	@mkdir -p $(B)/final
-	cp $(B)/route/route.def $(B)/final/final.def
-	cp $(B)/route/$(1).v $(B)/final/final.v
-	cp $(B)/route/$(1).spef $(B)/final/final.spef
+	cp $(B)/eco/eco.def $(B)/final/final.def
+	cp $(B)/eco/$(1).v $(B)/final/final.v
+	cp $(B)/eco/$(1).spef $(B)/final/final.spef
 	$(PYTHON_EXE) flow/common/gds.py $(KIT) $(TECH)/sg13g2_tech.lef $(B)/final/final.def $$@ $(MACRO_LEFS_$(1)) $(BLOCK_GDS_$(1)) \
 	    > $(B)/final/gds.log 2>&1 || { cat $(B)/final/gds.log; exit 1; }
 
 # netlists of the layout, from the routed stage or written from another stage's database
 $(B)/route/$(1).v: $(B)/route/route.odb ;
+$(B)/eco/$(1).v: $(B)/eco/eco.odb ;
 $(B)/groute/$(1).v: $(B)/groute/groute.odb flow/common/netlist.tcl
 	STAGE=groute $$(call layout,$(1),flow/common/netlist.tcl,$(B)/groute/netlist.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
 
@@ -121,9 +131,9 @@ $(B)/place/place.png: $(B)/place/place.odb flow/common/picture.tcl
 	LEVEL=$(1) DEF=$(B)/place/place.def IMAGE=$$@ TECH_DIR=$(TECH) PDK_ROOT=$(PDK_ROOT) BLOCK_LEF="$(BLOCK_LEF_$(1))" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(B)/place/picture.log 2>&1
 
-$(B)/route/route.png: $(B)/route/route.odb flow/common/picture.tcl
-	LEVEL=$(1) DEF=$(B)/route/route.def IMAGE=$$@ TECH_DIR=$(TECH) PDK_ROOT=$(PDK_ROOT) BLOCK_LEF="$(BLOCK_LEF_$(1))" \
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(B)/route/picture.log 2>&1
+$(B)/eco/eco.png: $(B)/eco/eco.odb flow/common/picture.tcl
+	LEVEL=$(1) DEF=$(B)/eco/eco.def IMAGE=$$@ TECH_DIR=$(TECH) PDK_ROOT=$(PDK_ROOT) BLOCK_LEF="$(BLOCK_LEF_$(1))" \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(B)/eco/picture.log 2>&1
 
 $(B)/place/check.rpt: $(B)/place/place.odb flow/check_floorplan.tcl
 	$$(call layout,$(1),flow/check_floorplan.tcl,$$@,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
@@ -133,13 +143,14 @@ synth-$(1): $(B)/synth/netlist.v
 floorplan-$(1): $(B)/floorplan/floorplan.odb
 place-$(1): $(B)/place/place.odb
 picture-$(1): $(B)/place/place.png
-routed-picture-$(1): $(B)/route/route.png
+routed-picture-$(1): $(B)/eco/eco.png
 check-$(1): $(B)/place/check.rpt
 cts-$(1): $(B)/cts/cts.odb
 groute-$(1): $(B)/groute/groute.odb
 route-$(1): $(B)/route/route.odb
+eco-$(1): $(B)/eco/eco.odb
 final-$(1): $(B)/final/final.gds
-.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) cts-$(1) groute-$(1) route-$(1) final-$(1) equiv-$(1)
+.PHONY: synth-$(1) floorplan-$(1) place-$(1) picture-$(1) check-$(1) cts-$(1) groute-$(1) route-$(1) eco-$(1) final-$(1) equiv-$(1)
 endef
 
 $(eval $(call level_rules,detect_partition))
@@ -153,7 +164,7 @@ abstract: $(PARTITION_VIEWS)
 
 # views of the routed partition, each corner in a session of its own
 VIEWS := $(BUILD)/detect_partition/views
-$(eval $(call inputs,$(VIEWS)/inputs.sha,$(BUILD)/detect_partition/route/route.odb $(FLOW_COMMON) flow/common/views.tcl flow/detect_partition/setup.tcl constraints/detect_partition/func.sdc,$(LAYOUT_VERSION)))
+$(eval $(call inputs,$(VIEWS)/inputs.sha,$(BUILD)/detect_partition/eco/eco.odb $(FLOW_COMMON) flow/common/views.tcl flow/detect_partition/setup.tcl constraints/detect_partition/func.sdc,$(LAYOUT_VERSION)))
 $(VIEWS)/detect_partition.lef $(VIEWS)/detect_partition_slow.lib &: $(VIEWS)/inputs.sha
 	CORNER=slow $(call layout,detect_partition,flow/common/views.tcl,$(VIEWS)/slow.log,,,)
 $(VIEWS)/detect_partition_%.lib: $(VIEWS)/inputs.sha
@@ -217,6 +228,7 @@ check: check-$(LEVEL)
 cts: cts-$(LEVEL)
 groute: groute-$(LEVEL)
 route: route-$(LEVEL)
+eco: eco-$(LEVEL)
 final: final-$(LEVEL)
 check-floorplan: check-floorplan-$(LEVEL)
 check-topmetal2: check-topmetal2-$(LEVEL)

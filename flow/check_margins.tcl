@@ -40,7 +40,7 @@ proc read_slacks {path} {
 # worst endpoints
 set margin [set ${stage}_setup_margin]
 note "stage $stage, setup margin $margin ns"
-set reference_path $build_dir/route/endpoint_slacks.tsv
+set reference_path $build_dir/eco/endpoint_slacks.tsv
 if {[info exists ::env(REFERENCE)] && $::env(REFERENCE) ne ""} { set reference_path $::env(REFERENCE) }
 note "reference $reference_path"
 set stage_path $build_dir/$stage/endpoint_slacks.tsv

@@ -16,7 +16,7 @@ proc finish {} {
 }
 
 # the routed database, or the stage, database or DEF that the environment names
-set stage [expr {[info exists ::env(STAGE)] && $::env(STAGE) ne "" ? $::env(STAGE) : "route"}]
+set stage [expr {[info exists ::env(STAGE)] && $::env(STAGE) ne "" ? $::env(STAGE) : "eco"}]
 set design $build_dir/$stage/$stage.odb
 foreach name {DATABASE DEF} {
     if {[info exists ::env($name)] && $::env($name) ne ""} { set design $::env($name) }

@@ -2,7 +2,7 @@ source [file join [file dirname [info script]] load.tcl]
 
 # the routed partition as the top sees it, one corner a session, so that no corner's delays leak
 # into another's view
-read_db $build_dir/route/route.odb
+read_db $build_dir/eco/eco.odb
 set folder $build_dir/views
 file mkdir $folder
 
