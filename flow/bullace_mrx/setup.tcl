@@ -3,6 +3,9 @@ set die_width 3240.0
 set die_height 2160.0
 set core_margin 40.0
 
+# The twiddle products missed setup after routing by 0.3 to 0.9 ns with the default effort.
+set synthesis_effort high
+
 # units kept apart in synthesis, so that every cell carries its unit's path
 set kept_modules {sample_input fft corner_turn result_merge axi_config}
 
@@ -55,14 +58,25 @@ set place_repair_options {-sequence {size swap remap unbuffer}}
 set place_setup_margin 0.20
 set cts_setup_margin 0.15
 set cts_hold_margin 0.10
-# corners of the hold repair after the tree; the partitions have early views of the slow corner alone
-set hold_corners {slow}
+# corners of the hold repair after the tree, with the routed partition's view of each
+set hold_corners {slow fast}
 # a bound of 0.5 ns left the SRAM clock pins up to 0.55 ns ahead of the registers
 set cts_max_skew 0.3
+# SRAM clock pins brought level with the registers after the tree
+set macro_clock_balance 1
 # setup and electrical repair at global routing
 set groute_repair 1
 set groute_repair_design 1
+# The SRAM inputs' slew limit of 0.6 ns binds after extraction, so repair keeps a fifth of it in hand.
+set groute_slew_margin 20
+# diodes beside the inputs of the SRAMs and partitions on nets longer than this, in um
+set macro_input_diodes [list $sram_master $partition_master]
+set diode_min_span 300.0
 set groute_setup_margin 0.10
+
+# repair on the routed database
+set eco_setup_margin 0.05
+set eco_hold_margin 0.02
 
 # scan
 set scan_chains 4
