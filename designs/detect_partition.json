@@ -47,7 +47,9 @@
       "+test=reset",
       "+test=restart",
       "+test=stall",
-      "+test=workload"
+      "+test=workload",
+      "+test=estimate",
+      "+test=race"
     ]
   },
   "spec": "doc/specification.rst",

@@ -23,6 +23,7 @@ module detect_partition_tb;
   localparam logic [7:0] OP_MEASURE = 8'h09;
   localparam logic [7:0] OP_WIGGLE = 8'h0A;
   localparam logic [7:0] OP_STALL = 8'h0B;
+  localparam logic [7:0] OP_GAP = 8'h0C;
   localparam logic [7:0] OP_LIMIT = 8'h0D;
   localparam logic [7:0] OP_SEGMENT = 8'h0E;
 
@@ -290,6 +291,7 @@ module detect_partition_tb;
 
   int pace_mode;
   int pace_cycles;
+  int beat_gap;
   longint next_tone_cycle;
   bit wiggle;
   logic [11:0] config_noise;
@@ -354,6 +356,7 @@ module detect_partition_tb;
     bit skip;
     int partition;
     int count;
+    int first;
     int outcome;
     longint taken;
     longint first_taken;
@@ -365,13 +368,14 @@ module detect_partition_tb;
     skip = flags[27];
     partition = int'(flags[26:25]);
     count = int'(flags[5:0]);
+    first = int'(flags[10:6]);
     outcome = segment_base + data_symbols;
     if (!pilot) begin
       if (data_symbols >= segment_count)
         fail("more data symbols than the case holds");
       data_symbols = data_symbols + 1;
     end
-    for (int i = 0; i < count; i++) begin
+    for (int i = first; i < first + count; i++) begin
       if (skip && i == 0)
         continue;
       if (pace_mode == 1)
@@ -381,9 +385,15 @@ module detect_partition_tb;
         end
       next_tone_cycle = cycle + 1 + pace_cycles;
       for (int b = 0; b < 4; b++) begin
+        if (b > 0)
+          repeat (beat_gap) begin
+            quiet_tones();
+            @(negedge clk);
+          end
         offered = cycle + 1;
         send_beat(beats[(symbol * 128 + 4 * i + partition) * 4 + b], b == 0, pilot,
-                  restart && i == (skip ? 1 : 0), 2'((i + rotation) % 4), 5'(i), taken);
+                  restart && i == ((skip && first == 0) ? 1 : first), 2'((i + rotation) % 4),
+                  5'(i), taken);
         if (b == 0) begin
           first_taken = taken;
           if (pilot && taken - offered > longest_pilot_wait)
@@ -499,6 +509,7 @@ module detect_partition_tb;
         end
         OP_DRAIN: drain(int'(b));
         OP_MEASURE: measuring = a[0];
+        OP_GAP: beat_gap = int'(b);
         OP_WIGGLE: wiggle = a[0];
         OP_STALL: begin
           if (longest_pilot_wait > longint'(b))
@@ -533,6 +544,7 @@ module detect_partition_tb;
     segment_count = 0;
     pace_mode = 0;
     pace_cycles = 0;
+    beat_gap = 0;
     next_tone_cycle = 0;
     wiggle = 1'b0;
     longest_pilot_wait = 0;

@@ -30,6 +30,9 @@ REGISTER_DEFAULTS = {"enable": 1, "sigma": 0x006, "gain": 0x0F0, "level": 0x020}
 CONFIG = {"enable": model.DEFAULT_CONFIG["enable"], "sigma": model.DEFAULT_CONFIG["sigma"],
           "gain": model.DEFAULT_CONFIG["gain"], "level": model.DEFAULT_CONFIG["level"]}
 OTHER_CONFIG = {"enable": 1, "sigma": 12, "gain": 200, "level": 28}
+# a weak pilot gain (0.67) with LEVEL and SIGMA scaled to it: the channel estimates are about
+# 86 per unit gain, so their low bits still reach the weights
+WEAK_CONFIG = {"enable": 1, "sigma": 1, "gain": 43, "level": 179}
 
 # a refresh of all 32 tones takes about 10,000 cycles, over four pilot spacings, so a tone's
 # factors may be as old as the state six pilot symbols back
@@ -63,6 +66,7 @@ OP_RESET = 0x06
 OP_MEASURE = 0x09
 OP_WIGGLE = 0x0A
 OP_STALL = 0x0B
+OP_GAP = 0x0C
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -890,6 +894,10 @@ TOP_CASES = [case_workload, case_resets, case_sweep, case_gaps, case_backpressur
 # partition cases
 
 PARTITION_TONES = 32
+# delays after which the racing pilot tone of the race case is sent, from about 16 cycles
+# before to 15 after the start of the refresh that it races
+RACE_FIRST_DELAY = 296
+RACE_DELAYS = 32
 
 
 class PartitionCase:
@@ -904,6 +912,7 @@ class PartitionCase:
         self.outcome = []
         self.config = dict(CONFIG)
         self.cost = 0
+        self.beat_gap = 0
         self.segment_step = None
         self.segment_base = 0
         self.new_segment()
@@ -936,21 +945,31 @@ class PartitionCase:
     def measure(self, on):
         self.steps.append(step(OP_MEASURE, int(on)))
 
+    def gap(self, cycles):
+        """Idle cycles between the beats of a tone."""
+        self.steps.append(step(OP_GAP, 0, cycles))
+        self.beat_gap = cycles
+
+    def idle(self, cycles):
+        self.steps.append(step(OP_IDLE, 0, cycles))
+        self.cost += cycles
+
     def vectors(self, name):
         tones = self.pool.tones(name)
         return [tones[4 * i + self.partition] for i in range(PARTITION_TONES)]
 
-    def symbol(self, name, restart=False, count=PARTITION_TONES):
+    def symbol(self, name, restart=False, count=PARTITION_TONES, first=0):
         symbol = self.pool[name]
         pilot = symbol["kind"] == "pilot"
         rotation = symbol["rotation"] if pilot else 0
         skip = pilot and self.partition == 0
+        assert 0 <= first and count >= 1 and first + count <= PARTITION_TONES
         flags = ((int(pilot) << 31) | (int(restart) << 30) | (rotation << 28)
-                 | (int(skip) << 27) | (self.partition << 25) | count)
+                 | (int(skip) << 27) | (self.partition << 25) | (first << 6) | count)
         self.steps.append(step(OP_TONES, self.pool.index[name], flags))
         ys = self.vectors(name)
-        indices = [i for i in range(count) if not (skip and i == 0)]
-        self.cost += 18 * len(indices)
+        indices = [i for i in range(first, first + count) if not (skip and i == 0)]
+        self.cost += (18 + 4 * self.beat_gap) * len(indices)
         if pilot:
             self.reference.settle()
             entries = []
@@ -1088,8 +1107,49 @@ def partition_config(pool, blocks):
     return case
 
 
+def partition_estimate(pool, blocks):
+    case = PartitionCase("estimate", pool, blocks, partition=3)
+    case.set_config(WEAK_CONFIG)
+    case.pace(0)
+    case.stream("a", 24)
+    case.stream("b", 12)
+    case.drain()
+    return case
+
+
+def partition_race(pool, blocks):
+    """Pilot tones of one tone that arrive as its queued refresh starts to read it.
+
+    Tone 0 keeps the engine busy while tone 1 waits in the refresh queue, and a pilot tone
+    of tone 1 with its beats two cycles apart follows at a delay that steps by one cycle,
+    so that one of them reaches the partition in each cycle around the start of the
+    refresh. The pilot changes column 3 from channel a to channel b. A refresh that read
+    one half of the column from each would give weights that neither channel gives, and a
+    data tone of tone 1 follows each refresh to show them.
+    """
+    case = PartitionCase("race", pool, blocks, partition=1)
+    case.set_config(WEAK_CONFIG)
+    case.pace(0)
+    for m in range(4):
+        case.symbol("a_pilot%d" % m, count=2)
+    case.idle(900)
+    for delay in range(RACE_FIRST_DELAY, RACE_FIRST_DELAY + RACE_DELAYS):
+        case.symbol("a_pilot0", count=1)
+        case.symbol("a_pilot2", first=1, count=1)
+        case.idle(delay)
+        case.gap(1)
+        case.symbol("b_pilot2", first=1, count=1)
+        case.gap(0)
+        case.idle(350)
+        case.symbol("b_data%d" % (delay % 4), first=1, count=1)
+        case.idle(700)
+    case.drain()
+    return case
+
+
 PARTITION_CASES = [partition_workload, partition_realtime, partition_backpressure,
-                   partition_reset, partition_restart, partition_stall, partition_config]
+                   partition_reset, partition_restart, partition_stall, partition_config,
+                   partition_estimate, partition_race]
 
 
 def main():
