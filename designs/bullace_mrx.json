@@ -69,7 +69,9 @@
       "+test=gaps",
       "+test=resets",
       "+test=sweep",
-      "+test=sync"
+      "+test=sync",
+      "+test=interferer",
+      "+test=abandon"
     ]
   },
   "spec": "doc/specification.rst",

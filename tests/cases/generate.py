@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Testbench cases of both levels, with their expected words from the reference model."""
 
+import math
 import os
 import sys
 
@@ -33,6 +34,13 @@ OTHER_CONFIG = {"enable": 1, "sigma": 12, "gain": 200, "level": 28}
 # a weak pilot gain (0.67) with LEVEL and SIGMA scaled to it: the channel estimates are about
 # 86 per unit gain, so their low bits still reach the weights
 WEAK_CONFIG = {"enable": 1, "sigma": 1, "gain": 43, "level": 179}
+
+# A narrowband interferer on tone 5 (partition 1, local tone 1) of a pilot symbol of rotation
+# 2, which measures column 3 there. At this amplitude the tone's estimates are about 2,600 at
+# the default gain, so they saturate, and so does its R factor, whose last column is the
+# longest.
+INTERFERER_TONE = 5
+INTERFERER_AMPLITUDE = 250
 
 # a refresh of all 32 tones takes about 10,000 cycles, over four pilot spacings, so a tone's
 # factors may be as old as the state six pilot symbols back
@@ -155,7 +163,23 @@ def make_pool():
             pool.add("%s_pilot%d" % (label, m), "pilot", m, received[m])
         for n in range(data_count):
             pool.add("%s_data%d" % (label, n), "data", None, received[4 + n])
+    pool.add("a_pilot2_interferer", "pilot", 2,
+             with_interferer(pool["a_pilot2"]["samples"], INTERFERER_TONE, INTERFERER_AMPLITUDE))
     return pool
+
+
+def with_interferer(samples, tone, amplitude):
+    """Samples with a sinusoid on one tone, at 45, 135, 225 and 315 degrees on the four
+    streams, so that both parts of that tone's values reach both signs."""
+    result = []
+    for n, sample in enumerate(samples):
+        row = []
+        for r in range(4):
+            angle = 2 * math.pi * tone * (n - PREFIX) / 256 + math.pi * (2 * r + 1) / 4
+            value = sample[r] + math.floor(amplitude * math.cos(angle) + 0.5)
+            row.append(max(-2048, min(2047, value)))
+        result.append(tuple(row))
+    return result
 
 
 class Blocks:
@@ -887,8 +911,45 @@ def case_axi(pool, blocks):
     return case
 
 
+def case_interferer(pool, blocks):
+    case = TopCase("interferer", pool, blocks)
+    case.configure(CONFIG)
+    case.wait_axi()
+    names = stream("a", 32)
+    assert names[24] == "a_pilot2"
+    names[24] = "a_pilot2_interferer"
+    case.sequence(names)
+    case.drain()
+    final_reads(case, cut=0, resync=0)
+    return case
+
+
+def case_abandon(pool, blocks):
+    """A resynchronisation while the restart pilot symbol of the one before is being
+    written into the corner turn."""
+    case = TopCase("abandon", pool, blocks)
+    case.configure(CONFIG)
+    case.wait_axi()
+    case.sequence(stream("a", 20))
+
+    # sample_frame where rotation 1 is due restarts without a drop
+    case.send("a_pilot0", frame=True)
+    case.sequence(["a_data0", "a_data1"])
+
+    # a pilot symbol in mid-symbol drops the data symbol and the restart pilot symbol,
+    # half of whose words have reached the corner turn
+    case.send("a_data2", count=150)
+    case.send("a_pilot1")
+    case.read("CUT_DROPS")
+    case.read("RESYNC_COUNT")
+    case.sequence(stream("a", 19, first_rotation=1, data_offset=3)[1:])
+    case.drain()
+    final_reads(case, cut=2, resync=2)
+    return case
+
+
 TOP_CASES = [case_workload, case_resets, case_sweep, case_gaps, case_backpressure, case_sync,
-             case_axi]
+             case_axi, case_interferer, case_abandon]
 
 
 # partition cases
