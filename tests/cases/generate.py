@@ -934,11 +934,10 @@ def case_abandon(pool, blocks):
 
     # sample_frame where rotation 1 is due restarts without a drop
     case.send("a_pilot0", frame=True)
-    case.sequence(["a_data0", "a_data1"])
 
     # a pilot symbol in mid-symbol drops the data symbol and the restart pilot symbol,
     # half of whose words have reached the corner turn
-    case.send("a_data2", count=150)
+    case.send("a_data0", count=150)
     case.send("a_pilot1")
     case.read("CUT_DROPS")
     case.read("RESYNC_COUNT")
