@@ -38,3 +38,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; the RTL ties the scan outputs low"
+
+# twiddle ROM entries that no stage addresses
+[[coverage.exclude]]
+module = "fft_twiddle_rom"
+text = ["8'd65:", "8'd67:", "8'd71:", "8'd73:", "8'd77:", "8'd79:", "8'd83:", "8'd85:",
+        "8'd89:", "8'd91:", "8'd95:", "8'd97:", "8'd101:", "8'd103:", "8'd107:", "8'd109:",
+        "8'd113:", "8'd115:", "8'd119:", "8'd121:", "8'd125:", "8'd127:", "8'd128:", "8'd130:",
+        "8'd131:", "8'd133:", "8'd134:", "8'd136:", "8'd137:", "8'd139:", "8'd140:", "8'd142:",
+        "8'd143:", "8'd145:", "8'd146:", "8'd148:", "8'd149:", "8'd151:", "8'd152:", "8'd154:",
+        "8'd155:", "8'd157:", "8'd158:", "8'd160:", "8'd161:", "8'd163:", "8'd164:", "8'd166:",
+        "8'd167:", "8'd169:", "8'd170:", "8'd172:", "8'd173:", "8'd175:", "8'd176:", "8'd178:",
+        "8'd179:", "8'd181:", "8'd182:", "8'd184:", "8'd185:", "8'd187:", "8'd188:",
+        "default:"]
+reason = "the stages select only the exponents n, 2n and 3n for n below 64 (n times 4 or 16 in the later stage pairs). No other exponent from 64 to 189, and never the default, is selected, although the generated table holds every exponent up to 189"
