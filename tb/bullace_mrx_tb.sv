@@ -1129,8 +1129,10 @@ module bullace_mrx_tb;
         OP_IDLE: idle(int'(b));
         OP_WRITE: queue_write(a[11:0], b, a[15:12] == 0 ? 4'hF : a[15:12]);
         OP_READ: queue_read(a[11:0], CHECK_RANGE, b, int'(a[23:12]));
+        // the length is taken when the reset starts, since b moves on with the next step
         OP_AXI_RESET: fork
-          axi_reset(int'(b));
+          automatic int hold = int'(b);
+          axi_reset(hold);
         join_none
         OP_CORE_RESET: core_reset(int'(b), a[0], a[1]);
         OP_TEST_RESET: test_mode_reset(int'(b));
