@@ -915,7 +915,9 @@ def case_interferer(pool, blocks):
     case = TopCase("interferer", pool, blocks)
     case.configure(CONFIG)
     case.wait_axi()
-    names = stream("a", 32)
+    # column 3 of tone 5 keeps the interferer until the pilot symbol of rotation 2 after it,
+    # so the data symbols up to there can show the saturated factors
+    names = stream("a", 40)
     assert names[24] == "a_pilot2"
     names[24] = "a_pilot2_interferer"
     case.sequence(names)
