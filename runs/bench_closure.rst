@@ -104,31 +104,31 @@ not met, and the row stays in `signoff/pending` with each survivor's reason.
 Survivor cases
 --------------
 
-After the partition's area changes the partition caught 23 of 30 mutants (control 15 of 20)
-and the top 23 of 30 (control 16 of 20), with the top's branch coverage at 1,031 of 1,170
-(88.1%). Each survivor was followed to the pins again, and a case was written wherever a pin
-can show it.
+After the partition's area changes the partition caught 23 of 30 mutants (control 15 of 20) and
+the top 23 of 30 (control 16 of 20), with the top's branch coverage at 1,031 of 1,170 (88.1%).
+Each survivor was followed to the pins again, and a case was written wherever a pin can show it.
 
-The partition bench gained two runs. ``estimate`` runs two pilot sequences at ``GAIN`` 43
-with ``LEVEL`` 179 and ``SIGMA`` 1 scaled to it, so that the channel estimates are about 86 per
-unit gain and one LSB of the estimates changes the result word of about a third of the data
-tones. It catches ``imag_low[6]`` held low, which the default ``GAIN`` of 0xF0 hides, since its
-low nibble is zero. ``race`` keeps the factor engine busy with tone 0 while tone 1 waits in the
-refresh queue, then sends a pilot tone of tone 1 with its beats two cycles apart, after a delay
-that steps by one cycle from about 16 cycles before the refresh starts to 15 after. It catches
-the pilot tone's wait for a refresh reading its own tone when that wait is held off: in two of
-the 32 steps the refresh then reads rows 0 and 1 of column 3 from channel b and rows 2 and 3
-from channel a, and the data tone after it gives a layer 3 weight of 10, where channel a gives 9
-and channel b 8. The project's simulator gives the same two errors on a copy of the RTL with that compare
-held at 0.
+The partition bench gained two runs. ``estimate`` runs two pilot sequences at ``GAIN`` 43 with
+``LEVEL`` 179 and ``SIGMA`` 1 scaled to it, so that the channel estimates are about 86 per unit
+gain and one LSB of the estimates changes the result word of about a third of the data tones. It
+catches ``imag_low[6]`` held low, which the default ``GAIN`` of 0xF0 hides, since its low nibble
+is zero. ``race`` keeps the factor engine busy with tone 0 while tone 1 waits in the refresh
+queue, then sends a pilot tone of tone 1 with its beats two cycles apart, after a delay that steps
+by one cycle from about 16 cycles before the refresh starts to 15 after. It catches the pilot
+tone's wait for a refresh reading its own tone when that wait is held off: in two of the 32 steps
+the refresh then reads rows 0 and 1 of column 3 from channel b and rows 2 and 3 from channel a,
+and the data tone after it gives a layer 3 weight of 10, where channel a gives 9 and channel b 8.
+The project's simulator gives the same two errors on a copy of the RTL with that compare held at
+0.
 
-The top bench gained two runs from the specification that no run reached. ``interferer``
-puts a sinusoid on tone 5 of one pilot symbol, at 45, 135, 225 and 315 degrees on the four
-streams, so that both parts of that tone's channel estimate pass both limits and its R factor
-saturates high and low. ``abandon`` resynchronises with ``sample_frame``, then again 150
-samples into the next data symbol, while the restart pilot symbol is half written into the
-corner turn, which carries the restart on. A copy of the bench that printed the corner turn's
-restart carry showed it set. Neither catches a top survivor.
+The top bench gained two runs from the specification that no run reached. ``interferer`` puts a
+sinusoid on tone 5 of one pilot symbol, at 45, 135, 225 and 315 degrees on the four streams, so
+that both parts of that tone's channel estimate pass both limits and its R factor saturates high
+and low. The run goes on to the next pilot symbol of rotation 2, so that seven data symbols use
+those factors. ``abandon`` resynchronises with ``sample_frame``, then again 150 samples into the
+next data symbol, while the restart pilot symbol is half written into the corner turn, which
+carries the restart on. A copy of the bench that printed the corner turn's restart carry showed it
+set. Neither catches a top survivor.
 
 The survivors that the new cases leave were looked at again:
 
@@ -155,10 +155,10 @@ The survivors that the new cases leave were looked at again:
 
 All of the top's remaining uncovered branches but four are entries of the twiddle ROM that no
 stage addresses: the stages select only the exponents n, 2n and 3n for n below 64, and the
-generated table holds 0 to 189. They are left out of the top's coverage with that reason. The
-four left are a ``CUT_DROPS`` carry past 65,535 drops, four symbols lost at once at the corner
-turn, the last twiddle's negated real constant without a sixteenth or eighth turn, and the
-factor engine's hold for a full factor queue, which one pipe never needs.
+generated table holds 0 to 189. They are left out of the top's coverage with that reason. The four
+left are a ``CUT_DROPS`` carry past 65,535 drops, four symbols lost at once at the corner turn,
+the last twiddle's negated real constant without a sixteenth or eighth turn, and the factor
+engine's hold for a full factor queue, which one pipe never needs.
 
 .. list-table::
    :header-rows: 1
@@ -186,15 +186,14 @@ factor engine's hold for a full factor queue, which one pipe never needs.
      - 9 runs, 0.4 s
    * - Top bench
      - 7 runs, 2.9 s
-     - 9 runs, 3.1 s
+     - 9 runs, 2.7 s
 
-Before is ``signoff run --only bench,coverage,mutants -j 4`` at commit ``0cdac1d``. After is
-the same at commit ``8af49db`` for the partition and ``04f6219`` for the top, and the times are
-the command's RTL simulation time. Both levels stay under the 26 of 30 that the mutant check
-needs.
+Before is ``signoff run --only bench,coverage,mutants -j 4`` at commit ``0cdac1d``. After is the
+same at commit ``8af49db`` for the partition and ``f01e335`` for the top, and the times are the
+command's RTL simulation time. Both levels stay under the 26 of 30 that the mutant check needs.
 
-Every run of both benches was also run in the project's simulator. The top's ``resets`` run failed there with 8
-wrong data words, at the base commit too. The forked AXI reset read its length from the
-sequencer's operand after the sequencer had moved on, so ``axi_aresetn`` stayed low to the end
+Every run of both benches was also run in the project's simulator. The top's ``resets`` run failed
+there with 8 wrong data words, at the base commit too. The forked AXI reset read its length from
+the sequencer's operand after the sequencer had moved on, so ``axi_aresetn`` stayed low to the end
 and the ``LEVEL`` write after it was lost. Verilator had read the length at once. The bench now
 takes the length as the fork starts, and every run passes in both simulators.

@@ -19,7 +19,7 @@ and globally routed against the routed partition's views and overflows. The part
 come from the whole sign-off run at commit `4de7643`, whose partition later commits rebuild
 with the same stage slacks; the top's from its layout stages at commit `59336e3`, on the routed partition's views (`.ci/run` runs the same stages);
 the mutant and coverage figures from `signoff run --only bench,coverage,mutants` at commit
-`8af49db` for the partition and `04f6219` for the top.
+`8af49db` for the partition and `f01e335` for the top.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
