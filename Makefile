@@ -249,7 +249,7 @@ signoff-detect_partition: $(BUILD)/detect_partition/final/final.gds views
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	$(call signoff_step,scan-detect_partition,bash tools/scan_shift.sh detect_partition 4); \
 	$(call signoff_step,checks-detect_partition,$(MAKE) --no-print-directory checks-detect_partition); \
-	$(call signoff_step,run-detect_partition,signoff run signoff/detect_partition.toml -j $(THREADS_LAYOUT) --out $(BUILD)/signoff/detect_partition); \
+	$(call signoff_step,run-detect_partition,signoff run signoff/detect_partition.toml -j $(THREADS_LAYOUT) --record --out $(BUILD)/signoff/detect_partition); \
 	tail -1 $(BUILD)/signoff/run-detect_partition.log; exit $$status
 
 signoff-bullace_mrx: $(BUILD)/bullace_mrx/final/final.gds views
@@ -258,7 +258,7 @@ signoff-bullace_mrx: $(BUILD)/bullace_mrx/final/final.gds views
 	$(call signoff_step,checks-bullace_mrx,$(MAKE) --no-print-directory checks-bullace_mrx); \
 	$(call signoff_step,flat-timing,$(MAKE) --no-print-directory flat-timing); \
 	$(call signoff_step,clock-check,$(MAKE) --no-print-directory clock-check); \
-	$(call signoff_step,run-bullace_mrx,signoff run signoff/bullace_mrx.toml -j $(THREADS_LAYOUT) --out $(BUILD)/signoff/bullace_mrx); \
+	$(call signoff_step,run-bullace_mrx,signoff run signoff/bullace_mrx.toml -j $(THREADS_LAYOUT) --record --out $(BUILD)/signoff/bullace_mrx); \
 	tail -1 $(BUILD)/signoff/run-bullace_mrx.log; exit $$status
 
 # both levels from a clean checkout, the partition first, since the top reads its routed views and GDS
