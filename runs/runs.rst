@@ -2,9 +2,9 @@ Runs
 ====
 
 Each row is a layout run. Timing is at the slow corner, with placement parasitics up to the
-clock tree and global-route parasitics after it. The top was placed against the partition's
-floorplan views, which carry no clock tree, up to its last row, which uses the routed
-partition's views.
+clock tree, global-route parasitics after it and extracted ones after detailed routing. The top
+was placed against the partition's floorplan views, which carry no clock tree, up to the row
+"top on the routed partition's views", and against the routed partition's views from there on.
 
 .. list-table::
    :header-rows: 1
@@ -261,5 +261,95 @@ partition's views.
      - 11%, up to 445%
      - not run
      - placement +0.38 ns, clock tree +0.30 ns and hold +0.11 ns
+   * - shift-register scan segments
+     - bullace_mrx
+     - global route
+     - -1.55
+     - -85.6
+     - -0.38
+     - 7.0%, up to 578%
+     - not run
+     - 784,759 um2 of cells (69.7%)
+   * - new buffers join the merge's fence, channel held to 20%
+     - bullace_mrx
+     - global route
+     - -1.44
+     - -26.65
+     - -0.18
+     - 4.7%, up to 427%
+     - not run
+     - detailed routing stopped: 64,950, 331,670 and 269,959 violations after its first three passes
+   * - SRAMs in abutting pairs, pins outward
+     - bullace_mrx
+     - global route
+     - -2.02
+     - -39.25
+     - -0.86
+     - 8.4%, up to 176%
+     - not run
+     - dropped
+   * - corner-turn banks moved north of a middle band
+     - bullace_mrx
+     - global route
+     - -0.77
+     - -7.34
+     - -0.36
+     - 6.6%, up to 428%
+     - not run
+     - dropped
+   * - SRAMs on their side in three columns
+     - bullace_mrx
+     - global route
+     - -5.09
+     - -33.05
+     - -0.49
+     - 1.1%, up to 146%
+     - not run
+     - corner-turn logic pulled into the merge's fence
+   * - and only buffers and repair cells join, kept from later repairs (commit 5ecdf72)
+     - bullace_mrx
+     - detailed route
+     - -0.39
+     - -1.58
+     - -0.07
+     - 1.2%, up to 148%
+     - 0
+     - 4 antenna violations at SRAM inputs; first whole sign-off run
+   * - diodes at every SRAM input
+     - bullace_mrx
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0.8%, up to 149%
+     - 18,947 after the first pass
+     - 1,836 diodes; dropped
+   * - diodes at long macro inputs, eco stage, synthesis at medium effort
+     - bullace_mrx
+     - eco
+     - +0.02
+     - 0.00
+     - +0.03
+     - 0.5%, up to 134%
+     - 0
+     - detailed route -0.95 ns, hold -0.33 ns
+   * - synthesis at high effort (commit 17d6972)
+     - bullace_mrx
+     - eco
+     - +0.14
+     - 0.00
+     - +0.02
+     - 0.2%, up to 117%
+     - 0
+     - 769,162 um2 of cells (70.5%), 0 antenna violations, 2 outputs over their capacitance limit
+   * - SRAM clock pins brought level with the registers (commit 17d6972)
+     - detect_partition
+     - eco
+     - +0.44
+     - 0.00
+     - +0.10
+     - none
+     - 0
+     - 14 clock buffers; setup was +0.54 ns
 
-The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree and Bench closure stand beside this table.
+The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence and RTL freeze stand beside this table.
