@@ -76,7 +76,12 @@ set groute_setup_margin 0.10
 
 # repair on the routed database
 set eco_setup_margin 0.05
-set eco_hold_margin 0.02
+# The repair holds the slow corner only; a fast-corner miss of 0.03 ns at an SRAM address remained at 0.02.
+set eco_hold_margin 0.08
+# Electrical margins, and the nets of test_mode and scan_en, which repair else leaves whole under case
+# analysis: two corner-turn outputs stayed 0.04 to 0.06 pF over their limit and three pins 0.18 ns over
+# their slew limit at sign-off.
+set eco_design_args {-cap_margin 20 -slew_margin 20 -case_ports}
 
 # scan
 set scan_chains 4
