@@ -75,7 +75,9 @@ set diode_min_span 300.0
 set groute_setup_margin 0.10
 
 # repair on the routed database
-set eco_setup_margin 0.05
+# The repair times nominal extraction, and sign-off the capacitance 1.12 times higher: +0.06 ns here was
+# -0.04 ns there.
+set eco_setup_margin 0.15
 # The repair holds the slow corner only; a fast-corner miss of 0.03 ns at an SRAM address remained at 0.02.
 set eco_hold_margin 0.08
 # Electrical margins, and the nets of test_mode and scan_en, which repair else leaves whole under case
