@@ -551,11 +551,13 @@ and scan chain that reach the result merge from the southwest corner, 2.4 mm awa
 is part of the top trunk's budget. No other signal crosses a channel: each partition's west
 edge faces the corner turn and its east edge the result merge.
 
-In the top region the clock and reset logic sits at the southwest corner, the FFT and its two
-SRAMs beside the sample pins in the lower half, the corner turn and its four SRAMs in the middle
-with a register stage beside each partition's tone pins, and the AXI logic, registers and
-divider under the north pins. The top SRAMs (702.8 x 137.0 um) span the region's width with
-their pins facing the logic that they serve.
+In the top region the six SRAMs (702.8 x 137.0 um) stand on their side, two to a column, from
+115 to 1521 um: the FFT's at the west edge with their pins facing east, the corner turn's two
+banks in the middle and at the region's east edge with their pins facing west. The logic fills
+the two columns between them and the area north of the SRAMs, where the AXI logic sits under
+the north pins. Wires from one logic column to the next cross an SRAM on Metal5, whose tracks run
+across it. The clock and reset logic sits at the southwest corner, below the SRAMs. The channel
+between partitions 1 and 2 holds at most 20% cells.
 
 Inside a partition the channel SRAM and factor bank A run along the north edge and factor bank
 B along the south edge, under bank A, with every SRAM's pins facing the middle band in which the

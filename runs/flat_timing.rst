@@ -128,3 +128,59 @@ from Liberty alone, which marks no cell as a macro, so the constraints' helper t
 pins into the mean clock arrival too (32 pins among 23,380). The constraints set no slew limit on
 clock paths, so no clock slew measurement was written, and sign-off's own clock-pin slew check
 stands.
+
+Routed top
+----------
+
+`make signoff` at commit 7af6490 ran both scripts on the routed levels (the top of commit
+17d6972, each level's extracted parasitics from its ECO stage).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS (ns)
+     - Hold WNS (ns)
+     - Hold TNS (ns)
+   * - func, slow
+     - +0.030
+     - +0.022
+     - 0.00
+   * - func, fast
+     - +2.137
+     - -0.026
+     - -0.10
+   * - shift, slow
+     - +9.167
+     - -0.263
+     - -6.03
+   * - shift, fast
+     - +9.531
+     - -0.154
+     - -4.03
+
+The shift-mode misses are the AXI inputs into the AXI registers' pin stage, which the layout's
+hold repair does not see under the function-mode constraints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sinks (slow corner, 5% derate)
+     - Early min (ns)
+     - Late max (ns)
+   * - Top registers
+     - 2.020
+     - 3.150
+   * - Top SRAM clock pins
+     - 2.182
+     - 2.612
+   * - Partition registers
+     - 2.051
+     - 2.509
+   * - Partition SRAM clock pins
+     - 2.104
+     - 2.438
+
+Insertion is 3.15 ns against 5.1 ns. The partitions' SRAM clock pins now arrive with their
+registers, but the skew is 1.10 ns against 0.8 ns: the latest sinks are the result merge's
+registers beyond the partitions, at up to 3.15 ns, and the earliest an FFT delay line at 2.02 ns.

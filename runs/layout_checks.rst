@@ -98,6 +98,27 @@ percentile 47.6%.
 Not run
 -------
 
-The top's TopMetal2, RC and margin checks wait for its detailed route. No reference was taken
+On the routed top of commit 17d6972 (`make signoff` at commit 7af6490) the TopMetal2 check
+passes (closest pair the two rings, 6.0 um apart over 3,191 um), and the other two miss:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Limit
+     - Top
+   * - Layer C, Metal2, Metal4, Metal5
+     - 10%
+     - +25.2%, +20.8%, -25.3%
+   * - Long-net C, median and 95th percentile
+     - 10%, 25%
+     - 13.9%, 55.7% (3,629 nets)
+   * - Loss after placement, clock tree and global routing
+     - 0.20, 0.15 and 0.10 ns
+     - 3.31, 1.11 and 0.27 ns
+
+Metal5 crosses the SRAM columns with few neighbours, so its extracted capacitance lies below the
+values set before routing. Placement times ideal clocks, and the result merge's clock lands about
+0.8 ns late, which the placement margin cannot foresee. No reference was taken
 from a sign-off run's extraction at the max-RC corner, so the margins measure the loss to the
 route stage's nominal extraction.

@@ -107,4 +107,57 @@ and routes again. It undoes a round that loses more than it gains.
      - 30,483
 
 The eco stage took about 6.5 minutes at the top. Two register outputs of the corner turn
-(``queue_number[7]`` and ``[1]``) stay 0.01 to 0.03 pF over their 0.30 pF limit after it.
+(``queue_number[7]`` and ``[1]``) stayed 0.01 to 0.03 pF over their 0.30 pF limit after it.
+
+Sign-off of the routed top
+--------------------------
+
+The whole sign-off run of commit 7af6490 (layout of commit 17d6972) reported these misses,
+among others listed in ``signoff/pending``::
+
+    fail capacitance/func/slow_1p08V_125C: 2 pins over; worst u_corner_turn.queue_number[7]$_DFF_PN0_/Q 364 fF (at most 300)
+    fail hold/func/fast_1p32V_m40C: -0.030604 ns (at least 0), u_fft.stage0.position[7]$_DFFE_PN0P_/Q to u_fft.stage0.memory.memory/B_ADDR[7]
+    fail port_skew/func/slow_1p08V_125C/clk: 0.72608 ns (at most 0.5), u_result_merge.skid_data[3]$_DFFE_PP0P_/CLK at 3.09, mean 2.364
+
+The two outputs drive buffers that joined the result merge's fence, 2.8 mm away, and the repairs
+leave such nets whole. Clearing the buffers' do-not-touch mark for the eco stage changed nothing,
+and an electrical repair run ahead of the eco stage's rounds on the extracted wires broke the
+layout (setup -4.12 ns, 1,118 router violations) and was dropped. The eco stage now puts a buffer
+beside each output over its capacitance limit before its rounds, and the top's rounds aim at
+0.08 ns of hold, since they time the slow corner alone.
+
+The stage's repair times the nominal extraction, while sign-off scales the capacitance by 1.12
+for setup. An aim of 0.05 ns gave +0.06 ns after the stage and -0.043 ns at sign-off, so the top
+now aims at 0.15 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, slow corner)
+     - Commit 7af6490
+     - Commit bad7e30
+     - Commit f2a47ea
+   * - Setup WNS (ns)
+     - met
+     - -0.043
+     - -0.012, one endpoint
+   * - Function-mode hold WNS at the fast corner (ns)
+     - -0.031
+     - met
+     - met
+   * - Pins over their capacitance limit
+     - 2
+     - 0
+     - 0
+   * - Pins over their slew limit
+     - 3
+     - 3
+     - 3
+   * - Shift-mode hold WNS at the slow corner (ns)
+     - -0.221
+     - -0.221
+     - -0.217
+
+Not mended: the shift-mode hold at the AXI inputs, which the layout repairs under the
+function-mode constraints alone, the three slew misses on the test_mode and scan enable nets,
+the port buffers, and the late clock of the result merge.
