@@ -158,6 +158,11 @@ now aims at 0.15 ns.
      - -0.221
      - -0.217
 
+Port buffers were tried once more on commit d14ed11. The result port's output buffers drive a port
+rather than a fenced cell, so they join no fence and were legalized away from the result merge:
+``result_data[20]`` missed by 3.01 ns after placement and the top by 1.58 ns after routing, so
+they stay off.
+
 Not mended: the shift-mode hold at the AXI inputs, which the layout repairs under the
 function-mode constraints alone, the three slew misses on the test_mode and scan enable nets,
 the port buffers, and the late clock of the result merge.
