@@ -79,10 +79,16 @@ Runs that led here
    * - whole sign-off with record, 4de7643
      - 28 passed, mutants open (23 of 30 against 26, two more proved equivalent)
      - survivors listed in the list of open items
+   * - make signoff, 7af6490: SRAM clock pins level with the registers, ECO stage, new bench cases
+     - 27 passed, mutants open (24 of 30 against 26); the lock check was not applicable in that
+       working copy
+     - survivors listed in the list of open items
 
-Figures of the last run (runs/signoff.csv, written by the command): setup slack +0.746 ns and
-hold slack +0.023 ns over both modes and corners, 469,004 um2 of cells, 25,520 cells after
-synthesis, 39.6 mW, 1.59 m of wire. The floorplan check reads 61.7% utilization of the free
-core after placement, against the 62% target.
+Figures of the last run (runs/signoff.csv, written by the command): setup slack +0.458 ns and
+hold slack +0.015 ns over both modes and corners, 469,331 um2 of cells, 25,520 cells after
+synthesis, 39.6 mW, 1.59 m of wire. The 14 clock buffers that bring the SRAM clock pins level
+with the registers cost 0.29 ns of setup against the run of 4de7643 (+0.746 ns). The floorplan
+check reads 59.0% utilization of the rows outside the SRAMs and their halos after placement,
+against the 62% limit.
 
 .. image:: ../doc/detect_partition_routed.png
