@@ -79,3 +79,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 576
+
+# outline at RTL freeze: 3:2, within 7 mm2 with the partitions at 62%
+[[goal]]
+figure = "die_area_um2"
+max = 7000000
