@@ -174,7 +174,7 @@ A partition holds ``tone_input``, ``channel_estimate``, ``factor_store``, ``resu
 and ``PIPES`` copies of ``pipe``, each with a ``factor_engine`` and a ``detect_engine`` that
 run at the same time on different tones. ``PIPES`` is a parameter of ``detect_partition`` (1
 to 3, set in that module). With ``PIPES`` pipes a partition takes a data tone every
-``16 / PIPES`` cycles, and each pipe factors a tone in 308 cycles.
+``16 / PIPES`` cycles, and each pipe starts factoring a tone every 60 cycles.
 
 Channel estimate
 ~~~~~~~~~~~~~~~~
@@ -341,31 +341,93 @@ Latency and rates
    * - Total (bound 40)
      - 35
 
-A pipe detects a tone every 16 cycles. Its factor engine has one CORDIC pipeline of eight
-stages and works on one tone at a time, in 308 cycles, so ``PIPES`` is 1, a partition takes a
-tone every 16 cycles and dispatch of a symbol takes about 512 cycles. A refresh of 32 tones
-takes about 9,900 cycles, over four pilot spacings of 2,304 cycles, so refreshes of one tone
-merge as described above, and a tone's factors may come from a channel state up to six pilot
-symbols old. Detection never waits for a refresh. The plan's rate of 64 cycles a tone needs
-four CORDIC pipelines, whose registers alone exceed the partition's area budget.
+A pipe detects a tone every 16 cycles and starts factoring one every 60 cycles. A tone's factors
+are complete about 180 cycles after its start, so a refresh of 32 tones at ``PIPES`` = 1 takes
+about 31 x 60 + 180 = 2,040 cycles, within the 2,048 cycles that the pilot spacing leaves at one
+pipe.
+Detection never waits for a refresh.
 
 Factor engine
 ~~~~~~~~~~~~~
 
-The engine loads the eight channel words of a tone into a matrix of four working rows of eight
-complex entries, with the identity in columns 4 to 7, and runs the 32 operations of the QR
-factoring on it, one element a cycle: the vector pair first, then the rotated pairs in column
-order, the real part of a givens pair before the imaginary part. A result goes back to where
-its operands came from, eight cycles after issue. In column ``j`` the four phase steps come
-first (pivot row ``j``, then rows ``j + 1`` to 3 and the earlier sigma rows), since each
-touches one row only, and then the four givens steps in the specified order. Row ``4 + j`` is
-created by the last givens step of column ``j`` in the working row of row ``j``, whose final
-values leave as factor words at the same time. An operation is 8 - ``j`` elements for a
-phase step and 15 - 2 ``j`` for a givens step, at least the eight-cycle loop, so the engine
-never waits for a result. It only waits before the last givens step of a column until its
-queue of factor words is empty, since that step gives the three words of one row, four cycles
-apart. The queue holds three words, or one with one pipe, where the factor store refuses a word
-for at most two cycles in a row.
+The engine is a systolic array of four column units, one for each pivot row ``j``, with two phase
+lanes that the units share in pairs. Rows pass between units as streams of one value a cycle:
+the real part of the row's entry in column ``j`` first, then the real and imaginary parts of
+columns ``j + 1`` to 7. A unit takes one row every 15 cycles (a period), so a tone spends four
+periods in each unit and the engine starts a tone every 60 cycles. Unit ``j + 1`` works on a
+tone 31 cycles after unit ``j``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 45 10 15
+
+   * - Lane
+     - Count
+     - Stages
+     - Latency
+     - Steps
+   * - Phase lane
+     - 2
+     - pre-rotation, four stages of three micro-rotations, gain compensation
+     - 6
+     - phase steps of the rows entering units 0 and 1 (lane A) or 2 and 3 (lane B)
+   * - Givens lane
+     - 4
+     - six stages of two micro-rotations, gain compensation
+     - 7
+     - the givens steps of one unit
+
+A unit receives four rows of a tone, its pivot row ``j`` first and then the other rows in the
+order of the QR factoring (rows ``j + 1`` to 3, then the sigma rows ``4`` to ``3 + j``). Each row
+is phased on its way in. In each of the three periods after the pivot row, the givens lane rotates
+the newly phased row against the pivot row and passes the row on to the next unit. In the fourth
+period, which is the first period of the next tone, the givens lane rotates the pivot row against
+the new sigma row (``2 SIGMA`` in column ``j``, zero elsewhere). Its pivot output is the final row
+``j`` and goes to the factor output, and its other output is sigma row ``4 + j``, the last row of
+unit ``j + 1``. Unit 3 passes nothing on.
+
+Between givens steps the pivot row returns to the givens lane through a loop of 8 registers, 15
+cycles after it entered the lane. The phased pivot row of the next tone arrives while the lane is
+busy with the sigma step, so it waits 7 registers and enters the loop in the cycles in which the
+sigma step's pivot output leaves it.
+
+A row's entries enter a phase lane every second cycle, each when both of its parts have arrived,
+and the phased entries leave at the same pace, so the givens lane takes one value a cycle. Units 0
+and 2 start their rows on even cycles of the period and units 1 and 3 on odd cycles, because 31
+cycles are one more than two periods, so the two units on a lane never meet. Each stage of a phase
+lane keeps the directions of both units' current steps, and every entry carries the unit it
+belongs to.
+
+Unit 0 reads each channel entry from the channel store when it is needed, four cycles ahead, so
+each word is read twice, once for each of its two rows. A read must be granted in the cycle of its
+request or the next one, which holds at one pipe because the estimate writes the channel store at
+most every second cycle. The 16 reads of a tone end 47 cycles after its start. Because the store
+addresses the channel of the newest tone, the engine takes the next tone only after them. A tone
+starts at the engine's next 60-cycle boundary, or 4 cycles after it is taken if the engine is
+empty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Event, for row ``s`` (0 to 3) of unit ``j``, entry ``k``, value ``e``
+     - Cycle after the tone's start
+   * - Channel read
+     - ``15 s + 2 k - 4`` (unit 0, ``k`` < 4)
+   * - Entry into the phase lane
+     - ``31 j + 15 s + 2 k``
+   * - Givens step with row ``s`` (``s`` = 1 to 3, 4 for the sigma row), value ``e``
+     - ``31 j + 15 s + 7 + e``
+   * - Final row ``j``, value ``e``, at the factor output
+     - ``31 j + 74 + e``
+
+The factor output saturates each value (``sat12(M >>> 1)``), pairs the fields into words and
+writes them to the factor store as they complete, through a queue of three words. Words 9 and 10
+join fields of two rows and word 11 takes the diagonal of all four, so those fields are held.
+Final rows of two tones overlap at the output, so the store writes each word to the oldest tone in
+the engine that has not yet received that word, and the engine signals the end of a tone with its
+word 7, which is always its last. The store refuses a word for at most two cycles in a row at one
+pipe, and the queue covers that.
 
 Back-pressure
 ~~~~~~~~~~~~~
