@@ -1,62 +1,96 @@
-module factor_cordic (
+module factor_cordic #(
+    parameter MICRO = 2,
+    parameter STREAMS = 1,
+    parameter PHASE = 0
+) (
     input clk,
     input rst_n,
+    input in_valid,
+    input in_stream,
     input in_vector,
-    input in_phase,
     input [15:0] in_u,
     input [15:0] in_v,
+    output out_valid,
+    output out_stream,
+    output out_vector,
     output reg [15:0] out_u,
     output reg [15:0] out_v
 );
 
-    // pre-rotation of phase steps
-    reg phase_negative;
+    localparam STAGES = 12 / MICRO;
 
-    wire negate = in_phase & (in_vector ? in_u[15] : phase_negative);
+    wire [STAGES:0] stage_valid;
+    wire [STAGES:0] stage_stream;
+    wire [STAGES:0] stage_vector;
+    wire [16*(STAGES+1)-1:0] stage_u;
+    wire [16*(STAGES+1)-1:0] stage_v;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n)
-            phase_negative <= 1'b0;
-        else if (in_vector && in_phase)
-            phase_negative <= in_u[15];
-    end
+    generate
+        if (PHASE) begin : pre_rotation
+            // a phase step with a negative x negates x, y and every rotated pair
+            reg [STREAMS-1:0] negative;
+            reg entry_valid;
+            reg entry_stream;
+            reg entry_vector;
+            reg [15:0] entry_u;
+            reg [15:0] entry_v;
 
-    reg entry_vector;
-    reg [15:0] entry_u;
-    reg [15:0] entry_v;
+            wire negate = in_vector ? in_u[15] : negative[in_stream % STREAMS];
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            entry_vector <= 1'b0;
-            entry_u <= 16'd0;
-            entry_v <= 16'd0;
-        end else begin
-            entry_vector <= in_vector;
-            entry_u <= negate ? 16'd0 - in_u : in_u;
-            entry_v <= negate ? 16'd0 - in_v : in_v;
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    negative <= {STREAMS{1'b0}};
+                else if (in_vector)
+                    negative[in_stream % STREAMS] <= in_u[15];
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    entry_valid <= 1'b0;
+                    entry_stream <= 1'b0;
+                    entry_vector <= 1'b0;
+                    entry_u <= 16'd0;
+                    entry_v <= 16'd0;
+                end else begin
+                    entry_valid <= in_valid;
+                    entry_stream <= in_stream;
+                    entry_vector <= in_vector;
+                    entry_u <= negate ? 16'd0 - in_u : in_u;
+                    entry_v <= negate ? 16'd0 - in_v : in_v;
+                end
+            end
+
+            assign stage_valid[0] = entry_valid;
+            assign stage_stream[0] = entry_stream;
+            assign stage_vector[0] = entry_vector;
+            assign stage_u[15:0] = entry_u;
+            assign stage_v[15:0] = entry_v;
+        end else begin : direct
+            assign stage_valid[0] = in_valid;
+            assign stage_stream[0] = in_stream;
+            assign stage_vector[0] = in_vector;
+            assign stage_u[15:0] = in_u;
+            assign stage_v[15:0] = in_v;
         end
-    end
-
-    // twelve micro-rotations, two per stage
-    wire [6:0] stage_vector;
-    wire [16*7-1:0] stage_u;
-    wire [16*7-1:0] stage_v;
-
-    assign stage_vector[0] = entry_vector;
-    assign stage_u[15:0] = entry_u;
-    assign stage_v[15:0] = entry_v;
+    endgenerate
 
     genvar step;
     generate
-        for (step = 0; step < 6; step = step + 1) begin : micro
+        for (step = 0; step < STAGES; step = step + 1) begin : micro
             factor_cordic_stage #(
-                .STEP(step)
+                .STEP(step),
+                .MICRO(MICRO),
+                .STREAMS(STREAMS)
             ) stage (
                 .clk(clk),
                 .rst_n(rst_n),
+                .in_valid(stage_valid[step]),
+                .in_stream(stage_stream[step]),
                 .in_vector(stage_vector[step]),
                 .in_u(stage_u[16*step +: 16]),
                 .in_v(stage_v[16*step +: 16]),
+                .out_valid(stage_valid[step + 1]),
+                .out_stream(stage_stream[step + 1]),
                 .out_vector(stage_vector[step + 1]),
                 .out_u(stage_u[16*(step + 1) +: 16]),
                 .out_v(stage_v[16*(step + 1) +: 16])
@@ -81,18 +115,43 @@ module factor_cordic (
         end
     endfunction
 
-    wire [15:0] last_u = stage_u[16*6 +: 16];
-    wire [15:0] last_v = stage_v[16*6 +: 16];
-
-    // the vectored y is dropped
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             out_u <= 16'd0;
             out_v <= 16'd0;
         end else begin
-            out_u <= compensate(last_u);
-            out_v <= stage_vector[6] ? 16'd0 : compensate(last_v);
+            out_u <= compensate(stage_u[16*STAGES +: 16]);
+            out_v <= compensate(stage_v[16*STAGES +: 16]);
         end
     end
+
+    // only a shared lane tells its units apart at the output
+    generate
+        if (STREAMS == 2) begin : marks
+            reg valid;
+            reg stream;
+            reg vector;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    valid <= 1'b0;
+                    stream <= 1'b0;
+                    vector <= 1'b0;
+                end else begin
+                    valid <= stage_valid[STAGES];
+                    stream <= stage_stream[STAGES];
+                    vector <= stage_vector[STAGES];
+                end
+            end
+
+            assign out_valid = valid;
+            assign out_stream = stream;
+            assign out_vector = vector;
+        end else begin : no_marks
+            assign out_valid = 1'b0;
+            assign out_stream = 1'b0;
+            assign out_vector = 1'b0;
+        end
+    endgenerate
 
 endmodule

@@ -1,52 +1,104 @@
 module factor_cordic_stage #(
-    parameter STEP = 0
+    parameter STEP = 0,
+    parameter MICRO = 2,
+    parameter STREAMS = 1
 ) (
     input clk,
     input rst_n,
+    input in_valid,
+    input in_stream,
     input in_vector,
     input [15:0] in_u,
     input [15:0] in_v,
+    output out_valid,
+    output out_stream,
     output reg out_vector,
     output reg [15:0] out_u,
     output reg [15:0] out_v
 );
 
-    localparam FIRST = 2 * STEP;
-    localparam SECOND = 2 * STEP + 1;
-    localparam FIRST_ROUND = (FIRST == 0) ? 0 : FIRST - 1;
+    // directions of the last vector of each stream; the elements of a step
+    // follow its vector in order, so a rotated pair uses the stored ones
+    reg [MICRO-1:0] stored_first;
+    wire [MICRO-1:0] stored;
 
-    // directions of the last vector; elements pass in order, so every rotated
-    // pair follows the vector of its own operation
-    reg [1:0] stored_direction;
+    wire [15:0] u_chain [0:MICRO];
+    wire [15:0] v_chain [0:MICRO];
+    wire [MICRO-1:0] down;
 
-    // first micro-rotation
-    wire first_down = in_vector ? in_v[15] : stored_direction[0];
-    wire [15:0] v_shift_first = $signed(in_v) >>> FIRST;
-    wire [15:0] u_shift_first = $signed(in_u) >>> FIRST;
-    wire v_round_first = (FIRST == 0) ? 1'b0 : in_v[FIRST_ROUND];
-    wire u_round_first = (FIRST == 0) ? 1'b0 : in_u[FIRST_ROUND];
+    assign u_chain[0] = in_u;
+    assign v_chain[0] = in_v;
 
-    // rounding half up enters as the carry: u - rs(v) = u + ~(v >>> i) + !v[i-1]
-    wire [15:0] u_middle = in_u + (v_shift_first ^ {16{first_down}}) + {15'd0, v_round_first ^ first_down};
-    wire [15:0] v_middle = in_v + (u_shift_first ^ {16{~first_down}}) + {15'd0, u_round_first ^ ~first_down};
+    genvar m;
+    generate
+        for (m = 0; m < MICRO; m = m + 1) begin : micro
+            localparam integer SHIFT = STEP * MICRO + m;
 
-    // second micro-rotation
-    wire second_down = in_vector ? v_middle[15] : stored_direction[1];
-    wire [15:0] v_shift_second = $signed(v_middle) >>> SECOND;
-    wire [15:0] u_shift_second = $signed(u_middle) >>> SECOND;
-    wire v_round_second = v_middle[SECOND - 1];
-    wire u_round_second = u_middle[SECOND - 1];
+            wire [15:0] u_now = u_chain[m];
+            wire [15:0] v_now = v_chain[m];
+            wire [15:0] v_shift = $signed(v_now) >>> SHIFT;
+            wire [15:0] u_shift = $signed(u_now) >>> SHIFT;
+            wire v_round;
+            wire u_round;
 
-    wire [15:0] u_next = u_middle + (v_shift_second ^ {16{second_down}}) + {15'd0, v_round_second ^ second_down};
-    wire [15:0] v_next = v_middle + (u_shift_second ^ {16{~second_down}}) + {15'd0, u_round_second ^ ~second_down};
+            if (SHIFT == 0) begin : exact
+                assign v_round = 1'b0;
+                assign u_round = 1'b0;
+            end else begin : rounded
+                assign v_round = v_now[SHIFT-1];
+                assign u_round = u_now[SHIFT-1];
+            end
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            stored_direction <= 2'b00;
-        end else if (in_vector) begin
-            stored_direction <= {second_down, first_down};
+            assign down[m] = in_vector ? v_now[15] : stored[m];
+
+            // rounding half up enters as the carry: u - rs(v) = u + ~(v >>> i) + !v[i-1]
+            assign u_chain[m+1] = u_now + (v_shift ^ {16{down[m]}}) + {15'd0, v_round ^ down[m]};
+            assign v_chain[m+1] = v_now + (u_shift ^ {16{~down[m]}}) + {15'd0, u_round ^ ~down[m]};
         end
-    end
+
+        if (STREAMS == 2) begin : two_streams
+            reg [MICRO-1:0] stored_second;
+            reg valid;
+            reg stream;
+
+            assign stored = in_stream ? stored_second : stored_first;
+            assign out_valid = valid;
+            assign out_stream = stream;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    stored_first <= {MICRO{1'b0}};
+                    stored_second <= {MICRO{1'b0}};
+                end else if (in_vector) begin
+                    if (in_stream)
+                        stored_second <= down;
+                    else
+                        stored_first <= down;
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    valid <= 1'b0;
+                    stream <= 1'b0;
+                end else begin
+                    valid <= in_valid;
+                    stream <= in_stream;
+                end
+            end
+        end else begin : one_stream
+            assign stored = stored_first;
+            assign out_valid = in_valid;
+            assign out_stream = 1'b0;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    stored_first <= {MICRO{1'b0}};
+                else if (in_vector)
+                    stored_first <= down;
+            end
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -55,8 +107,8 @@ module factor_cordic_stage #(
             out_v <= 16'd0;
         end else begin
             out_vector <= in_vector;
-            out_u <= u_next;
-            out_v <= v_next;
+            out_u <= u_chain[MICRO];
+            out_v <= v_chain[MICRO];
         end
     end
 

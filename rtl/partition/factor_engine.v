@@ -1,6 +1,4 @@
-module factor_engine #(
-    parameter OUTPUT_DEPTH = 3
-) (
+module factor_engine (
     input clk,
     input rst_n,
     input start,
@@ -18,232 +16,341 @@ module factor_engine #(
     output [47:0] f_wdata,
     input f_wready,
     output done,
-    output reg [4:0] done_tone
+    output [4:0] done_tone
 );
 
-    localparam [1:0] IDLE = 2'd0;
-    localparam [1:0] LOAD = 2'd1;
-    localparam [1:0] RUN = 2'd2;
+    integer unit;
 
-    reg [1:0] state;
-    reg [4:0] tone;
-    reg [11:0] sigma;
-    reg [3:0] request_count;
-    reg [2:0] granted_word;
-    reg [2:0] arriving_word;
-    reg [2:0] receive_count;
+    // frame of 60 cycles, four periods of 15; a tone starts at cycle 4 of a frame
+    reg [1:0] frame_period;
+    reg [3:0] frame_cycle;
+    wire frame_end = (frame_period == 2'd3) & (frame_cycle == 4'd14);
 
-    // operation counters: column j, operation (phases 0 to 3, givens 4 to 7)
-    // and element, the vector first
-    reg [1:0] column;
-    reg [2:0] operation;
-    reg [3:0] element;
+    reg pending;
+    reg [4:0] pending_tone;
+    reg [11:0] pending_sigma;
+    reg reading;
+    reg [4:0] frame_tone;
+    reg [11:0] frame_sigma;
+    reg frame_parity;
 
-    wire output_empty;
+    wire [3:0] row_active;
+    wire [3:0] step_active;
+    wire [3:0] final_active;
     wire output_busy;
+    wire engaged = reading | (|row_active) | (|step_active) | (|final_active) | output_busy;
+    wire launch = (start | pending) & (~engaged | frame_end);
 
-    assign ready = state == IDLE;
-
-    // channel load
-    assign h_req = (state == LOAD) & ~request_count[3];
-    assign h_word = request_count[2:0];
-
-    wire load_last = h_rvalid & (receive_count == 3'd7);
-
-    // the row that finishes a column waits for room for its three factor words
-    wire last_element = operation[2] ? (element == 4'd14 - {1'b0, column, 1'b0})
-                                     : (element == 4'd7 - {2'd0, column});
-    wire hold = (operation == 3'd7) & (element == 4'd0) & ~output_empty;
-    wire issue = (state == RUN) & ~hold;
+    // the store reads the channel of the newest tone, so the next tone is taken only
+    // after this tone's last read, at cycle 36 of its frame
+    wire reads_over = (frame_period == 2'd2) & (frame_cycle >= 4'd8) | (frame_period == 2'd3);
+    assign ready = ~pending & (~reading | reads_over);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            state <= IDLE;
-            tone <= 5'd0;
-            sigma <= 12'd0;
-            request_count <= 4'd0;
-            receive_count <= 3'd0;
-            column <= 2'd0;
-            operation <= 3'd0;
-            element <= 4'd0;
-            done_tone <= 5'd0;
+            frame_period <= 2'd0;
+            frame_cycle <= 4'd0;
+            pending <= 1'b0;
+            pending_tone <= 5'd0;
+            pending_sigma <= 12'd0;
+            reading <= 1'b0;
+            frame_tone <= 5'd0;
+            frame_sigma <= 12'd0;
+            frame_parity <= 1'b0;
         end else begin
-            case (state)
-                IDLE: begin
-                    if (start) begin
-                        state <= LOAD;
-                        tone <= start_tone;
-                        sigma <= start_sigma;
-                        request_count <= 4'd0;
-                        receive_count <= 3'd0;
-                    end
-                end
-                LOAD: begin
-                    if (h_req && h_grant)
-                        request_count <= request_count + 4'd1;
-                    if (h_rvalid)
-                        receive_count <= receive_count + 3'd1;
-                    if (load_last) begin
-                        state <= RUN;
-                        column <= 2'd0;
-                        operation <= 3'd0;
-                        element <= 4'd0;
-                    end
-                end
-                default: begin
-                    if (issue) begin
-                        if (!last_element) begin
-                            element <= element + 4'd1;
-                        end else begin
-                            element <= 4'd0;
-                            operation <= operation + 3'd1;
-                            if (operation == 3'd7) begin
-                                column <= column + 2'd1;
-                                if (column == 2'd3) begin
-                                    state <= IDLE;
-                                    done_tone <= tone;
-                                end
-                            end
-                        end
-                    end
-                end
-            endcase
-        end
-    end
+            if (launch || frame_cycle == 4'd14) begin
+                frame_cycle <= 4'd0;
+                frame_period <= launch ? 2'd0 : frame_period + 2'd1;
+            end else begin
+                frame_cycle <= frame_cycle + 4'd1;
+            end
 
-    // read data returns two cycles after the grant
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            granted_word <= 3'd0;
-            arriving_word <= 3'd0;
-        end else begin
-            granted_word <= h_word;
-            arriving_word <= granted_word;
-        end
-    end
+            pending <= (start | pending) & ~launch;
+            if (start) begin
+                pending_tone <= start_tone;
+                pending_sigma <= start_sigma;
+            end
 
-    // operands of the element issued now. A phase step takes the real and
-    // imaginary parts of one entry of row p = j + k; a givens step pairs the
-    // pivot row j with row q = j + k + 1, one part at a time, and its last
-    // operation meets the constant row 4 + j, which it leaves in row j.
-    wire issue_phase = ~operation[2];
-    wire [1:0] issue_row = column + operation[1:0];
-    wire [1:0] issue_other = column + operation[1:0] + 2'd1;
-    wire [3:0] issue_half = (element + 4'd1) >> 1;
-    wire [2:0] issue_column = issue_phase ? {1'b0, column} + element[2:0] : {1'b0, column} + issue_half[2:0];
-    wire issue_part = ~issue_phase & (element != 4'd0) & ~element[0];
-    wire issue_sigma_row = ~issue_phase & (operation[1:0] == 2'd3);
-
-    wire [5:0] u_address = issue_phase ? {issue_row, issue_column, 1'b0} : {column, issue_column, issue_part};
-    wire [5:0] v_address = issue_phase ? {issue_row, issue_column, 1'b1} : {issue_other, issue_column, issue_part};
-
-    wire [15:0] u_value;
-    wire [15:0] v_value;
-    wire [15:0] sigma_value = (element == 4'd0) ? {3'd0, sigma, 1'b0} : 16'd0;
-
-    wire [15:0] cordic_u = issue ? u_value : 16'd0;
-    wire [15:0] cordic_v = issue ? (issue_sigma_row ? sigma_value : v_value) : 16'd0;
-    wire cordic_vector = issue & (element == 4'd0);
-    wire cordic_phase = issue & issue_phase;
-
-    // elements leave the cordic in the order that they entered, so a second set
-    // of counters steps through the same sequence as each one leaves
-    reg [7:0] in_flight;
-    reg [1:0] retire_column;
-    reg [2:0] retire_operation;
-    reg [3:0] retire_element;
-
-    wire retire = in_flight[7];
-    wire retire_last = retire_operation[2] ? (retire_element == 4'd14 - {1'b0, retire_column, 1'b0})
-                                           : (retire_element == 4'd7 - {2'd0, retire_column});
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            in_flight <= 8'd0;
-            retire_column <= 2'd0;
-            retire_operation <= 3'd0;
-            retire_element <= 4'd0;
-        end else begin
-            in_flight <= {in_flight[6:0], issue};
-            if (load_last) begin
-                retire_column <= 2'd0;
-                retire_operation <= 3'd0;
-                retire_element <= 4'd0;
-            end else if (retire) begin
-                if (!retire_last) begin
-                    retire_element <= retire_element + 4'd1;
-                end else begin
-                    retire_element <= 4'd0;
-                    retire_operation <= retire_operation + 3'd1;
-                    if (retire_operation == 3'd7)
-                        retire_column <= retire_column + 2'd1;
-                end
+            if (launch) begin
+                reading <= 1'b1;
+                frame_tone <= pending ? pending_tone : start_tone;
+                frame_sigma <= pending ? pending_sigma : start_sigma;
+                frame_parity <= ~frame_parity;
+            end else if (frame_period == 2'd2 && frame_cycle == 4'd8) begin
+                reading <= 1'b0;
             end
         end
     end
 
-    wire [15:0] out_u;
-    wire [15:0] out_v;
+    // channel reads: word 2k + r/2 holds column k of rows r and r + 1, read once
+    // for row r = 0 and 2 four cycles before its entry k enters the phase lane; the
+    // odd row's half waits for that row. A refused read is asked again in the next
+    // cycle, which the store grants, since the estimate never writes in two cycles
+    // in a row.
+    wire ask_now = reading & ~frame_period[0] & ~frame_cycle[0] & ~frame_cycle[3];
+    wire [2:0] ask_word = {frame_cycle[2:1], frame_period[1]};
+    reg ask_again;
+    reg [2:0] again_word;
+    reg [1:0] granted_column;
+    reg [1:0] arriving_column;
+    reg [23:0] channel_entry;
+    reg [23:0] odd_entry [0:3];
 
-    factor_cordic cordic (
+    assign h_req = ask_now | ask_again;
+    assign h_word = ask_again ? again_word : ask_word;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ask_again <= 1'b0;
+            again_word <= 3'd0;
+            granted_column <= 2'd0;
+            arriving_column <= 2'd0;
+            channel_entry <= 24'd0;
+            for (unit = 0; unit < 4; unit = unit + 1)
+                odd_entry[unit] <= 24'd0;
+        end else begin
+            ask_again <= ask_now & ~ask_again & ~h_grant;
+            again_word <= ask_word;
+            granted_column <= h_word[2:1];
+            arriving_column <= granted_column;
+            if (h_rvalid) begin
+                channel_entry <= h_rdata[23:0];
+                odd_entry[arriving_column] <= h_rdata[47:24];
+            end
+        end
+    end
+
+    // unit timing: unit j takes row s, entry k into the phase lane at 31j + 15s + 2k,
+    // runs its givens step with row s at 31j + 15s + 7 and sends its final row at
+    // 31j + 74, all counted from the tone's start
+    reg [3:0] row_on;
+    reg [1:0] row_period [0:3];
+    reg [3:0] row_cycle [0:3];
+    reg [3:0] step_on;
+    reg [1:0] step_period [0:3];
+    reg [3:0] step_cycle [0:3];
+    reg [3:0] final_on;
+    reg [3:0] final_cycle [0:3];
+    reg [11:0] step_sigma [0:3];
+    reg [3:0] step_parity;
+    reg [4:0] step_tone [0:3];
+    reg [3:0] final_parity;
+    reg [4:0] final_tone;
+
+    wire [3:0] row_start;
+    wire [3:0] step_start;
+    wire [3:0] final_start;
+
+    assign row_start[0] = reading & (frame_period == 2'd0) & (frame_cycle == 4'd3);
+
+    genvar u;
+    generate
+        for (u = 1; u < 4; u = u + 1) begin : chain
+            assign row_start[u] = row_on[u-1] & (row_period[u-1] == 2'd2) & (row_cycle[u-1] == 4'd0);
+        end
+        for (u = 0; u < 4; u = u + 1) begin : starts
+            assign step_start[u] = row_on[u] & (row_period[u] == 2'd1) & (row_cycle[u] == 4'd6);
+            assign final_start[u] = step_on[u] & (step_period[u] == 2'd3) & (step_cycle[u] == 4'd6);
+        end
+    endgenerate
+
+    assign row_active = row_on;
+    assign step_active = step_on;
+    assign final_active = final_on;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            row_on <= 4'd0;
+            step_on <= 4'd0;
+            final_on <= 4'd0;
+            step_parity <= 4'd0;
+            final_parity <= 4'd0;
+            final_tone <= 5'd0;
+            for (unit = 0; unit < 4; unit = unit + 1) begin
+                row_period[unit] <= 2'd0;
+                row_cycle[unit] <= 4'd0;
+                step_period[unit] <= 2'd0;
+                step_cycle[unit] <= 4'd0;
+                final_cycle[unit] <= 4'd0;
+                step_sigma[unit] <= 12'd0;
+                step_tone[unit] <= 5'd0;
+            end
+        end else begin
+            for (unit = 0; unit < 4; unit = unit + 1) begin
+                if (row_start[unit]) begin
+                    row_on[unit] <= 1'b1;
+                    row_period[unit] <= 2'd0;
+                    row_cycle[unit] <= 4'd0;
+                end else if (row_on[unit]) begin
+                    if (row_cycle[unit] == 4'd14) begin
+                        row_cycle[unit] <= 4'd0;
+                        row_period[unit] <= row_period[unit] + 2'd1;
+                        if (row_period[unit] == 2'd3)
+                            row_on[unit] <= 1'b0;
+                    end else begin
+                        row_cycle[unit] <= row_cycle[unit] + 4'd1;
+                    end
+                end
+
+                if (step_start[unit]) begin
+                    step_on[unit] <= 1'b1;
+                    step_period[unit] <= 2'd0;
+                    step_cycle[unit] <= 4'd0;
+                    step_sigma[unit] <= (unit == 0) ? frame_sigma : step_sigma[(unit + 3) % 4];
+                    step_parity[unit] <= (unit == 0) ? frame_parity : step_parity[(unit + 3) % 4];
+                    step_tone[unit] <= (unit == 0) ? frame_tone : step_tone[(unit + 3) % 4];
+                end else if (step_on[unit]) begin
+                    if (step_cycle[unit] == 4'd14) begin
+                        step_cycle[unit] <= 4'd0;
+                        step_period[unit] <= step_period[unit] + 2'd1;
+                        if (step_period[unit] == 2'd3)
+                            step_on[unit] <= 1'b0;
+                    end else begin
+                        step_cycle[unit] <= step_cycle[unit] + 4'd1;
+                    end
+                end
+
+                if (final_start[unit]) begin
+                    final_on[unit] <= 1'b1;
+                    final_cycle[unit] <= 4'd0;
+                    final_parity[unit] <= step_parity[unit];
+                end else if (final_on[unit] && final_cycle[unit] == 4'd14 - 2 * unit) begin
+                    final_on[unit] <= 1'b0;
+                end else if (final_on[unit]) begin
+                    final_cycle[unit] <= final_cycle[unit] + 4'd1;
+                end
+            end
+            if (final_start[3])
+                final_tone <= step_tone[3];
+        end
+    end
+
+    // lanes
+    wire [1:0] phased_valid;
+    wire [1:0] phased_stream;
+    wire [1:0] phased_first;
+    wire [31:0] phased_re;
+    wire [31:0] phased_im;
+    wire [63:0] step_u;
+    wire [63:0] step_v;
+    reg [47:0] step_v_last;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n)
+            step_v_last <= 48'd0;
+        else
+            step_v_last <= step_v[47:0];
+    end
+
+    // entries into the phase lanes; unit 0 from the channel and the identity, the
+    // others from the other output of the unit before, its real part a cycle old
+    wire [3:0] entry_valid;
+    wire [15:0] entry_u [0:3];
+    wire [15:0] entry_v [0:3];
+    wire [2:0] entry_column = row_cycle[0][3:1];
+    wire identity_one = entry_column[2] & (entry_column[1:0] == row_period[0]);
+    wire [23:0] channel_value = row_period[0][0] ? odd_entry[entry_column[1:0]] : channel_entry;
+    wire [11:0] channel_re = channel_value[11:0];
+    wire [11:0] channel_im = channel_value[23:12];
+
+    assign entry_u[0] = entry_column[2] ? {4'd0, identity_one, 11'd0} : {{3{channel_re[11]}}, channel_re, 1'b0};
+    assign entry_v[0] = entry_column[2] ? 16'd0 : {{3{channel_im[11]}}, channel_im, 1'b0};
+
+    generate
+        for (u = 0; u < 4; u = u + 1) begin : entries
+            assign entry_valid[u] = row_on[u] & ~row_cycle[u][0] & (row_cycle[u] <= 4'd14 - 2 * u);
+            if (u > 0) begin : passed
+                assign entry_u[u] = step_v_last[16*(u-1) +: 16];
+                assign entry_v[u] = step_v[16*(u-1) +: 16];
+            end
+        end
+
+        // lane A phases the rows of units 0 and 1, lane B those of units 2 and 3;
+        // a unit pair never enters in the same cycle
+        for (u = 0; u < 2; u = u + 1) begin : phase_lanes
+            wire second = entry_valid[2*u + 1];
+
+            factor_cordic #(
+                .MICRO(3),
+                .STREAMS(2),
+                .PHASE(1)
+            ) lane (
+                .clk(clk),
+                .rst_n(rst_n),
+                .in_valid(entry_valid[2*u] | second),
+                .in_stream(second),
+                .in_vector((entry_valid[2*u] & (row_cycle[2*u] == 4'd0)) | (second & (row_cycle[2*u + 1] == 4'd0))),
+                .in_u(second ? entry_u[2*u + 1] : entry_u[2*u]),
+                .in_v(second ? entry_v[2*u + 1] : entry_v[2*u]),
+                .out_valid(phased_valid[u]),
+                .out_stream(phased_stream[u]),
+                .out_vector(phased_first[u]),
+                .out_u(phased_re[16*u +: 16]),
+                .out_v(phased_im[16*u +: 16])
+            );
+        end
+
+        for (u = 0; u < 4; u = u + 1) begin : units
+            localparam integer LANE = u / 2;
+            localparam integer STREAM = u % 2;
+            localparam [3:0] LAST = 4'd14 - 2 * u;
+
+            wire [15:0] pivot;
+            wire [15:0] row;
+
+            // value e of a row is odd one cycle in two; the first period counts from
+            // the unit's row timing, since no step of this tone runs yet
+            wire first_odd = (row_period[u] == 2'd0) ? ~row_cycle[u][0] : row_cycle[u][0];
+            wire odd = step_on[u] ? step_cycle[u][0] : first_odd;
+            wire sigma_step = step_on[u] & (step_period[u] == 2'd3);
+            wire [15:0] sigma_value = (step_cycle[u] == 4'd0) ? {3'd0, step_sigma[u], 1'b0} : 16'd0;
+            wire pivot_enter = row_on[u] & (((row_period[u] == 2'd0) & (row_cycle[u] == 4'd14))
+                                          | ((row_period[u] == 2'd1) & (row_cycle[u] < LAST)));
+
+            factor_matrix rows (
+                .clk(clk),
+                .rst_n(rst_n),
+                .phased_valid(phased_valid[LANE] & (phased_stream[LANE] == STREAM)),
+                .phased_first(phased_first[LANE]),
+                .phased_re(phased_re[16*LANE +: 16]),
+                .phased_im(phased_im[16*LANE +: 16]),
+                .odd(odd),
+                .sigma_step(sigma_step),
+                .sigma_value(sigma_value),
+                .pivot_enter(pivot_enter),
+                .pivot_result(step_u[16*u +: 16]),
+                .pivot(pivot),
+                .row(row)
+            );
+
+            factor_cordic #(
+                .MICRO(2),
+                .STREAMS(1),
+                .PHASE(0)
+            ) lane (
+                .clk(clk),
+                .rst_n(rst_n),
+                .in_valid(1'b0),
+                .in_stream(1'b0),
+                .in_vector(step_on[u] & (step_cycle[u] == 4'd0)),
+                .in_u(pivot),
+                .in_v(row),
+                .out_valid(),
+                .out_stream(),
+                .out_vector(),
+                .out_u(step_u[16*u +: 16]),
+                .out_v(step_v[16*u +: 16])
+            );
+        end
+    endgenerate
+
+    factor_output output_words (
         .clk(clk),
         .rst_n(rst_n),
-        .in_vector(cordic_vector),
-        .in_phase(cordic_phase),
-        .in_u(cordic_u),
-        .in_v(cordic_v),
-        .out_u(out_u),
-        .out_v(out_v)
-    );
-
-    // results of the element leaving the cordic now go back where they came
-    // from. Rows 4 to 7 are not needed after the last column, so its givens
-    // steps write only the pivot row.
-    wire retire_phase = ~retire_operation[2];
-    wire [1:0] retire_row = retire_column + retire_operation[1:0];
-    wire [1:0] retire_other = retire_column + retire_operation[1:0] + 2'd1;
-    wire [3:0] retire_half = (retire_element + 4'd1) >> 1;
-    wire [2:0] retire_entry = retire_phase ? {1'b0, retire_column} + retire_element[2:0]
-                                           : {1'b0, retire_column} + retire_half[2:0];
-    wire retire_part = ~retire_phase & (retire_element != 4'd0) & ~retire_element[0];
-    wire retire_sigma_row = ~retire_phase & (retire_operation[1:0] == 2'd3);
-
-    wire u_write = retire & ~retire_sigma_row;
-    wire v_write = retire & (retire_phase | (retire_column != 2'd3));
-    wire [5:0] u_write_address = retire_phase ? {retire_row, retire_entry, 1'b0} : {retire_column, retire_entry, retire_part};
-    wire [5:0] v_write_address = retire_phase ? {retire_row, retire_entry, 1'b1}
-                                              : (retire_sigma_row ? {retire_column, retire_entry, retire_part}
-                                                                  : {retire_other, retire_entry, retire_part});
-
-    factor_matrix matrix (
-        .clk(clk),
-        .rst_n(rst_n),
-        .u_address(u_address),
-        .u_value(u_value),
-        .v_address(v_address),
-        .v_value(v_value),
-        .u_write(u_write),
-        .u_write_address(u_write_address),
-        .u_write_value(out_u),
-        .v_write(v_write),
-        .v_write_address(v_write_address),
-        .v_write_value(out_v),
-        .identity(ready & start),
-        .load(h_rvalid),
-        .load_word(arriving_word),
-        .load_data(h_rdata)
-    );
-
-    factor_output #(
-        .DEPTH(OUTPUT_DEPTH)
-    ) output_words (
-        .clk(clk),
-        .rst_n(rst_n),
-        .strobe(retire & retire_sigma_row),
-        .row(retire_column),
-        .element(retire_element),
-        .value(out_u),
-        .empty(output_empty),
+        .strobe(final_on),
+        .element({final_cycle[3], final_cycle[2], final_cycle[1], final_cycle[0]}),
+        .parity(final_parity),
+        .value(step_u),
         .busy(output_busy),
         .f_wvalid(f_wvalid),
         .f_word(f_word),
@@ -252,6 +359,7 @@ module factor_engine #(
         .done(done)
     );
 
-    assign busy = (state != IDLE) | (|in_flight) | output_busy;
+    assign done_tone = final_tone;
+    assign busy = pending | engaged;
 
 endmodule

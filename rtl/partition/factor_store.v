@@ -106,9 +106,10 @@ module factor_store #(
         end
     end
 
-    // tones inside each engine: the newest reads the channel, the oldest writes
-    // its twelve factor words and finishes first, and done comes a cycle after
-    // the last word, when the next tone may already be writing
+    // tones inside each engine: the newest reads the channel, and a factor word
+    // belongs to the oldest tone that has not yet written that word, since the
+    // final rows of two tones overlap; tones finish in order, and done comes a
+    // cycle after a tone's last word
     wire [PIPES*5-1:0] channel_tone;
     wire [PIPES*5-1:0] write_tone;
     wire [PIPES-1:0] write_bank;
@@ -164,8 +165,7 @@ module factor_store #(
             reg [3:0] occupied;
             reg [1:0] head;
             reg [1:0] tail;
-            reg [1:0] writing;
-            reg [3:0] written;
+            reg [47:0] written;
             reg [4:0] newest;
             reg [7:0] mask;
             reg cleared;
@@ -179,11 +179,20 @@ module factor_store #(
             wire flipped = factor_done[engine] & ~stales[head] & ~restart_clear;
             wire [7:0] mask_next = h_grant[engine] ? (mask | (8'd1 << h_word[engine*3 +: 3])) : mask;
             wire [3:0] same_tone;
+            wire [3:0] lacks_word;
 
             genvar place;
             for (place = 0; place < 4; place = place + 1) begin : match
                 assign same_tone[place] = occupied[place] & (tones[place*5 +: 5] == head_tone);
+                assign lacks_word[place] = occupied[place] & ~written[place*12 + f_word[engine*4 +: 4]];
             end
+
+            // oldest slot from the head that lacks the word
+            wire [1:0] second = head + 2'd1;
+            wire [1:0] third = head + 2'd2;
+            wire [1:0] writing = lacks_word[head] ? head
+                               : lacks_word[second] ? second
+                               : lacks_word[third] ? third : head + 2'd3;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n) begin
@@ -193,8 +202,7 @@ module factor_store #(
                     occupied <= 4'd0;
                     head <= 2'd0;
                     tail <= 2'd0;
-                    writing <= 2'd0;
-                    written <= 4'd0;
+                    written <= 48'd0;
                     newest <= 5'd0;
                     mask <= 8'd0;
                     cleared <= 1'b1;
@@ -211,11 +219,11 @@ module factor_store #(
                         head <= head + 2'd1;
                         occupied[head] <= 1'b0;
                     end
-                    if (word_taken && written == 4'd11) begin
-                        written <= 4'd0;
-                        writing <= writing + 2'd1;
-                    end else if (word_taken) begin
-                        written <= written + 4'd1;
+                    for (position = 0; position < 4; position = position + 1) begin
+                        if (pop && head == position)
+                            written[position*12 +: 12] <= 12'd0;
+                        else if (word_taken && writing == position)
+                            written[position*12 + f_word[engine*4 +: 4]] <= 1'b1;
                     end
                     if (restart_clear)
                         stales <= 4'hf;

@@ -65,13 +65,7 @@ module pipe #(
         .gated_clk(detect_clock)
     );
 
-    // With one pipe the store refuses a factor word only while the detect
-    // engine reads the same memory, for at most two cycles in a row, and the
-    // words of a row come at least four cycles apart, so one word of room is
-    // enough; more pipes add readers and writers and keep three.
-    factor_engine #(
-        .OUTPUT_DEPTH((PIPES == 1) ? 1 : 3)
-    ) factor (
+    factor_engine factor (
         .clk(factor_clock),
         .rst_n(rst_n),
         .start(factor_start),

@@ -64,10 +64,13 @@ module factor_engine_tb;
     );
 
     // stall control: phase 0 has none, phase 1 random stalls, phase 2 random
-    // stalls, idle gaps and some tones started only when the engine is empty
+    // stalls, idle gaps and some tones started only when the engine is empty. As
+    // in the partition at one pipe, a channel read is refused for at most one cycle
+    // in a row and a factor word for at most two.
     integer phase = 0;
     reg grant_open = 1'b1;
     reg write_open = 1'b1;
+    reg write_shut = 1'b0;
     integer seed = 1;
 
     assign h_grant = h_req & grant_open;
@@ -79,12 +82,16 @@ module factor_engine_tb;
     reg [7:0] read_address = 8'd0;
     reg [4:0] reading_tone = 5'd0;
 
-    // tones in flight, oldest first
+    // tones in flight, oldest first; a factor word belongs to the oldest of them
+    // that has not yet written that word
     integer queue [0:15];
     integer queue_head = 0;
     integer queue_tail = 0;
-    reg [47:0] written [0:11];
-    reg [11:0] written_mask = 12'd0;
+    reg [47:0] written [0:16*12-1];
+    reg [11:0] written_mask [0:15];
+    integer owner;
+    integer refresh_first = 0;
+    integer refresh_cycles = 0;
 
     integer started = 0;
     integer finished = 0;
@@ -136,8 +143,9 @@ module factor_engine_tb;
             grant_open <= 1'b1;
             write_open <= 1'b1;
         end else begin
-            grant_open <= ($urandom % 100) >= 35;
-            write_open <= ($urandom % 100) >= 45;
+            grant_open <= !grant_open || (($urandom % 100) >= 35);
+            write_open <= (write_shut && !write_open) || (($urandom % 100) >= 45);
+            write_shut <= !write_open;
         end
 
         // channel reads return two cycles after the granting cycle
@@ -159,8 +167,11 @@ module factor_engine_tb;
                 for (index = 0; index < 8; index = index + 1)
                     memory[{setup[started][4:0], index[2:0]}] <= channel[8 * started + index];
                 queue[queue_tail % 16] = started;
+                written_mask[queue_tail % 16] = 12'd0;
                 queue_tail = queue_tail + 1;
                 start_time[started] = cycle;
+                if (started == 0)
+                    refresh_first = cycle;
                 if (phase == 0 && started > 2) begin
                     interval_total = interval_total + cycle - start_time[started - 1];
                     interval_count = interval_count + 1;
@@ -181,18 +192,17 @@ module factor_engine_tb;
             end
         end
 
-        // factor writes belong to the oldest tone in flight
         if (f_wvalid && f_wready) begin
-            if (queue_head == queue_tail) begin
-                $display("ERROR: cycle %0d: factor write with no tone in flight", cycle);
-                errors = errors + 1;
-            end else if (f_word > 4'd11 || written_mask[f_word]) begin
-                $display("ERROR: cycle %0d: factor word %0d of tone %0d written twice", cycle, f_word,
-                         queue[queue_head % 16]);
+            owner = -1;
+            for (index = queue_head; index < queue_tail; index = index + 1)
+                if (owner < 0 && f_word <= 4'd11 && !written_mask[index % 16][f_word])
+                    owner = index;
+            if (owner < 0) begin
+                $display("ERROR: cycle %0d: factor word %0d with no tone in flight that lacks it", cycle, f_word);
                 errors = errors + 1;
             end else begin
-                written[f_word] = f_wdata;
-                written_mask[f_word] = 1'b1;
+                written[12 * (owner % 16) + f_word] = f_wdata;
+                written_mask[owner % 16][f_word] = 1'b1;
             end
             last_progress <= cycle;
         end
@@ -203,19 +213,22 @@ module factor_engine_tb;
                 errors = errors + 1;
             end else begin
                 index = queue[queue_head % 16];
-                good = (done_tone == setup[index][4:0]) && (written_mask == 12'hfff);
+                owner = queue_head % 16;
+                good = (done_tone == setup[index][4:0]) && (written_mask[owner] == 12'hfff);
                 for (word = 0; word < 12; word = word + 1) begin
-                    if (written[word] !== expected[12 * index + word]) begin
+                    if (written[12 * owner + word] !== expected[12 * index + word]) begin
                         if (good || failed < 4)
                             $display("ERROR: tone case %0d word %0d: got %012x, expected %012x", index, word,
-                                     written[word], expected[12 * index + word]);
+                                     written[12 * owner + word], expected[12 * index + word]);
                         good = 1'b0;
                     end
                 end
                 if (done_tone != setup[index][4:0])
                     $display("ERROR: tone case %0d: done_tone %0d, expected %0d", index, done_tone, setup[index][4:0]);
-                if (written_mask != 12'hfff)
-                    $display("ERROR: tone case %0d: words written %03x", index, written_mask);
+                if (written_mask[owner] != 12'hfff)
+                    $display("ERROR: tone case %0d: words written %03x", index, written_mask[owner]);
+                if (index == 31)
+                    refresh_cycles = cycle - refresh_first;
                 if (good)
                     passed = passed + 1;
                 else
@@ -225,7 +238,6 @@ module factor_engine_tb;
                     latency_first = cycle - start_time[index];
                 if (cycle - start_time[index] > latency_worst)
                     latency_worst = cycle - start_time[index];
-                written_mask = 12'd0;
                 queue_head = queue_head + 1;
                 finished = finished + 1;
             end
@@ -239,6 +251,7 @@ module factor_engine_tb;
             idle_cycles = idle_cycles + 1;
             if (idle_cycles > 20) begin
                 $display("FIGURE factor_start_interval %0d", (interval_count > 0) ? interval_total / interval_count : 0);
+                $display("FIGURE factor_refresh_cycles %0d", refresh_cycles);
                 $display("FIGURE factor_latency_first %0d", latency_first);
                 $display("FIGURE factor_latency_mean %0d", latency_total / tones);
                 $display("FIGURE factor_latency_worst %0d", latency_worst);

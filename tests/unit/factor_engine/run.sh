@@ -6,7 +6,7 @@ out=build/factor/unit
 
 python3 tests/unit/factor_engine/make_vectors.py --out $out --seed ${SEED:-1} ${CORRUPT:+--corrupt $CORRUPT}
 
-verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style \
+verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
   --top-module factor_engine_tb -Mdir $out/obj \
   tests/unit/factor_engine/factor_engine_tb.sv \
   rtl/partition/factor_engine.v rtl/partition/factor_matrix.v rtl/partition/factor_output.v \
