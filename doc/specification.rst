@@ -398,13 +398,15 @@ cycles are one more than two periods, so the two units on a lane never meet. Eac
 lane keeps the directions of both units' current steps, and every entry carries the unit it
 belongs to.
 
-Unit 0 reads each channel entry from the channel store when it is needed, four cycles ahead, so
-each word is read twice, once for each of its two rows. A read must be granted in the cycle of its
-request or the next one, which holds at one pipe because the estimate writes the channel store at
-most every second cycle. The 16 reads of a tone end 47 cycles after its start. Because the store
-addresses the channel of the newest tone, the engine takes the next tone only after them. A tone
-starts at the engine's next 60-cycle boundary, or 4 cycles after it is taken if the engine is
-empty.
+Unit 0 reads each channel word once, four cycles before the entry of row 0 or 2 that it holds
+enters the phase lane, and keeps the other half of the word, the entry of row 1 or 3, for that
+row. Reading a word twice would let a pilot tone write its column between the two reads, since
+the store releases the pilot tone once every word has been read. A read must be granted in the
+cycle of its request or the next one, which holds at one pipe because the estimate writes the
+channel store at most every second cycle. The 8 reads of a tone end 37 cycles after its start, and
+because the store addresses the channel of the newest tone, the engine takes the next tone only
+after them. A tone starts at the engine's next 60-cycle boundary, or 4 cycles after it is taken if
+the engine is empty.
 
 .. list-table::
    :header-rows: 1
@@ -412,8 +414,8 @@ empty.
 
    * - Event, for row ``s`` (0 to 3) of unit ``j``, entry ``k``, value ``e``
      - Cycle after the tone's start
-   * - Channel read
-     - ``15 s + 2 k - 4`` (unit 0, ``k`` < 4)
+   * - Channel read of word ``2 k + s / 2``
+     - ``15 s + 2 k - 4`` (unit 0, ``s`` = 0 or 2, ``k`` < 4)
    * - Entry into the phase lane
      - ``31 j + 15 s + 2 k``
    * - Givens step with row ``s`` (``s`` = 1 to 3, 4 for the sigma row), value ``e``

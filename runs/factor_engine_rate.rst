@@ -45,12 +45,12 @@ floorplan makes each one a scan flip-flop of 63.5 um2.
      - 383,874
      - 182,188
 
-Placement reports 455,247 um2 of cells over 737,396 um2 of rows (61.7%), so 62% leaves 1,939 um2.
-The placed cells are 1.040 times the synthesized cells after the scan swap, which puts the engine
-at about 172,300 um2 after placement and the rest of the partition at 283,000 um2. At 62% the
-engine may therefore take 174,200 um2 after placement, or 167,600 um2 counted at synthesis with
-scan registers. With the combinational logic of the present engine (77,500 um2) that is 1,419
-registers, 30 more than it has.
+The floorplan check of that placement reports 456,147 um2 of cells over 772,052 um2 of rows
+(59.1%), so 62% leaves 22,525 um2. The placed cells are 1.042 times the synthesized cells after
+the scan swap, which puts the engine at about 172,600 um2 after placement and the rest of the
+partition at 283,500 um2. At 62% the engine may therefore take 195,100 um2 after placement, or
+187,300 um2 counted at synthesis with scan registers. With the combinational logic of the present
+engine (77,500 um2) that is 1,730 registers, 341 more than it has.
 
 The rate sets a floor under that logic. With the entries that are known to be zero left out, a
 tone needs 272 CORDIC operations on a pair (32 of them vectoring), each of 12 micro-rotations and a
@@ -74,7 +74,7 @@ idle. A pipeline of the present engine has 26,600 um2 of logic and 275 registers
    * - Total
      - 276,600
 
-That is 1.65 times the budget before any pipeline waits for a result, and it would place the
-partition at about 77%. No engine of this arithmetic can factor a tone every 64 cycles within
+That is 1.48 times the budget before any pipeline waits for a result, and it would place the
+partition at about 74%. No engine of this arithmetic can factor a tone every 64 cycles within
 62%, so the third engine aims at the rate with the fewest registers and adders that keep its
 pipelines busy. Its utilization is recorded below with the decision.
