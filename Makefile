@@ -67,13 +67,25 @@ $(eval $(call inputs,$(TECH)/inputs.sha,flow/tech/make_tech.tcl $(KIT)/libs.ref/
 $(TECH)/layer_rc.tcl: $(TECH)/inputs.sha
 	tclsh flow/tech/make_tech.tcl $(KIT) $(TECH) 1.12
 $(TECH)/sg13g2_tech.lef: $(TECH)/layer_rc.tcl ;
-tech: $(TECH)/layer_rc.tcl
+
+# extraction rules of the slow, typical and fast corners, whose capacitance sign-off scales by the same
+# spread
+RULES := $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+RULES_SCALE_max := 1.12
+RULES_SCALE_nom := 1.00
+RULES_SCALE_min := 0.88
+$(TECH)/rcx_%.rules: flow/tech/scale_rules.py $(RULES)
+	@mkdir -p $(TECH)
+	python3 flow/tech/scale_rules.py $(RULES) $@ $(RULES_SCALE_$*)
+TECH_RULES := $(TECH)/rcx_max.rules $(TECH)/rcx_nom.rules $(TECH)/rcx_min.rules
+tech: $(TECH)/layer_rc.tcl $(TECH_RULES)
 
 # $(call level_rules,LEVEL)
 define level_rules
 $(eval B := $(BUILD)/$(1))
 $(eval CELLS := flow/cells/dont_use.txt flow/cells/clock_tree.txt flow/cells/hold_fix.txt)
 $(eval LEVEL_FILES := flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(TECH)/layer_rc.tcl $(TECH)/sg13g2_tech.lef)
+$(eval ROUTED_FILES := constraints/$(1)/shift.sdc $(TECH_RULES) $(LAYOUT_HOOKS))
 
 $(call inputs,$(B)/synth/inputs.sha,$(RTL_$(1)) tools/synth.tcl $(CELLS) $(LEVEL_FILES),$(SYNTHESIS_VERSION) $(BLACKBOXES_$(1)))
 $(B)/synth/netlist.v: $(B)/synth/inputs.sha
@@ -101,7 +113,7 @@ $(B)/route/route.odb: $(B)/route/inputs.sha
 	$$(call layout,$(1),flow/common/route.tcl,$(B)/route/route.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
 
 # repair of the last violations on the routed database
-$(call inputs,$(B)/eco/inputs.sha,$(B)/route/route.odb $(FLOW_COMMON) flow/common/eco.tcl $(CELLS) flow/cells/filler.txt $(LEVEL_FILES) $(BLOCK_LEF_$(1)) $(BLOCK_LIB_$(1)),$(LAYOUT_VERSION) $(THREADS_LAYOUT))
+$(call inputs,$(B)/eco/inputs.sha,$(B)/route/route.odb $(FLOW_COMMON) flow/common/eco.tcl $(CELLS) flow/cells/filler.txt $(LEVEL_FILES) $(ROUTED_FILES) $(BLOCK_LEF_$(1)) $(BLOCK_LIB_$(1)) $(HOLD_VIEWS_$(1)),$(LAYOUT_VERSION) $(THREADS_LAYOUT))
 $(B)/eco/eco.odb: $(B)/eco/inputs.sha
 	$$(call layout,$(1),flow/common/eco.tcl,$(B)/eco/eco.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
 
@@ -164,7 +176,7 @@ abstract: $(PARTITION_VIEWS)
 
 # views of the routed partition, each corner in a session of its own
 VIEWS := $(BUILD)/detect_partition/views
-$(eval $(call inputs,$(VIEWS)/inputs.sha,$(BUILD)/detect_partition/eco/eco.odb $(FLOW_COMMON) flow/common/views.tcl flow/detect_partition/setup.tcl constraints/detect_partition/func.sdc,$(LAYOUT_VERSION)))
+$(eval $(call inputs,$(VIEWS)/inputs.sha,$(BUILD)/detect_partition/eco/eco.odb $(FLOW_COMMON) flow/common/views.tcl flow/detect_partition/setup.tcl constraints/detect_partition/func.sdc $(TECH_RULES),$(LAYOUT_VERSION)))
 $(VIEWS)/detect_partition.lef $(VIEWS)/detect_partition_slow.lib &: $(VIEWS)/inputs.sha
 	CORNER=slow $(call layout,detect_partition,flow/common/views.tcl,$(VIEWS)/slow.log,,,)
 $(VIEWS)/detect_partition_%.lib: $(VIEWS)/inputs.sha

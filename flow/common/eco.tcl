@@ -1,20 +1,23 @@
+# every corner that sign-off times, in the functional and the shift mode
+set repair_corners 1
 source [file join [file dirname [info script]] load.tcl]
+source $::env(ROUTED_REPAIR)
 
 read_db $build_dir/route/route.odb
 set ::clock_tree_built 1
-read_constraints route
-set_propagated_clock [all_clocks]
+read_constraints route {func shift}
+propagate_clocks
 set folder $build_dir/eco
 file mkdir $folder
-set rules $kit/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set top_layer [lindex [split $signal_layers -] 1]
+set design_args [expr {[info exists eco_design_args] ? $eco_design_args : {}}]
 
-# last violations on extracted wires: setup, hold and electrical limits, each round routed again
+# last violations on extracted wires, each round routed again
 remove_fillers
 
 # Outputs over their capacitance limit get a buffer beside their driver. A net into a cell that joined a
 # fence is left whole by the repairs, and two corner-turn outputs stayed 0.03 pF over at the top.
-extract_parasitics -for_timing -ext_model_file $rules
+extract_parasitics -for_timing -ext_model_file [dict get $extraction_rules slow]
 sta::redirect_string_begin
 report_check_types -max_capacitance -violators
 set violations [sta::redirect_string_end]
@@ -32,11 +35,11 @@ foreach line [split $violations \n] {
 if {$buffered} { detailed_placement }
 puts "capacitance buffers: $buffered"
 
-# repair rounds
-set design_args [expr {[info exists eco_design_args] ? $eco_design_args : {}}]
-repair_routed_timing -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $rules] -design_args $design_args \
-    -route_args [list -bottom_routing_layer Metal2 -top_routing_layer $top_layer]
+# Setup, limits and hold of both modes on the slow corner's extraction, whose capacitance is the higher,
+# then hold alone on the fast corner's, under which early paths are quickest. One extraction serves every
+# corner of a round, so each round reads the rules that bind what it repairs.
+repair_on_routes $eco_setup_margin $eco_hold_margin [dict get $extraction_rules slow] $design_args $top_layer
+repair_on_routes 0.0 $eco_hold_margin [dict get $extraction_rules fast] $design_args $top_layer 1
 check_antennas -report_file $folder/antenna.rpt
 
 # filler, then the router's own check of the whole layout
@@ -44,11 +47,12 @@ filler_placement [cell_list filler]
 check_placement -verbose
 drt::check_drc -output_file $folder/drc.rpt
 
-# timing on extracted wires of the slow corner
-extract_parasitics -ext_model_file $rules
+# nominal parasitics for the views and flat timing, then each corner on its own extraction
+extract_parasitics -ext_model_file [dict get $extraction_rules typ]
 write_spef $folder/$level.spef
-read_spef $folder/$level.spef
+read_corner_parasitics $folder
 save_stage eco
 report_worst_slack -min >> $folder/summary.rpt
+report_checks -path_delay min -group_path_count 3 -format end > $folder/hold_ends.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $folder/electrical.rpt
 write_verilog $folder/$level.v

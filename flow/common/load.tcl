@@ -21,14 +21,20 @@ foreach lef $::env(BLOCK_LEF) { read_lef $lef }
 # a block's view of another corner has that corner's name in place of slow
 if {[info exists repair_corners]} { set corners $hold_corners } else { set corners [list $corner] }
 if {[llength $corners] > 1} { define_corners {*}$corners }
+set corner_libraries {}
 foreach each $corners {
     set which [expr {[llength $corners] > 1 ? [list -corner $each] : {}}]
     set cells [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $each]
     set memories [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $each]
-    read_liberty {*}$which $stdcell_dir/lib/sg13g2_stdcell_$cells.lib
-    foreach master $macro_masters { read_liberty {*}$which $sram_dir/lib/${master}_$memories.lib }
-    foreach lib $::env(BLOCK_LIB) { read_liberty {*}$which [string map [list _slow.lib _$each.lib] $lib] }
+    set libraries [list $stdcell_dir/lib/sg13g2_stdcell_$cells.lib]
+    foreach master $macro_masters { lappend libraries $sram_dir/lib/${master}_$memories.lib }
+    foreach lib $::env(BLOCK_LIB) { lappend libraries [string map [list _slow.lib _$each.lib] $lib] }
+    foreach library $libraries { read_liberty {*}$which $library }
+    dict set corner_libraries $each $libraries
 }
+
+# extraction rules of each corner, with sign-off's spread of capacitance
+set extraction_rules [dict create slow $tech_dir/rcx_max.rules typ $tech_dir/rcx_nom.rules fast $tech_dir/rcx_min.rules]
 
 proc cell_list {name {where {}}} {
     set channel [open $::flow_dir/cells/$name.txt]
@@ -41,10 +47,48 @@ proc cell_list {name {where {}}} {
     return $names
 }
 
-proc read_constraints {{stage placement}} {
-    read_sdc $::flow_dir/../constraints/$::level/func.sdc
+# Constraints of the functional mode, or of several modes, each timed at every corner of the session as
+# a scene of its own (MODE_CORNER); the functional mode keeps the corners' own names.
+proc read_constraints {{stage placement} {modes func}} {
+    set ::modes $modes
+    if {[llength $modes] == 1} {
+        read_sdc $::flow_dir/../constraints/$::level/$modes.sdc
+    } else {
+        foreach mode $modes {
+            read_sdc -mode $mode $::flow_dir/../constraints/$::level/$mode.sdc
+            if {$mode eq [lindex $modes 0]} continue
+            dict for {corner libraries} $::corner_libraries {
+                define_scene ${mode}_$corner -mode $mode -liberty $libraries
+            }
+        }
+        set_mode [lindex $modes 0]
+    }
     source $::tech_dir/layer_rc.tcl
     set_dont_use [cell_list dont_use $stage]
+}
+
+proc propagate_clocks {} {
+    foreach mode $::modes {
+        if {[llength $::modes] > 1} { set_mode $mode }
+        set_propagated_clock [all_clocks]
+    }
+    if {[llength $::modes] > 1} { set_mode [lindex $::modes 0] }
+}
+
+# parasitics of each corner from extraction with its own rules, as sign-off reads them
+proc read_corner_parasitics {folder} {
+    set corners [dict keys $::corner_libraries]
+    foreach corner $corners {
+        extract_parasitics -ext_model_file [dict get $::extraction_rules $corner]
+        write_spef $folder/$corner.spef
+    }
+    foreach corner $corners {
+        set scenes [list $corner]
+        foreach mode [lrange $::modes 1 end] { lappend scenes ${mode}_$corner }
+        foreach scene $scenes {
+            read_spef {*}[expr {[llength $corners] > 1 || [llength $::modes] > 1 ? [list -corner $scene] : {}}] $folder/$corner.spef
+        }
+    }
 }
 
 proc masters_of {pattern} {

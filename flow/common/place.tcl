@@ -12,7 +12,51 @@ save_stage global_place
 # repair at the slow corner
 estimate_parasitics -placement
 # a buffer at every port, so that the boundary sees one cell whatever the logic behind it
-if {$port_buffers} { buffer_ports -inputs -outputs }
+if {$port_buffers} {
+    buffer_ports -inputs -outputs
+
+    # Each buffer stands beside its pin, and joins the fence of the logic on its inner side, since a
+    # fenced unit's port buffer would else be legalized outside the fence, far from both ends.
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+        set buffer {}
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} { set buffer $inst }
+        }
+        if {$buffer eq {} || [llength [$net getITerms]] != 1} continue
+        set pin [$bterm getBBox]
+        set master [$buffer getMaster]
+        set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+        set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        incr moved
+
+        set inner {}
+        foreach iterm [$buffer getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] in [list NULL $net]} continue
+            set inner [$iterm getNet]
+        }
+        set group {}
+        foreach iterm [expr {$inner eq {} ? {} : [$inner getITerms]}] {
+            set other [$iterm getInst]
+            if {$other eq $buffer} continue
+            set other_group [$other getGroup]
+            if {$other_group eq "NULL" || ($group ne {} && [$group getName] ne [$other_group getName])} {
+                set group {}
+                break
+            }
+            set group $other_group
+        }
+        if {$group ne {}} { $group addInst $buffer }
+    }
+    puts "port buffers: $moved placed beside their pins"
+}
 repair_design
 # A level whose rows are full limits setup repair to the cells of failing paths (place_repair_options).
 set repair_options [expr {[info exists place_repair_options] ? $place_repair_options : {}}]

@@ -16,7 +16,9 @@ close $channel
 set ::clock_tree_built 1
 read_sdc $folder/view_$corner.sdc
 set_propagated_clock [all_clocks]
-read_spef $build_dir/route/$level.spef
+extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
+write_spef $folder/$corner.spef
+read_spef $folder/$corner.spef
 
 if {$corner eq "slow"} { write_abstract_lef -bloat_occupied_layers $folder/$level.lef }
 write_timing_model -library_name ${level}_$corner $folder/${level}_$corner.lib
