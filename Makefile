@@ -264,7 +264,11 @@ signoff-detect_partition: $(BUILD)/detect_partition/final/final.gds views
 	$(call signoff_step,run-detect_partition,signoff run signoff/detect_partition.toml -j $(THREADS_LAYOUT) --record --out $(BUILD)/signoff/detect_partition); \
 	tail -1 $(BUILD)/signoff/run-detect_partition.log; exit $$status
 
+# The top's run takes the partition's GDS as checked only from a run of the partition whose DRC and LVS
+# passed on that same file, so that run must come first; without it the top's decks look inside the
+# partition and find the kit's SRAM pin shapes off the grid.
 signoff-bullace_mrx: $(BUILD)/bullace_mrx/final/final.gds views
+	@test -s $(BUILD)/signoff/detect_partition/report.json || { echo "no sign-off run of the partition in $(BUILD)/signoff/detect_partition: make signoff-detect_partition first"; exit 1; }
 	@mkdir -p $(BUILD)/signoff; status=0; \
 	$(call signoff_step,scan-bullace_mrx,bash tools/scan_shift.sh bullace_mrx 20); \
 	$(call signoff_step,checks-bullace_mrx,$(MAKE) --no-print-directory checks-bullace_mrx); \

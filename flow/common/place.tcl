@@ -13,10 +13,12 @@ save_stage global_place
 estimate_parasitics -placement
 # a buffer at every port, so that the boundary sees one cell whatever the logic behind it
 if {$port_buffers} {
-    buffer_ports -inputs -outputs
+    # Port buffers are kept from later repairs, so each output gets a strong one for the wire outside.
+    buffer_ports -inputs -buffer_cell sg13g2_buf_2
+    buffer_ports -outputs -buffer_cell sg13g2_buf_8
 
-    # Each buffer stands beside its pin, and joins the fence of the logic on its inner side, since a
-    # fenced unit's port buffer would else be legalized outside the fence, far from both ends.
+    # Each buffer stands beside its pin. Where that spot lies in the fence of the logic on its inner side,
+    # the buffer joins the fence, since it would else be legalized outside it, far from both ends.
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set moved 0
@@ -35,6 +37,8 @@ if {$port_buffers} {
         set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
+        # setup repair's buffer removal took the result_ready buffer out again
+        $buffer setDoNotTouch 1
         incr moved
 
         set inner {}
@@ -53,7 +57,13 @@ if {$port_buffers} {
             }
             set group $other_group
         }
-        if {$group ne {}} { $group addInst $buffer }
+        if {$group eq {}} continue
+        foreach box [[$group getRegion] getBoundaries] {
+            if {$x >= [$box xMin] && $x + [$master getWidth] <= [$box xMax] && $y >= [$box yMin] && $y + [$master getHeight] <= [$box yMax]} {
+                $group addInst $buffer
+                break
+            }
+        }
     }
     puts "port buffers: $moved placed beside their pins"
 }
