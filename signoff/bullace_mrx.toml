@@ -81,3 +81,11 @@ text = ["8'd65:", "8'd67:", "8'd71:", "8'd73:", "8'd77:", "8'd79:", "8'd83:", "8
         "8'd179:", "8'd181:", "8'd182:", "8'd184:", "8'd185:", "8'd187:", "8'd188:",
         "default:"]
 reason = "the stages select only the exponents n, 2n and 3n for n below 64 (n times 4 or 16 in the later stage pairs). No other exponent from 64 to 189, and never the default, is selected, although the generated table holds every exponent up to 189"
+
+# Power is taken on the sustained workload over the bench's throughput window, from the first result of
+# symbol 17 to the last of symbol 54, so that acquisition and the final drain are left out.
+[power]
+workload = "test=workload"
+mode = "func"
+from_ns = 73827
+to_ns = 219446

@@ -42,3 +42,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; the RTL ties the scan outputs low"
+
+# Power is taken on the real-time run, which offers one tone every 18 cycles as the top's sustained
+# workload feeds each partition (the workload run offers tones as fast as tone_ready allows). The window
+# starts at the first result with weights, once the first refresh has factors in use, and ends at the
+# last result.
+[power]
+workload = "test=realtime"
+mode = "func"
+from_ns = 49845
+to_ns = 106839
