@@ -38,3 +38,11 @@ define equivalence
 	bash tools/equiv.sh > $(6) 2>&1 || { tail -20 $(6); exit 1; }
 	@tail -1 $(6)
 endef
+
+# $(call readback,LEVEL,SCRIPT,LOG,BLOCK_LEF,BLOCK_LIB)
+# A read-back session of a hand-off view fails on an error and on any warning, since either means that
+# integration would read that view otherwise than it was written. The warning of a model output without
+# a timing arc (STA-9716) is left to flow/handoff/read_timing.tcl, which holds those outputs to a list.
+define readback
+$(call layout,$(1),$(2),$(3),,$(4),$(5)) && ! grep -i warning $(3) | grep -v STA-9716
+endef
