@@ -299,3 +299,5 @@ clock-check:
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/detect_partition $(BUILD)/bullace_mrx
+
+include flow/handoff.mk

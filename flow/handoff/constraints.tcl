@@ -1,0 +1,9 @@
+source [file join [file dirname [info script]] .. common load.tcl]
+
+# constraints of one mode as signed off, with the port budgets fixed to this layout's reference pins
+read_db $build_dir/eco/eco.odb
+read_spef $::env(SPEF)
+set ::clock_tree_built 1
+read_sdc $flow_dir/../constraints/$level/$::env(MODE).sdc
+set_propagated_clock [all_clocks]
+write_sdc -digits 4 $::env(OUTPUT)
