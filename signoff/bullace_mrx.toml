@@ -89,3 +89,7 @@ workload = "test=workload"
 mode = "func"
 from_ns = 73827
 to_ns = 219446
+# Each partition counts with the power of its own real-time run (42.37 mW, signoff run --only power,ir
+# at 109c1cf), since this run otherwise gives it none and its current would be missing from the drop
+# across the top's grid.
+macro_mw.detect_partition = 42.37
