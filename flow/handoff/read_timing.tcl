@@ -169,4 +169,11 @@ dict for {interface pins} $arrivals {
     puts $channel [format "%s\t%d\t%.3f\t%.3f\t%.3f" $interface [llength $times] \
         [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] $mean]
 }
+
+# forwarded clocks at their output ports, early and late
+foreach port [get_ports -quiet $clock_ports] {
+    if {[get_property $port direction] ne "output"} continue
+    puts $channel [format "\nforwarded\t%s\t%.3f\t%.3f" [get_full_name $port] \
+        [get_property $port arrival_min_rise] [get_property $port arrival_max_rise]]
+}
 close $channel
