@@ -100,9 +100,19 @@ $(TOP_HANDOFF)/bullace_mrx_typ.lib $(TOP_HANDOFF)/bullace_mrx_fast.lib: $(TOP_HA
 
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
 
+# cell lists, as the layout stages read them
+CELL_LISTS := $(addprefix flow/cells/,dont_use.txt clock_tree.txt hold_fix.txt filler.txt)
+$(HANDOFF)/readback/cells.tsv: $(CELL_LISTS) flow/handoff/check_cells.tcl $(FLOW_COMMON) $(TECH)/sg13g2_tech.lef
+	@mkdir -p $(HANDOFF)/readback $(HANDOFF)/logs
+	REPORT=$@.part $(call readback,detect_partition,flow/handoff/check_cells.tcl,$(HANDOFF)/logs/cells.log,,)
+	@mv $@.part $@
+handoff-cells: $(HANDOFF)/readback/cells.tsv
+.PHONY: handoff-cells
+
 # both levels; the top's views come from its layout on the routed partition
 handoff:
 	@test "$(ABSTRACT_STAGE)" = route || { echo "handoff: the top must be built on the routed partition (ABSTRACT_STAGE=route)"; exit 1; }
+	@$(MAKE) --no-print-directory handoff-cells
 	@$(MAKE) --no-print-directory handoff-detect_partition
 	@$(MAKE) --no-print-directory handoff-bullace_mrx
 .PHONY: handoff
