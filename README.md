@@ -60,6 +60,7 @@ Where the figures come from:
 | Flat timing of both levels, all modes and corners | 0 ns | func: setup +0.03 ns, hold +0.022 ns (slow), -0.026 ns (fast); shift hold -0.263 ns | open |
 | Clock tree over both levels, slow corner with OCV | insertion 5.1 ns, skew 0.8 ns | 3.15 ns, 1.10 ns | open (skew) |
 | Last netlist against the RTL | equivalent | both levels' routed netlists after the ECO stage | met |
+| Power on the sustained workload, typical corner | none set | 294.9 mW: the top's logic and SRAMs 125.4 mW, each partition 42.4 mW (`signoff run --only power,ir` at `60683fb`) | measured |
 
 What is open:
 
@@ -119,3 +120,10 @@ spacing, layer RC correlation and stage margins, each also as `make check-NAME`)
 their reports to `build/LEVEL/checks/`. `make equiv LEVEL=...` checks the last netlist of a
 level's flow against its RTL. Stages are
 redone when the content of their inputs changes. CI is `.ci/run`.
+
+`make handoff` writes the views that chip integration reads into `build/handoff/LEVEL` for both
+levels (GDS, LEF abstract, Liberty at the slow, typical and fast corners, netlist, SPEF at the
+min, typ and max extraction corners, the SDC of each mode and a manifest) and reads each of them
+back once, in layout and in timing. `make handoff-detect_partition`, `make handoff-bullace_mrx`
+and `make handoff-cells` (the cell lists against the kit) do one part each. The integration
+notes describe the views.
