@@ -330,7 +330,10 @@ and mode is then timed with the netlist, that corner's SPEF, the mode's SDC and 
 own model, whose pins must equal the netlist's ports and whose operating point must be that of
 the corner's cell library. Every loaded net must carry parasitics, and nothing may stay
 unconstrained beyond what the constraints leave open on purpose (the asynchronous resets, the
-forwarded clock and the divider's output into the AXI clock mux).
+forwarded clock and the divider's output into the AXI clock mux). OpenSTA, reading the
+partition's netlist, maximum SPEF and functional SDC with the kit's slow libraries, gives
++0.45 ns of setup and +0.18 ns of hold without a warning. The other corners and modes, and the
+top, were not tried there.
 
 The top's timing model gives no arc to ``axi_aclk``, since a Liberty model states no generated
 clock, nor to the constant response bits ``axi_bresp[0]`` and ``axi_rresp[0]``. Time the AXI
