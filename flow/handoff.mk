@@ -1,4 +1,4 @@
-# hand-off views of each level for chip integration, from the final database, each read back once
+# hand-off views for chip integration
 HANDOFF := $(BUILD)/handoff
 HANDOFF_LEVELS := detect_partition bullace_mrx
 HANDOFF_CORNERS := slow typ fast

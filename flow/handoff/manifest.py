@@ -1,11 +1,7 @@
 #!/usr/bin/env python3
-"""Writes the manifest of a level's hand-off folder: each file, its view, its corner or mode, the
-commit that built it and its SHA-256.
+"""Writes the manifest of a level's hand-off folder.
 
 usage: manifest.py LEVEL FOLDER SIGNOFF.toml FILE:VIEW:CORNER_OR_MODE ...
-
-Fails when a listed file is missing or empty, when the folder holds a file that is not listed, or when
-the modes of the SDC files differ from the modes that the sign-off configuration times.
 """
 
 import hashlib

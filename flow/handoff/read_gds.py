@@ -1,10 +1,7 @@
 #!/usr/bin/env python3
-"""Reads a hand-off GDS into a layout database and holds it against the LEF abstract's pins.
+"""Reads a hand-off GDS into a layout database and holds it against the LEF abstract.
 
 usage: read_gds.py LEVEL GDS LEF_PINS.tsv REPORT
-
-Fails unless the GDS has exactly one top cell, named LEVEL, with the abstract's outline, no cell
-without geometry, and one pin label for each pin of the abstract, on the text purpose of its layer.
 """
 
 import sys

@@ -3,9 +3,9 @@
 
 usage: scale_spef.py NOMINAL.spef OUT.spef FACTOR
 
-Sign-off takes the minimum and maximum RC corners of IHP's nominal extraction rules as the nominal
-capacitance times 0.88 and 1.12, with the resistance unchanged, and so does this script: the total of
-each net and every ground and coupling capacitance are scaled, and nothing else.
+The kit's extraction rules are nominal only, and sign-off takes its minimum and maximum RC corners
+as the nominal capacitance times 0.88 and 1.12 with the resistance unchanged. Each net's total and
+every ground and coupling capacitance are scaled, and nothing else.
 """
 
 import os
