@@ -338,15 +338,45 @@ module factor_store #(
     reg [4*48-1:0] write_data;
     integer m;
 
+    // With one pipe a tone's words alternate between the halves, so a detect
+    // engine holds a half for at most two cycles in a row, as the factor
+    // engine's one word of room needs. With more pipes the words of the first
+    // eight read steps (R words 10 and 11, Q words 4 to 7) lie in half 1 and
+    // the rest in half 0, so two engines started 8 to 15 cycles apart always
+    // read different halves.
+    wire [READERS*4-1:0] reader_place;
+    wire [PIPES*4-1:0] writer_place;
+
+    genvar port;
+    generate
+        if (PIPES == 1) begin : alternate_layout
+            for (port = 0; port < READERS; port = port + 1) begin : reader_layout
+                assign reader_place[port*4 +: 4] = {read_word[port*4], read_word[port*4+1 +: 3]};
+            end
+            for (port = 0; port < PIPES; port = port + 1) begin : writer_layout
+                assign writer_place[port*4 +: 4] = {f_word[port*4], f_word[port*4+1 +: 3]};
+            end
+        end else begin : split_layout
+            for (port = 0; port < READERS; port = port + 1) begin : reader_layout
+                wire [3:0] word = read_word[port*4 +: 4];
+                assign reader_place[port*4 +: 4] = word[3] ? {word[1], 2'b10, word[0]} : {word[2], 1'b0, word[1:0]};
+            end
+            for (port = 0; port < PIPES; port = port + 1) begin : writer_layout
+                wire [3:0] word = f_word[port*4 +: 4];
+                assign writer_place[port*4 +: 4] = word[3] ? {word[1], 2'b10, word[0]} : {word[2], 1'b0, word[1:0]};
+            end
+        end
+    endgenerate
+
     always @(*) begin
         read_hit = 4'd0;
         read_address = 32'd0;
         for (p = 0; p < READERS; p = p + 1) begin
-            reader_memory[p*2 +: 2] = {read_bank[p], read_word[p*4]};
+            reader_memory[p*2 +: 2] = {read_bank[p], reader_place[p*4+3]};
             for (m = 0; m < 4; m = m + 1) begin
                 if (read_request[p] && reader_memory[p*2 +: 2] == m) begin
                     read_hit[m] = 1'b1;
-                    read_address[m*8 +: 8] = read_address[m*8 +: 8] | {read_tone[p*5 +: 5], read_word[p*4+1 +: 3]};
+                    read_address[m*8 +: 8] = read_address[m*8 +: 8] | {read_tone[p*5 +: 5], reader_place[p*4 +: 3]};
                 end
             end
         end
@@ -358,14 +388,14 @@ module factor_store #(
         write_data = 192'd0;
         f_write_ready = {PIPES{1'b0}};
         for (e = 0; e < PIPES; e = e + 1) begin
-            writer_memory[e*2 +: 2] = {write_bank[e], f_word[e*4]};
+            writer_memory[e*2 +: 2] = {write_bank[e], writer_place[e*4+3]};
             if (!read_hit[writer_memory[e*2 +: 2]] && !write_taken[writer_memory[e*2 +: 2]]) begin
                 f_write_ready[e] = 1'b1;
                 if (f_write_valid[e]) begin
                     for (m = 0; m < 4; m = m + 1) begin
                         if (writer_memory[e*2 +: 2] == m) begin
                             write_taken[m] = 1'b1;
-                            write_address[m*8 +: 8] = {write_tone[e*5 +: 5], f_word[e*4+1 +: 3]};
+                            write_address[m*8 +: 8] = {write_tone[e*5 +: 5], writer_place[e*4 +: 3]};
                             write_data[m*48 +: 48] = f_write_data[e*48 +: 48];
                         end
                     end

@@ -45,9 +45,11 @@ module tone_input #(
     output reg detect_last
 );
 
-    // the detect engines read the factor banks in a fixed pattern after their
-    // start, so data starts are kept this far apart to keep their reads apart
-    localparam SPACING = (16 + PIPES - 1) / PIPES;
+    // A detect engine reads 12 factor words in a fixed pattern over the 16
+    // cycles after its start, and a bank's two SRAMs give two words a cycle.
+    // With more than one pipe, starts 8 cycles apart keep any three engines
+    // from overlapping, and the store's word layout keeps two apart.
+    localparam SPACING = (PIPES == 1) ? 16 : 8;
     localparam [3:0] SPACING_LAST = SPACING - 1;
     // With one pipe a first beat is let in at most eleven cycles before its tone
     // can start, by when the tone before has left, so the queue holds one tone;
