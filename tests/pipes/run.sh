@@ -1,5 +1,5 @@
 #!/bin/bash
-# Runs the partition testbench with PIPES = 1 and PIPES = 3: ./run.sh [pipes ...] [+test=NAME ...]
+# Runs the partition testbench with PIPES = 1, 2 and 3: ./run.sh [pipes ...] [+test=NAME ...]
 # The sign-off runs keep the default of detect_partition, so the bench is copied here with
 # the parameter set on its one instance.
 set -e
@@ -15,8 +15,8 @@ for argument in "$@"; do
     *) pipes="$pipes $argument" ;;
   esac
 done
-pipes=${pipes:-1 3}
-tests=${tests:-workload realtime backpressure reset restart stall config}
+pipes=${pipes:-1 2 3}
+tests=${tests:-workload realtime backpressure reset restart stall config estimate race}
 
 passed=0
 failed=0

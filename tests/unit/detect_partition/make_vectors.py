@@ -182,7 +182,9 @@ def build(folder, seed):
         writer.pilot(index, column, pilot_vector(second[index], column, rng))
         writer.command("I", rng.randrange(24))
     writer.command("H", 0)
-    writer.settle(600)
+    # one refresh in flight and one queued for each of the three tones can
+    # remain, four refreshes of 308 cycles at one pipe
+    writer.settle(1300)
     data_symbol(writer, first)
 
     # new sigma and level, data straight after the pilots (old or new factors)

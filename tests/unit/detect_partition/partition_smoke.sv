@@ -221,7 +221,7 @@ module partition_smoke #(
         if (rst_n) begin
             for (int a = 0; a < dut.PIPES; a++)
                 for (int b = a + 1; b < dut.PIPES; b++)
-                    if (dut.read_request[a] && dut.read_request[b] && dut.read_bank[a] == dut.read_bank[b] && dut.read_word[a*4] == dut.read_word[b*4]) begin
+                    if (dut.read_request[a] && dut.read_request[b] && dut.store.reader_memory[a*2 +: 2] == dut.store.reader_memory[b*2 +: 2]) begin
                         $display("ERROR cycle %0d: detect reads of pipes %0d and %0d meet", cycle, a, b);
                         errors++;
                     end
