@@ -173,8 +173,9 @@ Detection partition
 A partition holds ``tone_input``, ``channel_estimate``, ``factor_store``, ``result_output``
 and ``PIPES`` copies of ``pipe``, each with a ``factor_engine`` and a ``detect_engine`` that
 run at the same time on different tones. ``PIPES`` is a parameter of ``detect_partition`` (1
-to 3, set in that module). With ``PIPES`` pipes a partition takes a data tone every
-``16 / PIPES`` cycles, and each pipe factors a tone in 308 cycles.
+to 3, set in that module). A partition takes a data tone every 16 cycles with one pipe and
+every 8 cycles with two or three (section Factor bank reads), and each pipe factors a tone in 308
+cycles.
 
 Channel estimate
 ~~~~~~~~~~~~~~~~
@@ -366,6 +367,84 @@ never waits for a result. It only waits before the last givens step of a column 
 queue of factor words is empty, since that step gives the three words of one row, four cycles
 apart. The queue holds three words, or one with one pipe, where the factor store refuses a word
 for at most two cycles in a row.
+
+Factor bank reads
+~~~~~~~~~~~~~~~~~
+
+A detect engine reads the 12 factor words of its tone from the bank that the tone used when its
+first beat was taken. It issues one read in each step of the 16 cycles after its start, except
+steps 2, 6, 10 and 14, and the data returns two cycles after the request. The reads follow a
+fixed order, and each word lies in one of the bank's two SRAMs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 25 25
+
+   * - Step
+     - Word
+     - SRAM, one pipe
+     - SRAM, two or three pipes
+   * - 0
+     - R(0,0), R(1,1), R(2,2), R(3,3)
+     - 1
+     - 1
+   * - 1
+     - Q(3,0), Q(3,1)
+     - 0
+     - 1
+   * - 3
+     - Q(3,2), Q(3,3)
+     - 1
+     - 1
+   * - 4
+     - R(1,3), R(2,3)
+     - 0
+     - 1
+   * - 5
+     - Q(2,0), Q(2,1)
+     - 0
+     - 1
+   * - 7
+     - Q(2,2), Q(2,3)
+     - 1
+     - 1
+   * - 8
+     - R(0,3), R(1,2)
+     - 1
+     - 0
+   * - 9
+     - Q(1,0), Q(1,1)
+     - 0
+     - 0
+   * - 11
+     - Q(1,2), Q(1,3)
+     - 1
+     - 0
+   * - 12
+     - R(0,1), R(0,2)
+     - 0
+     - 0
+   * - 13
+     - Q(0,0), Q(0,1)
+     - 0
+     - 0
+   * - 15
+     - Q(0,2), Q(0,3)
+     - 1
+     - 0
+
+Reads are never refused or delayed, so no two detect engines may read one SRAM in the same
+cycle. With one pipe the engine's tones start at least 16 cycles apart and never overlap. With
+two or three pipes, data starts are at least 8 cycles apart. Two engines that overlap are then
+8 to 15 steps apart, so one reads SRAM 1 while the other reads SRAM 0, and no third engine
+overlaps them. Closer starts cannot be served at three pipes: a bank's two SRAMs give at most
+two words a cycle, and three engines that overlap for four cycles need three reads in one of
+them. A third pipe therefore adds factoring rate but no detection rate.
+
+Factor words are written between the reads. A factor engine's word waits in its queue while its
+SRAM is read, and of two engines whose words need the same SRAM the lower pipe writes first.
+With one pipe the layout keeps each SRAM read for at most two cycles in a row, which the factor
+engine's queue of one word relies on.
 
 Back-pressure
 ~~~~~~~~~~~~~

@@ -43,3 +43,20 @@ is then 3,240 um wide, 7.0 mm2, the specification's ceiling. At 62% a partition 
 734,270 um2 of rows, 37,800 um2 less than it has, which is 74 um of its width. That width goes to
 the top's logic region, which holds its cells at 70.5% rather than the plan's 62%, so the outline
 stays at 3,240 x 2,160 um with partitions of 2,340 x 507.5 um.
+
+Changes after freeze
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - e374ad2
+     - With two or three pipes the factor store places the words of a detect engine's first eight
+       read steps in one SRAM of the bank and the rest in the other, and data starts are at least
+       8 cycles apart. One pipe is unchanged, and its synthesized netlist is the same.
+     - The partition's own workload failed at ``PIPES`` = 3 (and 2), where the detect engines'
+       reads met on one SRAM, and the sizing parameter's range is 1 to 3 (run record Pipes per
+       partition).

@@ -352,4 +352,4 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 0
      - 14 clock buffers; setup was +0.54 ns
 
-The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence and RTL freeze stand beside this table.
+The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze and Pipes per partition stand beside this table.
