@@ -128,9 +128,9 @@ of ``543363f``.
 The smoke bench's meeting check took the SRAM from word bit 0 and now reads the store's own
 select. It fails on the RTL of ``543363f`` at two pipes (1,167 meetings) and on the fixed RTL
 with starts forced 6 cycles apart at three pipes (621 meetings), and passes on the fix. At two
-pipes the smoke case then failed on one word (tone 6 after the run of pilot tones, detected 14
-cycles before its last refresh completed), because it waited 600 cycles for refreshes that can
-take four of 308. It now waits 1,300.
+pipes the smoke case then failed on one word. Its data tone of tone 6 after the run of pilot
+tones started 10 cycles before the tone's last refresh flipped the bank, because the case waited
+600 cycles for refreshes that can take four times 308. It now waits 1,300.
 
 Results
 -------
@@ -171,13 +171,22 @@ Results
    * - Partition synthesis at one pipe
      - 25,525 cells, 738,124 um2
      - same netlist
+   * - Partition synthesis at two pipes
+     - 46,279 cells, 1,036,534 um2
+     - 46,246 cells, 1,036,247 um2
+   * - Partition synthesis at three pipes
+     - 66,254 cells, 1,321,920 um2
+     - 66,132 cells, 1,319,428 um2
 
-The unit benches of the detect engine, the factor engine and the FFT pass. The top's smoke bench passes 3 of 6 scenarios
-before and after the change, failing the same three on words of zeros.
+The unit benches of the detect engine, the factor engine and the FFT pass. The top's smoke
+bench passes 3 of its 6 scenarios before and after the change, and fails normal, stall and gaps
+on words of zeros in both.
 
 Not checked
 -----------
 
-The partition was not synthesized or laid out at two or three pipes, so their area and timing
-are unknown. At three pipes each pipe is given a data tone at most every 24 cycles, so the third
-pipe adds factoring rate and no detection rate.
+Areas include the five SRAMs (354,250 um2), and the synthesis at two and three pipes set the
+parameter in a copy of the RTL. The partition was not laid out at two or three pipes, so their
+timing is unknown. Their cell areas (about 682,000 and 965,000 um2) exceed the 494,000 um2 that
+the partition's outline holds at 62%. At three pipes each pipe is given a data tone at most every
+24 cycles, so the third pipe adds factoring rate and no detection rate.
