@@ -437,9 +437,9 @@ Reads are never refused or delayed, so no two detect engines may read one SRAM i
 cycle. With one pipe the engine's tones start at least 16 cycles apart and never overlap. With
 two or three pipes, data starts are at least 8 cycles apart. Two engines that overlap are then
 8 to 15 steps apart, so one reads SRAM 1 while the other reads SRAM 0, and no third engine
-overlaps them. Closer starts cannot be served at three pipes: a bank's two SRAMs give at most
-two words a cycle, and three engines that overlap for four cycles need three reads in one of
-them. A third pipe therefore adds factoring rate but no detection rate.
+overlaps them. Closer starts cannot be served at three pipes, because a bank's two SRAMs give
+at most two words a cycle and three engines that overlap for four cycles need three reads in one
+of them. A third pipe therefore adds factoring rate but no detection rate.
 
 Factor words are written between the reads. A factor engine's word waits in its queue while its
 SRAM is read, and of two engines whose words need the same SRAM the lower pipe writes first.
