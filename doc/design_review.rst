@@ -25,7 +25,7 @@ R14 from the first placement of the full partition.
        own bank select flipped when its factors are complete. A refresh is never restarted. A
        pilot tone whose channel is still needed waits with ``tone_ready`` low. Tones without
        factors give zero-weight results.
-     - Partition bench at ``tone_ready`` pace and real-time pacing; PIPES = 1 and 3
+     - Partition bench at ``tone_ready`` pace and real-time pacing; PIPES = 1, 2 and 3
        simulation; top bench run from reset with zero-weight results until each tone has
        factors.
    * - R2
