@@ -351,5 +351,23 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - none
      - 0
      - 14 clock buffers; setup was +0.54 ns
+   * - both modes at both corners on sign-off's extraction spread, port buffers (commit 45474dc)
+     - bullace_mrx
+     - eco
+     - +0.17
+     - 0.00
+     - +0.08
+     - 0.2%, up to 121%
+     - 0
+     - sign-off slack and electrical pass; shift hold was -0.37 ns on the AXI inputs
+   * - the same flow (commit 45474dc)
+     - detect_partition
+     - eco
+     - +0.43
+     - 0.00
+     - +0.08
+     - none
+     - 0
+     - 129 port buffers beside their pins
 
-The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze and Pipes per partition stand beside this table.
+The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition and Top sign-off: decks, shift-mode hold, slew and port buffers stand beside this table.
