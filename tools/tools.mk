@@ -12,8 +12,11 @@ define synthesize
 endef
 
 # $(call layout,LEVEL,SCRIPT,LOG,NETLIST,BLOCK_LEF,BLOCK_LIB)
+# the layout tool's own commands that the stages call, sourced by name
+LAYOUT_HOOKS := tools/routed_repair.tcl
+
 define layout
-	LEVEL=$(1) NETLIST=$(4) BLOCK_LEF="$(5)" BLOCK_LIB="$(6)" BUILD_DIR=$(BUILD)/$(1) TECH_DIR=$(BUILD)/tech \
+	ROUTED_REPAIR=tools/routed_repair.tcl LEVEL=$(1) NETLIST=$(4) BLOCK_LEF="$(5)" BLOCK_LIB="$(6)" BUILD_DIR=$(BUILD)/$(1) TECH_DIR=$(BUILD)/tech \
 	PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS_LAYOUT) \
 	laypnr -exit -no_splash -threads $(THREADS_LAYOUT) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
@@ -37,4 +40,12 @@ define equivalence
 	PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS) BUDGET=$(EQUIVALENCE_BUDGET) \
 	bash tools/equiv.sh > $(6) 2>&1 || { tail -20 $(6); exit 1; }
 	@tail -1 $(6)
+endef
+
+# $(call readback,LEVEL,SCRIPT,LOG,BLOCK_LEF,BLOCK_LIB)
+# A read-back session of a hand-off view fails on an error and on any warning, since either means that
+# integration would read that view otherwise than it was written. The warning of a model output without
+# a timing arc (STA-9716) is left to flow/handoff/read_timing.tcl, which holds those outputs to a list.
+define readback
+$(call layout,$(1),$(2),$(3),,$(4),$(5)) && ! grep -i warning $(3) | grep -v STA-9716
 endef
