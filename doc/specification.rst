@@ -342,10 +342,12 @@ Latency and rates
    * - Total (bound 40)
      - 35
 
-A pipe detects a tone every 16 cycles and starts factoring one every 60 cycles. A tone's factors
-are complete about 180 cycles after its start, so a refresh of 32 tones at ``PIPES`` = 1 takes
-about 31 x 60 + 180 = 2,040 cycles, within the 2,048 cycles that the pilot spacing leaves at one
-pipe.
+A pipe detects a tone every 16 cycles and starts factoring one every 60 cycles. The factors of a
+tone taken by an empty engine are complete 183 cycles later, so a refresh of 32 tones at
+``PIPES`` = 1 takes 31 x 60 + 183 = 2,043 cycles, within the 2,048 cycles that the pilot spacing
+leaves at one pipe. The engine's timing is fixed, so it needs each channel read granted by the
+cycle after its request and each factor word taken while three words wait, which the partition
+gives at ``PIPES`` = 1 (section Factor engine).
 Detection never waits for a refresh.
 
 Factor engine
@@ -404,10 +406,11 @@ enters the phase lane, and keeps the other half of the word, the entry of row 1 
 row. Reading a word twice would let a pilot tone write its column between the two reads, since
 the store releases the pilot tone once every word has been read. A read must be granted in the
 cycle of its request or the next one, which holds at one pipe because the estimate writes the
-channel store at most every second cycle. The 8 reads of a tone end 37 cycles after its start, and
+channel store at most every second cycle. The 8 reads of a tone end 33 cycles after its start, and
 because the store addresses the channel of the newest tone, the engine takes the next tone only
-after them. A tone starts at the engine's next 60-cycle boundary, or 4 cycles after it is taken if
-the engine is empty.
+after them. A tone's start is the cycle in which the first entry of row 0 enters phase lane A. It
+comes at the engine's next 60-cycle boundary, or 5 cycles after the start signal if the engine is
+empty.
 
 .. list-table::
    :header-rows: 1

@@ -78,3 +78,125 @@ That is 1.48 times the budget before any pipeline waits for a result, and it wou
 partition at about 74%. No engine of this arithmetic can factor a tone every 64 cycles within
 62%, so the third engine aims at the rate with the fewest registers and adders that keep its
 pipelines busy. Its utilization is recorded below with the decision.
+
+Design
+------
+
+The third engine (specification, section Factor engine) is a systolic array of four column units
+with six CORDIC pipelines: one givens lane for each unit, of six stages of two micro-rotations, and
+two phase lanes of four stages of three, each shared by two units on alternate cycles. A row passes
+between units as a stream of one value a cycle and is held nowhere on the way, so the working rows
+are held once: a pivot row in its givens lane and an 8-register loop, and for 7 more registers
+while its lane finishes the tone before. A unit takes a row every 15 cycles, the 15 values of a
+givens step in column 0, so a tone starts every 60 cycles.
+
+Two units can share a phase lane only if they are 31 cycles apart, one more than two periods, and
+that distance is 18 cycles plus the latencies of a phase lane and a givens lane. Their latencies
+must therefore add up to 13, which six stages of two micro-rotations in the givens lanes (7) and
+four of three in the phase lanes (6) do. The stages of three are the engine's longest paths. Of the
+six lanes' 90 slots in a period, 74 carry a value.
+
+The engine keeps the ports of the present one. The final rows of two tones overlap at the output,
+so the factor store's write side now writes each word to the oldest tone in the engine that has not
+yet received it. The engine reads each channel word once and keeps the half that the odd row
+needs. The first build read each word twice, and the partition's workload then failed (``data symbol 26 tone 26:
+20d28d1599, expected 0000000000 or a newer word``), because a pilot tone released after the
+eighth distinct read wrote its column before the second reads of rows 2 and 3.
+
+Runs
+----
+
+The unit bench (300 tones from the model, with channel reads refused for up to one cycle in a row
+and factor words for up to two, as the store does at one pipe) at commit ``f52f2be``::
+
+    FIGURE factor_start_interval 60
+    FIGURE factor_refresh_cycles 2043
+    FIGURE factor_latency_first 183
+    FIGURE factor_latency_worst 240
+    factor_engine: 300 passed, 0 failed
+
+``factor_refresh_cycles`` counts from the first of 32 back-to-back starts to the last tone's end,
+within 2,048 by 5 cycles. The same bench with one expected bit flipped (``CORRUPT=40``) fails with
+``tone case 3 word 4: got ffdff9ffbff8, expected ffdff9fdbff8``. After the merge of ``main``
+(commit ``6e023d6``) the partition sign-off bench passes 12 of 12 runs (latency 36 cycles, 15
+cycles a tone), the top's 12 of 12 (575 cycles a symbol), and ``tests/pipes/run.sh 1`` 9 of 9.
+
+Synthesis of the partition (3 threads)::
+
+    Note: [FLOW-040] 40507 cells, 5459 of them registers, area 960983.0; the clock of 6.67 ns is
+    met with 0.02 ns to spare, by an estimate of the layout
+    Note: [FLOW-046] the latest path runs from pipes[0].lane.factor/units[2].lane.micro[1]...
+
+The engine alone, synthesized with its lanes kept apart, splits into phase lanes 95,500 um2 (a
+stage of three micro-rotations takes about 10,000 um2, one of two 5,500 um2), givens lanes
+152,400 um2, working rows 52,300 um2, factor output 29,200 um2 and control with the channel reads
+29,700 um2. Of its 3,092 registers, 2,365 are in the lanes and the working rows.
+
+Placement (4 threads) and the floorplan check::
+
+    utilization 92.2% (711619 um2 of cells over 772052 um2 of rows)
+    MISS utilization 92.2% over the limit of 62%
+    worst slack max 0.39
+
+The rest of the flow was run on the same build to see whether the density holds: clock tree setup
++0.41 ns and hold +0.10 ns, global routing with 0.0% of the die above capacity (tightest gcell
+101%) and setup +0.27 ns, detailed routing with no violation and no antenna violation, and the ECO
+stage at 730,913 um2 of cells, setup +0.32 ns, hold +0.05 ns and ``check_drc: 0 violations``.
+The equivalence check of the ECO stage's netlist against the RTL passes (``equivalence
+detect_partition: PASS in 18 s``).
+
+.. list-table:: Partition, before and after (synthesis and layout at commits 543363f and 6e023d6)
+   :header-rows: 1
+
+   * - Figure
+     - One CORDIC pipeline
+     - Systolic array
+   * - Cycles between tone starts
+     - 308
+     - 60
+   * - Refresh of 32 tones at one pipe
+     - about 9,900
+     - 2,043
+   * - Cells after synthesis
+     - 25,525
+     - 40,507
+   * - Registers
+     - 3,717
+     - 5,459
+   * - Factor engine registers
+     - 1,389
+     - 3,092
+   * - Factor engine area after synthesis
+     - 145,529 um2
+     - 365,731 um2
+   * - Area with the five SRAMs
+     - 738,124 um2
+     - 960,983 um2
+   * - Cells after placement, utilization
+     - 456,147 um2, 59.1%
+     - 711,619 um2, 92.2%
+   * - Setup slack at placement
+     - +0.53 ns
+     - +0.39 ns
+   * - Cells after the ECO stage
+     - 471,993 um2
+     - 730,913 um2
+   * - Setup and hold after the ECO stage
+     - +0.43 ns, +0.08 ns
+     - +0.32 ns, +0.05 ns
+
+Decision
+--------
+
+The rate is met and the partition places with its setup met, so the systolic engine replaces the
+one-pipeline engine. Its utilization of 92.2% against the 62% target is a miss, caused by the
+adders of six CORDIC pipelines (about 250,000 um2) and the 2,365 registers of the lanes and working
+rows, most of which the budget above shows any engine of this rate to need. The partition's clock tree, routing and ECO stage passed on this build, but extraction at
+the sign-off corners, the sign-off layout checks, coverage and mutants were not run.
+
+At ``PIPES`` = 2 and 3 the partition's own workload fails (``tests/pipes/run.sh 2 3``: 3 of 18
+runs pass), where it passed with the one-pipeline engine after the factor bank reads were spaced. The
+engine's timing is fixed, so it needs every channel read granted by the cycle after its request
+and every factor word taken within its queue of three, which more engines on the channel store
+and more detect engines on the banks do not give. With one engine at 92% of the rows, a second
+pipe would not fit the partition in any case.
