@@ -24,7 +24,8 @@ module factor_output (
     // row 0 of the next tone, so each tone parity keeps its own.
     reg [23:0] held_r03;
     reg [23:0] held_r13;
-    reg [35:0] diagonal [0:1];
+    reg [35:0] diagonal_even;
+    reg [35:0] diagonal_odd;
 
     wire [1:0] push;
     wire [7:0] push_word;
@@ -77,7 +78,7 @@ module factor_output (
             assign held_field[12*half +: 12] = field;
             assign push[half] = q_word | w8 | w9 | w10 | w11;
             assign push_word[4*half +: 4] = w11 ? 4'd11 : w10 ? 4'd10 : w9 ? 4'd9 : w8 ? 4'd8 : {1'b0, row, column[1]};
-            assign push_data[48*half +: 48] = w11 ? {field, diagonal[parity[row]]}
+            assign push_data[48*half +: 48] = w11 ? {field, parity[row] ? diagonal_odd : diagonal_even}
                                             : w10 ? {pair, held_r13}
                                             : w9 ? {pair, held_r03}
                                             : {pair, low_field};
@@ -96,21 +97,34 @@ module factor_output (
         end
     endgenerate
 
+    // rows 0 and 1 from the first assembly, row 2 from the second
+    wire [2:0] diagonal_field = {hold_diagonal[1], hold_diagonal[0] & (held_row[1:0] == 2'd1),
+                                 hold_diagonal[0] & (held_row[1:0] == 2'd0)};
+    wire [1:0] diagonal_parity = {parity[2], parity[held_row[1:0]]};
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             held_r03 <= 24'd0;
             held_r13 <= 24'd0;
-            diagonal[0] <= 36'd0;
-            diagonal[1] <= 36'd0;
+            diagonal_even <= 36'd0;
+            diagonal_odd <= 36'd0;
         end else begin
             if (hold_r03[0])
                 held_r03 <= held_pair[23:0];
             if (hold_r13[0])
                 held_r13 <= held_pair[23:0];
-            for (slot = 0; slot < 2; slot = slot + 1) begin
-                if (hold_diagonal[slot])
-                    diagonal[parity[held_row[2*slot +: 2]]][12*held_row[2*slot +: 2] +: 12] <= held_field[12*slot +: 12];
-            end
+            if (diagonal_field[0] && !diagonal_parity[0])
+                diagonal_even[11:0] <= held_field[11:0];
+            if (diagonal_field[0] && diagonal_parity[0])
+                diagonal_odd[11:0] <= held_field[11:0];
+            if (diagonal_field[1] && !diagonal_parity[0])
+                diagonal_even[23:12] <= held_field[11:0];
+            if (diagonal_field[1] && diagonal_parity[0])
+                diagonal_odd[23:12] <= held_field[11:0];
+            if (diagonal_field[2] && !diagonal_parity[1])
+                diagonal_even[35:24] <= held_field[23:12];
+            if (diagonal_field[2] && diagonal_parity[1])
+                diagonal_odd[35:24] <= held_field[23:12];
         end
     end
 
