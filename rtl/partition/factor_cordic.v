@@ -1,7 +1,8 @@
 module factor_cordic #(
     parameter MICRO = 2,
     parameter STREAMS = 1,
-    parameter PHASE = 0
+    parameter PHASE = 0,
+    parameter ROTATED = 1
 ) (
     input clk,
     input rst_n,
@@ -14,7 +15,7 @@ module factor_cordic #(
     output out_stream,
     output out_vector,
     output reg [15:0] out_u,
-    output reg [15:0] out_v
+    output [15:0] out_v
 );
 
     localparam STAGES = 12 / MICRO;
@@ -80,7 +81,8 @@ module factor_cordic #(
             factor_cordic_stage #(
                 .STEP(step),
                 .MICRO(MICRO),
-                .STREAMS(STREAMS)
+                .STREAMS(STREAMS),
+                .KEEP_V((step < STAGES - 1) || ROTATED)
             ) stage (
                 .clk(clk),
                 .rst_n(rst_n),
@@ -116,14 +118,28 @@ module factor_cordic #(
     endfunction
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
+        if (!rst_n)
             out_u <= 16'd0;
-            out_v <= 16'd0;
-        end else begin
+        else
             out_u <= compensate(stage_u[16*STAGES +: 16]);
-            out_v <= compensate(stage_v[16*STAGES +: 16]);
-        end
     end
+
+    generate
+        if (ROTATED) begin : rotated
+            reg [15:0] v;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    v <= 16'd0;
+                else
+                    v <= compensate(stage_v[16*STAGES +: 16]);
+            end
+
+            assign out_v = v;
+        end else begin : unrotated
+            assign out_v = 16'd0;
+        end
+    endgenerate
 
     // only a shared lane tells its units apart at the output
     generate

@@ -1,7 +1,8 @@
 module factor_cordic_stage #(
     parameter STEP = 0,
     parameter MICRO = 2,
-    parameter STREAMS = 1
+    parameter STREAMS = 1,
+    parameter KEEP_V = 1
 ) (
     input clk,
     input rst_n,
@@ -14,7 +15,7 @@ module factor_cordic_stage #(
     output out_stream,
     output reg out_vector,
     output reg [15:0] out_u,
-    output reg [15:0] out_v
+    output [15:0] out_v
 );
 
     // directions of the last vector of each stream; the elements of a step
@@ -104,12 +105,28 @@ module factor_cordic_stage #(
         if (!rst_n) begin
             out_vector <= 1'b0;
             out_u <= 16'd0;
-            out_v <= 16'd0;
         end else begin
             out_vector <= in_vector;
             out_u <= u_chain[MICRO];
-            out_v <= v_chain[MICRO];
         end
     end
+
+    // the last stage of a lane whose rotated output nobody reads keeps no v
+    generate
+        if (KEEP_V) begin : rotated
+            reg [15:0] v;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    v <= 16'd0;
+                else
+                    v <= v_chain[MICRO];
+            end
+
+            assign out_v = v;
+        end else begin : unrotated
+            assign out_v = 16'd0;
+        end
+    endgenerate
 
 endmodule

@@ -323,10 +323,13 @@ module factor_engine (
                 .row(row)
             );
 
+            // the last unit's other output would be rows 4 to 7 after column 3, which
+            // the factors do not use
             factor_cordic #(
                 .MICRO(2),
                 .STREAMS(1),
-                .PHASE(0)
+                .PHASE(0),
+                .ROTATED(u < 3)
             ) lane (
                 .clk(clk),
                 .rst_n(rst_n),

@@ -154,8 +154,10 @@ module factor_engine_tb;
         h_rvalid <= read_pending;
         h_rdata <= memory[read_address];
 
-        // starts
+        // starts; the tone and SIGMA inputs carry junk while start is low
         start <= 1'b0;
+        start_tone <= $urandom;
+        start_sigma <= $urandom;
         if (rst_n && ready && !start && started < tones) begin
             if (wait_cycles > 0) begin
                 wait_cycles <= wait_cycles - 1;
