@@ -15,6 +15,7 @@
     "rtl/partition/result_output.v",
     "rtl/partition/tone_input.v",
     "rtl/common/clock_gate.v",
+    "rtl/common/reset_sync.v",
     "rtl/common/sram_1p_256x48.v"
   ],
   "inc": [],

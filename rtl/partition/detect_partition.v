@@ -43,16 +43,19 @@ module detect_partition #(
         .gated_clk(core_clk)
     );
 
-    // reset, once at the pin and once before the buffer tree
-    reg reset_input;
-    reg reset_tree;
-    wire reset_n = test_mode ? rst_n : reset_tree;
+    // The reset pin clears both stages at once, so that the ports are idle from the edge on which the
+    // top's reset acts. The release takes two edges, so that only these two registers see the pin and
+    // the buffer tree starts at the second.
+    wire reset_n;
 
-    // these two carry the reset itself, so they have no reset of their own
-    always @(posedge core_clk) begin
-        reset_input <= rst_n;
-        reset_tree <= reset_input;
-    end
+    reset_sync #(
+        .ASYNC_ASSERT(1)
+    ) reset_stages (
+        .clk(core_clk),
+        .reset_in_n(rst_n),
+        .test_mode(test_mode),
+        .reset_out_n(reset_n)
+    );
 
     // boundary registers
     reg tone_valid_in;

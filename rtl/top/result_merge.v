@@ -21,18 +21,19 @@ module result_merge (
   output reg  [39:0]  result_data
 );
 
-  // the core reset comes from the far corner, so it is sampled twice here and
-  // the merge's own tree starts beside it, as in a partition. These two carry
-  // the reset itself and have no reset of their own.
-  reg reset_near;
-  reg reset_local;
+  // The core reset comes from the far corner and clears this synchronizer at once, so that the result
+  // port is idle from the edge on which the reset acts. Its release is taken on the merge's own clock,
+  // so only these two registers see the long wire and the merge's tree starts beside them.
+  wire reset_n;
 
-  always @(posedge clk) begin
-    reset_near <= core_reset_n;
-    reset_local <= reset_near;
-  end
-
-  wire reset_n = test_mode ? core_reset_n : reset_local;
+  reset_sync #(
+    .ASYNC_ASSERT (1)
+  ) u_reset_sync (
+    .clk         (clk),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (reset_n)
+  );
 
   // partition words, registered at the boundary and queued
   reg [3:0]   taken;

@@ -13,7 +13,7 @@ python3 tests/unit/detect_partition/make_vectors.py "$out/vectors" "$seed"
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 \
     --top-module partition_smoke -GPIPES="$pipes" -Mdir "$out/obj" +define+FUNCTIONAL \
     tests/unit/detect_partition/partition_smoke.sv \
-    rtl/partition/*.v rtl/common/clock_gate.v rtl/common/sram_1p_256x48.v \
+    rtl/partition/*.v rtl/common/clock_gate.v rtl/common/reset_sync.v rtl/common/sram_1p_256x48.v \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
     "$kit/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
     "$kit/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
