@@ -10,7 +10,6 @@ module detect_partition_tb;
   localparam logic [7:0] ANY_EPOCH = 8'hff;
   localparam int ERROR_LIMIT = 8;
   localparam int PENDING_LIMIT = 48;
-  localparam int RESET_DELAY = 3;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_TONES = 8'h01;
@@ -240,8 +239,8 @@ module detect_partition_tb;
     if (!checks)
       return;
 
-    // reset, as registered inside the partition
-    if (reset_cycles >= RESET_DELAY) begin
+    // the reset pin clears the partition at once
+    if (!rst_n) begin
       if (result_valid)
         fail("result_valid high during reset");
       if (tone_ready)
