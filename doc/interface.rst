@@ -315,10 +315,13 @@ Resets
      - Behaviour
    * - ``rst_n`` low
      - Sampled by ``clk`` through two registers, so it takes effect on the second rising edge
-       of ``clk`` after it falls and ends on the second edge after it rises. It clears the whole
-       core domain: framing, FFT, corner turn, partitions, results and the status counters. The
-       AXI clock stops low at the end of its current high phase, so the configuration registers
-       keep their values and the AXI port accepts nothing. Minimum length: 16 cycles of ``clk``.
+       of ``clk`` after it falls. On that edge it clears the whole core domain: framing, FFT,
+       corner turn, partitions, result merge and the status counters. The core leaves reset on
+       the second edge after ``rst_n`` rises, and the partitions and the result merge, which
+       take the release through registers of their own, follow a few edges later (see below).
+       The AXI clock stops low at the end of its current high phase, so the configuration
+       registers keep their values and the AXI port accepts nothing. Minimum length: 16 cycles
+       of ``clk``.
    * - ``axi_aresetn`` low
      - Sampled by the AXI clock through two registers, so it takes effect on the second rising
        edge of ``axi_aclk`` after it falls and ends on the second edge after it rises. It
@@ -329,9 +332,32 @@ Resets
    * - Both low
      - The AXI reset takes effect once the core reset has ended and the AXI clock runs.
 
-After a core reset the result port is idle until a symbol has been received and detected, and
-the first words of every tone carry zero weights until its channel has been measured. A
-transfer may be offered on any port in the first cycle after its reset ends.
+The result port during a core reset is given below. Edges are rising edges of ``clk``,
+counted from the first at which ``rst_n`` is low (edge 1) and, for the release, from the first
+at which it is high again (release edge 1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Edges
+     - Result port
+   * - Edges 1 and 2
+     - As in operation. A word offered with ``result_ready`` high is taken on edge 1 or 2.
+   * - After edge 2, while ``rst_n`` is low
+     - ``result_valid``, ``result_last``, ``result_symbol`` and ``result_data`` are low before
+       edge 3 and stay low. No word is offered and ``result_ready`` is ignored. A word not
+       taken by edge 2, and every word still inside the block, is lost.
+   * - Release edges 1 to 4
+     - As in reset. The core leaves reset after release edge 2, the result merge after
+       release edge 4 and the partitions after release edge 5.
+   * - After release edge 4
+     - ``result_valid`` stays low until the first data symbol after framing starts has been
+       detected, which takes more than one symbol period.
+
+``result_ready`` may have any value during a core reset. After a core reset the first words
+of every tone carry zero weights until its channel has been measured. A transfer may be
+offered on any port in the first cycle after its reset ends.
 
 Partition ports
 ---------------
@@ -354,7 +380,10 @@ Partition ports
      - in
      - 1
      - west
-     - Core reset, active low, synchronous to ``clk`` (already synchronized at the top).
+     - Core reset, active low, synchronous to ``clk`` (already synchronized at the top). The
+       partition is in reset as soon as it is low, with ``tone_ready`` and ``result_valid``
+       low. It leaves reset on the second rising edge at which ``rst_n`` is high, and
+       ``tone_ready`` rises on the third.
    * - ``tone_valid``
      - in
      - 1

@@ -429,11 +429,13 @@ configuration registers on one edge, so a shadow load in the core sees either th
 reset values, never a mix. In test mode both resets bypass their synchronizers so that the
 tester controls them.
 
-The synchronized core reset is registered again at each partition's boundary and inside the
-partition before its buffer tree, and twice beside the result merge before the merge's own
-tree, because the merge sits at the far edge of the die from the reset synchronizer. The core reset needs at least 16 cycles of ``clk``: two for
-its synchronizer, two for the partition's registers, and the rest for the handshakes to
-settle. The AXI reset needs at least 4 cycles of the AXI clock with the core out of reset.
+The synchronized core reset is registered again at each partition's boundary. Each partition
+and the result merge then take it through a two-register synchronizer of their own, which the
+reset clears at once and which releases two edges after it. They are therefore cleared on the
+same edge as the rest of the core, and only the synchronizer's two registers see the long wire,
+which runs 2.4 mm from the southwest corner to the merge. The core reset needs at least 16
+cycles of ``clk``: two for its synchronizer, and the rest for the handshakes to settle. The AXI
+reset needs at least 4 cycles of the AXI clock with the core out of reset.
 
 Every register is a scan register. There are 20 chains, four in the top's own logic and four
 in each partition. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with
