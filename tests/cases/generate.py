@@ -726,6 +726,8 @@ def case_resets(pool, blocks):
     case.configure(CONFIG)
     case.wait_axi()
     case.sequence(stream("a", 10))
+    # the reset comes while result words wait for result_ready
+    case.ready(READY_LOW, 400)
     case.send("a_data2", count=100)
     case.core_reset(16, junk=True)
     case.read("SYMBOL_COUNT")
@@ -1124,6 +1126,12 @@ def partition_reset(pool, blocks):
     case.reset(14)
     case.pace(0)
     case.stream("a", 18, data_offset=2)
+    # a reset while a result word waits for result_ready and the tone queue has room
+    case.ready(READY_LOW, 300)
+    case.symbol("a_data3", count=2)
+    case.idle(100)
+    case.reset(14)
+    case.stream("a", 6)
     case.drain()
     return case
 
