@@ -383,7 +383,8 @@ Partition ports
      - Core reset, active low, synchronous to ``clk`` (already synchronized at the top). The
        partition is in reset as soon as it is low, with ``tone_ready`` and ``result_valid``
        low. It leaves reset on the second rising edge at which ``rst_n`` is high, and
-       ``tone_ready`` rises on the third.
+       ``tone_ready`` is first high after the third, so the first beat can be taken on the
+       fourth.
    * - ``tone_valid``
      - in
      - 1
