@@ -43,3 +43,87 @@ is then 3,240 um wide, 7.0 mm2, the specification's ceiling. At 62% a partition 
 734,270 um2 of rows, 37,800 um2 less than it has, which is 74 um of its width. That width goes to
 the top's logic region, which holds its cells at 70.5% rather than the plan's 62%, so the outline
 stays at 3,240 x 2,160 um with partitions of 2,340 x 507.5 um.
+
+Changes after the freeze
+------------------------
+
+Reset at the result port (commit 96aaa5b)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Gate-level simulation of the top failed every run from all-ones and random start states, in the
+whole sign-off run at commit 7af6490 and again on a synthesized netlist of the RTL at commit
+543363f, run with the current benches:
+
+.. code-block:: text
+
+   synth/test=workload fail fails from ones: BENCH FAIL: 1 errors, after: ERROR cycle 3 test
+   workload: result_valid high during core reset
+   synth/test=resets fail fails from seed1, seed2, seed3, ones: BENCH FAIL: 2 errors, after:
+   ERROR cycle 6459 test resets: result_valid high during core reset
+
+The result merge sampled the synchronized core reset through two registers of its own, so its
+reset acted on the fourth edge after ``rst_n`` fell, two edges after the rest of the core, and
+``result_valid`` stayed high into the third cycle of the reset. No port may offer or accept a
+transfer while the logic behind it is in reset. The partitions did the same behind their own
+``rst_n``, where ``tone_ready`` and ``result_valid`` stayed high for two edges after the pin
+fell. The RTL benches did not see either, because they start from cleared registers and none of
+their resets came while a port offered a transfer.
+
+The merge and each partition now take the reset through ``reset_sync`` with asynchronous
+assertion. The reset clears the synchronizer's two registers at once, and the merge's or
+partition's registers with them, and the release takes two edges of the local clock. The
+release edges are unchanged (merge after the fourth edge after ``rst_n`` rises, partitions
+after the fifth). In test mode both still take the reset pin's level, so the scan shift is as
+before. The top's resets case now holds ``result_ready`` low across a core reset, and the
+partition's reset case adds a reset while a word waits and ``tone_ready`` is high. With the
+earlier RTL those two runs fail on the RTL (``result_valid high during core reset`` in cycles 3
+and 4, and ``result_valid high during reset`` with ``tone_ready high during reset``), and the
+partition bench now checks its ports in every cycle in which ``rst_n`` is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - RTL of 543363f
+     - RTL of 96aaa5b
+   * - Top gate-level simulation, synthesized netlist, from seeds 1 to 3 and all ones
+     - 0 of 9 runs pass
+     - 9 of 9
+   * - Partition gate-level simulation, synthesized netlist, from seeds 1 to 3 and all ones
+     - not run
+     - 9 of 9
+   * - Top bench on the RTL
+     - 8 of 9 (resets fails)
+     - 9 of 9, 575 cycles a symbol
+   * - Partition bench on the RTL
+     - 8 of 9 (reset fails)
+     - 9 of 9, latency 36 cycles, 14 cycles a tone
+   * - Partition bench at ``PIPES = 1``, own workload
+     - not run
+     - 7 of 7
+   * - Four-state reset simulation of the top
+     - not run
+     - pass
+   * - Cells after synthesis, top and partition
+     - 30,483 and 25,525
+     - 30,618 and 25,557
+
+The benches of both columns are those of commit b7fb3cf. The top's unit smoke bench fails its
+normal, stall and gaps runs alike on both RTL versions (zero words from symbol 17, tone 37 on).
+
+The other ports were checked for the same fault. The sample port's pin registers are cleared
+with the rest of the core on the second edge. The AXI port is cleared on the second edge of
+``axi_aclk`` after ``axi_aresetn`` falls, as the interface specification states, and its clock
+is stopped during a core reset, so it takes no transfer then. The corner turn's ``tone_valid``
+is cleared on the second edge of a core reset with the rest of the core.
+
+The core reset wire to the merge now ends at the two synchronizer registers' reset pins
+instead of a data pin, and is timed as a recovery and removal check within ``clk`` by the
+existing constraints, with no exception. On the routed top at commit 543363f (slow corner,
+extracted parasitics) the same wire took 3.99 ns from the core synchronizer's output to the old
+data pin, with 1.69 ns of setup slack and 3.69 ns of hold slack. At the partition the recovery check from ``rst_n`` on the
+synthesized netlist has 2.88 ns of slack and removal 0.16 ns, against the boundary budget.
+
+Not checked yet: gate-level simulation of the routed netlists (no layout of this RTL has been
+built), the scan shift simulation and the equivalence check, whose scripts take the routed
+netlists with their stitched chains, and the mutants and coverage of both levels.
