@@ -154,6 +154,7 @@ module detect_partition_tb;
   bit measuring;
   bit checks;
   int reset_cycles;
+  int release_edges;
   int tone_epoch [0:31];
   bit held_valid;
   logic [39:0] held_data;
@@ -249,6 +250,11 @@ module detect_partition_tb;
       pending.delete();
       return;
     end
+
+    // the partition leaves reset on the second edge with rst_n high and raises tone_ready on the third
+    if (release_edges < 3 && tone_ready)
+      fail("tone_ready high before the third edge after reset");
+
     if (reset_cycles > 0) begin
       held_valid = 1'b0;
       return;
@@ -284,6 +290,10 @@ module detect_partition_tb;
       reset_cycles <= reset_cycles + 1;
     else
       reset_cycles <= 0;
+    if (!rst_n)
+      release_edges <= 0;
+    else if (release_edges < 3)
+      release_edges <= release_edges + 1;
   end
 
   // tones
@@ -536,6 +546,7 @@ module detect_partition_tb;
     measuring = 1'b0;
     checks = 1'b0;
     reset_cycles = 0;
+    release_edges = 0;
     held_valid = 1'b0;
     first_seen = 1'b0;
     last_word_cycle = 0;
