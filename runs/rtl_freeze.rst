@@ -108,8 +108,17 @@ partition bench now checks its ports in every cycle in which ``rst_n`` is low.
      - 30,483 and 25,525
      - 30,618 and 25,557
 
-The benches of both columns are those of commit b7fb3cf. The top's unit smoke bench fails its
-normal, stall and gaps runs alike on both RTL versions (zero words from symbol 17, tone 37 on).
+The benches of both columns are those of commit b7fb3cf, and the partition's bench and
+gate-level runs gave the same figures again with the bench of commit ee75725. The top's unit
+smoke bench fails its normal, stall and gaps runs alike on both RTL versions (zero words from
+symbol 17, tone 37 on).
+
+A first draw of the partition's mutants on this RTL left one new survivor, the partition's first
+synchronizer stage without its reset, which releases the partition one edge early. The bench
+now also fails when ``tone_ready`` is high before the third edge with ``rst_n`` high, and with
+that mutant written into the RTL every partition run fails at its first reset. The next draw
+(``signoff run --only bench,mutants`` at commit ee75725) caught 24 of 30, and 16 of 20 in
+control logic, with the same survivors as the open item of the partition's mutants.
 
 The other ports were checked for the same fault. The sample port's pin registers are cleared
 with the rest of the core on the second edge. The AXI port is cleared on the second edge of
