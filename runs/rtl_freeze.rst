@@ -118,7 +118,9 @@ synchronizer stage without its reset, which releases the partition one edge earl
 now also fails when ``tone_ready`` is high before the third edge with ``rst_n`` high, and with
 that mutant written into the RTL every partition run fails at its first reset. The next draw
 (``signoff run --only bench,mutants`` at commit ee75725) caught 24 of 30, and 16 of 20 in
-control logic, with the same survivors as the open item of the partition's mutants.
+control logic, with the same survivors as the open item of the partition's mutants. The top's
+draw at the same commit caught 23 of 30, and 16 of 20 in control logic, also with the survivors
+of its open item.
 
 The other ports were checked for the same fault. The sample port's pin registers are cleared
 with the rest of the core on the second edge. The AXI port is cleared on the second edge of
