@@ -10,7 +10,6 @@ module detect_partition_tb;
   localparam logic [7:0] ANY_EPOCH = 8'hff;
   localparam int ERROR_LIMIT = 8;
   localparam int PENDING_LIMIT = 48;
-  localparam int RESET_DELAY = 3;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_TONES = 8'h01;
@@ -155,6 +154,7 @@ module detect_partition_tb;
   bit measuring;
   bit checks;
   int reset_cycles;
+  int release_edges;
   int tone_epoch [0:31];
   bit held_valid;
   logic [39:0] held_data;
@@ -240,8 +240,8 @@ module detect_partition_tb;
     if (!checks)
       return;
 
-    // reset, as registered inside the partition
-    if (reset_cycles >= RESET_DELAY) begin
+    // the reset pin clears the partition at once
+    if (!rst_n) begin
       if (result_valid)
         fail("result_valid high during reset");
       if (tone_ready)
@@ -250,6 +250,11 @@ module detect_partition_tb;
       pending.delete();
       return;
     end
+
+    // the partition leaves reset on the second edge with rst_n high and raises tone_ready on the third
+    if (release_edges < 3 && tone_ready)
+      fail("tone_ready high before the third edge after reset");
+
     if (reset_cycles > 0) begin
       held_valid = 1'b0;
       return;
@@ -285,6 +290,10 @@ module detect_partition_tb;
       reset_cycles <= reset_cycles + 1;
     else
       reset_cycles <= 0;
+    if (!rst_n)
+      release_edges <= 0;
+    else if (release_edges < 3)
+      release_edges <= release_edges + 1;
   end
 
   // tones
@@ -537,6 +546,7 @@ module detect_partition_tb;
     measuring = 1'b0;
     checks = 1'b0;
     reset_cycles = 0;
+    release_edges = 0;
     held_valid = 1'b0;
     first_seen = 1'b0;
     last_word_cycle = 0;
