@@ -117,15 +117,22 @@ and factor words for up to two, as the store does at one pipe) at commit ``f52f2
 
 ``factor_refresh_cycles`` counts from the first of 32 back-to-back starts to the last tone's end,
 within 2,048 by 5 cycles. The same bench with one expected bit flipped (``CORRUPT=40``) fails with
-``tone case 3 word 4: got ffdff9ffbff8, expected ffdff9fdbff8``. After the merge of ``main``
-(commit ``6e023d6``) the partition sign-off bench passes 12 of 12 runs (latency 36 cycles, 15
+``tone case 3 word 4: got ffdff9ffbff8, expected ffdff9fdbff8``. At ``e8b0807`` the unit bench
+gives the same figures, the partition sign-off bench passes 12 of 12 runs (latency 36 cycles, 15
 cycles a tone), the top's 12 of 12 (575 cycles a symbol), and ``tests/pipes/run.sh 1`` 9 of 9.
 
-Synthesis of the partition (3 threads)::
+The first mutation run stopped with no mutant on: every run of the partition bench failed on the
+RTL as the mutation flow's front end reads it. The same front end's netlist in the unit bench gave
+``tone case 1 word 11: got 7ff0000007ff, expected 7ff7ff7ff7ff``, since it took the writes of
+R(1,1) and R(2,2) into their fields of an array word of the diagonal as lost. Commit ``e82af6f``
+keeps the two diagonal words in plain registers with an enable for each field, and both readings
+then pass.
 
-    Note: [FLOW-040] 40507 cells, 5459 of them registers, area 960983.0; the clock of 6.67 ns is
-    met with 0.02 ns to spare, by an estimate of the layout
-    Note: [FLOW-046] the latest path runs from pipes[0].lane.factor/units[2].lane.micro[1]...
+Synthesis of the partition at the last commit, ``e8b0807`` (3 threads)::
+
+    Note: [FLOW-040] 41047 cells, 5459 of them registers, area 966147.5; the clock of 6.67 ns is
+    met with 0.11 ns to spare, by an estimate of the layout
+    Note: [FLOW-046] the latest path runs from pipes[0].lane.factor/phase_lanes[1].lane.micro[1]...
 
 The engine alone, synthesized with its lanes kept apart, splits into phase lanes 95,500 um2 (a
 stage of three micro-rotations takes about 10,000 um2, one of two 5,500 um2), givens lanes
@@ -134,69 +141,120 @@ stage of three micro-rotations takes about 10,000 um2, one of two 5,500 um2), gi
 
 Placement (4 threads) and the floorplan check::
 
-    utilization 92.2% (711619 um2 of cells over 772052 um2 of rows)
-    MISS utilization 92.2% over the limit of 62%
-    worst slack max 0.39
+    utilization 91.8% (708683 um2 of cells over 772052 um2 of rows)
+    MISS utilization 91.8% over the limit of 62%
+    worst slack max 0.35
 
-The rest of the flow was run on the same build to see whether the density holds: clock tree setup
-+0.41 ns and hold +0.10 ns, global routing with 0.0% of the die above capacity (tightest gcell
-101%) and setup +0.27 ns, detailed routing with no violation and no antenna violation, and the ECO
-stage at 730,913 um2 of cells, setup +0.32 ns, hold +0.05 ns and ``check_drc: 0 violations``.
-The equivalence check of the ECO stage's netlist against the RTL passes (``equivalence
-detect_partition: PASS in 18 s``).
+Each trial was synthesized and placed from a clean stage. The first row is the one-pipeline
+engine at ``d91b393``, the commit of ``main`` that the last trial merged, built the same way.
 
-.. list-table:: Partition, before and after (synthesis and layout at commits 543363f and 6e023d6)
+.. list-table:: Trials (synthesis at the slow corner, placement with 4 threads)
    :header-rows: 1
 
-   * - Figure
-     - One CORDIC pipeline
-     - Systolic array
-   * - Cycles between tone starts
-     - 308
-     - 60
-   * - Refresh of 32 tones at one pipe
-     - about 9,900
-     - 2,043
-   * - Cells after synthesis
-     - 25,525
-     - 40,507
-   * - Registers
+   * - Commit
+     - Cells
+     - Registers
+     - Engine area (um2)
+     - Area with SRAMs (um2)
+     - Cells placed (um2)
+     - Utilization
+     - Setup slack at placement
+     - Cycles a tone
+   * - ``d91b393``, one pipeline
+     - 25,557
      - 3,717
+     - 144,813
+     - 737,973
+     - 456,166
+     - 59.1%
+     - +0.57 ns
+     - 308
+   * - ``f52f2be``, systolic array
+     - 40,507
      - 5,459
-   * - Factor engine registers
-     - 1,389
-     - 3,092
-   * - Factor engine area after synthesis
-     - 145,529 um2
-     - 365,731 um2
-   * - Area with the five SRAMs
-     - 738,124 um2
-     - 960,983 um2
-   * - Cells after placement, utilization
-     - 456,147 um2, 59.1%
-     - 711,619 um2, 92.2%
-   * - Setup slack at placement
-     - +0.53 ns
+     - 365,731
+     - 960,983
+     - 710,679
+     - 92.1%
+     - +0.40 ns
+     - 60
+   * - ``6e023d6``, the same after a merge of ``main``
+     - 40,507
+     - 5,459
+     - 365,731
+     - 960,983
+     - 711,619
+     - 92.2%
      - +0.39 ns
-   * - Cells after the ECO stage
-     - 471,993 um2
-     - 730,913 um2
-   * - Setup and hold after the ECO stage
-     - +0.43 ns, +0.08 ns
-     - +0.32 ns, +0.05 ns
+     - 60
+   * - ``e56d86d``, diagonal words in plain registers, no rotated output in unit 3
+     - 40,414
+     - 5,459
+     - 365,580
+     - 960,408
+     - 708,721
+     - 91.8%
+     - +0.35 ns
+     - 60
+   * - ``e8b0807``, after a merge of ``main`` at ``d91b393``
+     - 41,047
+     - 5,459
+     - 369,670
+     - 966,148
+     - 708,683
+     - 91.8%
+     - +0.35 ns
+     - 60
+
+The rest of the flow was run on each build to see whether the density holds, and both levels'
+figures are from the same build of each commit:
+
+.. list-table:: Later stages of the partition at d91b393 and e8b0807
+   :header-rows: 1
+
+   * - Stage
+     - One pipeline
+     - Systolic array
+   * - Clock tree: setup, hold
+     - +0.46 ns, +0.10 ns
+     - +0.06 ns, +0.10 ns
+   * - Global routing: setup, share of the die over capacity
+     - +0.24 ns, 0.0%
+     - -0.06 ns (TNS -0.12 ns), 0.0% (tightest gcell 100%)
+   * - Detailed routing: cells, violations, setup, hold
+     - 472,287 um2, 0, +0.37 ns, +0.16 ns
+     - 731,112 um2, 0, +0.11 ns, +0.19 ns
+   * - ECO stage: setup, hold, DRC, antennas
+     - +0.27 ns, +0.05 ns
+     - +0.07 ns, +0.07 ns, ``check_drc: 0 violations``, none
+
+The global-route miss is three endpoints of the channel estimate's scaling product
+(``estimate.real_high[0]`` to ``estimate.real_scaled[17]``, -0.06 ns), which the denser
+placement spreads further. The earlier trials met it (+0.23 and +0.27 ns at ``f52f2be`` and
+``6e023d6``), and detailed routing meets it on every trial. The equivalence check of the ECO
+stage's netlist against the RTL passes at ``e8b0807`` (``equivalence detect_partition: PASS in
+16 s``). Coverage passes, and mutants reach 24 of 30 (the partition's open figure before this
+change) and 14 of 20 in control logic (16 before). The new survivors in the engine are a lost
+reset on a givens lane's first vector flag and on phase lane B's entry valid, both cleared again
+by the first vector or entry after a reset before any result depends on them, and the tone start
+with its frame SIGMA loaded in every cycle but the start, which reads the same value because the
+store changes SIGMA only with a start. The unit bench now drives junk on the tone and SIGMA inputs
+while start is low, and the partition bench cannot, since the store drives them.
 
 Decision
 --------
 
 The rate is met and the partition places with its setup met, so the systolic engine replaces the
-one-pipeline engine. Its utilization of 92.2% against the 62% target is a miss, caused by the
-adders of six CORDIC pipelines (about 250,000 um2) and the 2,365 registers of the lanes and working
-rows, most of which the budget above shows any engine of this rate to need. The partition's clock tree, routing and ECO stage passed on this build, but extraction at
-the sign-off corners, the sign-off layout checks, coverage and mutants were not run.
+one-pipeline engine. Its utilization of 91.8% against the 62% target is a miss, caused by the
+adders of six CORDIC pipelines (about 250,000 um2) and the 2,365 registers of its lanes and working
+rows, most of which the budget above shows any engine of this rate to need. The partition went
+on through its clock tree, both routings and the ECO stage on the same build, with the
+global-route slack of the channel estimate as the one new miss. Extraction at the sign-off
+corners, the sign-off layout checks and the top on the new partition's views were not run.
 
 At ``PIPES`` = 2 and 3 the partition's own workload fails (``tests/pipes/run.sh 2 3``: 3 of 18
-runs pass), where it passed with the one-pipeline engine after the factor bank reads were spaced. The
-engine's timing is fixed, so it needs every channel read granted by the cycle after its request
-and every factor word taken within its queue of three, which more engines on the channel store
-and more detect engines on the banks do not give. With one engine at 92% of the rows, a second
-pipe would not fit the partition in any case.
+runs pass), where it passed with the one-pipeline engine after the factor bank reads were spaced.
+The engine's timing is fixed, so it needs every channel read granted by the cycle after its request
+and every factor word taken within its queue of three, which more engines on the channel store and
+more detect engines on the banks do not give. With one engine at 92% of the rows, a second pipe
+would not fit the partition in any case.
