@@ -34,17 +34,16 @@ module factor_engine (
     reg [11:0] frame_sigma;
     reg frame_parity;
 
-    wire [3:0] row_active;
-    wire [3:0] step_active;
-    wire [3:0] final_active;
+    reg [3:0] row_on;
+    reg [3:0] step_on;
+    reg [3:0] final_on;
     wire output_busy;
-    wire engaged = reading | (|row_active) | (|step_active) | (|final_active) | output_busy;
+    wire engaged = reading | (|row_on) | (|step_on) | (|final_on) | output_busy;
     wire launch = (start | pending) & (~engaged | frame_end);
 
     // the store reads the channel of the newest tone, so the next tone is taken only
-    // after this tone's last read, at cycle 36 of its frame
-    wire reads_over = (frame_period == 2'd2) & (frame_cycle >= 4'd8) | (frame_period == 2'd3);
-    assign ready = ~pending & (~reading | reads_over);
+    // after this tone's last read, asked at cycle 36 of its frame and granted by 37
+    assign ready = ~pending & ~reading;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -76,7 +75,7 @@ module factor_engine (
                 frame_tone <= pending ? pending_tone : start_tone;
                 frame_sigma <= pending ? pending_sigma : start_sigma;
                 frame_parity <= ~frame_parity;
-            end else if (frame_period == 2'd2 && frame_cycle == 4'd8) begin
+            end else if (frame_period == 2'd2 && frame_cycle == 4'd7) begin
                 reading <= 1'b0;
             end
         end
@@ -123,13 +122,10 @@ module factor_engine (
     // unit timing: unit j takes row s, entry k into the phase lane at 31j + 15s + 2k,
     // runs its givens step with row s at 31j + 15s + 7 and sends its final row at
     // 31j + 74, all counted from the tone's start
-    reg [3:0] row_on;
     reg [1:0] row_period [0:3];
     reg [3:0] row_cycle [0:3];
-    reg [3:0] step_on;
     reg [1:0] step_period [0:3];
     reg [3:0] step_cycle [0:3];
-    reg [3:0] final_on;
     reg [3:0] final_cycle [0:3];
     reg [11:0] step_sigma [0:3];
     reg [3:0] step_parity;
@@ -153,10 +149,6 @@ module factor_engine (
             assign final_start[u] = step_on[u] & (step_period[u] == 2'd3) & (step_cycle[u] == 4'd6);
         end
     endgenerate
-
-    assign row_active = row_on;
-    assign step_active = step_on;
-    assign final_active = final_on;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
