@@ -117,7 +117,7 @@ and factor words for up to two, as the store does at one pipe) at commit ``f52f2
 
 ``factor_refresh_cycles`` counts from the first of 32 back-to-back starts to the last tone's end,
 within 2,048 by 5 cycles. The same bench with one expected bit flipped (``CORRUPT=40``) fails with
-``tone case 3 word 4: got ffdff9ffbff8, expected ffdff9fdbff8``. At ``e8b0807`` the unit bench
+``tone case 3 word 4: got ffdff9ffbff8, expected ffdff9fdbff8``. At ``960b1f2`` the unit bench
 gives the same figures, the partition sign-off bench passes 12 of 12 runs (latency 36 cycles, 15
 cycles a tone), the top's 12 of 12 (575 cycles a symbol), and ``tests/pipes/run.sh 1`` 9 of 9.
 
@@ -128,11 +128,11 @@ R(1,1) and R(2,2) into their fields of an array word of the diagonal as lost. Co
 keeps the two diagonal words in plain registers with an enable for each field, and both readings
 then pass.
 
-Synthesis of the partition at the last commit, ``e8b0807`` (3 threads)::
+Synthesis of the partition at the last commit, ``960b1f2`` (3 threads)::
 
-    Note: [FLOW-040] 41047 cells, 5459 of them registers, area 966147.5; the clock of 6.67 ns is
-    met with 0.11 ns to spare, by an estimate of the layout
-    Note: [FLOW-046] the latest path runs from pipes[0].lane.factor/phase_lanes[1].lane.micro[1]...
+    Note: [FLOW-040] 40670 cells, 5459 of them registers, area 961476.1; the clock of 6.67 ns is
+    met with 0.03 ns to spare, by an estimate of the layout
+    Note: [FLOW-046] the latest path runs from pipes[0].lane.factor/... (a stage of three)
 
 The engine alone, synthesized with its lanes kept apart, splits into phase lanes 95,500 um2 (a
 stage of three micro-rotations takes about 10,000 um2, one of two 5,500 um2), givens lanes
@@ -141,9 +141,9 @@ stage of three micro-rotations takes about 10,000 um2, one of two 5,500 um2), gi
 
 Placement (4 threads) and the floorplan check::
 
-    utilization 91.8% (708683 um2 of cells over 772052 um2 of rows)
-    MISS utilization 91.8% over the limit of 62%
-    worst slack max 0.35
+    utilization 92.1% (710876 um2 of cells over 772052 um2 of rows)
+    MISS utilization 92.1% over the limit of 62%
+    worst slack max 0.40
 
 Each trial was synthesized and placed from a clean stage. The first row is the one-pipeline
 engine at ``d91b393``, the commit of ``main`` that the last trial merged, built the same way.
@@ -205,11 +205,19 @@ engine at ``d91b393``, the commit of ``main`` that the last trial merged, built 
      - 91.8%
      - +0.35 ns
      - 60
+   * - ``960b1f2``, the same timing with a simpler ready
+     - 40,670
+     - 5,459
+     - 365,115
+     - 961,476
+     - 710,876
+     - 92.1%
+     - +0.40 ns
+     - 60
 
-The rest of the flow was run on each build to see whether the density holds, and both levels'
-figures are from the same build of each commit:
+The rest of the flow was run on each build to see whether the density holds:
 
-.. list-table:: Later stages of the partition at d91b393 and e8b0807
+.. list-table:: Later stages of the partition at d91b393 and 960b1f2
    :header-rows: 1
 
    * - Stage
@@ -217,23 +225,23 @@ figures are from the same build of each commit:
      - Systolic array
    * - Clock tree: setup, hold
      - +0.46 ns, +0.10 ns
-     - +0.06 ns, +0.10 ns
+     - +0.13 ns, +0.10 ns
    * - Global routing: setup, share of the die over capacity
      - +0.24 ns, 0.0%
-     - -0.06 ns (TNS -0.12 ns), 0.0% (tightest gcell 100%)
+     - +0.06 ns, 0.0% (tightest gcell 97%)
    * - Detailed routing: cells, violations, setup, hold
      - 472,287 um2, 0, +0.37 ns, +0.16 ns
-     - 731,112 um2, 0, +0.11 ns, +0.19 ns
+     - 726,892 um2, 0, +0.19 ns, +0.20 ns
    * - ECO stage: setup, hold, DRC, antennas
      - +0.27 ns, +0.05 ns
-     - +0.07 ns, +0.07 ns, ``check_drc: 0 violations``, none
+     - +0.05 ns, +0.03 ns, ``check_drc: 0 violations``, none
 
-The global-route miss is three endpoints of the channel estimate's scaling product
-(``estimate.real_high[0]`` to ``estimate.real_scaled[17]``, -0.06 ns), which the denser
-placement spreads further. The earlier trials met it (+0.23 and +0.27 ns at ``f52f2be`` and
-``6e023d6``), and detailed routing meets it on every trial. The equivalence check of the ECO
-stage's netlist against the RTL passes at ``e8b0807`` (``equivalence detect_partition: PASS in
-16 s``). Coverage passes, and mutants reach 24 of 30 (the partition's open figure before this
+At this density the slack after the clock tree moves by up to 0.35 ns from one trial to the
+next. At ``e8b0807`` global routing missed by 0.06 ns (TNS -0.12 ns) on three endpoints of the
+channel estimate's scaling product (``estimate.real_high[0]`` to ``estimate.real_scaled[17]``),
+which the denser placement spreads, and detailed routing met it again. The equivalence check of
+the ECO stage's netlist against the RTL passes at ``960b1f2`` (``equivalence detect_partition:
+PASS in 15 s``), and so does the scan shift of its four chains of 1,364 and 1,365 registers. Coverage passes, and mutants reach 24 of 30 (the partition's open figure before this
 change) and 14 of 20 in control logic (16 before). The new survivors in the engine are a lost
 reset on a givens lane's first vector flag and on phase lane B's entry valid, both cleared again
 by the first vector or entry after a reset before any result depends on them, and the tone start
@@ -245,12 +253,13 @@ Decision
 --------
 
 The rate is met and the partition places with its setup met, so the systolic engine replaces the
-one-pipeline engine. Its utilization of 91.8% against the 62% target is a miss, caused by the
+one-pipeline engine. Its utilization of 92.1% against the 62% target is a miss, caused by the
 adders of six CORDIC pipelines (about 250,000 um2) and the 2,365 registers of its lanes and working
 rows, most of which the budget above shows any engine of this rate to need. The partition went
-on through its clock tree, both routings and the ECO stage on the same build, with the
-global-route slack of the channel estimate as the one new miss. Extraction at the sign-off
-corners, the sign-off layout checks and the top on the new partition's views were not run.
+on through its clock tree, both routings and the ECO stage on the same build with setup and hold
+met, but with less than 0.15 ns of setup slack after the clock tree, where it had 0.46 ns.
+Extraction at the sign-off corners, the sign-off layout checks and the top on the new partition's
+views were not run.
 
 At ``PIPES`` = 2 and 3 the partition's own workload fails (``tests/pipes/run.sh 2 3``: 3 of 18
 runs pass), where it passed with the one-pipeline engine after the factor bank reads were spaced.

@@ -72,7 +72,7 @@ reason given.
    * - f52f2be
      - The factor engine is a systolic array of four column units and six CORDIC pipelines that
        starts a tone every 60 cycles, and the factor store writes each factor word to the oldest
-       tone in the engine that lacks it. The partition takes 92.2% of its rows after placement.
+       tone in the engine that lacks it. The partition takes 92% of its rows after placement.
      - A pipe factored a tone in 308 cycles where the statement of work (Function) asks for 64, so
        a refresh took about 9,900 cycles and detection used factors up to six pilot symbols old
        (run records Factor engine, Partition area and Factor engine rate).
