@@ -69,7 +69,7 @@ reason given.
      - Gate-level simulation from all-ones and random starts failed: ``result_valid`` was high
        into the third cycle of a core reset, and no port may offer or accept a transfer while the
        logic behind it is in reset.
-   * - f52f2be
+   * - f52f2be, with e82af6f, e56d86d and 960b1f2
      - The factor engine is a systolic array of four column units and six CORDIC pipelines that
        starts a tone every 60 cycles, and the factor store writes each factor word to the oldest
        tone in the engine that lacks it. The partition takes 92% of its rows after placement.
