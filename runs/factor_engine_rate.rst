@@ -241,13 +241,14 @@ next. At ``e8b0807`` global routing missed by 0.06 ns (TNS -0.12 ns) on three en
 channel estimate's scaling product (``estimate.real_high[0]`` to ``estimate.real_scaled[17]``),
 which the denser placement spreads, and detailed routing met it again. The equivalence check of
 the ECO stage's netlist against the RTL passes at ``960b1f2`` (``equivalence detect_partition:
-PASS in 15 s``), and so does the scan shift of its four chains of 1,364 and 1,365 registers. Coverage passes, and mutants reach 24 of 30 (the partition's open figure before this
-change) and 14 of 20 in control logic (16 before). The new survivors in the engine are a lost
-reset on a givens lane's first vector flag and on phase lane B's entry valid, both cleared again
-by the first vector or entry after a reset before any result depends on them, and the tone start
-with its frame SIGMA loaded in every cycle but the start, which reads the same value because the
-store changes SIGMA only with a start. The unit bench now drives junk on the tone and SIGMA inputs
-while start is low, and the partition bench cannot, since the store drives them.
+PASS in 15 s``), and so does the scan shift of its four chains of 1,364 and 1,365 registers.
+
+Coverage passes, and mutants reach 24 of 30 (the partition's open figure before this change) and
+15 of 20 in control logic (16 before). The new survivors in the engine are a lost reset on a
+givens lane's first vector flag and on phase lane B's entry valid, both cleared again by the first
+vector or entry after a reset before any result depends on them. The sign-off command's gate-level
+simulation passes 18 of 18 runs on the synthesized and the routed netlist from random and all-ones
+starts, and its equivalence check 6 of 6 items.
 
 Decision
 --------
