@@ -107,6 +107,14 @@ module detect_partition_tb;
   bit finished;
   // detection latency of the specification, first beat in to result out
   localparam int LATENCY_LIMIT = 40;
+  // result timing of the interface with result_ready high: a word leaves 25 cycles after
+  // its tone's fourth beat, at least 17 after the word before, and at most 36 after the
+  // first beat when the beats are at most two cycles apart
+  localparam int FOURTH_BEAT_CYCLES = 25;
+  localparam int WORD_SPACING = 17;
+  localparam int FIRST_BEAT_LIMIT = 36;
+  localparam int CLOSE_BEAT_GAP = 2;
+  localparam int READY_CLEARANCE = 64;
   int worst_latency;
   int latency_count;
   longint first_tone_cycle;
@@ -145,6 +153,9 @@ module detect_partition_tb;
     logic [15:0] outcome;
     logic [4:0] index;
     logic [31:0] accepted;
+    logic [31:0] fourth;
+    logic [31:0] earlier;
+    logic close_beats;
     logic measured;
   } pending_t;
 
@@ -163,6 +174,24 @@ module detect_partition_tb;
   longint last_word_cycle;
   int segment_base;
   int segment_count;
+  longint ready_low_cycle;
+  longint previous_word_cycle;
+  longint previous_first_cycle;
+  bit word_since_reset;
+  bit tone_since_reset;
+
+  task automatic check_timing(input pending_t expected);
+    longint due;
+    due = longint'(expected.fourth) + FOURTH_BEAT_CYCLES;
+    if (word_since_reset && previous_word_cycle + WORD_SPACING > due)
+      due = previous_word_cycle + WORD_SPACING;
+    if (cycle != due)
+      fail($sformatf("tone %0d left in cycle %0d, due in %0d (fourth beat %0d)",
+                     expected.index, cycle, due, expected.fourth));
+    if (expected.close_beats && cycle - longint'(expected.accepted) > FIRST_BEAT_LIMIT)
+      fail($sformatf("tone %0d left %0d cycles after its first beat", expected.index,
+                     int'(cycle - longint'(expected.accepted))));
+  endtask
 
   task automatic take_word();
     pending_t expected;
@@ -214,6 +243,10 @@ module detect_partition_tb;
     end else begin
       tone_epoch[expected.index] = chosen_epoch;
     end
+    if (!first_seen && ready_low_cycle + READY_CLEARANCE < longint'(expected.earlier))
+      check_timing(expected);
+    previous_word_cycle = cycle;
+    word_since_reset = 1'b1;
     if (expected.measured && !first_seen) begin
       latency_count = latency_count + 1;
       if (int'(cycle - longint'(expected.accepted)) > worst_latency)
@@ -237,6 +270,8 @@ module detect_partition_tb;
       ready_low_left = ready_low_left - 1;
     end
     result_ready = ready_next;
+    if (!ready_next)
+      ready_low_cycle = cycle;
     if (!checks)
       return;
 
@@ -394,6 +429,8 @@ module detect_partition_tb;
         send_beat(beats[(symbol * 128 + 4 * i + partition) * 4 + b], b == 0, pilot,
                   restart && i == ((skip && first == 0) ? 1 : first), 2'((i + rotation) % 4),
                   5'(i), taken);
+        if (b == 3 && !pilot)
+          pending[pending.size() - 1].fourth = 32'(taken);
         if (b == 0) begin
           first_taken = taken;
           if (pilot && taken - offered > longest_pilot_wait)
@@ -403,8 +440,13 @@ module detect_partition_tb;
             entry.outcome = 16'(outcome);
             entry.index = 5'(i);
             entry.accepted = 32'(taken);
+            entry.fourth = 32'(taken);
+            entry.earlier = 32'(tone_since_reset ? previous_first_cycle : taken);
+            entry.close_beats = beat_gap <= CLOSE_BEAT_GAP;
             entry.measured = measuring;
             pending.push_back(entry);
+            previous_first_cycle = taken;
+            tone_since_reset = 1'b1;
           end
           if (measuring) begin
             if (measured_tones == 0)
@@ -446,6 +488,9 @@ module detect_partition_tb;
     rst_n = 1'b1;
     for (int k = 0; k < 32; k++)
       tone_epoch[k] = 0;
+    word_since_reset = 1'b0;
+    tone_since_reset = 1'b0;
+    ready_low_cycle = cycle;
   endtask
 
   // sequencer
@@ -542,6 +587,11 @@ module detect_partition_tb;
     last_word_cycle = 0;
     segment_base = 0;
     segment_count = 0;
+    ready_low_cycle = 0;
+    previous_word_cycle = 0;
+    previous_first_cycle = 0;
+    word_since_reset = 1'b0;
+    tone_since_reset = 1'b0;
     pace_mode = 0;
     pace_cycles = 0;
     beat_gap = 0;
