@@ -49,7 +49,8 @@
       "+test=stall",
       "+test=workload",
       "+test=estimate",
-      "+test=race"
+      "+test=race",
+      "+test=reset +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",
