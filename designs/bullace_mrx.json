@@ -71,7 +71,10 @@
       "+test=sweep",
       "+test=sync",
       "+test=interferer",
-      "+test=abandon"
+      "+test=abandon",
+      "+test=poweron +verilator+rand+reset+2",
+      "+test=poweron_axi +verilator+rand+reset+2",
+      "+test=shadow +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/specification.rst",

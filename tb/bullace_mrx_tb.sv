@@ -3,12 +3,20 @@ module bullace_mrx_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int POOL_SAMPLES = 288 * 32;
+  localparam int SYMBOL_SAMPLES = 288;
+  localparam int POOL_SAMPLES = SYMBOL_SAMPLES * 32;
   localparam int BLOCK_WORDS = 128 * 256;
   localparam int STEP_COUNT = 1024;
   localparam int OUTCOME_COUNT = 1024;
   localparam logic [7:0] ANY_EPOCH = 8'hff;
   localparam int ERROR_LIMIT = 8;
+  // result timing of a continuous stream with result_ready high, from the first prefix
+  // sample of a data symbol to the word of its tone k
+  localparam int RESULT_LATENCY = 1220;
+  localparam int GROUP_CYCLES = 17;
+  localparam int PARTITION_CYCLES = 2;
+  // axi_aclk first rises on this rising edge of clk after rst_n rises
+  localparam int ACLK_FIRST_EDGE = 5;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_SEND = 8'h01;
@@ -26,6 +34,11 @@ module bullace_mrx_tb;
   localparam logic [7:0] OP_LIMIT = 8'h0D;
   localparam logic [7:0] OP_SEGMENT = 8'h0E;
   localparam logic [7:0] OP_TEST_RESET = 8'h0F;
+  localparam logic [7:0] OP_POWER_ON = 8'h10;
+
+  localparam int POWER_TOGETHER = 0;
+  localparam int POWER_CORE_FIRST = 1;
+  localparam int POWER_AXI_FIRST = 2;
 
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
@@ -193,6 +206,21 @@ module bullace_mrx_tb;
     core_sync2 <= core_sync1;
   end
 
+  // rising edges of clk since rst_n rose, counted only after a reset in functional mode
+  int release_edges;
+  bit release_timed;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      release_edges <= 0;
+      release_timed <= !test_mode;
+    end else if (release_edges < 1000) begin
+      release_edges <= release_edges + 1;
+    end
+    if (test_mode)
+      release_timed <= 1'b0;
+  end
+
   // result port
 
   int ready_mode;
@@ -216,6 +244,7 @@ module bullace_mrx_tb;
   logic previous_aclk;
   int core_run_cycles;
   int core_reset_cycles;
+  longint sample_cycle [int];
 
   function automatic logic [159:0] outcome(input int symbol);
     return outcomes[segment_base + symbol];
@@ -238,6 +267,25 @@ module bullace_mrx_tb;
       missing = missing + 1;
     else
       fail($sformatf("data symbol %0d gave no results", symbol));
+  endtask
+
+  // the word of tone k leaves in a fixed cycle after its symbol's first sample, when that
+  // symbol and the next came without a gap
+  task automatic check_word_cycle(input int first);
+    int last;
+    longint due;
+    last = first + 2 * SYMBOL_SAMPLES - 1;
+    if (!sample_cycle.exists(first) || !sample_cycle.exists(last)
+        || sample_cycle[last] - sample_cycle[first] != 2 * (last - first)) begin
+      fail($sformatf("symbol %0d is marked timed but its samples were not continuous",
+                     current_symbol));
+      return;
+    end
+    due = sample_cycle[first] + RESULT_LATENCY + GROUP_CYCLES * (tone / 4)
+          + PARTITION_CYCLES * (tone % 4);
+    if (cycle != due)
+      fail($sformatf("symbol %0d tone %0d left in cycle %0d, due in %0d", current_symbol,
+                     tone, cycle, due));
   endtask
 
   task automatic take_word();
@@ -281,6 +329,8 @@ module bullace_mrx_tb;
                      current_symbol));
 
     entry = outcome(current_symbol);
+    if (entry[122] && ready_mode == READY_HIGH && !busy_allowed)
+      check_word_cycle(int'(entry[159:128]) - SYMBOL_SAMPLES);
     candidates = int'(entry[125:123]);
     chosen = -1;
     chosen_epoch = 0;
@@ -356,6 +406,12 @@ module bullace_mrx_tb;
     core_run_cycles = core_run_cycles + 1;
     if (core_run_cycles > 3 && axi_aclk == previous_aclk)
       fail("axi_aclk is not clk divided by two");
+    if (release_timed && rst_n && release_edges > 0
+        && release_edges <= ACLK_FIRST_EDGE + 2
+        && axi_aclk != (release_edges >= ACLK_FIRST_EDGE
+                        && (release_edges - ACLK_FIRST_EDGE) % 2 == 0))
+      fail($sformatf("axi_aclk %0d after rising edge %0d of clk since rst_n rose", axi_aclk,
+                     release_edges));
     previous_aclk = axi_aclk;
 
     if (held_valid) begin
@@ -784,6 +840,7 @@ module bullace_mrx_tb;
     segment_base = base;
     segment_count = count;
     segment_samples = 0;
+    sample_cycle.delete();
     busy_allowed = 1'b0;
     clear_results();
   endtask
@@ -868,15 +925,42 @@ module bullace_mrx_tb;
     axi_reset_hold(cycles);
   endtask
 
-  task automatic power_on();
-    rst_n = 1'b0;
+  // An axi reset of the given length with the core out of reset. The port is checked from
+  // the edge on which the reset takes effect.
+  task automatic axi_reset_alone(input int cycles);
     axi_aresetn = 1'b0;
+    repeat (2)
+      @(posedge axi_aclk);
+    @(negedge clk);
+    axi_checks = 1'b1;
+    axi_reset_hold(cycles - 2);
+    wait_axi_reset_end();
+  endtask
+
+  // Both resets from the first cycle, or one of them alone while the other domain keeps
+  // its start state and is reset after it. Each reset has its minimum length.
+  task automatic power_on(input int order);
+    rst_n = order == POWER_AXI_FIRST;
+    axi_aresetn = order != POWER_TOGETHER;
+    if (order == POWER_AXI_FIRST) begin
+      repeat (4)
+        @(negedge clk);
+      axi_reset_alone(4);
+      rst_n = 1'b0;
+    end
     repeat (3)
       @(negedge clk);
     core_checks = 1'b1;
     repeat (13)
       @(negedge clk);
-    leave_reset();
+    if (order == POWER_TOGETHER) begin
+      leave_reset();
+    end else begin
+      rst_n = 1'b1;
+      wait_core_reset_end();
+      if (order == POWER_CORE_FIRST)
+        axi_reset_alone(4);
+    end
   endtask
 
   task automatic leave_reset();
@@ -934,6 +1018,7 @@ module bullace_mrx_tb;
     sample_sync = sync;
     sample_frame = frame;
     sample_data = data;
+    sample_cycle[segment_samples] = cycle;
     segment_samples = segment_samples + 1;
     @(negedge clk);
     quiet_samples();
@@ -1129,13 +1214,20 @@ module bullace_mrx_tb;
         OP_IDLE: idle(int'(b));
         OP_WRITE: queue_write(a[11:0], b, a[15:12] == 0 ? 4'hF : a[15:12]);
         OP_READ: queue_read(a[11:0], CHECK_RANGE, b, int'(a[23:12]));
-        // the length is taken when the reset starts, since b moves on with the next step
+        // the length and delay are taken when the step runs, since a and b move on with
+        // the next step
         OP_AXI_RESET: fork
           automatic int hold = int'(b);
-          axi_reset(hold);
+          automatic int delay = int'(a);
+          begin
+            repeat (delay)
+              @(negedge clk);
+            axi_reset(hold);
+          end
         join_none
         OP_CORE_RESET: core_reset(int'(b), a[0], a[1]);
         OP_TEST_RESET: test_mode_reset(int'(b));
+        OP_POWER_ON: ;
         OP_READY: begin
           if (int'(a) == READY_LOW) begin
             ready_low_left = int'(b);
@@ -1199,6 +1291,8 @@ module bullace_mrx_tb;
     previous_aclk = 1'b0;
     core_run_cycles = 0;
     core_reset_cycles = 0;
+    release_edges = 0;
+    release_timed = 1'b0;
     clear_results();
     write_state = 0;
     read_state = 0;
@@ -1259,7 +1353,7 @@ module bullace_mrx_tb;
       finish_run();
     end
 
-    power_on();
+    power_on(steps[1][63:56] == OP_POWER_ON ? int'(steps[1][39:32]) : POWER_TOGETHER);
     run_steps();
     wait_axi();
     finish_run();

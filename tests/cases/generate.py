@@ -17,6 +17,8 @@ SYMBOL_SAMPLES = 288
 PREFIX = 32
 STOP_CYCLES = 576
 FFT_WORDS = 512
+# the last useful sample of the next symbol pushes a symbol's last word out of the FFT
+PUSH_OUT_CYCLES = 2 * (2 * SYMBOL_SAMPLES - 1)
 
 # clearance between a configuration change and a pilot symbol's dispatch, in cycles
 DISPATCH_CLEARANCE = 300
@@ -65,6 +67,11 @@ OP_WAIT_AXI = 0x0C
 OP_LIMIT = 0x0D
 OP_SEGMENT = 0x0E
 OP_TEST_RESET = 0x0F
+OP_POWER_ON = 0x10
+
+POWER_TOGETHER = 0
+POWER_CORE_FIRST = 1
+POWER_AXI_FIRST = 2
 
 # partition program operations
 OP_TONES = 0x01
@@ -222,11 +229,14 @@ class Detection:
         self.restart_index = 0
         self.level = 0
         self.enable = 0
+        self.disabled_too = False
         self.pilot_index = 0
 
-    def pilot(self, entries, config, restart):
-        """entries: (tone, column, y) in arrival order."""
+    def pilot(self, entries, config, restart, disabled_too=False):
+        """entries: (tone, column, y) in arrival order. disabled_too: the pilot symbol may
+        also have taken DETECT_ENABLE = 0 with the rest of config."""
         self.pilot_index += 1
+        self.disabled_too = disabled_too
         if restart:
             self.columns = [[None] * 4 for _ in range(self.tones)]
             self.factors = [None] * self.tones
@@ -259,13 +269,17 @@ class Detection:
                 result.append((words, epoch))
         if not self.enable:
             return [(result[-1][0], ANY_EPOCH)]
+        if self.disabled_too:
+            result.append(([0] * self.tones, ANY_EPOCH))
         return result
 
 
-def outcome_entry(kind, candidates, blocks, complete_count):
-    """160-bit outcome: complete sample or tone count, kind, candidate count, candidates."""
+def outcome_entry(kind, candidates, blocks, complete_count, timed=False):
+    """160-bit outcome: complete sample or tone count, kind, candidate count, whether the
+    result timing of a continuous stream applies, candidates."""
     assert len(candidates) <= CANDIDATES, ("too many candidate words", len(candidates))
     word = (complete_count << 128) | (kind << 126) | (len(candidates) << 123)
+    word |= int(timed) << 122
     for slot, (words, epoch) in enumerate(candidates):
         block = blocks.add(words)
         assert block < 4096 and 0 <= epoch < 256
@@ -446,11 +460,12 @@ class Framing:
 class TopCase:
     """One run of the top testbench: its program and the outcome of every symbol."""
 
-    def __init__(self, name, pool, blocks):
+    def __init__(self, name, pool, blocks, power_on=POWER_TOGETHER):
         self.name = name
         self.pool = pool
         self.blocks = blocks
-        self.steps = []
+        self.steps = [step(OP_POWER_ON, power_on)]
+        self.races = []
         self.time = 0
         self.segments = []
         self.registers = dict(REGISTER_DEFAULTS)
@@ -533,6 +548,17 @@ class TopCase:
         self.registers = dict(REGISTER_DEFAULTS)
         self.change(self.time + 2 * cycles + 8, self.registers)
         self.change(self.time + 4, self.registers)
+
+    def shadow_race(self, delay, old):
+        """An axi reset, delay cycles from now, that meets a pilot symbol's shadow load, with
+        the registers at old before it. The pilot symbol takes old or the reset values."""
+        assert old["enable"] == 0 and old["gain"] == REGISTER_DEFAULTS["gain"] \
+            and old["sigma"] == REGISTER_DEFAULTS["sigma"], "only DETECT_ENABLE and LEVEL race"
+        assert self.registers == old
+        self.steps.append(step(OP_AXI_RESET, delay, 4))
+        self.races.append(self.time + delay)
+        self.registers = dict(REGISTER_DEFAULTS)
+        self.change(self.time + delay + DISPATCH_CLEARANCE + 1, self.registers)
 
     def core_reset(self, cycles=16, axi=False, junk=True):
         self.framing.end(self.time)
@@ -634,6 +660,11 @@ class TopCase:
             tones = model.symbol_tones(record["samples"])
             if record["pilot"]:
                 config = self.config_at(record["dispatch"], segment)
+                racing = any(abs(time - record["dispatch"]) <= DISPATCH_CLEARANCE
+                             for time in self.races)
+                if racing:
+                    assert config["enable"] == 0
+                    config = dict(REGISTER_DEFAULTS)
                 for partition in reference:
                     partition.settle()
                 pilot_entries = []
@@ -644,7 +675,7 @@ class TopCase:
                     reference[p].pilot_tone(index, column, tones[k], config["gain"],
                                             config["sigma"], config["level"],
                                             config["enable"], restart and k < 5)
-                detection.pilot(pilot_entries, config, restart)
+                detection.pilot(pilot_entries, config, restart, racing)
                 restart = False
                 entries.append(outcome_entry(0, [], self.blocks, 0))
             else:
@@ -653,8 +684,10 @@ class TopCase:
                     mine = {words[k] for words, _ in candidates}
                     theirs = set(reference[k % 4].data_tone(k // 4, tones[k]))
                     assert theirs <= mine, (self.name, record["number"], k, mine, theirs)
+                timed = (not self.busy and record["dispatch"] is not None
+                         and record["dispatch"] - record["start"] == PUSH_OUT_CYCLES)
                 entries.append(outcome_entry(1, candidates, self.blocks,
-                                             record["complete_count"]))
+                                             record["complete_count"], timed))
         if not framing.collisions and not framing.sync_in_flush:
             records, status = model.frame_stream(framing.stream)
             # a core reset, unlike the model's closing stop, drops a partial symbol uncounted
@@ -949,8 +982,81 @@ def case_abandon(pool, blocks):
     return case
 
 
+def case_poweron(pool, blocks):
+    """From the start state, the core reset alone at its minimum length, then the axi reset
+    alone at its own, then traffic and each reset alone again in mid-traffic."""
+    case = TopCase("poweron", pool, blocks, POWER_CORE_FIRST)
+    case.selftest(SELFTEST_REGISTERS, 1, 400)
+    case.configure(CONFIG)
+    case.wait_axi()
+    case.sequence(stream("a", 9))
+    case.send("a_data0", count=140)
+    case.core_reset(16, junk=False)
+    case.read("CUT_DROPS", 0)
+    names = stream("a", 20, data_offset=3)
+    for n, name in enumerate(names):
+        if n == 19:
+            send_with(case, name, 140, lambda: case.axi_reset(4))
+        else:
+            case.send(name)
+    case.drain()
+    final_reads(case, cut=0, resync=0)
+    return case
+
+
+def case_poweron_axi(pool, blocks):
+    """From the start state, the axi reset alone while the core runs from its own start
+    state, then the core reset alone, each at its minimum length."""
+    case = TopCase("poweron_axi", pool, blocks, POWER_AXI_FIRST)
+    case.selftest(SELFTEST_REGISTERS, 1, 400)
+    case.configure(CONFIG)
+    case.wait_axi()
+    case.sequence(stream("a", 14))
+    case.drain()
+    final_reads(case, cut=0, resync=0)
+    return case
+
+
+# the shadow load of a pilot symbol comes about 1,176 cycles after its first sample, 12
+# samples into the symbol after next, and the axi reset clears the registers two or three
+# cycles after it falls, so the sweep starts ten cycles before the load
+SHADOW_SAMPLE = 8
+SHADOW_STEPS = 16
+SHADOW_OLD = dict(CONFIG, enable=0, level=40)
+
+
+def case_shadow(pool, blocks):
+    """An axi reset that meets the shadow load of a pilot symbol, asserted once in each of
+    16 cycles around it. The pilot symbol and its data symbols take either the registers
+    before the reset (detection off) or their reset values, never a mix."""
+    case = TopCase("shadow", pool, blocks)
+    case.configure(CONFIG)
+    case.wait_axi()
+    names = stream("a", 16 + 4 * SHADOW_STEPS + 4)
+    for n, name in enumerate(names):
+        step_number, place = divmod(n - 16, 4)
+        if n == 15 or (n >= 16 and place == 3 and step_number < SHADOW_STEPS - 1):
+            def setup():
+                for register, value in register_fields(REGISTER_DEFAULTS).items():
+                    case.read(register, value)
+                case.configure(SHADOW_OLD)
+            send_with(case, name, 150, setup)
+        elif n >= 16 and place == 2 and step_number < SHADOW_STEPS:
+            send_with(case, name, SHADOW_SAMPLE,
+                      lambda delay=step_number: case.shadow_race(delay, SHADOW_OLD))
+        else:
+            case.send(name)
+    case.drain()
+    final_reads(case, cut=0, resync=0)
+    for register, value in register_fields(REGISTER_DEFAULTS).items():
+        case.read(register, value)
+    case.wait_axi()
+    return case
+
+
 TOP_CASES = [case_workload, case_resets, case_sweep, case_gaps, case_backpressure, case_sync,
-             case_axi, case_interferer, case_abandon]
+             case_axi, case_interferer, case_abandon, case_poweron, case_poweron_axi,
+             case_shadow]
 
 
 # partition cases
