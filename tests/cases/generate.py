@@ -1028,7 +1028,8 @@ SHADOW_OLD = dict(CONFIG, enable=0, level=40)
 def case_shadow(pool, blocks):
     """An axi reset that meets the shadow load of a pilot symbol, asserted once in each of
     16 cycles around it. The pilot symbol and its data symbols take either the registers
-    before the reset (detection off) or their reset values, never a mix."""
+    before the reset (detection off) or their reset values, never a mix. Then the core
+    reset alone and both resets in the same cycles, and a stream after them."""
     case = TopCase("shadow", pool, blocks)
     case.configure(CONFIG)
     case.wait_axi()
@@ -1051,6 +1052,27 @@ def case_shadow(pool, blocks):
     for register, value in register_fields(REGISTER_DEFAULTS).items():
         case.read(register, value)
     case.wait_axi()
+
+    # the core reset alone, then both resets, in each of the same cycles: the registers
+    # keep their values through the first and return to reset through the second
+    for axi in (False, True):
+        for delay in range(SHADOW_STEPS):
+            case.configure(OTHER_CONFIG)
+            case.wait_axi()
+            case.sequence(["a_pilot0", "a_data1"])
+            case.send("a_data2", count=SHADOW_SAMPLE)
+            if delay:
+                case.idle(delay + 1)
+            case.core_reset(16, axi=axi, junk=False)
+            fields = REGISTER_DEFAULTS if axi else OTHER_CONFIG
+            for register, value in register_fields(fields).items():
+                case.read(register, value)
+            case.wait_axi()
+    case.configure(CONFIG)
+    case.wait_axi()
+    case.sequence(stream("a", 20))
+    case.drain()
+    final_reads(case, cut=0, resync=0)
     return case
 
 
