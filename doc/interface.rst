@@ -171,6 +171,23 @@ the corner-turn buffer, which drops a whole symbol and counts it in ``BUSY_DROPS
 symbol's bank is still being read (specification, Back-pressure). No word of a symbol that has
 started to leave is ever dropped.
 
+Result timing
+~~~~~~~~~~~~~
+
+Edges below are rising edges of ``clk``, counted from the edge that transfers the first
+prefix sample of data symbol ``n`` (``sample_valid`` high). A word is presented on the edge
+after which ``result_valid`` is high with it. When ``result_ready`` stays high and symbol
+``n`` and the symbol after it are received without a gap (a sample every second cycle), the
+word of tone ``k`` of symbol ``n`` is presented on edge
+
+    1219 + 17 (k div 4) + 2 (k mod 4)
+
+so the four tones that the partitions return together leave two cycles apart, and a group
+leaves every 17 cycles. The timing does not depend on the configuration or the data. It
+holds for a symbol whose last word the FFT releases while the next symbol arrives, and not
+for one that a stop flushes out, nor while ``result_ready`` is low, when the words only keep
+their order.
+
 Result word
 ~~~~~~~~~~~
 
@@ -221,7 +238,9 @@ after the read is accepted, with the value that the register held on the accepti
    * - Read or write of an unmapped address
      - ``SLVERR``, write ignored, read data zero.
 
-The AXI clock is stopped while the core is in reset, so no transfer takes place then. While
+The AXI clock is stopped while the core is in reset, so no transfer takes place then. After
+``rst_n`` rises, ``axi_aclk`` first rises on the fifth rising edge of ``clk`` and then on
+every second edge, so the first AXI cycle after a core reset starts there. While
 the AXI domain is in reset, ``awready``, ``wready`` and ``arready`` are low and ``bvalid`` and
 ``rvalid`` are low.
 
@@ -355,6 +374,7 @@ Partition ports
      - 1
      - west
      - Core reset, active low, synchronous to ``clk`` (already synchronized at the top).
+       Minimum length: 14 cycles of ``clk``. The top holds it low for at least 17.
    * - ``tone_valid``
      - in
      - 1
@@ -442,3 +462,28 @@ data tone gives exactly one result word, in the order in which the tones came in
 give none. A pilot tone whose channel column is still needed by a running refresh is held with
 ``tone_ready`` low until the refresh has read it. Every partition port is registered on both
 sides of the boundary, with only buffers between pin and register.
+
+Partition result timing
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The figures are those of ``PIPES`` = 1, the delivered value. Edges are rising edges of
+``clk``, and a word is presented on the edge after which ``result_valid`` is high with it.
+With ``result_ready`` high, the word of a data tone is presented on the later of two edges:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Edge
+     - Counted from
+   * - 25th
+     - the edge that transfers the tone's fourth beat
+   * - 17th
+     - the edge that presented the word of the data tone before it
+
+The second term does not apply to the first data tone after a reset. The rule holds once
+``result_ready`` has been high since at least 64 cycles before the previous data tone's first
+beat, because earlier words may still wait in the result buffer. Pilot tones between data
+tones leave it unchanged. A first beat is taken no earlier than 12 cycles before its tone
+starts, so when the four beats of a data tone come at most two cycles apart, its word is
+presented at most 36 edges after the edge that transfers its first beat.
