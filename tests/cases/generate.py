@@ -1019,7 +1019,7 @@ def case_poweron_axi(pool, blocks):
 
 # the shadow load of a pilot symbol comes about 1,176 cycles after its first sample, 12
 # samples into the symbol after next, and the axi reset clears the registers two or three
-# cycles after it falls, so the sweep starts ten cycles before the load
+# cycles after it falls, so the sweep starts eight cycles before the load
 SHADOW_SAMPLE = 8
 SHADOW_STEPS = 16
 SHADOW_OLD = dict(CONFIG, enable=0, level=40)
@@ -1029,7 +1029,8 @@ def case_shadow(pool, blocks):
     """An axi reset that meets the shadow load of a pilot symbol, asserted once in each of
     16 cycles around it. The pilot symbol and its data symbols take either the registers
     before the reset (detection off) or their reset values, never a mix. Then the core
-    reset alone and both resets in the same cycles, and a stream after them."""
+    reset alone and both resets together around the load, after which the registers must
+    hold their values or their reset values, and a stream after them."""
     case = TopCase("shadow", pool, blocks)
     case.configure(CONFIG)
     case.wait_axi()
@@ -1053,8 +1054,7 @@ def case_shadow(pool, blocks):
         case.read(register, value)
     case.wait_axi()
 
-    # the core reset alone, then both resets, in each of the same cycles: the registers
-    # keep their values through the first and return to reset through the second
+    # core reset alone, then both resets, around the load
     for axi in (False, True):
         for delay in range(SHADOW_STEPS):
             case.configure(OTHER_CONFIG)
