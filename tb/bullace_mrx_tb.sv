@@ -10,12 +10,11 @@ module bullace_mrx_tb;
   localparam int OUTCOME_COUNT = 1024;
   localparam logic [7:0] ANY_EPOCH = 8'hff;
   localparam int ERROR_LIMIT = 8;
-  // result timing of a continuous stream with result_ready high, from the first prefix
-  // sample of a data symbol to the word of its tone k
+  // result timing of a continuous stream, with result_ready high
   localparam int RESULT_LATENCY = 1220;
   localparam int GROUP_CYCLES = 17;
   localparam int PARTITION_CYCLES = 2;
-  // axi_aclk first rises on this rising edge of clk after rst_n rises
+  // first rise of axi_aclk, in edges of clk after rst_n rises
   localparam int ACLK_FIRST_EDGE = 5;
 
   localparam logic [7:0] OP_END = 8'h00;

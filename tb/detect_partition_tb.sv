@@ -107,9 +107,7 @@ module detect_partition_tb;
   bit finished;
   // detection latency of the specification, first beat in to result out
   localparam int LATENCY_LIMIT = 40;
-  // result timing of the interface with result_ready high: a word leaves 25 cycles after
-  // its tone's fourth beat, at least 17 after the word before, and at most 36 after the
-  // first beat when the beats are at most two cycles apart
+  // result timing of the interface, with result_ready high
   localparam int FOURTH_BEAT_CYCLES = 25;
   localparam int WORD_SPACING = 17;
   localparam int FIRST_BEAT_LIMIT = 36;
