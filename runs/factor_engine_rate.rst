@@ -118,8 +118,9 @@ and factor words for up to two, as the store does at one pipe) at commit ``f52f2
 ``factor_refresh_cycles`` counts from the first of 32 back-to-back starts to the last tone's end,
 within 2,048 by 5 cycles. The same bench with one expected bit flipped (``CORRUPT=40``) fails with
 ``tone case 3 word 4: got ffdff9ffbff8, expected ffdff9fdbff8``. At ``960b1f2`` the unit bench
-gives the same figures, the partition sign-off bench passes 12 of 12 runs (latency 36 cycles, 15
-cycles a tone), the top's 12 of 12 (575 cycles a symbol), and ``tests/pipes/run.sh 1`` 9 of 9.
+gives the same figures, and after the merge of ``main`` at ``32225da`` the partition sign-off
+bench passes 13 of 13 runs (latency 36 cycles, 15 cycles a tone), the top's 15 of 15 (575 cycles a
+symbol), and ``tests/pipes/run.sh 1`` 9 of 9.
 
 The first mutation run stopped with no mutant on: every run of the partition bench failed on the
 RTL as the mutation flow's front end reads it. The same front end's netlist in the unit bench gave
@@ -259,8 +260,13 @@ adders of six CORDIC pipelines (about 250,000 um2) and the 2,365 registers of it
 rows, most of which the budget above shows any engine of this rate to need. The partition went
 on through its clock tree, both routings and the ECO stage on the same build with setup and hold
 met, but with less than 0.15 ns of setup slack after the clock tree, where it had 0.46 ns.
-Extraction at the sign-off corners, the sign-off layout checks and the top on the new partition's
-views were not run.
+Extraction at the sign-off corners and the sign-off layout checks were not run. The top was
+placed on the new partition's views once (commit ``32225da``): placement ends at -1.21 ns on the
+corner turn's reset recovery, as the build of ``main`` does (-1.01 ns), and the clock tree stage
+stops with ``[ERROR RSZ-3006] insertBufferBeforeLoads: Failed to insert buffer before loads for
+net u_clock_reset.axi_clock_high: load_slew104521 is under dont_touch``, where placement had put a
+repair buffer on the AXI clock divider's scan load that the stage's delay cell is inserted before.
+The build of ``main`` passes that stage, and the cause in the top's flow is not mended here.
 
 At ``PIPES`` = 2 and 3 the partition's own workload fails (``tests/pipes/run.sh 2 3``: 3 of 18
 runs pass), where it passed with the one-pipeline engine after the factor bank reads were spaced.
