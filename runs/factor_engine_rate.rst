@@ -99,9 +99,13 @@ six lanes' 90 slots in a period, 74 carry a value.
 The engine keeps the ports of the present one. The final rows of two tones overlap at the output,
 so the factor store's write side now writes each word to the oldest tone in the engine that has not
 yet received it. The engine reads each channel word once and keeps the half that the odd row
-needs. The first build read each word twice, and the partition's workload then failed (``data symbol 26 tone 26:
-20d28d1599, expected 0000000000 or a newer word``), because a pilot tone released after the
-eighth distinct read wrote its column before the second reads of rows 2 and 3.
+needs. The first build read each word twice, and the partition's workload then failed::
+
+    ERROR cycle 15783 test workload: data symbol 26 tone 26: 20d28d1599, expected 0000000000 or
+    a newer word
+
+A pilot tone, released once all eight words had been read, wrote its column between the two reads
+of a word for rows 2 and 3.
 
 Runs
 ----
@@ -129,13 +133,10 @@ R(1,1) and R(2,2) into their fields of an array word of the diagonal as lost. Co
 keeps the two diagonal words in plain registers with an enable for each field, and both readings
 then pass.
 
-Synthesis of the partition at the last commit, ``960b1f2`` (3 threads)::
-
-    Note: [FLOW-040] 40670 cells, 5459 of them registers, area 961476.1; the clock of 6.67 ns is
-    met with 0.03 ns to spare, by an estimate of the layout
-    Note: [FLOW-046] the latest path runs from pipes[0].lane.factor/... (a stage of three)
-
-The engine alone, synthesized with its lanes kept apart, splits into phase lanes 95,500 um2 (a
+Synthesis of the partition at the last commit, ``960b1f2``, gives 40,670 cells, 5,459 of them
+registers, and 961,476 um2 with the SRAMs, and its estimate of the layout meets the clock with
+0.03 ns to spare on a stage of three micro-rotations in a phase lane. At ``f52f2be`` the engine
+alone, synthesized with its lanes kept apart, split into phase lanes 95,500 um2 (a
 stage of three micro-rotations takes about 10,000 um2, one of two 5,500 um2), givens lanes
 152,400 um2, working rows 52,300 um2, factor output 29,200 um2 and control with the channel reads
 29,700 um2. Of its 3,092 registers, 2,365 are in the lanes and the working rows.
@@ -235,7 +236,7 @@ The rest of the flow was run on each build to see whether the density holds:
      - 726,892 um2, 0, +0.19 ns, +0.20 ns
    * - ECO stage: setup, hold, DRC, antennas
      - +0.27 ns, +0.05 ns
-     - +0.05 ns, +0.03 ns, ``check_drc: 0 violations``, none
+     - +0.05 ns, +0.03 ns, none, none
 
 At this density the slack after the clock tree moves by up to 0.35 ns from one trial to the
 next. At ``e8b0807`` global routing missed by 0.06 ns (TNS -0.12 ns) on three endpoints of the
@@ -263,9 +264,8 @@ met, but with less than 0.15 ns of setup slack after the clock tree, where it ha
 Extraction at the sign-off corners and the sign-off layout checks were not run. The top was
 placed on the new partition's views once (commit ``32225da``): placement ends at -1.21 ns on the
 corner turn's reset recovery, as the build of ``main`` does (-1.01 ns), and the clock tree stage
-stops with ``[ERROR RSZ-3006] insertBufferBeforeLoads: Failed to insert buffer before loads for
-net u_clock_reset.axi_clock_high: load_slew104521 is under dont_touch``, where placement had put a
-repair buffer on the AXI clock divider's scan load that the stage's delay cell is inserted before.
+stops with an error. Placement had put a repair buffer, which may not be changed, on the AXI clock
+divider's scan load, and the stage's delay cell for that load cannot be inserted in front of it.
 The build of ``main`` passes that stage, and the cause in the top's flow is not mended here.
 
 At ``PIPES`` = 2 and 3 the partition's own workload fails (``tests/pipes/run.sh 2 3``: 3 of 18
