@@ -391,8 +391,10 @@ unit ``j + 1``. Unit 3 passes nothing on.
 
 Between givens steps the pivot row returns to the givens lane through a loop of 8 registers, 15
 cycles after it entered the lane. The phased pivot row of the next tone arrives while the lane is
-busy with the sigma step, so it waits 7 registers and enters the loop in the cycles in which the
-sigma step's pivot output leaves it.
+busy with the sigma step, so it waits 7 cycles and enters the loop in the cycles in which the
+sigma step's pivot output leaves it. Units 0 and 1 share one line of 7 registers for that wait,
+and units 2 and 3 another, since the pivot rows of two units 31 cycles apart never wait at the
+same time.
 
 A row's entries enter a phase lane every second cycle, each when both of its parts have arrived,
 and the phased entries leave at the same pace, so the givens lane takes one value a cycle. Units 0

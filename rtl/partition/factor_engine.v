@@ -225,6 +225,8 @@ module factor_engine (
     wire [31:0] phased_im;
     wire [63:0] step_u;
     wire [63:0] step_v;
+    wire [59:0] unit_stream;
+    wire [29:0] waited;
     reg [47:0] step_v_last;
 
     always @(posedge clk or negedge rst_n) begin
@@ -282,6 +284,27 @@ module factor_engine (
             );
         end
 
+        // A phased pivot row waits 7 cycles while its givens lane finishes the tone
+        // before. Units 0 and 1, and 2 and 3, are 31 cycles apart, so their pivot rows
+        // of a tone are never in the wait at the same time and each pair shares one.
+        for (u = 0; u < 2; u = u + 1) begin : waits
+            localparam [3:0] FIRST_LAST = 4'd6 - 4 * u;
+
+            reg [15*7-1:0] line;
+
+            wire first_unit = row_on[2*u] & (((row_period[2*u] == 2'd0) & (row_cycle[2*u] >= 4'd7))
+                                           | ((row_period[2*u] == 2'd1) & (row_cycle[2*u] <= FIRST_LAST)));
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    line <= {15*7{1'b0}};
+                else
+                    line <= {line[15*6-1:0], first_unit ? unit_stream[30*u +: 15] : unit_stream[30*u + 15 +: 15]};
+            end
+
+            assign waited[15*u +: 15] = line[15*7-1 -: 15];
+        end
+
         for (u = 0; u < 4; u = u + 1) begin : units
             localparam integer LANE = u / 2;
             localparam integer STREAM = u % 2;
@@ -310,7 +333,9 @@ module factor_engine (
                 .sigma_step(sigma_step),
                 .sigma_value(sigma_value),
                 .pivot_enter(pivot_enter),
+                .pivot_waited(waited[15*LANE +: 15]),
                 .pivot_result(step_u[16*u +: 16]),
+                .stream(unit_stream[15*u +: 15]),
                 .pivot(pivot),
                 .row(row)
             );

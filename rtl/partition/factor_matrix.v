@@ -11,8 +11,10 @@ module factor_matrix (
     input sigma_step,
     input [15:0] sigma_value,
     input pivot_enter,
+    input [14:0] pivot_waited,
     input [15:0] pivot_result,
 
+    output [14:0] stream,
     output [15:0] pivot,
     output [15:0] row
 );
@@ -20,7 +22,6 @@ module factor_matrix (
     // Values between steps fit 15 bits (columns 0 to 3 within 14,300, columns 4 to 7
     // within 2,100), so the working rows keep 15.
     localparam LOOP = 8;
-    localparam WAIT = 7;
 
     // row stream: the real part of an entry comes straight from the phase lane, the
     // imaginary part a cycle later from the hold, and the real entry of the unit's
@@ -36,21 +37,18 @@ module factor_matrix (
 
     wire [15:0] serial = odd ? phased_re : {hold[14], hold};
 
+    assign stream = serial[14:0];
     assign row = sigma_step ? sigma_value : serial;
 
     // pivot row: out of the givens lane and back in one period later; the next
-    // tone's phased pivot row waits, then takes the loop's free cycles
-    reg [15*WAIT-1:0] waiting;
+    // tone's phased pivot row arrives after its wait and takes the loop's free cycles
     reg [15*LOOP-1:0] loop;
 
     always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            waiting <= {15*WAIT{1'b0}};
+        if (!rst_n)
             loop <= {15*LOOP{1'b0}};
-        end else begin
-            waiting <= {waiting[15*(WAIT-1)-1:0], serial[14:0]};
-            loop <= {loop[15*(LOOP-1)-1:0], pivot_enter ? waiting[15*WAIT-1 -: 15] : pivot_result[14:0]};
-        end
+        else
+            loop <= {loop[15*(LOOP-1)-1:0], pivot_enter ? pivot_waited : pivot_result[14:0]};
     end
 
     assign pivot = {loop[15*LOOP-1], loop[15*LOOP-1 -: 15]};
