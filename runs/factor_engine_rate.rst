@@ -121,8 +121,8 @@ and factor words for up to two, as the store does at one pipe) at commit ``f52f2
 
 ``factor_refresh_cycles`` counts from the first of 32 back-to-back starts to the last tone's end,
 within 2,048 by 5 cycles. The same bench with one expected bit flipped (``CORRUPT=40``) fails with
-``tone case 3 word 4: got ffdff9ffbff8, expected ffdff9fdbff8``. At ``960b1f2`` the unit bench
-gives the same figures, and after the merge of ``main`` at ``32225da`` the partition sign-off
+``tone case 3 word 4: got ffdff9ffbff8, expected ffdff9fdbff8``. At ``1f15dff``, after the
+merge of ``main`` at ``32225da``, the unit bench gives the same figures, the partition sign-off
 bench passes 13 of 13 runs (latency 36 cycles, 15 cycles a tone), the top's 15 of 15 (575 cycles a
 symbol), and ``tests/pipes/run.sh 1`` 9 of 9.
 
@@ -133,19 +133,21 @@ R(1,1) and R(2,2) into their fields of an array word of the diagonal as lost. Co
 keeps the two diagonal words in plain registers with an enable for each field, and both readings
 then pass.
 
-Synthesis of the partition at the last commit, ``960b1f2``, gives 40,670 cells, 5,459 of them
-registers, and 961,476 um2 with the SRAMs, and its estimate of the layout meets the clock with
-0.03 ns to spare on a stage of three micro-rotations in a phase lane. At ``f52f2be`` the engine
+Synthesis of the partition at the last commit, ``1f15dff``, gives 40,865 cells, 5,249 of them
+registers, and 956,824 um2 with the SRAMs, and its estimate of the layout meets the clock with
+0.02 ns to spare on a stage of three micro-rotations in a lane. At ``f52f2be`` the engine
 alone, synthesized with its lanes kept apart, split into phase lanes 95,500 um2 (a
 stage of three micro-rotations takes about 10,000 um2, one of two 5,500 um2), givens lanes
 152,400 um2, working rows 52,300 um2, factor output 29,200 um2 and control with the channel reads
-29,700 um2. Of its 3,092 registers, 2,365 are in the lanes and the working rows.
+29,700 um2. Of its 3,092 registers then, 2,365 were in the lanes and the working rows, and
+sharing the pivot rows' wait between units 0 and 1, and 2 and 3 (``1f15dff``), took 210 of them
+out.
 
 Placement (4 threads) and the floorplan check::
 
-    utilization 92.1% (710876 um2 of cells over 772052 um2 of rows)
-    MISS utilization 92.1% over the limit of 62%
-    worst slack max 0.40
+    utilization 90.8% (701155 um2 of cells over 772052 um2 of rows)
+    MISS utilization 90.8% over the limit of 62%
+    worst slack max 0.35
 
 Each trial was synthesized and placed from a clean stage. The first row is the one-pipeline
 engine at ``d91b393``, the commit of ``main`` that the last trial merged, built the same way.
@@ -216,10 +218,19 @@ engine at ``d91b393``, the commit of ``main`` that the last trial merged, built 
      - 92.1%
      - +0.40 ns
      - 60
+   * - ``1f15dff``, one wait line for each pair of units
+     - 40,865
+     - 5,249
+     - 359,896
+     - 956,824
+     - 701,155
+     - 90.8%
+     - +0.35 ns
+     - 60
 
 The rest of the flow was run on each build to see whether the density holds:
 
-.. list-table:: Later stages of the partition at d91b393 and 960b1f2
+.. list-table:: Later stages of the partition at d91b393 and 1f15dff
    :header-rows: 1
 
    * - Stage
@@ -227,40 +238,42 @@ The rest of the flow was run on each build to see whether the density holds:
      - Systolic array
    * - Clock tree: setup, hold
      - +0.46 ns, +0.10 ns
-     - +0.13 ns, +0.10 ns
+     - +0.26 ns, +0.01 ns
    * - Global routing: setup, share of the die over capacity
      - +0.24 ns, 0.0%
-     - +0.06 ns, 0.0% (tightest gcell 97%)
+     - +0.17 ns, 0.1% (tightest gcell 111%)
    * - Detailed routing: cells, violations, setup, hold
      - 472,287 um2, 0, +0.37 ns, +0.16 ns
-     - 726,892 um2, 0, +0.19 ns, +0.20 ns
+     - 724,731 um2, 0, +0.30 ns, -0.02 ns
    * - ECO stage: setup, hold, DRC, antennas
      - +0.27 ns, +0.05 ns
-     - +0.05 ns, +0.03 ns, none, none
+     - +0.21 ns, +0.03 ns, none, none
 
 At this density the slack after the clock tree moves by up to 0.35 ns from one trial to the
 next. At ``e8b0807`` global routing missed by 0.06 ns (TNS -0.12 ns) on three endpoints of the
 channel estimate's scaling product (``estimate.real_high[0]`` to ``estimate.real_scaled[17]``),
-which the denser placement spreads, and detailed routing met it again. The equivalence check of
-the ECO stage's netlist against the RTL passes at ``960b1f2`` (``equivalence detect_partition:
-PASS in 15 s``), and so does the scan shift of its four chains of 1,364 and 1,365 registers.
+which the denser placement spreads, and detailed routing met it again. At ``1f15dff`` detailed
+routing leaves hold at -0.02 ns, which the ECO stage repairs. The equivalence check of the ECO
+stage's netlist against the RTL passes at ``1f15dff`` (``equivalence detect_partition: PASS in
+14 s``), and so does the scan shift of its four chains.
 
-Coverage passes, and mutants reach 24 of 30 (the partition's open figure before this change) and
-15 of 20 in control logic (16 before). The new survivors in the engine are a lost reset on a
-givens lane's first vector flag and on phase lane B's entry valid, both cleared again by the first
-vector or entry after a reset before any result depends on them. The sign-off command's gate-level
-simulation passes 18 of 18 runs on the synthesized and the routed netlist from random and all-ones
-starts, and its equivalence check 6 of 6 items.
+Coverage passes at ``1f15dff``, and mutants reach 25 of 30 and 16 of 20 in control logic. The
+two survivors in the engine are a lost reset on a givens lane's first vector flag and on phase lane
+B's entry valid, both cleared again by the first vector or entry after a reset before any result
+depends on them. The sign-off command's gate-level simulation passes 20 of 20 runs on the
+synthesized and the routed netlist from random and all-ones starts, its equivalence check 6 of 6
+items, and its early constraint checks pass on the synthesized netlist.
 
 Decision
 --------
 
 The rate is met and the partition places with its setup met, so the systolic engine replaces the
-one-pipeline engine. Its utilization of 92.1% against the 62% target is a miss, caused by the
-adders of six CORDIC pipelines (about 250,000 um2) and the 2,365 registers of its lanes and working
+one-pipeline engine. Its utilization of 90.8% against the 62% target is a miss, caused by the
+adders of six CORDIC pipelines (about 250,000 um2) and the 2,155 registers of its lanes and working
 rows, most of which the budget above shows any engine of this rate to need. The partition went
 on through its clock tree, both routings and the ECO stage on the same build with setup and hold
-met, but with less than 0.15 ns of setup slack after the clock tree, where it had 0.46 ns.
+met, but with 0.06 to 0.41 ns of setup slack after the clock tree over the trials, where it had
+0.46 ns.
 Extraction at the sign-off corners and the sign-off layout checks were not run. The top was
 placed on the new partition's views once (commit ``32225da``): placement ends at -1.21 ns on the
 corner turn's reset recovery, as the build of ``main`` does (-1.01 ns), and the clock tree stage
@@ -272,5 +285,5 @@ At ``PIPES`` = 2 and 3 the partition's own workload fails (``tests/pipes/run.sh 
 runs pass), where it passed with the one-pipeline engine after the factor bank reads were spaced.
 The engine's timing is fixed, so it needs every channel read granted by the cycle after its request
 and every factor word taken within its queue of three, which more engines on the channel store and
-more detect engines on the banks do not give. With one engine at 92% of the rows, a second pipe
+more detect engines on the banks do not give. With one engine at 91% of the rows, a second pipe
 would not fit the partition in any case.
