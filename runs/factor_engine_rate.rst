@@ -274,12 +274,39 @@ rows, most of which the budget above shows any engine of this rate to need. The 
 on through its clock tree, both routings and the ECO stage on the same build with setup and hold
 met, but with 0.06 to 0.41 ns of setup slack after the clock tree over the trials, where it had
 0.46 ns.
-Extraction at the sign-off corners and the sign-off layout checks were not run. The top was
-placed on the new partition's views once (commit ``32225da``): placement ends at -1.21 ns on the
-corner turn's reset recovery, as the build of ``main`` does (-1.01 ns), and the clock tree stage
-stops with an error. Placement had put a repair buffer, which may not be changed, on the AXI clock
-divider's scan load, and the stage's delay cell for that load cannot be inserted in front of it.
-The build of ``main`` passes that stage, and the cause in the top's flow is not mended here.
+Extraction at the sign-off corners and the sign-off layout checks were not run.
+
+The top was placed on the new partition's views twice. At ``32225da`` its clock tree stage
+stopped with an error: placement had put a repair buffer, which may not be changed, on the AXI
+clock divider's scan load, and the stage's delay cell for that load cannot be inserted in front of
+it. At ``1f15dff`` the top went through to the ECO stage:
+
+.. list-table:: Top, build of main at d91b393 and on the views of 1f15dff
+   :header-rows: 1
+
+   * - Stage, setup slack
+     - On the one-pipeline partition
+     - On the systolic partition
+   * - Placement
+     - -1.01 ns
+     - -0.15 ns
+   * - Clock tree
+     - -0.82 ns
+     - -1.25 ns
+   * - Global routing
+     - +0.15 ns
+     - -0.79 ns (TNS -20.5 ns)
+   * - Detailed routing
+     - +0.38 ns
+     - -0.45 ns
+   * - ECO stage, setup and hold
+     - +0.06 ns, +0.08 ns
+     - -0.17 ns (TNS -1.20 ns), +0.08 ns
+
+The failing endpoints lie inside the corner turn (``u_corner_turn.second_a[2]`` to
+``u_corner_turn.partition_link[3].u_link.head_data[13]``), not on a path through a partition, so
+the top's own paths close by a few tenths of a nanosecond either way and move with each new set
+of partition views. This is not mended here.
 
 At ``PIPES`` = 2 and 3 the partition's own workload fails (``tests/pipes/run.sh 2 3``: 3 of 18
 runs pass), where it passed with the one-pipeline engine after the factor bank reads were spaced.
