@@ -52,3 +52,10 @@ workload = "test=realtime"
 mode = "func"
 from_ns = 49845
 to_ns = 106839
+
+# the top's synchronized core reset asserts at once and releases through a two-register synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["reset_stages.first_stage", "reset_stages.second_stage"]
+reason = "core reset pin, synchronous to clk at the top; it clears the partition at once and is released through the partition's own reset synchronizer"
