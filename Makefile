@@ -169,10 +169,12 @@ $(eval $(call level_rules,detect_partition))
 $(eval $(call level_rules,bullace_mrx))
 
 # partition views for the top from an early stage
+ifneq ($(ABSTRACT_STAGE),route)
 $(eval $(call inputs,$(BUILD)/detect_partition/abstract/inputs.sha,$(BUILD)/detect_partition/$(ABSTRACT_STAGE)/$(ABSTRACT_STAGE).odb flow/common/abstract.tcl flow/detect_partition/setup.tcl constraints/detect_partition/func.sdc,$(LAYOUT_VERSION) $(ABSTRACT_STAGE)))
 $(PARTITION_VIEWS) &: $(BUILD)/detect_partition/abstract/inputs.sha
 	ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(call layout,detect_partition,flow/common/abstract.tcl,$(BUILD)/detect_partition/abstract/abstract.log,,,)
 abstract: $(PARTITION_VIEWS)
+endif
 
 # views of the routed partition, each corner in a session of its own
 VIEWS := $(BUILD)/detect_partition/views
