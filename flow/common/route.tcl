@@ -7,12 +7,10 @@ set_propagated_clock [all_clocks]
 set folder $build_dir/route
 file mkdir $folder
 
-# guides as at the global-route stage
+# The wires follow the guides saved at the global-route stage, on which that stage timed and repaired.
+# A second global route picked other detours in the top's crowded logic columns: a tenth of its nets
+# over 200 um came out 40% longer or shorter than the routes that had been timed.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-global_route -allow_congestion
 
 # wires
 set top_layer [lindex [split $signal_layers -] 1]
