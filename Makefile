@@ -63,7 +63,7 @@ endef
 # technology set-up from the kit
 # The layer capacitance is scaled by 1.12, the spread of the kit's max-RC rules over its nominal ones,
 # because setup is signed off on the max-RC extraction.
-$(eval $(call inputs,$(TECH)/inputs.sha,flow/tech/make_tech.tcl $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules,))
+$(eval $(call inputs,$(TECH)/inputs.sha,flow/tech/make_tech.tcl flow/tech/layer_rc_fitted.txt $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules,))
 $(TECH)/layer_rc.tcl: $(TECH)/inputs.sha
 	tclsh flow/tech/make_tech.tcl $(KIT) $(TECH) 1.12
 $(TECH)/sg13g2_tech.lef: $(TECH)/layer_rc.tcl ;

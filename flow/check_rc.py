@@ -3,6 +3,7 @@
 
 import csv
 import math
+import os
 import re
 import sys
 
@@ -77,24 +78,30 @@ def read_table(path):
         return None, None
 
 
-# values before routing, from kohm and pF per um to ohm and fF
-layer_rc = {}
+# values before routing, from kohm and pF per um to ohm and fF; the level's own block, else the default one
+level = os.path.basename(os.path.normpath(level_build))
+blocks = {}
 via_rc = {}
 scale = None
 try:
     with open(layer_rc_path) as text:
+        block = None
         for line in text:
-            found = re.match(r"# from \S+, capacitance times ([\d.]+)", line)
+            found = re.match(r"# from .*, capacitance times ([\d.]+)$", line)
             if found:
                 scale = float(found.group(1))
-            found = re.match(r"set_layer_rc -layer (\S+)\s+-resistance (\S+) -capacitance (\S+)", line)
+            found = re.match(r"    (\S+) \{$", line)
             if found:
-                layer_rc[found.group(1)] = (float(found.group(2)) * 1e3, float(found.group(3)) * 1e3)
+                block = blocks.setdefault(found.group(1), {})
+            found = re.match(r"\s*set_layer_rc -layer (\S+)\s+-resistance (\S+) -capacitance (\S+)", line)
+            if found and block is not None:
+                block[found.group(1)] = (float(found.group(2)) * 1e3, float(found.group(3)) * 1e3)
             found = re.match(r"set_layer_rc -via (\S+)\s+-resistance (\S+)", line)
             if found:
                 via_rc[found.group(1)] = float(found.group(2)) * 1e3
 except OSError as error:
     miss(f"can't read {layer_rc_path}: {error}")
+layer_rc = blocks.get(level, blocks.get("default", {}))
 if scale is None or not layer_rc or not via_rc:
     miss(f"{layer_rc_path} lacks its capacitance scale, layer or via values")
 
@@ -110,10 +117,10 @@ if len(wire_layers) + len(cut_layers) != len(columns) - 4:
     finish()
 
 # per-layer values of the extraction, fitted over every routed net
-note(f"Per-layer values before routing ({layer_rc_path}) against those fitted to the extraction of the")
-note(f"routed database, in ohm and fF per um; capacitance before routing is taken back to the extraction's")
-note(f"nominal corner (divided by {scale}); error = extracted / before - 1, bound {100 * LAYER_BOUND:.0f}% on every")
-note(f"layer with {100 * LEAST_SHARE:.0f}% of the routed length or more.")
+note(f"Per-layer values before routing ({layer_rc_path}, block {level if level in blocks else 'default'}) against those")
+note(f"fitted to the extraction of the routed database, in ohm and fF per um; capacitance before routing is taken")
+note(f"back to the extraction's nominal corner (divided by {scale}); error = extracted / before - 1, bound")
+note(f"{100 * LAYER_BOUND:.0f}% on every layer with {100 * LEAST_SHARE:.0f}% of the routed length or more.")
 total = sum(net[name] for net in routed.values() for name in wire_layers) or 1.0
 shares = {name: sum(net[name] for net in routed.values()) / total for name in wire_layers}
 fitted = [name for name in wire_layers if shares[name] >= LEAST_SHARE]

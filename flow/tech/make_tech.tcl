@@ -143,14 +143,15 @@ for {set index 0} {$index < [llength $names]} {incr index} {
     dict set values $name [list $resistance $capacitance $context $spacing]
 }
 
-set rc "# from [file tail $rules], capacitance times $capacitance_scale\n"
-dict for {name value} $values {
-    lassign $value resistance capacitance context spacing
-    append rc [format "set_layer_rc -layer %-9s -resistance %.5e -capacitance %.5e ;# %s at %.3f um\n" \
-        $name $resistance $capacitance $context $spacing]
-}
-dict for {name ohms} $vias {
-    append rc [format "set_layer_rc -via %-7s -resistance %.5e\n" $name [expr {$ohms / 1000.0}]]
+# Where a level has values fitted to its own routed extraction (nominal corner, ohm and fF per um), they
+# replace the half-full ones, scaled by the same spread. Via resistance stays the LEF's.
+set fitted_table [file join [file dirname [info script]] layer_rc_fitted.txt]
+set fitted {}
+foreach line [split [read_text $fitted_table] \n] {
+    if {[string match #* $line] || [llength $line] == 0} continue
+    lassign $line level name share ohms farads
+    if {![dict exists $values $name]} { error "$fitted_table names $name, which the technology LEF lacks" }
+    dict set fitted $level $name [list [expr {$ohms / 1000.0}] [expr {$farads / 1000.0 * $capacitance_scale}] $share]
 }
 
 # wires before global routing, by direction
@@ -159,9 +160,34 @@ proc mean_of {values names index} {
     foreach name $names { set sum [expr {$sum + [lindex [dict get $values $name] $index]}] }
     return [expr {$sum / [llength $names]}]
 }
-foreach {kind horizontal vertical} {signal {Metal3 Metal5} {Metal2 Metal4} clock {Metal5} {Metal4}} {
-    append rc [format "set_wire_rc -%s -h_resistance %.5e -h_capacitance %.5e -v_resistance %.5e -v_capacitance %.5e\n" \
-        $kind [mean_of $values $horizontal 0] [mean_of $values $horizontal 1] \
-        [mean_of $values $vertical 0] [mean_of $values $vertical 1]]
+
+# One block a level, since the top's wires over the SRAM columns and between the partitions see far fewer
+# neighbours than a partition's. A level without fitted values takes the kit's.
+set rc "# from [file tail $rules] and [file tail $fitted_table], capacitance times $capacitance_scale\n"
+append rc "switch -- \$::env(LEVEL) {\n"
+foreach level [concat [dict keys $fitted] default] {
+    set level_values $values
+    append rc "    $level \{\n"
+    dict for {name value} $values {
+        lassign $value resistance capacitance context spacing
+        set note "$context at [format %.3f $spacing] um"
+        if {[dict exists $fitted $level $name]} {
+            lassign [dict get $fitted $level $name] resistance capacitance share
+            dict set level_values $name [list $resistance $capacitance]
+            set note "fitted, [format %.1f [expr {100 * $share}]]% of the routed length"
+        }
+        append rc [format "        set_layer_rc -layer %-9s -resistance %.5e -capacitance %.5e ;# %s\n" \
+            $name $resistance $capacitance $note]
+    }
+    foreach {kind horizontal vertical} {signal {Metal3 Metal5} {Metal2 Metal4} clock {Metal5} {Metal4}} {
+        append rc [format "        set_wire_rc -%s -h_resistance %.5e -h_capacitance %.5e -v_resistance %.5e -v_capacitance %.5e\n" \
+            $kind [mean_of $level_values $horizontal 0] [mean_of $level_values $horizontal 1] \
+            [mean_of $level_values $vertical 0] [mean_of $level_values $vertical 1]]
+    }
+    append rc "    \}\n"
+}
+append rc "\}\n"
+dict for {name ohms} $vias {
+    append rc [format "set_layer_rc -via %-7s -resistance %.5e\n" $name [expr {$ohms / 1000.0}]]
 }
 write_text $output/layer_rc.tcl $rc
