@@ -21,8 +21,11 @@ proc write_text {path text} {
 }
 
 # technology lef
-# The top via rules take the names under which sign-off's own technology file knows them, because a
-# routed DEF names the rule of each generated via and would not read there otherwise.
+# The kit's LEF is copied with one change, which neither tightens nor removes a rule: the generated-via
+# rules of TopVia1 and TopVia2 are renamed from viaTop1Array and viaTop2Array to viagen56 and viagen67.
+# A routed DEF names the rule of each generated via, and sign-off's own technology file knows these two
+# rules only by the new names, so a DEF with the kit's names would not read there. Their cut, enclosure,
+# spacing and resistance stay as the kit gives them.
 set lef [string map {viaTop1Array viagen56 viaTop2Array viagen67} [read_text $tech_lef]]
 write_text $output/sg13g2_tech.lef $lef
 
@@ -64,13 +67,17 @@ foreach line [split $lef \n] {
         }
     }
 }
+# The grid keeps wide TopMetal2 lines apart by the kit's own wide-line spacing, so a kit without it stops
+# the set-up rather than leaving the rule unchecked.
 if {![dict exists $layers TopMetal2 wide_spacing]} {
     error "$tech_lef lacks the wide-line spacing of TopMetal2 that the grid relies on"
 }
 
 # routing tracks
 # Metal1 to Metal5 get tracks in both directions on the cells' own grid, the site width across and the
-# horizontal pitch up, so that every pin of a cell lies on a track of each layer.
+# horizontal pitch up, so that every pin of a cell lies on a track of each layer. These are the LEF's
+# pitches at offset 0, and TopMetal1 and TopMetal2 keep their LEF pitch and offset. Tracks only set
+# where wires may run, and every width and spacing rule stays the LEF's.
 set cells [read_text $cell_lef]
 set site [string range $cells [string first "SITE  CoreSite" $cells] end]
 regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [string range $site 0 400] - site_width site_height
@@ -125,7 +132,8 @@ proc side_capacitance {rows spacing} {
 }
 
 # Each layer is taken half full: a neighbour one free track away on both sides, with wires of the layers
-# just below and above. Capacitance is scaled to the corner that timing before routing stands for.
+# just below and above. Capacitance is scaled by the spread of the kit's max-RC rules over its nominal
+# ones, which tightens timing before routing to the corner that setup is signed off at.
 set names [dict keys $layers]
 set values {}
 for {set index 0} {$index < [llength $names]} {incr index} {
