@@ -297,5 +297,7 @@ clock-check:
 	@cat $(FLAT)/clock_tree/clock_tree.rpt
 .PHONY: flat-timing clock-check
 
+include flow/correlation.mk
+
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/detect_partition $(BUILD)/bullace_mrx
