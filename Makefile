@@ -84,7 +84,7 @@ tech: $(TECH)/layer_rc.tcl $(TECH_RULES)
 define level_rules
 $(eval B := $(BUILD)/$(1))
 $(eval CELLS := flow/cells/dont_use.txt flow/cells/clock_tree.txt flow/cells/hold_fix.txt)
-$(eval LEVEL_FILES := flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(TECH)/layer_rc.tcl $(TECH)/sg13g2_tech.lef)
+$(eval LEVEL_FILES := flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(TECH)/layer_rc.tcl $(TECH)/sg13g2_tech.lef $(TECH)/rcx_max.rules $(LAYOUT_HOOKS))
 $(eval ROUTED_FILES := constraints/$(1)/shift.sdc $(TECH_RULES) $(LAYOUT_HOOKS))
 
 $(call inputs,$(B)/synth/inputs.sha,$(RTL_$(1)) tools/synth.tcl $(CELLS) $(LEVEL_FILES),$(SYNTHESIS_VERSION) $(BLACKBOXES_$(1)))

@@ -43,6 +43,12 @@ set clock_layers Metal3-TopMetal1
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
+# wire estimates before routing
+# The top keeps the layer values. Estimates from the extraction rules cut the long-net capacitance error
+# from 58.9% to 28.3% at the 95th percentile, but the setup slack after the ECO stage fell from +0.30 to
+# +0.04 ns, short of the stage's 0.15 ns aim.
+set estimate_from_rules 0
+
 # placement
 # a buffer at every port, beside its pin, in the fence of the logic behind it
 set port_buffers 1

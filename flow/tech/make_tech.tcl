@@ -198,4 +198,12 @@ append rc "\}\n"
 dict for {name ohms} $vias {
     append rc [format "set_layer_rc -via %-7s -resistance %.5e\n" $name [expr {$ohms / 1000.0}]]
 }
+
+# A level whose setup asks for it has the layout tool's estimates read the extraction rules of the slow
+# corner after these lines. Synthesis, which runs without the hook, keeps the values above.
+append rc {if {[info exists ::estimate_from_rules] && $::estimate_from_rules && [info exists ::env(ESTIMATE_HOOK)]} {
+    source $::env(ESTIMATE_HOOK)
+    estimate_from_rules [file join $::tech_dir rcx_max.rules]
+}
+}
 write_text $output/layer_rc.tcl $rc
