@@ -45,8 +45,8 @@ set pin_layer_vertical Metal2
 
 # wire estimates before routing
 # The top keeps the layer values. Estimates from the extraction rules cut the long-net capacitance error
-# from 58.9% to 28.3% at the 95th percentile, but the setup slack after the ECO stage fell from +0.30 to
-# +0.04 ns, short of the stage's 0.15 ns aim.
+# from 56.3% to 28.3% at the 95th percentile, but the forwarded axi_aclk then missed hold by 0.06 ns
+# after the ECO stage.
 set estimate_from_rules 0
 
 # placement

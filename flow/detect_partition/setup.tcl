@@ -28,8 +28,8 @@ set pin_layer_vertical Metal2
 
 # wire estimates before routing
 # The estimates read the extraction rules, which see the few neighbours of long Metal5 wires and the
-# clock tree's wider spacing. With the layer values alone the global-route capacitance of nets over
-# 200 um was off by 35.4% at the 95th percentile, with them by 24.5%.
+# clock tree's wider spacing. On one set of global routes the capacitance of nets over 200 um was off
+# by 35.4% at the 95th percentile with the layer values and by 24.7% with the rules.
 set estimate_from_rules 1
 
 # placement
