@@ -193,8 +193,7 @@ kit's with capacitance scaled by 1.12 (``rcx_max.rules``), which scales every es
 The partition estimates from the rules (``estimate_from_rules`` in its setup). The top keeps the
 layer values. In run FX the rules took its long nets from 17.6% and 56.3% to 9.3% and 28.3%, and
 its setup slack after the ECO stage from +0.01 to +0.17 ns, but the forwarded ``axi_aclk`` then
-missed hold by 0.06 ns after the ECO stage (``hold slack -0.061`` in the repair's last round),
-and its Metal3 and TopMetal1 values missed the extraction by 13.8% and 12.3%.
+missed hold by 0.06 ns after the ECO stage, and its Metal3 and TopMetal1 values missed the extraction by 13.8% and 12.3%.
 
 Lowering the global router's layer adjustments was tried on the top at the clock tree database of
 run P, with the routes of each trial built. It moved the long-net figures by a point or two and
@@ -322,11 +321,8 @@ from each stage's own report (on main's flow the ECO stage times sign-off's extr
      - -0.30, -0.09
      - -3.36, +0.08
 
-In run G the ECO stage's second round kept a hold repair that took the result merge's reset
-synchronizer to -3.36 ns::
-
-    [INFO RCX-0911] Round 2 kept: setup slack -3.343, total -22.491, hold slack -0.119, pins at or over limits 5.
-
+In run G the ECO stage started from -0.50 ns of setup and -0.52 ns of hold on its extraction, and
+its second round kept a hold repair that took the result merge's reset synchronizer to -3.36 ns.
 Every run in the table routed with no router violation.
 
 Open
