@@ -162,9 +162,9 @@ nets), but single nets spread far beyond the bound, and the estimate cannot see 
 
 The estimate that the layout tool makes from the extraction rules takes each wire's neighbours and
 the layers around it from the global routes, and it gets the clock nets right as well (5.1% at
-the median at both levels of run R). The rules are the
-kit's with capacitance scaled by 1.12 (``rcx_max.rules``), which scales every estimate by exactly
-1.12, so the comparison stays at the nominal corner. On the global routes of run R:
+the median at both levels of run R). The rules are the kit's with capacitance scaled by 1.12
+(``rcx_max.rules``), which scales every estimate by exactly 1.12, so the comparison stays at the
+nominal corner. On the global routes of run R:
 
 .. list-table::
    :header-rows: 1
@@ -193,7 +193,8 @@ kit's with capacitance scaled by 1.12 (``rcx_max.rules``), which scales every es
 The partition estimates from the rules (``estimate_from_rules`` in its setup). The top keeps the
 layer values. In run FX the rules took its long nets from 17.6% and 56.3% to 9.3% and 28.3%, and
 its setup slack after the ECO stage from +0.01 to +0.17 ns, but the forwarded ``axi_aclk`` then
-missed hold by 0.06 ns after the ECO stage, and its Metal3 and TopMetal1 values missed the extraction by 13.8% and 12.3%.
+missed hold by 0.06 ns after the ECO stage, and its Metal3 and TopMetal1 values missed the
+extraction by 13.8% and 12.3%.
 
 Lowering the global router's layer adjustments was tried on the top at the clock tree database of
 run P, with the routes of each trial built. It moved the long-net figures by a point or two and
@@ -217,6 +218,8 @@ was left as it is:
    * - none
      - 14.5%
      - 48.3%, and Metal2 13.2% off per layer
+
+The long-net figures of every run:
 
 .. list-table::
    :header-rows: 1
