@@ -21,8 +21,11 @@ proc write_text {path text} {
 }
 
 # technology lef
-# The top via rules take the names under which sign-off's own technology file knows them, because a
-# routed DEF names the rule of each generated via and would not read there otherwise.
+# The kit's LEF is copied with one change, which neither tightens nor removes a rule: the generated-via
+# rules of TopVia1 and TopVia2 are renamed from viaTop1Array and viaTop2Array to viagen56 and viagen67.
+# A routed DEF names the rule of each generated via, and sign-off's own technology file knows these two
+# rules only by the new names, so a DEF with the kit's names would not read there. Their cut, enclosure,
+# spacing and resistance stay as the kit gives them.
 set lef [string map {viaTop1Array viagen56 viaTop2Array viagen67} [read_text $tech_lef]]
 write_text $output/sg13g2_tech.lef $lef
 
@@ -64,13 +67,17 @@ foreach line [split $lef \n] {
         }
     }
 }
+# The grid keeps wide TopMetal2 lines apart by the kit's own wide-line spacing, so a kit without it stops
+# the set-up rather than leaving the rule unchecked.
 if {![dict exists $layers TopMetal2 wide_spacing]} {
     error "$tech_lef lacks the wide-line spacing of TopMetal2 that the grid relies on"
 }
 
 # routing tracks
 # Metal1 to Metal5 get tracks in both directions on the cells' own grid, the site width across and the
-# horizontal pitch up, so that every pin of a cell lies on a track of each layer.
+# horizontal pitch up, so that every pin of a cell lies on a track of each layer. These are the LEF's
+# pitches at offset 0, and TopMetal1 and TopMetal2 keep their LEF pitch and offset. Tracks only set
+# where wires may run, and every width and spacing rule stays the LEF's.
 set cells [read_text $cell_lef]
 set site [string range $cells [string first "SITE  CoreSite" $cells] end]
 regexp {SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} [string range $site 0 400] - site_width site_height
@@ -125,7 +132,8 @@ proc side_capacitance {rows spacing} {
 }
 
 # Each layer is taken half full: a neighbour one free track away on both sides, with wires of the layers
-# just below and above. Capacitance is scaled to the corner that timing before routing stands for.
+# just below and above. Capacitance is scaled by the spread of the kit's max-RC rules over its nominal
+# ones, which tightens timing before routing to the corner that setup is signed off at.
 set names [dict keys $layers]
 set values {}
 for {set index 0} {$index < [llength $names]} {incr index} {
@@ -143,14 +151,15 @@ for {set index 0} {$index < [llength $names]} {incr index} {
     dict set values $name [list $resistance $capacitance $context $spacing]
 }
 
-set rc "# from [file tail $rules], capacitance times $capacitance_scale\n"
-dict for {name value} $values {
-    lassign $value resistance capacitance context spacing
-    append rc [format "set_layer_rc -layer %-9s -resistance %.5e -capacitance %.5e ;# %s at %.3f um\n" \
-        $name $resistance $capacitance $context $spacing]
-}
-dict for {name ohms} $vias {
-    append rc [format "set_layer_rc -via %-7s -resistance %.5e\n" $name [expr {$ohms / 1000.0}]]
+# Where a level has values fitted to its own routed extraction (nominal corner, ohm and fF per um), they
+# replace the half-full ones, scaled by the same spread. Via resistance stays the LEF's.
+set fitted_table [file join [file dirname [info script]] layer_rc_fitted.txt]
+set fitted {}
+foreach line [split [read_text $fitted_table] \n] {
+    if {[string match #* $line] || [llength $line] == 0} continue
+    lassign $line level name share ohms farads
+    if {![dict exists $values $name]} { error "$fitted_table names $name, which the technology LEF lacks" }
+    dict set fitted $level $name [list [expr {$ohms / 1000.0}] [expr {$farads / 1000.0 * $capacitance_scale}] $share]
 }
 
 # wires before global routing, by direction
@@ -159,9 +168,42 @@ proc mean_of {values names index} {
     foreach name $names { set sum [expr {$sum + [lindex [dict get $values $name] $index]}] }
     return [expr {$sum / [llength $names]}]
 }
-foreach {kind horizontal vertical} {signal {Metal3 Metal5} {Metal2 Metal4} clock {Metal5} {Metal4}} {
-    append rc [format "set_wire_rc -%s -h_resistance %.5e -h_capacitance %.5e -v_resistance %.5e -v_capacitance %.5e\n" \
-        $kind [mean_of $values $horizontal 0] [mean_of $values $horizontal 1] \
-        [mean_of $values $vertical 0] [mean_of $values $vertical 1]]
+
+# One block a level, since the top's wires over the SRAM columns and between the partitions see far fewer
+# neighbours than a partition's. A level without fitted values takes the kit's.
+set rc "# from [file tail $rules] and [file tail $fitted_table], capacitance times $capacitance_scale\n"
+append rc "switch -- \$::env(LEVEL) {\n"
+foreach level [concat [dict keys $fitted] default] {
+    set level_values $values
+    append rc "    $level \{\n"
+    dict for {name value} $values {
+        lassign $value resistance capacitance context spacing
+        set note "$context at [format %.3f $spacing] um"
+        if {[dict exists $fitted $level $name]} {
+            lassign [dict get $fitted $level $name] resistance capacitance share
+            dict set level_values $name [list $resistance $capacitance]
+            set note "fitted, [format %.1f [expr {100 * $share}]]% of the routed length"
+        }
+        append rc [format "        set_layer_rc -layer %-9s -resistance %.5e -capacitance %.5e ;# %s\n" \
+            $name $resistance $capacitance $note]
+    }
+    foreach {kind horizontal vertical} {signal {Metal3 Metal5} {Metal2 Metal4} clock {Metal5} {Metal4}} {
+        append rc [format "        set_wire_rc -%s -h_resistance %.5e -h_capacitance %.5e -v_resistance %.5e -v_capacitance %.5e\n" \
+            $kind [mean_of $level_values $horizontal 0] [mean_of $level_values $horizontal 1] \
+            [mean_of $level_values $vertical 0] [mean_of $level_values $vertical 1]]
+    }
+    append rc "    \}\n"
+}
+append rc "\}\n"
+dict for {name ohms} $vias {
+    append rc [format "set_layer_rc -via %-7s -resistance %.5e\n" $name [expr {$ohms / 1000.0}]]
+}
+
+# A level whose setup asks for it has the layout tool's estimates read the extraction rules of the slow
+# corner after these lines. Synthesis, which runs without the hook, keeps the values above.
+append rc {if {[info exists ::estimate_from_rules] && $::estimate_from_rules && [info exists ::env(ESTIMATE_HOOK)]} {
+    source $::env(ESTIMATE_HOOK)
+    estimate_from_rules [file join $::tech_dir rcx_max.rules]
+}
 }
 write_text $output/layer_rc.tcl $rc
