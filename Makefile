@@ -63,7 +63,7 @@ endef
 # technology set-up from the kit
 # The layer capacitance is scaled by 1.12, the spread of the kit's max-RC rules over its nominal ones,
 # because setup is signed off on the max-RC extraction.
-$(eval $(call inputs,$(TECH)/inputs.sha,flow/tech/make_tech.tcl $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules,))
+$(eval $(call inputs,$(TECH)/inputs.sha,flow/tech/make_tech.tcl flow/tech/layer_rc_fitted.txt $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef $(KIT)/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules,))
 $(TECH)/layer_rc.tcl: $(TECH)/inputs.sha
 	tclsh flow/tech/make_tech.tcl $(KIT) $(TECH) 1.12
 $(TECH)/sg13g2_tech.lef: $(TECH)/layer_rc.tcl ;
@@ -84,7 +84,7 @@ tech: $(TECH)/layer_rc.tcl $(TECH_RULES)
 define level_rules
 $(eval B := $(BUILD)/$(1))
 $(eval CELLS := flow/cells/dont_use.txt flow/cells/clock_tree.txt flow/cells/hold_fix.txt)
-$(eval LEVEL_FILES := flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(TECH)/layer_rc.tcl $(TECH)/sg13g2_tech.lef)
+$(eval LEVEL_FILES := flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(TECH)/layer_rc.tcl $(TECH)/sg13g2_tech.lef $(TECH)/rcx_max.rules $(LAYOUT_HOOKS))
 $(eval ROUTED_FILES := constraints/$(1)/shift.sdc $(TECH_RULES) $(LAYOUT_HOOKS))
 
 $(call inputs,$(B)/synth/inputs.sha,$(RTL_$(1)) tools/synth.tcl $(CELLS) $(LEVEL_FILES),$(SYNTHESIS_VERSION) $(BLACKBOXES_$(1)))
@@ -169,10 +169,12 @@ $(eval $(call level_rules,detect_partition))
 $(eval $(call level_rules,bullace_mrx))
 
 # partition views for the top from an early stage
+ifneq ($(ABSTRACT_STAGE),route)
 $(eval $(call inputs,$(BUILD)/detect_partition/abstract/inputs.sha,$(BUILD)/detect_partition/$(ABSTRACT_STAGE)/$(ABSTRACT_STAGE).odb flow/common/abstract.tcl flow/detect_partition/setup.tcl constraints/detect_partition/func.sdc,$(LAYOUT_VERSION) $(ABSTRACT_STAGE)))
 $(PARTITION_VIEWS) &: $(BUILD)/detect_partition/abstract/inputs.sha
 	ABSTRACT_STAGE=$(ABSTRACT_STAGE) $(call layout,detect_partition,flow/common/abstract.tcl,$(BUILD)/detect_partition/abstract/abstract.log,,,)
 abstract: $(PARTITION_VIEWS)
+endif
 
 # views of the routed partition, each corner in a session of its own
 VIEWS := $(BUILD)/detect_partition/views
@@ -312,6 +314,8 @@ clock-check:
 	@$(call flat_session,flow/clock_tree_check.tcl,func,slow,$(FLAT)/clock_tree) || { tail -20 $(FLAT)/clock_tree.log; exit 1; }
 	@cat $(FLAT)/clock_tree/clock_tree.rpt
 .PHONY: flat-timing clock-check
+
+include flow/correlation.mk
 
 clean:
 	rm -rf $(BUILD)/tech $(BUILD)/detect_partition $(BUILD)/bullace_mrx
