@@ -121,8 +121,8 @@ and factor words for up to two, as the store does at one pipe) at commit ``f52f2
 
 ``factor_refresh_cycles`` counts from the first of 32 back-to-back starts to the last tone's end,
 within 2,048 by 5 cycles. The same bench with one expected bit flipped (``CORRUPT=40``) fails with
-``tone case 3 word 4: got ffdff9ffbff8, expected ffdff9fdbff8``. At ``1f15dff``, after the
-merge of ``main`` at ``32225da``, the unit bench gives the same figures, the partition sign-off
+``tone case 3 word 4: got ffdff9ffbff8, expected ffdff9fdbff8``. At ``296468c``, after the
+merges of ``main``, the unit bench gives the same figures, the partition sign-off
 bench passes 13 of 13 runs (latency 36 cycles, 15 cycles a tone), the top's 15 of 15 (575 cycles a
 symbol), and ``tests/pipes/run.sh 1`` 9 of 9.
 
@@ -133,9 +133,9 @@ R(1,1) and R(2,2) into their fields of an array word of the diagonal as lost. Co
 keeps the two diagonal words in plain registers with an enable for each field, and both readings
 then pass.
 
-Synthesis of the partition at the last commit, ``1f15dff``, gives 40,865 cells, 5,249 of them
-registers, and 956,824 um2 with the SRAMs, and its estimate of the layout meets the clock with
-0.02 ns to spare on a stage of three micro-rotations in a lane. At ``f52f2be`` the engine
+Synthesis of the partition at the last commit, ``296468c``, gives 40,648 cells, 5,249 of them
+registers, and 955,040 um2 with the SRAMs (the engine 357,615 um2), and its estimate of the layout
+meets the clock with 0.08 ns to spare. At ``f52f2be`` the engine
 alone, synthesized with its lanes kept apart, split into phase lanes 95,500 um2 (a
 stage of three micro-rotations takes about 10,000 um2, one of two 5,500 um2), givens lanes
 152,400 um2, working rows 52,300 um2, factor output 29,200 um2 and control with the channel reads
@@ -145,12 +145,13 @@ out.
 
 Placement (4 threads) and the floorplan check::
 
-    utilization 90.8% (701155 um2 of cells over 772052 um2 of rows)
-    MISS utilization 90.8% over the limit of 62%
-    worst slack max 0.35
+    utilization 90.5% (698673 um2 of cells over 772052 um2 of rows)
+    MISS utilization 90.5% over the limit of 62%
+    worst slack max 0.31
 
-Each trial was synthesized and placed from a clean stage. The first row is the one-pipeline
-engine at ``d91b393``, the commit of ``main`` that the last trial merged, built the same way.
+Each trial was synthesized and placed from a clean stage. The one-pipeline engine was built the
+same way at ``d91b393`` and ``6469cdf``, the commits of ``main`` that the trials merged; the second
+brought the fitted layer values and estimates of the layout.
 
 .. list-table:: Trials (synthesis at the slow corner, placement with 4 threads)
    :header-rows: 1
@@ -227,35 +228,53 @@ engine at ``d91b393``, the commit of ``main`` that the last trial merged, built 
      - 90.8%
      - +0.35 ns
      - 60
+   * - ``6469cdf``, one pipeline
+     - 25,640
+     - 3,717
+     - 145,535
+     - 738,607
+     - 456,182
+     - 59.1%
+     - +0.38 ns
+     - 308
+   * - ``296468c``, ``1f15dff`` after a merge of ``main`` at ``6469cdf``
+     - 40,648
+     - 5,249
+     - 357,615
+     - 955,040
+     - 698,673
+     - 90.5%
+     - +0.31 ns
+     - 60
 
 The rest of the flow was run on each build to see whether the density holds:
 
-.. list-table:: Later stages of the partition at d91b393 and 1f15dff
+.. list-table:: Later stages of the partition at 6469cdf and 296468c
    :header-rows: 1
 
    * - Stage
      - One pipeline
      - Systolic array
    * - Clock tree: setup, hold
-     - +0.46 ns, +0.10 ns
-     - +0.26 ns, +0.01 ns
+     - +0.43 ns, +0.10 ns
+     - +0.01 ns, +0.10 ns
    * - Global routing: setup, share of the die over capacity
-     - +0.24 ns, 0.0%
-     - +0.17 ns, 0.1% (tightest gcell 111%)
+     - +0.43 ns, 0.0%
+     - +0.31 ns, 0.0% (tightest gcell 94%)
    * - Detailed routing: cells, violations, setup, hold
-     - 472,287 um2, 0, +0.37 ns, +0.16 ns
-     - 724,731 um2, 0, +0.30 ns, -0.02 ns
+     - 470,260 um2, 0, +0.44 ns, +0.10 ns
+     - 715,478 um2, 0, +0.32 ns, +0.09 ns
    * - ECO stage: setup, hold, DRC, antennas
-     - +0.27 ns, +0.05 ns
-     - +0.21 ns, +0.03 ns, none, none
+     - +0.43 ns, +0.09 ns
+     - +0.26 ns, +0.03 ns, none, none
 
 At this density the slack after the clock tree moves by up to 0.35 ns from one trial to the
 next. At ``e8b0807`` global routing missed by 0.06 ns (TNS -0.12 ns) on three endpoints of the
 channel estimate's scaling product (``estimate.real_high[0]`` to ``estimate.real_scaled[17]``),
 which the denser placement spreads, and detailed routing met it again. At ``1f15dff`` detailed
-routing leaves hold at -0.02 ns, which the ECO stage repairs. The equivalence check of the ECO
-stage's netlist against the RTL passes at ``1f15dff`` (``equivalence detect_partition: PASS in
-14 s``), and so does the scan shift of its four chains.
+routing left hold at -0.02 ns, which the ECO stage repaired. The equivalence check of the ECO
+stage's netlist against the RTL passes at ``296468c`` (``equivalence detect_partition: PASS in
+15 s``), and so does the scan shift of its four chains.
 
 Coverage passes at ``1f15dff``, and mutants reach 25 of 30 and 16 of 20 in control logic. The
 two survivors in the engine are a lost reset on a givens lane's first vector flag and on phase lane
@@ -268,12 +287,12 @@ Decision
 --------
 
 The rate is met and the partition places with its setup met, so the systolic engine replaces the
-one-pipeline engine. Its utilization of 90.8% against the 62% target is a miss, caused by the
+one-pipeline engine. Its utilization of 90.5% against the 62% target is a miss, caused by the
 adders of six CORDIC pipelines (about 250,000 um2) and the 2,155 registers of its lanes and working
 rows, most of which the budget above shows any engine of this rate to need. The partition went
 on through its clock tree, both routings and the ECO stage on the same build with setup and hold
-met, but with 0.06 to 0.41 ns of setup slack after the clock tree over the trials, where it had
-0.46 ns.
+met, but with 0.01 to 0.41 ns of setup slack after the clock tree over the trials, where the
+one-pipeline partition has 0.43 to 0.46 ns.
 Extraction at the sign-off corners and the sign-off layout checks were not run.
 
 The top was placed on the new partition's views twice. At ``32225da`` its clock tree stage
