@@ -72,7 +72,7 @@ reason given.
    * - f52f2be, with e82af6f, e56d86d, 960b1f2 and 1f15dff
      - The factor engine is a systolic array of four column units and six CORDIC pipelines that
        starts a tone every 60 cycles, and the factor store writes each factor word to the oldest
-       tone in the engine that lacks it. The partition takes 91% of its rows after placement.
+       tone in the engine that lacks it. The partition takes 90.5% of its rows after placement.
      - A pipe factored a tone in 308 cycles where the statement of work (Function) asks for 64, so
        a refresh took about 9,900 cycles and detection used factors up to six pilot symbols old
        (run records Factor engine, Partition area and Factor engine rate).
