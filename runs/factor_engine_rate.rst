@@ -295,37 +295,51 @@ met, but with 0.01 to 0.41 ns of setup slack after the clock tree over the trial
 one-pipeline partition has 0.43 to 0.46 ns.
 Extraction at the sign-off corners and the sign-off layout checks were not run.
 
-The top was placed on the new partition's views twice. At ``32225da`` its clock tree stage
+The top was placed on the new partition's views three times. At ``32225da`` its clock tree stage
 stopped with an error: placement had put a repair buffer, which may not be changed, on the AXI
 clock divider's scan load, and the stage's delay cell for that load cannot be inserted in front of
-it. At ``1f15dff`` the top went through to the ECO stage:
+it. At ``1f15dff`` and ``296468c`` the top went through to the ECO stage:
 
-.. list-table:: Top, build of main at d91b393 and on the views of 1f15dff
+.. list-table:: Top, setup slack on the systolic partition's views, against the build of main that was current at each run
    :header-rows: 1
 
-   * - Stage, setup slack
-     - On the one-pipeline partition
-     - On the systolic partition
+   * - Stage
+     - ``1f15dff``
+     - main then
+     - ``296468c``
+     - main then
    * - Placement
-     - -1.01 ns
      - -0.15 ns
+     - -1.01 ns
+     - -1.94 ns
+     - +0.58 ns
    * - Clock tree
-     - -0.82 ns
      - -1.25 ns
+     - -0.82 ns
+     - +0.17 ns
+     - +0.32 ns
    * - Global routing
+     - -0.79 ns
      - +0.15 ns
-     - -0.79 ns (TNS -20.5 ns)
+     - -1.03 ns
+     - -0.25 ns
    * - Detailed routing
-     - +0.38 ns
      - -0.45 ns
-   * - ECO stage, setup and hold
-     - +0.06 ns, +0.08 ns
-     - -0.17 ns (TNS -1.20 ns), +0.08 ns
+     - +0.38 ns
+     - -1.04 ns
+     - +0.18 ns
+   * - ECO stage
+     - -0.17 ns (TNS -1.20 ns)
+     - +0.06 ns
+     - -1.27 ns (TNS -32.9 ns)
+     - +0.01 ns
 
-The failing endpoints lie inside the corner turn (``u_corner_turn.second_a[2]`` to
-``u_corner_turn.partition_link[3].u_link.head_data[13]``), not on a path through a partition, so
-the top's own paths close by a few tenths of a nanosecond either way and move with each new set
-of partition views. This is not mended here.
+Every failing endpoint lies inside the top: the corner turn's links (``u_corner_turn.second_a[2]``
+to ``u_corner_turn.partition_link[3].u_link.head_data[13]``) at ``1f15dff``, and the FFT's first
+twiddle product (``u_fft.twiddle1.multiplier.common_high[1]`` to ``product[14]``) and the core
+reset's fan-out to the partition links at ``296468c``. No failing path runs through a partition, so
+the top's own paths, which close by a few tenths of a nanosecond on main, move by more than a
+nanosecond with each new set of partition views. This is not mended here.
 
 At ``PIPES`` = 2 and 3 the partition's own workload fails (``tests/pipes/run.sh 2 3``: 3 of 18
 runs pass), where it passed with the one-pipeline engine after the factor bank reads were spaced.
