@@ -276,7 +276,8 @@ routing left hold at -0.02 ns, which the ECO stage repaired. The equivalence che
 stage's netlist against the RTL passes at ``296468c`` (``equivalence detect_partition: PASS in
 15 s``), and so does the scan shift of its four chains.
 
-Coverage passes at ``1f15dff``, and mutants reach 25 of 30 and 16 of 20 in control logic. The
+Coverage passes at ``1f15dff`` and ``296468c``, and mutants reach 25 of 30 and 16 of 20 in control
+logic. The
 two survivors in the engine are a lost reset on a givens lane's first vector flag and on phase lane
 B's entry valid, both cleared again by the first vector or entry after a reset before any result
 depends on them. The sign-off command's gate-level simulation passes 20 of 20 runs on the
