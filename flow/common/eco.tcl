@@ -1,11 +1,11 @@
-# every corner that sign-off times, in the functional and the shift mode
+# every corner that sign-off times, in the functional and the shift mode, and the limits of every net
 set repair_corners 1
 source [file join [file dirname [info script]] load.tcl]
 source $::env(ROUTED_REPAIR)
 
 read_db $build_dir/route/route.odb
 set ::clock_tree_built 1
-read_constraints route {func shift}
+read_constraints route {func shift limits}
 propagate_clocks
 set folder $build_dir/eco
 file mkdir $folder

@@ -49,13 +49,25 @@ proc cell_list {name {where {}}} {
 
 # Constraints of the functional mode, or of several modes, each timed at every corner of the session as
 # a scene of its own (MODE_CORNER); the functional mode keeps the corners' own names.
+# The mode limits has no clock and no case analysis, only the port drivers and loads, so that slew and
+# capacitance are seen on the nets of test_mode and scan_en, which both modes hold constant.
 proc read_constraints {{stage placement} {modes func}} {
     set ::modes $modes
     if {[llength $modes] == 1} {
         read_sdc $::flow_dir/../constraints/$::level/$modes.sdc
     } else {
         foreach mode $modes {
-            read_sdc -mode $mode $::flow_dir/../constraints/$::level/$mode.sdc
+            set path $::flow_dir/../constraints/$::level/$mode.sdc
+            if {$mode eq "limits"} {
+                set channel [open $::flow_dir/../constraints/$::level/func.sdc]
+                set lines [lsearch -all -inline -regexp [split [read $channel] \n] {^set_(driving_cell|load) }]
+                close $channel
+                set path $::build_dir/limits.sdc
+                set channel [open $path w]
+                puts $channel [join $lines \n]
+                close $channel
+            }
+            read_sdc -mode $mode $path
             if {$mode eq [lindex $modes 0]} continue
             dict for {corner libraries} $::corner_libraries {
                 define_scene ${mode}_$corner -mode $mode -liberty $libraries
@@ -70,7 +82,7 @@ proc read_constraints {{stage placement} {modes func}} {
 proc propagate_clocks {} {
     foreach mode $::modes {
         if {[llength $::modes] > 1} { set_mode $mode }
-        set_propagated_clock [all_clocks]
+        if {[llength [all_clocks]]} { set_propagated_clock [all_clocks] }
     }
     if {[llength $::modes] > 1} { set_mode [lindex $::modes 0] }
 }
