@@ -274,7 +274,8 @@ channel estimate's scaling product (``estimate.real_high[0]`` to ``estimate.real
 which the denser placement spreads, and detailed routing met it again. At ``1f15dff`` detailed
 routing left hold at -0.02 ns, which the ECO stage repaired. The equivalence check of the ECO
 stage's netlist against the RTL passes at ``296468c`` (``equivalence detect_partition: PASS in
-15 s``), and so does the scan shift of its four chains.
+15 s``), and so does the scan shift of its four chains. After the merge of ``main`` at ``6f170a4``,
+which changes the ECO stage's limits, the partition's figures through the ECO stage are the same.
 
 Coverage passes at ``1f15dff`` and ``296468c``, and mutants reach 25 of 30 and 16 of 20 in control
 logic. The
