@@ -294,8 +294,8 @@ adders of six CORDIC pipelines (about 250,000 um2) and the 2,155 registers of it
 rows, most of which the budget above shows any engine of this rate to need. The partition went
 on through its clock tree, both routings and the ECO stage on the same build with setup and hold
 met, but with 0.01 to 0.41 ns of setup slack after the clock tree over the trials, where the
-one-pipeline partition has 0.43 to 0.46 ns.
-Extraction at the sign-off corners and the sign-off layout checks were not run.
+one-pipeline partition has 0.43 to 0.46 ns. Extraction at the sign-off corners and the sign-off
+layout checks were not run.
 
 The top was placed on the new partition's views three times. At ``32225da`` its clock tree stage
 stopped with an error: placement had put a repair buffer, which may not be changed, on the AXI
