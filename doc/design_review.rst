@@ -5,7 +5,9 @@ The plan was reviewed before design work by readers who had only the requirement
 and again later by a second reading of both. Each row gives a case that fails in the plan as
 first written, its severity, the change made or the reason for none, and the test or run that
 shows the case closed. Rows R1 to R7 come from the first review, R8 to R13 from the second, and
-R14 from the first placement of the full partition.
+R14 from the first placement of the full partition. Rows R15 to R21 come from a review of the
+factor engine of four column units (specification, Factor engine) by a reader who had only the
+requirements and the changed specification.
 
 .. list-table::
    :header-rows: 1
@@ -136,3 +138,62 @@ R14 from the first placement of the full partition.
        which stays open.
      - Partition placement and floorplan check script (utilization); run records Partition
        area and Factor engine.
+   * - R15
+     - Each stage of a phase lane does three dependent micro-rotations in one cycle, and in
+       vectoring each direction is the sign of the previous step's result, so a stage is three
+       16-bit carry chains in series. The specification's own budget allows two a stage.
+     - high
+     - Kept, since the schedule that lets two units share a phase lane needs the lanes'
+       latencies to add up to 13. Synthesis, placement and routing were run on the engine
+       before it was adopted: the partition met setup by 0.31 ns after placement and 0.26 ns
+       after the ECO stage, with the stages of three as the longest paths.
+     - Partition flow at commit dffe084 (run record Factor engine rate); the partition's
+       sign-off slack check.
+   * - R16
+     - Two engines of 184 adders and about 2,600 registers each do not fit a partition at 62%,
+       and three pipes exceed the partition's area even at the requirements' own cell figures.
+     - high
+     - ``PIPES = 1`` is the design's setting, and the engine's rate meets the partition's
+       detection and refresh at one pipe. The engine alone needs more than the area that 62%
+       leaves, so the partition places at 90.5% of its rows, which stays open.
+     - Partition placement and floorplan check (utilization); run record Factor engine rate.
+   * - R17
+     - The channel store's single port is oversubscribed at three pipes (63 accesses in 60
+       cycles during a pilot symbol), and at two pipes an estimate write can delay an engine
+       read by two cycles, which the engine's fixed schedule cannot absorb.
+     - medium
+     - Open: with the new engine the partition's own workloads at ``PIPES = 2`` and 3 fail.
+     - Partition workload runs at ``PIPES = 2`` and 3.
+   * - R18
+     - At two and three pipes the factor banks refuse engine writes for more than two cycles
+       in a row while detect engines read the same bank, so the engine's three-word output
+       queue can overflow and a bank would be flipped with a stale word.
+     - medium
+     - Open, with R17.
+     - Partition workload runs at ``PIPES = 2`` and 3.
+   * - R19
+     - If each field of the diagonal word 11 were held once, the next tone's R(0,0) and R(1,1),
+       which arrive before word 11 of a tone completes when tones start 60 cycles apart, would
+       overwrite them.
+     - medium
+     - The factor output holds the diagonal's fields in two copies, one for tones of each
+       parity, each field with an enable of its own, so two tones in the engine never share
+       one.
+     - Engine unit bench, 300 tones from the model with 32 starts back to back, bit-exact
+       (run record Factor engine rate).
+   * - R20
+     - At one pipe a resynchronisation does not cancel refreshes that are queued but not
+       started, so a tone could set factor valid from channel columns written before the
+       restart and give decisions where the restart rule gives zeros.
+     - medium
+     - Open: a partition case with a resynchronisation 0 to 700 cycles after a pilot symbol's
+       dispatch starts is to show whether it arises.
+     - Partition restart runs.
+   * - R21
+     - The refresh figures do not match the requirements or each other: the requirements give
+       1,024 cycles at two pipes, and at one pipe the specification's 2,040 cycles leave 8 of
+       the 2,048.
+     - low
+     - The bound is the next pilot symbol, 2,304 cycles after the last. The engine's unit bench
+       measures 2,043 cycles from the first of 32 back-to-back starts to the last tone's end.
+     - Engine unit bench (``factor_refresh_cycles``).
