@@ -70,11 +70,12 @@ set hold_corners {slow fast}
 set cts_max_skew 0.3
 # SRAM clock pins brought level with the registers after the tree
 set macro_clock_balance 1
-# setup and electrical repair at global routing
+# Setup repair at global routing, with the electrical limits left to the ECO stage, which reads them on
+# the slow corner's extraction. An electrical repair here put 11,504 buffers on 10,938 nets for 684
+# slew and 300 wire-length misses, in chains of one-load buffers 40 um apart on the FFT's twiddle
+# products, and setup after the ECO stage was -1.17 ns; without it +0.21 ns.
 set groute_repair 1
-set groute_repair_design 1
-# The SRAM inputs' slew limit of 0.6 ns binds after extraction, so repair keeps a fifth of it in hand.
-set groute_slew_margin 20
+set groute_repair_design 0
 # diodes beside the inputs of the SRAMs and partitions on nets longer than this, in um
 set macro_input_diodes [list $sram_master $partition_master]
 set diode_min_span 300.0
