@@ -88,7 +88,7 @@ $(call inputs,$(B)/place/inputs.sha,$(B)/floorplan/floorplan.odb $(FLOW_COMMON) 
 $(B)/place/place.odb: $(B)/place/inputs.sha
 	$$(call layout,$(1),flow/common/place.tcl,$(B)/place/place.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
 
-$(call inputs,$(B)/cts/inputs.sha,$(B)/place/place.odb $(FLOW_COMMON) flow/common/cts.tcl $(CELLS) $(LEVEL_FILES) $(BLOCK_LEF_$(1)) $(BLOCK_LIB_$(1)) $(HOLD_VIEWS_$(1)),$(LAYOUT_VERSION) $(THREADS_LAYOUT))
+$(call inputs,$(B)/cts/inputs.sha,$(B)/place/place.odb $(FLOW_COMMON) flow/common/cts.tcl $(wildcard flow/$(1)/clock.tcl) $(CELLS) $(LEVEL_FILES) $(BLOCK_LEF_$(1)) $(BLOCK_LIB_$(1)) $(HOLD_VIEWS_$(1)),$(LAYOUT_VERSION) $(THREADS_LAYOUT))
 $(B)/cts/cts.odb: $(B)/cts/inputs.sha
 	$$(call layout,$(1),flow/common/cts.tcl,$(B)/cts/cts.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
 

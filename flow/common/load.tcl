@@ -101,6 +101,7 @@ proc join_groups {} {
             set master [[$inst getMaster] getName]
             set repaired [regexp {^(remap|rebuffer|split|clone|load_slew|max_cap|max_length|fanout)[0-9]+$} [$inst getName]]
             if {[$inst getGroup] ne "NULL" || !($repaired || [string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} continue
+            if {[$inst getPlacementStatus] in {FIRM LOCKED FIXED}} continue
             set outputs {}
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend outputs $iterm }
