@@ -62,8 +62,8 @@ set cts_hold_margin 0.10
 set hold_corners {slow fast}
 # a bound of 0.5 ns left the SRAM clock pins up to 0.55 ns ahead of the registers
 set cts_max_skew 0.3
-# SRAM clock pins brought level with the registers after the tree
-set macro_clock_balance 1
+# The clock structure's own script levels the SRAM clock pins with the registers of their branch.
+set macro_clock_balance 0
 # setup and electrical repair at global routing
 set groute_repair 1
 set groute_repair_design 1
@@ -91,5 +91,20 @@ set scan_shift_segments 1
 set synchronizer_first_stage_pattern *first_stage*
 
 # clock tree
-# the AXI clock's divider, taken from the head of the core clock's tree
+# the AXI clock's divider, whose clock comes on a trunk of its own
 set clock_dividers {u_clock_reset.axi_clock_high*}
+# cells that the clock structure moves from the clock and reset fence to the AXI registers under the north
+# pins, with the divider's own next-state gate and data buffer: the divider, the AXI clock mux, the
+# forwarded clock's buffer and the AXI reset synchronizer
+set axi_clock_cells {u_clock_reset.axi_clock_high* u_clock_reset.u_axi_clock_mux.* u_clock_reset.u_axi_clock_buffer.* u_clock_reset.u_axi_reset_sync.*}
+# trunk buffers of sg13g2_buf_16 at most this far apart, in um; at 400 um the channel trunk took 0.15 ns
+# for each buffer and 700 um took 0.18 ns
+set clock_repeater_spacing 700.0
+# trunks keep this far, in um, from the SRAM halos and from each other
+set clock_spine_gap 12.0
+# halvings of the result merge strip down to the taps, 16 taps of about 40 registers
+set merge_tap_levels 4
+# In shift mode the divider is a port register, held by sign-off to 1.2 ns of the mean (3% of 40 ns).
+set clock_divider_lead 1.1
+# most rounds of branch padding after the first
+set clock_pad_rounds 6

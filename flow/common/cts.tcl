@@ -5,31 +5,13 @@ source [file join [file dirname [info script]] load.tcl]
 read_db $build_dir/place/place.odb
 read_constraints cts
 
-# clock tree, leaves of eight for the library's fanout limit
-clock_tree_synthesis -root_buf [lindex [cell_list clock_tree] 0] -buf_list [cell_list clock_tree] \
-    -sink_clustering_size 8 -max_skew $cts_max_skew
-set_propagated_clock [all_clocks]
-join_groups
-
-# dividers at the head of their tree
-# The tree builder takes a divider register for a leaf, so the divided clock starts a whole tree late
-# and its own tree then lands about 2 ns behind the registers that it exchanges data with. Each divider
-# is moved onto the net at the head of its branch, which is the same net in the netlist.
+# data loads of the dividers, split from the divided clock before the tree is built and balanced
 if {[info exists clock_dividers]} {
-    set tree_cells [cell_list clock_tree]
     foreach pattern $clock_dividers {
         set divider [instance_of sg13g2_sdfrb* $pattern]
-        set clock_pin [$divider findITerm CLK]
-        set head [$clock_pin getNet]
-        while {[set driver [driver_of $head]] ne {} && [[$driver getMaster] getName] in $tree_cells} {
-            set head [[$driver findITerm A] getNet]
-        }
-        $clock_pin disconnect
-        $clock_pin connect $head
-        puts "clock divider [$divider getName] now on [$head getName]"
 
-        # Its data loads, the next register of the divider and of the scan chain, get a buffer of their
-        # own, so that hold repair can delay them without delaying the divided clock.
+        # A divider's data loads, its own next state and the next register of the scan chain, get a
+        # buffer of their own, so that hold repair can delay them without delaying the divided clock.
         set data_loads {}
         foreach iterm [[[$divider findITerm Q] getNet] getITerms] {
             set load [$iterm getInst]
@@ -38,8 +20,9 @@ if {[info exists clock_dividers]} {
             if {1 in [lmap output $outputs { sta::is_clock $output }]} continue
             lappend data_loads [get_pins [$load getName]/[[$iterm getMTerm] getName]]
         }
+        set box [$divider getBBox]
         insert_buffer -buffer_cell [lindex [cell_list hold_fix] end] -load_pins $data_loads \
-            -buffer_name divider_data -net_name divider_data
+            -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name divider_data -net_name divider_data
 
         # The scan chain's next register, behind any buffers of placement repair, gets a delay cell of
         # its own: it needs far more hold delay than the divider's other loads can give up in setup.
@@ -66,6 +49,17 @@ if {[info exists clock_dividers]} {
         }
         puts "clock divider [$divider getName]: [llength $scan_loads] scan loads with a delay cell"
     }
+}
+
+# clock tree: the level's own structure from its floorplan where it has one, else the tree builder alone,
+# with leaves of eight for the library's fanout limit
+if {[file exists $flow_dir/$level/clock.tcl]} {
+    source $flow_dir/$level/clock.tcl
+} else {
+    clock_tree_synthesis -root_buf [lindex [cell_list clock_tree] 0] -buf_list [cell_list clock_tree] \
+        -sink_clustering_size 8 -max_skew $cts_max_skew
+    set_propagated_clock [all_clocks]
+    join_groups
 }
 
 # The port budgets count from the mean clock arrival at the registers, which exists only now, so the
