@@ -52,11 +52,12 @@ proc fix_on_row {inst x y} {
     error "no free site near $x $y for [$inst getName]"
 }
 
-# a clock buffer at x y, driving a new net of its own name
+# A clock buffer at x y drives a new net named after it. The net's name differs from the buffer's, since
+# extraction writes both into one name map and sign-off then found such nets without parasitics.
 proc clock_buffer {name master input_net x y} {
     set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     [$inst findITerm A] connect $input_net
-    set net [odb::dbNet_create [ord::get_db_block] $name]
+    set net [odb::dbNet_create [ord::get_db_block] ${name}_net]
     $net setSigType CLOCK
     [$inst findITerm X] connect $net
     fix_on_row $inst $x $y
@@ -413,7 +414,7 @@ dict for {name branch} $branches {
         for {set step 0} {$step < 6} {incr step} {
             if {$mean - [get_property $pin arrival_max_rise] < 0.08} break
             set buffer_name sram_clock_[incr sram_buffers]
-            insert_buffer -buffer_cell [lindex [cell_list clock_tree] end] -load_pins [list $pin] -buffer_name $buffer_name -net_name $buffer_name
+            insert_buffer -buffer_cell [lindex [cell_list clock_tree] end] -load_pins [list $pin] -buffer_name $buffer_name -net_name ${buffer_name}_net
             estimate_parasitics -placement
         }
         puts [format "SRAM clock %s: %.3f ns against its branch's %.3f ns" [get_full_name $pin] [get_property $pin arrival_max_rise] $mean]
@@ -427,7 +428,7 @@ proc pad_branch {name head count} {
     for {set index 0} {$index < $count} {incr index} {
         dict incr ::padding $name
         set buffer_name clock_pad_${name}_[dict get $::padding $name]
-        set buffer [insert_buffer -buffer_cell $::branch_master -load_pins [pins_of $head] -buffer_name $buffer_name -net_name $buffer_name]
+        set buffer [insert_buffer -buffer_cell $::branch_master -load_pins [pins_of $head] -buffer_name $buffer_name -net_name ${buffer_name}_net]
         set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
         fix_on_row $inst $x $y
         lappend ::clock_structure $inst
