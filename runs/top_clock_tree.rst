@@ -163,3 +163,130 @@ hold +0.11 ns, and global route -2.27 ns (TNS -55.33 ns, hold -0.28 ns) with 11%
 capacity, up to 445% near (648, 1570) um. The partition's internal insertion delay, which its
 views carry, left the top's tree and interface timing met at the slow corner; the overflow and
 its detours remain the top's limit.
+
+Clock structure from the floorplan
+----------------------------------
+
+With the tree builder alone, the routed top had 1.10 ns of skew over both levels against the
+specification's 0.8 ns, and sign-off's port skew failed twice: the result port's registers stood
+0.72 ns after the mean of the port registers (limit 0.5 ns), and in shift mode the AXI clock
+divider stood 1.84 ns before it (limit 1.2 ns). The builder saw the result merge as leaves of
+one net that spanned the die. Its estimated branch to the merge climbed over partition 2 and
+ran up and down the 2 mm strip, so the merge's registers arrived at 2.79 to 3.51 ns (late arrival,
+slow corner, at the tree stage) against 2.58 to 2.87 ns for the other core registers. The
+divider hung on the head of the tree at the southwest corner, 2 mm from the AXI registers.
+
+The structure is now built by the top's own clock script before the tree builder runs:
+
+- a root buffer beside the ``clk`` pin;
+- the partitions' trunk along the south edge and up the logic band west of the east SRAM
+  column to the height of the channel between partitions 1 and 2, then an H of equal arms to a
+  tap level with each partition's clock pin;
+- the core clock's trunk from one buffer at the core clock gate up the same band, which
+  branches at the channel to the tap of the top's own registers and goes on through the channel
+  to a binary tree of 16 taps down the result merge strip, with leaf buffers of up to eight
+  registers taken in order along the strip;
+- a trunk to each FFT gate, the gate moved to the middle of its registers;
+- the divider, the AXI clock mux, the forwarded clock's buffer and the AXI reset synchronizer
+  moved to the middle of the AXI registers, the divider's clock on a trunk from the core clock's
+  branch point and the mux's test-mode input on one from the partitions' hub.
+
+Trunk buffers are ``sg13g2_buf_16`` at most 700 um apart, fixed on the nearest free row site
+while the structure is built. The tree builder then builds only the trees below the core tap,
+the FFT gates and the AXI clock mux. The script balances the branches by their late arrival at
+the slow corner, taking the partitions' own tree from the earliest and latest clock tree path of
+their slow view at the pin's slew. Each branch that is early gets clock buffers in series at its
+head, never at its leaves, until its middle lies within half a buffer of the latest branch. The
+divider is held to 1.1 ns ahead of that middle. The stage writes the result to
+``cts/clock_branches.rpt``::
+
+    branch                    sinks   pads     least      most    middle
+    partitions                    4      1     2.702     2.888     2.795
+    u_fft.stage7.delay_line      64     12     2.764     2.771     2.767
+    u_fft                      1330      4     2.727     2.793     2.760
+    core                       2380      7     2.812     2.906     2.859
+    merge                       650      1     2.875     2.892     2.884
+    axi                          99      2     2.821     2.824     2.822
+
+    divider clock pin 1.812 ns, test-mode input 2.186 ns against the divided clock's 2.153 ns (7 pads)
+    late arrivals spread over 0.204 ns, latest 2.906 ns, 237 buffers in the structure
+
+That table is the cheap early judgement. It needs no routed top, and its latest arrival of each
+group lay within 0.12 ns of the routed clock check's. Three things had to be found on the way. The tree builder
+gave the narrow merge strip leaves of 0.7 ns slew on 31 mm of wire for each tap, so the strip
+has its own leaves. The divider's data loads shared its output net and pulled its clock to the
+mux out to 2.3 ns, so they get their own buffer before the tree. Removing the channel's partial
+blockage left the repair at global routing 45,000 sites short, so the blockage is put back in
+pieces between the trunk's cells. The structure's nets are named apart from their buffers,
+since extraction writes both into one name map and sign-off then found 163 of them without
+parasitics.
+
+Routed through the ECO stage (build of this branch on the base build's routed partition, 4
+threads), the clock check over both levels gives::
+
+    insertion 2.819 ns at u_corner_turn.data_bank0_a[1]$_DFF_PN0_/CLK, limit 5.1 ns
+    skew 0.566 ns with reconvergence credit, limit 0.8 ns
+      late  u_corner_turn.data_bank0_a[1]$_DFF_PN0_/CLK
+      early u_fft.stage2.delay_line.line[120]$_DFF_PN0_/CLK
+      branching at clock_root/X
+    divider left out, late arrival 1.743 ns at u_clock_reset.axi_clock_high$_DFF_PP0_/CLK
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Tree builder alone
+     - Own structure
+   * - Insertion, both levels, slow corner with OCV (ns)
+     - 3.15
+     - 2.82
+   * - Skew, both levels, with reconvergence credit (ns)
+     - 1.10
+     - 0.57
+   * - Top registers, early least to late most (ns)
+     - 2.02 to 3.15
+     - 2.23 to 2.82
+   * - Partition registers, early least to late most (ns)
+     - 2.05 to 2.51
+     - 2.31 to 2.78
+   * - Sign-off port skew of clk, func, slow corner (ns, limit 0.5)
+     - 0.72 (result port)
+     - 0.16
+   * - Sign-off port skew of clk, shift, slow corner (ns, limit 1.2)
+     - 1.84 (divider)
+     - 0.86 (divider)
+   * - Clock tree stage setup, hold (ns)
+     - 0.00, +0.10
+     - +0.50, -0.05
+   * - Hold cells after the tree
+     - 5,105
+     - 4,808
+   * - Global route setup WNS, TNS, hold (ns)
+     - not kept
+     - -0.86, -26.64, -0.04
+   * - ECO stage setup WNS, TNS, hold (ns)
+     - not kept
+     - -0.19, -0.49, +0.09
+   * - Sign-off setup, func, slow corner (ns)
+     - -0.012, one endpoint in the result merge
+     - -0.119, three endpoints in the FFT's twiddle products
+   * - Sign-off hold, shift, slow corner (ns)
+     - -0.217, AXI inputs
+     - -0.169, ``rst_n`` into the core reset synchronizer, and AXI inputs at -0.121
+
+The figures before come from the base build at commit 543363f (the clock check on its final
+views, and its tree stage) and from sign-off at commit f2a47ea (port skew and setup).
+
+``signoff run --only clocks,timing`` on this final layout passes every clock item: the tree in
+both modes, clock-pin slew at the typical corner (61 ps against 150 ps) and port skew at every
+corner and mode. Its only failures there are the open-item rows of port skew and of slew, under
+which nothing fails any more. Parasitics, corners, constraints, exceptions and the SDC pass.
+
+Still open: setup misses by 0.119 ns on three paths of the FFT's twiddle products, whose launch
+and capture sit on the same FFT gate (0.07 ns of skew between them after the reconvergence
+credit), so the miss is in the logic and its repair, not in the tree. The ECO stage's own
+estimate ends at -0.19 ns there. Hold in shift mode still misses on the AXI inputs, and on
+``rst_n`` into the core reset synchronizer, which had missed at the typical and fast corners
+only. The constraints set no slew limit on clock paths, so no clock slew
+measurement of the project's own was written. Not run: the whole sign-off, flat timing, and the
+partition, which is the base build's routed one, unchanged.
