@@ -10,8 +10,9 @@ proc center_of {box} {
     list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]
 }
 
-# Trunk cells stand on the free row site nearest to their place and are fixed there, since the legalizer
-# would else push those in the channel out of its partial blockage and across the SRAM columns.
+# Cells of the structure stand on the free row site nearest to their place, clear of blockages, macros and
+# fence edges, and stay fixed while the structure is built: the legalizer had pushed the channel's trunk
+# cells out of the channel and across the SRAM columns.
 proc fix_on_row {inst x y} {
     set width [[$inst getMaster] getWidth]
     set rows [lsort -integer -index 0 [lmap row $::clock_rows {
@@ -134,9 +135,7 @@ foreach row $clock_rows {
 }
 
 # places from the floorplan
-set clock_port [$block findBTerm clk]
-lassign [center_of [$clock_port getBBox]] port_x port_y
-set root_net [$clock_port getNet]
+set root_net [[$block findBTerm clk] getNet]
 set core_gate [instance_of sg13g2_slgcp_1 u_core_clock_gate.*]
 lassign [center_of [$core_gate getBBox]] gate_x gate_y
 set core_net [[$core_gate findITerm GCLK] getNet]
@@ -160,7 +159,7 @@ set merge_x [expr {[$merge_box xMin] / 1000.0 + $clock_spine_gap}]
 set merge_south [expr {[$merge_box yMin] / 1000.0}]
 set merge_north [expr {[$merge_box yMax] / 1000.0}]
 
-# root beside the clk pin
+# root beside the clk pin and the core clock gate
 set clock_loads [loads_of_net $root_net]
 set root_x [expr {$gate_x + $clock_spine_gap}]
 set root [clock_buffer clock_root $trunk_master $root_net $root_x $gate_y]
