@@ -282,11 +282,35 @@ both modes, clock-pin slew at the typical corner (61 ps against 150 ps) and port
 corner and mode. Its only failures there are the open-item rows of port skew and of slew, under
 which nothing fails any more. Parasitics, corners, constraints, exceptions and the SDC pass.
 
+Flat timing of both levels on the same final views (``make flat-timing``), against the routed
+run of the record Flat timing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS before, after (ns)
+     - Hold WNS before, after (ns)
+   * - func, slow
+     - +0.030, -0.187
+     - +0.022, +0.085
+   * - func, fast
+     - +2.137, +2.288
+     - -0.026, -0.020
+   * - shift, slow
+     - +9.167, +9.194
+     - -0.263, -0.190
+   * - shift, fast
+     - +9.531, +9.563
+     - -0.154, -0.128
+
 Still open: setup misses by 0.119 ns on three paths of the FFT's twiddle products, whose launch
 and capture sit on the same FFT gate (0.07 ns of skew between them after the reconvergence
 credit), so the miss is in the logic and its repair, not in the tree. The ECO stage's own
 estimate ends at -0.19 ns there. Hold in shift mode still misses on the AXI inputs, and on
 ``rst_n`` into the core reset synchronizer, which had missed at the typical and fast corners
 only. The constraints set no slew limit on clock paths, so no clock slew
-measurement of the project's own was written. Not run: the whole sign-off, flat timing, and the
-partition, which is the base build's routed one, unchanged.
+measurement of the project's own was written. Not run: the whole sign-off, the equivalence check of the
+new netlist, the flat clock check at global routing, and the partition, which is the base
+build's routed one, unchanged. Its clock tree and global route stages, rebuilt with the changed
+common scripts, gave the same layouts byte for byte.
