@@ -470,6 +470,24 @@ if {$fft_need > 0.2} {
     pad_branch fft $fft_head [expr {int($fft_need / $gained) - 2}]
 }
 
+# The FFT gates then tap a delay chain beside the hub, each at the depth that four fifths of its own
+# need ask for, so that the delay they share is built once and stands away from their registers.
+estimate_parasitics -placement
+lassign [branch_needs] target needs
+set step [expr {$fft_need > 0.2 ? $gained : [dict get $step_delay partitions]}]
+set hub [$block findInst fft_clock]
+lassign [center_of [$hub getBBox]] hub_x hub_y
+set chain [[$hub findITerm X] getNet]
+set depth 0
+foreach entry [lsort -real -index 1 [lmap gate $fft_gates name $fft_names { list $gate [dict get $needs $name] }]] {
+    lassign $entry gate need
+    while {$depth < int(0.8 * $need / $step)} {
+        set chain [clock_buffer fft_chain_[incr depth] $branch_master $chain $hub_x $hub_y]
+    }
+    move_loads [list [[$block findInst fft_trunk_[$gate getId]_1] findITerm A]] $chain
+}
+dict set padding fft_chain $depth
+
 set last_need [dict create]
 set last_count [dict create]
 for {set round 0} {$round < $clock_pad_rounds} {incr round} {
@@ -565,7 +583,7 @@ dict for {name branch} $branches {
 }
 lappend lines "" [format "divider clock pin %.3f ns, test-mode input %.3f ns against the divided clock's %.3f ns (%d pads)" \
     [get_property [get_pins [$divider getName]/CLK] arrival_max_rise] [get_property $test_pin arrival_max_rise] [get_property $divided_pin arrival_max_rise] [dict get $padding test]]
-lappend lines [format "FFT hub padding %d buffers" [dict get $padding fft]]
+lappend lines [format "FFT hub padding %d buffers, tapped chain %d buffers" [dict get $padding fft] [dict get $padding fft_chain]]
 lappend lines [format "late arrivals spread over %.3f ns, latest %.3f ns, %d buffers in the structure" [expr {$latest - $earliest}] $latest [llength $clock_structure]]
 set channel [open $build_dir/cts/clock_branches.rpt w]
 puts $channel [join $lines \n]
