@@ -186,7 +186,8 @@ The structure is now built by the top's own clock script before the tree builder
   branches at the channel to the tap of the top's own registers and goes on through the channel
   to a binary tree of 16 taps down the result merge strip, with leaf buffers of up to eight
   registers taken in order along the strip;
-- a trunk to each FFT gate, the gate moved to the middle of its registers;
+- a trunk to each FFT gate, the gate moved to the middle of its registers, from a tapped delay
+  chain beside the hub;
 - the divider, the AXI clock mux, the forwarded clock's buffer and the AXI reset synchronizer
   moved to the middle of the AXI registers, the divider's clock on a trunk from the core clock's
   branch point and the mux's test-mode input on one from the partitions' hub.
@@ -197,39 +198,43 @@ the FFT gates and the AXI clock mux. The script balances the branches by their l
 the slow corner, taking the partitions' own tree from the earliest and latest clock tree path of
 their slow view at the pin's slew. Each branch that is early gets clock buffers in series at its
 head, never at its leaves, until its middle lies within half a buffer of the latest branch. The
-divider is held to 1.1 ns ahead of that middle. The stage writes the result to
-``cts/clock_branches.rpt``::
+FFT gates share their delay: each takes its trunk from the depth of one chain beside the hub that
+four fifths of its need ask for. The divider is held to 1.1 ns ahead of the latest middle. The
+stage writes the result to ``cts/clock_branches.rpt``::
 
     branch                    sinks   pads     least      most    middle
     partitions                    4      1     2.702     2.888     2.795
-    u_fft.stage7.delay_line      64     12     2.764     2.771     2.767
-    u_fft                      1330      4     2.727     2.793     2.760
+    u_fft.stage7.delay_line      64      1     2.821     2.827     2.824
+    u_fft                      1330      1     2.814     2.880     2.847
     core                       2380      7     2.812     2.906     2.859
     merge                       650      1     2.875     2.892     2.884
     axi                          99      2     2.821     2.824     2.822
 
     divider clock pin 1.812 ns, test-mode input 2.186 ns against the divided clock's 2.153 ns (7 pads)
-    late arrivals spread over 0.204 ns, latest 2.906 ns, 237 buffers in the structure
+    FFT hub padding 1 buffers, tapped chain 9 buffers
+    late arrivals spread over 0.204 ns, latest 2.906 ns, 198 buffers in the structure
 
 That table is the cheap early judgement. It needs no routed top, and its latest arrival of each
-group lay within 0.12 ns of the routed clock check's. Three things had to be found on the way. The tree builder
-gave the narrow merge strip leaves of 0.7 ns slew on 31 mm of wire for each tap, so the strip
-has its own leaves. The divider's data loads shared its output net and pulled its clock to the
-mux out to 2.3 ns, so they get their own buffer before the tree. Removing the channel's partial
-blockage left the repair at global routing 45,000 sites short, so the blockage is put back in
-pieces between the trunk's cells. The structure's nets are named apart from their buffers,
-since extraction writes both into one name map and sign-off then found 163 of them without
-parasitics.
+group lay within 0.12 ns of the routed clock check's. Four things had to be found on the way. The
+tree builder gave the narrow merge strip leaves of 0.7 ns slew on 31 mm of wire for each tap, so
+the strip has its own leaves. The divider's data loads shared its output net and pulled its clock
+to the mux out to 2.3 ns, so they get their own buffer before the tree. Removing the channel's
+partial blockage left the repair at global routing 45,000 sites short, so the blockage is put
+back in pieces between the trunk's cells. The structure's nets are named apart from their
+buffers, since extraction writes both into one name map and sign-off then found 163 of them
+without parasitics. A first version padded each FFT gate with up to 13 buffers beside it, among
+the FFT's logic, and the routed top then missed setup by 0.19 ns in the twiddle products. The
+tapped chain took that to +0.29 ns.
 
 Routed through the ECO stage (build of this branch on the base build's routed partition, 4
 threads), the clock check over both levels gives::
 
-    insertion 2.819 ns at u_corner_turn.data_bank0_a[1]$_DFF_PN0_/CLK, limit 5.1 ns
-    skew 0.566 ns with reconvergence credit, limit 0.8 ns
-      late  u_corner_turn.data_bank0_a[1]$_DFF_PN0_/CLK
-      early u_fft.stage2.delay_line.line[120]$_DFF_PN0_/CLK
+    insertion 2.817 ns at u_corner_turn.partition_link[2].u_link.tail_data[45]$_DFFE_PN0P_/CLK, limit 5.1 ns
+    skew 0.592 ns with reconvergence credit, limit 0.8 ns
+      late  u_corner_turn.partition_link[2].u_link.tail_data[45]$_DFFE_PN0P_/CLK
+      early u_fft.stage2.delay_line.line[1971]$_DFF_PN0_/CLK
       branching at clock_root/X
-    divider left out, late arrival 1.743 ns at u_clock_reset.axi_clock_high$_DFF_PP0_/CLK
+    divider left out, late arrival 1.733 ns at u_clock_reset.axi_clock_high$_DFF_PP0_/CLK
 
 .. list-table::
    :header-rows: 1
@@ -242,45 +247,51 @@ threads), the clock check over both levels gives::
      - 2.82
    * - Skew, both levels, with reconvergence credit (ns)
      - 1.10
-     - 0.57
+     - 0.59
    * - Top registers, early least to late most (ns)
      - 2.02 to 3.15
-     - 2.23 to 2.82
+     - 2.20 to 2.82
    * - Partition registers, early least to late most (ns)
      - 2.05 to 2.51
-     - 2.31 to 2.78
+     - 2.30 to 2.76
    * - Sign-off port skew of clk, func, slow corner (ns, limit 0.5)
      - 0.72 (result port)
-     - 0.16
+     - 0.15
    * - Sign-off port skew of clk, shift, slow corner (ns, limit 1.2)
      - 1.84 (divider)
      - 0.86 (divider)
    * - Clock tree stage setup, hold (ns)
      - 0.00, +0.10
-     - +0.50, -0.05
+     - +0.44, -0.05
    * - Hold cells after the tree
      - 5,105
-     - 4,808
+     - 4,830
    * - Global route setup WNS, TNS, hold (ns)
      - not kept
-     - -0.86, -26.64, -0.04
-   * - ECO stage setup WNS, TNS, hold (ns)
+     - -0.41, -0.74, -0.00
+   * - Detailed route setup WNS, hold (ns)
      - not kept
-     - -0.19, -0.49, +0.09
+     - +0.29, -0.01
+   * - ECO stage setup WNS, hold (ns)
+     - not kept
+     - +0.29, +0.08
    * - Sign-off setup, func, slow corner (ns)
      - -0.012, one endpoint in the result merge
-     - -0.119, three endpoints in the FFT's twiddle products
+     - +0.387
+   * - Sign-off hold, func, fast corner (ns)
+     - met
+     - -0.012, three FFT SRAM address inputs
    * - Sign-off hold, shift, slow corner (ns)
      - -0.217, AXI inputs
-     - -0.169, ``rst_n`` into the core reset synchronizer, and AXI inputs at -0.121
+     - -0.131, ``rst_n`` into the core reset synchronizer, and AXI inputs
 
 The figures before come from the base build at commit 543363f (the clock check on its final
-views, and its tree stage) and from sign-off at commit f2a47ea (port skew and setup).
+views, and its tree stage) and from sign-off at commit f2a47ea (port skew, setup and hold).
 
 ``signoff run --only clocks,timing`` on this final layout passes every clock item: the tree in
-both modes, clock-pin slew at the typical corner (61 ps against 150 ps) and port skew at every
-corner and mode. Its only failures there are the open-item rows of port skew and of slew, under
-which nothing fails any more. Parasitics, corners, constraints, exceptions and the SDC pass.
+both modes, clock-pin slew at the typical corner (59 ps against 150 ps) and port skew at every
+corner and mode. Parasitics, corners, constraints, exceptions and the SDC pass. The open-item
+rows of port skew, of slew and of setup at the slow corner now have nothing under them.
 
 Flat timing of both levels on the same final views (``make flat-timing``), against the routed
 run of the record Flat timing:
@@ -292,25 +303,24 @@ run of the record Flat timing:
      - Setup WNS before, after (ns)
      - Hold WNS before, after (ns)
    * - func, slow
-     - +0.030, -0.187
-     - +0.022, +0.085
+     - +0.030, +0.294
+     - +0.022, +0.081
    * - func, fast
-     - +2.137, +2.288
-     - -0.026, -0.020
+     - +2.137, +2.249
+     - -0.026, -0.018
    * - shift, slow
-     - +9.167, +9.194
-     - -0.263, -0.190
+     - +9.167, +9.191
+     - -0.263, -0.154
    * - shift, fast
-     - +9.531, +9.563
-     - -0.154, -0.128
+     - +9.531, +9.560
+     - -0.154, -0.109
 
-Still open: setup misses by 0.119 ns on three paths of the FFT's twiddle products, whose launch
-and capture sit on the same FFT gate (0.07 ns of skew between them after the reconvergence
-credit), so the miss is in the logic and its repair, not in the tree. The ECO stage's own
-estimate ends at -0.19 ns there. Hold in shift mode still misses on the AXI inputs, and on
-``rst_n`` into the core reset synchronizer, which had missed at the typical and fast corners
-only. The constraints set no slew limit on clock paths, so no clock slew
-measurement of the project's own was written. Not run: the whole sign-off, the equivalence check of the
-new netlist, the flat clock check at global routing, and the partition, which is the base
-build's routed one, unchanged. Its clock tree and global route stages, rebuilt with the changed
-common scripts, gave the same layouts byte for byte.
+Still open: hold at the fast corner misses by 0.012 ns at three address inputs of the FFT's
+first delay-line SRAM (``u_fft.stage1``), which the ECO stage, repairing hold at the slow corner
+alone, does not see. Hold in shift mode still misses on the AXI inputs, and on ``rst_n`` into the
+core reset synchronizer, which had missed at the typical and fast corners only. The constraints
+set no slew limit on clock paths, so no clock slew measurement of the project's own was written.
+Not run: the whole sign-off, the equivalence check of the new netlist, the flat clock check at
+global routing, and the partition, which is the base build's routed one, unchanged. Its clock
+tree and global route stages, rebuilt with the changed common scripts, gave the same layouts
+byte for byte.
