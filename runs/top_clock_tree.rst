@@ -317,7 +317,9 @@ run of the record Flat timing:
 
 Still open: hold at the fast corner misses by 0.012 ns at three address inputs of the FFT's
 first delay-line SRAM (``u_fft.stage1``), which the ECO stage, repairing hold at the slow corner
-alone, does not see. Hold in shift mode still misses on the AXI inputs, and on ``rst_n`` into the
+alone, does not see. A hold margin of 0.14 ns after the tree in place of 0.10 ns, tried against it,
+added 343 hold cells, made the miss -0.025 ns, brought back three pins over the slew limit and
+took sign-off setup to +0.188 ns, so the margin stays 0.10 ns. Hold in shift mode still misses on the AXI inputs, and on ``rst_n`` into the
 core reset synchronizer, which had missed at the typical and fast corners only. The constraints
 set no slew limit on clock paths, so no clock slew measurement of the project's own was written.
 Not run: the whole sign-off, the equivalence check of the new netlist, the flat clock check at
