@@ -564,8 +564,7 @@ foreach blockage $partial_blockages {
     puts "channel blockage put back around [llength $gaps] trunk cells"
 }
 
-# Once legal, the structure's cells are released to the legalizer again: later repairs, which find no room
-# among fixed cells, would else leave their own cells unplaced.
+# once legal, the structure's cells are placed like any other; dont_touch keeps the repairs off them
 foreach inst [concat $clock_structure $moved $fft_gates] { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
 
