@@ -10,6 +10,26 @@ if {[info exists clock_dividers]} {
     foreach pattern $clock_dividers {
         set divider [instance_of sg13g2_sdfrb* $pattern]
 
+        # Buffers that placement repair put on the divider's output go first. The divided clock is
+        # defined on the gate after the register, so they read as data loads, and one left in the
+        # clock and reset fence carried the divided clock 4 mm down to the corner and back.
+        set repair_buffers {}
+        set nets [list [[$divider findITerm Q] getNet]]
+        while {[llength $nets]} {
+            set nets [lassign $nets net]
+            foreach iterm [$net getITerms] {
+                set load [$iterm getInst]
+                if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+                if {![regexp {^(load_slew|rebuffer|split|wire|max_length|fanout)[0-9]+$} [$load getName]]} continue
+                lappend repair_buffers [$load getName]
+                lappend nets [[$load findITerm X] getNet]
+            }
+        }
+        if {[llength $repair_buffers]} {
+            remove_buffers {*}$repair_buffers
+            puts "clock divider [$divider getName]: [llength $repair_buffers] repair buffers removed from its output"
+        }
+
         # A divider's data loads, its own next state and the next register of the scan chain, get a
         # buffer of their own, so that hold repair can delay them without delaying the divided clock.
         set data_loads {}
