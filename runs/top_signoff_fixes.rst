@@ -85,3 +85,73 @@ The partition on the same build passes slack, electrical and clocks (setup +0.45
 +0.087 ns). The ECO stage's own figures are setup +0.17 ns and hold +0.08 ns at the top, and
 +0.43 ns and +0.08 ns at the partition. Port skew stays open with the clock tree. These runs used
 the RTL before the reset and factor-bank changes of the run record RTL freeze.
+
+Slew on the scan enable tree
+----------------------------
+
+The whole run at commit ``d91b393`` passed slack but failed electrical on 15 pins of the
+``scan_en`` tree, up to 3.68 ns against the 2.51 ns limit::
+
+    load_slew95646/A                        2.507400    3.676140   -1.168739 (VIOLATED)
+
+Both constrained modes hold ``scan_en`` and ``test_mode`` by case analysis, so the flow's timing
+gave those nets no slew, while sign-off's electrical check reads them. The ECO stage now also
+loads a mode ``limits`` with the port drivers and loads alone, no clock and no case analysis, in
+which repair sees every net's slew and load. On the routed database of that run the stage then
+left no pin over a limit, with setup +0.15 ns and hold +0.09 ns.
+
+Repair at global routing
+------------------------
+
+With the partition of the new factor engine, the top ended the ECO stage at -1.17 ns on the FFT's
+twiddle products, after +0.17 ns at the clock tree stage and -1.03 ns at global routing. The
+electrical repair at global routing had found 684 slew, 134 fanout and 6 capacitance misses and
+300 long wires, and put 11,504 buffers on 10,938 nets. On the failing path they form chains of
+one-load buffers about 40 um apart, each of 0.1 to 0.25 ns. With the limits repaired on the slow
+corner's extraction in the ECO stage, the top now repairs only setup at global routing:
+
+.. list-table:: Top, build of commit dffe084 with the new partition
+   :header-rows: 1
+
+   * - Stage
+     - Electrical repair at global routing
+     - Without it
+   * - global route setup
+     - -1.03 ns
+     - +0.27 ns
+   * - detailed route setup
+     - -1.04 ns
+     - +0.36 ns
+   * - ECO stage setup, hold
+     - -1.17 ns, +0.08 ns
+     - +0.21 ns, +0.08 ns
+   * - cell area
+     - 6,269,700 um2
+     - 6,161,025 um2
+   * - tightest gcell at global route
+     - 140%
+     - 109%
+
+AXI divider and the clock structure
+-----------------------------------
+
+With the clock structure of the run record Top clock tree merged, the ECO stage ended at hold
+-3.26 ns on the AXI inputs in shift mode. The structure moves the AXI divider and clock mux to the
+AXI registers in the north, but a buffer that placement repair had put on the divider's output
+stayed in the clock and reset fence at the southwest corner. The divided clock is defined on the
+gate after the divider register, so the tree stage took that buffer for a data load, and the
+divided clock ran 4 mm to the corner and back (4.2 ns); the test-mode input was then padded with
+40 buffers to match it. The tree stage now removes placement repair's buffers from the divider's
+output before it splits the divider's loads:
+
+.. code-block:: text
+
+   before: divider clock pin 1.698 ns, test-mode input 5.338 ns against the divided clock's 5.933 ns (40 pads)
+   after:  divider clock pin 1.698 ns, test-mode input 2.027 ns against the divided clock's 2.033 ns (7 pads)
+
+On the build of commit ``2c10a26`` the top ends the ECO stage at setup +0.39 ns and hold
++0.01 ns, and ``signoff run --only slack,electrical,clocks`` passes every item (setup +0.402 ns,
+hold +0.062 ns, port skew met at every corner and mode). The clock check over both levels gives
+insertion 2.97 ns and skew 0.698 ns. Flat timing meets every mode and corner but shift mode at the
+fast corner, where the ``axi_aclk`` output misses hold by 0.064 ns against port budgets counted
+from the mean arrival over both levels' registers.
