@@ -1,4 +1,6 @@
-module factor_engine (
+module factor_engine #(
+    parameter QUEUE_DEPTH = 3
+) (
     input clk,
     input rst_n,
     input start,
@@ -97,6 +99,13 @@ module factor_engine (
 
     assign h_req = ask_now | ask_again;
     assign h_word = ask_again ? again_word : ask_word;
+
+    // a retried read that is refused again would come too late for its entry
+    always @(posedge clk) begin
+        if (rst_n && ask_again)
+            assert (h_grant)
+                else $error("factor_engine: channel read of word %0d refused twice", again_word);
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -364,7 +373,9 @@ module factor_engine (
         end
     endgenerate
 
-    factor_output output_words (
+    factor_output #(
+        .DEPTH(QUEUE_DEPTH)
+    ) output_words (
         .clk(clk),
         .rst_n(rst_n),
         .strobe(final_on),

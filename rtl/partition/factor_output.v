@@ -1,4 +1,6 @@
-module factor_output (
+module factor_output #(
+    parameter DEPTH = 3
+) (
     input clk,
     input rst_n,
 
@@ -15,7 +17,7 @@ module factor_output (
     output reg done
 );
 
-    localparam DEPTH = 3;
+    localparam COUNT_BITS = $clog2(DEPTH + 1);
 
     integer slot;
 
@@ -129,28 +131,37 @@ module factor_output (
     end
 
     // words wait for the store, which refuses one for at most two cycles in a row
-    reg [1:0] count;
+    // at one pipe
+    reg [COUNT_BITS-1:0] count;
     reg [3:0] queue_word [0:DEPTH-1];
     reg [47:0] queue_data [0:DEPTH-1];
 
     wire take = f_wvalid & f_wready;
-    wire [1:0] kept = count - {1'b0, take};
-    wire [1:0] second = kept + {1'b0, push[0]};
+    wire [COUNT_BITS-1:0] kept = count - {{COUNT_BITS-1{1'b0}}, take};
+    wire [COUNT_BITS-1:0] second = kept + {{COUNT_BITS-1{1'b0}}, push[0]};
 
-    assign f_wvalid = count != 2'd0;
+    assign f_wvalid = count != {COUNT_BITS{1'b0}};
+
+    // the engine cannot wait, so a word pushed into a full queue would be lost
+    always @(posedge clk) begin
+        if (rst_n)
+            assert ({1'b0, kept} + push[0] + push[1] <= DEPTH)
+                else $error("factor_output: word queue of %0d overflows", DEPTH);
+    end
+
     assign f_word = queue_word[0];
     assign f_wdata = queue_data[0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            count <= 2'd0;
+            count <= {COUNT_BITS{1'b0}};
             done <= 1'b0;
             for (slot = 0; slot < DEPTH; slot = slot + 1) begin
                 queue_word[slot] <= 4'd0;
                 queue_data[slot] <= 48'd0;
             end
         end else begin
-            count <= kept + {1'b0, push[0]} + {1'b0, push[1]};
+            count <= kept + {{COUNT_BITS-1{1'b0}}, push[0]} + {{COUNT_BITS-1{1'b0}}, push[1]};
             done <= take & (f_word == 4'd7);
             for (slot = 0; slot < DEPTH; slot = slot + 1) begin
                 if (push[0] && kept == slot) begin
@@ -167,6 +178,6 @@ module factor_output (
         end
     end
 
-    assign busy = (count != 2'd0) | done;
+    assign busy = (count != {COUNT_BITS{1'b0}}) | done;
 
 endmodule

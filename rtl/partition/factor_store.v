@@ -120,18 +120,56 @@ module factor_store #(
     // that started on the old bank is still reading it when it is written again
     wire [PIPES-1:0] recent_hit;
 
+    // With more than one pipe, engine e is handed a tone only in its own slot
+    // of every 30 cycles, so its channel reads (frame cycles 0 to 7 and 30 to
+    // 37) never meet another engine's, and a read refused by an estimate write
+    // is granted in the next cycle. An idle engine starts its frame two cycles
+    // after the hand-out, and a busy one keeps its phase.
+    wire [PIPES-1:0] slot_now;
+    wire [PIPES-1:0] slot_next;
+
+    generate
+        if (PIPES == 1) begin : free_slots
+            assign slot_now = 1'b1;
+            assign slot_next = 1'b1;
+        end else begin : engine_slots
+            localparam [4:0] SLOT_SPACING = 30 / PIPES;
+
+            reg [4:0] slot_phase;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    slot_phase <= 5'd0;
+                else
+                    slot_phase <= (slot_phase == 5'd29) ? 5'd0 : slot_phase + 5'd1;
+            end
+
+            for (slot = 0; slot < PIPES; slot = slot + 1) begin : engine_slot
+                localparam [4:0] OWN = SLOT_SPACING * slot;
+                localparam [4:0] BEFORE = (OWN == 5'd0) ? 5'd29 : OWN - 5'd1;
+
+                assign slot_now[slot] = slot_phase == OWN;
+                assign slot_next[slot] = slot_phase == BEFORE;
+            end
+        end
+    endgenerate
+
     // hand-out in queue order
     reg engine_found;
+    reg engine_coming;
     reg [PIPES-1:0] chosen;
 
     always @(*) begin
         engine_found = 1'b0;
+        engine_coming = 1'b0;
         chosen = {PIPES{1'b0}};
         for (e = 0; e < PIPES; e = e + 1) begin
-            if (!engine_found && factor_ready[e] && !factor_start[e]) begin
+            if (!engine_found && factor_ready[e] && !factor_start[e] && slot_now[e]) begin
                 chosen[e] = 1'b1;
                 engine_found = 1'b1;
             end
+            if (factor_ready[e] && !factor_start[e] && slot_next[e])
+                engine_coming = 1'b1;
         end
     end
 
@@ -150,7 +188,7 @@ module factor_store #(
             candidate_tone <= 5'd0;
             head_changed <= 1'b0;
         end else begin
-            candidate_valid <= (queue_count != 6'd0) & ~tone_in_use & engine_found & ~restart_clear;
+            candidate_valid <= (queue_count != 6'd0) & ~tone_in_use & engine_coming & ~restart_clear;
             candidate_tone <= head_tone;
             head_changed <= issue | restart_clear | (enqueue & (queue_count == 6'd0));
         end
@@ -245,6 +283,13 @@ module factor_store #(
                             cleared <= 1'b1;
                     end
                 end
+            end
+
+            // an engine holds at most four tones, or a tone's words would lose their slot
+            always @(posedge clk) begin
+                if (rst_n && push)
+                    assert (!occupied[tail])
+                        else $error("factor_store: engine %0d takes a fifth tone", engine);
             end
 
             assign channel_tone[engine*5 +: 5] = newest;
@@ -390,12 +435,36 @@ module factor_store #(
         end
     end
 
+    // with more than one pipe the first claim on an SRAM moves to the next
+    // engine every cycle, so that no engine's queue is left behind the others
+    wire [1:0] first_writer;
+
+    generate
+        if (PIPES == 1) begin : single_writer
+            assign first_writer = 2'd0;
+        end else begin : rotating_writer
+            reg [1:0] writer_turn;
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n)
+                    writer_turn <= 2'd0;
+                else
+                    writer_turn <= (writer_turn == PIPES - 1) ? 2'd0 : writer_turn + 2'd1;
+            end
+
+            assign first_writer = writer_turn;
+        end
+    endgenerate
+
+    integer turn;
+
     always @(*) begin
         write_taken = 4'd0;
         write_address = 32'd0;
         write_data = 192'd0;
         f_write_ready = {PIPES{1'b0}};
-        for (e = 0; e < PIPES; e = e + 1) begin
+        for (turn = 0; turn < PIPES; turn = turn + 1) begin
+            e = (first_writer + turn) % PIPES;
             writer_memory[e*2 +: 2] = {write_bank[e], writer_place[e*4+3]};
             if (!read_hit[writer_memory[e*2 +: 2]] && !write_taken[writer_memory[e*2 +: 2]]) begin
                 f_write_ready[e] = 1'b1;

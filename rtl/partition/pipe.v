@@ -65,7 +65,13 @@ module pipe #(
         .gated_clk(detect_clock)
     );
 
-    factor_engine factor (
+    // With more pipes the detect engines keep an SRAM for three cycles in a
+    // row and several factor engines write one bank, so a word can wait far
+    // longer. The depths cover the deepest queues of the partition's cases
+    // (6 words at two pipes, 13 at three) with room to spare.
+    factor_engine #(
+        .QUEUE_DEPTH(PIPES == 1 ? 3 : PIPES == 2 ? 8 : 16)
+    ) factor (
         .clk(factor_clock),
         .rst_n(rst_n),
         .start(factor_start),
