@@ -1,4 +1,6 @@
-module detect_partition_tb;
+module detect_partition_tb #(
+  parameter int PIPES = 1
+);
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -54,7 +56,7 @@ module detect_partition_tb;
   logic [3:0] scan_in;
   logic [3:0] scan_out;
 
-  detect_partition dut (
+  detect_partition #(.PIPES(PIPES)) dut (
     .clk(clk),
     .rst_n(rst_n),
     .tone_valid(tone_valid),
@@ -106,9 +108,11 @@ module detect_partition_tb;
   bit finished;
   // detection latency of the specification, first beat in to result out
   localparam int LATENCY_LIMIT = 40;
-  // result timing of the interface, with result_ready high
+  // result timing of the interface, with result_ready high; with more pipes a word also
+  // waits for the word of the pipe's own tone before it
   localparam int FOURTH_BEAT_CYCLES = 25;
   localparam int WORD_SPACING = 17;
+  localparam int NEXT_WORD_SPACING = 8;
   localparam int FIRST_BEAT_LIMIT = 36;
   localparam int CLOSE_BEAT_GAP = 2;
   localparam int READY_CLEARANCE = 64;
@@ -174,6 +178,7 @@ module detect_partition_tb;
   int segment_count;
   longint ready_low_cycle;
   longint previous_word_cycle;
+  longint word_cycles [$];
   longint previous_first_cycle;
   bit word_since_reset;
   bit tone_since_reset;
@@ -181,8 +186,10 @@ module detect_partition_tb;
   task automatic check_timing(input pending_t expected);
     longint due;
     due = longint'(expected.fourth) + FOURTH_BEAT_CYCLES;
-    if (word_since_reset && previous_word_cycle + WORD_SPACING > due)
-      due = previous_word_cycle + WORD_SPACING;
+    if (word_since_reset && previous_word_cycle + NEXT_WORD_SPACING > due)
+      due = previous_word_cycle + NEXT_WORD_SPACING;
+    if (word_cycles.size() == PIPES && word_cycles[0] + WORD_SPACING > due)
+      due = word_cycles[0] + WORD_SPACING;
     if (cycle != due)
       fail($sformatf("tone %0d left in cycle %0d, due in %0d (fourth beat %0d)",
                      expected.index, cycle, due, expected.fourth));
@@ -245,6 +252,9 @@ module detect_partition_tb;
       check_timing(expected);
     previous_word_cycle = cycle;
     word_since_reset = 1'b1;
+    word_cycles.push_back(cycle);
+    if (word_cycles.size() > PIPES)
+      void'(word_cycles.pop_front());
     if (expected.measured && !first_seen) begin
       latency_count = latency_count + 1;
       if (int'(cycle - longint'(expected.accepted)) > worst_latency)
@@ -496,6 +506,7 @@ module detect_partition_tb;
     for (int k = 0; k < 32; k++)
       tone_epoch[k] = 0;
     word_since_reset = 1'b0;
+    word_cycles.delete();
     tone_since_reset = 1'b0;
     ready_low_cycle = cycle;
   endtask
