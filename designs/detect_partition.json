@@ -51,6 +51,7 @@
       "+test=workload",
       "+test=estimate",
       "+test=race",
+      "+test=resync",
       "+test=reset +verilator+rand+reset+2"
     ]
   },

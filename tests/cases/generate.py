@@ -1345,9 +1345,32 @@ def partition_race(pool, blocks):
     return case
 
 
+def partition_resync(pool, blocks):
+    """A restart while the refreshes of the pilot symbol before it are queued or running.
+
+    The restart pilot symbol follows a pilot symbol of channel a after a delay that steps
+    from 0 to 700 cycles, so that it comes at a different point of the refresh pass each
+    time, from the first tones in the engine to the last ones in the queue. It and the
+    pilot symbols after it carry channel b, so a tone that kept factors, or took new ones
+    from columns written before the restart, gives words where the model gives zeros or
+    channel b's.
+    """
+    case = PartitionCase("resync", pool, blocks, partition=1)
+    case.pace(0)
+    case.stream("a", 8)
+    for count, delay in [(4, 0)] + [(PARTITION_TONES, d) for d in range(0, 701, 100)]:
+        case.symbol("a_pilot%d" % (case.detection.pilot_index % 4), count=count)
+        case.idle(delay)
+        case.symbol("b_pilot0", restart=True)
+        case.sequence(["b_data0", "b_data1", "b_pilot1", "b_data2", "b_pilot2", "b_data3",
+                       "b_pilot3", "b_data0", "b_data1"])
+    case.drain()
+    return case
+
+
 PARTITION_CASES = [partition_workload, partition_realtime, partition_backpressure,
                    partition_reset, partition_restart, partition_stall, partition_config,
-                   partition_estimate, partition_race]
+                   partition_estimate, partition_race, partition_resync]
 
 
 def main():

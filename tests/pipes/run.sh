@@ -15,7 +15,7 @@ for argument in "$@"; do
   esac
 done
 pipes=${pipes:-1 2 3}
-tests=${tests:-workload realtime backpressure reset restart stall config estimate race}
+tests=${tests:-workload realtime backpressure reset restart stall config estimate race resync}
 
 passed=0
 failed=0
