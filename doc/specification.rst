@@ -211,7 +211,10 @@ no waiting tone still needs the value from before the last change when the next 
 
 ``tone_restart`` clears every column valid bit and every factor valid bit before the tone's
 own column is written, and a refresh that was started before it completes without setting a
-factor valid bit. Only one tone of a pilot symbol carries it.
+factor valid bit. Refreshes still in the queue are dropped, and a refresh that has been handed
+to an engine counts as started, even if the engine has not yet taken it into its frame. A tone
+therefore gives words of zeros from the restart until four new columns of it have been written
+and its refresh has completed. Only one tone of a pilot symbol carries it.
 
 A data tone is detected with the factors that are valid when its first beat is taken. Whether
 the first data tones after a refresh use the old or the new factors depends on timing, so the
@@ -346,9 +349,14 @@ A pipe detects a tone every 16 cycles and starts factoring one every 60 cycles. 
 tone taken by an empty engine are complete 183 cycles later, so a refresh of 32 tones at
 ``PIPES`` = 1 takes 31 x 60 + 183 = 2,043 cycles, within the 2,048 cycles that the pilot spacing
 leaves at one pipe. The engine's timing is fixed, so it needs each channel read granted by the
-cycle after its request and each factor word taken while three words wait, which the partition
-gives at ``PIPES`` = 1 (section Factor engine).
-Detection never waits for a refresh.
+cycle after its request and room in its word queue for every factor word (section Factor
+engine). Detection never waits for a refresh.
+
+With ``result_ready`` high, the word of a data tone is presented on the latest of three edges:
+the 25th after the edge that transfers the tone's fourth beat, the 8th after the word of the data
+tone before it, and the 17th after the word of the data tone ``PIPES`` tones before it, which the
+same pipe detected. The last two terms apply only to words since the last reset. At ``PIPES`` = 1
+the second term never decides, and the rule is that of the interface (Partition result timing).
 
 Factor engine
 ~~~~~~~~~~~~~
@@ -407,12 +415,21 @@ Unit 0 reads each channel word once, four cycles before the entry of row 0 or 2 
 enters the phase lane, and keeps the other half of the word, the entry of row 1 or 3, for that
 row. Reading a word twice would let a pilot tone write its column between the two reads, since
 the store releases the pilot tone once every word has been read. A read must be granted in the
-cycle of its request or the next one, which holds at one pipe because the estimate writes the
-channel store at most every second cycle. The 8 reads of a tone end 33 cycles after its start, and
+cycle of its request or the next one. The 8 reads of a tone end 33 cycles after its start, and
 because the store addresses the channel of the newest tone, the engine takes the next tone only
 after them. A tone's start is the cycle in which the first entry of row 0 enters phase lane A. It
 comes at the engine's next 60-cycle boundary, or 5 cycles after the start signal if the engine is
 empty.
+
+The estimate writes the channel store at most every second cycle and goes first, so a read that
+meets no other engine's read is granted by the next cycle. At one pipe that always holds. With two
+or three pipes the store keeps a free-running count of 30 cycles and hands engine ``e`` a tone only
+when the count is ``30 e / PIPES``. An empty engine then starts its frame 2 cycles later, and a
+busy one takes the tone at its next 60-cycle boundary, which falls on the same count. An engine's
+reads and their repeats lie in cycles 0 to 7 and 30 to 37 of its frame, so those of different
+engines fall in separate parts of the count and never meet. A hand-out to an empty engine can
+wait up to 29 cycles for its turn, and an engine that runs tone after tone loses no frame to it,
+since its turn comes 2 cycles before each of its 60-cycle boundaries.
 
 .. list-table::
    :header-rows: 1
@@ -430,12 +447,14 @@ empty.
      - ``31 j + 74 + e``
 
 The factor output saturates each value (``sat12(M >>> 1)``), pairs the fields into words and
-writes them to the factor store as they complete, through a queue of three words. Words 9 and 10
-join fields of two rows and word 11 takes the diagonal of all four, so those fields are held.
-Final rows of two tones overlap at the output, so the store writes each word to the oldest tone in
-the engine that has not yet received that word, and the engine signals the end of a tone with its
-word 7, which is always its last. The store refuses a word for at most two cycles in a row at one
-pipe, and the queue covers that.
+writes them to the factor store as they complete, through a queue of 3 words at one pipe, 8 at
+two and 16 at three. Words 9 and 10 join fields of two rows and word 11 takes the diagonal of all
+four, so those fields are held. Final rows of two tones overlap at the output, so the store
+writes each word to the oldest tone in the engine that has not yet received that word, and the
+engine signals the end of a tone with its word 7, which is always its last. The store refuses a
+word for at most two cycles in a row at one pipe, and the queue covers that (section Factor bank
+reads). A word pushed into a full queue would be lost, and an assertion of the RTL fails if that
+happens.
 
 Factor bank reads
 ~~~~~~~~~~~~~~~~~
@@ -511,9 +530,16 @@ at most two words a cycle and three engines that overlap for four cycles need th
 of them. A third pipe therefore adds factoring rate but no detection rate.
 
 Factor words are written between the reads. A factor engine's word waits in its queue while its
-SRAM is read, and of two engines whose words need the same SRAM the lower pipe writes first.
-With one pipe the layout keeps each SRAM read for at most two cycles in a row, which the factor
-engine's queue of three words covers (section Factor engine).
+SRAM is read. With one pipe the layout keeps each SRAM read for at most two cycles in a row, which
+the factor engine's queue of three words covers (section Factor engine).
+
+With two or three pipes a detect engine keeps an SRAM for three cycles in a row (steps 3 to 5 and
+11 to 13), and while data tones start every 8 cycles on one bank each of its SRAMs is free in only
+two cycles of eight. Several factor engines may then write that bank, and their words can wait
+for many cycles. Of the engines whose words need one SRAM, the first claim moves to the next
+engine every cycle, so that no queue is left behind the others. The queues of 8 and 16 words are
+sized from the partition's cases, in which the deepest queue held 6 words at two pipes and 13 at
+three. No bound is proved for other traffic.
 
 Back-pressure
 ~~~~~~~~~~~~~

@@ -190,3 +190,156 @@ parameter in a copy of the RTL. The partition was not laid out at two or three p
 timing is unknown. Their cell areas (about 682,000 and 965,000 um2) exceed the 494,000 um2 that
 the partition's outline holds at 62%. At three pipes each pipe is given a data tone at most every
 24 cycles, so the third pipe adds factoring rate and no detection rate.
+
+Pipes with the systolic factor engine
+-------------------------------------
+
+The systolic factor engine (run record Factor engine rate) keeps a fixed schedule. Each channel
+read must be granted in the cycle of its request or the next one, and each factor word must find
+room in a queue of three. At one pipe the partition gives both. At commit ``dffe084``, the first
+with that engine, the partition's cases (``tests/pipes/run.sh``) failed at two and three pipes.
+
+Symptom
+~~~~~~~
+
+Two faults showed together. The bench's result timing check, added at ``a90a1c6``, held every
+setting to the interface's figures, which are those of one pipe. At two and three pipes data
+tones start 8 cycles apart, so words left earlier than that rule allowed::
+
+    ERROR cycle 182 test workload: tone 1 left in cycle 182, due in 191 (fourth beat 154)
+
+The one-pipeline engine at ``6469cdf`` fails the same check in 14 of 18 runs at two and three
+pipes, and with the check turned off it passes all 18. With the check off, the systolic engine
+still failed 15 of 18 on wrong words::
+
+    ERROR cycle 3117 test workload: data symbol 10 tone 1: 1c50003ccc, expected 0000000000 or a newer word
+
+Diagnosis
+~~~~~~~~~
+
+Assertions were added to the engine and the store for the two assumptions above (a repeated
+channel read refused again, a word pushed into a full queue) and for a fifth tone in one engine,
+which would leave a tone's words without a slot. The first to fail at two pipes was the read::
+
+    %Error: factor_engine.v:103: Assertion failed in detect_partition_tb.dut.pipes[1].lane.factor: factor_engine: channel read of word 0 refused twice
+
+Each engine reads in bursts of four words, in cycles 0 to 7 and 30 to 37 of its 60-cycle frame,
+and the engines' frames started wherever the hand-out of a tone found them. When two engines
+asked in one cycle with an estimate write, the higher one was refused in that cycle and again in
+the next, when the lower one's repeat took the port.
+
+With the reads kept apart (below), the queue failed next, in pipe 1 at two pipes and in pipe 2
+at three::
+
+    %Error: factor_output.v:145: Assertion failed in detect_partition_tb.dut.pipes[1].lane.factor.output_words: factor_output: word queue of 3 overflows
+
+With the split word layout of two and three pipes a detect engine keeps an SRAM for three cycles
+in a row (steps 3 to 5 and 11 to 13), and with data starts 8 cycles apart on one bank each SRAM
+is free in only two cycles of eight. Two or three factor engines may write the same bank, and of
+two engines whose words needed one SRAM the lower pipe always went first. In a trial with queues
+of 16 words and that priority, pipe 2's queue reached 15 words at three pipes and wrong words
+remained in six of the nine cases, while pipes 0 and 1 stayed within 5.
+
+Fix
+~~~
+
+At two and three pipes:
+
+- The store keeps a free-running count of 30 cycles and hands engine ``e`` a tone only when the
+  count is ``30 e / PIPES``. An empty engine starts its frame two cycles later, and a busy one
+  keeps its phase, so the read bursts of different engines never meet, and a read refused by an
+  estimate write is granted in the next cycle. A hand-out to an empty engine can wait up to 29
+  cycles, and an engine that runs tone after tone still starts one every 60 cycles.
+- The first claim on a factor SRAM moves to the next engine every cycle.
+- The word queue holds 8 words at two pipes and 16 at three.
+
+One pipe keeps its logic. The engine's arithmetic and its results are unchanged, and its unit
+bench still gives ``factor_engine: 300 passed, 0 failed`` with a 60-cycle start interval.
+
+The bench now takes ``PIPES`` as a parameter, which the pipes runs set. A word is due on the
+latest of the 25th edge after its fourth beat, the 8th after the word before it, and the 17th
+after the word ``PIPES`` tones before it, which the same pipe detected (specification, Latency
+and rates). At one pipe that is the interface's rule. At two pipes the figures seen were 25, 28
+and 29 cycles from the fourth beat and 8, 9 and 11 cycles between words, and each word met the
+rule exactly. The check fails at two pipes with data starts 7 cycles apart (``tone 1 left in cycle
+181, due in 182``) and at three pipes with the second term set to 9. The three assertions were
+each seen to fail: the first two on the RTL of ``dffe084`` as above, the fifth-tone check with the
+store's release of a finished tone removed.
+
+The deepest queues, in words, were logged by a monitor in a copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Runs
+     - PIPES = 2
+     - PIPES = 3
+   * - Depth of the queue
+     - 8
+     - 16
+   * - Nine cases, first claim to the lower pipe, queues of 16
+     - 4
+     - 15 (pipe 2, wrong words)
+   * - Nine cases, first claim rotating
+     - 6
+     - 13 (pipes 0, 1 and 2: 12, 13 and 11)
+   * - Ten cases with resync, bench seeds 1 to 6, at commit 979f8c5
+     - 6 (every seed), 120 of 120 runs pass
+     - 12 or 13, 120 of 120 runs pass
+   * - Smoke bench, seeds 1 to 3
+     - 3
+     - 4
+
+Restart during a refresh pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A design review asked whether ``tone_restart`` cancels refreshes already queued, so that no tone
+could set factor valid from columns written before the restart. The new case ``resync`` sends a
+restart pilot symbol of channel b at delays of 0 to 700 cycles after a pilot symbol of channel a,
+one of them only four tones long, so that the restart finds the refresh pass at a different point
+each time. Data symbols follow each restart, and the model gives zeros for every tone until its
+four new columns are written. The case passes on the RTL of ``dffe084`` at one pipe, and at two
+and three pipes after the fix. The store empties its refresh queue on the restart and marks every
+tone in an engine as stale, including one handed out in the same cycle, so the case does not
+arise. With the queue kept, the case fails (``data symbol 12 tone 1: 1ca1cda579, expected
+0000000000``), and so it does with the stale marks left out (``data symbol 12 tone 30``).
+
+Results
+~~~~~~~
+
+.. list-table:: Before (commit dffe084) and after (commit 979f8c5 and the bench of 3ff5065)
+   :header-rows: 1
+
+   * - Run
+     - Before
+     - After
+   * - Sign-off cases, PIPES = 1
+     - 9 of 9, latency 36 cycles, 15 cycles a tone
+     - 10 of 10 with resync, latency 36 cycles, 15 cycles a tone
+   * - Sign-off cases, PIPES = 2
+     - 2 of 9 (realtime, race)
+     - 10 of 10, latency 32 cycles, 7 cycles a tone
+   * - Sign-off cases, PIPES = 3
+     - 1 of 9 (race)
+     - 10 of 10, latency 31 cycles, 7 cycles a tone
+   * - Smoke bench, PIPES = 1, 2 and 3
+     - pass at one pipe; wrong words and the watchdog at two and three
+     - pass, latency 37, 33 and 33 cycles
+   * - ``signoff run --only bench``, partition
+     - 13 of 13 (at ``296468c``, run record Factor engine rate)
+     - 14 of 14 with resync, latency 36 cycles, 15 cycles a tone
+   * - ``signoff run --only bench``, top
+     - 15 of 15, 575 cycles a symbol (at ``296468c``)
+     - 15 of 15, 575 cycles a symbol
+   * - Partition synthesis at one pipe
+     - 40,648 cells, 955,040 um2 (``296468c``, the same RTL)
+     - 40,648 cells, 955,040 um2
+
+Not checked
+~~~~~~~~~~~
+
+The queue depths rest on simulation of the partition's cases, and no bound is proved. Under a
+long run of data tones every 8 cycles on the bank that several engines write, three engines can
+ask for more write cycles than the bank's SRAMs leave free, and a word would then be lost in
+silicon. Synthesis, layout, mutants and coverage at two and three pipes were not run, and the
+deeper queues add about 5 x 52 registers to each engine at two pipes and 13 x 52 at three.
