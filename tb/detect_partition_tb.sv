@@ -1,6 +1,4 @@
-module detect_partition_tb #(
-  parameter int PIPES = 1
-);
+module detect_partition_tb;
 
   timeunit 1ns;
   timeprecision 1ps;
@@ -56,7 +54,7 @@ module detect_partition_tb #(
   logic [3:0] scan_in;
   logic [3:0] scan_out;
 
-  detect_partition #(.PIPES(PIPES)) dut (
+  detect_partition dut (
     .clk(clk),
     .rst_n(rst_n),
     .tone_valid(tone_valid),
@@ -109,7 +107,8 @@ module detect_partition_tb #(
   // detection latency of the specification, first beat in to result out
   localparam int LATENCY_LIMIT = 40;
   // result timing of the interface, with result_ready high; with more pipes a word also
-  // waits for the word of the pipe's own tone before it
+  // waits for the word of the pipe's own tone before it, and the pipes runs set the count
+  localparam int PIPES = 1;
   localparam int FOURTH_BEAT_CYCLES = 25;
   localparam int WORD_SPACING = 17;
   localparam int NEXT_WORD_SPACING = 8;

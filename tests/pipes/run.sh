@@ -1,6 +1,7 @@
 #!/bin/bash
 # Runs the partition testbench with PIPES = 1, 2 and 3: ./run.sh [pipes ...] [+test=NAME ...]
-# The sign-off runs keep the bench's default of one pipe, so the parameter is set here.
+# The sign-off runs keep the default of detect_partition, so the bench is copied here with
+# the parameter set on its one instance and in its result timing.
 set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 cells=$PDK_ROOT/ihp-sg13g2/libs.ref
@@ -22,9 +23,14 @@ failed=0
 for count in $pipes; do
   build=$root/build/pipes/$count
   mkdir -p "$build"
+  sed -e "s/^  detect_partition dut (/  detect_partition #(.PIPES($count)) dut (/" \
+    -e "s/^  localparam int PIPES = 1;/  localparam int PIPES = $count;/" \
+    tb/detect_partition_tb.sv > "$build/detect_partition_tb.sv"
+  grep -q "PIPES($count)" "$build/detect_partition_tb.sv"
+  grep -q "PIPES = $count;" "$build/detect_partition_tb.sv"
   verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-    -DFUNCTIONAL --top-module detect_partition_tb -GPIPES=$count --Mdir "$build/obj" -o sim \
-    tb/detect_partition_tb.sv rtl/partition/*.v rtl/common/*.v \
+    -DFUNCTIONAL --top-module detect_partition_tb --Mdir "$build/obj" -o sim \
+    "$build/detect_partition_tb.sv" rtl/partition/*.v rtl/common/*.v \
     "$cells/sg13g2_stdcell/verilog/sg13g2_udp.v" "$cells/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$cells/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
     "$cells/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
