@@ -224,9 +224,10 @@ which would leave a tone's words without a slot. The first to fail at two pipes 
     %Error: factor_engine.v:103: Assertion failed in detect_partition_tb.dut.pipes[1].lane.factor: factor_engine: channel read of word 0 refused twice
 
 Each engine reads in bursts of four words, in cycles 0 to 7 and 30 to 37 of its 60-cycle frame,
-and the engines' frames started wherever the hand-out of a tone found them. When two engines
-asked in one cycle with an estimate write, the higher one was refused in that cycle and again in
-the next, when the lower one's repeat took the port.
+and the engines' frames started wherever the hand-out of a tone found them. The store grants the
+estimate's write first and then the lowest engine, so when two engines ask in one cycle with an
+estimate write, the higher one can be refused in that cycle and again in the next, when the lower
+one's repeat takes the port.
 
 With the reads kept apart (below), the queue failed next, in pipe 1 at two pipes and in pipe 2
 at three::
@@ -256,10 +257,12 @@ At two and three pipes:
 One pipe keeps its logic. The engine's arithmetic and its results are unchanged, and its unit
 bench still gives ``factor_engine: 300 passed, 0 failed`` with a 60-cycle start interval.
 
-The bench now takes ``PIPES`` as a parameter, which the pipes runs set. A word is due on the
-latest of the 25th edge after its fourth beat, the 8th after the word before it, and the 17th
-after the word ``PIPES`` tones before it, which the same pipe detected (specification, Latency
-and rates). At one pipe that is the interface's rule. At two pipes the figures seen were 25, 28
+The bench keeps the pipe count in a constant of its own, which the pipes runs set together with
+the instance's parameter, since the sign-off command allows no override of a design parameter
+and its netlists have none. A word is due on the latest of the 25th edge after its fourth beat,
+the 8th after the word before it, and the 17th after the word ``PIPES`` tones before it, which
+the same pipe detected (specification, Latency and rates). At one pipe that is the interface's
+rule. At two pipes the figures seen were 25, 28
 and 29 cycles from the fourth beat and 8, 9 and 11 cycles between words, and each word met the
 rule exactly. The check fails at two pipes with data starts 7 cycles apart (``tone 1 left in cycle
 181, due in 182``) and at three pipes with the second term set to 9. The three assertions were
@@ -280,12 +283,12 @@ The deepest queues, in words, were logged by a monitor in a copy of the RTL:
    * - Nine cases, first claim to the lower pipe, queues of 16
      - 4
      - 15 (pipe 2, wrong words)
-   * - Nine cases, first claim rotating
+   * - Nine cases, first claim rotating, queues of 16
      - 6
      - 13 (pipes 0, 1 and 2: 12, 13 and 11)
    * - Ten cases with resync, bench seeds 1 to 6, at commit 979f8c5
-     - 6 (every seed), 120 of 120 runs pass
-     - 12 or 13, 120 of 120 runs pass
+     - 6 (every seed), 60 of 60 runs pass
+     - 12 or 13, 60 of 60 runs pass
    * - Smoke bench, seeds 1 to 3
      - 3
      - 4
@@ -293,7 +296,7 @@ The deepest queues, in words, were logged by a monitor in a copy of the RTL:
 Restart during a refresh pass
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A design review asked whether ``tone_restart`` cancels refreshes already queued, so that no tone
+The design review of the systolic engine asked whether ``tone_restart`` cancels refreshes already queued, so that no tone
 could set factor valid from columns written before the restart. The new case ``resync`` sends a
 restart pilot symbol of channel b at delays of 0 to 700 cycles after a pilot symbol of channel a,
 one of them only four tones long, so that the restart finds the refresh pass at a different point
@@ -334,6 +337,9 @@ Results
    * - Partition synthesis at one pipe
      - 40,648 cells, 955,040 um2 (``296468c``, the same RTL)
      - 40,648 cells, 955,040 um2
+   * - Partition synthesis at two pipes, parameter set in a copy of the RTL
+     - not run
+     - 79,173 cells, 1,508,867 um2
 
 Not checked
 ~~~~~~~~~~~
@@ -341,5 +347,7 @@ Not checked
 The queue depths rest on simulation of the partition's cases, and no bound is proved. Under a
 long run of data tones every 8 cycles on the bank that several engines write, three engines can
 ask for more write cycles than the bank's SRAMs leave free, and a word would then be lost in
-silicon. Synthesis, layout, mutants and coverage at two and three pipes were not run, and the
-deeper queues add about 5 x 52 registers to each engine at two pipes and 13 x 52 at three.
+silicon. The deeper queues add 5 x 52 registers to each engine at two pipes and 13 x 52 at
+three. Areas include the five SRAMs. Layout, mutants and coverage at two and three pipes were not
+run, and a partition of two pipes is about 1.6 times the area of one, far beyond the outline at
+62%.
