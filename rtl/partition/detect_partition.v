@@ -219,7 +219,6 @@ module detect_partition #(
     wire [PIPES*48-1:0] f_write_data;
     wire [PIPES-1:0] f_write_ready;
     wire [PIPES-1:0] factor_done;
-    wire [PIPES*5-1:0] factor_done_tone;
     wire [PIPES-1:0] read_request;
     wire [PIPES*4-1:0] read_word;
     wire [PIPES-1:0] read_bank;
@@ -264,7 +263,6 @@ module detect_partition #(
         .f_write_data(f_write_data),
         .f_write_ready(f_write_ready),
         .factor_done(factor_done),
-        .factor_done_tone(factor_done_tone),
         .read_request(read_request),
         .read_word(read_word),
         .read_bank(read_bank),
@@ -301,7 +299,6 @@ module detect_partition #(
                 .f_write_data(f_write_data[index*48 +: 48]),
                 .f_write_ready(f_write_ready[index]),
                 .factor_done(factor_done[index]),
-                .factor_done_tone(factor_done_tone[index*5 +: 5]),
                 .detect_start(detect_start[index]),
                 .detect_tone(beat_index),
                 .detect_bank(detect_bank),

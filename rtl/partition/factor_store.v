@@ -39,7 +39,6 @@ module factor_store #(
     input [PIPES*48-1:0] f_write_data,
     output reg [PIPES-1:0] f_write_ready,
     input [PIPES-1:0] factor_done,
-    input [PIPES*5-1:0] factor_done_tone,
 
     input [READERS-1:0] read_request,
     input [READERS*4-1:0] read_word,
@@ -109,11 +108,14 @@ module factor_store #(
     // tones inside each engine: the newest reads the channel, and a factor word
     // belongs to the oldest tone that has not yet written that word, since the
     // final rows of two tones overlap; tones finish in order, and done comes a
-    // cycle after a tone's last word
+    // cycle after a tone's last word. The finished tone is the oldest one here,
+    // because the engine's own done tone has moved on to its next tone when a
+    // deep queue holds word 7 for long.
     wire [PIPES*5-1:0] channel_tone;
     wire [PIPES*5-1:0] write_tone;
     wire [PIPES-1:0] write_bank;
     wire [PIPES-1:0] done_stale;
+    wire [PIPES*5-1:0] done_tone;
     wire [PIPES-1:0] tone_inside;
 
     // a flipped tone gets no new refresh for a while, so that no detect engine
@@ -248,7 +250,7 @@ module factor_store #(
                     recent_count <= 5'd0;
                 end else begin
                     if (flipped) begin
-                        recent_tone <= factor_done_tone[engine*5 +: 5];
+                        recent_tone <= tones[head*5 +: 5];
                         recent_count <= HOLD;
                     end else if (recent_count != 5'd0) begin
                         recent_count <= recent_count - 5'd1;
@@ -296,6 +298,7 @@ module factor_store #(
             assign write_tone[engine*5 +: 5] = tones[writing*5 +: 5];
             assign write_bank[engine] = banks[writing];
             assign done_stale[engine] = stales[head];
+            assign done_tone[engine*5 +: 5] = tones[head*5 +: 5];
             assign tone_inside[engine] = |same_tone;
             assign reading_valid[engine] = ~cleared;
             assign reading_tone[engine*5 +: 5] = newest;
@@ -537,7 +540,7 @@ module factor_store #(
         flip = 32'd0;
         for (e = 0; e < PIPES; e = e + 1) begin
             if (factor_done[e] && !done_stale[e] && !restart_clear)
-                flip[factor_done_tone[e*5 +: 5]] = 1'b1;
+                flip[done_tone[e*5 +: 5]] = 1'b1;
         end
     end
 

@@ -19,7 +19,6 @@ module pipe #(
     output [47:0] f_write_data,
     input f_write_ready,
     output factor_done,
-    output [4:0] factor_done_tone,
 
     input detect_start,
     input [4:0] detect_tone,
@@ -89,7 +88,7 @@ module pipe #(
         .f_wdata(f_write_data),
         .f_wready(f_write_ready),
         .done(factor_done),
-        .done_tone(factor_done_tone)
+        .done_tone()
     );
 
     detect_engine detect (
