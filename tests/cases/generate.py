@@ -1089,6 +1089,7 @@ PARTITION_TONES = 32
 # delays after which the racing pilot tone of the race case is sent, from about 16 cycles
 # before to 15 after the start of the refresh that it races
 RACE_FIRST_DELAY = 296
+RESYNC_WAIT = 400
 RACE_DELAYS = 32
 
 
@@ -1353,17 +1354,26 @@ def partition_resync(pool, blocks):
     time, from the first tones in the engine to the last ones in the queue. It and the
     pilot symbols after it carry channel b, so a tone that kept factors, or took new ones
     from columns written before the restart, gives words where the model gives zeros or
-    channel b's.
+    channel b's. A resynchronisation without sample_frame keeps the rotation counting, so
+    the restart symbol's rotation steps through all four, and every column of every tone
+    is the last to be written again after some restart. The wait after each pilot symbol
+    lets a refresh that starts too early complete before the data symbol.
     """
     case = PartitionCase("resync", pool, blocks, partition=1)
     case.pace(0)
     case.stream("a", 8)
-    for count, delay in [(4, 0)] + [(PARTITION_TONES, d) for d in range(0, 701, 100)]:
+    delays = [(4, 0)] + [(PARTITION_TONES, d) for d in range(0, 701, 100)]
+    for number, (count, delay) in enumerate(delays):
         case.symbol("a_pilot%d" % (case.detection.pilot_index % 4), count=count)
         case.idle(delay)
-        case.symbol("b_pilot0", restart=True)
-        case.sequence(["b_data0", "b_data1", "b_pilot1", "b_data2", "b_pilot2", "b_data3",
-                       "b_pilot3", "b_data0", "b_data1"])
+        rotation = number % 4
+        case.symbol("b_pilot%d" % rotation, restart=True)
+        case.sequence(["b_data0", "b_data1"])
+        for later in range(1, 4):
+            case.symbol("b_pilot%d" % ((rotation + later) % 4))
+            case.idle(RESYNC_WAIT)
+            case.symbol("b_data%d" % ((1 + later) % 4))
+        case.sequence(["b_data0", "b_data1"])
     case.drain()
     return case
 
