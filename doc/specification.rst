@@ -451,10 +451,11 @@ writes them to the factor store as they complete, through a queue of 3 words at 
 two and 16 at three. Words 9 and 10 join fields of two rows and word 11 takes the diagonal of all
 four, so those fields are held. Final rows of two tones overlap at the output, so the store
 writes each word to the oldest tone in the engine that has not yet received that word, and the
-engine signals the end of a tone with its word 7, which is always its last. The store refuses a
-word for at most two cycles in a row at one pipe, and the queue covers that (section Factor bank
-reads). A word pushed into a full queue would be lost, and an assertion of the RTL fails if that
-happens.
+engine signals the end of a tone with its word 7, which is always its last. The store then
+flips the bank of the oldest tone in that engine, since the engine's own record of the tone has
+moved on to the next tone when word 7 waits long in the queue. The store refuses a word for at
+most two cycles in a row at one pipe, and the queue covers that (section Factor bank reads). A
+word pushed into a full queue would be lost, and an assertion of the RTL fails if that happens.
 
 Factor bank reads
 ~~~~~~~~~~~~~~~~~

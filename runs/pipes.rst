@@ -241,6 +241,14 @@ two engines whose words needed one SRAM the lower pipe always went first. In a t
 of 16 words and that priority, pipe 2's queue reached 15 words at three pipes and wrong words
 remained in six of the nine cases, while pipes 0 and 1 stayed within 5.
 
+The wrong words without a failing assertion (``000000ffff``, all decisions +3 and weights zero)
+came back at three pipes in the second version of the resync case below. A log of the store's
+events for the failing tone showed two ends of tone 31 in engine 2, the first before its words 3
+to 7 were written. The store flipped the bank of the tone that the engine named at the end, and
+the engine names the tone of its last unit's latest final row. When word 7 waits in a deep queue
+for more than about a frame, that name has already moved on to the engine's next tone, so the
+next tone's bank was flipped before its words were written.
+
 Fix
 ~~~
 
@@ -254,8 +262,15 @@ At two and three pipes:
 - The first claim on a factor SRAM moves to the next engine every cycle.
 - The word queue holds 8 words at two pipes and 16 at three.
 
-One pipe keeps its logic. The engine's arithmetic and its results are unchanged, and its unit
-bench still gives ``factor_engine: 300 passed, 0 failed`` with a 60-cycle start interval.
+At every setting the store takes the finished tone from its own list of the engine's tones (the
+oldest), and the engine's tone at the end is no longer used (commit ``d7777e1``).
+
+At one pipe the slots, the rotation and the deeper queue are left out, and the synthesized
+netlist of ``f64e7a0`` has the cells and area of ``dffe084``. The change of ``d7777e1`` removes the
+engine's tone at the end and its registers from the netlist, 284 cells and 4,909 um2. The
+engine's arithmetic and its results are unchanged, and its unit bench, which still checks the
+engine's tone at the end, gives ``factor_engine: 300 passed, 0 failed`` with a 60-cycle start
+interval.
 
 The bench keeps the pipe count in a constant of its own, which the pipes runs set together with
 the instance's parameter, since the sign-off command allows no override of a design parameter
@@ -301,16 +316,24 @@ could set factor valid from columns written before the restart. The new case ``r
 restart pilot symbol of channel b at delays of 0 to 700 cycles after a pilot symbol of channel a,
 one of them only four tones long, so that the restart finds the refresh pass at a different point
 each time. Data symbols follow each restart, and the model gives zeros for every tone until its
-four new columns are written. The case passes on the RTL of ``dffe084`` at one pipe, and at two
+four new columns are written. The first version passed on the RTL of ``dffe084`` at one pipe, and at two
 and three pipes after the fix. The store empties its refresh queue on the restart and marks every
 tone in an engine as stale, including one handed out in the same cycle, so the case does not
 arise. With the queue kept, the case fails (``data symbol 12 tone 1: 1ca1cda579, expected
 0000000000``), and so it does with the stale marks left out (``data symbol 12 tone 30``).
 
+A mutation run at ``dd7bb99`` left a new survivor, ``estimate.column_valid[15]`` held through the
+restart. With every restart on rotation 0, column 3 of tone 3 was always written first after it,
+and a refresh that started one pilot symbol early had not completed when the next data symbol
+came. The restart's rotation now steps through all four, as a resynchronisation without
+``sample_frame`` allows, and the case waits 400 cycles after each pilot symbol. With that bit
+held in the RTL the case fails (``data symbol 16 tone 3: 18a1cbe52c, expected 0000000000``). The
+second version also found the fault of the engine's tone at the end at three pipes (above).
+
 Results
 ~~~~~~~
 
-.. list-table:: Before (commit dffe084) and after (commit 979f8c5 and the bench of 3ff5065)
+.. list-table:: Before (commit dffe084) and after (commit 6a5fa40)
    :header-rows: 1
 
    * - Run
@@ -336,10 +359,10 @@ Results
      - 15 of 15, 575 cycles a symbol
    * - Partition synthesis at one pipe
      - 40,648 cells, 955,040 um2 (``296468c``, the same RTL)
-     - 40,648 cells, 955,040 um2
+     - 40,364 cells, 950,131 um2 (40,648 and 955,040 at ``f64e7a0``)
    * - Partition synthesis at two pipes, parameter set in a copy of the RTL
      - not run
-     - 79,173 cells, 1,508,867 um2
+     - 79,173 cells, 1,508,867 um2 (at ``dd7bb99``)
 
 Not checked
 ~~~~~~~~~~~

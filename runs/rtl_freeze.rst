@@ -76,16 +76,17 @@ reason given.
      - A pipe factored a tone in 308 cycles where the statement of work (Function) asks for 64, so
        a refresh took about 9,900 cycles and detection used factors up to six pilot symbols old
        (run records Factor engine, Partition area and Factor engine rate).
-   * - f64e7a0
+   * - f64e7a0 and d7777e1
      - With two or three pipes the factor store hands each factor engine a tone only in its own
        slot of every 30 cycles, the first claim on a factor SRAM rotates between the engines, and
        the factor word queue holds 8 words at two pipes and 16 at three. Assertions fail on a lost
-       channel read, a full word queue and a fifth tone in one engine. One pipe is unchanged, and
-       its synthesized netlist has the same cells and area.
+       channel read, a full word queue and a fifth tone in one engine. At every setting the store
+       takes a finished tone from its own list of the engine's tones.
      - With the systolic engine the partition's own workload failed at ``PIPES`` = 2 and 3: two
        engines' channel reads met with an estimate write and one was refused twice, and factor
-       words overflowed the queue of three. The sizing parameter's range is 1 to 3 (run record
-       Pipes per partition).
+       words overflowed the queue of three. With the deeper queue the engine's own tone at the end
+       had moved on to its next tone. The sizing parameter's range is 1 to 3 (run record Pipes
+       per partition).
 
 Reset at the result port (commit 96aaa5b)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
