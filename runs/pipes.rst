@@ -322,13 +322,23 @@ tone in an engine as stale, including one handed out in the same cycle, so the c
 arise. With the queue kept, the case fails (``data symbol 12 tone 1: 1ca1cda579, expected
 0000000000``), and so it does with the stale marks left out (``data symbol 12 tone 30``).
 
-A mutation run at ``dd7bb99`` left a new survivor, ``estimate.column_valid[15]`` held through the
-restart. With every restart on rotation 0, column 3 of tone 3 was always written first after it,
-and a refresh that started one pilot symbol early had not completed when the next data symbol
-came. The restart's rotation now steps through all four, as a resynchronisation without
-``sample_frame`` allows, and the case waits 400 cycles after each pilot symbol. With that bit
-held in the RTL the case fails (``data symbol 16 tone 3: 18a1cbe52c, expected 0000000000``). The
-second version also found the fault of the engine's tone at the end at three pipes (above).
+In the first version every restart had rotation 0, so column 3 of tone 3 was always written
+first after it, and a column valid bit kept through the restart could not show. The restart's
+rotation now steps through all four, as a resynchronisation without ``sample_frame`` allows, and
+the case waits 400 cycles after each pilot symbol, so that a refresh that starts one pilot symbol
+early completes before the next data symbol. With ``column_valid[15]`` kept through the restart in
+the RTL the case fails (``data symbol 16 tone 3: 18a1cbe52c, expected 0000000000``), where the
+first version passed. The second version also found the fault of the engine's tone at the end at
+three pipes (above).
+
+Mutants (``signoff run --only bench,mutants``) at ``dd7bb99`` and again at ``96115ba`` caught 25
+of 30, and control passed. One survivor is new to the draw: ``estimate.column_valid[15]`` stuck
+at 0 on the hold input of its multiplexer, which drops column 3 of tone 3 as soon as it is written.
+Tone 3 is then refreshed only by pilot symbols of rotation 0, up to four pilot symbols late, and
+the cases accept factors up to six pilot symbols old (the reference model's stale window, set for
+the one-pipeline engine), so no case can see it. The other survivors are those of the open item
+of the partition's mutants and of run record Factor engine rate (two lane flags without reset),
+and at ``96115ba`` also ``input_stage.detect_last`` without its reset.
 
 Results
 ~~~~~~~
