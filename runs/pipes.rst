@@ -301,9 +301,12 @@ The deepest queues, in words, were logged by a monitor in a copy of the RTL:
    * - Nine cases, first claim rotating, queues of 16
      - 6
      - 13 (pipes 0, 1 and 2: 12, 13 and 11)
-   * - Ten cases with resync, bench seeds 1 to 6, at commit 979f8c5
+   * - Ten cases with the first resync case, bench seeds 1 to 6, at commit 979f8c5
      - 6 (every seed), 60 of 60 runs pass
      - 12 or 13, 60 of 60 runs pass
+   * - Ten cases, bench seeds 1 to 6, at commit 7c01dc8
+     - 6 (every seed), 60 of 60 runs pass
+     - 13 (every seed), 60 of 60 runs pass
    * - Smoke bench, seeds 1 to 3
      - 3
      - 4
@@ -360,7 +363,7 @@ Results
      - 10 of 10, latency 31 cycles, 7 cycles a tone
    * - Smoke bench, PIPES = 1, 2 and 3
      - pass at one pipe; wrong words and the watchdog at two and three
-     - pass, latency 37, 33 and 33 cycles
+     - pass, latency 37, 33 and 33 cycles (also at ``7c01dc8``)
    * - ``signoff run --only bench``, partition
      - 13 of 13 (at ``296468c``, run record Factor engine rate)
      - 14 of 14 with resync, latency 36 cycles, 15 cycles a tone
