@@ -241,8 +241,8 @@ two engines whose words needed one SRAM the lower pipe always went first. In a t
 of 16 words and that priority, pipe 2's queue reached 15 words at three pipes and wrong words
 remained in six of the nine cases, while pipes 0 and 1 stayed within 5.
 
-The wrong words without a failing assertion (``000000ffff``, all decisions +3 and weights zero)
-came back at three pipes in the second version of the resync case below. A log of the store's
+Wrong words of the same form without a failing assertion (``000000ffff``, all decisions +3 and
+weights zero) came back at three pipes in the second version of the resync case below. A log of the store's
 events for the failing tone showed two ends of tone 31 in engine 2, the first before its words 3
 to 7 were written. The store flipped the bank of the tone that the engine named at the end, and
 the engine names the tone of its last unit's latest final row. When word 7 waits in a deep queue
