@@ -19,7 +19,6 @@ module pipe #(
     output [47:0] f_write_data,
     input f_write_ready,
     output factor_done,
-    output [4:0] factor_done_tone,
 
     input detect_start,
     input [4:0] detect_tone,
@@ -65,7 +64,13 @@ module pipe #(
         .gated_clk(detect_clock)
     );
 
-    factor_engine factor (
+    // With more pipes the detect engines keep an SRAM for three cycles in a
+    // row and several factor engines write one bank, so a word can wait far
+    // longer. The depths cover the deepest queues of the partition's cases
+    // (6 words at two pipes, 13 at three) with room to spare.
+    factor_engine #(
+        .QUEUE_DEPTH(PIPES == 1 ? 3 : PIPES == 2 ? 8 : 16)
+    ) factor (
         .clk(factor_clock),
         .rst_n(rst_n),
         .start(factor_start),
@@ -83,7 +88,7 @@ module pipe #(
         .f_wdata(f_write_data),
         .f_wready(f_write_ready),
         .done(factor_done),
-        .done_tone(factor_done_tone)
+        .done_tone()
     );
 
     detect_engine detect (
