@@ -162,15 +162,21 @@ requirements and the changed specification.
        cycles during a pilot symbol), and at two pipes an estimate write can delay an engine
        read by two cycles, which the engine's fixed schedule cannot absorb.
      - medium
-     - Open: with the new engine the partition's own workloads at ``PIPES = 2`` and 3 fail.
-     - Partition workload runs at ``PIPES = 2`` and 3.
+     - At two and three pipes each engine takes a tone only in its own slot of a free-running
+       30-cycle count, so the engines' read bursts never meet an estimate write together, and
+       an assertion fails on a channel read refused twice.
+     - Partition runs at ``PIPES = 2`` and 3, 10 of 10 each (run record Pipes per partition).
    * - R18
      - At two and three pipes the factor banks refuse engine writes for more than two cycles
        in a row while detect engines read the same bank, so the engine's three-word output
        queue can overflow and a bank would be flipped with a stale word.
      - medium
-     - Open, with R17.
-     - Partition workload runs at ``PIPES = 2`` and 3.
+     - The first claim on a factor SRAM moves to the next engine every cycle, and the word
+       queues hold 8 words at two pipes and 16 at three, sized by simulation (deepest seen 6
+       and 13). An assertion fails on an overflowing queue. The store takes the oldest tone in
+       an engine as the finished one, since a word could wait past the engine's next start.
+     - Partition runs at ``PIPES = 2`` and 3 over six seeds, 120 of 120 (run record Pipes per
+       partition). The depth at three pipes rests on simulation, not on a bound.
    * - R19
      - If each field of the diagonal word 11 were held once, the next tone's R(0,0) and R(1,1),
        which arrive before word 11 of a tone completes when tones start 60 cycles apart, would
@@ -186,9 +192,10 @@ requirements and the changed specification.
        started, so a tone could set factor valid from channel columns written before the
        restart and give decisions where the restart rule gives zeros.
      - medium
-     - Open: a partition case with a resynchronisation 0 to 700 cycles after a pilot symbol's
-       dispatch starts is to show whether it arises.
-     - Partition restart runs.
+     - None needed: the store already empties its refresh queue on a restart and marks every
+       tone in an engine as stale, including one handed out in the same cycle.
+     - Partition case ``resync``, restarts 0 to 700 cycles after a pilot symbol at every
+       rotation; it fails with either rule removed.
    * - R21
      - The refresh figures do not match the requirements or each other: the requirements give
        1,024 cycles at two pipes, and at one pipe the specification's 2,040 cycles leave 8 of
