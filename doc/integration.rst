@@ -343,7 +343,7 @@ The top reads the partition as a macro. Its flow places and repairs against the 
 LEF and slow view, repairs hold after the clock tree against the fast view, and merges the
 partition's GDS into its own. Sign-off times the top with all three partition views. These
 are written from the partition's final database, each corner in a session of its own, without
-the boundary drivers that the top replaces, on the nominal extraction of the partition's route
-stage at every corner (its ECO stage changed no wire in the build of ``543363f``). The
+the boundary drivers that the top replaces, each on the final database's own extraction of its
+corner, with capacitance scaled as sign-off scales it (1.12 slow, 1.00 typical, 0.88 fast). The
 partition's hand-off LEF and Liberty are those same files, and the top's read-back links the
 partition from them.
