@@ -369,5 +369,50 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - none
      - 0
      - 129 port buffers beside their pins
+   * - factor engine of four column units (commit dffe084)
+     - detect_partition
+     - eco
+     - +0.26
+     - 0.00
+     - +0.03
+     - none, tightest gcell 97%
+     - 0
+     - 698,673 um2 of cells over 772,052 um2 of rows (90.5%), a tone every 60 cycles
+   * - the top on that partition, electrical repair at global routing (commit dffe084)
+     - bullace_mrx
+     - eco
+     - -1.17
+     - -32.46
+     - +0.08
+     - 0.4%, up to 140%
+     - 0
+     - 11,504 buffers from the electrical repair at global routing
+   * - without that repair (commit c246078)
+     - bullace_mrx
+     - eco
+     - +0.21
+     - 0.00
+     - +0.08
+     - 0.1%, up to 109%
+     - 0
+     - 108,675 um2 less cell area
+   * - clock structure from the floorplan, divider's repair buffers removed (commit 2c10a26)
+     - bullace_mrx
+     - eco
+     - +0.39
+     - 0.00
+     - +0.01
+     - not read
+     - 0
+     - sign-off slack, electrical and clocks pass; skew over both levels 0.698 ns
+   * - two and three pipes with the new engine (commit bf9097f)
+     - bullace_mrx
+     - eco
+     - +0.30
+     - 0.00
+     - +0.03
+     - 0.3%, up to 122%
+     - 0
+     - partition +0.27 ns, +0.06 ns after its ECO stage
 
-The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition and Top sign-off: decks, shift-mode hold, slew and port buffers stand beside this table.
+The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation and Whole sign-off run stand beside this table.
