@@ -11,94 +11,87 @@ integration notes and design review are in `doc/`, the runs and their records in
 ![bullace_mrx after detailed routing and the ECO stage](doc/bullace_mrx_routed.png)
 
 The pictures are written by `make routed-picture-detect_partition` and `make
-routed-picture-bullace_mrx` and copied to `doc/`.
+routed-picture-bullace_mrx` from the build of commit `bf9097f` and copied to `doc/`.
 
-Nothing is signed off. Both levels are routed at full size with no router or antenna
-violation, their GDS is merged, and the sign-off command has run whole on each. The partition
-passes every check but the mutant count (`SIGNOFF OPEN`). The top fails seven checks
-(`SIGNOFF FAIL`), each listed below and in `signoff/pending` with its figure. The RTL is frozen
-(run record RTL freeze).
+Nothing is signed off. Both levels are routed at full size with no router or antenna violation
+and meet setup and hold in every mode at every corner on sign-off's extraction. The partition
+passes every sign-off check but the mutant count, and the top every check but the mutant count
+and the levels check, which waits on a partition run that says PASS (`SIGNOFF OPEN` at both
+levels). The factor engine now factors a tone every 60 cycles, which the partition holds at
+90.5% of its rows against the 62% target.
 
 Where the figures come from:
 
-- Partition: the whole sign-off run of `make signoff` at commit `7af6490` (`runs/signoff.csv`),
-  whose layout later commits rebuild unchanged; its layout checks from the same run.
-- Top: the whole sign-off run of `make signoff` at commit `7af6490` (`runs/signoff.csv`), with
-  its layout checks, flat timing and clock tree check.
-- Top at the current commit: the ECO stage changed at commit `f2a47ea`, and `signoff run
-  --only` judged that layout's placement, structure, crossings, antennas, routing, electrical
-  limits, slack and clocks. The other checks' figures are from the whole run.
-- Benches, mutants and coverage: the same whole runs, with the benches of the current commit.
+- Both levels: the whole sign-off run of `make signoff` from a clean checkout of commit
+  `031c35f` (`runs/signoff.csv`, run record Whole sign-off run), with its layout checks, flat
+  timing and clock tree check, and the top's mutants.
+- Later commits change the partition's RTL for two and three pipes (run record Pipes per
+  partition), which at one pipe removes 284 cells. On the build of commit `bf9097f`, `signoff
+  run --only` passed the partition's design, bench, coverage, gate-level, slack, electrical and
+  clock checks, and gave the partition's mutant figures, and passed the top's design, bench,
+  coverage, slack, electrical and clock checks. `.ci/run` on a clean checkout of that commit
+  passed 39 steps and failed the two that `signoff/pending` now lists.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
-| Partition bench | BENCH PASS | 9 of 9 runs | closed |
-| Top bench | BENCH PASS | 9 of 9 runs | closed |
+| Partition bench | BENCH PASS | 14 of 14 runs | closed |
+| Top bench | BENCH PASS | 15 of 15 runs | closed |
 | Detection latency | 40 cycles | 36 | met |
-| Tone rate | 18 cycles | 14 | met |
+| Tone rate | 18 cycles | 15 | met |
 | Symbol rate | 576 cycles | 575 | met |
-| Factor rate | 64 cycles per pipe | 308 cycles, a refresh of 32 tones in about 9,900 | open |
-| Partition mutants | 26 of 30, 14 of 20 in control | 24 of 30 (2 more proved equivalent), control 16 of 20 | open |
-| Top mutants | 26 of 30, 14 of 20 in control | 23 of 30 (2 more proved equivalent), control 16 of 20 | open |
-| Coverage, lines and branches | 90% | both levels pass; top branches 1,038 of 1,042 with the unreachable twiddle ROM entries excluded, 88.7% without | closed |
+| Factor rate | 64 cycles per pipe | 60 cycles; a refresh of 32 tones in 2,043 cycles (engine unit bench) | met |
+| Partition at PIPES = 1, 2 and 3, own workload | BENCH PASS | 10 of 10 runs at each | closed |
+| Partition mutants | 26 of 30, 14 of 20 in control | 25 of 30 (1 more proved equivalent), control 16 of 20 | open |
+| Top mutants | 26 of 30, 14 of 20 in control | 25 of 30 (1 more proved equivalent), control 15 of 20 | open |
+| Coverage, lines and branches | 90% | both levels pass; top branches with the unreachable twiddle ROM entries excluded | closed |
+| Gate-level simulation from every start state | BENCH PASS | both levels, synthesized and routed netlists | closed |
 | Early constraint checks | PASS | both levels | closed |
-| Partition at PIPES = 1 and 3, own workload | BENCH PASS | 1 passes, 3 fails (1,014 errors) | open |
-| Partition utilization | 62% | 59.0% after placement | met |
+| Partition utilization | 62% | 90.5% after placement (698,673 um2 over 772,052 um2 of rows) | open |
+| Top region utilization | 62% | 71.3% after placement | open |
 | Channels between partitions | 30 um | 10, 30 and 10 um | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | partition has none; top 6.0 um at closest (the rings) | met |
-| Layer R and C against extraction | 10% a layer | partition R 0.2%, C 7.7%; top C Metal2 +25%, Metal4 +21%, Metal5 -25% | open (top) |
-| Capacitance of nets over 200 um | 10% median, 25% at the 95th percentile | partition 9.3%, 32.1%; top 13.9%, 55.7% | open |
-| Stage margins | cover 99% of the worst 1,000 endpoints | partition 0.484, 0.373 and 0.053 ns lost against 0.20, 0.15 and 0.10; top 3.31, 1.11 and 0.27 ns | open |
-| Partition layout | SIGNOFF PASS | 27 checks pass, mutants open (`SIGNOFF OPEN`) | open (mutants) |
-| Partition setup and hold, all modes and corners, extracted | 0 ns | setup +0.458 ns, hold +0.015 ns | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | met at both levels | met |
+| Layer R and C against extraction | 10% a layer | partition Metal4 -11.7%; top Metal2 to Metal5 -10.5% to -21.2% | open |
+| Capacitance of nets over 200 um | 10% median, 25% at the 95th percentile | partition 95th 29.1%; top 95th 73.2% | open |
+| Stage margins | cover 99% of the worst 1,000 endpoints | partition 0.589, 0.578 and 0.214 ns lost against 0.20, 0.15 and 0.10; top 2.215, 0.893 and 0.635 ns | open |
+| Partition layout | SIGNOFF PASS | 28 checks pass, mutants open (`SIGNOFF OPEN`) | open (mutants) |
+| Partition setup and hold, all modes and corners, extracted | 0 ns | setup +0.337 ns, hold +0.052 ns | met |
 | Scan chains | every chain shifts | partition 4 chains, top 20 chains through the four partitions, in the scan shift simulation of the routed netlists | met |
-| Top global route | no overflow | 0.2% of the die over capacity, up to 117%; setup -0.40 ns | open |
+| Top global route | no overflow | 0.3% of the die over capacity, up to 122%; setup met | open |
+| Top placement setup | 0 ns | -0.67 ns on the core reset's recovery at the partition links, met from the clock tree on | open |
 | Top detailed routing | no router or antenna violation | none | met |
-| Top setup and hold, all modes and corners, extracted | 0 ns | setup -0.012 ns (one endpoint), function-mode hold met, shift-mode hold -0.217 ns | open |
-| Top electrical limits | none over | 3 pins over the slew limit by up to 0.13 ns; 44 AXI ports without a buffer | open |
-| Top layout | SIGNOFF PASS | whole run at commit `7af6490`: 21 checks pass; gatesim, drc, lvs, slack, clocks, electrical and levels fail, mutants open (`SIGNOFF FAIL`) | open |
-| Flat timing of both levels, all modes and corners | 0 ns | func: setup +0.03 ns, hold +0.022 ns (slow), -0.026 ns (fast); shift hold -0.263 ns | open |
-| Clock tree over both levels, slow corner with OCV | insertion 5.1 ns, skew 0.8 ns | 3.15 ns, 1.10 ns | open (skew) |
+| Top setup and hold, all modes and corners, extracted | 0 ns | setup +0.402 ns, hold +0.062 ns | met |
+| Top electrical limits and port buffers | none over, a buffer at every port | none over | met |
+| Top DRC and LVS | no marker, every net and device | DRC without a marker, LVS 11 of 11, the partition's GDS taken as checked by its own run | met |
+| Top layout | SIGNOFF PASS | 28 checks pass; mutants and levels open (`SIGNOFF OPEN`) | open |
+| Clock tree over both levels, slow corner with OCV | insertion 5.1 ns, skew 0.8 ns | 2.97 ns, 0.698 ns | met |
+| Port skew at the port registers | 0.5 ns (1.2 ns for the AXI divider in shift mode) | met at every corner and mode | met |
+| Flat timing of both levels, all modes and corners | 0 ns | met but shift hold at the fast corner, -0.064 ns at the `axi_aclk` output | open |
 | Last netlist against the RTL | equivalent | both levels' routed netlists after the ECO stage | met |
-| Power on the sustained workload, typical corner | none set | 294.9 mW: the top's logic and SRAMs 125.4 mW, each partition 42.4 mW (`signoff run --only power,ir` at `60683fb`) | measured |
+| Power on the sustained workload, typical corner | none set | 402.6 mW, of which 293.8 mW in the four partitions; the partition on its real-time run 69.7 mW; static IR drop 0.21% at the top, 0.08% in the partition | measured |
 
 What is open:
 
-- The factor engine works through a tone with one CORDIC pipeline on a four-row register
-  matrix, in 308 cycles against the plan's 64, because four CORDIC pipelines did not fit the
-  partition's area (run records Factor engine and Partition area). A refresh of all 32 tones
-  takes about 9,900 cycles, over four pilot spacings, so a tone's factors may come from a
-  channel state up to six pilot symbols old.
-- The top misses sign-off on one setup endpoint in the result merge (-0.012 ns), on shift-mode
-  hold at the AXI inputs (-0.217 ns, which the layout's repair under the function-mode
-  constraints does not see), on three slew limits, on port buffers at 44 AXI ports, on the
-  port skew of the result port and of the AXI clock divider in shift mode, and on the inside of
-  the partition in LVS, which it accepts only from a partition run that passes whole.
-- DRC of the top flags 15,360 shapes of the partitions' Metal1 pin layer as off the 5 nm grid,
-  3,840 in each instance, though the partition's own run passes the same deck; the top's own
-  logic has none and the other decks report nothing. The top's levels check finds no partition
-  run that judged its GDS. Neither cause is found yet.
-- Gate-level simulation of the top fails every run from all-ones and random starts: the result
-  merge takes the core reset through two registers of its own, so `result_valid` is cleared on
-  the fourth edge after `rst_n` falls, where the interface specification clears the core on the
-  second. The RTL benches start from cleared registers and pass.
-- Clock skew over both levels is 1.10 ns against 0.8 ns. The partitions' SRAM clock pins now
-  arrive with their registers, but the result merge's registers, 2.4 mm from the clock pin
-  beyond the partitions, arrive up to 0.8 ns after the top's mean, which also fails the port
-  skew of the result port (run record Flat timing).
-- Flat timing misses hold in shift mode on the AXI inputs (-0.26 ns), which the layout's
-  repair, under the function-mode constraints, does not see, and by 0.026 ns at the fast corner.
-- The top's logic region holds 70.5% cells against the plan's 62%. With the SRAMs on their side
-  it routes clean, but the layer and long-net capacitance before routing differ from
-  extraction more than the correlation bounds allow, and the stage margins do not cover the
-  slack lost to routing (run records Top routing and Layout checks).
+- The factor engine of four column units (specification, Factor engine) factors a tone every 60
+  cycles, but any engine of this arithmetic at that rate needs about 276,600 um2, so the
+  partition holds 90.5% cells against 62% (run record Factor engine rate). It routes clean and
+  meets timing at that density. The top's logic region holds 71.3% against the plan's 62%.
+- Mutants: both levels stay at 25 of 30 against 26. The survivors change no output in any
+  cycle of any run; the reasons are in `signoff/pending` and the run record Bench closure.
+  The top's levels check waits on a partition run that says PASS, which the mutants hold back.
+- The layer and long-net capacitance before routing differ from extraction more than the
+  correlation bounds allow at both levels, and the stage margins do not cover the slack lost to
+  routing (run records Layer RC correlation and Layout checks). Placement times ideal clocks and
+  an unbuffered core reset, which also leaves the top's placement 0.67 ns short on the reset's
+  recovery at the partition links.
+- The top's global routing leaves 0.3% of the die over capacity beside the corner turn's second
+  SRAM column; detailed routing ends clean.
+- Flat timing misses hold in shift mode at the fast corner by 0.064 ns at the `axi_aclk`
+  output, whose budget the flat session counts from the mean arrival over both levels'
+  registers; sign-off, which counts from the top's own, passes it.
 - No lockup latch is inserted where a chain changes clock branch; shift hold is repaired on
-  every hop instead. The top places no port buffers, and sign-off asks for them on 44 ports.
-- Mutants: both levels stay under 26 of 30. The survivors change nothing a pin shows under the
-  specified operation, or, for the partition's early first beat, only a latency that stays
-  within the bound; the reasons are in `signoff/pending` and the run record Bench closure.
-- At `PIPES = 3` (and 2) the detect engines' factor reads meet on the single-port banks, so the
-  partition's own workload fails there. `PIPES = 1` is the design's setting.
+  every hop instead.
+- At two and three pipes the factor word queues (8 and 16 words) are sized by simulation, not by
+  a bound (run record Pipes per partition).
 - Every item is listed in `signoff/pending`, and CI counts those as open.
 
 The design needs the `signoff` command for sign-off. The tools used for each step and their
