@@ -285,7 +285,22 @@ signoff:
 	$(MAKE) --no-print-directory signoff-detect_partition ABSTRACT_STAGE=route || status=1; \
 	$(MAKE) --no-print-directory signoff-bullace_mrx ABSTRACT_STAGE=route || status=1; \
 	exit $$status
-.PHONY: signoff signoff-detect_partition signoff-bullace_mrx check-floorplan check-topmetal2 check-rc check-margins checks
+# release: the sign-off command with the release bars, each level in a folder of its own, after make
+# signoff has built both levels and left the partition's run in build/signoff for the top's levels check
+release:
+	@test -s $(BUILD)/signoff/detect_partition/report.json || { echo "no sign-off run of the partition: make signoff first"; exit 1; }
+	@mkdir -p $(BUILD)/release; status=0; \
+	for level in detect_partition bullace_mrx; do \
+	    signoff run signoff/$$level.toml --release -j $(THREADS_LAYOUT) --out $(BUILD)/release/$$level \
+	        > $(BUILD)/release/$$level.log 2>&1 & \
+	done; \
+	wait; \
+	for level in detect_partition bullace_mrx; do \
+	    echo "$$level: $$(tail -1 $(BUILD)/release/$$level.log)"; \
+	    tail -1 $(BUILD)/release/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
+	done; \
+	exit $$status
+.PHONY: signoff release signoff-detect_partition signoff-bullace_mrx check-floorplan check-topmetal2 check-rc check-margins checks
 
 # flat timing of both levels, each partition instance with the partition's own netlist and parasitics
 FLAT := $(BUILD)/flat
