@@ -474,7 +474,6 @@ class TopCase:
         self.read_free = 0
         self.reads = []
         self.windows = []
-        self.busy = False
         self.ready_low_until = 0
         self.new_segment()
 
@@ -483,7 +482,8 @@ class TopCase:
     def new_segment(self):
         self.framing = Framing()
         self.segments.append({"framing": self.framing, "step": len(self.steps),
-                              "start": self.time, "end": None, "reset": False})
+                              "start": self.time, "end": None, "reset": False,
+                              "busy_from": None})
         self.steps.append(None)
 
     def send(self, name, first=0, count=SYMBOL_SAMPLES, sync=None, frame=None):
@@ -585,8 +585,8 @@ class TopCase:
 
     def ready(self, mode, parameter=0):
         self.steps.append(step(OP_READY, mode, parameter))
-        if mode != READY_HIGH:
-            self.busy = True
+        if mode != READY_HIGH and self.segments[-1]["busy_from"] is None:
+            self.segments[-1]["busy_from"] = self.time
 
     def drain(self, quiet=2500):
         """Wait for the stream to stop and every result to leave."""
@@ -684,7 +684,11 @@ class TopCase:
                     mine = {words[k] for words, _ in candidates}
                     theirs = set(reference[k % 4].data_tone(k // 4, tones[k]))
                     assert theirs <= mine, (self.name, record["number"], k, mine, theirs)
-                timed = (not self.busy and record["dispatch"] is not None
+                # the bench checks word cycles only until the first back-pressure step of
+                # the segment, so the symbols that start before that step are marked timed
+                busy_from = segment["busy_from"]
+                timed = ((busy_from is None or record["start"] < busy_from)
+                         and record["dispatch"] is not None
                          and record["dispatch"] - record["start"] == PUSH_OUT_CYCLES)
                 entries.append(outcome_entry(1, candidates, self.blocks,
                                              record["complete_count"], timed))
