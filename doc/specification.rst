@@ -221,6 +221,15 @@ the first data tones after a refresh use the old or the new factors depends on t
 testbench accepts either, but a tone never goes back to older factors. A data tone without
 valid factors gives decisions and weights of zero.
 
+A refresh is complete at most 60 (k + 1) + 183 cycles after the pilot tone that queued or joined
+it, where k is the number of refreshes ahead of it in the queue: it waits for the engine's next
+60-cycle boundary and for those refreshes, and takes 183 cycles of its own. With all 31 other
+tones ahead that is 2,103 cycles. At the rate of the sample stream a partition receives a tone
+every 18 cycles and pilot symbols start 2,304 cycles apart, so every data symbol uses, tone by
+tone, the factors of the latest pilot symbol or of the one before it. Where pilot symbols come
+closer together, a data symbol may use the factors of the newest pilot symbol that started at
+least 2,103 cycles before the latest one, or any newer ones.
+
 QR factoring
 ~~~~~~~~~~~~
 

@@ -215,14 +215,15 @@ class Detection:
     """Channel columns and factors of a set of tones, and their history by pilot symbol.
 
     A data symbol may use, tone by tone, the factors that any refresh since the state
-    STALE_PILOTS pilot symbols back has produced, but none from before a restart. Each
+    stale_pilots pilot symbols back has produced, but none from before a restart. Each
     candidate carries the last pilot index of the states that give its words as an epoch,
     which lets the testbench check that no tone goes back to older factors. Words of zeros
     with detection disabled tell nothing of the factors and carry ANY_EPOCH.
     """
 
-    def __init__(self, tones):
+    def __init__(self, tones, stale_pilots=STALE_PILOTS):
         self.tones = tones
+        self.stale_pilots = stale_pilots
         self.columns = [[None] * 4 for _ in range(tones)]
         self.factors = [None] * tones
         self.history = [list(self.factors)]
@@ -258,7 +259,7 @@ class Detection:
 
     def candidates(self, ys):
         """[(words, epoch)] for a data symbol, older first; ys[tone] is its vector."""
-        first = max(self.restart_index, self.pilot_index - STALE_PILOTS)
+        first = max(self.restart_index, self.pilot_index - self.stale_pilots)
         result = []
         for epoch in range(first, self.pilot_index + 1):
             words = [self.words(self.history[epoch], tone, ys[tone])
@@ -1086,6 +1087,14 @@ TOP_CASES = [case_workload, case_resets, case_sweep, case_gaps, case_backpressur
 # partition cases
 
 PARTITION_TONES = 32
+# Oldest pilot symbol whose factors a data symbol may still use, counted back from the latest.
+# Every tone's refresh is complete 2,103 cycles after its pilot tone (specification, Refresh
+# and bank rules). Pilot symbols at the real-time rate start 2,304 cycles apart, so one back
+# is enough. Tones offered faster than that bring them closer: 1,664 cycles apart at one pipe
+# without pacing, where the detect engine takes a data tone every 16 cycles, and 1,824 or
+# 1,888 cycles with a pace of 9 or 11, so those cases need two.
+PACED_STALE_PILOTS = 1
+FAST_STALE_PILOTS = 2
 # delays after which the racing pilot tone of the race case is sent, from about 16 cycles
 # before to 15 after the start of the refresh that it races
 RACE_FIRST_DELAY = 296
@@ -1096,8 +1105,9 @@ RACE_DELAYS = 32
 class PartitionCase:
     """One run of the partition testbench."""
 
-    def __init__(self, name, pool, blocks, partition=2):
+    def __init__(self, name, pool, blocks, partition=2, stale_pilots=PACED_STALE_PILOTS):
         self.name = name
+        self.stale_pilots = stale_pilots
         self.pool = pool
         self.blocks = blocks
         self.partition = partition
@@ -1118,7 +1128,7 @@ class PartitionCase:
         self.segment_step = len(self.steps)
         self.segment_base = len(self.outcome)
         self.steps.append(None)
-        self.detection = Detection(PARTITION_TONES)
+        self.detection = Detection(PARTITION_TONES, self.stale_pilots)
         self.reference = model.DetectPartition()
 
     def set_config(self, config):
@@ -1210,7 +1220,7 @@ class PartitionCase:
 
 
 def partition_workload(pool, blocks):
-    case = PartitionCase("workload", pool, blocks)
+    case = PartitionCase("workload", pool, blocks, stale_pilots=FAST_STALE_PILOTS)
     case.pace(0)
     case.stream("a", 16)
     case.measure(True)
@@ -1231,7 +1241,8 @@ def partition_realtime(pool, blocks):
 
 
 def partition_backpressure(pool, blocks):
-    case = PartitionCase("backpressure", pool, blocks, partition=3)
+    case = PartitionCase("backpressure", pool, blocks, partition=3,
+                         stale_pilots=FAST_STALE_PILOTS)
     case.pace(0)
     case.stream("a", 16)
     case.ready(READY_LOW, 700)
@@ -1248,7 +1259,7 @@ def partition_backpressure(pool, blocks):
 
 
 def partition_reset(pool, blocks):
-    case = PartitionCase("reset", pool, blocks, partition=1)
+    case = PartitionCase("reset", pool, blocks, partition=1, stale_pilots=FAST_STALE_PILOTS)
     case.pace(1, 11)
     case.stream("a", 17)
     case.symbol("a_data1", count=20)
@@ -1266,7 +1277,7 @@ def partition_reset(pool, blocks):
 
 
 def partition_restart(pool, blocks):
-    case = PartitionCase("restart", pool, blocks, partition=2)
+    case = PartitionCase("restart", pool, blocks, partition=2, stale_pilots=FAST_STALE_PILOTS)
     case.pace(0)
     case.stream("a", 16)
     case.sequence(["a_pilot0", "a_data1"])
@@ -1279,7 +1290,10 @@ def partition_restart(pool, blocks):
 
 
 def partition_stall(pool, blocks):
-    case = PartitionCase("stall", pool, blocks, partition=1)
+    # the second of two pilot symbols sent back to back starts 1,792 cycles after the one
+    # before the pair
+    case = PartitionCase("stall", pool, blocks, partition=1,
+                         stale_pilots=FAST_STALE_PILOTS + 1)
     case.pace(0)
     case.stream("a", 17)
     case.sequence(["a_data1", "a_data2", "a_data3"])
@@ -1294,7 +1308,7 @@ def partition_stall(pool, blocks):
 
 
 def partition_config(pool, blocks):
-    case = PartitionCase("config", pool, blocks, partition=2)
+    case = PartitionCase("config", pool, blocks, partition=2, stale_pilots=FAST_STALE_PILOTS)
     case.pace(1, 9)
     case.stream("a", 16)
     case.wiggle(True)
@@ -1307,7 +1321,7 @@ def partition_config(pool, blocks):
 
 
 def partition_estimate(pool, blocks):
-    case = PartitionCase("estimate", pool, blocks, partition=3)
+    case = PartitionCase("estimate", pool, blocks, partition=3, stale_pilots=FAST_STALE_PILOTS)
     case.set_config(WEAK_CONFIG)
     case.pace(0)
     case.stream("a", 24)
@@ -1326,6 +1340,7 @@ def partition_race(pool, blocks):
     one half of the column from each would give weights that neither channel gives, and a
     data tone of tone 1 follows each refresh to show them.
     """
+    # only tones 0 and 1 are refreshed, so a refresh is complete 303 cycles after its pilot tone
     case = PartitionCase("race", pool, blocks, partition=1)
     case.set_config(WEAK_CONFIG)
     case.pace(0)
@@ -1359,7 +1374,9 @@ def partition_resync(pool, blocks):
     is the last to be written again after some restart. The wait after each pilot symbol
     lets a refresh that starts too early complete before the data symbol.
     """
-    case = PartitionCase("resync", pool, blocks, partition=1)
+    # the waits put the pilot symbols after a restart about 1,040 cycles apart
+    case = PartitionCase("resync", pool, blocks, partition=1,
+                         stale_pilots=FAST_STALE_PILOTS + 1)
     case.pace(0)
     case.stream("a", 8)
     delays = [(4, 0)] + [(PARTITION_TONES, d) for d in range(0, 701, 100)]
