@@ -52,6 +52,7 @@
       "+test=estimate",
       "+test=race",
       "+test=resync",
+      "+test=reclaim",
       "+test=reset +verilator+rand+reset+2"
     ]
   },

@@ -216,10 +216,12 @@ to an engine counts as started, even if the engine has not yet taken it into its
 therefore gives words of zeros from the restart until four new columns of it have been written
 and its refresh has completed. Only one tone of a pilot symbol carries it.
 
-A data tone is detected with the factors that are valid when its first beat is taken. Whether
-the first data tones after a refresh use the old or the new factors depends on timing, so the
-testbench accepts either, but a tone never goes back to older factors. A data tone without
-valid factors gives decisions and weights of zero.
+A data tone is detected with the factors that are valid when it is handed to a detect engine,
+at most 12 cycles after its first beat is taken (Bullace-MRX interface, section Partition result
+timing). Whether the first data tones after a refresh use the old or the new factors depends on
+timing, so the testbench accepts either where the bounds below leave both open, but a tone never
+goes back to older factors. A data tone without valid factors gives decisions and weights of
+zero.
 
 A refresh is complete at most 60 (k + 1) + 183 cycles after the pilot tone that queued or joined
 it, where k is the number of refreshes ahead of it in the queue: it waits for the engine's next
@@ -229,6 +231,14 @@ every 18 cycles and pilot symbols start 2,304 cycles apart, so every data symbol
 tone, the factors of the latest pilot symbol or of the one before it. Where pilot symbols come
 closer together, a data symbol may use the factors of the newest pilot symbol that started at
 least 2,103 cycles before the latest one, or any newer ones.
+
+A refresh is handed to an engine no sooner than 9 cycles after the first beat of the pilot tone
+that claims it, and its factors flip 183 cycles after the hand-out to an empty engine. A tone
+whose factors have flipped is not handed out again for 33 cycles, which keeps the bank that it
+has just left unwritten while a detect engine that took a data tone of it before the flip still
+reads that bank. A tone claimed again while its refresh runs therefore flips to the second
+refresh's factors no sooner than 9 + 183 + 33 + 183 = 408 cycles after the first pilot tone's
+first beat.
 
 QR factoring
 ~~~~~~~~~~~~

@@ -257,11 +257,13 @@ class Detection:
             return 0
         return model.detect(state[0], state[1], y, self.level, self.enable, True)
 
-    def candidates(self, ys):
-        """[(words, epoch)] for a data symbol, older first; ys[tone] is its vector."""
-        first = max(self.restart_index, self.pilot_index - self.stale_pilots)
+    def candidates(self, ys, newest=True):
+        """[(words, epoch)] for a data symbol, older first; ys[tone] is its vector. newest:
+        the refreshes of the latest pilot symbol may be complete."""
+        last = self.pilot_index if newest else self.pilot_index - 1
+        first = max(self.restart_index, last - self.stale_pilots + int(not newest))
         result = []
-        for epoch in range(first, self.pilot_index + 1):
+        for epoch in range(first, last + 1):
             words = [self.words(self.history[epoch], tone, ys[tone])
                      for tone in range(self.tones)]
             if result and result[-1][0] == words:
@@ -1099,6 +1101,9 @@ FAST_STALE_PILOTS = 2
 # before to 15 after the start of the refresh that it races
 RACE_FIRST_DELAY = 296
 RESYNC_WAIT = 400
+RECLAIM_TONE = 17
+RECLAIM_FIRST_DELAY = 310
+RECLAIM_LAST_DELAY = 326
 RACE_DELAYS = 32
 
 
@@ -1161,7 +1166,7 @@ class PartitionCase:
         tones = self.pool.tones(name)
         return [tones[4 * i + self.partition] for i in range(PARTITION_TONES)]
 
-    def symbol(self, name, restart=False, count=PARTITION_TONES, first=0):
+    def symbol(self, name, restart=False, count=PARTITION_TONES, first=0, newest=True):
         symbol = self.pool[name]
         pilot = symbol["kind"] == "pilot"
         rotation = symbol["rotation"] if pilot else 0
@@ -1184,11 +1189,14 @@ class PartitionCase:
                                           self.config["enable"], restart and i == indices[0])
             self.detection.pilot(entries, self.config, restart)
         else:
-            candidates = self.detection.candidates(ys)
+            candidates = self.detection.candidates(ys, newest)
             for i in indices:
                 mine = {words[i] for words, _ in candidates}
                 theirs = set(self.reference.data_tone(i, ys[i]))
-                assert theirs <= mine, (self.name, i, mine, theirs)
+                if newest:
+                    assert theirs <= mine, (self.name, i, mine, theirs)
+                else:
+                    assert mine <= theirs, (self.name, i, mine, theirs)
             self.outcome.append(outcome_entry(1, candidates, self.blocks, 0))
 
     def sequence(self, names):
@@ -1395,9 +1403,39 @@ def partition_resync(pool, blocks):
     return case
 
 
+def partition_reclaim(pool, blocks):
+    """A tone claimed again while its refresh runs, with data tones just before the second
+    refresh can be used.
+
+    A pilot tone of channel a starts a refresh of tone 17 in an idle engine, and a pilot tone
+    of channel b for the same column follows 64 cycles later and waits in the queue. The
+    first refresh's factors flip 9 + 183 cycles after the first pilot tone's first beat, and
+    the second refresh is handed out no sooner than 33 cycles after that flip, so its factors
+    flip no sooner than 408 cycles after that beat (specification, Refresh and bank rules).
+    The data tone of tone 17 after them takes its first beat 68 cycles plus the delay after
+    that beat, 378 to 394 cycles, so it is handed to a detect engine by cycle 406 and must use
+    channel a's factors. Tone 17 makes the hold after a flip compare all five bits of the tone
+    index.
+    """
+    case = PartitionCase("reclaim", pool, blocks, partition=1)
+    case.pace(0)
+    for m in range(4):
+        case.symbol("a_pilot%d" % m, first=RECLAIM_TONE, count=1)
+    case.idle(600)
+    for delay in range(RECLAIM_FIRST_DELAY, RECLAIM_LAST_DELAY + 1, 4):
+        case.symbol("a_pilot0", first=RECLAIM_TONE, count=1)
+        case.idle(60)
+        case.symbol("b_pilot0", first=RECLAIM_TONE, count=1)
+        case.idle(delay)
+        case.symbol("b_data%d" % (delay % 4), first=RECLAIM_TONE, count=1, newest=False)
+        case.idle(600)
+    case.drain()
+    return case
+
+
 PARTITION_CASES = [partition_workload, partition_realtime, partition_backpressure,
                    partition_reset, partition_restart, partition_stall, partition_config,
-                   partition_estimate, partition_race, partition_resync]
+                   partition_estimate, partition_race, partition_resync, partition_reclaim]
 
 
 def main():
