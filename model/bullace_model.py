@@ -389,9 +389,11 @@ class DetectPartition:
             channel = [[self.columns[index][c][r] for c in range(4)] for r in range(4)]
             self.states[index].append(qr_factor(channel, sigma))
 
-    def data_tone(self, index, y):
+    def data_tone(self, index, y, newest=True):
+        """newest: the latest factor set may already be in use."""
+        states = self.states[index] if newest else self.states[index][:-1]
         words = []
-        for state in reversed(self.states[index]):
+        for state in reversed(states):
             if state is None:
                 word = 0
             else:

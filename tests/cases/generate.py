@@ -1192,11 +1192,13 @@ class PartitionCase:
             candidates = self.detection.candidates(ys, newest)
             for i in indices:
                 mine = {words[i] for words, _ in candidates}
-                theirs = set(self.reference.data_tone(i, ys[i]))
+                theirs = self.reference.data_tone(i, ys[i])
                 if newest:
-                    assert theirs <= mine, (self.name, i, mine, theirs)
+                    assert set(theirs) <= mine, (self.name, i, mine, theirs)
                 else:
-                    assert mine <= theirs, (self.name, i, mine, theirs)
+                    older = set(self.reference.data_tone(i, ys[i], newest=False))
+                    assert older <= mine, (self.name, i, mine, older)
+                    assert theirs[0] in older or theirs[0] not in mine, (self.name, i, mine, theirs)
             self.outcome.append(outcome_entry(1, candidates, self.blocks, 0))
 
     def sequence(self, names):
