@@ -223,22 +223,25 @@ timing, so the testbench accepts either where the bounds below leave both open, 
 goes back to older factors. A data tone without valid factors gives decisions and weights of
 zero.
 
-A refresh is complete at most 60 (k + 1) + 183 cycles after the pilot tone that queued or joined
-it, where k is the number of refreshes ahead of it in the queue: it waits for the engine's next
-60-cycle boundary and for those refreshes, and takes 183 cycles of its own. With all 31 other
-tones ahead that is 2,103 cycles. At the rate of the sample stream a partition receives a tone
-every 18 cycles and pilot symbols start 2,304 cycles apart, so every data symbol uses, tone by
-tone, the factors of the latest pilot symbol or of the one before it. Where pilot symbols come
-closer together, a data symbol may use the factors of the newest pilot symbol that started at
-least 2,103 cycles before the latest one, or any newer ones.
-
 A refresh is handed to an engine no sooner than 9 cycles after the first beat of the pilot tone
 that claims it, and its factors flip 183 cycles after the hand-out to an empty engine. A tone
-whose factors have flipped is not handed out again for 33 cycles, which keeps the bank that it
-has just left unwritten while a detect engine that took a data tone of it before the flip still
-reads that bank. A tone claimed again while its refresh runs therefore flips to the second
+whose factors have flipped is not handed out again for 33 cycles (the hold), which keeps the bank
+that it has just left unwritten while a detect engine that took a data tone of it before the flip
+still reads that bank. A tone claimed again while its refresh runs therefore flips to the second
 refresh's factors no sooner than 9 + 183 + 33 + 183 = 408 cycles after the first pilot tone's
 first beat.
+
+A refresh that waits only for the k refreshes ahead of it in the queue is complete at most
+60 (k + 1) + 183 cycles after the pilot tone that queued or joined it, because it waits for the
+engine's next 60-cycle boundary and for those refreshes and then takes 183 cycles. With all 31
+other tones ahead that is 2,103 cycles. A refresh of a tone whose previous refresh is still in
+the engine also waits for that one to flip and for the hold. At the rate of the sample stream a
+partition receives a tone every 18 cycles, pilot symbols start 2,304 cycles apart and a refresh
+of all 32 tones ends within 2,043 cycles, so no refresh waits for its tone's previous one, and
+every data symbol uses, tone by tone, the factors of the latest pilot symbol or of the one before
+it. Where pilot symbols come closer together, the testbench lets a data symbol use the factors
+of the newest pilot symbol that started at least 2,103 cycles before the latest one, or any
+newer ones.
 
 QR factoring
 ~~~~~~~~~~~~

@@ -1089,12 +1089,12 @@ TOP_CASES = [case_workload, case_resets, case_sweep, case_gaps, case_backpressur
 # partition cases
 
 PARTITION_TONES = 32
-# Oldest pilot symbol whose factors a data symbol may still use, counted back from the latest.
-# Every tone's refresh is complete 2,103 cycles after its pilot tone (specification, Refresh
-# and bank rules). Pilot symbols at the real-time rate start 2,304 cycles apart, so one back
-# is enough. Tones offered faster than that bring them closer: 1,664 cycles apart at one pipe
-# without pacing, where the detect engine takes a data tone every 16 cycles, and 1,824 or
-# 1,888 cycles with a pace of 9 or 11, so those cases need two.
+# Oldest pilot symbol whose factors a data symbol may still use, counted back from the latest
+# (specification, Refresh and bank rules). Pilot symbols at the rate of the sample stream start
+# 2,304 cycles apart, so one back is enough. Tones offered faster bring them closer than the
+# 2,103 cycles of a refresh behind a full queue: 1,664 cycles apart at one pipe without pacing,
+# where the detect engine takes a data tone every 16 cycles, and 1,824 or 1,888 cycles with a
+# pace of 9 or 11, so those cases need two.
 PACED_STALE_PILOTS = 1
 FAST_STALE_PILOTS = 2
 # delays after which the racing pilot tone of the race case is sent, from about 16 cycles
@@ -1350,7 +1350,8 @@ def partition_race(pool, blocks):
     one half of the column from each would give weights that neither channel gives, and a
     data tone of tone 1 follows each refresh to show them.
     """
-    # only tones 0 and 1 are refreshed, so a refresh is complete 303 cycles after its pilot tone
+    # only tones 0 and 1 are refreshed, so the refresh of a pilot symbol's first tone 1 has one
+    # refresh ahead at most and is complete 303 cycles after it
     case = PartitionCase("race", pool, blocks, partition=1)
     case.set_config(WEAK_CONFIG)
     case.pace(0)
