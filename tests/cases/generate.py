@@ -215,14 +215,15 @@ class Detection:
     """Channel columns and factors of a set of tones, and their history by pilot symbol.
 
     A data symbol may use, tone by tone, the factors that any refresh since the state
-    STALE_PILOTS pilot symbols back has produced, but none from before a restart. Each
+    stale_pilots pilot symbols back has produced, but none from before a restart. Each
     candidate carries the last pilot index of the states that give its words as an epoch,
     which lets the testbench check that no tone goes back to older factors. Words of zeros
     with detection disabled tell nothing of the factors and carry ANY_EPOCH.
     """
 
-    def __init__(self, tones):
+    def __init__(self, tones, stale_pilots=STALE_PILOTS):
         self.tones = tones
+        self.stale_pilots = stale_pilots
         self.columns = [[None] * 4 for _ in range(tones)]
         self.factors = [None] * tones
         self.history = [list(self.factors)]
@@ -256,11 +257,13 @@ class Detection:
             return 0
         return model.detect(state[0], state[1], y, self.level, self.enable, True)
 
-    def candidates(self, ys):
-        """[(words, epoch)] for a data symbol, older first; ys[tone] is its vector."""
-        first = max(self.restart_index, self.pilot_index - STALE_PILOTS)
+    def candidates(self, ys, newest=True):
+        """[(words, epoch)] for a data symbol, older first; ys[tone] is its vector. newest:
+        the refreshes of the latest pilot symbol may be complete."""
+        last = self.pilot_index if newest else self.pilot_index - 1
+        first = max(self.restart_index, last - self.stale_pilots + int(not newest))
         result = []
-        for epoch in range(first, self.pilot_index + 1):
+        for epoch in range(first, last + 1):
             words = [self.words(self.history[epoch], tone, ys[tone])
                      for tone in range(self.tones)]
             if result and result[-1][0] == words:
@@ -1090,18 +1093,30 @@ TOP_CASES = [case_workload, case_resets, case_sweep, case_gaps, case_backpressur
 # partition cases
 
 PARTITION_TONES = 32
+# Oldest pilot symbol whose factors a data symbol may still use, counted back from the latest
+# (specification, Refresh and bank rules). Pilot symbols at the rate of the sample stream start
+# 2,304 cycles apart, so one back is enough. Tones offered faster bring them closer than the
+# 2,103 cycles of a refresh behind a full queue: 1,664 cycles apart at one pipe without pacing,
+# where the detect engine takes a data tone every 16 cycles, and 1,824 or 1,888 cycles with a
+# pace of 9 or 11, so those cases need two.
+PACED_STALE_PILOTS = 1
+FAST_STALE_PILOTS = 2
 # delays after which the racing pilot tone of the race case is sent, from about 16 cycles
 # before to 15 after the start of the refresh that it races
 RACE_FIRST_DELAY = 296
 RESYNC_WAIT = 400
+RECLAIM_TONE = 17
+RECLAIM_FIRST_DELAY = 310
+RECLAIM_LAST_DELAY = 326
 RACE_DELAYS = 32
 
 
 class PartitionCase:
     """One run of the partition testbench."""
 
-    def __init__(self, name, pool, blocks, partition=2):
+    def __init__(self, name, pool, blocks, partition=2, stale_pilots=PACED_STALE_PILOTS):
         self.name = name
+        self.stale_pilots = stale_pilots
         self.pool = pool
         self.blocks = blocks
         self.partition = partition
@@ -1122,7 +1137,7 @@ class PartitionCase:
         self.segment_step = len(self.steps)
         self.segment_base = len(self.outcome)
         self.steps.append(None)
-        self.detection = Detection(PARTITION_TONES)
+        self.detection = Detection(PARTITION_TONES, self.stale_pilots)
         self.reference = model.DetectPartition()
 
     def set_config(self, config):
@@ -1155,7 +1170,7 @@ class PartitionCase:
         tones = self.pool.tones(name)
         return [tones[4 * i + self.partition] for i in range(PARTITION_TONES)]
 
-    def symbol(self, name, restart=False, count=PARTITION_TONES, first=0):
+    def symbol(self, name, restart=False, count=PARTITION_TONES, first=0, newest=True):
         symbol = self.pool[name]
         pilot = symbol["kind"] == "pilot"
         rotation = symbol["rotation"] if pilot else 0
@@ -1178,11 +1193,16 @@ class PartitionCase:
                                           self.config["enable"], restart and i == indices[0])
             self.detection.pilot(entries, self.config, restart)
         else:
-            candidates = self.detection.candidates(ys)
+            candidates = self.detection.candidates(ys, newest)
             for i in indices:
                 mine = {words[i] for words, _ in candidates}
-                theirs = set(self.reference.data_tone(i, ys[i]))
-                assert theirs <= mine, (self.name, i, mine, theirs)
+                theirs = self.reference.data_tone(i, ys[i])
+                if newest:
+                    assert set(theirs) <= mine, (self.name, i, mine, theirs)
+                else:
+                    older = set(self.reference.data_tone(i, ys[i], newest=False))
+                    assert older <= mine, (self.name, i, mine, older)
+                    assert theirs[0] in older or theirs[0] not in mine, (self.name, i, mine, theirs)
             self.outcome.append(outcome_entry(1, candidates, self.blocks, 0))
 
     def sequence(self, names):
@@ -1214,7 +1234,7 @@ class PartitionCase:
 
 
 def partition_workload(pool, blocks):
-    case = PartitionCase("workload", pool, blocks)
+    case = PartitionCase("workload", pool, blocks, stale_pilots=FAST_STALE_PILOTS)
     case.pace(0)
     case.stream("a", 16)
     case.measure(True)
@@ -1235,7 +1255,8 @@ def partition_realtime(pool, blocks):
 
 
 def partition_backpressure(pool, blocks):
-    case = PartitionCase("backpressure", pool, blocks, partition=3)
+    case = PartitionCase("backpressure", pool, blocks, partition=3,
+                         stale_pilots=FAST_STALE_PILOTS)
     case.pace(0)
     case.stream("a", 16)
     case.ready(READY_LOW, 700)
@@ -1252,7 +1273,7 @@ def partition_backpressure(pool, blocks):
 
 
 def partition_reset(pool, blocks):
-    case = PartitionCase("reset", pool, blocks, partition=1)
+    case = PartitionCase("reset", pool, blocks, partition=1, stale_pilots=FAST_STALE_PILOTS)
     case.pace(1, 11)
     case.stream("a", 17)
     case.symbol("a_data1", count=20)
@@ -1270,7 +1291,7 @@ def partition_reset(pool, blocks):
 
 
 def partition_restart(pool, blocks):
-    case = PartitionCase("restart", pool, blocks, partition=2)
+    case = PartitionCase("restart", pool, blocks, partition=2, stale_pilots=FAST_STALE_PILOTS)
     case.pace(0)
     case.stream("a", 16)
     case.sequence(["a_pilot0", "a_data1"])
@@ -1283,7 +1304,10 @@ def partition_restart(pool, blocks):
 
 
 def partition_stall(pool, blocks):
-    case = PartitionCase("stall", pool, blocks, partition=1)
+    # the second of two pilot symbols sent back to back starts 1,792 cycles after the one
+    # before the pair
+    case = PartitionCase("stall", pool, blocks, partition=1,
+                         stale_pilots=FAST_STALE_PILOTS + 1)
     case.pace(0)
     case.stream("a", 17)
     case.sequence(["a_data1", "a_data2", "a_data3"])
@@ -1298,7 +1322,7 @@ def partition_stall(pool, blocks):
 
 
 def partition_config(pool, blocks):
-    case = PartitionCase("config", pool, blocks, partition=2)
+    case = PartitionCase("config", pool, blocks, partition=2, stale_pilots=FAST_STALE_PILOTS)
     case.pace(1, 9)
     case.stream("a", 16)
     case.wiggle(True)
@@ -1311,7 +1335,7 @@ def partition_config(pool, blocks):
 
 
 def partition_estimate(pool, blocks):
-    case = PartitionCase("estimate", pool, blocks, partition=3)
+    case = PartitionCase("estimate", pool, blocks, partition=3, stale_pilots=FAST_STALE_PILOTS)
     case.set_config(WEAK_CONFIG)
     case.pace(0)
     case.stream("a", 24)
@@ -1330,6 +1354,8 @@ def partition_race(pool, blocks):
     one half of the column from each would give weights that neither channel gives, and a
     data tone of tone 1 follows each refresh to show them.
     """
+    # only tones 0 and 1 are refreshed, so the refresh of a pilot symbol's first tone 1 has one
+    # refresh ahead at most and is complete 303 cycles after it
     case = PartitionCase("race", pool, blocks, partition=1)
     case.set_config(WEAK_CONFIG)
     case.pace(0)
@@ -1363,7 +1389,9 @@ def partition_resync(pool, blocks):
     is the last to be written again after some restart. The wait after each pilot symbol
     lets a refresh that starts too early complete before the data symbol.
     """
-    case = PartitionCase("resync", pool, blocks, partition=1)
+    # the waits put the pilot symbols after a restart about 1,040 cycles apart
+    case = PartitionCase("resync", pool, blocks, partition=1,
+                         stale_pilots=FAST_STALE_PILOTS + 1)
     case.pace(0)
     case.stream("a", 8)
     delays = [(4, 0)] + [(PARTITION_TONES, d) for d in range(0, 701, 100)]
@@ -1382,9 +1410,39 @@ def partition_resync(pool, blocks):
     return case
 
 
+def partition_reclaim(pool, blocks):
+    """A tone claimed again while its refresh runs, with data tones just before the second
+    refresh can be used.
+
+    A pilot tone of channel a starts a refresh of tone 17 in an idle engine, and a pilot tone
+    of channel b for the same column follows 64 cycles later and waits in the queue. The
+    first refresh's factors flip 9 + 183 cycles after the first pilot tone's first beat, and
+    the second refresh is handed out no sooner than 33 cycles after that flip, so its factors
+    flip no sooner than 408 cycles after that beat (specification, Refresh and bank rules).
+    The data tone of tone 17 after them takes its first beat 68 cycles plus the delay after
+    that beat, 378 to 394 cycles, so it is handed to a detect engine by cycle 406 and must use
+    channel a's factors. Tone 17 makes the hold after a flip compare all five bits of the tone
+    index.
+    """
+    case = PartitionCase("reclaim", pool, blocks, partition=1)
+    case.pace(0)
+    for m in range(4):
+        case.symbol("a_pilot%d" % m, first=RECLAIM_TONE, count=1)
+    case.idle(600)
+    for delay in range(RECLAIM_FIRST_DELAY, RECLAIM_LAST_DELAY + 1, 4):
+        case.symbol("a_pilot0", first=RECLAIM_TONE, count=1)
+        case.idle(60)
+        case.symbol("b_pilot0", first=RECLAIM_TONE, count=1)
+        case.idle(delay)
+        case.symbol("b_data%d" % (delay % 4), first=RECLAIM_TONE, count=1, newest=False)
+        case.idle(600)
+    case.drain()
+    return case
+
+
 PARTITION_CASES = [partition_workload, partition_realtime, partition_backpressure,
                    partition_reset, partition_restart, partition_stall, partition_config,
-                   partition_estimate, partition_race, partition_resync]
+                   partition_estimate, partition_race, partition_resync, partition_reclaim]
 
 
 def main():
