@@ -223,6 +223,17 @@ check-margins-%:
 	done; \
 	cat $(BUILD)/$*/checks/margins.rpt; exit $$status
 
+# signal nets over 200 um after placement and after global routing, by the units at their ends, and
+# where each unit lies along the level
+long-nets-%:
+	@mkdir -p $(BUILD)/$*/checks
+	@for stage in place groute; do \
+	    ( STAGE=$$stage REPORT=$(BUILD)/$*/checks/long_nets_$$stage.rpt \
+	        $(call layout,$*,flow/long_nets.tcl,$(BUILD)/$*/checks/long_nets_$$stage.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null || \
+	        echo "log: $(BUILD)/$*/checks/long_nets_$$stage.log"; \
+	    cat $(BUILD)/$*/checks/long_nets_$$stage.rpt 2>/dev/null; \
+	done
+
 # every check of a level, run to the end whatever fails
 CHECK_NAMES := floorplan topmetal2 rc margins
 checks-%:
@@ -248,6 +259,7 @@ check-floorplan: check-floorplan-$(LEVEL)
 check-topmetal2: check-topmetal2-$(LEVEL)
 check-rc: check-rc-$(LEVEL)
 check-margins: check-margins-$(LEVEL)
+long-nets: long-nets-$(LEVEL)
 checks: checks-$(LEVEL)
 equiv: equiv-$(LEVEL)
 
@@ -285,7 +297,7 @@ signoff:
 	$(MAKE) --no-print-directory signoff-detect_partition ABSTRACT_STAGE=route || status=1; \
 	$(MAKE) --no-print-directory signoff-bullace_mrx ABSTRACT_STAGE=route || status=1; \
 	exit $$status
-.PHONY: signoff signoff-detect_partition signoff-bullace_mrx check-floorplan check-topmetal2 check-rc check-margins checks
+.PHONY: signoff signoff-detect_partition signoff-bullace_mrx check-floorplan check-topmetal2 check-rc check-margins checks long-nets
 
 # flat timing of both levels, each partition instance with the partition's own netlist and parasitics
 FLAT := $(BUILD)/flat
