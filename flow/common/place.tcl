@@ -5,6 +5,17 @@ read_constraints
 
 # global placement
 global_placement -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow 0
+
+# A level whose regions only guide placement releases them after the first pass, so that the incremental
+# pass, the repairs and the tree place every cell freely from that arrangement.
+if {[info exists guide_regions] && $guide_regions} {
+    set block [ord::get_db_block]
+    foreach group [$block getGroups] {
+        foreach inst [$group getInsts] { $group removeInst $inst }
+        odb::dbGroup_destroy $group
+    }
+    foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+}
 source $flow_dir/common/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow 0
 save_stage global_place
