@@ -13,7 +13,22 @@ set channel_sram_pattern *channel_store*
 set bank_a_patterns [list {*bank_memory\[0\]*} {*bank_memory\[1\]*}]
 set bank_b_patterns [list {*bank_memory\[2\]*} {*bank_memory\[3\]*}]
 set sram_halo 10.0
-set north_row_x 265.0
+set channel_sram_x 522.5
+# The banks end 5 um short of the east edge, so that the bank row starts just east of a TopMetal1 strap.
+# A strap within the halo west of a south SRAM gave the router cut spacing faults on TopVia1, where the
+# vias of the rails beside the SRAM met those of the SRAM grid's Metal5 stripes.
+set bank_row_x 1129.9
+
+# unit regions, by the patterns of their cells' names less the exclusions
+# The factor engine, over half the cell area, is held together in the full-height rows west of the banks.
+# Tone input and estimation are left free and settle under the east end of the channel store, beside its
+# pins. A strip of their own at the west edge made the global routes 5 to 7% longer.
+set region_units {
+    factor {pipes*.lane.factor.*} {}
+}
+set region_density 0.90
+# the regions guide only the first global placement
+set guide_regions 1
 
 # pins, first matching pattern wins; spans in um along the edge
 set pin_sides [list result_* east * west]
