@@ -227,12 +227,13 @@ check-margins-%:
 # where each unit lies along the level
 long-nets-%:
 	@mkdir -p $(BUILD)/$*/checks
-	@for stage in place groute; do \
+	@rm -f $(BUILD)/$*/checks/long_nets_*.rpt
+	@status=0; for stage in place groute; do \
 	    ( STAGE=$$stage REPORT=$(BUILD)/$*/checks/long_nets_$$stage.rpt \
 	        $(call layout,$*,flow/long_nets.tcl,$(BUILD)/$*/checks/long_nets_$$stage.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null || \
-	        echo "log: $(BUILD)/$*/checks/long_nets_$$stage.log"; \
+	        { status=1; echo "log: $(BUILD)/$*/checks/long_nets_$$stage.log"; }; \
 	    cat $(BUILD)/$*/checks/long_nets_$$stage.rpt 2>/dev/null; \
-	done
+	done; exit $$status
 
 # every check of a level, run to the end whatever fails
 CHECK_NAMES := floorplan topmetal2 rc margins
