@@ -736,11 +736,14 @@ the north pins. Wires from one logic column to the next cross an SRAM on Metal5,
 across it. The clock and reset logic sits at the southwest corner, below the SRAMs. The channel
 between partitions 1 and 2 holds at most 20% cells.
 
-Inside a partition the channel SRAM and factor bank A run along the north edge and factor bank
-B along the south edge, under bank A, with every SRAM's pins facing the middle band in which the
-pipes sit (north row R0, south row MX, since the pins are on the macro's lower edge). Tone input
-and estimation are at the west end, result output at the east end, and the clock pin at the
-middle of the west edge. Partitions route signals on Metal1 to Metal5, with their power grid on
+Inside a partition factor bank A fills the east part of the north edge and factor bank B the
+east part of the south edge, under bank A, and the channel SRAM stands on the north edge just
+west of bank A. Every SRAM's pins face the middle of the partition (north row R0, south row MX,
+since the pins are on the macro's lower edge). West of the banks the rows run the full height of
+the partition, and the factor engine, over half of the cell area, is placed there. Tone input and
+estimation sit under the east end of the channel SRAM, beside its pins, and the detect engine and
+result output in the band between the banks, the result output at the east end. The clock pin is
+at the middle of the west edge. Partitions route signals on Metal1 to Metal5, with their power grid on
 Metal5 and TopMetal1 and their power pins on TopMetal1. The top routes signals up to TopMetal1
 and uses TopMetal2 for power alone. SRAM supply pins on Metal4 are crossed by Metal5 straps.
 TopMetal2 lines wider than 5 um keep 5 um from any neighbour that they run beside for over

@@ -91,4 +91,5 @@ with the registers cost 0.29 ns of setup against the run of 4de7643 (+0.746 ns).
 check reads 59.0% utilization of the rows outside the SRAMs and their halos after placement,
 against the 62% limit.
 
-.. image:: ../doc/detect_partition_routed.png
+The routed picture of the partition in the README now shows the floorplan of the run record
+Partition floorplan.

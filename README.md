@@ -11,7 +11,8 @@ integration notes and design review are in `doc/`, the runs and their records in
 ![bullace_mrx after detailed routing and the ECO stage](doc/bullace_mrx_routed.png)
 
 The pictures are written by `make routed-picture-detect_partition` and `make
-routed-picture-bullace_mrx` from the build of commit `bf9097f` and copied to `doc/`.
+routed-picture-bullace_mrx` and copied to `doc/`, the partition's from the build of commit
+`6e33367` (run record Partition floorplan) and the top's from the build of commit `bf9097f`.
 
 Nothing is signed off. Both levels are routed at full size with no router or antenna violation
 and meet setup and hold in every mode at every corner on sign-off's extraction. The partition
