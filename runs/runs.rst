@@ -414,5 +414,14 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 0.3%, up to 122%
      - 0
      - partition +0.27 ns, +0.06 ns after its ECO stage
+   * - partition floorplan by data flow, banks at the east end, factor engine region (commit 6e33367)
+     - detect_partition
+     - eco
+     - +0.17
+     - 0.00
+     - +0.05
+     - 47 tracks on 46 gcell edges, 61 before
+     - 0
+     - 708,470 um2 of cells at sign-off, 89.5% of the rows after placement, sign-off setup +0.467 ns and hold +0.058 ns
 
-The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation and Whole sign-off run stand beside this table.
+The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run and Partition floorplan stand beside this table.
