@@ -223,6 +223,18 @@ check-margins-%:
 	done; \
 	cat $(BUILD)/$*/checks/margins.rpt; exit $$status
 
+# signal nets over 200 um after placement and after global routing, by the units at their ends, and
+# where each unit lies along the level
+long-nets-%:
+	@mkdir -p $(BUILD)/$*/checks
+	@rm -f $(BUILD)/$*/checks/long_nets_*.rpt
+	@status=0; for stage in place groute; do \
+	    ( STAGE=$$stage REPORT=$(BUILD)/$*/checks/long_nets_$$stage.rpt \
+	        $(call layout,$*,flow/long_nets.tcl,$(BUILD)/$*/checks/long_nets_$$stage.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null || \
+	        { status=1; echo "log: $(BUILD)/$*/checks/long_nets_$$stage.log"; }; \
+	    cat $(BUILD)/$*/checks/long_nets_$$stage.rpt 2>/dev/null; \
+	done; exit $$status
+
 # every check of a level, run to the end whatever fails
 CHECK_NAMES := floorplan topmetal2 rc margins
 checks-%:
@@ -248,6 +260,7 @@ check-floorplan: check-floorplan-$(LEVEL)
 check-topmetal2: check-topmetal2-$(LEVEL)
 check-rc: check-rc-$(LEVEL)
 check-margins: check-margins-$(LEVEL)
+long-nets: long-nets-$(LEVEL)
 checks: checks-$(LEVEL)
 equiv: equiv-$(LEVEL)
 
@@ -300,7 +313,7 @@ release:
 	    tail -1 $(BUILD)/release/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
 	exit $$status
-.PHONY: signoff release signoff-detect_partition signoff-bullace_mrx check-floorplan check-topmetal2 check-rc check-margins checks
+.PHONY: signoff release signoff-detect_partition signoff-bullace_mrx check-floorplan check-topmetal2 check-rc check-margins checks long-nets
 
 # flat timing of both levels, each partition instance with the partition's own netlist and parasitics
 FLAT := $(BUILD)/flat
