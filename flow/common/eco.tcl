@@ -28,8 +28,13 @@ foreach line [split $violations \n] {
     if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} continue
     set driver [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
     lassign [$driver getLocation] x y
+    # A repair buffer that joined a fence is kept from the repairs, and insertion refuses its output net
+    # unless that hold is lifted while the buffer goes in.
+    set kept [$driver isDoNotTouch]
+    $driver setDoNotTouch 0
     insert_buffer -net [get_nets -of_objects $pin] -buffer_cell sg13g2_buf_8 \
         -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name capacitance_buffer -net_name capacitance_net
+    $driver setDoNotTouch $kept
     incr buffered
 }
 if {$buffered} { detailed_placement }
