@@ -44,10 +44,10 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # wire estimates before routing
-# The top keeps the layer values. Estimates from the extraction rules cut the long-net capacitance error
-# from 56.3% to 28.3% at the 95th percentile, but the forwarded axi_aclk then missed hold by 0.06 ns
-# after the ECO stage.
-set estimate_from_rules 0
+# The estimates read the extraction rules. On the global routes of one layout the capacitance of nets
+# over 200 um was off by 13.3% at the median and 46.9% at the 95th percentile with the layer values,
+# which the layout tool raises again where the routes are crowded, and by 9.2% and 29.4% with the rules.
+set estimate_from_rules 1
 
 # placement
 # a buffer at every port, beside its pin, in the fence of the logic behind it
