@@ -515,11 +515,11 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     set last_need [dict create]
 }
 
-# test-mode clock of the AXI registers level with the divided one
+# test-mode clock of the AXI registers clock_test_lead after the divided one
 set test_pin [get_pins [$axi_mux getName]/A1]
 set divided_pin [get_pins [$axi_mux getName]/A0]
 dict set padding test 0
-while {[get_property $divided_pin arrival_max_rise] - [get_property $test_pin arrival_max_rise] > 0.05 && [dict get $padding test] < 40} {
+while {[get_property $test_pin arrival_max_rise] - [get_property $divided_pin arrival_max_rise] < $clock_test_lead - 0.05 && [dict get $padding test] < 40} {
     pad_branch test [list [$test_head findITerm A]] 1
     estimate_parasitics -placement
 }

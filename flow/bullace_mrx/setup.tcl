@@ -112,3 +112,7 @@ set merge_tap_levels 4
 set clock_divider_lead 1.1
 # most rounds of branch padding after the first
 set clock_pad_rounds 6
+# In shift mode the forwarded axi_aclk is data at its pin, held to the registers' mean arrival, and it
+# comes through the test-mode input. Level with the divided clock it reached the pin 0.12 ns early
+# after the ECO stage, so that input arrives this much later, in ns.
+set clock_test_lead 0.2
