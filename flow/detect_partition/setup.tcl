@@ -39,8 +39,11 @@ set utilization_target 0.62
 set placement_density 0.70
 
 # stage margins
+# The margins after the tree and after global routing cover the slack that these stages lost to the
+# routed extraction in run V of the record Layer RC correlation (0.38 and 0.16 ns), with headroom.
+# Placement keeps 0.20 ns, since at 0.25 and 0.30 ns the layout moved so that it lost 0.49 and 0.65 ns.
 set place_setup_margin 0.20
-set cts_setup_margin 0.15
+set cts_setup_margin 0.45
 set cts_hold_margin 0.10
 # corners of the hold repair after the tree; hold into the SRAMs binds at the fast corner
 set hold_corners {slow fast}
@@ -49,7 +52,7 @@ set cts_max_skew 0.5
 set macro_clock_balance 1
 # setup repair at global routing; the read ports of the factor matrix lose about 0.5 ns to their routes
 set groute_repair 1
-set groute_setup_margin 0.10
+set groute_setup_margin 0.25
 
 # repair on the routed database
 set eco_setup_margin 0.05
