@@ -61,6 +61,10 @@ set channel_max_density 20
 set place_repair_options {-sequence {size swap remap unbuffer}}
 
 # stage margins
+# These stay below the slack that the stages lose to the routed extraction (2.40, 0.86 and 0.64 ns in
+# run V of the record Layer RC correlation), mostly at the core reset's recovery. Closed with margins
+# of that size (run X), setup after the ECO stage fell from +0.44 to -1.39 ns and the losses grew to
+# 6 ns.
 set place_setup_margin 0.20
 set cts_setup_margin 0.15
 set cts_hold_margin 0.10
@@ -114,5 +118,6 @@ set clock_divider_lead 1.1
 set clock_pad_rounds 6
 # In shift mode the forwarded axi_aclk is data at its pin, held to the registers' mean arrival, and it
 # comes through the test-mode input. Level with the divided clock it reached the pin 0.12 ns early
-# after the ECO stage, so that input arrives this much later, in ns.
-set clock_test_lead 0.2
+# after the ECO stage, and 0.2 ns later still 0.02 ns early at the fast corner, so that input arrives
+# this much later, in ns.
+set clock_test_lead 0.35
