@@ -281,7 +281,7 @@ to 0.334 ns in run F.
      - not run
      - 1.996, 1.126, 0.286 ns
 
-The margins are 0.20, 0.15 and 0.10 ns.
+The margins were 0.20, 0.15 and 0.10 ns at both levels until the round below.
 
 Timing
 ------
@@ -328,20 +328,433 @@ In run G the ECO stage started from -0.50 ns of setup and -0.52 ns of hold on it
 its second round kept a hold repair that took the result merge's reset synchronizer to -3.36 ns.
 Every run in the table routed with no router violation.
 
+Layouts of the factor engine and the clock structure
+----------------------------------------------------
+
+The values above were fitted to the one-pipeline engine and to a top without its clock structure.
+The runs below start from the build of commit ``1ec4faf`` (run J) and build both levels from
+synthesis unless the table says otherwise. Runs N, S, U, X and D2 to D4 were built from
+uncommitted states of the flow, which the table names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What was built
+   * - J
+     - ``1ec4faf``
+     - Both levels, as built at that commit before this round
+   * - K
+     - ``17e1259``, the top with the ECO stage of ``4dd6214``
+     - Both levels, values refitted to run J
+   * - L
+     - ``e6b5f4c``
+     - The top, estimating from the rules
+   * - N
+     - ``e6b5f4c``, with the reset buffers of placement kept from later repairs (not committed)
+     - Both levels
+   * - S
+     - ``e6b5f4c``, with margins of 0.50, 0.50 and 0.25 ns at the top and 0.45, 0.45 and 0.25 ns at
+       the partition, setup repair after the tree neither sizing down nor removing buffers, and the
+       AXI test clock 0.2 ns late (not committed)
+     - Both levels
+   * - U
+     - Run S with the core reset's tree built by the tree builder at placement (not committed)
+     - The top
+   * - V
+     - ``3232528``
+     - Both levels
+   * - X
+     - ``98172ba``, with the top's margins at 2.40, 0.90 and 0.65 ns and the partition's of
+       ``3232528`` (not committed)
+     - Both levels, the partition as in run V
+   * - D1 to D4
+     - ``3232528``, with the partition's margins at 0.20, 0.45 and 0.25 (D1), 0.30, 0.30 and 0.13
+       (D2), 0.30, 0.45 and 0.25 (D3) and 0.25, 0.45 and 0.25 ns (D4) (not committed)
+     - The partition
+   * - W
+     - ``98172ba``
+     - Both levels
+
+Per-layer values on the new layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run J missed by -12.5% on the partition's Metal4 and by -19.7%, -14.2% and +10.7% on the top's
+Metal2, Metal4 and Metal5. ``make layer-rc-fit`` on run J (``17e1259``) put every layer of both
+levels within 9.9% in run K. The top then moved to estimates from the extraction rules (below),
+which moved its layers again, by up to -21.7% on Metal5 in run L, although the values were those
+of run K. With the rules in the layout's estimates, the layer values reach the top's layout only
+through synthesis, so a fit to such layouts holds better. The top's values of ``90545a4`` are pooled
+over runs L, U and V. On run W they are within 10.4% on every layer, and the partition's within
+9.5%.
+
+.. list-table:: Capacitance error per layer (extracted over before, less one)
+   :header-rows: 1
+
+   * - Run
+     - Metal2
+     - Metal3
+     - Metal4
+     - Metal5
+     - TopMetal1
+   * - J, partition
+     - -0.2%
+     - -6.8%
+     - -12.5%
+     - +2.4%
+     - not routed
+   * - K, partition
+     - -7.9%
+     - +4.7%
+     - +3.9%
+     - -3.9%
+     - not routed
+   * - W, partition
+     - -9.5%
+     - +4.9%
+     - +4.5%
+     - -2.5%
+     - not routed
+   * - J, top
+     - -19.7%
+     - +6.5%
+     - -14.2%
+     - +10.7%
+     - +0.8%
+   * - K, top
+     - +4.9%
+     - -2.2%
+     - +9.0%
+     - -9.9%
+     - -4.8%
+   * - L, top
+     - +11.2%
+     - -17.7%
+     - +7.0%
+     - -21.7%
+     - -4.5%
+   * - V, top
+     - +8.5%
+     - -7.1%
+     - +5.6%
+     - -13.9%
+     - -7.0%
+   * - X, top
+     - -0.2%
+     - +1.7%
+     - -1.5%
+     - +1.7%
+     - -5.0%
+   * - W, top
+     - +2.0%
+     - +10.4%
+     - -1.1%
+     - +0.7%
+     - +4.1%
+
+Runs X and W share the top's values and differ in its margins and in the partition. Metal3 carries
+a fifth of the top's wire, and its extracted value came out at 0.151 and 0.164 fF/um in these two
+runs, so the 10% bound on it is met or missed by how the layout falls.
+
+Long nets at the top
+~~~~~~~~~~~~~~~~~~~~
+
+In run J the top's nets over 200 um were estimated 27.4% high on average. The global routes were
+no longer the cause (median length within 2.3% of the routed one), but the capacitance per micron
+was, and on the refitted values of run K the mean fell to +12.9%. The rest came from the layout
+tool's default estimate, which raises the layer values where the global routes are crowded, on
+values that already carry the level's average crowding. The three estimates on the global routes
+of run K:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Median
+     - 95th percentile
+     - Mean signed error
+   * - Layer values, weighted by crowding (the tool's default)
+     - 13.3%
+     - 46.9%
+     - +12.9%
+   * - Layer values alone
+     - 13.7%
+     - 35.4%
+     - +0.7%
+   * - Extraction rules
+     - 9.2%
+     - 29.4%
+     - +2.5%
+
+The top now estimates from the rules as the partition does (``e6b5f4c``). The hold miss at the
+forwarded ``axi_aclk`` that kept it on the layer values in run FX came back in run L (-0.12 ns
+after the ECO stage, shift mode). That output is a clock at its pin, which the repairs cannot
+delay, and in shift mode it comes through the AXI clock mux's test-mode input, which the clock
+structure brought level with the divided clock. The structure now brings that input 0.35 ns later
+than the divided clock (``clock_test_lead``). At 0.2 ns, hold after the ECO stage was +0.06 ns in
+run S and -0.02 ns at the fast corner in run V. Run W ends the ECO stage at +0.10 ns.
+
+With the rules, 282 of the 3,403 long nets of run K stay beyond 25%. Only 14 of them have a global
+route more than 15% longer or shorter than the wire, so the error is per micron. Most are Metal4
+wires over-estimated in the logic columns west of the partitions and in the result merge strip,
+where the router left fewer neighbours than the global routes' crowding promised. Of the 40 nets
+estimated lowest, 11 run on the merge strip's west edge at x = 3150 um, beside the partitions'
+east edge, whose obstruction the extraction counts and the estimate does not. In the partition the
+tail is the same per-micron spread, mostly on long Metal5 wires (102 of the 115 nets beyond 25% in
+run K), and the global routes' lengths are within 15% on all but 3 of them.
+Neither level meets the 95th percentile bound in any run of this round:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition, median and 95th percentile
+     - Top, median and 95th percentile
+   * - J
+     - 8.6%, 30.5%
+     - 27.8%, 67.8%
+   * - K
+     - 8.7%, 29.8%
+     - 13.3%, 46.9%
+   * - L
+     - as K
+     - 9.1%, 29.4%
+   * - S
+     - 8.1%, 27.6%
+     - 9.3%, 30.2%
+   * - U
+     - as S
+     - 8.5%, 28.3%
+   * - V
+     - 8.7%, 29.8%
+     - 9.1%, 29.5%
+   * - X
+     - as V
+     - 8.6%, 29.1%
+   * - W
+     - 8.9%, 28.7%
+     - 9.4%, 30.0%
+
+Stage margins on the new layouts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 99th percentile of the worst 1,000 endpoints is the tenth largest loss, so ten endpoints decide
+it. At the top these are the core reset's recovery pins and the corner turn's partition links,
+which lose 1 to 3 ns after placement, far more than any path of the data. In run L, the recovery at
+``u_fft.twiddle0.multiplier.data_sum[4]`` passed 16 buffers of the reset tree that placement's
+electrical repair had built, and 22 after the ECO stage, with buffers of setup repair and of the
+ECO stage's slew repair put into it. The synchronizer's clock arrives on the core branch and the
+register's on the FFT branch, 0.44 ns apart::
+
+    placement  arrival 2.802  required 6.165  slack 3.363 (ideal clocks)
+    ECO stage  arrival 7.439  required 8.591  slack 1.152
+
+The partition links' data pass ``load_slew92864``, ``92867`` and ``92868``, which placement sized
+as ``sg13g2_buf_2``, ``buf_4`` and ``buf_4``. The setup repair after the tree, which sized 5,889
+cells down in that run, left them at ``sg13g2_buf_1`` on nets of about a millimetre, and after
+routing each took 1.0 to 1.1 ns (slew 1.275 ns).
+
+These were tried at the top, each on a whole run, and none is kept:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Run
+     - Result
+   * - The clocks' expected arrival at placement: 2.7 ns of latency on every clock and 1.15 ns on
+       the partitions' clock pins (2.7 ns less their view's 1.55 ns of insertion)
+     - L, placement timed again
+     - 99th percentile loss 1.919 ns without and 1.920 ns with; of the endpoints in it only
+       ``scan_out[14]`` moved. A latency common to every register cancels, and the partitions'
+       views already hold their insertion in their arcs
+   * - The reset buffers of placement kept from later repairs
+     - N
+     - setup -2.22 ns after placement and -0.93 ns after the ECO stage, at the result merge's reset
+       synchronizer 3 mm from the core reset, whose branch no repair could then mend
+   * - The core reset's tree (7,728 pins) built by the tree builder at placement and kept
+     - U
+     - 1,331 buffers and a recovery slack of 4.4 ns at placement, but later repairs still put
+       buffers between its levels, and the loss after placement rose to 3.10 ns
+   * - Setup repair after the tree neither sizing down nor taking out buffers
+     - S
+     - loss after the tree 1.53 ns. With the reset buffers kept (run N), leaving out sizing down
+       alone had taken it from 0.78 to 0.48 ns
+   * - Margins of the measured loss, 2.40, 0.90 and 0.65 ns
+     - X
+     - setup -1.39 ns and hold -0.13 ns after the ECO stage, and losses of 6.18, 6.00 and 5.60 ns
+
+The top keeps margins of 0.20, 0.15 and 0.10 ns. At the partition the losses are those of data
+paths, and they move by 0.2 to 0.4 ns with any change of a margin, since each margin moves the
+whole layout. Raised after the tree and after global routing to 0.45 and 0.25 ns, from the losses
+of run V with headroom, both cover their loss (run W), and setup after the ECO stage rises from
++0.34 to +0.42 ns. Raising placement's margin to cover its loss made that loss larger:
+
+.. list-table:: Partition margins and losses (place, tree, global route), in ns
+   :header-rows: 1
+
+   * - Run
+     - Margins
+     - Loss
+     - Setup and hold after the ECO stage
+   * - V
+     - 0.20, 0.15, 0.10
+     - 0.227, 0.383, 0.160
+     - +0.34, +0.08
+   * - S
+     - 0.45, 0.45, 0.25
+     - 0.693, 0.350, 0.175
+     - +0.09, +0.04
+   * - D2
+     - 0.30, 0.30, 0.13
+     - 0.386, 0.606, 0.095
+     - +0.39, +0.03
+   * - D3
+     - 0.30, 0.45, 0.25
+     - 0.648, 0.646, 0.128
+     - +0.36, +0.04
+   * - D4
+     - 0.25, 0.45, 0.25
+     - 0.492, 0.311, 0.111
+     - +0.36, +0.04
+   * - D1, W
+     - 0.20, 0.45, 0.25
+     - 0.272, 0.274, 0.105
+     - +0.42, +0.05
+
+.. list-table:: Loss of every run (place, tree, global route), in ns
+   :header-rows: 1
+
+   * - Run
+     - Partition
+     - Top
+   * - J
+     - 0.526, 0.312, 0.168
+     - 1.859, 1.126, 0.856
+   * - K
+     - 0.227, 0.383, 0.160
+     - 2.815, 1.136, 0.461
+   * - L
+     - as K
+     - 2.142, 0.795, 0.361
+   * - N
+     - 0.396, 0.416, 0.229
+     - 1.369, 0.784, 0.224
+   * - S
+     - 0.693, 0.350, 0.175
+     - 1.507, 1.534, 0.817
+   * - U
+     - as S
+     - 3.096, 1.960, 1.387
+   * - V
+     - 0.227, 0.383, 0.160
+     - 2.397, 0.864, 0.640
+   * - X
+     - as V
+     - 6.180, 6.001, 5.603
+   * - W
+     - 0.272, 0.274, 0.105
+     - 2.018, 1.000, 0.526
+
+Timing of this round
+~~~~~~~~~~~~~~~~~~~~
+
+Setup and hold worst slack after the ECO stage, in ns, from the stage's own report. Every run
+routed with no router violation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Partition
+     - Top
+   * - K
+     - +0.34, +0.08
+     - +0.31, -0.02
+   * - L
+     - as K
+     - +0.50, -0.12
+   * - N
+     - +0.32, +0.05
+     - -0.93, -0.19
+   * - S
+     - +0.09, +0.04
+     - +0.32, +0.06
+   * - U
+     - as S
+     - +0.27, -0.05
+   * - V
+     - +0.34, +0.08
+     - +0.44, -0.02
+   * - X
+     - as V
+     - -1.39, -0.13
+   * - W
+     - +0.42, +0.05
+     - +0.17, +0.10
+
+The ECO stage of run K stopped at first, because the capacitance buffer of a net behind a repair
+buffer that had joined a fence was refused (``insert_buffer`` on a cell kept from the repairs). The
+stage now lifts that hold while the buffer goes in (``4dd6214``).
+
+``signoff run --only slack,electrical,clocks`` on run W passes at both levels:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Partition
+     - Top
+   * - setup slack, every mode and corner
+     - +0.430 ns
+     - +0.269 ns
+   * - hold slack, every mode and corner
+     - +0.072 ns
+     - +0.098 ns
+   * - whole sign-off run at ``031c35f``, for comparison
+     - +0.337, +0.052 ns
+     - +0.402, +0.062 ns
+
+The top's setup is 0.13 ns below that of the whole sign-off run. Its worst path is the recovery of
+the result merge's reset synchronizer from the core reset, the same branch that sets the top's
+margin losses.
+
+``make correlation`` on run W::
+
+    level             nets  median      95th percentile  mean   verdict
+    detect_partition  1291  8.9% (10%)  28.7% (25%)      +1.7%  MISS
+    bullace_mrx       3797  9.4% (10%)  30.0% (25%)      +4.0%  MISS
+
+    level             stage   margin  loss   verdict
+    detect_partition  place   0.20    0.272  MISS
+    detect_partition  cts     0.45    0.274  pass
+    detect_partition  groute  0.25    0.105  pass
+    bullace_mrx       place   0.20    2.018  MISS
+    bullace_mrx       cts     0.15    1.000  MISS
+    bullace_mrx       groute  0.10    0.526  MISS
+
+Every layer passes but the top's Metal3 (+10.4%).
+
 Open
 ----
 
-- The top's long-net capacitance is off by 17.6% at the median and 56.3% at the 95th percentile
-  (run F), against 10% and 25%. Estimates from the rules reach 9.3% and 28.3% (run FX), and the
-  nets left beyond 25% are mostly Metal4 wires beside the SRAM columns and in the result merge
-  strip, whose few neighbours no estimate on global routes sees. They are not used at the top
-  while ``axi_aclk`` misses hold with them.
-- The top's Metal3 capacitance is 10.5% off (run F). The top's fitted Metal3 came out at 0.153,
-  0.178 and 0.194 fF/um in runs R, F and G on values within 4% of each other, so at the top the
-  10% bound is met or missed by how the layout falls.
-- Every stage margin misses at both levels in run F, as in run M.
-- At the partition the layout's estimates read the rules, and its layer values serve synthesis,
-  which still reads them, and the layer check.
-- Runs P, Q, RB and FX were built from the uncommitted states that the table of runs names. The
-  sign-off command, flat timing, the clock check and the equivalence check were not run on the
-  layouts of this record.
+- Nets over 200 um miss the 95th percentile bound at both levels: 28.7% at the partition and 30.0%
+  at the top in run W, against 25%, with both medians met (8.9% and 9.4%). The global routes are
+  followed, and what is left is the capacitance per micron of single wires, whose neighbours after
+  detailed routing no estimate on the global routes sees: long Metal5 wires of the partition,
+  Metal4 in the top's logic columns and result merge strip, and wires beside the partitions' edge.
+- The top's Metal3 is 10.4% off in run W, and within 10% in run X on the same values.
+- Stage margins: the partition's placement loses 0.272 ns against its 0.20 ns margin in run W,
+  and the other two stages pass. The top loses 2.018, 1.000 and 0.526 ns against 0.20, 0.15 and
+  0.10 ns, at the core reset's recovery and the corner turn's partition links, whose trees and
+  drivers the later repairs rebuild. Larger margins made the losses larger at both levels.
+- The top's sign-off setup slack in run W (+0.269 ns, at the result merge's reset synchronizer) is
+  0.13 ns below that of the whole sign-off run at ``031c35f``.
+- The partition's placement ends at -0.04 ns (an SRAM address input) in runs K, V and W.
+- The top's global routes leave 0.6% of the die over capacity in run W, up to 143% beside the corner
+  turn's second SRAM column (0.3% and 122% at ``bf9097f``). Detailed routing ends with no violation.
+- Runs N, S, U, X and D2 to D4 were built from uncommitted states. The sign-off command ran only its
+  slack, electrical and clock checks, on run W alone. Flat timing, the clock tree check over both
+  levels, equivalence and the sign-off command's other checks were not run on the layouts of this
+  record.

@@ -414,5 +414,24 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 0.3%, up to 122%
      - 0
      - partition +0.27 ns, +0.06 ns after its ECO stage
+   * - refitted layer values, the top estimating from the extraction rules, partition margins of
+       0.20, 0.45 and 0.25 ns (commit 98172ba, run W of the record Layer RC correlation)
+     - detect_partition
+     - eco
+     - +0.42
+     - 0.00
+     - +0.05
+     - none, tightest gcell 94%
+     - 0
+     - 1,072,422 um2 of cells and SRAMs (92%); sign-off slack, electrical and clocks pass (setup +0.430, hold +0.072 ns)
+   * - the same build (commit 98172ba)
+     - bullace_mrx
+     - eco
+     - +0.17
+     - 0.00
+     - +0.10
+     - 0.6%, up to 143%
+     - 0
+     - 6,163,006 um2 of cells, SRAMs and partitions (94%); sign-off slack, electrical and clocks pass (setup +0.269, hold +0.098 ns)
 
 The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation and Whole sign-off run stand beside this table.
