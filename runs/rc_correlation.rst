@@ -190,8 +190,8 @@ nominal corner. On the global routes of run R:
      - 8.9%
      - 27.1%
 
-The partition estimates from the rules (``estimate_from_rules`` in its setup). The top keeps the
-layer values. In run FX the rules took its long nets from 17.6% and 56.3% to 9.3% and 28.3%, and
+The partition estimates from the rules (``estimate_from_rules`` in its setup). The top kept the
+layer values until ``e6b5f4c`` (see below). In run FX the rules took its long nets from 17.6% and 56.3% to 9.3% and 28.3%, and
 its setup slack after the ECO stage from +0.01 to +0.17 ns, but the forwarded ``axi_aclk`` then
 missed hold by 0.06 ns after the ECO stage, and its Metal3 and TopMetal1 values missed the
 extraction by 13.8% and 12.3%.
