@@ -44,10 +44,10 @@ set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 
 # wire estimates before routing
-# The top keeps the layer values. Estimates from the extraction rules cut the long-net capacitance error
-# from 56.3% to 28.3% at the 95th percentile, but the forwarded axi_aclk then missed hold by 0.06 ns
-# after the ECO stage.
-set estimate_from_rules 0
+# The estimates read the extraction rules. On the global routes of one layout the capacitance of nets
+# over 200 um was off by 13.3% at the median and 46.9% at the 95th percentile with the layer values,
+# which the layout tool raises again where the routes are crowded, and by 9.2% and 29.4% with the rules.
+set estimate_from_rules 1
 
 # placement
 # a buffer at every port, beside its pin, in the fence of the logic behind it
@@ -61,6 +61,10 @@ set channel_max_density 20
 set place_repair_options {-sequence {size swap remap unbuffer}}
 
 # stage margins
+# These stay below the slack that the stages lose to the routed extraction (2.40, 0.86 and 0.64 ns in
+# run V of the record Layer RC correlation), mostly at the core reset's recovery. Closed with margins
+# of that size (run X), setup after the ECO stage fell from +0.44 to -1.39 ns and the losses grew to
+# 6 ns.
 set place_setup_margin 0.20
 set cts_setup_margin 0.15
 set cts_hold_margin 0.10
@@ -112,3 +116,8 @@ set merge_tap_levels 4
 set clock_divider_lead 1.1
 # most rounds of branch padding after the first
 set clock_pad_rounds 6
+# In shift mode the forwarded axi_aclk is data at its pin, held to the registers' mean arrival, and it
+# comes through the test-mode input. Level with the divided clock it reached the pin 0.12 ns early
+# after the ECO stage, and 0.2 ns later still 0.02 ns early at the fast corner, so that input arrives
+# this much later, in ns.
+set clock_test_lead 0.35
