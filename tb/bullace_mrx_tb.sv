@@ -153,6 +153,18 @@ module bullace_mrx_tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
+  // The design's own assertions are held off until the core reset has acted. A start state
+  // from power-on can hold any value, and the poweron_axi run clocks the core for a while
+  // before its reset on purpose.
+  initial begin
+    $assertoff(0, dut);
+    do
+      @(posedge clk);
+    while (rst_n !== 1'b0);
+    @(posedge clk);
+    $asserton(0, dut);
+  end
+
   // case files
   string test_name;
   logic [63:0] steps [0:STEP_COUNT-1];
