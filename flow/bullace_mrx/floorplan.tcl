@@ -67,6 +67,19 @@ dict for {name fence} $fences {
     puts "fence $name: $members cells in [join $box]"
 }
 
+# The divider's next-state gate joins the divider's fence. Synthesis names it outside the clock and reset
+# logic, and left free it was placed among the AXI logic 1.4 mm from the divider, on the divider's own loop.
+foreach pattern $clock_dividers {
+    foreach inst [$block getInsts] {
+        if {![string match $pattern [string map {\\ {}} [$inst getName]]]} continue
+        set group [$inst getGroup]
+        set gate [driver_of [[$inst findITerm D] getNet]]
+        if {$group eq "NULL" || $gate eq {} || [$gate getGroup] ne "NULL"} continue
+        $group addInst $gate
+        puts "fence [$group getName]: next-state gate [$gate getName] of [$inst getName]"
+    }
+}
+
 # pins
 # Samples enter on the west edge beside the FFT, results leave on the east edge at the result merge, the
 # AXI port is on the north edge over the AXI logic, and clock, reset and scan are on the south edge.
