@@ -4,19 +4,22 @@ Bullace-MRX integration notes
 Bullace-MRX is delivered as one hard block, ``bullace_mrx``, a 3240 x 2160 um rectangle that
 holds four instances of the hardened partition ``detect_partition`` (2340 x 507.5 um, placed R0
 in one column). The chip has one instance of the block. Ports and registers are specified in the
-Bullace-MRX interface document and the function in the Bullace-MRX specification. The block is
-not signed off yet, and every open item stands with its figure in the project's list of open
-items.
+Bullace-MRX interface document and the function in the Bullace-MRX specification.
 
-Figures in this document come from three sources, named at each table:
+The partition is signed off, and its release run gives ``SIGNOFF PASS``. The top's release run
+fails on its mutant count alone, with 25 of 30 mutants caught against 26. The other open items
+stand with their figures in the project's list of open items.
 
-- The read-back of ``make handoff`` at commit ``3d29061``, on the layout that commit ``543363f``
-  built (slow corner with maximum RC, typical, fast corner with minimum RC, 5% derates).
-- The sign-off power and IR runs ``signoff run --only power,ir`` of the partition at commit
-  ``109c1cf`` and of the top at commit ``60683fb``, on the same layout.
-- The run records Flat timing and Partition sign-off, for ``make signoff`` at commit
-  ``7af6490``, and the list of open items for the top's ``signoff run --only`` at commit
-  ``f2a47ea``.
+Every figure in this document comes from one build, the release run. It is ``make signoff`` from
+a clean checkout of commit ``d5c179f``, advanced to commit ``f934d82`` (which changes only the
+list of open items) before the top's sign-off run. Its figures are taken from three sources,
+named at each table:
+
+- The reports of ``make signoff``, which are the sign-off report of each level, the clock tree
+  check, flat timing and the scan shift simulation.
+- The release runs ``signoff run --release`` of both levels on that build.
+- The read-back of ``make handoff`` on that build (slow corner with maximum RC, typical, fast
+  corner with minimum RC, 5% derates).
 
 Placement and layers
 --------------------
@@ -38,7 +41,7 @@ configuration master must take its clock from that pin. ``axi_aclk`` stops low w
 is in reset.
 
 The clock arrives at the port registers of each interface as follows, counted from the edge at
-the ``clk`` pin (read-back at ``3d29061``, functional mode).
+the ``clk`` pin (read-back, functional mode).
 
 .. list-table::
    :header-rows: 1
@@ -50,37 +53,39 @@ the ``clk`` pin (read-back at ``3d29061``, functional mode).
      - Fast (ns)
    * - Sample input, from the front end
      - 51
-     - 2.520 to 2.549
-     - 1.630 to 1.651
-     - 1.106 to 1.132
+     - 2.889 to 2.922
+     - 1.832 to 1.856
+     - 1.252 to 1.278
    * - Result output and ``result_ready``, to the demapper
      - 100
-     - 2.829 to 3.281
-     - 1.891 to 2.264
-     - 1.340 to 1.647
+     - 2.851 to 2.885
+     - 1.861 to 1.881
+     - 1.307 to 1.319
    * - AXI4-Lite registers
      - 98
-     - 2.743 to 2.910
-     - 1.729 to 1.838
-     - 1.152 to 1.224
+     - 2.715 to 2.724
+     - 1.710 to 1.717
+     - 1.156 to 1.162
    * - ``axi_aclk`` at its pin
      - 
-     - 2.936 to 3.308
-     - 1.829 to 2.069
-     - 1.199 to 1.363
+     - 2.796 to 3.154
+     - 1.749 to 1.981
+     - 1.168 to 1.331
 
-The front end therefore sees one insertion delay within 29 ps across its port. The demapper
-sees a spread of 0.45 ns, because the result merge's registers lie 2.4 mm from the clock pin,
-beyond the partitions. Sign-off holds the port registers of an interface within 0.5 ns of
-their mean. The result port misses that limit, with registers up to 0.72 ns after the mean at
-the slow corner (0.62 ns typical, 0.53 ns fast, at ``f2a47ea``).
+At the slow corner the front end therefore sees an insertion delay of 2.89 to 2.92 ns, within
+33 ps across its port, and the demapper one of 2.85 to 2.89 ns, within 34 ps. Sign-off holds
+the port registers of each clock within 0.5 ns of their mean. On its own extraction the
+register of ``clk`` furthest from the mean lies 0.183 ns from it at the slow corner (a sample
+input register), 0.145 ns at the typical corner and 0.131 ns at the fast corner (a result
+register). The AXI registers lie within 5 ps of their mean at every corner.
 
-Over every flip-flop and SRAM clock pin of both levels, the clock tree check of ``make
-signoff`` at ``7af6490`` measured 3.15 ns of insertion delay against the limit of 5.1 ns and
-1.10 ns of skew against the limit of 0.8 ns, at the slow corner with OCV. The latest sinks are
-the result merge's registers and the earliest an FFT delay line, so the skew limit is not met
-(run record Flat timing). Inside a partition the port registers see the clock 1.72 to 1.84 ns
-after the partition's clock pin at the slow corner.
+Over every flip-flop and SRAM clock pin of both levels, the clock tree check of the release run
+measured 2.872 ns of insertion delay against the limit of 5.1 ns and 0.607 ns of skew against
+the limit of 0.8 ns, at the slow corner with OCV and clock reconvergence pessimism removed
+(0.629 ns without it). The latest sink is an SRAM of the corner turn and the earliest a factor
+bank SRAM of ``u_partition1``. The check leaves out the register of the AXI clock divider,
+which the clock reaches at 1.659 ns. Inside a partition the port registers see the clock 1.63
+to 1.67 ns after the partition's clock pin at the slow corner (read-back).
 
 Port budgets and interface timing
 ---------------------------------
@@ -122,7 +127,7 @@ minimum delays of 0 ns, the block meets hold for inputs that change at the refer
 edge, and its outputs change no sooner than that edge.
 
 The read-back timed each corner and mode on the hand-off netlist, SPEF, SDC and the
-partition's timing models (``3d29061``).
+partition's timing models.
 
 .. list-table::
    :header-rows: 1
@@ -135,37 +140,37 @@ partition's timing models (``3d29061``).
      - Hold, fast (ns)
    * - ``bullace_mrx``
      - func
-     - -0.168
-     - +0.109
-     - +0.053
-     - -0.028
+     - +0.193
+     - +0.282
+     - +0.173
+     - +0.090
    * - ``bullace_mrx``
      - shift
-     - +9.149
-     - -0.270
-     - -0.174
-     - -0.140
+     - +8.658
+     - +0.282
+     - +0.173
+     - +0.090
    * - ``detect_partition``
      - func
-     - +0.443
-     - +0.176
-     - +0.046
-     - -0.009
+     - +0.229
+     - +0.242
+     - +0.147
+     - +0.075
    * - ``detect_partition``
      - shift
-     - +25.240
-     - +0.176
-     - +0.046
-     - -0.009
+     - +24.492
+     - +0.242
+     - +0.147
+     - +0.075
 
-The worst top setup path ends in the corner turn (``first_b[13]``), the worst fast-corner hold
-paths at the result merge and, in shift mode, at the AXI registers. The partition's
-worst hold is an SRAM data input of factor bank A. Sign-off extracts the layout afresh and
-reads setup at -0.012 ns (one endpoint in the result merge) and shift-mode hold at -0.217 ns
-at the top (``f2a47ea``), and +0.458 ns setup and +0.015 ns hold at the partition
-(``7af6490``). Its extraction is not the hand-off SPEF, so the figures differ, and both sets
-miss at the top. The shift-mode hold misses lie on the AXI inputs, which the layout's hold
-repair, run under the functional constraints, does not see.
+Every path meets its check. The worst top setup path ends at the recovery check of the result
+merge's reset synchronizer, and in shift mode at the forwarded ``axi_aclk``. The worst top hold
+is an address or data input of an FFT SRAM at the slow and fast corners. The partition's worst
+setup path ends in a CORDIC stage of the factor engine and its worst hold at an SRAM input of
+the channel store. Sign-off extracts the layout afresh and reads +0.346 ns of
+setup and +0.096 ns of hold at the top, and +0.489 ns and +0.084 ns at the partition, over every
+mode and corner. Flat timing of both levels together reads +0.316 ns of setup and +0.092 ns of
+hold. Sign-off's extraction is not the hand-off SPEF, so the figures differ.
 
 Resets
 ------
@@ -192,10 +197,10 @@ falls and ends on the second edge after it rises.
        ``axi_aclk`` keeps running through it, which needs the core out of reset.
 
 At power-on, release ``rst_n`` first. A transfer may be offered on any port in the first cycle
-after its reset ends. The result merge takes the core reset through two registers of its own,
-and ``result_valid`` is cleared on the fourth rising edge after ``rst_n`` falls, two edges later
-than the interface specification states. The demapper must therefore take no word in the first
-four edges of a core reset.
+after its reset ends. The result merge and the partitions take the core reset at once and
+release it through two registers of their own, so the result port is idle from the edge on
+which the core reset acts. The result merge leaves reset two edges after the rest of the core
+and the partitions one edge later, as the interface document gives cycle by cycle (Resets).
 
 Test mode and scan
 ------------------
@@ -205,9 +210,9 @@ the AXI registers from ``clk`` and lets both reset pins act directly, bypassing 
 synchronizers, so that the tester controls them. ``scan_en`` high shifts every chain and opens
 every clock gate. Shift runs at 25 MHz.
 
-Every register is a scan register, in 20 chains. The top connects chains 0 to 15 straight to
-the partitions, chain ``4p + c`` being chain ``c`` of ``u_partition<p>``, and chains 16 to 19
-run through the top's own logic. The lengths are those of the build of ``543363f``.
+Every register lies on one of 20 chains. The top connects chains 0 to 15 straight to the
+partitions, chain ``4p + c`` being chain ``c`` of ``u_partition<p>``, and chains 16 to 19 run
+through the top's own logic. The lengths are those of the release run's build.
 
 .. list-table::
    :header-rows: 1
@@ -217,18 +222,18 @@ run through the top's own logic. The lengths are those of the build of ``543363f
      - Flip-flops per chain
    * - 0 to 15
      - the partitions, four chains each
-     - 930, 930, 930 and 927 for chains ``c`` = 0 to 3 of each partition
+     - 1303, 1303, 1303 and 1300 for chains ``c`` = 0 to 3 of each partition
    * - 16, 17, 18, 19
      - the top's own logic
-     - 2120, 2108, 2157, 2095
+     - 2120, 2110, 2119, 2131
 
 Within a chain the flip-flops follow a serpentine over the rows, west to east and back, so the
 order is that of the layout and is given by the hand-off netlist, from each ``scan_in`` through
 the ``SCD`` and ``Q`` pins of the scan flip-flops to the ``scan_out`` of the same index. The
-project's scan shift simulation of the routed netlists passed every chain of both levels in
-``make signoff`` at ``7af6490``. No lockup latch is placed where a chain changes clock branch.
-Shift hold is repaired on every hop instead, and shift-mode hold still misses at the top's AXI
-inputs, as above.
+project's scan shift simulation of the routed netlists passed every chain of both levels in the
+release run. No lockup latch is placed where a chain changes clock branch. Shift hold is
+repaired on every hop instead, and sign-off reads shift-mode hold at +0.096 ns at the top and
++0.084 ns at the partition, both at the fast corner.
 
 Power
 -----
@@ -256,7 +261,8 @@ Each level has one supply pair, ``VDD`` and ``VSS``, at 1.2 V nominal.
 The chip grid must feed every ``VDD`` and ``VSS`` strap of the block on TopMetal2. The static
 IR drop limit of 3% is shared as 1.5% at the top and 1.5% in a partition, since the drops add.
 Power and drop are taken at the typical corner over the sustained workloads, with ideal
-supplies on the pins.
+supplies on the pins. The activity comes from a simulation without cell delays, so glitch power
+is left out.
 
 .. list-table::
    :header-rows: 1
@@ -268,19 +274,19 @@ supplies on the pins.
      - IR drop, VSS
    * - ``detect_partition``
      - real-time run, one tone every 18 cycles, from 49,845 to 106,839 ns
-     - 42.37
-     - 0.054% (0.65 mV)
-     - 0.040% (0.48 mV)
+     - 70.16
+     - 0.183% (2.20 mV)
+     - 0.062% (0.74 mV)
    * - ``bullace_mrx``
      - sustained workload, symbols 17 to 54, from 73,827 to 219,446 ns
-     - 294.9, of which 125.4 in the top's logic and SRAMs and 42.37 in each partition
-     - 0.33% (3.91 mV)
-     - 0.20% (2.38 mV)
+     - 403.2, of which 122.6 in the top's logic and SRAMs and 70.16 in each partition
+     - 0.120% (1.44 mV)
+     - 0.193% (2.31 mV)
 
-The top's drop leaves out the partitions' current: the analysis gives the partition
-instances no current of their own, and reads the same drop with and without their power. The
-combined drop of the two levels is therefore not measured, although each figure lies far within
-its share.
+The top's drop still leaves out the partitions' current. The top's power report gives the four
+partition instances no power of their own and counts the 70.16 mW of each only in its total, so
+the top's drop is taken without any current drawn by the partitions. The combined drop of the
+two levels is therefore not measured, although each figure lies far within its share.
 
 Hand-off views
 --------------
@@ -324,16 +330,23 @@ a warning that is not expected. Nothing of these is committed.
      - 
      - Each file with its view, corner or mode, the commit that built it and its SHA-256.
 
+Each level's folder holds 11 files besides the manifest. The manifests of the release run's
+build name commit ``f934d82`` with the mark ``-dirty`` on every file, because ``make signoff``
+writes its figures into the checkout's ``runs/signoff.csv``.
+
 The read-back puts each LEF on the kit's own technology LEF into a layout database and each GDS
 into KLayout, where the top cell, outline and pin labels must match the abstract. Each corner
 and mode is then timed with the netlist, that corner's SPEF, the mode's SDC and the level's
 own model, whose pins must equal the netlist's ports and whose operating point must be that of
 the corner's cell library. Every loaded net must carry parasitics, and nothing may stay
 unconstrained beyond what the constraints leave open on purpose (the asynchronous resets, the
-forwarded clock and the divider's output into the AXI clock mux). OpenSTA, reading the
-partition's netlist, maximum SPEF and functional SDC with the kit's slow libraries, gives
-+0.45 ns of setup and +0.18 ns of hold without a warning. The other corners and modes, and the
-top, were not tried there.
+forwarded clock and the divider's output into the AXI clock mux). On the release run's build
+the GDS of each level read back with the outline of its abstract, 262 pin labels at the top and
+134 at the partition. OpenSTA 3.1.0, reading the same netlist, SPEF and SDC of each corner and
+mode with the kit's libraries and, at the top, the partition's model of that corner, gives the
+read-back's worst slacks without a warning at every corner and mode of both levels. The one
+exception is the top's shift-mode setup, which it reads 0.14 to 0.30 ns larger than the
+read-back, whose worst endpoint there is the ``axi_aclk`` port.
 
 The top's timing model gives no arc to ``axi_aclk``, since a Liberty model states no generated
 clock, nor to the constant response bits ``axi_bresp[0]`` and ``axi_rresp[0]``. Time the AXI
