@@ -7,8 +7,8 @@ in one column). The chip has one instance of the block. Ports and registers are 
 Bullace-MRX interface document and the function in the Bullace-MRX specification.
 
 The partition is signed off, and its release run gives ``SIGNOFF PASS``. The top's release run
-fails on its mutant count alone, with 25 of 30 mutants caught against 26. The other open items
-stand with their figures in the project's list of open items.
+fails on its mutant count alone, with 25 of 30 mutants caught against 26, and passes its other
+30 checks. The other open items stand with their figures in the project's list of open items.
 
 Every figure in this document comes from one build, the release run. It is ``make signoff`` from
 a clean checkout of commit ``d5c179f``, advanced to commit ``f934d82`` (which changes only the
