@@ -442,5 +442,23 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 0.6%, up to 143%
      - 0
      - 6,163,006 um2 of cells, SRAMs and partitions (94%); sign-off slack, electrical and clocks pass (setup +0.269, hold +0.098 ns)
+   * - release run, make signoff from a clean checkout (commit d5c179f)
+     - detect_partition
+     - eco
+     - +0.23
+     - 0.00
+     - +0.07
+     - 28 tracks on 27 gcell edges
+     - 0
+     - 715,450 um2 of cells, 90.0% of the rows after placement; SIGNOFF PASS, release SIGNOFF PASS (setup +0.489, hold +0.084 ns)
+   * - the same run
+     - bullace_mrx
+     - eco
+     - +0.19
+     - 0.00
+     - +0.09
+     - 13,624 tracks
+     - 0
+     - 829,720 um2 of cells, region 70.0% after placement; SIGNOFF OPEN on mutants (setup +0.346, hold +0.096 ns)
 
-The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run and Partition floorplan stand beside this table.
+The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan and Release run stand beside this table.
