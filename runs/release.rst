@@ -165,5 +165,4 @@ From ``make correlation`` on the build of the run:
    bullace_mrx       groute  0.10    0.480  MISS
    ================  ======  ======  =====  =======
 
-Not run here: the strict antenna deck of the kit's notes, and the correlation of the flow's own
-last slack with sign-off's beyond the stage margins above.
+Not run here: an antenna check stricter than the kit's deck that sign-off runs.

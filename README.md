@@ -62,12 +62,12 @@ figures of the benches at two and three pipes come from CI.
 | Power on the sustained workload, typical corner | none set | 403.2 mW, of which 280.6 mW in the four partitions (70.16 mW each on its real-time run) | measured |
 | Static IR drop | 1.5% at each level | top 0.120% VDD, 0.193% VSS; partition 0.183% VDD, 0.062% VSS | met |
 
-What is open, each with a row in `signoff/pending`, which CI counts as open:
+What is open. Each item but the last has a row in `signoff/pending`, which CI counts as open.
 
-- Top mutants: 25 of 30 caught against 26. Four survivors cannot change an output for any legal
-  input and the fifth changed none in any run on a copy of the RTL that carries it (run record
-  Bench closure). Three rounds of tracing and new cases have not moved the count, which is the
-  best figure with this RTL, and the top's release fails on it alone.
+- Top mutants: 25 of 30 caught against 26. Cases written after tracing the survivors raised the
+  count from 23 to 25. Of the five left, four cannot change an output for any legal input and
+  the fifth changed none in any run on a copy of the RTL that carries it (run record Bench
+  closure). 25 is the best figure with this RTL, and the top's release fails on it alone.
 - The factor engine of four column units (specification, Factor engine) factors a tone every 60
   cycles, but any engine of this arithmetic at that rate needs about 276,600 um2, so the
   partition holds 90.0% cells against 62% (run record Factor engine rate). It routes clean and
