@@ -62,7 +62,7 @@ figures of the benches at two and three pipes come from CI.
 | Power on the sustained workload, typical corner | none set | 403.2 mW, of which 280.6 mW in the four partitions (70.16 mW each on its real-time run) | measured |
 | Static IR drop | 1.5% at each level | top 0.120% VDD, 0.193% VSS; partition 0.183% VDD, 0.062% VSS | met |
 
-What is open. Each item but the last has a row in `signoff/pending`, which CI counts as open.
+The open items are listed below. Each but the last has a row in `signoff/pending`, which CI counts as open.
 
 - Top mutants: 25 of 30 caught against 26. Cases written after tracing the survivors raised the
   count from 23 to 25. Of the five left, four cannot change an output for any legal input and
