@@ -7,7 +7,9 @@ first written, its severity, the change made or the reason for none, and the tes
 shows the case closed. Rows R1 to R7 come from the first review, R8 to R13 from the second, and
 R14 from the first placement of the full partition. Rows R15 to R21 come from a review of the
 factor engine of four column units (specification, Factor engine) by a reader who had only the
-requirements and the changed specification.
+requirements and the changed specification. Rows R22 to R31 come from a review of the partition
+floorplan (specification, Floorplan) by a reader who had only the requirements and the changed
+specification.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +206,127 @@ requirements and the changed specification.
      - The bound is the next pilot symbol, 2,304 cycles after the last. The engine's unit bench
        measures 2,043 cycles from the first of 32 back-to-back starts to the last tone's end.
      - Engine unit bench (``factor_refresh_cycles``).
+   * - R22
+     - The Area section sizes the partition for 24,700 cells, the requirements' figure for two
+       pipes, but ``PIPES`` = 1 is the delivered setting, which the requirements put at 13,000
+       cells. At 20 um2 a cell that is 0.26 mm2, 33% of the 0.797 mm2 outside the SRAMs and
+       their halos, against the 62% target.
+     - high
+     - No fix. The case does not arise as computed, because the partition at one pipe
+       synthesizes to 40,407 cells with 715,450 um2 of cell area and places at 90.0% of its
+       rows, so the target fails the other way (R14, R16) and stays open. The Area section still
+       derives the outline from 24,700 cells of 20 um2.
+     - Floorplan check script (utilization), which fails in the release run (run record Release
+       run).
+   * - R23
+     - The Floorplan lets only the clock, reset, scan enable and scan chain cross a channel. The
+       result merge also takes ``queue_push`` and the 8-bit ``queue_number`` from the corner
+       turn, which queues each data symbol's number at the start of its dispatch, and
+       ``test_mode`` for its reset synchronizer. The partitions fill the core from y = 40 to
+       2120 um, so these ten wires can reach the merge only through a channel.
+     - medium
+     - No fix. The wires pass the partitions through the channels, and the top routes them
+       without violation and meets setup and hold. The Floorplan still says that no other
+       signal crosses a channel.
+     - Top bench back-pressure run, which checks the symbol numbers (R10). Release run, top
+       detailed routing clean, setup +0.346 ns and hold +0.096 ns.
+   * - R24
+     - The branch of clock, reset and scan to the result merge is given as 2.4 mm from the
+       southwest corner. Through the channel at y = 1065 to 1095 um it runs about 3.1 mm east
+       and 1.0 mm north to the merge, and up to 1.0 mm more along the strip, about 5 mm in all.
+       It is the longest clock path of the design but is counted in the top trunk's 2.2 ns, and
+       the merge's registers share only the root with the partition result registers that they
+       capture from.
+     - medium
+     - The top's own clock script builds the branch as a trunk of buffers at most 700 um apart
+       up the band west of the east SRAM column and through the channel, then a binary tree of
+       16 taps down the merge strip with leaf buffers of its own, padded to the latest branch.
+       At the tree stage the merge lands at 2.875 to 2.892 ns against 2.812 to 2.906 ns for the
+       top's core registers (run record Top clock tree). The specification still gives 2.4 mm.
+     - Clock tree check over both levels in the release run, insertion 2.872 ns and skew
+       0.607 ns, and flat timing of both levels in the same run.
+   * - R25
+     - The partition's clock pin is at the middle of its west edge, and its deepest sinks, the
+       clock pins of the bank SRAMs at the east end, lie about 2.4 mm of route away. Partition
+       3's pin lies about 2.6 mm from the die's clock pin and gets 2.2 ns of trunk, yet the
+       partition gets 1.8 ns for a run of the same length and all its leaf levels. At 2.4 ns
+       the insertion would be 4.6 ns, leaving 0.5 ns to the limit instead of 1.1 ns.
+     - low
+     - None needed. With the partitions' own trees taken from their slow view, the partitions'
+       branch lands at 2.702 to 2.888 ns at the tree stage (run record Top clock tree), well
+       inside both budgets.
+     - Clock tree check over both levels in the release run (insertion 2.872 ns, skew
+       0.607 ns).
+   * - R26
+     - The Floorplan crosses the SRAMs' Metal4 supply pins with Metal5 straps, as if for both
+       levels. The pins run north to south in R0, so in the top's SRAMs, which stand on their
+       side, they run east to west, parallel to Metal5. Vertical Metal5 straps over the top's
+       SRAM columns would cut the Metal5 tracks on which every wire between logic columns, and
+       to partitions 0 to 2, crosses the SRAMs.
+     - medium
+     - The top's grid crosses its SRAMs' Metal4 pins with TopMetal1 straps 2 um wide at a 20 um
+       pitch, with vias through Metal5, and leaves Metal5 to the wires. The partition keeps
+       Metal5 straps over its unturned SRAMs. The Floorplan's sentence still reads as if for
+       both levels.
+     - Sign-off grid, IR drop (top 0.120% on VDD and 0.193% on VSS), DRC and LVS of the top in
+       the release run.
+   * - R27
+     - Tone input and estimation sit under the east end of the channel SRAM, about 1.3 mm from
+       the west edge that holds every tone, configuration and ready pin, so about 80 wires
+       cross the factor engine, which holds over half of the cell area. The specification gives
+       no size for the partition's SRAMs, so the band between the banks, which carries the
+       detect engine and every east-west wire of the east part, cannot be checked from it.
+     - low
+     - No change. Held to a strip at the west edge, tone input and estimation gave more nets
+       over 200 um at global routing (1,236 against 1,159), and with the channel SRAM beside
+       that strip the global routes were 5 to 7% longer over three seeds. In the adopted layout
+       80% of the input stage's area lies between x = 1,058 and 1,349 um (run record Partition
+       floorplan). The SRAM is 596.48 x 118.78 um, which leaves about 240 um between the bank
+       halos. The specification still gives no size.
+     - Run record Partition floorplan (trials and seeds). Partition sign-off in the release
+       run, port skew 0.025 ns.
+   * - R28
+     - The corner turn's east SRAM column covers y = 115 to 1521 um beside the partitions, so
+       the west edges of partitions 0 to 2 face it for all but 75, 0 and 82 um, and their pins
+       lie behind it. Their tone, configuration, scan and ready wires, about 90 a partition, and
+       three of the four partition clock pins are reached across the macro, its halos and the
+       gap, about 165 um without a buffer, while partition 3's pins face open logic.
+     - low
+     - No fix. The partitions' clock trunk runs up the band west of the column to the channel's
+       height and ends in an H of equal arms to a tap level with each pin. The top's detailed
+       routing is clean, but its global routing ends over capacity beside the corner turn's
+       SRAM columns, and its stage margins, whose losses lie at the core reset's recovery and
+       the corner turn's partition links, are not met. Both stay open.
+     - Release run, top port skew 0.183 ns and flat timing met. Open items in the README.
+   * - R29
+     - The top region's 0.952 mm2 outside the SRAMs counts halos of 5 um, where the partition
+       counts 10 um. With 10 um it is 0.900 mm2, 0.558 mm2 of cells at 62%, and the margin over
+       the requirements' 26,000 cells of 20 um2 falls from 13% to 7%.
+     - low
+     - No fix. The measured top is far beyond either figure, 31,054 cells after synthesis, and
+       its region places at 70.0% against the plan's 62%, which stays open. The Area section's
+       figure is unchanged.
+     - Release run. Top region utilization in the README's targets and open items.
+   * - R30
+     - The result merge is a strip 40 um wide and 2080 um high beside the ring. It gathers four
+       42-bit partition words, from result pins spread over about 1.7 mm of its height, into
+       one output register. At a cut near mid height up to about 84 vertical wires, with the
+       clock, reset, scan and symbol number, share roughly 170 vertical tracks on Metal2,
+       Metal4 and TopMetal1 with the strip's own pin access and straps.
+     - low
+     - No fix. The result port's pins stand at y = 960 to 1200 um, the middle of the strip, and
+       the merge's clock has leaves of its own. The top's detailed routing is clean, but its
+       global routing ends over capacity in the strip and beside the corner turn's SRAM columns
+       (4,524 gcell edges in all), which stays open.
+     - Release run, top detailed routing without violation. Open items in the README.
+   * - R31
+     - The FFT's SRAM column covers y = 115 to 1521 um of the west edge, and the specification
+       does not say where on that edge the 51 sample pins stand. A pin behind the column cannot
+       have its register beside it, since the macro and its halo reach 187 um from the die
+       edge.
+     - low
+     - None needed. The sample pins stand at y = 300 to 480 um, behind the FFT's first SRAM,
+       with their buffers and registers east of it, and the sample inputs meet their 2.7 ns
+       budget at every corner.
+     - Top sign-off in the release run (port budgets, setup +0.346 ns, hold +0.096 ns) and flat
+       timing of both levels.
