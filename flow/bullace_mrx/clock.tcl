@@ -154,10 +154,10 @@ set east_srams [lsort -real -decreasing -index 0 [lmap inst [masters_of $sram_ma
 set band_east [expr {[lindex $east_srams 0 0] / 1000.0 - $sram_halo}]
 set spine_x [expr {$band_east - $clock_spine_gap}]
 
-set merge_box [lindex [[$block findRegion result_merge] getBoundaries] 0]
-set merge_x [expr {[$merge_box xMin] / 1000.0 + $clock_spine_gap}]
-set merge_south [expr {[$merge_box yMin] / 1000.0}]
-set merge_north [expr {[$merge_box yMax] / 1000.0}]
+set merge_boxes [lmap name $merge_fences { lindex [[$block findRegion $name] getBoundaries] 0 }]
+set merge_x [expr {[[lindex $merge_boxes 0] xMin] / 1000.0 + $clock_spine_gap}]
+set merge_south [expr {[tcl::mathfunc::min {*}[lmap box $merge_boxes { $box yMin }]] / 1000.0}]
+set merge_north [expr {[tcl::mathfunc::max {*}[lmap box $merge_boxes { $box yMax }]] / 1000.0}]
 
 # root beside the clk pin and the core clock gate
 set clock_loads [loads_of_net $root_net]
@@ -193,7 +193,7 @@ foreach iterm [loads_of_net $core_net] {
     set inst [$iterm getInst]
     set group [$inst getGroup]
     if {$inst eq $divider} continue
-    if {$group ne "NULL" && [$group getName] eq "result_merge"} { lappend merge_loads $iterm } else { lappend core_loads $iterm }
+    if {$group ne "NULL" && [$group getName] in $merge_fences} { lappend merge_loads $iterm } else { lappend core_loads $iterm }
 }
 set core_head [clock_buffer core_clock $branch_master $core_net [expr {$gate_x + $clock_spine_gap}] [expr {$gate_y + 4.0}]]
 set core_x [expr {$spine_x - 2 * $clock_spine_gap}]

@@ -48,6 +48,7 @@ create_blockage -region [list $partition_x $lower [expr {$partition_x + $partiti
 # The result merge is held to the strip east of the partitions, beside their result pins and the result
 # port, and the clock and reset logic with the core clock gate to the southwest corner beside clk and
 # rst_n; the placer would else pull them towards the middle of their fan-out, along the wide channel.
+# A cell joins the first fence that names it.
 dict for {name fence} $fences {
     lassign $fence patterns box
     set region [odb::dbRegion_create $block $name]
@@ -55,6 +56,7 @@ dict for {name fence} $fences {
     set group [odb::dbGroup_create $region $name]
     set members 0
     foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL"} continue
         set inst_name [string map {\\ {}} [$inst getName]]
         foreach pattern $patterns {
             if {[string match $pattern $inst_name]} {
@@ -65,6 +67,57 @@ dict for {name fence} $fences {
         }
     }
     puts "fence $name: $members cells in [join $box]"
+}
+
+# The merge's fences are named by their registers. Its logic cells join the fence that most of their
+# neighbours are in, ring by ring outward from the registers, so that each partition's queue keeps its
+# own logic and the turn's muxes are shared out between the queues and the skid buffer.
+set merge_groups [lmap name $merge_fences { $block findGroup $name }]
+set assigned {}
+set free {}
+foreach group $merge_groups {
+    foreach inst [$group getInsts] {
+        if {[string match *dfr* [[$inst getMaster] getName]]} {
+            dict set assigned $inst $group
+        } else {
+            lappend free $inst
+            $group removeInst $inst
+        }
+    }
+}
+while {[llength $free]} {
+    set round {}
+    set left {}
+    foreach inst $free {
+        set votes {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 20} continue
+            foreach other [$net getITerms] {
+                set neighbour [$other getInst]
+                if {$neighbour ne $inst && [dict exists $assigned $neighbour]} { dict incr votes [dict get $assigned $neighbour] }
+            }
+        }
+        if {[dict size $votes]} {
+            dict set round $inst [lindex [lsort -stride 2 -index 1 -integer -decreasing $votes] 0]
+        } else {
+            lappend left $inst
+        }
+    }
+    if {![dict size $round]} break
+    set assigned [dict merge $assigned $round]
+    set free $left
+}
+foreach inst $free { dict set assigned $inst [lindex $merge_groups 0] }
+dict for {inst group} $assigned {
+    if {[$inst getGroup] eq "NULL"} { $group addInst $inst }
+}
+foreach group $merge_groups {
+    set area 0
+    foreach inst [$group getInsts] { incr area [expr {[[$inst getMaster] getWidth] * [[$inst getMaster] getHeight] / 1000000}] }
+    set box [lindex [[$group getRegion] getBoundaries] 0]
+    puts [format "fence %s: %d cells, %d um2, %.1f%% of its box" [$group getName] [llength [$group getInsts]] $area \
+        [expr {100.0 * $area * 1e6 / ([$box dx] * double([$box dy]))}]]
 }
 
 # The divider's next-state gate joins the divider's fence. Synthesis names it outside the clock and reset

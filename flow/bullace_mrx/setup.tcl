@@ -28,9 +28,18 @@ set partition_x 810.0
 set partition_y {40.0 557.5 1095.0 1612.5}
 
 # fences: the result merge in the strip east of the partitions, clocks and resets at the southwest corner
+# The strip is cut across into a fence for each partition's queue, beside that partition's result pins,
+# and one for the turn and the skid buffer beside the result port. As one fence, each queue was spread
+# over the whole 2 mm of the 50 um strip, and global routing ran up to 200 nets up it.
 set fences [dict create \
-    result_merge {u_result_merge.* {3150.0 41.58 3199.68 2116.8}} \
+    result_merge_0 {{u_result_merge.partition_queue\\[0\\].* u_result_merge.taken*\\[0\\]* u_result_merge.taken_data\\[[0-9]\\]* u_result_merge.taken_data\\[[1-3][0-9]\\]*} {3150.0 41.58 3199.68 480.06}} \
+    result_merge_1 {{u_result_merge.partition_queue\\[1\\].* u_result_merge.taken*\\[1\\]* u_result_merge.taken_data\\[[4-7][0-9]\\]*} {3150.0 480.06 3199.68 880.74}} \
+    result_merge_2 {{u_result_merge.partition_queue\\[2\\].* u_result_merge.taken*\\[2\\]* u_result_merge.taken_data\\[[89][0-9]\\]* u_result_merge.taken_data\\[1[01][0-9]\\]*} {3150.0 1311.66 3199.68 1700.99}} \
+    result_merge_3 {{u_result_merge.partition_queue\\[3\\].* u_result_merge.taken*\\[3\\]* u_result_merge.taken_data\\[1[2-5][0-9]\\]*} {3150.0 1700.99 3199.68 2116.8}} \
+    result_merge {u_result_merge.* {3150.0 880.74 3199.68 1311.66}} \
     clock_reset {{u_clock_reset.* u_core_clock_gate.*} {40.32 41.58 110.0 105.0}}]
+# the result merge's fences, whose logic cells follow their registers, the first taking any that reach none
+set merge_fences {result_merge result_merge_0 result_merge_1 result_merge_2 result_merge_3}
 
 # pins, first matching pattern wins; spans in um along the edge
 set pin_sides [list clk south rst_n south sample_* west result_* east axi_* north * south]

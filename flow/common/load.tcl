@@ -142,10 +142,22 @@ proc write_endpoint_slacks {path {count 1000}} {
     close $channel
 }
 
-# New cells join no group, so a tree or repair chain that feeds only a fenced unit would be legalized
-# outside its fence, far from its loads. A buffer or delay cell, or a cell that repair made, whose loads
-# all lie in one group joins that group, and is kept from later repairs, which would else hang loads
-# outside the fence on it. Logic of the netlist is left alone, since its inputs may come from far away.
+# the fence that holds a cell's origin
+proc group_at {inst} {
+    lassign [$inst getLocation] x y
+    foreach region [[ord::get_db_block] getRegions] {
+        foreach box [$region getBoundaries] {
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} { return [lindex [$region getGroups] 0] }
+        }
+    }
+    return {}
+}
+
+# New cells join no group, so a buffer that stands in a fence would be legalized outside it, and a tree or
+# repair chain that feeds only a fenced unit far from its loads. A buffer or delay cell, or a cell that
+# repair made, joins the fence that it stands in, or else the group that all its loads lie in, and is
+# kept from later repairs, which would else hang loads from elsewhere on it. Logic of the netlist is left
+# alone, since its inputs may come from far away.
 proc join_groups {} {
     set block [ord::get_db_block]
     if {[llength [$block getGroups]] == 0} return
@@ -165,15 +177,17 @@ proc join_groups {} {
             if {[llength $outputs] != 1} continue
             set net [[lindex $outputs 0] getNet]
             if {[llength [$net getBTerms]]} continue
-            set group {}
-            foreach load [$net getITerms] {
-                if {![$load isInputSignal]} continue
-                set load_group [[$load getInst] getGroup]
-                if {$load_group eq "NULL" || ($group ne {} && [$group getName] ne [$load_group getName])} {
-                    set group {}
-                    break
+            set group [group_at $inst]
+            if {$group eq {}} {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set load_group [[$load getInst] getGroup]
+                    if {$load_group eq "NULL" || ($group ne {} && [$group getName] ne [$load_group getName])} {
+                        set group {}
+                        break
+                    }
+                    set group $load_group
                 }
-                set group $load_group
             }
             if {$group ne {}} {
                 $group addInst $inst
@@ -183,7 +197,7 @@ proc join_groups {} {
             }
         }
     }
-    puts "join groups: $joined cells joined the group of their loads"
+    puts "join groups: $joined cells joined a group"
 }
 
 proc save_stage {stage} {

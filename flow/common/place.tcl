@@ -28,8 +28,8 @@ if {$port_buffers} {
     buffer_ports -inputs -buffer_cell sg13g2_buf_2
     buffer_ports -outputs -buffer_cell sg13g2_buf_8
 
-    # Each buffer stands beside its pin. Where that spot lies in the fence of the logic on its inner side,
-    # the buffer joins the fence, since it would else be legalized outside it, far from both ends.
+    # Each buffer stands beside its pin. Where that spot lies in a fence, the buffer joins the fence, since
+    # it would else be legalized outside it, far from both ends.
     set block [ord::get_db_block]
     set core [$block getCoreArea]
     set moved 0
@@ -52,29 +52,8 @@ if {$port_buffers} {
         $buffer setDoNotTouch 1
         incr moved
 
-        set inner {}
-        foreach iterm [$buffer getITerms] {
-            if {[$iterm getSigType] in {POWER GROUND} || [$iterm getNet] in [list NULL $net]} continue
-            set inner [$iterm getNet]
-        }
-        set group {}
-        foreach iterm [expr {$inner eq {} ? {} : [$inner getITerms]}] {
-            set other [$iterm getInst]
-            if {$other eq $buffer} continue
-            set other_group [$other getGroup]
-            if {$other_group eq "NULL" || ($group ne {} && [$group getName] ne [$other_group getName])} {
-                set group {}
-                break
-            }
-            set group $other_group
-        }
-        if {$group eq {}} continue
-        foreach box [[$group getRegion] getBoundaries] {
-            if {$x >= [$box xMin] && $x + [$master getWidth] <= [$box xMax] && $y >= [$box yMin] && $y + [$master getHeight] <= [$box yMax]} {
-                $group addInst $buffer
-                break
-            }
-        }
+        set group [group_at $buffer]
+        if {$group ne {}} { $group addInst $buffer }
     }
     puts "port buffers: $moved placed beside their pins"
 }
