@@ -758,6 +758,12 @@ the north pins. Wires from one logic column to the next cross an SRAM on Metal5,
 across it. The clock and reset logic sits at the southwest corner, below the SRAMs. The channel
 between partitions 1 and 2 holds at most 20% cells.
 
+The result merge's strip is cut across into five fences. Each partition's boundary registers and
+queue stand beside that partition's result pins, and the turn, the skid buffer and the symbol queue
+stand in the middle, from 881 to 1312 um, beside the result port. The merge's logic follows its
+registers. The strip offers about 140 upright tracks, and a merge spread over its whole height
+needed 200.
+
 Inside a partition factor bank A fills the east part of the north edge and factor bank B the
 east part of the south edge, under bank A, and the channel SRAM stands on the north edge just
 west of bank A. Every SRAM's pins face the middle of the partition (north row R0, south row MX,

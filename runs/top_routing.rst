@@ -166,3 +166,83 @@ they stay off.
 Not mended: the shift-mode hold at the AXI inputs, which the layout repairs under the
 function-mode constraints alone, the three slew misses on the test_mode and scan enable nets,
 the port buffers, and the late clock of the result merge.
+
+Result merge strip
+------------------
+
+The release run (commit ``d5c179f``) ended global routing with 13,624 tracks of overflow on 4,524
+gcell edges, 8,002 of them upright in the result merge's strip east of the partitions and 4,586
+beside the corner turn's SRAM columns. The strip is 49.7 um wide and 2,075 um tall, so it offers
+about 140 upright tracks, and 200 to 218 global routes crossed it at the height of the result port.
+The merge was one fence, and the placer had spread each partition's queue over the whole strip:
+the registers of partition 0's queue, whose result pins lie at 258 to 363 um, had their median at
+1,319 um and reached from 151 to 1,981 um.
+
+The strip is now cut across into five fences. Each partition's boundary registers and queue stand
+beside that partition's result pins, and the turn, the skid buffer and the symbol queue in the
+middle, from 881 to 1,312 um, beside the result port. The fences are named by their registers, and
+each logic cell of the merge joins the fence that most of its neighbours are in, ring by ring
+outward from the registers. Synthesis pairs the queues of partitions 0 and 2 and of 1 and 3 in the
+turn's muxes, so those muxes stand with the skid buffer, and each side sends two words into it.
+
+Buffers and repair cells joined the fence of their loads. With five fences that moved a repair
+buffer of the merge's reset from beside its driver into the strip, 2.4 mm away, and placement
+setup fell to -3.50 ns (run 1 below). A buffer or repair cell now joins the fence that it stands
+in, and else the group of its loads. A port buffer joins the fence that it stands in, where before
+it needed every other cell on its inner net in one fence: a result register whose output also
+feeds the scan input of a register in another queue's fence left two result buffers unjoined,
+and the legalizer moved them 2.4 mm west (run 2).
+
+Each run went from synthesis to global routing at 4 threads against the release run's partition
+views. Runs 3 to 5 tried other rules and were dropped: a mux of two queues joining the queue nearer
+the port, and every cell that stands in a fence joining it. Both sent the merge's reset and the
+port's muxes into longer wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS after placement, the tree and global routing (ns)
+     - Overflow (tracks, gcell edges)
+     - Upright overflow in the strip and beside the corner turn (tracks)
+   * - Release run, one fence
+     - +0.40, +0.05, +0.42
+     - 13,624, 4,524
+     - 8,002 and 4,586
+   * - 1, five fences, new buffers join their loads' fence
+     - -3.50, not run, not run
+     - not run
+     - not run
+   * - 2, and buffers join the fence that they stand in first
+     - +0.23, +0.51, +0.27
+     - 9,102, 3,401
+     - 4,215 and 3,676
+   * - 3, and a mux of two queues on one side joins the nearer queue
+     - -8.11, the tree's legalization failed (DPL-0036)
+     - not run
+     - not run
+   * - 4, and only the fence that a buffer stands in
+     - -6.25, +0.38, -0.42
+     - 16,411, 4,433
+     - 11,722 and 3,236
+   * - 5, and every cell that stands in a fence joins it
+     - -0.34, +0.34, -1.09
+     - 15,964, 4,446
+     - 11,512 and 3,123
+   * - 6, run 2 with port buffers by position (commit of this change)
+     - +0.40, +0.42, +0.52
+     - 8,568, 3,479
+     - 4,115 and 3,241
+
+Run 6 went on through detailed routing (no router or antenna violation) and the ECO stage (setup
++0.20 ns, hold +0.09 ns, no electrical miss), and the sign-off command's slack, electrical and
+clock checks passed on it (setup +0.376 ns, hold +0.091 ns, against +0.346 and +0.096 ns in the
+release run). Nets over 200 um fell from 3,542 to 3,317 after placement and from 3,691 to 3,573 after
+global routing (``make long-nets``). The other sign-off checks and the project's own checks were not
+run on run 6 alone.
+
+What overflows now is upright in the middle fence, where 82 wires from each side meet the turn's
+muxes and the port, and beside the corner turn's second SRAM column, where the partition links
+cross between the logic columns. The strip cannot widen without moving the partitions west into
+the top region, which already holds 70% cells.
+
