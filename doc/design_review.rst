@@ -314,11 +314,12 @@ specification.
        clock, reset, scan and symbol number, share roughly 170 vertical tracks on Metal2,
        Metal4 and TopMetal1 with the strip's own pin access and straps.
      - low
-     - No fix. The result port's pins stand at y = 960 to 1200 um, the middle of the strip, and
-       the merge's clock has leaves of its own. The top's detailed routing is clean, but its
-       global routing ends over capacity in the strip and beside the corner turn's SRAM columns
-       (4,524 gcell edges in all), which stays open.
-     - Release run, top detailed routing without violation. Open items in the README.
+     - The strip is cut into a fence for each partition's queue beside that partition's result
+       pins and one for the turn and skid buffer beside the result port, at y = 960 to 1200 um.
+       As one fence, the placer had spread each queue over the strip's whole height. Global
+       routing still ends over capacity in the middle fence and beside the corner turn's SRAM
+       columns, which stays open (run record Top routing, section Result merge strip).
+     - Top detailed routing without violation. Global-route overflow in the run records.
    * - R31
      - The FFT's SRAM column covers y = 115 to 1521 um of the west edge, and the specification
        does not say where on that edge the 51 sample pins stand. A pin behind the column cannot
