@@ -65,6 +65,8 @@ set port_buffers 1
 # buffers for the last 0.2 ns to a region that was already full, so the top's setup repair only sizes,
 # swaps pins, rebuilds logic and removes buffers.
 set placement_density 0.70
+# cells that global placement leaves on a partition, an SRAM or a blockage move out beside it
+set move_off_blocks 1
 # cell density allowed in the channel between partitions 1 and 2
 set channel_max_density 20
 set place_repair_options {-sequence {size swap remap unbuffer}}

@@ -16,8 +16,58 @@ if {[info exists guide_regions] && $guide_regions} {
     }
     foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 }
+
+# The placer pulls a cell towards the middle of a partition rather than to its pins, so cells between
+# the corner turn and a partition's west pins, such as the links' configuration registers, ended global
+# placement over the partition or in the channel between partitions, and the legalizer later moved them
+# up to 2.8 mm, after repair had timed them there. Each cell that stands on a block or a blockage moves
+# out beside its edge nearer the mean of its other pins, or the other edge where that one lies in a
+# fence that the cell is not in.
+proc move_off_blocks {} {
+    set block [ord::get_db_block]
+    set obstacles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} { lappend obstacles [$inst getBBox] }
+    }
+    foreach blockage [$block getBlockages] { lappend obstacles [$blockage getBBox] }
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} continue
+        lassign [$inst getLocation] x y
+        foreach box $obstacles {
+            if {$x < [$box xMin] || $x >= [$box xMax] || $y < [$box yMin] || $y >= [$box yMax]} continue
+            set xs {}
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > 50} continue
+                foreach other [$net getITerms] {
+                    if {[$other getInst] eq $inst} continue
+                    lassign [$other getAvgXY] found other_x other_y
+                    if {$found} { lappend xs $other_x }
+                }
+                foreach bterm [$net getBTerms] { lappend xs [[$bterm getBBox] xMin] }
+            }
+            set mean [expr {[llength $xs] ? [tcl::mathop::+ {*}$xs] / [llength $xs] : [$box xMin]}]
+            set gap [expr {round($::sram_halo * 1000)}]
+            set west [expr {[$box xMin] - $gap - [[$inst getMaster] getWidth]}]
+            set east [expr {[$box xMax] + $gap}]
+            set sides [expr {$mean < ([$box xMin] + [$box xMax]) / 2 ? [list $west $east] : [list $east $west]}]
+            foreach side $sides {
+                $inst setLocation $side $y
+                set group [group_at $inst]
+                if {$group eq {} || $group eq [$inst getGroup]} break
+            }
+            incr moved
+            break
+        }
+    }
+    puts "move off blocks: $moved cells"
+}
+if {[info exists move_off_blocks] && $move_off_blocks} { move_off_blocks }
+
 source $flow_dir/common/scan_stitch.tcl
 global_placement -incremental -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow 0
+if {[info exists move_off_blocks] && $move_off_blocks} { move_off_blocks }
 save_stage global_place
 
 # repair at the slow corner
