@@ -234,6 +234,47 @@ port's muxes into longer wires.
      - 8,568, 3,479
      - 4,115 and 3,241
 
+Cells off the partitions
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the first global placement of run 6, 96 cells stood on the partitions, most of them the
+corner turn's link registers (``cfg_level``, ``cfg_noise``, ``cfg_gain``), ``partition_reset_n``
+and ``queue_number``, which feed partition pins on the west edge: the placer pulls a cell towards a
+partition's middle rather than its pins. Repair timed them there, and the legalizer then moved 44
+cells more than 1 mm, up to 2.8 mm. The place stage now moves every cell that stands on a block or
+a blockage (partitions, SRAMs, their halos and the channel between partitions 1 and 2) out beside
+its edge nearer the mean of its other pins, after each global placement and before repair (runs 7
+and 8, the second also taking blockages). After it no cell moved more than 1 mm in legalization
+and 2 more than 500 um (74 before).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS after placement, the tree and global routing (ns)
+     - Overflow (tracks, gcell edges)
+     - Upright overflow in the strip and beside the corner turn (tracks)
+   * - 6
+     - +0.40, +0.42, +0.52
+     - 8,568, 3,479
+     - 4,115 and 3,241
+   * - 7, cells on blocks moved off
+     - -0.12, +0.50, +0.24
+     - 7,134, 2,851
+     - 4,330 and 1,898
+   * - 8, and cells on blockages (commit ``9896060``)
+     - +0.42, +0.35, +0.45
+     - 7,933, 3,151
+     - 4,008 and 3,139
+
+Run 8 routed without violation, ended the ECO stage at +0.19 ns setup and +0.10 ns hold, and the
+sign-off command's slack, electrical and clock checks passed on it (setup +0.265 ns, hold
++0.097 ns). Its stage margins (``make checks``) lost 2.667, 2.404 and 2.170 ns after placement, the
+tree and global routing, against 2.738, 0.988 and 0.475 ns in run 6: the later two at the
+merge's reset recovery into partition 3's queue, 800 um from its synchronizer, whose buffers the
+ECO stage's electrical repair rebuilt (1.7 ns longer, still 1.33 ns of slack). Its layer check
+missed as before (long nets 30.0% at the 95th percentile).
+
 Run 6 went on through detailed routing (no router or antenna violation) and the ECO stage (setup
 +0.20 ns, hold +0.09 ns, no electrical miss), and the sign-off command's slack, electrical and
 clock checks passed on it (setup +0.376 ns, hold +0.091 ns, against +0.346 and +0.096 ns in the
