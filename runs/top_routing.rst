@@ -234,6 +234,13 @@ port's muxes into longer wires.
      - 8,568, 3,479
      - 4,115 and 3,241
 
+Run 6 went on through detailed routing (no router or antenna violation) and the ECO stage (setup
++0.20 ns, hold +0.09 ns, no electrical miss), and the sign-off command's slack, electrical and
+clock checks passed on it (setup +0.376 ns, hold +0.091 ns, against +0.346 and +0.096 ns in the
+release run). Nets over 200 um fell from 3,542 to 3,317 after placement and from 3,691 to 3,573 after
+global routing (``make long-nets``). The other sign-off checks and the project's own checks were not
+run on run 6 alone.
+
 Cells off the partitions
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -274,13 +281,6 @@ tree and global routing, against 2.738, 0.988 and 0.475 ns in run 6: the later t
 merge's reset recovery into partition 3's queue, 800 um from its synchronizer, whose buffers the
 ECO stage's electrical repair rebuilt (1.7 ns longer, still 1.33 ns of slack). Its layer check
 missed as before (long nets 30.0% at the 95th percentile).
-
-Run 6 went on through detailed routing (no router or antenna violation) and the ECO stage (setup
-+0.20 ns, hold +0.09 ns, no electrical miss), and the sign-off command's slack, electrical and
-clock checks passed on it (setup +0.376 ns, hold +0.091 ns, against +0.346 and +0.096 ns in the
-release run). Nets over 200 um fell from 3,542 to 3,317 after placement and from 3,691 to 3,573 after
-global routing (``make long-nets``). The other sign-off checks and the project's own checks were not
-run on run 6 alone.
 
 What overflows now is upright in the middle fence, where 82 wires from each side meet the turn's
 muxes and the port, and beside the corner turn's second SRAM column, where the partition links
