@@ -99,6 +99,8 @@ set scan_shift_segments 1
 set synchronizer_first_stage_pattern *first_stage*
 
 # clock tree
+# the fence whose registers the clock structure feeds from a trunk of their own through the channel
+set merge_clock_group result_merge
 # the AXI clock's divider, whose clock comes on a trunk of its own
 set clock_dividers {u_clock_reset.axi_clock_high*}
 # cells that the clock structure moves from the clock and reset fence to the AXI registers under the north

@@ -1,7 +1,8 @@
 # scan chains by location
 # The flip-flops are taken in a serpentine over rows of bands, west to east and back, each shift segment as
 # one unit, and the order is cut into chains of about equal length between units. Each chain runs from a free
-# scan_in port to a scan_out port that the RTL ties low.
+# scan_in port to a scan_out port that the RTL ties low. Within a chain the units of each clock branch are
+# taken together, and a hop from one branch to another passes a lockup latch.
 set block [ord::get_db_block]
 
 # whether a tie cell lies behind a net, through buffers
@@ -25,6 +26,92 @@ proc remove_unread {net} {
     }
     odb::dbInst_destroy $inst
     foreach input $inputs { remove_unread $input }
+}
+
+# clock branches
+# A register's branch is the source of the clock at its clock pin, through buffers and inverters: the clk
+# port, a clock gate, the AXI clock mux or a divider. The clock structure of the top also feeds the
+# dividers and the fence named by merge_clock_group from trunks of their own, so these are branches too.
+proc clock_source {net} {
+    while {![llength [$net getBTerms]]} {
+        set inst [driver_of $net]
+        if {$inst eq {}} { return [$net getName] }
+        if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} { return [$inst getName] }
+        set net [[$inst findITerm A] getNet]
+    }
+    return [[lindex [$net getBTerms] 0] getName]
+}
+proc branch_of {inst} {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[info exists ::clock_branch_cache($name)]} { return $::clock_branch_cache($name) }
+    set branch [clock_source [[$inst findITerm CLK] getNet]]
+    foreach pattern [expr {[info exists ::clock_dividers] ? $::clock_dividers : {}}] {
+        if {[string match $pattern $name]} { set branch $name }
+    }
+    set group [$inst getGroup]
+    if {[info exists ::merge_clock_group] && $group ne "NULL" && [$group getName] eq $::merge_clock_group} {
+        append branch " [$group getName]"
+    }
+    set ::clock_branch_cache($name) $branch
+}
+
+# Whether a unit's last register may not drive a lockup latch (the first stage of a synchronizer, which
+# the crossings check then sees read twice), or may not end a chain (that stage, or a divider, whose clock
+# comes from the head of the tree, 1.8 ns ahead of the other registers that drive a scan output).
+proc first_stage {unit} {
+    string match $::synchronizer_first_stage_pattern [string map {\\ {}} [[lindex $unit end] getName]]
+}
+proc chain_end_avoided {unit} {
+    set last [string map {\\ {}} [[lindex $unit end] getName]]
+    set avoided [first_stage $unit]
+    foreach pattern [expr {[info exists ::clock_dividers] ? $::clock_dividers : {}}] {
+        if {[string match $pattern $last]} { set avoided 1 }
+    }
+    return $avoided
+}
+
+proc crossings {units} {
+    set count 0
+    foreach unit [lrange $units 0 end-1] next [lrange $units 1 end] {
+        if {[branch_of [lindex $unit end]] ne [branch_of [lindex $next 0]]} { incr count }
+    }
+    return $count
+}
+
+# scan wire between the units, in um
+proc hop_length {units} {
+    set length 0
+    foreach unit [lrange $units 0 end-1] next [lrange $units 1 end] {
+        lassign [[lindex $unit end] getLocation] x0 y0
+        lassign [[lindex $next 0] getLocation] x1 y1
+        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    }
+    expr {$length / 1000}
+}
+
+# Lockup latch beside the launching register, transparent while its clock is low, so that the bit launched
+# at a rising edge reaches the next register's scan input half a cycle later and holds there over the
+# next rising edge at the other branch. It joins the register's fence, whose clock branch it must share.
+proc lockup_latch {launch} {
+    set block [ord::get_db_block]
+    set index [incr ::lockup_latches]
+    set latch [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_dllrq_1] scan_lockup_latch_$index]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_tiehi] scan_lockup_tie_$index]
+    set high [odb::dbNet_create $block scan_lockup_tie_${index}_high]
+    [$tie findITerm L_HI] connect $high
+    [$latch findITerm RESET_B] connect $high
+    [$latch findITerm D] connect [[$launch findITerm Q] getNet]
+    [$latch findITerm GATE_N] connect [[$launch findITerm CLK] getNet]
+    set output [odb::dbNet_create $block scan_lockup_latch_${index}_q]
+    [$latch findITerm Q] connect $output
+    lassign [$launch getLocation] x y
+    set group [$launch getGroup]
+    foreach inst [list $latch $tie] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        if {$group ne "NULL"} { $group addInst $inst }
+    }
+    return $output
 }
 
 set free_inputs {}
@@ -93,34 +180,58 @@ foreach unit $order {
     incr count [llength $unit]
 }
 
+# Units of one branch are taken together in serpentine order, the branches in the order that the serpentine
+# reaches them. A first synchronizer stage at the end of its branch's run, or a unit that may not end the
+# chain, trades places with the unit before it.
+set lockup_latches 0
+set serpentine_crossings 0
+set serpentine_length 0
+set grouped_length 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set units [lindex $chains $chain]
     if {![llength $units]} { error "scan stitch: chain $chain is empty" }
+    incr serpentine_crossings [crossings $units]
+    incr serpentine_length [hop_length $units]
 
-    # A chain may not end on the first stage of a synchronizer, whose output the shift would sample, nor on
-    # a clock divider, whose clock comes from the head of the tree, 1.8 ns ahead of the other registers
-    # that drive a scan output.
-    set last [string map {\\ {}} [[lindex $units end end] getName]]
-    set avoided [expr {[string match $synchronizer_first_stage_pattern $last]}]
-    foreach pattern [expr {[info exists clock_dividers] ? $clock_dividers : {}}] {
-        if {[string match $pattern $last]} { set avoided 1 }
+    set runs [dict create]
+    foreach unit $units { dict lappend runs [branch_of [lindex $unit 0]] $unit }
+    set runs [lmap run [dict values $runs] {
+        if {[llength $run] > 1 && [first_stage [lindex $run end]]} {
+            set run [lreplace $run end-1 end [lindex $run end] [lindex $run end-1]]
+        }
+        set run
+    }]
+    if {[llength $runs] > 1 && [llength [lindex $runs end]] == 1 && [chain_end_avoided [lindex $runs end end]]} {
+        set runs [lreplace $runs end-1 end [lindex $runs end] [lindex $runs end-1]]
     }
-    if {$avoided} {
+    set units [concat {*}$runs]
+    if {[chain_end_avoided [lindex $units end]]} {
         set units [lreplace $units end-1 end [lindex $units end] [lindex $units end-1]]
     }
+    incr grouped_length [hop_length $units]
 
     set previous [[lindex $free_inputs $chain] getNet]
     set members 0
+    set latches 0
+    set launch {}
     foreach unit $units {
+        if {$launch ne {} && [branch_of $launch] ne [branch_of [lindex $unit 0]]} {
+            if {[first_stage [list $launch]]} { error "scan stitch: the synchronizer stage [$launch getName] ends the run of its branch" }
+            set previous [lockup_latch $launch]
+            incr latches
+        }
         set data [[lindex $unit 0] findITerm SCD]
         $data disconnect
         $data connect $previous
-        set previous [[[lindex $unit end] findITerm Q] getNet]
+        set launch [lindex $unit end]
+        set previous [[$launch findITerm Q] getNet]
         incr members [llength $unit]
     }
     set port [lindex $free_outputs $chain]
     set old [$port getNet]
     $port connect $previous
     remove_unread $old
-    puts "scan chain [$port getName]: $members flip-flops in [llength $units] units from [[lindex $free_inputs $chain] getName]"
+    puts "scan chain [$port getName]: $members flip-flops in [llength $units] units from [[lindex $free_inputs $chain] getName], $latches lockup latches"
 }
+puts "scan stitch: $serpentine_crossings changes of clock branch in serpentine order, $lockup_latches after ordering by branch, each with a lockup latch"
+puts "scan stitch: $serpentine_length um between units in serpentine order, $grouped_length um after ordering"
