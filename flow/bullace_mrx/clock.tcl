@@ -154,7 +154,7 @@ set east_srams [lsort -real -decreasing -index 0 [lmap inst [masters_of $sram_ma
 set band_east [expr {[lindex $east_srams 0 0] / 1000.0 - $sram_halo}]
 set spine_x [expr {$band_east - $clock_spine_gap}]
 
-set merge_box [lindex [[$block findRegion result_merge] getBoundaries] 0]
+set merge_box [lindex [[$block findRegion $merge_clock_group] getBoundaries] 0]
 set merge_x [expr {[$merge_box xMin] / 1000.0 + $clock_spine_gap}]
 set merge_south [expr {[$merge_box yMin] / 1000.0}]
 set merge_north [expr {[$merge_box yMax] / 1000.0}]
@@ -193,7 +193,7 @@ foreach iterm [loads_of_net $core_net] {
     set inst [$iterm getInst]
     set group [$inst getGroup]
     if {$inst eq $divider} continue
-    if {$group ne "NULL" && [$group getName] eq "result_merge"} { lappend merge_loads $iterm } else { lappend core_loads $iterm }
+    if {$group ne "NULL" && [$group getName] eq $merge_clock_group} { lappend merge_loads $iterm } else { lappend core_loads $iterm }
 }
 set core_head [clock_buffer core_clock $branch_master $core_net [expr {$gate_x + $clock_spine_gap}] [expr {$gate_y + 4.0}]]
 set core_x [expr {$spine_x - 2 * $clock_spine_gap}]
@@ -248,13 +248,15 @@ foreach end $ends {
 # point at the channel, the mux's test-mode input on one from the partitions' hub, so that both cover the
 # way north on shared trunk and the AXI registers need only a short tree behind the mux. Left at the
 # southwest corner, the divided clock took 2.0 ns from the divider to the AXI registers, and the divider,
-# a port register in shift mode, could not lie within 1.2 ns of the mean.
+# a port register in shift mode, could not lie within 1.2 ns of the mean. Lockup latches are left out of
+# the AXI registers' spread, since each goes with its launching register, which may be a moved cell.
 set axi_net [[$axi_mux findITerm X] getNet]
 set xs {}
 set ys {}
 foreach iterm [loads_of_net $axi_net] {
     set inst [$iterm getInst]
     if {[string match u_clock_reset.* [string map {\\ {}} [$inst getName]]]} continue
+    if {[string match sg13g2_dllrq_* [[$inst getMaster] getName]]} continue
     lassign [$iterm getAvgXY] found x y
     lappend xs $x
     lappend ys $y
@@ -271,6 +273,29 @@ lappend moved [driver_of [[$divider findITerm D] getNet]]
 foreach iterm [loads_of_net [[$divider findITerm Q] getNet]] {
     if {[$iterm getInst] ni $moved} { lappend moved [$iterm getInst] }
 }
+
+# lockup latches behind the moved registers, with their tie cells
+proc latches_after {inst} {
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { return {} }
+    set latches {}
+    set nets [list [$output getNet]]
+    while {[llength $nets]} {
+        set nets [lassign $nets net]
+        foreach iterm [loads_of_net $net] {
+            set load [$iterm getInst]
+            set master [[$load getMaster] getName]
+            if {[string match sg13g2_buf_* $master]} { lappend nets [[$load findITerm X] getNet] }
+            if {[string match sg13g2_dllrq_* $master] && [[$iterm getMTerm] getName] eq "D"} { lappend latches $load }
+        }
+    }
+    return $latches
+}
+foreach inst $moved {
+    foreach latch [latches_after $inst] {
+        lappend moved $latch [driver_of [[$latch findITerm RESET_B] getNet]]
+    }
+}
 foreach inst $moved {
     if {[$inst getGroup] ne "NULL"} { [$inst getGroup] removeInst $inst }
     fix_on_row $inst $axi_x $axi_y
@@ -280,7 +305,8 @@ lassign [center_of [$axi_mux getBBox]] mux_x mux_y
 lassign [center_of [$divider getBBox]] divider_x divider_y
 set divider_tap [clock_trunk divider_trunk $core_branch [list $core_x $channel_y] [list [list $core_x $divider_y] [list $divider_x $divider_y]]]
 set divider_head [$block findInst divider_trunk_1]
-move_loads [list [$divider findITerm CLK]] $divider_tap
+# The divider's lockup latch must close at the divider's own edge, so it is clocked from the same trunk.
+move_loads [concat [list [$divider findITerm CLK]] [lmap latch [latches_after $divider] { $latch findITerm GATE_N }]] $divider_tap
 set test_tap [clock_trunk axi_test_trunk $partition_hub [list $spine_x $channel_y] [list [list $spine_x $mux_y] [list $mux_x $mux_y]]]
 set test_head [$block findInst axi_test_trunk_1]
 move_loads [list [$axi_mux findITerm A1]] $test_tap
@@ -317,6 +343,8 @@ clock_tree_synthesis -clk_nets $tap_nets -root_buf $trunk_master -buf_list [cell
 set_propagated_clock [all_clocks]
 
 # clock pins below a net, through buffers and gates
+# Lockup latches are left out of the branches' spreads: each closes beside its launching register and
+# needs no balance with the others.
 proc sinks_below {net} {
     set sinks {}
     foreach iterm [loads_of_net $net] {
@@ -326,7 +354,7 @@ proc sinks_below {net} {
             foreach output [$inst getITerms] {
                 if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend sinks {*}[sinks_below [$output getNet]] }
             }
-        } else {
+        } elseif {![string match sg13g2_dllrq_* $master]} {
             lappend sinks [$inst getName]/[[$iterm getMTerm] getName]
         }
     }

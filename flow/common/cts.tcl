@@ -30,8 +30,9 @@ if {[info exists clock_dividers]} {
             puts "clock divider [$divider getName]: [llength $repair_buffers] repair buffers removed from its output"
         }
 
-        # A divider's data loads, its own next state and the next register of the scan chain, get a
-        # buffer of their own, so that hold repair can delay them without delaying the divided clock.
+        # A divider's data loads, its own next state and the lockup latch of the scan chain, get a buffer
+        # of their own, so that hold repair can delay them without delaying the divided clock. The latch
+        # is clocked from the divider's own trunk, so the scan input after it needs no delay cell.
         set data_loads {}
         foreach iterm [[[$divider findITerm Q] getNet] getITerms] {
             set load [$iterm getInst]
@@ -43,31 +44,6 @@ if {[info exists clock_dividers]} {
         set box [$divider getBBox]
         insert_buffer -buffer_cell [lindex [cell_list hold_fix] end] -load_pins $data_loads \
             -location [list [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]] -buffer_name divider_data -net_name divider_data
-
-        # The scan chain's next register, behind any buffers of placement repair, gets a delay cell of
-        # its own: it needs far more hold delay than the divider's other loads can give up in setup.
-        set nets [list [[$divider findITerm Q] getNet]]
-        set scan_loads {}
-        while {[llength $nets]} {
-            set nets [lassign $nets net]
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set load [$iterm getInst]
-                set master [$load getMaster]
-                if {[string match sg13g2_buf_* [$master getName]] || [string match sg13g2_dlygate* [$master getName]]} {
-                    lappend nets [[$load findITerm X] getNet]
-                } elseif {[[$iterm getMTerm] getName] eq "SCD"} {
-                    lappend scan_loads [get_pins [$load getName]/SCD]
-                }
-            }
-        }
-        set index 0
-        foreach scan_load $scan_loads {
-            insert_buffer -buffer_cell [lindex [cell_list hold_fix] 0] -load_pins [list $scan_load] \
-                -buffer_name divider_scan_$index -net_name divider_scan_$index
-            incr index
-        }
-        puts "clock divider [$divider getName]: [llength $scan_loads] scan loads with a delay cell"
     }
 }
 
