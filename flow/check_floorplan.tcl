@@ -223,12 +223,17 @@ foreach inst $blocks {
     }
 }
 
-# scan chains, where a plain flip-flop of a shift segment is scanned through its D
+# scan chains, where a plain flip-flop of a shift segment is scanned through its D, with the buffers and
+# delay cells between a register and the next one's scan input
 set chained 0
 foreach bterm [$block getBTerms] {
     if {![string match scan_out* [$bterm getName]]} continue
     set net [$bterm getNet]
     set length 0
+    set latches 0
+    set cells 0
+    set hop_cells 0
+    set scan_hop 0
     while {$net ne "NULL"} {
         set driver {}
         foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
@@ -236,7 +241,14 @@ foreach bterm [$block getBTerms] {
         set inst [$driver getInst]
         # repair may put buffers, delay cells and pairs of inverters on a chain
         if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
+            incr cells
             set net [[$inst findITerm A] getNet]
+            continue
+        }
+        # a lockup latch where the chain changes clock branch
+        if {[string match sg13g2_dllrq_* [[$inst getMaster] getName]] && [[$driver getMTerm] getName] eq "Q"} {
+            incr latches
+            set net [[$inst findITerm D] getNet]
             continue
         }
         if {![string match sg13g2_*df* [[$inst getMaster] getName]] || [[$driver getMTerm] getName] ne "Q"} break
@@ -244,11 +256,14 @@ foreach bterm [$block getBTerms] {
             miss "chain [$bterm getName] ends on the synchronizer stage [$inst getName]"
         }
         incr length
-        set net [[$inst findITerm [expr {[string match sg13g2_sdf* [[$inst getMaster] getName]] ? "SCD" : "D"}]] getNet]
+        if {$scan_hop} { incr hop_cells $cells }
+        set cells 0
+        set scan_hop [string match sg13g2_sdf* [[$inst getMaster] getName]]
+        set net [[$inst findITerm [expr {$scan_hop ? "SCD" : "D"}]] getNet]
     }
     set start [expr {$net eq "NULL" ? {} : [join [lmap port [$net getBTerms] { $port getName }]]}]
     if {$length && ![string match scan_in* $start]} { miss "chain [$bterm getName] does not start at a scan input" }
-    if {$length} { note "scan chain [$bterm getName]: $length flip-flops from $start" }
+    if {$length} { note "scan chain [$bterm getName]: $length flip-flops from $start, $latches lockup latches, $hop_cells cells on its scan hops" }
     incr chained $length
 }
 if {$chained != $flops} { miss "[expr {$flops - $chained}] of $flops flip-flops are on no chain" }

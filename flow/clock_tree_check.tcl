@@ -1,8 +1,9 @@
 source [file join [file dirname [info script]] flat_load.tcl]
 
 # sinks: every flip-flop and SRAM clock pin of clk in both levels
-# Clock gates and the AXI clock divider are left out. The divider is taken from the head of the tree on
-# purpose, and its clock pin is a node of the tree of axi_clk, not a leaf of clk.
+# Clock gates, the lockup latches of the scan chains and the AXI clock divider are left out. A lockup
+# latch closes beside its launching register, whose own clock pin is a sink. The divider is taken from
+# the head of the tree on purpose, and its clock pin is a node of the tree of axi_clk, not a leaf of clk.
 source [file join [file dirname [info script]] bullace_mrx setup.tcl]
 set sinks [dict create]
 set dividers {}
