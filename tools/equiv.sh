@@ -44,6 +44,28 @@ awk '
     { print }
     END { exit removed != 2 }' "$NETLIST" > "$folder/in/netlist.v" \
     || { echo "equivalence $level: FAIL, no scan_out port to take off $NETLIST"; exit 1; }
+
+# The lockup latches of the scan chains are read as buffers from D to Q. The checker finds no partner
+# for a latch in the reference and stops on it, and each latch feeds only scan data inputs, which
+# scan_en = 0 deselects, so the proof still shows that nothing functional reads them.
+awk '
+    /^ sg13g2_dllrq_1 / { latch = ""; open = 1 }
+    open { latch = latch $0 }
+    open && /\);$/ {
+        if (!match(latch, /\.D\([^)]*\)/)) exit 1
+        data = substr(latch, RSTART + 3, RLENGTH - 4)
+        if (!match(latch, /\.Q\([^)]*\)/)) exit 1
+        output = substr(latch, RSTART + 3, RLENGTH - 4)
+        split(latch, words, " ")
+        printf " sg13g2_buf_1 %s (.A(%s), .X(%s));\n", words[2], data, output
+        open = 0
+        next
+    }
+    open { next }
+    { print }
+    END { exit open }' "$folder/in/netlist.v" > "$folder/in/netlist_buffered.v" \
+    || { echo "equivalence $level: FAIL, a lockup latch of $NETLIST could not be read"; exit 1; }
+mv "$folder/in/netlist_buffered.v" "$folder/in/netlist.v"
 cp -rL "$STAGES" "$folder/in/stages"
 
 # Where the reference holds an x that the text leaves open (a read past the end of an array, say), the
