@@ -638,6 +638,18 @@ Every register is a scan register. There are 20 chains, four in the top's own lo
 in each partition. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with
 the test enable on ``scan_en``. Each factor engine, detect engine and the FFT have a gate.
 
+The chains are stitched in layout by location, and within a chain the registers of each clock
+branch are taken together. A branch is the source of a register's clock (``clk``, a clock gate
+or the AXI clock mux) and, at the top, the trunk that the clock structure gives it (the result
+merge, the divider and the rest of the core clock). Where a chain passes from one branch to
+another, a lockup latch (``sg13g2_dllrq_1``, reset tied inactive) is placed beside the last
+register of the first branch and clocked with it. The latch is transparent while that clock is
+low, so the bit launched at a rising edge reaches the next register half a cycle later and holds
+through the next rising edge, whatever the skew between the branches. It adds no shift cycle.
+A chain never leaves the first stage of a synchronizer through a latch, and never ends on that
+stage or on the divider. The latches feed only scan data inputs, so they take no part in the
+functional mode.
+
 Memories
 --------
 

@@ -52,6 +52,12 @@ from = ["axi_aresetn"]
 to = ["u_clock_reset.u_axi_reset_sync.first_stage"]
 reason = "AXI reset pin, asynchronous by the interface; released through the AXI reset synchronizer"
 
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "lockup latches that the scan stitch places where a chain passes from one clock branch to another; each only feeds a scan data input, which scan_en = 0 deselects in functional mode"
+
 # AXI4-Lite port bits that the register map does not use
 [[allow]]
 what = "unread_input"

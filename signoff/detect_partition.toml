@@ -43,6 +43,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; the RTL ties the scan outputs low"
 
+# lockup latches of the scan chains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_latch_*"]
+reason = "lockup latches that the scan stitch places where a chain passes from one clock branch to another; each only feeds a scan data input, which scan_en = 0 deselects in functional mode"
+
 # Power is taken on the real-time run, which offers one tone every 18 cycles as the top's sustained
 # workload feeds each partition (the workload run offers tones as fast as tone_ready allows). The window
 # starts at the first result with weights, once the first refresh has factors in use, and ends at the
