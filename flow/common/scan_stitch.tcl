@@ -78,15 +78,74 @@ proc crossings {units} {
     return $count
 }
 
-# scan wire between the units, in um
+# scan wire from one unit to the next, in dbu
+proc hop {unit next} {
+    lassign [[lindex $unit end] getLocation] x0 y0
+    lassign [[lindex $next 0] getLocation] x1 y1
+    expr {abs($x1 - $x0) + abs($y1 - $y0)}
+}
 proc hop_length {units} {
     set length 0
-    foreach unit [lrange $units 0 end-1] next [lrange $units 1 end] {
-        lassign [[lindex $unit end] getLocation] x0 y0
-        lassign [[lindex $next 0] getLocation] x1 y1
-        incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    }
+    foreach unit [lrange $units 0 end-1] next [lrange $units 1 end] { incr length [hop $unit $next] }
     expr {$length / 1000}
+}
+proc longest_crossing {units} {
+    set longest 0
+    foreach unit [lrange $units 0 end-1] next [lrange $units 1 end] {
+        if {[branch_of [lindex $unit end]] ne [branch_of [lindex $next 0]]} { set longest [expr {max($longest, [hop $unit $next])}] }
+    }
+    expr {$longest / 1000}
+}
+
+# Each branch's units are taken together, in serpentine order, so that a chain changes branch only where
+# one run of units ends. The largest branch of a chain gives its first run, and every other branch's run,
+# forwards or backwards, goes where it adds the least scan wire. The hop into and out of a run then stays
+# short, which matters because the functional mode times the path from a lockup latch to the next scan
+# input over half a cycle. A first synchronizer stage is never followed by another branch, and no chain
+# ends on a unit that may not end it.
+proc order_by_branch {units} {
+    set runs [dict create]
+    foreach unit $units { dict lappend runs [branch_of [lindex $unit 0]] $unit }
+    set runs [lsort -command {apply {{a b} { expr {[llength $b] - [llength $a]} }}} [dict values $runs]]
+    set runs [lmap run $runs {
+        if {[llength $run] > 1 && [first_stage [lindex $run end]]} {
+            set run [lreplace $run end-1 end [lindex $run end] [lindex $run end-1]]
+        }
+        if {[llength $run] > 1 && [first_stage [lindex $run 0]]} {
+            set run [lreplace $run 0 1 [lindex $run 1] [lindex $run 0]]
+        }
+        set run
+    }]
+    set sequence [lindex $runs 0]
+    if {[llength $sequence] > 1 && [chain_end_avoided [lindex $sequence end]]} {
+        set sequence [lreplace $sequence end-1 end [lindex $sequence end] [lindex $sequence end-1]]
+    }
+    foreach run [lrange $runs 1 end] {
+        set best {}
+        foreach candidate [list $run [lreverse $run]] {
+            set first [lindex $candidate 0]
+            set last [lindex $candidate end]
+            for {set position 0} {$position <= [llength $sequence]} {incr position} {
+                set cost 0
+                if {$position > 0} {
+                    set before [lindex $sequence $position-1]
+                    if {[first_stage $before]} continue
+                    incr cost [hop $before $first]
+                }
+                if {$position < [llength $sequence]} {
+                    set after [lindex $sequence $position]
+                    if {[first_stage $last]} continue
+                    incr cost [hop $last $after]
+                    if {$position > 0} { incr cost [expr {-[hop $before $after]}] }
+                } elseif {[chain_end_avoided $last]} continue
+                if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $position $candidate] }
+            }
+        }
+        if {$best eq {}} { error "scan stitch: no place in the chain for the run of [[lindex $run 0 0] getName]" }
+        lassign $best cost position candidate
+        set sequence [linsert $sequence $position {*}$candidate]
+    }
+    return $sequence
 }
 
 # Lockup latch beside the launching register, transparent while its clock is low, so that the bit launched
@@ -180,35 +239,19 @@ foreach unit $order {
     incr count [llength $unit]
 }
 
-# Units of one branch are taken together in serpentine order, the branches in the order that the serpentine
-# reaches them. A first synchronizer stage at the end of its branch's run, or a unit that may not end the
-# chain, trades places with the unit before it.
 set lockup_latches 0
 set serpentine_crossings 0
 set serpentine_length 0
 set grouped_length 0
+set longest 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set units [lindex $chains $chain]
     if {![llength $units]} { error "scan stitch: chain $chain is empty" }
     incr serpentine_crossings [crossings $units]
     incr serpentine_length [hop_length $units]
-
-    set runs [dict create]
-    foreach unit $units { dict lappend runs [branch_of [lindex $unit 0]] $unit }
-    set runs [lmap run [dict values $runs] {
-        if {[llength $run] > 1 && [first_stage [lindex $run end]]} {
-            set run [lreplace $run end-1 end [lindex $run end] [lindex $run end-1]]
-        }
-        set run
-    }]
-    if {[llength $runs] > 1 && [llength [lindex $runs end]] == 1 && [chain_end_avoided [lindex $runs end end]]} {
-        set runs [lreplace $runs end-1 end [lindex $runs end] [lindex $runs end-1]]
-    }
-    set units [concat {*}$runs]
-    if {[chain_end_avoided [lindex $units end]]} {
-        set units [lreplace $units end-1 end [lindex $units end] [lindex $units end-1]]
-    }
+    set units [order_by_branch $units]
     incr grouped_length [hop_length $units]
+    set longest [expr {max($longest, [longest_crossing $units])}]
 
     set previous [[lindex $free_inputs $chain] getNet]
     set members 0
@@ -234,4 +277,4 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     puts "scan chain [$port getName]: $members flip-flops in [llength $units] units from [[lindex $free_inputs $chain] getName], $latches lockup latches"
 }
 puts "scan stitch: $serpentine_crossings changes of clock branch in serpentine order, $lockup_latches after ordering by branch, each with a lockup latch"
-puts "scan stitch: $serpentine_length um between units in serpentine order, $grouped_length um after ordering"
+puts "scan stitch: $serpentine_length um between units in serpentine order, $grouped_length um after ordering, longest change of branch $longest um"
