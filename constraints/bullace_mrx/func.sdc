@@ -23,6 +23,18 @@ set_case_analysis 0 [get_ports test_mode]
 # scan enable stays low in operation, so every register takes its functional data
 set_case_analysis 0 [get_ports scan_en]
 
+# lockup latches of the scan chains
+# Each latch drives only the scan data input of the next register of its chain, which scan_en low
+# deselects, so its paths are false in this mode. The equivalence check of the last netlist, with
+# scan_en low and each latch read as a buffer, proves that no register or output reads them. Timed,
+# they would take half a period, since the latch opens on the falling edge, across the 2.4 mm from the
+# corner turn to the result merge. The shift mode times them. The latches are placed in layout, so
+# synthesis finds none.
+set lockup_latches [get_cells -quiet scan_lockup_latch_*]
+if {[llength $lockup_latches]} {
+    set_false_path -from $lockup_latches
+}
+
 # port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]

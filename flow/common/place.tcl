@@ -17,6 +17,8 @@ if {[info exists guide_regions] && $guide_regions} {
     foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 }
 source $flow_dir/common/scan_stitch.tcl
+# again, for the constraints that name the lockup latches of the stitch
+read_constraints
 global_placement -incremental -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow 0
 save_stage global_place
 
