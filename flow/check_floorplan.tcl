@@ -223,16 +223,18 @@ foreach inst $blocks {
     }
 }
 
-# scan chains, where a plain flip-flop of a shift segment is scanned through its D, with the buffers and
-# delay cells between a register and the next one's scan input
+# scan chains, where a plain flip-flop of a shift segment is scanned through its D, with the cells between
+# a register and the next one's scan input and those of them that hold repair placed (its hold<N>
+# buffers, and delay cells)
 set chained 0
 foreach bterm [$block getBTerms] {
     if {![string match scan_out* [$bterm getName]]} continue
     set net [$bterm getNet]
     set length 0
     set latches 0
-    set cells 0
+    set cells {}
     set hop_cells 0
+    set hold_cells 0
     set scan_hop 0
     while {$net ne "NULL"} {
         set driver {}
@@ -241,7 +243,7 @@ foreach bterm [$block getBTerms] {
         set inst [$driver getInst]
         # repair may put buffers, delay cells and pairs of inverters on a chain
         if {[regexp {^sg13g2_(buf|inv|dlygate4sd\d)_} [[$inst getMaster] getName]]} {
-            incr cells
+            lappend cells $inst
             set net [[$inst findITerm A] getNet]
             continue
         }
@@ -256,14 +258,19 @@ foreach bterm [$block getBTerms] {
             miss "chain [$bterm getName] ends on the synchronizer stage [$inst getName]"
         }
         incr length
-        if {$scan_hop} { incr hop_cells $cells }
-        set cells 0
+        if {$scan_hop} {
+            incr hop_cells [llength $cells]
+            foreach cell $cells {
+                if {[regexp {^hold[0-9]+$} [$cell getName]] || [string match sg13g2_dlygate* [[$cell getMaster] getName]]} { incr hold_cells }
+            }
+        }
+        set cells {}
         set scan_hop [string match sg13g2_sdf* [[$inst getMaster] getName]]
         set net [[$inst findITerm [expr {$scan_hop ? "SCD" : "D"}]] getNet]
     }
     set start [expr {$net eq "NULL" ? {} : [join [lmap port [$net getBTerms] { $port getName }]]}]
     if {$length && ![string match scan_in* $start]} { miss "chain [$bterm getName] does not start at a scan input" }
-    if {$length} { note "scan chain [$bterm getName]: $length flip-flops from $start, $latches lockup latches, $hop_cells cells on its scan hops" }
+    if {$length} { note "scan chain [$bterm getName]: $length flip-flops from $start, $latches lockup latches, $hop_cells cells on its scan hops, $hold_cells from hold repair" }
     incr chained $length
 }
 if {$chained != $flops} { miss "[expr {$flops - $chained}] of $flops flip-flops are on no chain" }
