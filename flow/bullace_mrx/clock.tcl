@@ -470,7 +470,8 @@ proc pad_branch {name head count} {
 # middle, because in shift mode it is a port register that sign-off holds to the mean of the others.
 set padding [dict create fft 0]
 set step_delay [dict create]
-dict for {name branch} $branches { dict set step_delay $name 0.08; dict set padding $name 0 }
+set first_step 0.08
+dict for {name branch} $branches { dict set step_delay $name $first_step; dict set padding $name 0 }
 proc branch_needs {} {
     set middles [dict create]
     dict for {name branch} $::branches {
@@ -535,9 +536,12 @@ for {set round 0} {$round < $clock_pad_rounds} {incr round} {
     if {!$added} break
     estimate_parasitics -placement
     lassign [branch_needs] target after
+    # A branch's first buffer also takes the tap's input load off the trunk. At the core tap it gained
+    # 0.035 ns where the next ones gained 0.10 ns, and the twelve that the low step asked for put the
+    # branch 0.7 ns late, so no step is taken below the first guess.
     dict for {name count} $last_count {
         set gained [expr {[dict get $last_need $name] - [dict get $after $name]}]
-        if {$gained > 0.02} { dict set step_delay $name [expr {$gained / $count}] }
+        if {$gained > 0.02} { dict set step_delay $name [expr {max($gained / $count, $first_step)}] }
     }
     set last_count [dict create]
     set last_need [dict create]

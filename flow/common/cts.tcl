@@ -10,9 +10,11 @@ if {[info exists clock_dividers]} {
     foreach pattern $clock_dividers {
         set divider [instance_of sg13g2_sdfrb* $pattern]
 
-        # Buffers that placement repair put on the divider's output go first. The divided clock is
-        # defined on the gate after the register, so they read as data loads, and one left in the
-        # clock and reset fence carried the divided clock 4 mm down to the corner and back.
+        # Buffers on the divider's output go first, whether placement repair or synthesis put them
+        # there. The divided clock is defined on the gate after the register, so they read as data
+        # loads. One of placement repair left in the clock and reset fence carried the divided clock
+        # 4 mm down to the corner and back, and one of synthesis ahead of the clock mux stayed at the
+        # corner when the divider moved north, which put the divided clock at 5.9 ns.
         set repair_buffers {}
         set nets [list [[$divider findITerm Q] getNet]]
         while {[llength $nets]} {
@@ -20,14 +22,13 @@ if {[info exists clock_dividers]} {
             foreach iterm [$net getITerms] {
                 set load [$iterm getInst]
                 if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
-                if {![regexp {^(load_slew|rebuffer|split|wire|max_length|fanout)[0-9]+$} [$load getName]]} continue
                 lappend repair_buffers [$load getName]
                 lappend nets [[$load findITerm X] getNet]
             }
         }
         if {[llength $repair_buffers]} {
             remove_buffers {*}$repair_buffers
-            puts "clock divider [$divider getName]: [llength $repair_buffers] repair buffers removed from its output"
+            puts "clock divider [$divider getName]: [llength $repair_buffers] buffers removed from its output"
         }
 
         # A divider's data loads, its own next state and the lockup latch of the scan chain, get a buffer
