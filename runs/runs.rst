@@ -460,5 +460,23 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 13,624 tracks
      - 0
      - 829,720 um2 of cells, region 70.0% after placement; SIGNOFF OPEN on mutants (setup +0.346, hold +0.096 ns)
+   * - lockup latches where a chain changes clock branch, chains ordered by branch (commit e037d8f)
+     - detect_partition
+     - eco
+     - +0.18
+     - 0.00
+     - +0.04
+     - 32 tracks on 31 gcell edges
+     - 0
+     - 89.6% of the rows after placement, 9 lockup latches; sign-off timing, structure, crossings and equivalence pass (setup +0.415, hold +0.062 ns)
+   * - the same build
+     - bullace_mrx
+     - eco
+     - +0.26
+     - 0.00
+     - +0.08
+     - 17,322 tracks
+     - 0
+     - region 69.8% after placement, 31 lockup latches; sign-off timing, structure, crossings and equivalence pass (setup +0.390, hold +0.086 ns)
 
-The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan and Release run stand beside this table.
+The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run and Scan lockup latches stand beside this table.
