@@ -81,8 +81,6 @@ The open items are listed below. Each but the last has a row in `signoff/pending
   partition links. Margins of the measured size made the top's final setup negative.
 - The top's global routing ends over capacity in the result merge's strip and beside the corner
   turn's SRAM columns; detailed routing ends clean.
-- No lockup latch is inserted where a chain changes clock branch; shift hold is repaired on every
-  hop instead.
 - At two and three pipes the factor word queues (8 and 16 words) are sized by simulation, not by
   a bound (run record Pipes per partition).
 
