@@ -56,8 +56,9 @@ proc branch_of {inst} {
 }
 
 # Whether a unit's last register may not drive a lockup latch (the first stage of a synchronizer, which
-# the crossings check then sees read twice), or may not end a chain (that stage, or a divider, whose clock
-# comes from the head of the tree, 1.8 ns ahead of the other registers that drive a scan output).
+# the crossings check then sees read twice), or may not end a chain (that stage, whose output the shift
+# would sample, or a divider, whose clock comes from the head of the tree, 1.8 ns ahead of the other
+# registers that drive a scan output).
 proc first_stage {unit} {
     string match $::synchronizer_first_stage_pattern [string map {\\ {}} [[lindex $unit end] getName]]
 }
