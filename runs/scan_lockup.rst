@@ -143,7 +143,13 @@ clocks, constrained, sdc, structure, crossings and equiv), with 9 and 31 latches
    bullace_mrx       note: not proved here, and so in need of the project's proof or assertion:
                      the multicycle paths, or false paths inside one clock, at constraints/bullace_mrx/func.sdc:35
 
-That false path is the one from the latches, whose proof is the equivalence check above. Flat timing
+That false path is the one from the latches, whose proof is the equivalence check above. A second
+run of each level with ``--only rtl,placement,routing,antenna`` passed all four checks at both
+levels, the rtl check with its usual share of compare points left to random cycles (482 of 16,752 at
+the partition, 309 of 27,722 at the top). Its figures against ``runs/signoff.csv`` are a cell area
+of 716,160 um2 (+0.1%) and 811,340 um2 (-2.2%), and a wire length of 1.818 m (+1.5%) and 2.840 m
+(-1.8%), so the top's cell area now lies outside the 2% that the record check allows, until a run
+records it again. Flat timing
 of both levels (``make flat-timing``) met every mode and corner, and the clock tree check passed
 with the latches left out of its sinks:
 
@@ -166,6 +172,6 @@ the top's placement slack fails on this build. The paths from the latches are fa
 no part in it, and the clock tree stage ended at +0.44 ns. Every other stage of both levels met
 setup.
 
-Not run: the whole sign-off run at either level, and so gate-level simulation, the rtl check,
-mutants, DRC, LVS, power and IR drop among its checks, the layout checks of ``make checks``, the
-hand-off, and the pictures, which still show the release run.
+Not run: the whole sign-off run at either level, and so gate-level simulation, mutants, DRC, LVS,
+power and IR drop among its checks, the layout checks of ``make checks``, the hand-off, and the
+pictures, which still show the release run.
