@@ -149,9 +149,10 @@ levels, the rtl check with its usual share of compare points left to random cycl
 the partition, 309 of 27,722 at the top). Its figures against ``runs/signoff.csv`` are a cell area
 of 716,160 um2 (+0.1%) and 811,340 um2 (-2.2%), and a wire length of 1.818 m (+1.5%) and 2.840 m
 (-1.8%), so the top's cell area now lies outside the 2% that the record check allows, until a run
-records it again. Flat timing
-of both levels (``make flat-timing``) met every mode and corner, and the clock tree check passed
-with the latches left out of its sinks:
+records it again. Gate-level simulation (``--only gatesim``) passed 24 of 24 runs at each level on
+the synthesized and final netlists, from three random starts and from all ones. Flat timing of both
+levels (``make flat-timing``) met every mode and corner, and the clock tree check passed with the
+latches left out of its sinks:
 
 .. code-block:: text
 
@@ -172,6 +173,6 @@ the top's placement slack fails on this build. The paths from the latches are fa
 no part in it, and the clock tree stage ended at +0.44 ns. Every other stage of both levels met
 setup.
 
-Not run: the whole sign-off run at either level, and so gate-level simulation, mutants, DRC, LVS,
-power and IR drop among its checks, the layout checks of ``make checks``, the hand-off, and the
+Not run: the whole sign-off run at either level, and so mutants, DRC, LVS, power and IR drop among
+its checks, the layout checks of ``make checks``, the hand-off, and the
 pictures, which still show the release run.
