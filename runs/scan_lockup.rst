@@ -145,14 +145,14 @@ clocks, constrained, sdc, structure, crossings and equiv), with 9 and 31 latches
 
 That false path is the one from the latches, whose proof is the equivalence check above. A second
 run of each level with ``--only rtl,placement,routing,antenna`` passed all four checks at both
-levels, the rtl check with its usual share of compare points left to random cycles (482 of 16,752 at
-the partition, 309 of 27,722 at the top). Its figures against ``runs/signoff.csv`` are a cell area
-of 716,160 um2 (+0.1%) and 811,340 um2 (-2.2%), and a wire length of 1.818 m (+1.5%) and 2.840 m
-(-1.8%), so the top's cell area now lies outside the 2% that the record check allows, until a run
-records it again. Gate-level simulation (``--only gatesim``) passed 24 of 24 runs at each level on
-the synthesized and final netlists, from three random starts and from all ones. Flat timing of both
-levels (``make flat-timing``) met every mode and corner, and the clock tree check passed with the
-latches left out of its sinks:
+levels, the rtl check with 482 of 16,752 compare points at the partition and 309 of 27,722 at the
+top left to random cycles. Its figures against ``runs/signoff.csv`` are a cell area of 716,160 um2
+(+0.1%) and 811,340 um2 (-2.2%), and a wire length of 1.818 m (+1.5%) and 2.840 m (-1.8%), so the
+top's cell area now lies outside the 2% that the record check allows, until a run records it again.
+Gate-level simulation (``--only gatesim``) passed 24 of 24 runs at each level on the synthesized and
+final netlists, from three random starts and from all ones. Flat timing of both levels (``make
+flat-timing``) met every mode and corner, and the clock tree check passed with the latches left out
+of its sinks:
 
 .. code-block:: text
 
