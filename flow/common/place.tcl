@@ -66,6 +66,8 @@ proc move_off_blocks {} {
 if {[info exists move_off_blocks] && $move_off_blocks} { move_off_blocks }
 
 source $flow_dir/common/scan_stitch.tcl
+# again, for the constraints that name the lockup latches of the stitch
+read_constraints
 global_placement -incremental -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow 0
 if {[info exists move_off_blocks] && $move_off_blocks} { move_off_blocks }
 save_stage global_place
