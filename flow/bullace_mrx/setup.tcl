@@ -67,6 +67,10 @@ set port_buffers 1
 set placement_density 0.70
 # cells that global placement leaves on a partition, an SRAM or a blockage move out beside it
 set move_off_blocks 1
+# repeaters in the channel between partitions 1 and 2 for nets between the top region and the result
+# merge, at most this far apart in um
+set channel_repeater sg13g2_buf_8
+set channel_repeater_spacing 600.0
 # cell density allowed in the channel between partitions 1 and 2
 set channel_max_density 20
 set place_repair_options {-sequence {size swap remap unbuffer}}

@@ -109,6 +109,71 @@ if {$port_buffers} {
     }
     puts "port buffers: $moved placed beside their pins"
 }
+# Nets between the region west of the partitions and the strip east of them (the core reset, scan
+# enable, test mode, the symbol queue and scan hops to the result merge) run through the channel between
+# partitions 1 and 2 on repeaters of their own. Repair buffers such a wire on its straight line over a
+# partition, and the legalizer then put the buffers at one end, leaving 2.5 mm of wire on one driver.
+if {[info exists channel_repeater_spacing]} {
+    set block [ord::get_db_block]
+    set partitions [masters_of $partition_master]
+    set partition_master_box [[lindex $partitions 0] getBBox]
+    set west_edge [expr {round($partition_x * 1000)}]
+    set east_edge [expr {$west_edge + [$partition_master_box dx]}]
+    set channel_y [expr {([lindex $partition_y 1] * 1000 + [$partition_master_box dy] + [lindex $partition_y 2] * 1000) / 2}]
+    set step [expr {round($channel_repeater_spacing * 1000)}]
+    set clock_pins {CLK GATE GATE_N A_CLK B_CLK clk}
+    set crossing {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set driver {}
+        set loads {}
+        set clocked 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+            if {[[$iterm getMTerm] getName] in $clock_pins} { set clocked 1 }
+            lappend loads $iterm
+        }
+        if {$clocked} continue
+        if {$driver eq {}} {
+            if {![llength [$net getBTerms]]} continue
+            set driver_x [[[lindex [$net getBTerms] 0] getBBox] xMin]
+        } else {
+            lassign [$driver getAvgXY] found driver_x driver_y
+        }
+        if {$driver_x >= $west_edge && $driver_x < $east_edge} continue
+        set far {}
+        foreach load $loads {
+            lassign [$load getAvgXY] found load_x load_y
+            if {[[$load getInst] isDoNotTouch]} continue
+            if {($driver_x < $west_edge && $load_x >= $east_edge) || ($driver_x >= $east_edge && $load_x < $west_edge)} { lappend far $load }
+        }
+        if {[llength $far]} { lappend crossing [list $net $driver_x $far] }
+    }
+    set repeaters 0
+    foreach item $crossing {
+        lassign $item net driver_x far
+        set eastward [expr {$driver_x < $west_edge}]
+        set x [expr {$eastward ? $east_edge + 2000 : $west_edge - 12000}]
+        set pins [lmap load $far { get_pins [string map {\\ {}} [[$load getInst] getName]]/[[$load getMTerm] getName] }]
+        set index 0
+        set chain {}
+        while {1} {
+            set name channel_[$net getId]_$index
+            set buffer [get_full_name [insert_buffer -buffer_cell $channel_repeater -load_pins $pins \
+                -location [list [expr {$x / 1000.0}] [expr {$channel_y / 1000.0}]] -buffer_name $name -net_name $name]]
+            lappend chain [$block findInst $buffer]
+            incr repeaters
+            incr index
+            set pins [list [get_pins $buffer/A]]
+            set x [expr {$eastward ? $x - $step : $x + $step}]
+            if {($eastward && $x <= $west_edge) || (!$eastward && $x >= $east_edge)} break
+        }
+        foreach buffer $chain { $buffer setDoNotTouch 1 }
+    }
+    puts "channel repeaters: [llength $crossing] nets, $repeaters buffers"
+    foreach item $crossing { puts "    [[lindex $item 0] getName]: [llength [lindex $item 2]] loads across" }
+}
+
 repair_design
 # A level whose rows are full limits setup repair to the cells of failing paths (place_repair_options).
 set repair_options [expr {[info exists place_repair_options] ? $place_repair_options : {}}]
