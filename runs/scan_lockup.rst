@@ -150,9 +150,10 @@ top left to random cycles. Its figures against ``runs/signoff.csv`` are a cell a
 (+0.1%) and 811,340 um2 (-2.2%), and a wire length of 1.818 m (+1.5%) and 2.840 m (-1.8%), so the
 top's cell area now lies outside the 2% that the record check allows, until a run records it again.
 Gate-level simulation (``--only gatesim``) passed 24 of 24 runs at each level on the synthesized and
-final netlists, from three random starts and from all ones. At the partition ``--only drc,lvs``
-passed both decks. Flat timing of both levels (``make flat-timing``) met every mode and corner, and
-the clock tree check passed with the latches left out of its sinks:
+final netlists, from three random starts and from all ones. ``--only drc,lvs`` passed both decks at
+both levels, the top taking the partition as checked by its own run. Flat timing of both levels
+(``make flat-timing``) met every mode and corner, and the clock tree check passed with the latches
+left out of its sinks:
 
 .. code-block:: text
 
@@ -174,5 +175,5 @@ no part in it, and the clock tree stage ended at +0.44 ns. Every other stage of 
 setup.
 
 Not run: the whole sign-off run at either level, and so mutants, power and IR drop among its checks,
-DRC and LVS at the top, the layout checks of ``make checks``, the hand-off, and the pictures, which
-still show the release run.
+the layout checks of ``make checks``, the hand-off, and the pictures, which still show the release
+run.
