@@ -282,6 +282,38 @@ merge's reset recovery into partition 3's queue, 800 um from its synchronizer, w
 ECO stage's electrical repair rebuilt (1.7 ns longer, still 1.33 ns of slack). Its layer check
 missed as before (long nets 30.0% at the 95th percentile).
 
+Channel repeaters
+~~~~~~~~~~~~~~~~~
+
+With the scan chains' lockup latches added (run record Scan lockup latches), placement ended at
+-0.13 ns on the core reset's recovery at the result merge's synchronizer. The inverter that feeds
+it stood west of the partitions and drove 2.5 mm of wire straight to the strip, where repair had put
+its buffers. Repair buffers a long wire on its straight line, which crosses a partition, so the
+buffers had nowhere to stand on the way. The place stage now gives every net between the top region
+and the strip its own repeaters (``sg13g2_buf_8``, at most 600 um apart) along the middle of the
+channel between partitions 1 and 2, before repair, which the floorplan keeps for these nets. In run
+9 that was 16 nets and 64 buffers: the core reset to the merge, scan enable, test mode, the eight
+bits of ``queue_number`` from the corner turn, three scan hops and two others.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Setup WNS after placement, the tree and global routing (ns)
+     - Overflow (tracks, gcell edges)
+   * - Lockup latches and runs 8, no repeaters
+     - -0.13, +0.34, +0.35
+     - 7,883
+   * - 9, channel repeaters (commit ``dabb539``)
+     - +0.08, +0.10, +0.40
+     - 6,711
+
+Run 9 routed without violation and ended the ECO stage at +0.24 ns setup and +0.10 ns hold. The
+sign-off command's slack, electrical and clock checks passed on it (setup +0.364 ns, hold
++0.098 ns). Its stage margins lost 2.798, 0.942 and 0.636 ns after placement, the tree and global
+routing. The whole sign-off run of this layout is in the run record Sign-off of the merge strip and
+lockup layouts.
+
 What overflows now is upright in the middle fence, where 82 wires from each side meet the turn's
 muxes and the port, and beside the corner turn's second SRAM column, where the partition links
 cross between the logic columns. The strip cannot widen without moving the partitions west into
