@@ -42,6 +42,22 @@ set expected_open [dict create bullace_mrx {
     rst_n axi_aresetn axi_aclk
     {u_clock_reset.u_core_reset_sync.first_stage$_DFF_P_/D} {u_clock_reset.u_axi_reset_sync.first_stage$_DFF_P_/D}
     u_clock_reset.u_axi_clock_mux.u_mux/A0}]
+# The scan data inputs behind a lockup latch, through any buffers and inverters, are open too, since
+# the functional constraints make the latches' paths false.
+set pins [get_pins -quiet -of_objects [get_cells -quiet scan_lockup_latch_*] -filter "direction == output"]
+while {[llength $pins]} {
+    set next {}
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pins] -filter "direction == input"] {
+        set cell [get_property [get_property $load instance] ref_name]
+        if {[regexp {^sg13g2_(buf|inv)_} $cell]} {
+            lappend next [get_pins -of_objects [get_property $load instance] -filter "direction == output"]
+        } elseif {[get_property $load lib_pin_name] eq "SCD"} {
+            dict lappend expected_open $level [get_full_name $load]
+        }
+    }
+    set pins $next
+}
+
 sta::redirect_string_begin
 check_setup -verbose
 set setup_check [string trim [sta::redirect_string_end]]
