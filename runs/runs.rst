@@ -479,4 +479,41 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 0
      - region 69.8% after placement, 31 lockup latches; sign-off timing, structure, crossings and equivalence pass (setup +0.390, hold +0.086 ns)
 
-The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run and Scan lockup latches stand beside this table.
+   * - result merge strip in five fences (Top routing run 6, commit 7c2d328)
+     - bullace_mrx
+     - eco
+     - +0.20
+     - 0.00
+     - +0.09
+     - 8,568 tracks on 3,479 gcell edges
+     - 0
+     - sign-off slack, electrical and clocks pass (setup +0.376, hold +0.091 ns)
+   * - and cells moved off the partitions before repair (Top routing run 8, commit 9896060)
+     - bullace_mrx
+     - eco
+     - +0.19
+     - 0.00
+     - +0.10
+     - 7,933 tracks on 3,151 gcell edges
+     - 0
+     - sign-off slack, electrical and clocks pass (setup +0.265, hold +0.097 ns)
+   * - sign-off run of the merge strip and lockup layouts, make signoff from a clean checkout (commit 22713cc)
+     - detect_partition
+     - eco
+     - +0.18
+     - 0.00
+     - +0.04
+     - 32 tracks on 31 gcell edges
+     - 0
+     - 716,156 um2 of cells, 89.6% of the rows after placement; SIGNOFF PASS (setup +0.415, hold +0.062 ns)
+   * - the same run
+     - bullace_mrx
+     - eco
+     - +0.24
+     - 0.00
+     - +0.10
+     - 6,711 tracks on 2,712 gcell edges
+     - 0
+     - 820,492 um2 of cells, region 68.9% after placement; SIGNOFF OPEN on mutants (setup +0.364, hold +0.098 ns)
+
+The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches and Sign-off of the merge strip and lockup layouts stand beside this table.
