@@ -6,13 +6,14 @@ holds four instances of the hardened partition ``detect_partition`` (2340 x 507.
 in one column). The chip has one instance of the block. Ports and registers are specified in the
 Bullace-MRX interface document and the function in the Bullace-MRX specification.
 
-The partition is signed off, and its release run gives ``SIGNOFF PASS``. The top's release run
-fails on its mutant count alone, with 25 of 30 mutants caught against 26, and passes its other
-30 checks. The other open items stand with their figures in the project's list of open items.
+The partition is signed off, and its release run gives ``SIGNOFF PASS`` with 30 checks passed.
+The top's release run gives ``SIGNOFF FAIL`` on its mutant count alone, with 25 of 30 mutants
+caught against 26, and passes its other 30 checks. The other open items stand with their figures
+in the project's list of open items.
 
-Every figure in this document comes from one build, the release run. It is ``make signoff`` from
-a clean checkout of commit ``d5c179f``, advanced to commit ``f934d82`` (which changes only the
-list of open items) before the top's sign-off run. Its figures are taken from three sources,
+Every figure in this document comes from one build, the sign-off run of the merge strip and
+lockup layouts (``make signoff`` from a clean checkout of commit ``22713cc``, with ``make
+handoff`` and ``make release`` on the same build). Its figures are taken from three sources,
 named at each table:
 
 - The reports of ``make signoff``, which are the sign-off report of each level, the clock tree
@@ -53,39 +54,40 @@ the ``clk`` pin (read-back, functional mode).
      - Fast (ns)
    * - Sample input, from the front end
      - 51
-     - 2.889 to 2.922
-     - 1.832 to 1.856
-     - 1.252 to 1.278
+     - 2.830 to 2.914
+     - 1.784 to 1.842
+     - 1.217 to 1.259
    * - Result output and ``result_ready``, to the demapper
      - 100
-     - 2.851 to 2.885
-     - 1.861 to 1.881
-     - 1.307 to 1.319
+     - 2.853 to 2.892
+     - 1.860 to 1.888
+     - 1.303 to 1.324
    * - AXI4-Lite registers
      - 98
-     - 2.715 to 2.724
-     - 1.710 to 1.717
-     - 1.156 to 1.162
+     - 2.839 to 2.846
+     - 1.787 to 1.793
+     - 1.211 to 1.216
    * - ``axi_aclk`` at its pin
      - 
-     - 2.796 to 3.154
-     - 1.749 to 1.981
-     - 1.168 to 1.331
+     - 2.896 to 3.263
+     - 1.811 to 2.050
+     - 1.214 to 1.380
 
-At the slow corner the front end therefore sees an insertion delay of 2.89 to 2.92 ns, within
-33 ps across its port, and the demapper one of 2.85 to 2.89 ns, within 34 ps. Sign-off holds
+At the slow corner the front end therefore sees an insertion delay of 2.83 to 2.91 ns, within
+84 ps across its port, and the demapper one of 2.85 to 2.89 ns, within 39 ps. Sign-off holds
 the port registers of each clock within 0.5 ns of their mean. On its own extraction the
-register of ``clk`` furthest from the mean lies 0.183 ns from it at the slow corner (a sample
-input register), 0.145 ns at the typical corner and 0.131 ns at the fast corner (a result
-register). The AXI registers lie within 5 ps of their mean at every corner.
+register of ``clk`` furthest from the mean lies 0.120 ns from it at the slow corner (a sample
+input register), 0.112 ns at the typical corner and 0.110 ns at the fast corner (a result
+register). The AXI registers lie within 4 ps of their mean at every corner.
 
-Over every flip-flop and SRAM clock pin of both levels, the clock tree check of the release run
-measured 2.872 ns of insertion delay against the limit of 5.1 ns and 0.607 ns of skew against
+Over every flip-flop and SRAM clock pin of both levels, the clock tree check of ``make signoff``
+measured 2.846 ns of insertion delay against the limit of 5.1 ns and 0.530 ns of skew against
 the limit of 0.8 ns, at the slow corner with OCV and clock reconvergence pessimism removed
-(0.629 ns without it). The latest sink is an SRAM of the corner turn and the earliest a factor
-bank SRAM of ``u_partition1``. The check leaves out the register of the AXI clock divider,
-which the clock reaches at 1.659 ns. Inside a partition the port registers see the clock 1.63
-to 1.67 ns after the partition's clock pin at the slow corner (read-back).
+(0.553 ns without it). The latest sink is a register of the corner turn and the earliest a
+register of the factor engine in ``u_partition3``. The check leaves out the register of the AXI
+clock divider, which the clock reaches at 1.773 ns, and the lockup latches. Inside a partition
+the port registers see the clock 1.77 to 1.86 ns after the partition's clock pin at the slow
+corner (read-back).
 
 Port budgets and interface timing
 ---------------------------------
@@ -140,37 +142,41 @@ partition's timing models.
      - Hold, fast (ns)
    * - ``bullace_mrx``
      - func
-     - +0.193
-     - +0.282
-     - +0.173
-     - +0.090
+     - +0.183
+     - +0.248
+     - +0.155
+     - +0.096
    * - ``bullace_mrx``
      - shift
-     - +8.658
-     - +0.282
-     - +0.173
-     - +0.090
+     - +8.643
+     - +0.242
+     - +0.137
+     - +0.070
    * - ``detect_partition``
      - func
-     - +0.229
-     - +0.242
-     - +0.147
-     - +0.075
+     - +0.175
+     - +0.259
+     - +0.155
+     - +0.041
    * - ``detect_partition``
      - shift
-     - +24.492
-     - +0.242
-     - +0.147
-     - +0.075
+     - +18.609
+     - +0.259
+     - +0.155
+     - +0.041
 
-Every path meets its check. The worst top setup path ends at the recovery check of the result
-merge's reset synchronizer, and in shift mode at the forwarded ``axi_aclk``. The worst top hold
-is an address or data input of an FFT SRAM at the slow and fast corners. The partition's worst
-setup path ends in a CORDIC stage of the factor engine and its worst hold at an SRAM input of
-the channel store. Sign-off extracts the layout afresh and reads +0.346 ns of
-setup and +0.096 ns of hold at the top, and +0.489 ns and +0.084 ns at the partition, over every
-mode and corner. Flat timing of both levels together reads +0.316 ns of setup and +0.092 ns of
-hold. Sign-off's extraction is not the hand-off SPEF, so the figures differ.
+Every path meets its check. The worst top setup path ends at a result data register of the
+result merge, and in shift mode at the forwarded ``axi_aclk``. The worst top hold is the output
+``result_symbol[4]`` at the slow corner in both modes and at the typical corner in functional
+mode, a register of the FFT at the fast corner in functional mode, and the forwarded
+``axi_aclk`` in shift mode at the typical and fast corners. The partition's worst setup path
+ends in a CORDIC stage of the factor engine, and in shift mode at a lockup latch. Its worst hold
+is an SRAM input of the channel store at the slow and typical corners and of a bank SRAM of the
+same store at the fast corner.
+Sign-off extracts the layout afresh and reads +0.364 ns of setup and +0.098 ns of hold at the
+top, and +0.415 ns and +0.062 ns at the partition, over every mode and corner. Flat timing of
+both levels together reads +0.270 ns of setup and +0.077 ns of hold. Sign-off's extraction is
+not the hand-off SPEF, so the figures differ.
 
 Resets
 ------
@@ -212,7 +218,8 @@ every clock gate. Shift runs at 25 MHz.
 
 Every register lies on one of 20 chains. The top connects chains 0 to 15 straight to the
 partitions, chain ``4p + c`` being chain ``c`` of ``u_partition<p>``, and chains 16 to 19 run
-through the top's own logic. The lengths are those of the release run's build.
+through the top's own logic. The lengths are those of the scan shift simulation of this build.
+A lockup latch adds no shift cycle, so each chain is as long as its count of flip-flops.
 
 .. list-table::
    :header-rows: 1
@@ -225,15 +232,30 @@ through the top's own logic. The lengths are those of the release run's build.
      - 1303, 1303, 1303 and 1300 for chains ``c`` = 0 to 3 of each partition
    * - 16, 17, 18, 19
      - the top's own logic
-     - 2120, 2110, 2119, 2131
+     - 2120, 2130, 2117, 2113
 
-Within a chain the flip-flops follow a serpentine over the rows, west to east and back, so the
-order is that of the layout and is given by the hand-off netlist, from each ``scan_in`` through
-the ``SCD`` and ``Q`` pins of the scan flip-flops to the ``scan_out`` of the same index. The
-project's scan shift simulation of the routed netlists passed every chain of both levels in the
-release run. No lockup latch is placed where a chain changes clock branch. Shift hold is
-repaired on every hop instead, and sign-off reads shift-mode hold at +0.096 ns at the top and
-+0.084 ns at the partition, both at the fast corner.
+Within a chain the flip-flops of each clock branch are taken together, in a serpentine over the
+rows, so the order is that of the layout and is given by the hand-off netlist, from each
+``scan_in`` through the ``SCD`` and ``Q`` pins of the scan flip-flops, and the ``D`` and ``Q``
+pins of any lockup latch between them, to the ``scan_out`` of the same index. The project's scan
+shift simulation of the routed netlists passed every chain of both levels on this build.
+
+Where a chain passes from one clock branch to the next, a lockup latch (``sg13g2_dllrq_1``,
+named ``scan_lockup_latch_<n>``, reset tied high) follows the last flip-flop of the first
+branch. The hand-off netlists hold 27 latches in the top's own logic and 9 in the partition, 63
+in the block. Each latch is clocked on its ``GATE_N`` pin by the clock net of the flip-flop that
+feeds it, so it is transparent while that clock is low. At the top, 19 latches are clocked from
+the FFT's clock gates, 5 from the core clock, and one each from the result merge's trunk, the
+AXI clock and the divider's trunk. The partition's nine are clocked from its three clock gates.
+Every latch drives exactly one scan data input, through buffers and inverters at most.
+
+The top's functional constraints make every path from a latch false, because ``scan_en`` low
+deselects the scan data input that it drives. The partition's functional constraints name no
+exception for its latches. The shift mode times the latches at both levels. Of the shift-mode
+paths that end at a register, the worst at the top in sign-off runs from a latch to the scan
+data input of the divider (+15.784 ns at the slow corner), and the partition's ends at a latch
+(+18.659 ns). Sign-off reads shift-mode hold at +0.098 ns at the top and +0.062 ns at the
+partition, both at the fast corner and both on a functional path.
 
 Power
 -----
@@ -274,19 +296,21 @@ is left out.
      - IR drop, VSS
    * - ``detect_partition``
      - real-time run, one tone every 18 cycles, from 49,845 to 106,839 ns
-     - 70.16
-     - 0.183% (2.20 mV)
-     - 0.062% (0.74 mV)
+     - 70.11
+     - 0.118% (1.41 mV)
+     - 0.081% (0.97 mV)
    * - ``bullace_mrx``
      - sustained workload, symbols 17 to 54, from 73,827 to 219,446 ns
-     - 403.2, of which 122.6 in the top's logic and SRAMs and 70.16 in each partition
-     - 0.120% (1.44 mV)
-     - 0.193% (2.31 mV)
+     - 402.3, of which 121.9 in the top's logic and SRAMs and 70.11 in each partition
+     - 0.165% (1.98 mV)
+     - 0.185% (2.21 mV)
 
-The top's drop still leaves out the partitions' current. The top's power report gives the four
-partition instances no power of their own and counts the 70.16 mW of each only in its total, so
-the top's drop is taken without any current drawn by the partitions. The combined drop of the
-two levels is therefore not measured, although each figure lies far within its share.
+The top's power report gives the four partition instances no power of their own and counts the
+70.11 mW of each only in its total. The top's drop analysis, however, assigns each partition
+instance those 70.11 mW (402 mW in all), so the top's drop includes the current that the
+partitions draw through the top's grid. The drop inside a partition adds to it. The two levels'
+worst drops add up to 0.283% on ``VDD`` and 0.266% on ``VSS``, within the limit of 3%. No single
+analysis computes the combined drop.
 
 Hand-off views
 --------------
@@ -330,9 +354,13 @@ a warning that is not expected. Nothing of these is committed.
      - 
      - Each file with its view, corner or mode, the commit that built it and its SHA-256.
 
-Each level's folder holds 11 files besides the manifest. The manifests of the release run's
-build name commit ``f934d82`` with the mark ``-dirty`` on every file, because ``make signoff``
-writes its figures into the checkout's ``runs/signoff.csv``.
+Each level's folder holds 11 files besides the manifest. The manifests of this build name
+commit ``22713cc-dirty`` on every file, since the checkout was changed in two places before the
+views were written and read back. The sign-off run's ``--record`` rewrote ``runs/signoff.csv``,
+and the read-back's timing script was corrected in that checkout before the hand-off was read
+back. The correction is the one of commit ``294ce30``, which counts the scan data inputs behind
+a lockup latch as left open by the functional constraints, whose latch paths are false. The
+views themselves come from the layout of commit ``22713cc``.
 
 The read-back puts each LEF on the kit's own technology LEF into a layout database and each GDS
 into KLayout, where the top cell, outline and pin labels must match the abstract. Each corner
@@ -340,13 +368,11 @@ and mode is then timed with the netlist, that corner's SPEF, the mode's SDC and 
 own model, whose pins must equal the netlist's ports and whose operating point must be that of
 the corner's cell library. Every loaded net must carry parasitics, and nothing may stay
 unconstrained beyond what the constraints leave open on purpose (the asynchronous resets, the
-forwarded clock and the divider's output into the AXI clock mux). On the release run's build
-the GDS of each level read back with the outline of its abstract, 262 pin labels at the top and
-134 at the partition. OpenSTA 3.1.0, reading the same netlist, SPEF and SDC of each corner and
-mode with the kit's libraries and, at the top, the partition's model of that corner, gives the
-read-back's worst slacks without a warning at every corner and mode of both levels. The one
-exception is the top's shift-mode setup, which it reads 0.14 to 0.30 ns larger than the
-read-back, whose worst endpoint there is the ``axi_aclk`` port.
+forwarded clock, the divider's output into the AXI clock mux and, at the top, the scan data
+inputs behind a lockup latch). On this build the GDS of each level read back with the outline of
+its abstract, 262 pin labels at the top and 134 at the partition, and every corner and mode of
+both levels was timed. No second timer was run on this build's views, so the read-back's
+slacks stand without a cross-check.
 
 The top's timing model gives no arc to ``axi_aclk``, since a Liberty model states no generated
 clock, nor to the constant response bits ``axi_bresp[0]`` and ``axi_rresp[0]``. Time the AXI
