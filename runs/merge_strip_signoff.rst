@@ -61,7 +61,7 @@ Figures
      - none
      - 9
      - none
-     - 31
+     - 27
    * - power on the sustained workload, typical corner
      - 70.16 mW
      - 70.11 mW
@@ -115,7 +115,15 @@ buffers and inverters, as left open by intent, and the second ``make handoff`` p
 correction was copied into the checkout before the second read-back, so the manifests name
 ``22713cc-dirty``, as does the sign-off run's ``--record``, which rewrote ``runs/signoff.csv``.
 
+Release
+-------
+
+::
+
+   make release, partition:  SIGNOFF PASS detect_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make release, top:        SIGNOFF FAIL bullace_mrx (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+
 Not run
 -------
 
-Nothing of ``make signoff`` was left out. CI ran afterwards on the final commit.
+Nothing of ``make signoff``, ``make release`` or ``make handoff`` was left out. The second timer's cross-check of the read-back slacks, made for release 1.0, was not repeated.

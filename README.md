@@ -11,25 +11,26 @@ integration notes and design review are in `doc/`, the runs and their records in
 ![bullace_mrx after detailed routing and the ECO stage](doc/bullace_mrx_routed.png)
 
 The pictures are written by `make routed-picture-detect_partition` and `make
-routed-picture-bullace_mrx` from the build of the release run below and copied to `doc/`.
+routed-picture-bullace_mrx` from the build of the sign-off run below and copied to `doc/`.
 
 ## Status
 
-Release 1.0 is not signed off. The partition `detect_partition` is signed off: its release run
-(`signoff run --release`) says `SIGNOFF PASS`. The top `bullace_mrx` passes every sign-off check
-but the mutant count, 25 of 30 against 26, so its run says `SIGNOFF OPEN` and its release run
-fails on that check. No better test has been found that can close the count with this RTL. The
-hand-off goes on from the routed databases of the release run.
+Bullace-MRX is not signed off. The partition `detect_partition` is signed off: its sign-off run
+says `SIGNOFF PASS`, and so does its release run (`signoff run --release`). The top `bullace_mrx`
+passes every sign-off check but the mutant count, 25 of 30 against 26, so its run says `SIGNOFF
+OPEN` and its release run fails on that check. No better test has been found that can close the
+count with this RTL. The hand-off goes on from the routed databases of the sign-off run below.
 
-Every figure below comes from the release run (run record Release run): `make signoff` from a
-clean checkout of commit `d5c179f`, advanced to `f934d82` (which changes only `signoff/pending`)
-before the top's sign-off run, then `signoff run --release` at each level on that build. The
-figures of the benches at two and three pipes come from CI.
+Every figure below comes from the sign-off run of the merge strip and lockup layouts (run record
+Sign-off of the merge strip and lockup layouts): `make signoff` from a clean checkout of commit
+`22713cc`, then `make release` and `make handoff` on that build. The figures of the benches at two
+and three pipes come from CI. Release 1.0 (commit `d5c179f`, run record Release run) was the build
+before it, without lockup latches.
 
 | Target | Limit | Measured | Status |
 | --- | --- | --- | --- |
 | Partition sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; release run `SIGNOFF PASS`, 30 checks | closed |
-| Top sign-off | SIGNOFF PASS | `SIGNOFF OPEN`, 29 checks pass, mutants open; release run fails on mutants | open |
+| Top sign-off | SIGNOFF PASS | `SIGNOFF OPEN`, 29 checks pass, mutants open; release run fails on mutants, 30 checks pass | open |
 | Partition bench | BENCH PASS | 12 of 12 runs | closed |
 | Top bench | BENCH PASS | 12 of 12 runs | closed |
 | Detection latency | 40 cycles | 36 | met |
@@ -41,28 +42,28 @@ figures of the benches at two and three pipes come from CI.
 | Top mutants | 26 of 30, 14 of 20 in control | 25 of 30 (1 more proved equivalent), control 15 of 20 | open |
 | Coverage, lines and branches | 90% | both levels pass; top branches with the unreachable twiddle ROM entries excluded | met |
 | Gate-level simulation from every start state | BENCH PASS | both levels, synthesized and routed netlists | met |
-| Partition utilization | 62% | 90.0% after placement | open |
-| Top region utilization | 62% | 70.0% after placement | open |
+| Partition utilization | 62% | 89.6% after placement | open |
+| Top region utilization | 62% | 68.9% after placement | open |
 | Channels between partitions | 30 um | 10, 30 and 10 um | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | met at both levels | met |
-| Layer R and C against extraction | 10% a layer | partition within 4.9%; top Metal3 +11.7%, the rest within 1.6% | open |
-| Capacitance of nets over 200 um | 10% median, 25% at the 95th percentile | partition 9.2% and 31.5%; top 9.4% and 29.4% | open |
-| Stage margins | cover 99% of the worst 1,000 endpoints | partition 0.673, 0.145 and 0.173 ns lost against 0.20, 0.45 and 0.25 ns; top 2.137, 0.725 and 0.480 ns against 0.20, 0.15 and 0.10 ns | open |
-| Stage setup slack in the flow | 0 ns | met at every stage of both levels (top +0.40, +0.05, +0.42, +0.42 and +0.19 ns from placement to the ECO stage) | met |
-| Top global route | no overflow | over capacity on 4,524 gcell edges, up to twice the capacity; detailed routing clean | open |
+| Layer R and C against extraction | 10% a layer | partition within 8.4%; top Metal3 +11.9% and Metal4 -10.5%, the rest within 4.8% | open |
+| Capacitance of nets over 200 um | 10% median, 25% at the 95th percentile | partition 9.5% and 31.3%; top 9.9% and 30.1% | open |
+| Stage margins | cover 99% of the worst 1,000 endpoints | partition 0.330, 0.240 and 0.129 ns lost against 0.20, 0.45 and 0.25 ns; top 2.798, 0.942 and 0.636 ns against 0.20, 0.15 and 0.10 ns | open |
+| Stage setup slack in the flow | 0 ns | met at every stage of both levels (top +0.08, +0.10, +0.40, +0.40 and +0.24 ns from placement to the ECO stage) | met |
+| Top global route | no overflow | 6,711 tracks over capacity on 2,712 gcell edges (13,624 tracks in release 1.0), up to twice the capacity; detailed routing clean | open |
 | Detailed routing | no router or antenna violation | none at either level | met |
-| Setup and hold, all modes and corners, extracted | 0 ns | partition +0.489 and +0.084 ns; top +0.346 and +0.096 ns | met |
+| Setup and hold, all modes and corners, extracted | 0 ns | partition +0.415 and +0.062 ns; top +0.364 and +0.098 ns | met |
 | Electrical limits and port buffers | none over, a buffer at every port | none over at either level | met |
 | DRC and LVS | no marker, every net and device | both levels, the top taking the partition's GDS as checked by its own run | met |
-| Scan chains | every chain shifts | partition 4 chains, top 20 chains through the four partitions, in the scan shift simulation of the routed netlists | met |
-| Clock tree over both levels, slow corner with OCV | insertion 5.1 ns, skew 0.8 ns | 2.872 ns, 0.607 ns | met |
-| Port skew at the port registers | 0.5 ns | at most 0.183 ns, every corner and mode | met |
-| Flat timing of both levels, all modes and corners | 0 ns | setup +0.316 ns, hold +0.092 ns | met |
+| Scan chains | every chain shifts | partition 4 chains, top 20 chains through the four partitions, in the scan shift simulation of the routed netlists; lockup latches where a chain changes clock branch (9 in a partition, 27 at the top) | met |
+| Clock tree over both levels, slow corner with OCV | insertion 5.1 ns, skew 0.8 ns | 2.846 ns, 0.530 ns | met |
+| Port skew at the port registers | 0.5 ns | at most 0.120 ns, every corner and mode | met |
+| Flat timing of both levels, all modes and corners | 0 ns | setup +0.270 ns, hold +0.077 ns | met |
 | Last netlist against the RTL | equivalent | both levels' routed netlists after the ECO stage | met |
-| Power on the sustained workload, typical corner | none set | 403.2 mW, of which 280.6 mW in the four partitions (70.16 mW each on its real-time run) | measured |
-| Static IR drop | 1.5% at each level | top 0.120% VDD, 0.193% VSS; partition 0.183% VDD, 0.062% VSS | met |
+| Power on the sustained workload, typical corner | none set | 402.3 mW, of which 280.4 mW in the four partitions (70.11 mW each on its real-time run) | measured |
+| Static IR drop | 1.5% at each level | top 0.165% VDD, 0.185% VSS; partition 0.118% VDD, 0.081% VSS | met |
 
-The open items are listed below. Each but the last has a row in `signoff/pending`, which CI counts as open.
+The open items are listed below. Each but the last two has a row in `signoff/pending`, which CI counts as open.
 
 - Top mutants: 25 of 30 caught against 26. Cases written after tracing the survivors raised the
   count from 23 to 25. Of the five left, four cannot change an output for any legal input and
@@ -70,17 +71,22 @@ The open items are listed below. Each but the last has a row in `signoff/pending
   closure). 25 is the best figure with this RTL, and the top's release fails on it alone.
 - The factor engine of four column units (specification, Factor engine) factors a tone every 60
   cycles, but any engine of this arithmetic at that rate needs about 276,600 um2, so the
-  partition holds 90.0% cells against 62% (run record Factor engine rate). It routes clean and
-  meets timing at that density. The top's logic region holds 70.0% against the plan's 62%.
+  partition holds 89.6% cells against 62% (run record Factor engine rate). It routes clean and
+  meets timing at that density. The top's logic region holds 68.9% against the plan's 62%.
 - The capacitance of nets over 200 um before routing differs from extraction by more than the
   25% bound at the 95th percentile at both levels, from the neighbours of single long wires that
-  no estimate on the global routes sees, and the top's Metal3 value is 11.7% off after the
-  layout moved under its own fit (run record Layer RC correlation).
+  no estimate on the global routes sees, and the top's Metal3 and Metal4 values are 11.9% and
+  10.5% off after the layout moved under its own fit (run record Layer RC correlation).
 - The stage margins do not cover the slack lost to routing at the partition's placement and at
   every stage of the top, whose losses lie at the core reset's recovery and the corner turn's
   partition links. Margins of the measured size made the top's final setup negative.
-- The top's global routing ends over capacity in the result merge's strip and beside the corner
-  turn's SRAM columns; detailed routing ends clean.
+- The top's global routing ends over capacity in the middle of the result merge's strip, where the
+  turn's muxes take two words from each side, and beside the corner turn's SRAM columns. Fences by
+  partition queue, cells moved off the partitions before repair and repeaters through the channel
+  halved it (run record Top routing); detailed routing ends clean.
+- Most lockup latches are clocked from a leaf next to their launching register's rather than from
+  the same leaf (none of 9 in a partition on the same leaf; 2 of 31 at the top in the layout of run record Scan lockup latches); shift-mode hold is
+  timed by sign-off and met at every corner (run record Scan lockup latches).
 - At two and three pipes the factor word queues (8 and 16 words) are sized by simulation, not by
   a bound (run record Pipes per partition).
 
