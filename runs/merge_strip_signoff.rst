@@ -101,6 +101,12 @@ The project's own checks on this build (``make checks``):
      - 0.330, 0.240, 0.129 against 0.20, 0.45, 0.25
      - 2.798, 0.942, 0.636 against 0.20, 0.15, 0.10
 
+Global routing at the top ended with no gcell edge short of tracks (325 in the release run) and
+without the router's congestion warning, so CI's overflow check, which follows that warning, passes
+at both levels, and the top's row in the open items went. The 6,711 tracks of the table are usage
+over the capacity that the layer adjustments leave for pin access (Metal2 0.65, Metal3 0.5, the
+rest 0.15), as the partition's 32 are.
+
 The partition's placement loss fell from 0.673 ns, and its layer values now miss no layer. The
 top's Metal4 value, 10.5% off, misses for the first time: the new placement moved wire from Metal4
 to Metal3 against the fitted values.
