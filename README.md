@@ -63,7 +63,7 @@ before it, without lockup latches.
 | Power on the sustained workload, typical corner | none set | 402.3 mW, of which 280.4 mW in the four partitions (70.11 mW each on its real-time run) | measured |
 | Static IR drop | 1.5% at each level | top 0.165% VDD, 0.185% VSS; partition 0.118% VDD, 0.081% VSS | met |
 
-The open items are listed below. Each but the last three has a row in `signoff/pending`, which CI counts as open.
+The open items are listed below. Each but the last three has a row in `signoff/pending` (the partition's and the top's utilization share one key each), which CI counts as open.
 
 - Top mutants: 25 of 30 caught against 26. Cases written after tracing the survivors raised the
   count from 23 to 25. Of the five left, four cannot change an output for any legal input and
@@ -72,7 +72,11 @@ The open items are listed below. Each but the last three has a row in `signoff/p
 - The factor engine of four column units (specification, Factor engine) factors a tone every 60
   cycles, but any engine of this arithmetic at that rate needs about 276,600 um2, so the
   partition holds 89.6% cells against 62% (run record Factor engine rate). It routes clean and
-  meets timing at that density. The top's logic region holds 68.9% against the plan's 62%.
+  meets timing at that density.
+- The top's logic region holds 68.9% cells after placement against the plan's 62%. Its cells take
+  751,771 um2, 4,032 of its registers being the FFT's register delay lines, in an outline fixed at
+  RTL freeze. Scan segments of plain shift registers, smaller merge queues and high-effort
+  synthesis brought it down from 79.8% (run records Top placement and Top routing).
 - The capacitance of nets over 200 um before routing differs from extraction by more than the
   25% bound at the 95th percentile at both levels, from the neighbours of single long wires that
   no estimate on the global routes sees, and the top's Metal3 and Metal4 values are 11.9% and
@@ -86,8 +90,8 @@ The open items are listed below. Each but the last three has a row in `signoff/p
   by partition queue, cells moved off the partitions before repair and repeaters through the channel
   halved it (run record Top routing); detailed routing ends clean.
 - Most lockup latches are clocked from a leaf next to their launching register's rather than from
-  the same leaf (none of 9 in a partition on the same leaf; 2 of 31 at the top in the layout of run record Scan lockup latches); shift-mode hold is
-  timed by sign-off and met at every corner (run record Scan lockup latches).
+  the same leaf (none of 9 in a partition, and 2 of 31 at the top in the layout of run record Scan
+  lockup latches). Shift-mode hold is timed by sign-off and met at every corner.
 - At two and three pipes the factor word queues (8 and 16 words) are sized by simulation, not by
   a bound (run record Pipes per partition).
 
