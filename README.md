@@ -63,7 +63,7 @@ before it, without lockup latches.
 | Power on the sustained workload, typical corner | none set | 402.3 mW, of which 280.4 mW in the four partitions (70.11 mW each on its real-time run) | measured |
 | Static IR drop | 1.5% at each level | top 0.165% VDD, 0.185% VSS; partition 0.118% VDD, 0.081% VSS | met |
 
-The open items are listed below. Each but the last three has a row in `signoff/pending` (the partition's and the top's utilization share one key each), which CI counts as open.
+The open items are listed below. Each but the last three has a row in `signoff/pending`, which CI counts as open.
 
 - Top mutants: 25 of 30 caught against 26. Cases written after tracing the survivors raised the
   count from 23 to 25. Of the five left, four cannot change an output for any legal input and
