@@ -214,8 +214,12 @@ check-rc-%:
 
 check-margins-%:
 	@mkdir -p $(BUILD)/$*/checks
-	@rm -f $(BUILD)/$*/checks/margins*.rpt
-	@status=0; for stage in place cts groute; do \
+	@rm -f $(BUILD)/$*/checks/margins*.rpt $(BUILD)/$*/checks/margins*.tsv
+	@status=0; \
+	( TABLE=$(BUILD)/$*/checks/margins_routed.tsv \
+	    $(call layout,$*,flow/routed_paths.tcl,$(BUILD)/$*/checks/margins_routed.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null || \
+	    { status=1; echo "routed paths failed, log: $(BUILD)/$*/checks/margins_routed.log" >> $(BUILD)/$*/checks/margins.rpt; }; \
+	for stage in place cts groute; do \
 	    ( STAGE=$$stage REPORT=$(BUILD)/$*/checks/margins_$$stage.rpt \
 	        $(call layout,$*,flow/check_margins.tcl,$(BUILD)/$*/checks/margins_$$stage.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null || \
 	        { status=1; echo "log: $(BUILD)/$*/checks/margins_$$stage.log" >> $(BUILD)/$*/checks/margins_$$stage.rpt; }; \

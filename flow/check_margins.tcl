@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] common load.tcl]
+source [file join [file dirname [info script]] common path_terms.tcl]
 
 set stage $::env(STAGE)
 set report [open $::env(REPORT) w]
@@ -119,5 +120,59 @@ note "largest losses (ns, stage slack, routed slack):"
 foreach entry [lrange [lreverse $losses] 0 9] {
     lassign $entry loss name before after
     note [format "  %7.3f %7.3f %7.3f  %s" $loss $before $after $name]
+}
+
+# every reference endpoint's worst path at the stage beside its routed one, largest loss first, in a
+# table next to the report
+set routed_path $build_dir/checks/margins_routed.tsv
+if {[info exists ::env(ROUTED_PATHS)] && $::env(ROUTED_PATHS) ne ""} { set routed_path $::env(ROUTED_PATHS) }
+set routed_header [join {endpoint slack_ns role start launch_ns capture_ns data_ns check_ns} \t]
+if {[catch {open $routed_path} channel]} {
+    miss "$routed_path is missing"
+    finish
+}
+gets $channel header
+if {$header ne $routed_header} {
+    miss "$routed_path does not start with the routed path table's header"
+    finish
+}
+set routed {}
+while {[gets $channel line] >= 0} {
+    set fields [split $line \t]
+    dict set routed [lindex $fields 0] [lrange $fields 1 end]
+}
+close $channel
+
+set table_path [file rootname $::env(REPORT)].tsv
+set columns {loss_ns endpoint stage_slack_ns routed_slack_ns role
+    stage_start stage_launch_ns stage_capture_ns stage_data_ns stage_check_ns stage_path_slack_ns
+    routed_start routed_launch_ns routed_capture_ns routed_data_ns routed_check_ns routed_path_slack_ns}
+set rows [list [join $columns \t]]
+set difference 0.0
+foreach entry [lreverse $losses] {
+    lassign $entry loss name before after
+    if {![dict exists $routed $name]} {
+        miss "endpoint $name has no row in $routed_path"
+        continue
+    }
+    set routed_terms [lassign [dict get $routed $name] routed_slack role routed_start]
+    set difference [expr {max($difference, abs($routed_slack - $after))}]
+    set terms [path_terms $name]
+    if {$terms eq {}} {
+        miss "endpoint $name has no path in $design"
+        continue
+    }
+    lassign $terms stage_slack - stage_start launch capture data check
+    lappend rows [join [list [format %.4f $loss] $name [format %.4f $before] [format %.4f $after] $role \
+        $stage_start {*}[lmap value [list $launch $capture $data $check $stage_slack] {format %.4f $value}] \
+        $routed_start {*}$routed_terms [format %.4f $routed_slack]] \t]
+}
+puts [format "routed paths: largest difference from the reference slacks %.4f ns" $difference]
+if {[catch {
+    set table [open $table_path w]
+    puts $table [join $rows \n]
+    close $table
+} message]} {
+    miss "$table_path could not be written: $message"
 }
 finish
