@@ -227,6 +227,10 @@ check-margins-%:
 	done; \
 	cat $(BUILD)/$*/checks/margins.rpt; exit $$status
 
+# the margin check's tables of both levels ranked by class of endpoint
+margin-ranking:
+	python3 flow/rank_margins.py $(BUILD)/bullace_mrx $(BUILD)/detect_partition
+
 # signal nets over 200 um after placement and after global routing, by the units at their ends, and
 # where each unit lies along the level
 long-nets-%:
@@ -317,7 +321,7 @@ release:
 	    tail -1 $(BUILD)/release/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
 	exit $$status
-.PHONY: signoff release signoff-detect_partition signoff-bullace_mrx check-floorplan check-topmetal2 check-rc check-margins checks long-nets
+.PHONY: signoff release signoff-detect_partition signoff-bullace_mrx check-floorplan check-topmetal2 check-rc check-margins margin-ranking checks long-nets
 
 # flat timing of both levels, each partition instance with the partition's own netlist and parasitics
 FLAT := $(BUILD)/flat
