@@ -1,4 +1,5 @@
 import csv
+import math
 import re
 import statistics
 import sys
@@ -62,14 +63,23 @@ def rank(level_dir, stage):
         data = value["routed_data_ns"] - value["stage_data_ns"]
         check = value["stage_check_ns"] - value["routed_check_ns"]
         loss = value["loss_ns"]
-        groups[classify(row, level_dir.name, clock, loss)].append((loss, clock, data, check))
-    return margin, len(rows), groups
+        # the stage's own slack differs from the path timed again here by the check's allowance or
+        # by the estimate after reading the database
+        rest = loss - clock - data - check
+        groups[classify(row, level_dir.name, clock, loss)].append((loss, clock, data, check, rest))
+    path_losses = sorted(float(row["stage_path_slack_ns"]) - float(row["routed_path_slack_ns"]) for row in rows)
+    return margin, len(rows), groups, percentile(sorted(float(row["loss_ns"]) for row in rows)), percentile(path_losses)
 
 
-def print_table(level, stage, margin, count, groups):
-    print(f"{level} {stage}: {count} endpoints, setup margin {margin:.2f} ns")
+def percentile(ordered, share=0.99):
+    return ordered[math.ceil(share * len(ordered)) - 1]
+
+
+def print_table(level, stage, margin, count, groups, loss_99, path_loss_99):
+    print(f"{level} {stage}: {count} endpoints, setup margin {margin:.2f} ns, 99th percentile loss "
+          f"{loss_99:.3f} ns, {path_loss_99:.3f} ns between the paths as timed here")
     print(f"  {'class':<24} {'count':>5} {'over':>5} {'median':>7} {'largest':>7} "
-          f"{'clock':>7} {'data':>7} {'check':>7}  dominant")
+          f"{'clock':>7} {'data':>7} {'check':>7} {'rest':>7}  dominant")
     for name in CLASSES:
         entries = groups[name]
         if not entries:
@@ -77,11 +87,11 @@ def print_table(level, stage, margin, count, groups):
         losses = [entry[0] for entry in entries]
         # components averaged over the endpoints that lose slack, since gains elsewhere would hide them
         losing = [entry for entry in entries if entry[0] > 0] or entries
-        parts = [statistics.mean(entry[index] for entry in losing) for index in (1, 2, 3)]
-        dominant = ("clock", "data", "check")[max(range(3), key=lambda index: parts[index])]
+        parts = [statistics.mean(entry[index] for entry in losing) for index in (1, 2, 3, 4)]
+        dominant = ("clock", "data", "check", "rest")[max(range(4), key=lambda index: parts[index])]
         over = sum(loss > margin for loss in losses)
         print(f"  {name:<24} {len(entries):>5} {over:>5} {statistics.median(losses):>7.3f} "
-              f"{max(losses):>7.3f} {parts[0]:>7.3f} {parts[1]:>7.3f} {parts[2]:>7.3f}  {dominant}")
+              f"{max(losses):>7.3f} {parts[0]:>7.3f} {parts[1]:>7.3f} {parts[2]:>7.3f} {parts[3]:>7.3f}  {dominant}")
     print()
 
 
@@ -92,12 +102,12 @@ def main(level_dirs):
     for level_dir in map(Path, level_dirs):
         for stage in STAGES:
             try:
-                margin, count, groups = rank(level_dir, stage)
+                ranking = rank(level_dir, stage)
             except (OSError, ValueError, KeyError, IndexError, TypeError) as error:
                 print(f"{level_dir.name} {stage}: no ranking, {error}")
                 failed = True
                 continue
-            print_table(level_dir.name, stage, margin, count, groups)
+            print_table(level_dir.name, stage, *ranking)
     sys.exit(1 if failed else 0)
 
 
