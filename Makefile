@@ -229,7 +229,7 @@ check-margins-%:
 
 # the margin check's tables of both levels ranked by class of endpoint
 margin-ranking:
-	python3 flow/rank_margins.py $(BUILD)/bullace_mrx $(BUILD)/detect_partition
+	@python3 flow/rank_margins.py $(BUILD)/bullace_mrx $(BUILD)/detect_partition
 
 # signal nets over 200 um after placement and after global routing, by the units at their ends, and
 # where each unit lies along the level

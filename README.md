@@ -113,7 +113,10 @@ clock-check`, both on each level's `final/final.v` and `final/final.spef` unless
 `TOP_SPEF`, `PARTITION_NETLIST` or `PARTITION_SPEF` name others; their reports go to
 `build/flat/`. `make checks LEVEL=...` runs the project's layout checks on what the build holds (floorplan limits, TopMetal2
 spacing, layer RC correlation and stage margins, each also as `make check-NAME`) and writes
-their reports to `build/LEVEL/checks/`. `make equiv LEVEL=...` checks the last netlist of a
+their reports to `build/LEVEL/checks/`. Beside each stage's margin report, the margin check writes a
+table of every reference endpoint with its worst path at the stage and after routing, split into
+launch clock, capture clock, data delay and check offset, and `make margin-ranking` ranks those
+tables of both levels by class of endpoint. `make equiv LEVEL=...` checks the last netlist of a
 level's flow against its RTL. `make correlation` prints the layer RC and stage margin figures of
 both levels from their check reports, and `make long-nets LEVEL=...` counts the nets over 200 um
 after placement and global routing. Stages are redone when the content of their inputs changes. CI is `.ci/run`.
