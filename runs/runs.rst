@@ -515,5 +515,23 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 6,711 tracks on 2,712 gcell edges
      - 0
      - 820,492 um2 of cells, region 68.9% after placement; SIGNOFF OPEN on mutants (setup +0.364, hold +0.098 ns)
+   * - stage margins of that run ranked by class of endpoint (Stage margin ranking, commit 6fe8a1c)
+     - detect_partition
+     - eco
+     - +0.18
+     - 0.00
+     - +0.04
+     - 32 tracks on 31 gcell edges
+     - 0
+     - 81 endpoints over the placement margin of 0.20 ns (99th percentile 0.330 ns), 37 of them result_ready paths into the output stage with 0.23 ns of clock branch offset and 44 factor engine and estimate paths with 0.13 ns more data
+   * - the same ranking
+     - bullace_mrx
+     - eco
+     - +0.24
+     - 0.00
+     - +0.10
+     - 6,711 tracks on 2,712 gcell edges
+     - 0
+     - 491, 277 and 309 endpoints over the placement, tree and global-route margins, mostly partition links, result_ready paths and data, and the 37 reset release endpoints lose 2.37 ns (median) at placement
 
-The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches and Sign-off of the merge strip and lockup layouts stand beside this table.
+The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts and Stage margin ranking stand beside this table.
