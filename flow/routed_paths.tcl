@@ -32,7 +32,8 @@ foreach name $names {
         continue
     }
     lassign $terms slack role start launch capture data check
-    puts $table [join [list $name [format %.4f $slack] $role $start {*}[lmap value [list $launch $capture $data $check] {format %.4f $value}]] \t]
+    set times [lmap value [list $slack $launch $capture $data $check] {format %.4f $value}]
+    puts $table [join [list $name [lindex $times 0] $role $start {*}[lrange $times 1 end]] \t]
 }
 close $table
 puts "routed paths: [llength $names] endpoints, $unfound without a path"
