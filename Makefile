@@ -214,14 +214,22 @@ check-rc-%:
 
 check-margins-%:
 	@mkdir -p $(BUILD)/$*/checks
-	@rm -f $(BUILD)/$*/checks/margins*.rpt
-	@status=0; for stage in place cts groute; do \
+	@rm -f $(BUILD)/$*/checks/margins*.rpt $(BUILD)/$*/checks/margins*.tsv
+	@status=0; \
+	( TABLE=$(BUILD)/$*/checks/margins_routed.tsv \
+	    $(call layout,$*,flow/routed_paths.tcl,$(BUILD)/$*/checks/margins_routed.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null || \
+	    { status=1; echo "routed paths failed, log: $(BUILD)/$*/checks/margins_routed.log" >> $(BUILD)/$*/checks/margins.rpt; }; \
+	for stage in place cts groute; do \
 	    ( STAGE=$$stage REPORT=$(BUILD)/$*/checks/margins_$$stage.rpt \
 	        $(call layout,$*,flow/check_margins.tcl,$(BUILD)/$*/checks/margins_$$stage.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null || \
 	        { status=1; echo "log: $(BUILD)/$*/checks/margins_$$stage.log" >> $(BUILD)/$*/checks/margins_$$stage.rpt; }; \
 	    cat $(BUILD)/$*/checks/margins_$$stage.rpt >> $(BUILD)/$*/checks/margins.rpt; \
 	done; \
 	cat $(BUILD)/$*/checks/margins.rpt; exit $$status
+
+# the margin check's tables of both levels ranked by class of endpoint
+margin-ranking:
+	@python3 flow/rank_margins.py $(BUILD)/bullace_mrx $(BUILD)/detect_partition
 
 # signal nets over 200 um after placement and after global routing, by the units at their ends, and
 # where each unit lies along the level
@@ -313,7 +321,7 @@ release:
 	    tail -1 $(BUILD)/release/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
 	exit $$status
-.PHONY: signoff release signoff-detect_partition signoff-bullace_mrx check-floorplan check-topmetal2 check-rc check-margins checks long-nets
+.PHONY: signoff release signoff-detect_partition signoff-bullace_mrx check-floorplan check-topmetal2 check-rc check-margins margin-ranking checks long-nets
 
 # flat timing of both levels, each partition instance with the partition's own netlist and parasitics
 FLAT := $(BUILD)/flat
