@@ -206,7 +206,10 @@ proc save_stage {stage} {
     write_db $folder/$stage.odb
     write_def $folder/$stage.def
     write_sdc $folder/$stage.sdc
-    write_endpoint_slacks $folder/endpoint_slacks.tsv
+    # Stages before routing list far more endpoints than the routed table's 1,000, so that the margin
+    # check finds each routed endpoint at its own stage slack rather than timing it again on a read-back
+    # database, where the estimate differs and the check charges the largest difference to every one.
+    write_endpoint_slacks $folder/endpoint_slacks.tsv [expr {$stage in {place cts groute} ? 20000 : 1000}]
     report_checks -path_delay max -group_path_count 20 -format end > $folder/setup_ends.rpt
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $folder/setup_paths.rpt
     report_worst_slack -max > $folder/summary.rpt
