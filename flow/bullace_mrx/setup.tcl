@@ -74,6 +74,22 @@ set channel_repeater_spacing 600.0
 # cell density allowed in the channel between partitions 1 and 2
 set channel_max_density 20
 set place_repair_options {-sequence {size swap remap unbuffer}}
+# Designed clock arrivals in ns at the slow corner, read off the routed layout of commit 22713cc, against
+# the top's registers at placement_register_arrival. The FFT gates sit at the heads of their branches and
+# the partitions' clock pins lead the partitions' registers by the view's own tree, so with ideal clocks
+# placement saw their enables and pins up to 1.7 ns later than the tree puts them, and their paths lost
+# up to 3.2 ns to the routed extraction.
+set placement_register_arrival 2.78
+set placement_clock_arrivals {
+    u_fft.gate.gate/CLK 1.34
+    u_fft.stage2.delay_line.gate.gate/CLK 1.57
+    u_fft.stage3.delay_line.gate.gate/CLK 1.57
+    u_fft.stage4.delay_line.gate.gate/CLK 1.74
+    u_fft.stage5.delay_line.gate.gate/CLK 1.84
+    u_fft.stage6.delay_line.gate.gate/CLK 1.95
+    u_fft.stage7.delay_line.gate.gate/CLK 2.00
+    u_partition*/clk 1.08
+}
 
 # stage margins
 # These stay below the slack that the stages lose to the routed extraction (2.40, 0.86 and 0.64 ns in

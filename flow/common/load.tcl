@@ -77,6 +77,17 @@ proc read_constraints {{stage placement} {modes func}} {
     }
     source $::tech_dir/layer_rc.tcl
     set_dont_use [cell_list dont_use $stage]
+
+    # Until the tree is built every clock pin is ideal, so a clock pin whose designed arrival is set
+    # gets that arrival less the top's registers' as latency. A latency common to every pin cancels, and
+    # only the offsets between branches move a path.
+    if {$stage eq "placement" && [info exists ::placement_clock_arrivals]} {
+        foreach {pattern arrival} $::placement_clock_arrivals {
+            set pins [get_pins -quiet $pattern]
+            if {![llength $pins]} { error "placement clock arrival: no pin matches $pattern" }
+            set_clock_latency [expr {$arrival - $::placement_register_arrival}] $pins
+        }
+    }
 }
 
 proc propagate_clocks {} {
