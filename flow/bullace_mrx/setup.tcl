@@ -90,6 +90,13 @@ set placement_clock_arrivals {
     u_fft.stage7.delay_line.gate.gate/CLK 2.00
     u_partition*/clk 1.08
 }
+# Nets on these partition pins get repeaters of their own after global placement, at most the spacing
+# apart in um, kept from later sizing: the links' tone and configuration outputs and tone_ready, about
+# 0.3 to 0.8 mm from the corner turn, and the scan pins, which run up to 2 mm to the south edge and
+# are timed in the functional mode too. Repair after the tree sized their drivers down to sg13g2_buf_1.
+set partition_repeater sg13g2_buf_4
+set partition_repeater_spacing 400.0
+set partition_repeater_pins {tone_* cfg_* scan_in* scan_out*}
 
 # stage margins
 # These stay below the slack that the stages lose to the routed extraction (2.40, 0.86 and 0.64 ns in

@@ -65,6 +65,94 @@ proc move_off_blocks {} {
 }
 if {[info exists move_off_blocks] && $move_off_blocks} { move_off_blocks }
 
+proc pin_of {iterm} {
+    get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# Repeaters evenly along the straight line between a net's driver and a load, no two further apart than
+# spacing um, kept from later sizing. With an input pin as load the chain is built back from that pin
+# and takes it alone; with none it is built on from the driver and takes every load, ports included.
+proc repeat_net {net load master spacing prefix} {
+    set block [ord::get_db_block]
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver ne {}} {
+        lassign [$driver getAvgXY] found start_x start_y
+    } elseif {[llength [$net getBTerms]]} {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set start_x [$box xCenter]
+        set start_y [$box yCenter]
+    }
+    if {$driver eq {} && $load eq {}} { return 0 }
+    if {$load ne {}} {
+        lassign [$load getAvgXY] found end_x end_y
+    } else {
+        set ends {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver} { lappend ends [lrange [$iterm getAvgXY] 1 2] }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend ends [list [$box xCenter] [$box yCenter]]
+        }
+        if {![llength $ends]} { return 0 }
+        set end_x [expr {[tcl::mathop::+ {*}[lmap end $ends { lindex $end 0 }]] / [llength $ends]}]
+        set end_y [expr {[tcl::mathop::+ {*}[lmap end $ends { lindex $end 1 }]] / [llength $ends]}]
+    }
+    set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / 1000.0}]
+    set count [expr {int(ceil($length / $spacing)) - 1}]
+    if {$count < 1} { return 0 }
+
+    set chain {}
+    set steps {}
+    for {set step 1} {$step <= $count} {incr step} { lappend steps $step }
+    if {$load ne {}} {
+        set steps [lreverse $steps]
+        set pins [list [pin_of $load]]
+    } else {
+        set chain_net [get_nets -of_objects [pin_of $driver]]
+    }
+    foreach step $steps {
+        set fraction [expr {double($step) / ($count + 1)}]
+        set location [list [expr {($start_x + ($end_x - $start_x) * $fraction) / 1000.0}] [expr {($start_y + ($end_y - $start_y) * $fraction) / 1000.0}]]
+        set name ${prefix}_$step
+        if {$load ne {}} {
+            set buffer [insert_buffer -buffer_cell $master -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net]
+            set pins [list [get_pins [get_full_name $buffer]/A]]
+        } else {
+            set buffer [insert_buffer -buffer_cell $master -net $chain_net -location $location -buffer_name $name -net_name ${name}_net]
+            set chain_net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+        }
+        lappend chain [$block findInst [get_full_name $buffer]]
+    }
+    foreach inst $chain { $inst setDoNotTouch 1 }
+    return $count
+}
+
+# partition nets on repeaters, before the incremental pass so that placement and its timing see them
+if {[info exists partition_repeater_pins]} {
+    set nets 0
+    set repeaters 0
+    foreach partition [masters_of $partition_master] {
+        foreach iterm [$partition getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set wanted 0
+            foreach pattern $partition_repeater_pins {
+                if {[string match $pattern $pin]} { set wanted 1 }
+            }
+            if {!$wanted} continue
+            set load [expr {[$iterm isInputSignal] ? $iterm : {}}]
+            set added [repeat_net $net $load $partition_repeater $partition_repeater_spacing partition_[$partition getId]_[$net getId]]
+            if {$added} { incr nets; incr repeaters $added }
+        }
+    }
+    puts "partition repeaters: $nets nets, $repeaters buffers"
+}
+
 source $flow_dir/common/scan_stitch.tcl
 # again, for the constraints that name the lockup latches of the stitch
 read_constraints
