@@ -75,10 +75,11 @@ set channel_repeater_spacing 600.0
 set channel_max_density 20
 set place_repair_options {-sequence {size swap remap unbuffer}}
 # Designed clock arrivals in ns at the slow corner, read off the routed layout of commit 22713cc, against
-# the top's registers at placement_register_arrival. The FFT gates sit at the heads of their branches and
-# the partitions' clock pins lead the partitions' registers by the view's own tree, so with ideal clocks
-# placement saw their enables and pins up to 1.7 ns later than the tree puts them, and their paths lost
-# up to 3.2 ns to the routed extraction.
+# the top's registers at placement_register_arrival. The FFT gates sit at the heads of their branches, so
+# with ideal clocks placement saw their enables up to 1.4 ns later than the tree puts them, and they lost
+# up to 3.2 ns to the routed extraction. An ideal latency on a partition's clock pin counts to the
+# partition's registers, since the timer takes the view's own tree off it, so the partitions' entry is
+# the middle arrival at their registers (2.65 to 2.81 ns), not that at the pin (1.08 ns).
 set placement_register_arrival 2.78
 set placement_clock_arrivals {
     u_fft.gate.gate/CLK 1.34
@@ -88,7 +89,7 @@ set placement_clock_arrivals {
     u_fft.stage5.delay_line.gate.gate/CLK 1.84
     u_fft.stage6.delay_line.gate.gate/CLK 1.95
     u_fft.stage7.delay_line.gate.gate/CLK 2.00
-    u_partition*/clk 1.08
+    u_partition*/clk 2.73
 }
 # Nets on these partition pins get repeaters of their own after global placement, at most the spacing
 # apart in um, kept from later sizing: the links' tone and configuration outputs and tone_ready, about
