@@ -98,6 +98,10 @@ set placement_clock_arrivals {
 set partition_repeater sg13g2_buf_4
 set partition_repeater_spacing 400.0
 set partition_repeater_pins {tone_* cfg_* scan_in* scan_out*}
+# Register stages of a reset line are placed evenly along its way after global placement. Each line is
+# a pattern of its source cells and the patterns of its stages in order, by unescaped instance names.
+# None is listed until the RTL has such stages.
+set register_lines {}
 
 # stage margins
 # These stay below the slack that the stages lose to the routed extraction (2.40, 0.86 and 0.64 ns in

@@ -153,10 +153,106 @@ if {[info exists partition_repeater_pins]} {
     puts "partition repeaters: $nets nets, $repeaters buffers"
 }
 
+# Register stages of a line, in order, evenly along the way from the centroid of the source cells to the
+# centroid of what the last stage drives, each stage a list of equal copies. Where that way leads from
+# west of the partitions to east of them it runs through the channel between partitions 1 and 2, whose
+# span takes no stage, so that the channel repeaters buffer the stage net that crosses it. The stages
+# stay FIRM through the incremental pass, so that their neighbours are placed around them.
+proc centroid_of {insts} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+proc place_register_line {source stages} {
+    set loads {}
+    foreach inst [lindex $stages end] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} { lappend loads [$load getInst] }
+            }
+        }
+    }
+    # a bypass multiplexer after the last stage stands for its loads
+    if {[llength $loads] == 1 && ![[[lindex $loads 0] getMaster] isSequential]} {
+        set bypass [lindex $loads 0]
+        set loads {}
+        foreach iterm [$bypass getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} { lappend loads [$load getInst] }
+            }
+        }
+    }
+    set points [list [centroid_of $source]]
+    lassign [lindex $points 0] start_x start_y
+    lassign [centroid_of $loads] end_x end_y
+    set partition_box [[lindex [masters_of $::partition_master] 0] getBBox]
+    set west_edge [expr {round($::partition_x * 1000)}]
+    set east_edge [expr {$west_edge + [$partition_box dx]}]
+    set channel_y [expr {([lindex $::partition_y 1] * 1000 + [$partition_box dy] + [lindex $::partition_y 2] * 1000) / 2}]
+    set crossing [expr {$start_x < $west_edge && $end_x >= $east_edge}]
+    if {$crossing} { lappend points [list [expr {$west_edge - 12000}] $channel_y] [list [expr {$east_edge + 2000}] $channel_y] }
+    lappend points [list $end_x $end_y]
+
+    # lengths of the way's legs, the channel's leg counted as none
+    set legs {}
+    set total 0.0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        lassign [lindex $points [expr {$index - 1}]] x0 y0
+        lassign [lindex $points $index] x1 y1
+        set length [expr {$crossing && $index == 2 ? 0.0 : abs($x1 - $x0) + abs($y1 - $y0)}]
+        lappend legs [list $x0 $y0 $x1 $y1 $length]
+        set total [expr {$total + $length}]
+    }
+    set count [llength $stages]
+    for {set step 1} {$step <= $count} {incr step} {
+        set distance [expr {$total * $step / $count}]
+        foreach leg $legs {
+            lassign $leg x0 y0 x1 y1 length
+            if {$distance <= $length || $leg eq [lindex $legs end]} break
+            set distance [expr {$distance - $length}]
+        }
+        set fraction [expr {$length > 0 ? min(1.0, $distance / $length) : 1.0}]
+        set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+        set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+        foreach inst [lindex $stages [expr {$step - 1}]] {
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+        }
+    }
+    return [list [expr {$total / 1000.0}] $crossing]
+}
+
+# Each line names its source cells and its stages in order, by patterns of unescaped instance names.
+proc insts_matching {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { lappend found $inst }
+    }
+    if {![llength $found]} { error "register line: no instance matches $pattern" }
+    return $found
+}
+set register_line_stages {}
+if {[info exists register_lines]} {
+    foreach {source stage_patterns} $register_lines {
+        set stages [lmap pattern $stage_patterns { insts_matching $pattern }]
+        lassign [place_register_line [insts_matching $source] $stages] length crossing
+        lappend register_line_stages {*}[concat {*}$stages]
+        puts [format "register line %s: %d stages over %.0f um%s" [lindex $stage_patterns end] [llength $stages] $length [expr {$crossing ? ", through the channel" : ""}]]
+    }
+}
+
 source $flow_dir/common/scan_stitch.tcl
 # again, for the constraints that name the lockup latches of the stitch
 read_constraints
 global_placement -incremental -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow 0
+foreach inst $register_line_stages { $inst setPlacementStatus PLACED }
 if {[info exists move_off_blocks] && $move_off_blocks} { move_off_blocks }
 save_stage global_place
 
