@@ -102,6 +102,12 @@ set partition_repeater_pins {tone_* cfg_* scan_in* scan_out*}
 # a pattern of its source cells and the patterns of its stages in order, by unescaped instance names.
 # None is listed until the RTL has such stages.
 set register_lines {}
+# the links' registers, by a pattern whose first group is the link, and the cells that their shared
+# nets and the fan-out of their registered ready get, this many cells deep
+set link_register_pattern {^u_corner_turn\.partition_link\\\[([0-3])\\\]\.u_link\.}
+set link_buffer sg13g2_buf_4
+set link_inverter sg13g2_inv_4
+set link_ready_depth 6
 
 # stage margins
 # These stay below the slack that the stages lose to the routed extraction (2.40, 0.86 and 0.64 ns in

@@ -72,6 +72,8 @@ proc pin_of {iterm} {
 # Repeaters evenly along the straight line between a net's driver and a load, no two further apart than
 # spacing um, kept from later sizing. With an input pin as load the chain is built back from that pin
 # and takes it alone; with none it is built on from the driver and takes every load, ports included.
+# The repeaters stay FIRM through the incremental pass, which had bunched three of a chain within 100 um
+# and left the fourth 1.3 mm of wire.
 proc repeat_net {net load master spacing prefix} {
     set block [ord::get_db_block]
     set driver {}
@@ -127,9 +129,16 @@ proc repeat_net {net load master spacing prefix} {
         }
         lappend chain [$block findInst [get_full_name $buffer]]
     }
-    foreach inst $chain { $inst setDoNotTouch 1 }
+    foreach inst $chain {
+        $inst setDoNotTouch 1
+        $inst setPlacementStatus FIRM
+        lappend ::held_cells $inst
+    }
     return $count
 }
+
+# cells held FIRM through the incremental pass
+set held_cells {}
 
 # partition nets on repeaters, before the incremental pass so that placement and its timing see them
 if {[info exists partition_repeater_pins]} {
@@ -151,6 +160,82 @@ if {[info exists partition_repeater_pins]} {
         }
     }
     puts "partition repeaters: $nets nets, $repeaters buffers"
+}
+
+# Each link's registers take their data from nets that the corner turn's split shares among the four
+# links, about 1.1 mm from the first link to the last. Such a net, read through at most one logic cell
+# by registers of two or more links, gets a buffer for each link at the middle of that link's loads.
+# The fan-out of each link's registered ready, a tree of synthesis that repair after the clock tree sized
+# down to sg13g2_buf_1, is held at link_buffer and link_inverter. All are kept from later sizing.
+if {[info exists link_register_pattern]} {
+    set block [ord::get_db_block]
+    set link_loads [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp $link_register_pattern [$inst getName] - link] || ![[$inst getMaster] isSequential]} continue
+        set data [$inst findITerm D]
+        if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+        set logic [driver_of [$data getNet]]
+        if {$logic eq {} || [[$logic getMaster] isSequential] || [[$logic getMaster] isBlock]} {
+            dict lappend link_loads [[$data getNet] getId] [list $link $data]
+            continue
+        }
+        foreach iterm [$logic getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                dict lappend link_loads [[$iterm getNet] getId] [list $link $iterm]
+            }
+        }
+    }
+    set link_nets 0
+    set link_buffers {}
+    dict for {net_id loads} $link_loads {
+        set groups [dict create]
+        foreach entry [lsort -unique $loads] { dict lappend groups [lindex $entry 0] [lindex $entry 1] }
+        if {[dict size $groups] < 2} continue
+        set net [odb::dbNet_getNet $block $net_id]
+        if {[llength [$net getBTerms]] || [driver_of $net] eq {}} continue
+        incr link_nets
+        dict for {link iterms} $groups {
+            set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+            set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+            set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]
+            set name link_${link}_$net_id
+            set buffer [insert_buffer -buffer_cell $link_buffer -load_pins [lmap iterm $iterms { pin_of $iterm }] \
+                -location $location -buffer_name $name -net_name ${name}_net]
+            lappend link_buffers [$block findInst [get_full_name $buffer]]
+        }
+    }
+
+    # the registered ready's fan-out, through logic, up to the link's registers
+    set sized 0
+    foreach inst [$block getInsts] {
+        if {![regexp $link_register_pattern [$inst getName]] || ![string match *ready_in* [$inst getName]]} continue
+        set nets [list [[$inst findITerm Q] getNet]]
+        for {set depth 0} {$depth < $link_ready_depth} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set load [$iterm getInst]
+                    if {![$iterm isInputSignal] || [[$load getMaster] isSequential] || [[$load getMaster] isBlock] || [$load isDoNotTouch]} continue
+                    set master [[$load getMaster] getName]
+                    if {[string match sg13g2_buf_* $master]} {
+                        $load swapMaster [[ord::get_db] findMaster $link_buffer]
+                    } elseif {[string match sg13g2_inv_* $master]} {
+                        $load swapMaster [[ord::get_db] findMaster $link_inverter]
+                    }
+                    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} {
+                        lappend link_buffers $load
+                        incr sized
+                    }
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                }
+            }
+            set nets [lsort -unique $next]
+        }
+    }
+    foreach inst $link_buffers { $inst setDoNotTouch 1 }
+    puts "link fan-out: $link_nets shared nets, [expr {[llength $link_buffers] - $sized}] buffers, $sized cells of the ready fan-out held"
 }
 
 # Register stages of a line, in order, evenly along the way from the centroid of the source cells to the
@@ -224,6 +309,7 @@ proc place_register_line {source stages} {
         foreach inst [lindex $stages [expr {$step - 1}]] {
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
+            lappend ::held_cells $inst
         }
     }
     return [list [expr {$total / 1000.0}] $crossing]
@@ -238,12 +324,10 @@ proc insts_matching {pattern} {
     if {![llength $found]} { error "register line: no instance matches $pattern" }
     return $found
 }
-set register_line_stages {}
 if {[info exists register_lines]} {
     foreach {source stage_patterns} $register_lines {
         set stages [lmap pattern $stage_patterns { insts_matching $pattern }]
         lassign [place_register_line [insts_matching $source] $stages] length crossing
-        lappend register_line_stages {*}[concat {*}$stages]
         puts [format "register line %s: %d stages over %.0f um%s" [lindex $stage_patterns end] [llength $stages] $length [expr {$crossing ? ", through the channel" : ""}]]
     }
 }
@@ -252,7 +336,7 @@ source $flow_dir/common/scan_stitch.tcl
 # again, for the constraints that name the lockup latches of the stitch
 read_constraints
 global_placement -incremental -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow 0
-foreach inst $register_line_stages { $inst setPlacementStatus PLACED }
+foreach inst $held_cells { $inst setPlacementStatus PLACED }
 if {[info exists move_off_blocks] && $move_off_blocks} { move_off_blocks }
 save_stage global_place
 
