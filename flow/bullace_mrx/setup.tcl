@@ -102,10 +102,11 @@ set partition_repeater_pins {tone_* cfg_* scan_in* scan_out*}
 # a pattern of its source cells and the patterns of its stages in order, by unescaped instance names.
 # None is listed until the RTL has such stages.
 set register_lines {}
-# The links' registers, by a pattern whose first group is the link, and the cells that hold the fan-out
-# of their registered ready, this many cells deep. A buffer for each link on the data nets that the four
-# links share was tried and dropped: it lost 0.33 ns more after global routing than this fan-out alone,
-# and added 900 tracks of overflow.
+# The links' registers, by a pattern whose first group is the link, and the cells that their shared data
+# nets and the fan-out of their registered ready get, this many cells deep. Repair after the tree drove
+# the shared nets, 1.1 mm from the first link to the last, on sg13g2_buf_1 at 1.28 ns of slew. Without
+# the shared nets' buffers placement ended at -0.05 ns on the core reset's recovery and global routing
+# left two gcell edges short of tracks in the result merge strip.
 set link_register_pattern {^u_corner_turn\.partition_link\\\[([0-3])\\\]\.u_link\.}
 set link_buffer sg13g2_buf_4
 set link_inverter sg13g2_inv_4

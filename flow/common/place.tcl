@@ -162,13 +162,52 @@ if {[info exists partition_repeater_pins]} {
     puts "partition repeaters: $nets nets, $repeaters buffers"
 }
 
-# Each link's registered ready drives the link's head and tail enables through a tree of synthesis, about
-# 0.4 mm across, which repair after the clock tree sized down to sg13g2_buf_1. The buffers and inverters
-# of that tree, up to link_ready_depth cells from the register, are held at link_buffer and link_inverter
-# and kept from later sizing.
+# Each link's registers take their data from nets that the corner turn's split shares among the four
+# links, about 1.1 mm from the first link to the last. Such a net, read through at most one logic cell
+# by registers of two or more links, gets a buffer for each link at the middle of that link's loads.
+# The fan-out of each link's registered ready, a tree of synthesis about 0.4 mm across that repair after
+# the clock tree sized down to sg13g2_buf_1, is held at link_buffer and link_inverter up to
+# link_ready_depth cells from the register. All are kept from later sizing.
 if {[info exists link_register_pattern]} {
     set block [ord::get_db_block]
-    set held {}
+    set link_loads [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp $link_register_pattern [$inst getName] - link] || ![[$inst getMaster] isSequential]} continue
+        set data [$inst findITerm D]
+        if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+        set logic [driver_of [$data getNet]]
+        if {$logic eq {} || [[$logic getMaster] isSequential] || [[$logic getMaster] isBlock]} {
+            dict lappend link_loads [[$data getNet] getId] [list $link $data]
+            continue
+        }
+        foreach iterm [$logic getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                dict lappend link_loads [[$iterm getNet] getId] [list $link $iterm]
+            }
+        }
+    }
+    set link_nets 0
+    set link_buffers {}
+    dict for {net_id loads} $link_loads {
+        set groups [dict create]
+        foreach entry [lsort -unique $loads] { dict lappend groups [lindex $entry 0] [lindex $entry 1] }
+        if {[dict size $groups] < 2} continue
+        set net [odb::dbNet_getNet $block $net_id]
+        if {[llength [$net getBTerms]] || [driver_of $net] eq {}} continue
+        incr link_nets
+        dict for {link iterms} $groups {
+            set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+            set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+            set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]
+            set name link_${link}_$net_id
+            set buffer [insert_buffer -buffer_cell $link_buffer -load_pins [lmap iterm $iterms { pin_of $iterm }] \
+                -location $location -buffer_name $name -net_name ${name}_net]
+            lappend link_buffers [$block findInst [get_full_name $buffer]]
+        }
+    }
+    set link_split [llength $link_buffers]
+
+    # the registered ready's fan-out, through logic, up to the link's registers
     foreach inst [$block getInsts] {
         if {![regexp $link_register_pattern [$inst getName]] || ![string match *ready_in* [$inst getName]]} continue
         set nets [list [[$inst findITerm Q] getNet]]
@@ -184,7 +223,7 @@ if {[info exists link_register_pattern]} {
                     } elseif {[string match sg13g2_inv_* $master]} {
                         $load swapMaster [[ord::get_db] findMaster $link_inverter]
                     }
-                    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} { lappend held $load }
+                    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} { lappend link_buffers $load }
                     foreach output [$load getITerms] {
                         if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
                     }
@@ -193,9 +232,9 @@ if {[info exists link_register_pattern]} {
             set nets [lsort -unique $next]
         }
     }
-    set held [lsort -unique $held]
-    foreach inst $held { $inst setDoNotTouch 1 }
-    puts "link ready fan-out: [llength $held] buffers and inverters held"
+    set link_buffers [lsort -unique $link_buffers]
+    foreach inst $link_buffers { $inst setDoNotTouch 1 }
+    puts "link fan-out: $link_nets shared nets, $link_split buffers, [expr {[llength $link_buffers] - $link_split}] cells of the ready fan-out held"
 }
 
 # Register stages of a line, in order, evenly along the way from the centroid of the source cells to the
