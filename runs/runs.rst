@@ -515,14 +515,14 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 6,711 tracks on 2,712 gcell edges
      - 0
      - 820,492 um2 of cells, region 68.9% after placement; SIGNOFF OPEN on mutants (setup +0.364, hold +0.098 ns)
-   * - stage margins by design: placement latencies, partition and ready fan-out repeaters (Stage margins by design run 5, commit 92586a3)
+   * - stage margins by design: placement latencies, partition repeaters, link buffers and the ready fan-out (Stage margins by design run 6, commit 5064d40)
      - bullace_mrx
      - eco
-     - +0.25
+     - +0.17
      - 0.00
-     - +0.07
-     - 6,568 tracks on 3,444 gcell edges
+     - +0.08
+     - 7,476 tracks on 4,468 gcell edges
      - 0
-     - 6,144,546 um2 with the SRAMs and partitions (94%); stage losses 2.562, 1.035 and 0.452 ns, sign-off not run
+     - 6,160,769 um2 with the SRAMs and partitions (94%); stage losses 1.629, 0.942 and 0.783 ns, sign-off not run
 
 The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts and Stage margins by design stand beside this table.

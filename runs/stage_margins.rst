@@ -55,11 +55,13 @@ and tail enables. The buffers and inverters of that tree, up to six cells from t
 ``sg13g2_buf_4`` and ``sg13g2_inv_4`` and kept from later sizing. The links keep their cycle timing,
 since no register is added.
 
-Run 3 also gave each data net that the four links share (167 nets) one ``sg13g2_buf_4`` for each
-link at the middle of that link's loads, 651 buffers in all. The trunk before them was still
-repaired with ``sg13g2_buf_1`` after the tree (slew 1.14 ns on ``head_data[18]`` of link 2), the
-link data then led the losses after placement, and run 4 without these buffers lost less after
-global routing with less overflow, so they were dropped.
+Each data net that the four links share (167 nets) also gets one ``sg13g2_buf_4`` for each link at
+the middle of that link's loads, 651 buffers in all, kept from later sizing. The trunk before them is
+still repaired with ``sg13g2_buf_1`` after the tree (slew 1.14 ns on ``head_data[18]`` of link 2).
+Runs 4 and 5 left these buffers out. They lost less after global routing and overflowed less, but
+placement ended at -0.05 ns on the core reset's recovery, and global routing left two gcell edges
+short of tracks in the result merge strip with the router's congestion warning, either of which
+fails the flow's own checks. Run 6 put the buffers back, and the scripts hold them.
 
 Results
 -------
@@ -95,35 +97,44 @@ stopped after global routing.
      - 2.562, 1.035, 0.452
      - -0.05, +0.25
      - +0.07
-     - 6,568
+     - 6,568, 2 gcell edges short
+   * - 6, run 3's scripts again (``5064d40``)
+     - 1.629, 0.942, 0.783
+     - +0.31, +0.17
+     - +0.08
+     - 7,476
 
-Every run routed without a router violation. The scan outputs left the worst endpoints, and the
-FFT gate enables no longer lead the losses after placement (at most 1.56 and 1.66 ns in runs 3 and
-4, against 3.16 ns). Without the core reset's recovery endpoints (``RESET_B``), the losses of run 3
-were 1.629, 0.781 and 0.596 ns. In run 4, 784 of the worst 1,000
-routed endpoints were reset recovery, against 201 in run 3, and the links had one endpoint among
-them, against 208. The core reset therefore decides the 99th percentile, and it moves from run to
-run with the placement of its tree. The losses after the tree and global routing that are not the
-reset's lie mostly on paths that the ECO stage's hold repair lengthens, such as ``result_ready``
-to ``u_result_merge.skid_valid`` (a ``sg13g2_dlygate4sd3_1`` of 0.86 ns) and the AXI clock
+Every run routed without a router violation. The scan outputs left the worst endpoints, and the FFT
+gate enables no longer lead the losses after placement (at most 1.56 and 1.66 ns in runs 3 and 4,
+against 3.16 ns). Without the core reset's recovery endpoints (``RESET_B``), the losses of run 3
+were 1.629, 0.781 and 0.596 ns. In run 4, 784 of the worst 1,000 routed endpoints were reset
+recovery, against 201 in run 3, and the links had one endpoint among them, against 208. The core
+reset therefore decides the 99th percentile, and it moves from run to run with the placement of its
+tree. Among the largest losses after the tree and global routing that are not the reset's are paths
+that the ECO stage's hold repair lengthens, such as ``result_ready`` to
+``u_result_merge.skid_valid`` (a ``sg13g2_dlygate4sd3_1`` of 0.86 ns in run 2) and the AXI clock
 divider's next state behind its data buffer.
 
-Run 5 repeated run 4 from the committed scripts and gave the same figures to the last digit. It
-built 176 repeaters on 108 partition nets, held 248 buffers and inverters of the four ready
-fan-outs, and kept the 64 channel repeaters on 16 nets. Its setup after placement is -0.05 ns
-(TNS -0.05 ns), which the repair after the tree clears (+0.52 ns). Its layer check had Metal4
-capacitance 11.6% under the extraction, against 10%, the other layers within 4.7%, and nets over
-200 um 9.8% off at the median and 29.9% at the 95th percentile, against 10% and 25%.
+Run 5 repeated run 4 from the committed scripts and gave the same figures to the last digit, so a
+run of these scripts is repeatable. Its layer check had Metal4 capacitance 11.6% under the
+extraction, against 10%, the other layers within 4.7%, and nets over 200 um 9.8% off at the median
+and 29.9% at the 95th percentile, against 10% and 25%.
+
+Run 6 repeated run 3 from the committed scripts, with the same figures. It built 176 repeaters on
+108 partition nets and 651 link buffers on 167 shared nets, held 248 buffers and inverters of the
+four ready fan-outs (run 3 printed 331, counting cells reached twice), and kept the 64 channel
+repeaters on 16 nets. Its layer check had every layer within 8.6% of the extraction (Metal3 +2.2%,
+Metal4 -8.6%), and nets over 200 um were 10.1% off at the median and 30.1% at the 95th percentile,
+against 10% and 25%.
 
 Not met and not checked
 -----------------------
 
-No run meets a stage margin, and the margins stay as they are. The layer check of run 3 had every
-layer within 8.6% of the extraction, but nets over 200 um were 10.1% off at the median and 30.1% at
-the 95th percentile. Sign-off was not run on these layouts. The placement latencies are read off the
-routed layout of commit ``22713cc`` and must be read again when the clock structure changes. The
-trunks of the links' shared data nets are still repaired with ``sg13g2_buf_1`` after the tree, and
-the reset stages have not been placed by a run.
+No run meets a stage margin, and the margins stay as they are. The layer check misses on nets over
+200 um in every run that was checked. Sign-off was not run on these layouts. The placement latencies
+are read off the routed layout of commit ``22713cc`` and must be read again when the clock structure
+changes. The trunks of the links' shared data nets are still repaired with ``sg13g2_buf_1`` after
+the tree, and the reset stages have not been placed by a run.
 
 Reset stages
 ------------
