@@ -127,6 +127,11 @@ repeaters on 16 nets. Its layer check had every layer within 8.6% of the extract
 Metal4 -8.6%), and nets over 200 um were 10.1% off at the median and 30.1% at the 95th percentile,
 against 10% and 25%.
 
+Run 7 also held the drivers of the shared nets at ``sg13g2_inv_4`` and ``sg13g2_buf_4`` (82 cells)
+to keep the trunks off ``sg13g2_buf_1``. Placement then ended at -2.06 ns on the recovery of the
+result merge's reset synchronizer, where run 6 had +0.31 ns. The run was stopped after placement,
+the cause was not traced, and the change was not kept.
+
 Not met and not checked
 -----------------------
 
