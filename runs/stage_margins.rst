@@ -39,8 +39,10 @@ clock pins, as an ideal latency against the top's registers (``placement_clock_a
 the offsets matter, because a latency common to every pin cancels. The first run set the
 partitions' pins to their own arrival (1.08 ns), which put the partitions' registers 1.6 ns early,
 since the timer takes the view's own tree off a latency set on a block's clock pin. The partitions
-now get the middle arrival at their registers (2.73 ns). The stages after the tree time the
-propagated clock, and the latencies are never read there.
+now get the middle arrival at their registers (2.73 ns). The registers of the FFT, the result merge
+and the rest of the top reach their middle arrivals within 0.1 ns of each other on that layout (2.71
+to 2.80 ns), so they get no latency of their own. The stages after the tree time the propagated
+clock, and the latencies are never read there.
 
 Every net on a partition's ``tone_*``, ``cfg_*``, ``scan_in*`` and ``scan_out*`` pins that is longer
 than 400 um gets ``sg13g2_buf_4`` repeaters evenly along its line after the first global placement,
