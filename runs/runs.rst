@@ -533,5 +533,14 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 6,711 tracks on 2,712 gcell edges
      - 0
      - 491, 277 and 309 endpoints over the placement, tree and global-route margins, mostly partition links, result_ready paths and data, and the 37 reset release endpoints lose 2.37 ns (median) at placement
+   * - stage margins by design: placement latencies, partition repeaters, link buffers and the ready fan-out (Stage margins by design run 6, commit 5064d40)
+     - bullace_mrx
+     - eco
+     - +0.17
+     - 0.00
+     - +0.08
+     - 7,476 tracks on 4,468 gcell edges
+     - 0
+     - 6,160,769 um2 with the SRAMs and partitions (94%); stage losses 1.629, 0.942 and 0.783 ns, sign-off not run
 
-The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts and Stage margin ranking stand beside this table.
+The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts Stage margin ranking and Stage margins by design stand beside this table.

@@ -74,6 +74,43 @@ set channel_repeater_spacing 600.0
 # cell density allowed in the channel between partitions 1 and 2
 set channel_max_density 20
 set place_repair_options {-sequence {size swap remap unbuffer}}
+# Designed clock arrivals in ns at the slow corner, read off the routed layout of commit 22713cc, against
+# the top's registers at placement_register_arrival. The FFT gates sit at the heads of their branches, so
+# with ideal clocks placement saw their enables up to 1.4 ns later than the tree puts them, and they lost
+# up to 3.2 ns to the routed extraction. An ideal latency on a partition's clock pin counts to the
+# partition's registers, since the timer takes the view's own tree off it, so the partitions' entry is
+# the middle arrival at their registers (2.65 to 2.81 ns), not that at the pin (1.08 ns).
+set placement_register_arrival 2.78
+set placement_clock_arrivals {
+    u_fft.gate.gate/CLK 1.34
+    u_fft.stage2.delay_line.gate.gate/CLK 1.57
+    u_fft.stage3.delay_line.gate.gate/CLK 1.57
+    u_fft.stage4.delay_line.gate.gate/CLK 1.74
+    u_fft.stage5.delay_line.gate.gate/CLK 1.84
+    u_fft.stage6.delay_line.gate.gate/CLK 1.95
+    u_fft.stage7.delay_line.gate.gate/CLK 2.00
+    u_partition*/clk 2.73
+}
+# Nets on these partition pins get repeaters of their own after global placement, at most the spacing
+# apart in um, kept from later sizing: the links' tone and configuration outputs and tone_ready, about
+# 0.3 to 0.8 mm from the corner turn, and the scan pins, which run up to 2 mm to the south edge and
+# are timed in the functional mode too. Repair after the tree sized their drivers down to sg13g2_buf_1.
+set partition_repeater sg13g2_buf_4
+set partition_repeater_spacing 400.0
+set partition_repeater_pins {tone_* cfg_* scan_in* scan_out*}
+# Register stages of a reset line are placed evenly along its way after global placement. Each line is
+# a pattern of its source cells and the patterns of its stages in order, by unescaped instance names.
+# None is listed until the RTL has such stages.
+set register_lines {}
+# The links' registers, by a pattern whose first group is the link, and the cells that their shared data
+# nets and the fan-out of their registered ready get, this many cells deep. Repair after the tree drove
+# the shared nets, 1.1 mm from the first link to the last, on sg13g2_buf_1 at 1.28 ns of slew. Without
+# the shared nets' buffers placement ended at -0.05 ns on the core reset's recovery and global routing
+# left two gcell edges short of tracks in the result merge strip.
+set link_register_pattern {^u_corner_turn\.partition_link\\\[([0-3])\\\]\.u_link\.}
+set link_buffer sg13g2_buf_4
+set link_inverter sg13g2_inv_4
+set link_ready_depth 6
 
 # stage margins
 # These stay below the slack that the stages lose to the routed extraction (2.40, 0.86 and 0.64 ns in

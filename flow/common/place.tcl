@@ -65,10 +65,277 @@ proc move_off_blocks {} {
 }
 if {[info exists move_off_blocks] && $move_off_blocks} { move_off_blocks }
 
+proc pin_of {iterm} {
+    get_pins [string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+}
+
+# Repeaters evenly along the straight line between a net's driver and a load, no two further apart than
+# spacing um, kept from later sizing. With an input pin as load the chain is built back from that pin
+# and takes it alone; with none it is built on from the driver and takes every load, ports included.
+# The repeaters stay FIRM through the incremental pass, which had bunched three of a chain within 100 um
+# and left the fourth 1.3 mm of wire.
+proc repeat_net {net load master spacing prefix} {
+    set block [ord::get_db_block]
+    set driver {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver ne {}} {
+        lassign [$driver getAvgXY] found start_x start_y
+    } elseif {[llength [$net getBTerms]]} {
+        set box [[lindex [$net getBTerms] 0] getBBox]
+        set start_x [$box xCenter]
+        set start_y [$box yCenter]
+    }
+    if {$driver eq {} && $load eq {}} { return 0 }
+    if {$load ne {}} {
+        lassign [$load getAvgXY] found end_x end_y
+    } else {
+        set ends {}
+        foreach iterm [$net getITerms] {
+            if {$iterm ne $driver} { lappend ends [lrange [$iterm getAvgXY] 1 2] }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend ends [list [$box xCenter] [$box yCenter]]
+        }
+        if {![llength $ends]} { return 0 }
+        set end_x [expr {[tcl::mathop::+ {*}[lmap end $ends { lindex $end 0 }]] / [llength $ends]}]
+        set end_y [expr {[tcl::mathop::+ {*}[lmap end $ends { lindex $end 1 }]] / [llength $ends]}]
+    }
+    set length [expr {(abs($end_x - $start_x) + abs($end_y - $start_y)) / 1000.0}]
+    set count [expr {int(ceil($length / $spacing)) - 1}]
+    if {$count < 1} { return 0 }
+
+    set chain {}
+    set steps {}
+    for {set step 1} {$step <= $count} {incr step} { lappend steps $step }
+    if {$load ne {}} {
+        set steps [lreverse $steps]
+        set pins [list [pin_of $load]]
+    } else {
+        set chain_net [get_nets -of_objects [pin_of $driver]]
+    }
+    foreach step $steps {
+        set fraction [expr {double($step) / ($count + 1)}]
+        set location [list [expr {($start_x + ($end_x - $start_x) * $fraction) / 1000.0}] [expr {($start_y + ($end_y - $start_y) * $fraction) / 1000.0}]]
+        set name ${prefix}_$step
+        if {$load ne {}} {
+            set buffer [insert_buffer -buffer_cell $master -load_pins $pins -location $location -buffer_name $name -net_name ${name}_net]
+            set pins [list [get_pins [get_full_name $buffer]/A]]
+        } else {
+            set buffer [insert_buffer -buffer_cell $master -net $chain_net -location $location -buffer_name $name -net_name ${name}_net]
+            set chain_net [get_nets -of_objects [get_pins [get_full_name $buffer]/X]]
+        }
+        lappend chain [$block findInst [get_full_name $buffer]]
+    }
+    foreach inst $chain {
+        $inst setDoNotTouch 1
+        $inst setPlacementStatus FIRM
+        lappend ::held_cells $inst
+    }
+    return $count
+}
+
+# cells held FIRM through the incremental pass
+set held_cells {}
+
+# partition nets on repeaters, before the incremental pass so that placement and its timing see them
+if {[info exists partition_repeater_pins]} {
+    set nets 0
+    set repeaters 0
+    foreach partition [masters_of $partition_master] {
+        foreach iterm [$partition getITerms] {
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            set wanted 0
+            foreach pattern $partition_repeater_pins {
+                if {[string match $pattern $pin]} { set wanted 1 }
+            }
+            if {!$wanted} continue
+            set load [expr {[$iterm isInputSignal] ? $iterm : {}}]
+            set added [repeat_net $net $load $partition_repeater $partition_repeater_spacing partition_[$partition getId]_[$net getId]]
+            if {$added} { incr nets; incr repeaters $added }
+        }
+    }
+    puts "partition repeaters: $nets nets, $repeaters buffers"
+}
+
+# Each link's registers take their data from nets that the corner turn's split shares among the four
+# links, about 1.1 mm from the first link to the last. Such a net, read through at most one logic cell
+# by registers of two or more links, gets a buffer for each link at the middle of that link's loads.
+# The fan-out of each link's registered ready, a tree of synthesis about 0.4 mm across that repair after
+# the clock tree sized down to sg13g2_buf_1, is held at link_buffer and link_inverter up to
+# link_ready_depth cells from the register. All are kept from later sizing.
+if {[info exists link_register_pattern]} {
+    set block [ord::get_db_block]
+    set link_loads [dict create]
+    foreach inst [$block getInsts] {
+        if {![regexp $link_register_pattern [$inst getName] - link] || ![[$inst getMaster] isSequential]} continue
+        set data [$inst findITerm D]
+        if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+        set logic [driver_of [$data getNet]]
+        if {$logic eq {} || [[$logic getMaster] isSequential] || [[$logic getMaster] isBlock]} {
+            dict lappend link_loads [[$data getNet] getId] [list $link $data]
+            continue
+        }
+        foreach iterm [$logic getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+                dict lappend link_loads [[$iterm getNet] getId] [list $link $iterm]
+            }
+        }
+    }
+    set link_nets 0
+    set link_buffers {}
+    dict for {net_id loads} $link_loads {
+        set groups [dict create]
+        foreach entry [lsort -unique $loads] { dict lappend groups [lindex $entry 0] [lindex $entry 1] }
+        if {[dict size $groups] < 2} continue
+        set net [odb::dbNet_getNet $block $net_id]
+        if {[llength [$net getBTerms]] || [driver_of $net] eq {}} continue
+        incr link_nets
+        dict for {link iterms} $groups {
+            set xs [lmap iterm $iterms { lindex [$iterm getAvgXY] 1 }]
+            set ys [lmap iterm $iterms { lindex [$iterm getAvgXY] 2 }]
+            set location [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs] / 1000.0}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys] / 1000.0}]]
+            set name link_${link}_$net_id
+            set buffer [insert_buffer -buffer_cell $link_buffer -load_pins [lmap iterm $iterms { pin_of $iterm }] \
+                -location $location -buffer_name $name -net_name ${name}_net]
+            lappend link_buffers [$block findInst [get_full_name $buffer]]
+        }
+    }
+    set link_split [llength $link_buffers]
+
+    # the registered ready's fan-out, through logic, up to the link's registers
+    foreach inst [$block getInsts] {
+        if {![regexp $link_register_pattern [$inst getName]] || ![string match *ready_in* [$inst getName]]} continue
+        set nets [list [[$inst findITerm Q] getNet]]
+        for {set depth 0} {$depth < $link_ready_depth} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach iterm [$net getITerms] {
+                    set load [$iterm getInst]
+                    if {![$iterm isInputSignal] || [[$load getMaster] isSequential] || [[$load getMaster] isBlock] || [$load isDoNotTouch]} continue
+                    set master [[$load getMaster] getName]
+                    if {[string match sg13g2_buf_* $master]} {
+                        $load swapMaster [[ord::get_db] findMaster $link_buffer]
+                    } elseif {[string match sg13g2_inv_* $master]} {
+                        $load swapMaster [[ord::get_db] findMaster $link_inverter]
+                    }
+                    if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master]} { lappend link_buffers $load }
+                    foreach output [$load getITerms] {
+                        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend next [$output getNet] }
+                    }
+                }
+            }
+            set nets [lsort -unique $next]
+        }
+    }
+    set link_buffers [lsort -unique $link_buffers]
+    foreach inst $link_buffers { $inst setDoNotTouch 1 }
+    puts "link fan-out: $link_nets shared nets, $link_split buffers, [expr {[llength $link_buffers] - $link_split}] cells of the ready fan-out held"
+}
+
+# Register stages of a line, in order, evenly along the way from the centroid of the source cells to the
+# centroid of what the last stage drives, each stage a list of equal copies. Where that way leads from
+# west of the partitions to east of them it runs through the channel between partitions 1 and 2, whose
+# span takes no stage, so that the channel repeaters buffer the stage net that crosses it. The stages
+# stay FIRM through the incremental pass, so that their neighbours are placed around them.
+proc centroid_of {insts} {
+    set xs {}
+    set ys {}
+    foreach inst $insts {
+        lassign [$inst getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+proc place_register_line {source stages} {
+    set loads {}
+    foreach inst [lindex $stages end] {
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} { lappend loads [$load getInst] }
+            }
+        }
+    }
+    # a bypass multiplexer after the last stage stands for its loads
+    if {[llength $loads] == 1 && ![[[lindex $loads 0] getMaster] isSequential]} {
+        set bypass [lindex $loads 0]
+        set loads {}
+        foreach iterm [$bypass getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {[$load isInputSignal]} { lappend loads [$load getInst] }
+            }
+        }
+    }
+    set points [list [centroid_of $source]]
+    lassign [lindex $points 0] start_x start_y
+    lassign [centroid_of $loads] end_x end_y
+    set partition_box [[lindex [masters_of $::partition_master] 0] getBBox]
+    set west_edge [expr {round($::partition_x * 1000)}]
+    set east_edge [expr {$west_edge + [$partition_box dx]}]
+    set channel_y [expr {([lindex $::partition_y 1] * 1000 + [$partition_box dy] + [lindex $::partition_y 2] * 1000) / 2}]
+    set crossing [expr {$start_x < $west_edge && $end_x >= $east_edge}]
+    if {$crossing} { lappend points [list [expr {$west_edge - 12000}] $channel_y] [list [expr {$east_edge + 2000}] $channel_y] }
+    lappend points [list $end_x $end_y]
+
+    # lengths of the way's legs, the channel's leg counted as none
+    set legs {}
+    set total 0.0
+    for {set index 1} {$index < [llength $points]} {incr index} {
+        lassign [lindex $points [expr {$index - 1}]] x0 y0
+        lassign [lindex $points $index] x1 y1
+        set length [expr {$crossing && $index == 2 ? 0.0 : abs($x1 - $x0) + abs($y1 - $y0)}]
+        lappend legs [list $x0 $y0 $x1 $y1 $length]
+        set total [expr {$total + $length}]
+    }
+    set count [llength $stages]
+    for {set step 1} {$step <= $count} {incr step} {
+        set distance [expr {$total * $step / $count}]
+        foreach leg $legs {
+            lassign $leg x0 y0 x1 y1 length
+            if {$distance <= $length || $leg eq [lindex $legs end]} break
+            set distance [expr {$distance - $length}]
+        }
+        set fraction [expr {$length > 0 ? min(1.0, $distance / $length) : 1.0}]
+        set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
+        set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
+        foreach inst [lindex $stages [expr {$step - 1}]] {
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            lappend ::held_cells $inst
+        }
+    }
+    return [list [expr {$total / 1000.0}] $crossing]
+}
+
+# Each line names its source cells and its stages in order, by patterns of unescaped instance names.
+proc insts_matching {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} { lappend found $inst }
+    }
+    if {![llength $found]} { error "register line: no instance matches $pattern" }
+    return $found
+}
+if {[info exists register_lines]} {
+    foreach {source stage_patterns} $register_lines {
+        set stages [lmap pattern $stage_patterns { insts_matching $pattern }]
+        lassign [place_register_line [insts_matching $source] $stages] length crossing
+        puts [format "register line %s: %d stages over %.0f um%s" [lindex $stage_patterns end] [llength $stages] $length [expr {$crossing ? ", through the channel" : ""}]]
+    }
+}
+
 source $flow_dir/common/scan_stitch.tcl
 # again, for the constraints that name the lockup latches of the stitch
 read_constraints
 global_placement -incremental -timing_driven -routability_driven -density $placement_density -keep_resize_below_overflow 0
+foreach inst $held_cells { $inst setPlacementStatus PLACED }
 if {[info exists move_off_blocks] && $move_off_blocks} { move_off_blocks }
 save_stage global_place
 
