@@ -56,6 +56,33 @@ set_global_routing_layer_adjustment Metal2 0.65
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 global_route -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion -verbose
+
+# rule for long nets
+# Nets whose global route is over long_net_um get a rule that keeps the tracks beside them free, and the
+# die is routed again with it. The estimate on the global routes applies a net's rule and detailed routing
+# keeps it, so both see the same neighbours, where without it the estimate takes them from the crowding of
+# the gcells.
+if {[info exists long_net_spacing]} {
+    create_ndr -name long_net -spacing $long_net_spacing
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set tech_layers [[ord::get_db_tech] getLayers]
+    set ruled 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} continue
+        set lengths [grt::route_layer_lengths $net]
+        if {![llength $lengths]} continue
+        set length 0
+        foreach layer $tech_layers value $lengths {
+            if {[$layer getRoutingLevel] > 0} { set length [expr {$length + $value}] }
+        }
+        if {$length > $long_net_um * $dbu} {
+            assign_ndr -ndr long_net -net [$net getName]
+            incr ruled
+        }
+    }
+    puts "long nets with their own rule: $ruled"
+    global_route -congestion_report_file $build_dir/groute/congestion.rpt -allow_congestion -verbose
+}
 estimate_parasitics -global_routing
 
 # setup repair on the routes' parasitics, where the level asks for it, with the guides kept up to date

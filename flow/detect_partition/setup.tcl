@@ -47,6 +47,13 @@ set pin_layer_vertical Metal2
 # by 35.4% at the 95th percentile with the layer values and by 24.7% with the rules.
 set estimate_from_rules 1
 
+# rule for long nets
+# Nets over 200 um on their first global routes get twice the spacing on every layer, which keeps the
+# tracks beside them free. Without it the estimate took their neighbours from the gcells' crowding, and
+# long Metal5 wires were estimated up to 60% over their extraction (record Layer RC correlation).
+set long_net_um 200.0
+set long_net_spacing *2
+
 # placement
 # port buffers; sign-off asks for a buffer at every port
 set port_buffers 1
