@@ -51,6 +51,19 @@ for level, paths in sources:
     for position, index in enumerate(fitted):
         rows.append(f"{level:16} {wire_layers[index]:9} {shares[index]:6.3f} {ohms[position]:.5f} {farads[position]:.5f}")
 
+# a level that is not given keeps its lines of the last fit
+given = [level for level, _ in sources]
+try:
+    with open(output) as table:
+        for line in table:
+            words = line.split()
+            if len(words) > 1 and words[0] == "#" and words[1].endswith(":") and words[1][:-1] not in given:
+                header.append(line.rstrip("\n"))
+            elif words and not line.startswith("#") and words[0] not in given:
+                rows.append(line.rstrip("\n"))
+except FileNotFoundError:
+    pass
+
 header.append("# level, layer, share of the routed length, ohm and fF per um at the extraction's nominal corner")
 with open(output, "w") as table:
     table.write("\n".join(header + rows) + "\n")
