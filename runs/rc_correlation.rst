@@ -758,3 +758,183 @@ Open
   slack, electrical and clock checks, on run W alone. Flat timing, the clock tree check over both
   levels, equivalence and the sign-off command's other checks were not run on the layouts of this
   record.
+
+Rules for long nets
+-------------------
+
+In the sign-off run at ``22713cc`` the partition's nets over 200 um met the median bound (9.5%) and
+missed the 95th percentile (31.3%). Of the 98 nets beyond 25%, 90 were estimated high, and 82 of
+these ran mostly on Metal5. Every one had a global route within 15% of its wire, so the error was
+in the capacitance per micron. The estimate takes a wire's neighbours from the crowding of its
+gcells, and detailed routing left these wires fewer neighbours than that. A rule that keeps the
+tracks beside a long net free gives the estimate and the extraction the same neighbours, provided
+that the estimate applies the rule.
+
+The layout tool's help was read for rules, shielding, the estimate and placement (tool notes,
+section Rules for long nets). A rule of wider spacing is made by ``create_ndr`` and given net by
+net by ``assign_ndr``. No command makes shield wires. The help of the estimate on global routes
+says nothing of rules, but on the sign-off build's global routes a rule of twice the spacing on
+its 1,093 nets over 200 um lowered their estimated capacitance by 23.5% with the routes unchanged,
+so the estimate applies a net's rule. The global router drops a rule from a net's demand where the
+gcells lack room, and the net keeps it for detailed routing. No placement option counts or shortens
+long nets as such, and none was tried.
+
+The global-route stage of a level whose setup gives ``long_net_spacing`` now gives every signal
+net without a rule whose first global route is over ``long_net_um`` the rule ``long_net``, and
+routes the die again before the estimate and the setup repair. The partition asks for twice the
+spacing on every layer beyond 200 um (``b5248a5``).
+
+Runs
+~~~~
+
+Runs NR0 to NR4 start from the clock tree database of the sign-off run at ``22713cc`` and run
+global routing, detailed routing and the ECO stage. Run NR5 builds the partition from synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - What changed
+   * - NR0
+     - ``56e1469``
+     - Nothing, as a check that the stages repeat the sign-off run's figures (they do, to the digit)
+   * - NR1
+     - ``b5248a5``
+     - Nets over 200 um on twice the spacing on every layer
+   * - NR2
+     - ``b5248a5``, with the rule on Metal4 and Metal5 alone (not committed)
+     - As NR1, the lower layers at their own spacing
+   * - NR3
+     - ``b5248a5``, with the second global route held to the tracks (not committed)
+     - As NR1
+   * - NR4
+     - ``56e1469``, with setup repair on the global routes asked to give long late nets a wide rule
+       of its own (not committed)
+     - No rule of the flow's
+   * - NR5
+     - ``205ad18``
+     - As NR1, with the partition's layer values refitted to NR1, from synthesis
+
+Results
+~~~~~~~
+
+Long nets and layer values from ``make check-rc-detect_partition``. Demand is that of the global
+route with the rule, against the tracks that the layer adjustments leave. The edges over capacity
+are those left after the stage's setup repair, and every one of them has free tracks. Slack is that
+of the ECO stage's own report, in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Long nets, median and 95th percentile
+     - Capacitance error, Metal2 to Metal5
+     - Nets ruled
+     - Global-route demand
+     - Edges over capacity
+     - Routed wire
+     - Setup and hold
+   * - NR0
+     - 9.5%, 31.3%
+     - -2.9%, +2.0%, -8.4%, -3.2%
+     - none
+     - 245,429 of 624,365 (39.3%)
+     - 19 tracks on 19 edges
+     - 1,816,843 um
+     - +0.18, +0.04
+   * - NR1
+     - 5.3%, 15.6%
+     - +6.1%, -2.3%, -10.9%, -35.7%
+     - 1,093
+     - 286,922 of 653,394 (43.9%)
+     - 162 tracks on 156 edges
+     - 1,893,846 um, 17.7% off the tracks
+     - +0.07, +0.02
+   * - NR2
+     - 17.5%, 53.8%
+     - -5.7%, +15.1%, -7.2%, -30.3%
+     - 1,093
+     - 247,686 of 624,365 (39.7%)
+     - 48 tracks on 48 edges
+     - 1,836,492 um
+     - +0.07, +0.05
+   * - NR3
+     - 5.0%, 18.2%
+     - +11.7%, -5.8%, -10.8%, -36.4%
+     - 1,093
+     - 300,131 of 624,365 (48.1%)
+     - 86 tracks on 81 edges
+     - 1,885,175 um
+     - +0.06, +0.03
+   * - NR4
+     - as NR0
+     - as NR0
+     - none
+     - as NR0
+     - as NR0
+     - as NR0
+     - as NR0
+   * - NR5
+     - 5.0%, 15.4%
+     - -4.4%, +0.2%, -4.1%, +0.3%
+     - 941
+     - 279,527 of 653,394 (42.8%)
+     - 90 tracks on 86 edges
+     - 1,805,942 um, 18.0% off the tracks
+     - +0.04, +0.03
+
+Every run routed with no router or antenna violation and no electrical violation after the ECO
+stage. The rule takes the 95th percentile from 31.3% to 15.6% on the same clock tree, and the
+median from 9.5% to 5.3%. In NR5 six nets stay beyond 25%, four high and two low, and four of the
+six have global routes more than 15% longer or shorter than their wires. The largest errors are a
+net of 210 um estimated 47.6% low and a net of 1,089 um estimated 40.4% high::
+
+    absolute error: median 5.0% (bound 10%), 95th percentile 15.4% (bound 25%); mean signed error -0.1%
+       -47.6%    20.52    39.20   209.6  pipes[0].lane.detect.second_entry[17]
+       +40.4%   151.60   107.99  1088.5  net34290
+
+The rule moves the layer values, since the ruled nets carry much of the Metal5 wire. On the values
+of the sign-off run, NR1 missed by -35.7% on Metal5 and -10.9% on Metal4. ``make layer-rc-fit
+FIT_LEVELS=detect_partition`` refitted the partition's values to NR1 and kept the top's
+(``205ad18``; the generator now keeps the values of a level that it is not given). The partition
+estimates from the extraction rules, so its layer values reach the layout only through synthesis.
+In NR5 Metal5 carries 22.8% of the wire against 23.1% in NR1, and every layer is within 4.4%.
+
+The global router kept the rule in the demand of 274 of the 1,093 ruled nets in NR1 (304 of 941 in
+NR5) and dropped it from the others where the gcells lacked room. Detailed routing kept the rule on
+all of them but near pins, where 3,953 um of 327 nets in NR5 are written narrower. The extra tracks
+that the ruled wires need were found by routing 18% of the wire off the tracks, which the router
+checks as any other wire.
+
+These did not work:
+
+- The rule on Metal4 and Metal5 alone (NR2). The long nets moved down to Metal3, which then came out
+  15.1% over its value, and the 95th percentile rose to 53.8%.
+- Holding the second global route to the tracks (NR3). Its demand rose to 48.1% of the tracks,
+  detailed routing took 128 s against 46 s, and Metal2 came out 11.7% over its value.
+- The setup repair's own rule for long late nets (NR4). The repair at global routing closed the
+  partition by sizing alone and gave the rule to no net, so the run is NR0 again.
+
+Cost
+~~~~
+
+The rule costs routing resource and setup slack. In NR5 the global route with the rule asks for
+18.9% more tracks than the first one of the same run (235,012), and the ECO stage ends at +0.04 ns
+of setup against +0.18 ns in NR0. The sign-off command's slack, electrical, placement, antenna,
+routing, DRC and LVS checks pass on NR5. Its routing check holds ruled nets to the technology's
+spacing, not to the rule's, so that the rule was kept is seen only in the extraction. Sign-off
+slack falls from +0.415 to +0.260 ns of setup and from +0.062 to +0.053 ns of hold. Utilization
+after placement is 89.3% (691,027 um2 of cells), against 89.6% in the sign-off run. The stage
+margins of NR5 lose 0.516, 0.400 and 0.142 ns at placement, after the tree and after global
+routing, against margins of 0.20, 0.45 and 0.25 ns, so placement misses as before (0.330 ns in NR0)
+and the other two pass.
+
+Open
+~~~~
+
+- The top was not run with the rule. Its global routes already leave 6,711 tracks over the adjusted
+  capacity, and a rule on its 3,297 long nets would add to them.
+- Only the sign-off command's slack, electrical, placement, antenna, routing, DRC and LVS checks
+  were run on NR5. Its other checks, equivalence and the hand-off views were not.
+- NR5 widens the placement stage's loss from 0.330 to 0.516 ns against its 0.20 ns margin.

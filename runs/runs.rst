@@ -515,5 +515,14 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 6,711 tracks on 2,712 gcell edges
      - 0
      - 820,492 um2 of cells, region 68.9% after placement; SIGNOFF OPEN on mutants (setup +0.364, hold +0.098 ns)
+   * - nets over 200 um on twice the spacing, layer values refitted (Layer RC correlation run NR5, commit 205ad18)
+     - detect_partition
+     - eco
+     - +0.04
+     - 0.00
+     - +0.03
+     - 90 tracks on 86 gcell edges
+     - 0
+     - long nets 5.0% and 15.4%, every layer within 4.4%; sign-off slack, electrical, placement, antenna, routing, DRC and LVS pass (setup +0.260, hold +0.053 ns)
 
 The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches and Sign-off of the merge strip and lockup layouts stand beside this table.
