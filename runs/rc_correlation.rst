@@ -930,11 +930,47 @@ margins of NR5 lose 0.516, 0.400 and 0.142 ns at placement, after the tree and a
 routing, against margins of 0.20, 0.45 and 0.25 ns, so placement misses as before (0.330 ns in NR0)
 and the other two pass.
 
+The top
+~~~~~~~
+
+Run TR1 gave the top the partition's rule (``205ad18``, with ``long_net_spacing`` of ``*2`` in the
+top's setup, not committed) from the clock tree database of the sign-off run at ``22713cc``, on the
+partition's views of that run. It ruled 3,375 nets. The global route with the rule left 13,165
+tracks over the adjusted capacity on 6,381 gcell edges, against 6,711 on 3,951 without it, and
+detailed routing ended with no violation. But the router wrote 1,413,286 um of the ruled nets'
+wire, about nine tenths of it, at the technology's spacing, where the partition's NR5 kept the rule
+on all but 3,953 um of about 493,000. The estimate applied the rule all the same, so the long
+nets came out low:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Long nets, median and 95th percentile
+     - Mean signed error
+     - Nets beyond 25%, high and low
+     - Metal4 capacitance error
+   * - Sign-off run at ``22713cc``
+     - 9.9%, 30.1%
+     - +5.8%
+     - 281, 44
+     - -10.5%
+   * - TR1
+     - 13.9%, 36.9%
+     - -12.5%
+     - 66, 727
+     - -14.5%
+
+The ECO stage of TR1 did not end. Its detailed routing after the repairs rose from 806 violations
+to 173,651 over ten iterations, and the run was stopped there, so its margins and slacks were not
+measured. The top keeps no rule.
+
 Open
 ~~~~
 
-- The top was not run with the rule. Its global routes already leave 6,711 tracks over the adjusted
-  capacity, and a rule on its 3,297 long nets would add to them.
+- At the top the rule does not work, because its routes are too crowded for the router to keep it.
+  Its long nets stay at 9.9% and 30.1% (sign-off run at ``22713cc``), over the 25% bound at the
+  95th percentile, and its Metal3 and Metal4 values at +11.9% and -10.5%.
 - Only the sign-off command's slack, electrical, placement, antenna, routing, DRC and LVS checks
   were run on NR5. Its other checks, equivalence and the hand-off views were not.
 - NR5 widens the placement stage's loss from 0.330 to 0.516 ns against its 0.20 ns margin.
