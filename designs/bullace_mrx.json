@@ -16,6 +16,7 @@
     "rtl/top/fft_twiddle_rom.v",
     "rtl/top/register_fifo.v",
     "rtl/top/result_merge.v",
+    "rtl/top/reset_pipeline.v",
     "rtl/top/sample_input.v",
     "rtl/top/tone_link.v",
     "rtl/top/tone_split.v",

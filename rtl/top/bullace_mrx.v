@@ -62,18 +62,121 @@ module bullace_mrx (
   wire axi_clock;
   wire axi_reset_n;
   wire axi_clock_high;
+  wire axi_core_reset_n;
 
   clock_reset u_clock_reset (
-    .clk            (clk),
-    .core_clk       (core_clk),
-    .rst_n          (rst_n),
-    .axi_aresetn    (axi_aresetn),
-    .test_mode      (test_mode),
-    .core_reset_n   (core_reset_n),
-    .axi_clock      (axi_clock),
-    .axi_clock_high (axi_clock_high),
-    .axi_reset_n    (axi_reset_n),
-    .axi_aclk       (axi_aclk)
+    .clk                (clk),
+    .core_clk           (core_clk),
+    .rst_n              (rst_n),
+    .axi_aresetn        (axi_aresetn),
+    .test_mode          (test_mode),
+    .divider_reset_in_n (axi_core_reset_n),
+    .core_reset_n       (core_reset_n),
+    .axi_clock          (axi_clock),
+    .axi_clock_high     (axi_clock_high),
+    .axi_reset_n        (axi_reset_n),
+    .axi_aclk           (axi_aclk)
+  );
+
+  // core reset pipelines
+  // The synchronized core reset reaches every region through the same number of register stages, so that
+  // every region enters and leaves reset on the same edge of clk. The first stage of each pipeline sits
+  // beside the synchronizer, which then drives only local loads, and the others about a millimetre apart
+  // on the way to the region's loads. Each pipeline runs on its region's clock branch.
+  localparam RESET_DEPTH = 5;
+
+  // The FFT's SRAM stages, each partition link of the corner turn and each partition queue of the
+  // merge take a copy of their own from the last stage, beside their loads. The rest of the corner turn
+  // and of the merge shares the copy of partition 1, nearest the middle of the die. No region takes more
+  // than four copies, since the stage before them also drives each copy's test-mode bypass.
+  wire [1:0] fft_reset_n;
+  wire       sample_reset_n;
+  wire [3:0] turn_reset_n;
+  wire [3:0] merge_reset_n;
+  wire [3:0] partition_rst_n;
+
+  reset_pipeline #(
+    .DEPTH  (RESET_DEPTH),
+    .COPIES (2)
+  ) u_reset_fft (
+    .clk         (clk),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (fft_reset_n)
+  );
+
+  reset_pipeline #(
+    .DEPTH (RESET_DEPTH)
+  ) u_reset_sample_input (
+    .clk         (core_clk),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (sample_reset_n)
+  );
+
+  reset_pipeline #(
+    .DEPTH  (RESET_DEPTH),
+    .COPIES (4)
+  ) u_reset_corner_turn (
+    .clk         (core_clk),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (turn_reset_n)
+  );
+
+  reset_pipeline #(
+    .DEPTH  (RESET_DEPTH),
+    .COPIES (4)
+  ) u_reset_result_merge (
+    .clk         (core_clk),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (merge_reset_n)
+  );
+
+  reset_pipeline #(
+    .DEPTH (RESET_DEPTH)
+  ) u_reset_axi (
+    .clk         (core_clk),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (axi_core_reset_n)
+  );
+
+  reset_pipeline #(
+    .DEPTH (RESET_DEPTH)
+  ) u_reset_partition0 (
+    .clk         (clk),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (partition_rst_n[0])
+  );
+
+  reset_pipeline #(
+    .DEPTH (RESET_DEPTH)
+  ) u_reset_partition1 (
+    .clk         (clk),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (partition_rst_n[1])
+  );
+
+  reset_pipeline #(
+    .DEPTH (RESET_DEPTH)
+  ) u_reset_partition2 (
+    .clk         (clk),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (partition_rst_n[2])
+  );
+
+  reset_pipeline #(
+    .DEPTH (RESET_DEPTH)
+  ) u_reset_partition3 (
+    .clk         (clk),
+    .reset_in_n  (core_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (partition_rst_n[3])
   );
 
   // sample input and FFT
@@ -100,7 +203,7 @@ module bullace_mrx (
 
   sample_input u_sample_input (
     .clk                 (core_clk),
-    .reset_n             (core_reset_n),
+    .reset_n             (sample_reset_n),
     .sample_valid        (sample_valid),
     .sample_sync         (sample_sync),
     .sample_frame        (sample_frame),
@@ -124,15 +227,16 @@ module bullace_mrx (
   );
 
   fft u_fft (
-    .clk       (clk),
-    .rst_n     (core_reset_n),
-    .scan_en   (scan_en),
-    .clear     (fft_clear),
-    .push      (fft_push),
-    .push_data (fft_push_data),
-    .out_valid (fft_valid),
-    .out_data  (fft_data),
-    .out_index (fft_index)
+    .clk        (clk),
+    .rst_n      (fft_reset_n[0]),
+    .sram_rst_n (fft_reset_n[1]),
+    .scan_en    (scan_en),
+    .clear      (fft_clear),
+    .push       (fft_push),
+    .push_data  (fft_push_data),
+    .out_valid  (fft_valid),
+    .out_data   (fft_data),
+    .out_index  (fft_index)
   );
 
   // corner turn
@@ -158,7 +262,8 @@ module bullace_mrx (
 
   corner_turn u_corner_turn (
     .clk                 (core_clk),
-    .reset_n             (core_reset_n),
+    .reset_n             (turn_reset_n[1]),
+    .link_reset_n        (turn_reset_n),
     .fft_valid           (fft_valid),
     .fft_data            (fft_data),
     .fft_index           (fft_index),
@@ -193,24 +298,11 @@ module bullace_mrx (
     .tone_ready          (tone_ready)
   );
 
-  // partitions, each with its reset registered once more at its edge
+  // partitions
   wire [3:0]   part_valid;
   wire [3:0]   part_ready;
   wire [3:0]   part_last;
   wire [159:0] part_data;
-  reg  [3:0]   partition_reset_n;
-
-  always @(posedge core_clk or negedge core_reset_n) begin
-    if (!core_reset_n) begin
-      partition_reset_n <= 4'b0000;
-    end else begin
-      partition_reset_n <= 4'b1111;
-    end
-  end
-
-  // In test mode the partitions take the reset pin's level, since the registers above sit on a scan chain
-  // and would reset the partitions at random while their own chains shift.
-  wire [3:0] partition_rst_n = test_mode ? {4{core_reset_n}} : partition_reset_n;
 
   detect_partition u_partition0 (
     .clk          (clk),
@@ -318,8 +410,8 @@ module bullace_mrx (
   // results
   result_merge u_result_merge (
     .clk           (core_clk),
-    .core_reset_n  (core_reset_n),
-    .test_mode     (test_mode),
+    .reset_n       (merge_reset_n[1]),
+    .queue_reset_n (merge_reset_n),
     .part_valid    (part_valid),
     .part_last     (part_last),
     .part_data     (part_data),
@@ -338,7 +430,7 @@ module bullace_mrx (
     .axi_clock      (axi_clock),
     .axi_reset_n    (axi_reset_n),
     .clk            (core_clk),
-    .core_reset_n   (core_reset_n),
+    .core_reset_n   (axi_core_reset_n),
     .axi_clock_high (axi_clock_high),
     .axi_awaddr     (axi_awaddr),
     .axi_awvalid    (axi_awvalid),

@@ -4,6 +4,7 @@ module clock_reset (
   input  wire rst_n,
   input  wire axi_aresetn,
   input  wire test_mode,
+  input  wire divider_reset_in_n,
   output wire core_reset_n,
   output wire axi_clock,
   output reg  axi_clock_high,
@@ -19,14 +20,14 @@ module clock_reset (
     .reset_out_n (core_reset_n)
   );
 
-  // the divider is cleared synchronously by the core reset, so that a high phase
-  // of the AXI clock is never cut short. its own reset pin follows two cycles
-  // later, when the register is already low.
+  // The divider is cleared synchronously by the AXI region's copy of the core reset, so that a high
+  // phase of the AXI clock is never cut short. Its own reset pin follows two cycles later, when the
+  // register is already low.
   wire divider_reset_n;
 
   reset_sync u_divider_reset_sync (
     .clk         (core_clk),
-    .reset_in_n  (core_reset_n),
+    .reset_in_n  (divider_reset_in_n),
     .test_mode   (test_mode),
     .reset_out_n (divider_reset_n)
   );
@@ -35,7 +36,7 @@ module clock_reset (
     if (!divider_reset_n) begin
       axi_clock_high <= 1'b0;
     end else begin
-      axi_clock_high <= core_reset_n & ~axi_clock_high;
+      axi_clock_high <= divider_reset_in_n & ~axi_clock_high;
     end
   end
 

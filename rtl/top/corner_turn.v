@@ -1,6 +1,7 @@
 module corner_turn (
   input  wire         clk,
   input  wire         reset_n,
+  input  wire [3:0]   link_reset_n,
 
   // FFT output
   input  wire         fft_valid,
@@ -470,7 +471,7 @@ module corner_turn (
     for (p = 0; p < 4; p = p + 1) begin : partition_link
       tone_link u_link (
         .clk           (clk),
-        .reset_n       (reset_n),
+        .reset_n       (link_reset_n[p]),
         .load          (load & (tag_link == p)),
         .load_data     ({stream3, stream2, stream1, stream0}),
         .load_pilot    (tag_pilot),

@@ -3,6 +3,7 @@
 module fft (
   input  wire        clk,
   input  wire        rst_n,
+  input  wire        sram_rst_n,
   input  wire        scan_en,
   input  wire        clear,
   input  wire        push,
@@ -62,7 +63,7 @@ module fft (
     .OFFSET (0)
   ) stage0 (
     .clk             (gated_clk),
-    .rst_n           (rst_n),
+    .rst_n           (sram_rst_n),
     .clear           (clear),
     .early_valid     (push),
     .in_valid        (waiting_valid),
@@ -79,7 +80,7 @@ module fft (
     .OFFSET (256)
   ) stage1 (
     .clk             (gated_clk),
-    .rst_n           (rst_n),
+    .rst_n           (sram_rst_n),
     .clear           (clear),
     .early_valid     (stage0_early_valid),
     .in_valid        (stage0_valid),

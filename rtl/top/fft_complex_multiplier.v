@@ -2,7 +2,6 @@
 // and zi C - zr S = C (zr + zi) - zr (C + S), which stay exact
 module fft_complex_multiplier (
   input  wire        clk,
-  input  wire        rst_n,
   input  wire [31:0] data,
   input  wire [15:0] cosine,
   input  wire [15:0] sine,
@@ -22,22 +21,13 @@ module fft_complex_multiplier (
   reg signed [15:0] difference_factor;
   reg signed [15:0] sum_factor;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      data_sum <= 17'sd0;
-      real_part <= 16'sd0;
-      imag_part <= 16'sd0;
-      cosine_factor <= 16'sd0;
-      difference_factor <= 16'sd0;
-      sum_factor <= 16'sd0;
-    end else begin
-      data_sum <= data_real + data_imag;
-      real_part <= data_real;
-      imag_part <= data_imag;
-      cosine_factor <= cosine_value;
-      difference_factor <= cosine_value - sine_value;
-      sum_factor <= cosine_value + sine_value;
-    end
+  always @(posedge clk) begin
+    data_sum <= data_real + data_imag;
+    real_part <= data_real;
+    imag_part <= data_imag;
+    cosine_factor <= cosine_value;
+    difference_factor <= cosine_value - sine_value;
+    sum_factor <= cosine_value + sine_value;
   end
 
   // partial products
@@ -58,22 +48,13 @@ module fft_complex_multiplier (
   reg signed [24:0] real_low;
   reg signed [23:0] real_high;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      common_low <= 26'sd0;
-      common_high <= 25'sd0;
-      imag_low <= 25'sd0;
-      imag_high <= 24'sd0;
-      real_low <= 25'sd0;
-      real_high <= 24'sd0;
-    end else begin
-      common_low <= data_sum * cosine_low;
-      common_high <= data_sum * cosine_high;
-      imag_low <= imag_part * difference_low;
-      imag_high <= imag_part * difference_high;
-      real_low <= real_part * sum_low;
-      real_high <= real_part * sum_high;
-    end
+  always @(posedge clk) begin
+    common_low <= data_sum * cosine_low;
+    common_high <= data_sum * cosine_high;
+    imag_low <= imag_part * difference_low;
+    imag_high <= imag_part * difference_high;
+    real_low <= real_part * sum_low;
+    real_high <= real_part * sum_high;
   end
 
   // whole products and rounding
@@ -83,12 +64,8 @@ module fft_complex_multiplier (
   wire signed [32:0] real_sum = common_product - imag_product + 33'sd8192;
   wire signed [32:0] imag_sum = common_product - real_product + 33'sd8192;
 
-  always @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      product <= 32'd0;
-    end else begin
-      product <= {imag_sum[29:14], real_sum[29:14]};
-    end
+  always @(posedge clk) begin
+    product <= {imag_sum[29:14], real_sum[29:14]};
   end
 
 endmodule

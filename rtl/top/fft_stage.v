@@ -44,7 +44,6 @@ module fft_stage #(
     .WORDS (WORDS)
   ) delay_line (
     .clk     (free_clk),
-    .rst_n   (rst_n),
     .scan_en (scan_en),
     .shift   (in_valid),
     .in      (feedback),
@@ -63,11 +62,14 @@ module fft_stage #(
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      out_data <= 32'd0;
     end else begin
       out_valid <= in_valid && !clear;
-      out_data <= result;
     end
+  end
+
+  // data words follow their valid and need no reset
+  always @(posedge clk) begin
+    out_data <= result;
   end
 
 endmodule

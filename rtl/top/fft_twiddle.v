@@ -74,7 +74,6 @@ module fft_twiddle #(
 
   fft_complex_multiplier multiplier (
     .clk     (clk),
-    .rst_n   (rst_n),
     .data    (in_data),
     .cosine  (cosine),
     .sine    (sine),

@@ -1,7 +1,7 @@
 module result_merge (
   input  wire         clk,
-  input  wire         core_reset_n,
-  input  wire         test_mode,
+  input  wire         reset_n,
+  input  wire [3:0]   queue_reset_n,
 
   // partitions, partition p in the p-th field of each bus
   input  wire [3:0]   part_valid,
@@ -21,35 +21,16 @@ module result_merge (
   output reg  [39:0]  result_data
 );
 
-  // The core reset comes from the far corner and clears this synchronizer at once, so that the result
-  // port is idle from the edge on which the reset acts. Its release is taken on the merge's own clock,
-  // so only these two registers see the long wire and the merge's tree starts beside them.
-  wire reset_n;
-
-  reset_sync #(
-    .ASYNC_ASSERT (1)
-  ) u_reset_sync (
-    .clk         (clk),
-    .reset_in_n  (core_reset_n),
-    .test_mode   (test_mode),
-    .reset_out_n (reset_n)
-  );
-
   // partition words, registered at the boundary and queued
-  reg [3:0]   taken;
+  // The words need no reset, since a queue takes one only with its taken flag. Each partition's flag
+  // and queue are cleared by a reset copy of their own beside that partition.
+  wire [3:0]  taken;
   reg [3:0]   taken_last;
   reg [159:0] taken_data;
 
-  always @(posedge clk or negedge reset_n) begin
-    if (!reset_n) begin
-      taken <= 4'd0;
-      taken_last <= 4'd0;
-      taken_data <= 160'd0;
-    end else begin
-      taken <= part_valid & part_ready;
-      taken_last <= part_last;
-      taken_data <= part_data;
-    end
+  always @(posedge clk) begin
+    taken_last <= part_last;
+    taken_data <= part_data;
   end
 
   wire [3:0]   queue_empty;
@@ -65,14 +46,26 @@ module result_merge (
   genvar p;
   generate
     for (p = 0; p < 4; p = p + 1) begin : partition_queue
+      wire local_reset_n = queue_reset_n[p];
+      reg  word_taken;
       wire full;
+
+      always @(posedge clk or negedge local_reset_n) begin
+        if (!local_reset_n) begin
+          word_taken <= 1'b0;
+        end else begin
+          word_taken <= part_valid[p] & part_ready[p];
+        end
+      end
+
+      assign taken[p] = word_taken;
 
       register_fifo #(
         .WIDTH      (41),
         .DEPTH_LOG2 (QUEUE_LOG2)
       ) u_fifo (
         .clk       (clk),
-        .reset_n   (reset_n),
+        .reset_n   (local_reset_n),
         .flush     (1'b0),
         .push      (taken[p]),
         .push_data ({taken_last[p], taken_data[40*p +: 40]}),
@@ -88,8 +81,8 @@ module result_merge (
       reg        ready;
       wire [3:0] committed = {{(3 - QUEUE_LOG2){1'b0}}, queue_count[p]} + {3'd0, taken[p]} + {3'd0, ready};
 
-      always @(posedge clk or negedge reset_n) begin
-        if (!reset_n) begin
+      always @(posedge clk or negedge local_reset_n) begin
+        if (!local_reset_n) begin
           ready <= 1'b0;
         end else begin
           ready <= (committed <= QUEUE_LAST);
