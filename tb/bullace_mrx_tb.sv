@@ -14,8 +14,11 @@ module bullace_mrx_tb;
   localparam int RESULT_LATENCY = 1220;
   localparam int GROUP_CYCLES = 17;
   localparam int PARTITION_CYCLES = 2;
+  // edges of clk from a change of rst_n to the core acting on it: two of the synchronizer and
+  // five of the reset pipeline
+  localparam int CORE_RESET_EDGES = 7;
   // first rise of axi_aclk, in edges of clk after rst_n rises
-  localparam int ACLK_FIRST_EDGE = 5;
+  localparam int ACLK_FIRST_EDGE = 10;
 
   localparam logic [7:0] OP_END = 8'h00;
   localparam logic [7:0] OP_SEND = 8'h01;
@@ -204,18 +207,23 @@ module bullace_mrx_tb;
       finish_run();
   endtask
 
-  // bench view of the two reset synchronizers
-  logic core_sync1;
-  logic core_sync2;
+  // bench view of the core reset, low from the edge on which every region is in reset, and of
+  // the axi reset synchronizer. In test mode every stage takes the level of rst_n.
+  logic [CORE_RESET_EDGES-1:0] core_stages;
+  logic core_released;
   logic axi_sync1;
   logic axi_sync2;
   bit core_checks;
   bit axi_checks;
 
   always @(posedge clk) begin
-    core_sync1 <= rst_n;
-    core_sync2 <= core_sync1;
+    if (test_mode)
+      core_stages <= {CORE_RESET_EDGES{rst_n}};
+    else
+      core_stages <= {core_stages[CORE_RESET_EDGES-2:0], rst_n};
   end
+
+  assign core_released = core_stages[CORE_RESET_EDGES-1];
 
   // rising edges of clk since rst_n rose, counted only after a reset in functional mode
   int release_edges;
@@ -402,9 +410,11 @@ module bullace_mrx_tb;
 
     // core reset holds the result port idle, and the axi clock low once the high phase
     // that may have begun on the edge where the reset acted is over
-    if (!core_sync2) begin
+    if (!core_released) begin
       if (result_valid)
         fail("result_valid high during core reset");
+      if (result_last || result_symbol != 8'd0 || result_data != 40'd0)
+        fail("result word not cleared during core reset");
       if (axi_aclk && core_reset_cycles > 0)
         fail("axi_aclk high during core reset");
       held_valid = 1'b0;
@@ -864,7 +874,7 @@ module bullace_mrx_tb;
   task automatic wait_core_reset_end();
     do
       @(negedge clk);
-    while (!core_sync2);
+    while (!core_released);
   endtask
 
   task automatic wait_axi_reset_end();
@@ -895,7 +905,7 @@ module bullace_mrx_tb;
     quiet_samples();
     for (int n = 0; n < cycles; n++) begin
       @(negedge clk);
-      if (!core_sync2) begin
+      if (!core_released) begin
         end_segment();
         if (junk && n < cycles - 1)
           drive_junk_sample();
@@ -959,10 +969,10 @@ module bullace_mrx_tb;
       axi_reset_alone(4);
       rst_n = 1'b0;
     end
-    repeat (3)
+    repeat (CORE_RESET_EDGES + 1)
       @(negedge clk);
     core_checks = 1'b1;
-    repeat (13)
+    repeat (16 - CORE_RESET_EDGES - 1)
       @(negedge clk);
     if (order == POWER_TOGETHER) begin
       leave_reset();
@@ -1160,21 +1170,35 @@ module bullace_mrx_tb;
     wait_axi();
   endtask
 
-  // a reset asserted in each clk cycle of a write and a read that cross between the clocks
+  // A reset asserted in each clk cycle of a write and a read that cross between the clocks. The
+  // core reset alone also starts up to five cycles before the transfer is offered, so that the
+  // edge on which it acts meets every cycle of the transfer.
   task automatic reset_sweep(input bit core, input bit axi);
-    for (int offset = 0; offset < 14; offset++) begin
+    for (int offset = (core && !axi) ? 2 - CORE_RESET_EDGES : 0; offset < 14; offset++) begin
       if (core) begin
         send_sample(samples[0], 1'b1, 1'b1);
         repeat (8)
           @(negedge clk);
       end
-      queue_write(ADDRESS_LEVEL, 32'(12'h200 + offset));
-      if (core && !axi)
-        queue_read(ADDRESS_SYMBOL_COUNT, CHECK_EITHER, 1, 0, 0);
-      else
-        queue_read(ADDRESS_LEVEL);
-      repeat (offset)
-        @(negedge clk);
+      if (offset < 0) begin
+        fork
+          automatic int delay = -offset;
+          begin
+            repeat (delay)
+              @(negedge clk);
+            queue_write(ADDRESS_LEVEL, 32'(12'h200 + offset));
+            queue_read(ADDRESS_SYMBOL_COUNT, CHECK_EITHER, 1, 0, 0);
+          end
+        join_none
+      end else begin
+        queue_write(ADDRESS_LEVEL, 32'(12'h200 + offset));
+        if (core && !axi)
+          queue_read(ADDRESS_SYMBOL_COUNT, CHECK_EITHER, 1, 0, 0);
+        else
+          queue_read(ADDRESS_LEVEL);
+        repeat (offset)
+          @(negedge clk);
+      end
       if (core) begin
         core_reset(16, axi, 1'b0);
       end else begin
@@ -1284,8 +1308,7 @@ module bullace_mrx_tb;
     window_end = 0;
     window_first = -1;
     window_last = -2;
-    core_sync1 = 1'b0;
-    core_sync2 = 1'b0;
+    core_stages = '0;
     axi_sync1 = 1'b0;
     axi_sync2 = 1'b0;
     core_checks = 1'b0;
