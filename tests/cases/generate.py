@@ -25,6 +25,13 @@ DISPATCH_CLEARANCE = 300
 # clearance between the end of a flush and the first useful sample after it
 FLUSH_CLEARANCE = 40
 AXI_CYCLES_PER_ACCESS = 12
+# edges of clk from a change of rst_n to the core acting on it: the synchronizer and the reset pipeline
+CORE_RESET_EDGES = 7
+# A data symbol's first result word leaves on edge 1219 after its first sample, during the second
+# symbol after it. A core reset asserted after sample RESULT_SWEEP_FIRST of that symbol acts a few
+# cycles before the word, and each later start moves it on by two cycles.
+RESULT_SWEEP_FIRST = 29
+RESULT_SWEEP_COUNT = 16
 
 ADDRESS = {"ID": 0x000, "CONTROL": 0x004, "NOISE": 0x008, "PILOT_GAIN": 0x00C,
            "LEVEL": 0x010, "STATUS": 0x020, "SYMBOL_COUNT": 0x024, "CUT_DROPS": 0x028,
@@ -567,7 +574,7 @@ class TopCase:
         self.framing.end(self.time)
         self.segments[-1]["end"] = self.time
         self.steps.append(step(OP_CORE_RESET, (int(junk) << 1) | int(axi), cycles))
-        self.time += cycles + 4
+        self.time += cycles + CORE_RESET_EDGES + 2
         if axi:
             self.registers = dict(REGISTER_DEFAULTS)
             self.change(self.time + 12, self.registers)
@@ -810,6 +817,16 @@ def case_sweep(pool, blocks):
     case.core_reset(16, axi=True, junk=False)
     case.configure(CONFIG)
     case.wait_axi()
+
+    # A core reset that acts in each cycle around the first two result groups of a data symbol,
+    # with result_ready high: the words taken before the reset acts keep their exact cycles, and
+    # the port is idle from the edge on which it acts. Two-cycle steps meet the first group on
+    # even and the second on odd cycles.
+    for at in range(RESULT_SWEEP_FIRST, RESULT_SWEEP_FIRST + RESULT_SWEEP_COUNT):
+        names = stream("a", 4)
+        case.sequence(names[:3])
+        case.send(names[3], count=at)
+        case.core_reset(16, junk=False)
     case.sequence(stream("a", 5))
     case.send("a_data1", count=60)
     case.test_mode_reset(16)

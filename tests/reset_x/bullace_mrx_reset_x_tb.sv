@@ -5,6 +5,10 @@ module bullace_mrx_reset_x_tb;
 
   localparam real PERIOD_NS = 6.666;
   localparam int RUN_CYCLES = 3000;
+  // edges of clk from a change of rst_n to the regions acting on it, and two more for the
+  // synchronizers inside the partitions to release
+  localparam int CORE_RESET_EDGES = 7;
+  localparam int PARTITION_RELEASE_EDGES = 9;
 
   logic clk;
   logic rst_n;
@@ -105,6 +109,37 @@ module bullace_mrx_reset_x_tb;
     end
   end
 
+  // Every region's reset, cycle by cycle, against rst_n as sampled by the edges before: each
+  // region follows it after CORE_RESET_EDGES edges, and the logic inside a partition enters
+  // reset with its pin and leaves it two edges after the pin.
+  logic [PARTITION_RELEASE_EDGES-1:0] rst_history;
+
+  always @(posedge clk)
+    rst_history <= {rst_history[PARTITION_RELEASE_EDGES-2:0], rst_n};
+
+  wire region_expected = rst_history[CORE_RESET_EDGES-1];
+  wire partition_expected = &rst_history[PARTITION_RELEASE_EDGES-1:CORE_RESET_EDGES-1];
+  wire [13:0] region_resets = {dut.fft_reset_n, dut.sample_reset_n, dut.turn_reset_n,
+                               dut.merge_reset_n, dut.axi_core_reset_n, dut.partition_rst_n};
+  wire [3:0] partition_resets = {dut.u_partition3.reset_n, dut.u_partition2.reset_n,
+                                 dut.u_partition1.reset_n, dut.u_partition0.reset_n};
+  int region_errors;
+
+  always @(negedge clk) begin
+    if (cycle > PARTITION_RELEASE_EDGES && !$isunknown(rst_history)) begin
+      if (region_resets !== {14{region_expected}}) begin
+        region_errors = region_errors + 1;
+        $error("cycle %0d: region resets %b, expected all %b", cycle, region_resets,
+               region_expected);
+      end
+      if (partition_resets !== {4{partition_expected}}) begin
+        region_errors = region_errors + 1;
+        $error("cycle %0d: partition resets %b, expected all %b", cycle, partition_resets,
+               partition_expected);
+      end
+    end
+  end
+
   // a handshake output seen mid-cycle while axi_aclk is low holds at the next axi edge
   function automatic logic handshake_output(input int which);
     case (which)
@@ -151,6 +186,7 @@ module bullace_mrx_reset_x_tb;
   initial begin
     cycle = 0;
     errors = 0;
+    region_errors = 0;
     core_checked = 1'b0;
     axi_checked = 1'b0;
     rst_n = 1'b0;
@@ -170,11 +206,15 @@ module bullace_mrx_reset_x_tb;
     axi_arvalid = 1'b0;
     axi_rready = 1'b0;
 
-    // core reset at its minimum length; the divider is known one edge after it acts
-    repeat (4)
+    // Core reset at its minimum length; the divider is known one edge after it acts. The
+    // design's own assertions are judged from that edge, since the partitions run from
+    // unknown registers until their reset pins are known.
+    $assertoff(0, dut);
+    repeat (CORE_RESET_EDGES + 1)
       @(negedge clk);
+    $asserton(0, dut);
     core_checked = 1'b1;
-    repeat (12)
+    repeat (16 - CORE_RESET_EDGES - 1)
       @(negedge clk);
     rst_n = 1'b1;
 
@@ -219,6 +259,16 @@ module bullace_mrx_reset_x_tb;
     repeat (16)
       @(negedge clk);
     rst_n = 1'b1;
+
+    // pulses shorter than the pipeline, which every region must still see in full
+    for (int length = 1; length < 4; length++) begin
+      repeat (PARTITION_RELEASE_EDGES + 2)
+        @(negedge clk);
+      rst_n = 1'b0;
+      repeat (length)
+        @(negedge clk);
+      rst_n = 1'b1;
+    end
     repeat (20)
       @(negedge clk);
     axi_aresetn = 1'b0;
@@ -229,10 +279,11 @@ module bullace_mrx_reset_x_tb;
       @(negedge clk);
     axi_read(12'h004);
 
-    if (errors == 0)
+    if (errors == 0 && region_errors == 0)
       $display("RESET X PASS");
     else
-      $display("RESET X FAIL: %0d unknown outputs", errors);
+      $display("RESET X FAIL: %0d unknown outputs, %0d region reset mismatches", errors,
+               region_errors);
     $finish;
   end
 
