@@ -39,12 +39,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched in layout; the RTL ties the scan outputs low"
 
-# both resets assert at once and release through a two-register synchronizer of their own clock
+# The core reset is sampled by its synchronizer, whose output reaches every region through the reset
+# pipelines (u_reset_*), registers within clk, so the pin crosses into the core at the first stage only.
+# The AXI reset is sampled in the same way by two registers of the AXI clock.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_clock_reset.u_core_reset_sync.first_stage"]
-reason = "core reset pin, asynchronous by the interface; released through the core reset synchronizer"
+reason = "core reset pin, asynchronous by the interface; sampled by the core reset synchronizer, which alone takes it as data, both edges then passing through the reset pipelines on clk"
 
 [[crossing]]
 scheme = "reset"
