@@ -182,8 +182,10 @@ Resets
 ------
 
 Both resets are active low and asynchronous to their clocks. Each is sampled by its own clock
-through a two-register synchronizer, so it takes effect on the second rising edge after it
-falls and ends on the second edge after it rises.
+through a two-register synchronizer. The AXI reset takes effect on the second rising edge of
+``axi_aclk`` after it falls and ends on the second edge after it rises. The core reset then
+passes through five more registers on its way to each region, so it takes effect on the
+seventh rising edge of ``clk`` after it falls and ends on the seventh edge after it rises.
 
 .. list-table::
    :header-rows: 1
@@ -202,18 +204,20 @@ falls and ends on the second edge after it rises.
        without a response. The core keeps its shadow copies until the next pilot symbol.
        ``axi_aclk`` keeps running through it, which needs the core out of reset.
 
-At power-on, release ``rst_n`` first. A transfer may be offered on any port in the first cycle
-after its reset ends. The result merge and the partitions take the core reset at once and
-release it through two registers of their own, so the result port is idle from the edge on
-which the core reset acts. The result merge leaves reset two edges after the rest of the core
-and the partitions one edge later, as the interface document gives cycle by cycle (Resets).
+At power-on, release ``rst_n`` first. No core output is defined before the seventh edge of the
+first core reset. A transfer may be offered on any port in the first cycle after its reset
+ends. Every region of the core, the result merge included, enters and leaves reset on the same
+edge, so the result port is idle from the edge on which the core reset acts, and the logic
+inside the partitions leaves reset two edges later, as the interface document gives cycle by
+cycle (Resets).
 
 Test mode and scan
 ------------------
 
 In functional mode ``scan_en`` and ``test_mode`` must be tied low. ``test_mode`` high clocks
 the AXI registers from ``clk`` and lets both reset pins act directly, bypassing their
-synchronizers, so that the tester controls them. ``scan_en`` high shifts every chain and opens
+synchronizers and the core reset's stages, so that the tester controls them. Leave test mode
+with ``rst_n`` low, after at least one rising edge of ``clk`` with ``scan_en`` low. ``scan_en`` high shifts every chain and opens
 every clock gate. Shift runs at 25 MHz.
 
 Every register lies on one of 20 chains. The top connects chains 0 to 15 straight to the

@@ -108,7 +108,7 @@ Top level ports
      - 1
      - south
      - Test mode. Low in functional mode. High: ``clk`` clocks the AXI registers and the resets
-       bypass their synchronizers.
+       bypass their synchronizers and the core reset's stages.
    * - ``scan_in``
      - in
      - 20
@@ -239,7 +239,7 @@ after the read is accepted, with the value that the register held on the accepti
      - ``SLVERR``, write ignored, read data zero.
 
 The AXI clock is stopped while the core is in reset, so no transfer takes place then. After
-``rst_n`` rises, ``axi_aclk`` first rises on the fifth rising edge of ``clk`` and then on
+``rst_n`` rises, ``axi_aclk`` first rises on the tenth rising edge of ``clk`` and then on
 every second edge, so the first AXI cycle after a core reset starts there. While
 the AXI domain is in reset, ``awready``, ``wready`` and ``arready`` are low and ``bvalid`` and
 ``rvalid`` are low.
@@ -333,14 +333,15 @@ Resets
    * - Reset
      - Behaviour
    * - ``rst_n`` low
-     - Sampled by ``clk`` through two registers, so it takes effect on the second rising edge
-       of ``clk`` after it falls. On that edge it clears the whole core domain: framing, FFT,
-       corner turn, partitions, result merge and the status counters. The core leaves reset on
-       the second edge after ``rst_n`` rises, and the partitions and the result merge, which
-       take the release through registers of their own, follow a few edges later (see below).
-       The AXI clock stops low at the end of its current high phase, so the configuration
-       registers keep their values and the AXI port accepts nothing. Minimum length: 16 cycles
-       of ``clk``.
+     - Sampled by ``clk`` through two registers and carried to every region of the core
+       through five more, so it takes effect on the seventh rising edge of ``clk`` after it
+       falls. On that edge it clears the whole core domain at once: framing, FFT, corner turn,
+       partitions, result merge, the status counters and the core's copies of the
+       configuration. The core leaves reset on the seventh edge after ``rst_n`` rises, every
+       region on the same edge, and the logic inside the partitions two edges later (see
+       below). The AXI clock stops low at the end of its current high phase, so the
+       configuration registers keep their values and the AXI port accepts nothing. Minimum
+       length: 16 cycles of ``clk``.
    * - ``axi_aresetn`` low
      - Sampled by the AXI clock through two registers, so it takes effect on the second rising
        edge of ``axi_aclk`` after it falls and ends on the second edge after it rises. It
@@ -361,22 +362,34 @@ at which it is high again (release edge 1).
 
    * - Edges
      - Result port
-   * - Edges 1 and 2
-     - As in operation. A word offered with ``result_ready`` high is taken on edge 1 or 2.
-   * - After edge 2, while ``rst_n`` is low
+   * - Edges 1 to 7
+     - As in operation. A word offered with ``result_ready`` high is taken on any of edges 1
+       to 7, at the cycle that the result timing gives.
+   * - After edge 7, while ``rst_n`` is low
      - ``result_valid``, ``result_last``, ``result_symbol`` and ``result_data`` are low before
-       edge 3 and stay low. No word is offered and ``result_ready`` is ignored. A word not
-       taken by edge 2, and every word still inside the block, is lost.
-   * - Release edges 1 to 4
-     - As in reset. The core leaves reset after release edge 2, the result merge after
-       release edge 4 and the partitions after release edge 5.
-   * - After release edge 4
+       edge 8 and stay low. No word is offered and ``result_ready`` is ignored. A word not
+       taken by edge 7, and every word still inside the block, is lost.
+   * - Release edges 1 to 7
+     - As in reset. Every region of the core and the ``rst_n`` pin of every partition leave
+       reset after release edge 7, and the logic inside the partitions after release edge 9.
+   * - After release edge 7
      - ``result_valid`` stays low until the first data symbol after framing starts has been
        detected, which takes more than one symbol period.
 
 ``result_ready`` may have any value during a core reset. After a core reset the first words
 of every tone carry zero weights until its channel has been measured. A transfer may be
 offered on any port in the first cycle after its reset ends.
+
+A low pulse on ``rst_n`` that spans at least one rising edge of ``clk`` reaches every region
+seven edges later with the same length, but one shorter than the minimum length need not clear
+every handshake. After power-on the core's registers are unknown until edge 7 of the first core
+reset, so no core output is defined before then.
+
+In test mode (``test_mode`` high) the synchronizer and every stage pass ``rst_n`` on, so every
+region, the partitions included, follows the level of the pin as the tester drives it, and
+shifting the chains never resets a region. ``test_mode`` may fall only while ``rst_n`` is low
+and after at least one rising edge of ``clk`` with ``rst_n`` and ``scan_en`` low, so that every
+stage holds the reset when the synchronizer takes over.
 
 Partition ports
 ---------------
@@ -400,7 +413,7 @@ Partition ports
      - 1
      - west
      - Core reset, active low, synchronous to ``clk`` (already synchronized at the top), at
-       least 14 cycles of ``clk`` long; the top holds it low for at least 17. The partition is
+       least 14 cycles of ``clk`` long; the top holds it low for at least 16. The partition is
        in reset as soon as it is low, with ``tone_ready`` and ``result_valid`` low. It leaves
        reset on the second rising edge at which ``rst_n`` is high, and ``tone_ready`` is first
        high after the third, so the first beat can be taken on the fourth.

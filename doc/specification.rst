@@ -619,20 +619,76 @@ Clocks and resets
 The divider sits beside the AXI logic in the north. In test mode the clock mux selects ``clk``
 for the AXI registers. Each reset is sampled by its own clock through a two-register
 synchronizer, so it both asserts and releases on a clock edge. The divider is cleared by the
-synchronized core reset alone, on a rising edge of ``clk``, so the AXI clock always ends a
-high phase at its full length and never sends a short pulse to its registers or to the AXI
-master. The AXI reset runs on the AXI clock, which keeps running through it, and clears the
-configuration registers on one edge, so a shadow load in the core sees either the old or the
-reset values, never a mix. In test mode both resets bypass their synchronizers so that the
-tester controls them.
+core reset alone, on a rising edge of ``clk``, so the AXI clock always ends a high phase at its
+full length and never sends a short pulse to its registers or to the AXI master. The AXI reset
+runs on the AXI clock, which keeps running through it, and clears the configuration registers
+on one edge, so a shadow load in the core sees either the old or the reset values, never a mix.
+In test mode both resets bypass their synchronizers so that the tester controls them.
 
-The synchronized core reset is registered again at each partition's boundary. Each partition
-and the result merge then take it through a two-register synchronizer of their own, which the
-reset clears at once and which releases two edges after it. They are therefore cleared on the
-same edge as the rest of the core, and only the synchronizer's two registers see the long wire,
-which runs 2.4 mm from the southwest corner to the merge. The core reset needs at least 16
-cycles of ``clk``: two for its synchronizer, and the rest for the handshakes to settle. The AXI
-reset needs at least 4 cycles of the AXI clock with the core out of reset.
+The synchronized core reset reaches each region of the core through a reset pipeline
+(``reset_pipeline``) of five plain registers, each sampling the one before, so that the reset
+asserts and releases through the same depth. Every region has the same depth, so the whole core
+enters and leaves reset on the seventh edge of ``clk`` after ``rst_n`` changes, and the result
+port and the core's copies read by the AXI side change only on that edge. The first stage sits
+beside the synchronizer, which then drives only local loads, and the other four are spread about
+a millimetre apart on the line to the centre of the region's loads. The depth is set by the
+farthest loads, the merge queues in the strip east of the partitions, which lie 3.3 to 4.9 mm of
+Manhattan distance from the synchronizer at the southwest corner. Each pipeline runs on its
+loads' clock branch. The last stage is split into equal copies where a region's loads lie apart,
+each clearing its own share, and no region has more than four copies, so that no stage drives
+more than eight loads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 30 12 32
+
+   * - Instance
+     - Region
+     - Clock
+     - Copies of the last stage
+   * - ``u_reset_fft``
+     - FFT
+     - ``clk``
+     - 2: the SRAM stages 0 and 1, the rest
+   * - ``u_reset_sample_input``
+     - sample input
+     - core
+     - 1
+   * - ``u_reset_corner_turn``
+     - corner turn
+     - core
+     - 4: the link to partition p, the rest of the corner turn with copy 1
+   * - ``u_reset_result_merge``
+     - result merge
+     - core
+     - 4: the queue of partition p, the rest of the merge with copy 1
+   * - ``u_reset_axi``
+     - the core's copies on the AXI side and the divider
+     - core
+     - 1
+   * - ``u_reset_partition0`` to ``u_reset_partition3``
+     - ``rst_n`` of each partition
+     - ``clk``
+     - 1
+
+The core clock is the top's free-running gate on ``clk``. A pipeline's registers are
+``stage[0]`` to ``stage[3]`` along the line and ``final_stage[c]`` for copy ``c``. Each
+partition takes its pin through its own two-register synchronizer, which the pin clears at once
+and which releases two edges after it, so the logic inside the partitions leaves reset on the
+ninth edge.
+
+The stages have no reset of their own and lie on the scan chains. In test mode each stage passes
+its input on, so every region takes the level of ``rst_n`` as the tester drives it, and shifting
+the chains never resets a region at random. On leaving test mode with ``rst_n`` low, one edge with
+``scan_en`` low fills every stage with the reset.
+
+Registers whose content no output uses before valid data reaches them have no reset: the FFT's
+register delay lines, the data words of its butterfly stages and its complex multiplier, and the
+merge's boundary words, which a queue takes only with its own cleared flag. The words that a
+reset leaves in the FFT leave it ahead of the first symbol, like those of its SRAM delay lines.
+The core reset needs at least 16 cycles of ``clk``, which every region sees in full seven edges
+later, for the handshakes to settle. The AXI reset needs at least 4 cycles of
+the AXI clock with the core out of reset.
 
 Every register is a scan register. There are 20 chains, four in the top's own logic and four
 in each partition. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with
