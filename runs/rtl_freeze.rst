@@ -88,6 +88,17 @@ reason given.
        had moved on to its next tone. The sizing parameter's range is 1 to 3 (run record Pipes
        per partition).
 
+   * - 3b8791d
+     - The synchronized core reset reaches each region through a reset pipeline of five
+       registers on the region's own clock branch, the same depth everywhere, with copies of the
+       last stage for the FFT's SRAM stages, the corner turn's links and the merge queues. The
+       merge's own synchronizer is gone. The FFT's register delay lines, stage data words and
+       complex multiplier, and the merge's boundary words, have no reset.
+     - The top's stage margins (the margin check of the sign-off run at commit 22713cc) lose
+       2.798 ns at the 99th percentile after placement, largest at the core reset's recovery
+       pins, and the release 1.1 review of the reset distribution (specification, Clocks,
+       resets and test).
+
 Reset at the result port (commit 96aaa5b)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -179,3 +190,103 @@ synthesized netlist has 2.88 ns of slack and removal 0.16 ns, against the bounda
 Not checked yet: gate-level simulation of the routed netlists (no layout of this RTL has been
 built), the scan shift simulation and the equivalence check, whose scripts take the routed
 netlists with their stitched chains, and the mutants and coverage of both levels.
+
+Reset pipeline (commit 3b8791d)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The margin check of the sign-off run of the merge strip and lockup layouts (``make signoff`` at
+commit 22713cc) lost 2.798 ns at the 99th percentile of the worst 1,000 endpoints between
+placement and the routed extraction, against a margin of 0.20 ns, and the largest losses were
+at the recovery checks of the core reset's ``RESET_B`` pins. The synchronized core reset left
+``u_core_reset_sync`` at the southwest corner for 7,728 clear pins across the die, the result
+merge's own synchronizer 3 mm away among them, and repair rebuilt its buffer trees of 1 to 3 mm
+after placement had timed them. The release 1.1 review added two failing cases: clearing the
+divider or the AXI side's status copies at once would cut a high phase of ``axi_aclk`` to a
+runt and tear a read, and routing the raw or synchronized reset to distant stages keeps the
+long one-load nets whose drivers repair sizes down.
+
+The core reset keeps its sampled assertion. Each region takes the synchronizer's output
+through its own ``reset_pipeline`` of five plain registers on its loads' clock branch, so both
+edges pass through the same depth and every region enters and leaves reset on the seventh edge
+after ``rst_n`` changes. The first stage sits beside the synchronizer and the other four are
+meant to be placed about a millimetre apart on the line to the region, since the merge queues
+lie 3.3 to 4.9 mm of Manhattan distance away. In test mode every stage passes its input on, as
+the partitions' reset did before. The specification (Clocks, resets and test) lists the
+pipelines and their copies, and the interface specification (Resets) the new edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Reset pins, RTL of 56e1469
+     - Reset pins, RTL of 3b8791d, per net
+   * - FFT
+     - 5,358
+     - 325 and 267 (SRAM stages)
+   * - Corner turn
+     - 1,981
+     - 910 (the rest and link 1), 357, 357 and 357 (links 0, 2 and 3)
+   * - Sample input
+     - 267
+     - 267
+   * - AXI side's core copies and divider
+     - 116 and 1
+     - 116 and 1
+   * - Result merge
+     - 648 behind its own synchronizer
+     - 227 (the rest and queue 1), 86, 86 and 88 (queues 0, 2 and 3)
+   * - Partition ``rst_n`` pins
+     - 4 registers
+     - 4 pins, one net each
+   * - Largest net
+     - 7,728 pins
+     - 910 pins
+
+The pins are counted on the synthesized netlists of both commits (slow corner, high effort),
+each traced back through buffers to the register that drives it. Not counting the registers
+that carry the reset itself, the clear pins of the core fall from 8,371 to 3,444. Every stage
+drives at most eight loads, but the synchronizer, which drives the first stage and test bypass
+of nine pipelines beside it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - RTL of 56e1469
+     - RTL of 3b8791d
+   * - Top bench on the RTL
+     - 12 of 12, 575 cycles a symbol
+     - 12 of 12, 575 cycles a symbol
+   * - Top gate-level simulation, synthesized netlist, seeds 1 to 3 and all ones
+     - 12 of 12 runs in the sign-off run at 22713cc
+     - 12 of 12 runs
+   * - Four-state reset simulation of the top
+     - pass
+     - pass, with every region's reset checked cycle by cycle
+   * - Coverage, lines and branches
+     - pass
+     - pass, 67 of 67 items
+   * - Synthesized netlist against the RTL
+     - equivalent
+     - equivalent
+   * - Cells after synthesis
+     - 31,064
+     - 30,658
+   * - Worst setup slack after synthesis
+     - -1.045 ns
+     - -1.276 ns, in the FFT's second complex multiplier
+
+The bench, gate-level and coverage figures of the new RTL come from ``signoff run --only
+design,bench``, ``--only gatesim`` and ``--only coverage`` at commit 90de2f9, and the
+equivalence from the project's equivalence script on the synthesized netlist with its scan
+outputs taken off, as on a routed netlist. The bench was seen to fail with a pipeline of four
+and of six stages (on the start of ``axi_aclk``), and with the merge's pipeline one stage
+shorter (``result_valid fell before the word was taken``) or longer (``result_valid high during
+core reset``). The reset check was seen to fail with one partition's pipeline a stage longer.
+The worst slack after synthesis moved on the multiplier's product registers, which lost their
+reset and are mapped again. The flow's later stages are to show whether it holds.
+
+Not checked yet: no layout of this RTL has been built, so the stage margins, the sign-off
+command's crossing check, the scan shift simulation, gate-level simulation of the routed
+netlist and the equivalence of the routed netlist are open. The flow is yet to place the stages
+along their lines.
