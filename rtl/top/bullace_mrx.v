@@ -63,6 +63,7 @@ module bullace_mrx (
   wire axi_reset_n;
   wire axi_clock_high;
   wire axi_core_reset_n;
+  wire divider_reset_n;
 
   clock_reset u_clock_reset (
     .clk                (clk),
@@ -70,7 +71,8 @@ module bullace_mrx (
     .rst_n              (rst_n),
     .axi_aresetn        (axi_aresetn),
     .test_mode          (test_mode),
-    .divider_reset_in_n (axi_core_reset_n),
+    .divider_clear_n    (axi_core_reset_n),
+    .divider_reset_n    (divider_reset_n),
     .core_reset_n       (core_reset_n),
     .axi_clock          (axi_clock),
     .axi_clock_high     (axi_clock_high),
@@ -141,6 +143,15 @@ module bullace_mrx (
     .reset_in_n  (core_reset_n),
     .test_mode   (test_mode),
     .reset_out_n (axi_core_reset_n)
+  );
+
+  // The divider's own reset pin follows the AXI region's copy two edges later. Its synchronizer stands
+  // outside the clock and reset logic, so that it is placed with the divider under the AXI pins.
+  reset_sync u_divider_reset_sync (
+    .clk         (core_clk),
+    .reset_in_n  (axi_core_reset_n),
+    .test_mode   (test_mode),
+    .reset_out_n (divider_reset_n)
   );
 
   reset_pipeline #(

@@ -4,7 +4,8 @@ module clock_reset (
   input  wire rst_n,
   input  wire axi_aresetn,
   input  wire test_mode,
-  input  wire divider_reset_in_n,
+  input  wire divider_clear_n,
+  input  wire divider_reset_n,
   output wire core_reset_n,
   output wire axi_clock,
   output reg  axi_clock_high,
@@ -23,20 +24,11 @@ module clock_reset (
   // The divider is cleared synchronously by the AXI region's copy of the core reset, so that a high
   // phase of the AXI clock is never cut short. Its own reset pin follows two cycles later, when the
   // register is already low.
-  wire divider_reset_n;
-
-  reset_sync u_divider_reset_sync (
-    .clk         (core_clk),
-    .reset_in_n  (divider_reset_in_n),
-    .test_mode   (test_mode),
-    .reset_out_n (divider_reset_n)
-  );
-
   always @(posedge core_clk or negedge divider_reset_n) begin
     if (!divider_reset_n) begin
       axi_clock_high <= 1'b0;
     end else begin
-      axi_clock_high <= divider_reset_in_n & ~axi_clock_high;
+      axi_clock_high <= divider_clear_n & ~axi_clock_high;
     end
   end
 
