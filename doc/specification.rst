@@ -672,7 +672,10 @@ more than eight loads.
      - 1
 
 The core clock is the top's free-running gate on ``clk``. A pipeline's registers are
-``stage[0]`` to ``stage[3]`` along the line and ``final_stage[c]`` for copy ``c``. Each
+``stage[0]`` to ``stage[3]`` along the line and ``final_stage[c]`` for copy ``c``. The AXI
+region's copy stops the divider on a clock edge and also feeds the divider's own reset
+synchronizer (``u_divider_reset_sync``), which stands outside the clock and reset logic so that
+it is placed with the divider under the AXI pins. Each
 partition takes its pin through its own two-register synchronizer, which the pin clears at once
 and which releases two edges after it, so the logic inside the partitions leaves reset on the
 ninth edge.
