@@ -999,8 +999,9 @@ module bullace_mrx_tb;
   endtask
 
   // Test mode is entered in mid-traffic and left with both resets already low at the
-  // pins, as after a scan test. It is done twice, a cycle apart, so that the reset
-  // meets the divider in each of its phases.
+  // pins, as after a scan test. It is done twice, a cycle apart, so that the reset meets
+  // the divider in each of its phases, and the first time a core reset is also given in
+  // test mode.
   task automatic test_mode_reset(input int cycles);
     wait_axi();
     for (int phase = 0; phase < 2; phase++) begin
@@ -1017,6 +1018,20 @@ module bullace_mrx_tb;
         #(agent_delay_ns);
         if (axi_aclk)
           fail("axi_aclk high while clk is low in test mode");
+      end
+
+      // every region follows rst_n in test mode, so a pulse on the pin alone clears the status
+      if (phase == 0) begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        repeat (4)
+          @(negedge clk);
+        rst_n = 1'b1;
+        repeat (4)
+          @(negedge clk);
+        queue_read(ADDRESS_SYMBOL_COUNT, CHECK_RANGE, 0);
+        queue_read(ADDRESS_STATUS, CHECK_RANGE, 0);
+        wait_axi();
       end
       @(negedge clk);
       rst_n = 1'b0;
