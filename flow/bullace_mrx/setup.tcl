@@ -32,11 +32,11 @@ set partition_y {40.0 557.5 1095.0 1612.5}
 # and one for the turn and the skid buffer beside the result port. As one fence, each queue was spread
 # over the whole 2 mm of the 50 um strip, and global routing ran up to 200 nets up it.
 set fences [dict create \
-    result_merge_0 {{u_result_merge.partition_queue\\[0\\].* u_result_merge.taken*\\[0\\]* u_result_merge.taken_data\\[[0-9]\\]* u_result_merge.taken_data\\[[1-3][0-9]\\]*} {3150.0 41.58 3199.68 480.06}} \
+    result_merge_0 {{u_result_merge.partition_queue\\[0\\].* u_reset_result_merge.final_stage\\[0\\]* u_result_merge.taken*\\[0\\]* u_result_merge.taken_data\\[[0-9]\\]* u_result_merge.taken_data\\[[1-3][0-9]\\]*} {3150.0 41.58 3199.68 480.06}} \
     result_merge_1 {{u_result_merge.partition_queue\\[1\\].* u_result_merge.taken*\\[1\\]* u_result_merge.taken_data\\[[4-7][0-9]\\]*} {3150.0 480.06 3199.68 880.74}} \
-    result_merge_2 {{u_result_merge.partition_queue\\[2\\].* u_result_merge.taken*\\[2\\]* u_result_merge.taken_data\\[[89][0-9]\\]* u_result_merge.taken_data\\[1[01][0-9]\\]*} {3150.0 1311.66 3199.68 1700.99}} \
-    result_merge_3 {{u_result_merge.partition_queue\\[3\\].* u_result_merge.taken*\\[3\\]* u_result_merge.taken_data\\[1[2-5][0-9]\\]*} {3150.0 1700.99 3199.68 2116.8}} \
-    result_merge {u_result_merge.* {3150.0 880.74 3199.68 1311.66}} \
+    result_merge_2 {{u_result_merge.partition_queue\\[2\\].* u_reset_result_merge.final_stage\\[2\\]* u_result_merge.taken*\\[2\\]* u_result_merge.taken_data\\[[89][0-9]\\]* u_result_merge.taken_data\\[1[01][0-9]\\]*} {3150.0 1311.66 3199.68 1700.99}} \
+    result_merge_3 {{u_result_merge.partition_queue\\[3\\].* u_reset_result_merge.final_stage\\[3\\]* u_result_merge.taken*\\[3\\]* u_result_merge.taken_data\\[1[2-5][0-9]\\]*} {3150.0 1700.99 3199.68 2116.8}} \
+    result_merge {{u_result_merge.* u_reset_result_merge.final_stage\\[1\\]*} {3150.0 880.74 3199.68 1311.66}} \
     clock_reset {{u_clock_reset.* u_core_clock_gate.*} {40.32 41.58 110.0 105.0}}]
 # the result merge's fences, whose logic cells follow their registers, the first taking any that reach none
 set merge_fences {result_merge result_merge_0 result_merge_1 result_merge_2 result_merge_3}
@@ -74,6 +74,10 @@ set channel_repeater_spacing 600.0
 # cell density allowed in the channel between partitions 1 and 2
 set channel_max_density 20
 set place_repair_options {-sequence {size swap remap unbuffer}}
+# Slew at the registers' clock pins before the tree: the median of the routed layout of commit 22713cc at
+# the slow corner (0.075 ns at the top, 0.079 ns in the partition). With none, placement had each launching
+# register's clock to output about 0.05 ns short of the routed one.
+set placement_clock_transition 0.08
 # Designed clock arrivals in ns at the slow corner, read off the routed layout of commit 22713cc, against
 # the top's registers at placement_register_arrival. The FFT gates sit at the heads of their branches, so
 # with ideal clocks placement saw their enables up to 1.4 ns later than the tree puts them, and they lost
@@ -100,8 +104,15 @@ set partition_repeater_spacing 400.0
 set partition_repeater_pins {tone_* cfg_* scan_in* scan_out*}
 # Register stages of a reset line are placed evenly along its way after global placement. Each line is
 # a pattern of its source cells and the patterns of its stages in order, by unescaped instance names.
-# None is listed until the RTL has such stages.
+# Every region's reset comes from the core reset synchronizer through four stages and a last one, whose
+# copies each stand in the middle of their own share of the region's reset pins, so that the hops are
+# about a millimetre and every tree that repair builds on a reset is local to its region.
 set register_lines {}
+foreach region {fft sample_input corner_turn result_merge axi partition0 partition1 partition2 partition3} {
+    lappend register_lines u_clock_reset.u_core_reset_sync.* [list \
+        u_reset_$region.stage?0?\$_DFF_P_ u_reset_$region.stage?1?\$_DFF_P_ u_reset_$region.stage?2?\$_DFF_P_ \
+        u_reset_$region.stage?3?\$_DFF_P_ u_reset_$region.final_stage*\$_DFF_P_]
+}
 # The links' registers, by a pattern whose first group is the link, and the cells that their shared data
 # nets and the fan-out of their registered ready get, this many cells deep. Repair after the tree drove
 # the shared nets, 1.1 mm from the first link to the last, on sg13g2_buf_1 at 1.28 ns of slew. Without
@@ -156,7 +167,7 @@ set clock_dividers {u_clock_reset.axi_clock_high*}
 # cells that the clock structure moves from the clock and reset fence to the AXI registers under the north
 # pins, with the divider's own next-state gate and data buffer: the divider, the AXI clock mux, the
 # forwarded clock's buffer and the AXI reset synchronizer
-set axi_clock_cells {u_clock_reset.axi_clock_high* u_clock_reset.u_axi_clock_mux.* u_clock_reset.u_axi_clock_buffer.* u_clock_reset.u_axi_reset_sync.*}
+set axi_clock_cells {u_clock_reset.axi_clock_high* u_clock_reset.u_axi_clock_mux.* u_clock_reset.u_axi_clock_buffer.* u_clock_reset.u_axi_reset_sync.* u_divider_reset_sync.*}
 # trunk buffers of sg13g2_buf_16 at most this far apart, in um; at 400 um the channel trunk took 0.15 ns
 # for each buffer and 700 um took 0.18 ns
 set clock_repeater_spacing 700.0

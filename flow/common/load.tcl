@@ -88,6 +88,10 @@ proc read_constraints {{stage placement} {modes func}} {
             set_clock_latency [expr {$arrival - $::placement_register_arrival}] $pins
         }
     }
+    # an ideal clock has no slew, which leaves every register's clock to output short
+    if {$stage eq "placement" && [info exists ::placement_clock_transition]} {
+        set_clock_transition $::placement_clock_transition [all_clocks]
+    }
 }
 
 proc propagate_clocks {} {

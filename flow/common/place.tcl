@@ -252,17 +252,15 @@ proc centroid_of {insts} {
     }
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
-proc place_register_line {source stages} {
+# what a stage drives, through the test-mode bypass multiplexer that is its only load
+proc stage_loads {inst} {
     set loads {}
-    foreach inst [lindex $stages end] {
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal]} { lappend loads [$load getInst] }
-            }
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend loads [$load getInst] }
         }
     }
-    # a bypass multiplexer after the last stage stands for its loads
     if {[llength $loads] == 1 && ![[[lindex $loads 0] getMaster] isSequential]} {
         set bypass [lindex $loads 0]
         set loads {}
@@ -273,6 +271,11 @@ proc place_register_line {source stages} {
             }
         }
     }
+    return $loads
+}
+proc place_register_line {source stages} {
+    set loads {}
+    foreach inst [lindex $stages end] { lappend loads {*}[stage_loads $inst] }
     set points [list [centroid_of $source]]
     lassign [lindex $points 0] start_x start_y
     lassign [centroid_of $loads] end_x end_y
@@ -305,7 +308,12 @@ proc place_register_line {source stages} {
         set fraction [expr {$length > 0 ? min(1.0, $distance / $length) : 1.0}]
         set x [expr {round($x0 + ($x1 - $x0) * $fraction)}]
         set y [expr {round($y0 + ($y1 - $y0) * $fraction)}]
-        foreach inst [lindex $stages [expr {$step - 1}]] {
+        set copies [lindex $stages [expr {$step - 1}]]
+        foreach inst $copies {
+            # copies of the last stage each go to the middle of their own share
+            if {$step == $count && [llength $copies] > 1} {
+                lassign [centroid_of [stage_loads $inst]] x y
+            }
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
             lappend ::held_cells $inst

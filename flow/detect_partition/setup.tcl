@@ -65,6 +65,10 @@ set placement_density 0.70
 # routed extraction in run V of the record Layer RC correlation (0.38 and 0.16 ns), with headroom.
 # Placement keeps 0.20 ns, since at 0.25 and 0.30 ns the layout moved so that it lost 0.49 and 0.65 ns.
 set place_setup_margin 0.20
+# Slew at the registers' clock pins before the tree: the median of the routed layout of commit 22713cc at
+# the slow corner (0.075 ns at the top, 0.079 ns in the partition). With none, placement had each launching
+# register's clock to output about 0.05 ns short of the routed one.
+set placement_clock_transition 0.08
 set cts_setup_margin 0.45
 set cts_hold_margin 0.10
 # corners of the hold repair after the tree; hold into the SRAMs binds at the fast corner
