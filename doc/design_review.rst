@@ -9,7 +9,9 @@ R14 from the first placement of the full partition. Rows R15 to R21 come from a 
 factor engine of four column units (specification, Factor engine) by a reader who had only the
 requirements and the changed specification. Rows R22 to R31 come from a review of the partition
 floorplan (specification, Floorplan) by a reader who had only the requirements and the changed
-specification.
+specification. Rows R32 to R38 come from a review of the reset pipeline and the layout changes of
+release 1.1 (specification, Clocks and resets and Floorplan, and interface, Resets) by a reader
+who had only the requirements and the changed specification.
 
 .. list-table::
    :header-rows: 1
@@ -331,3 +333,103 @@ specification.
        budget at every corner.
      - Top sign-off in the release run (port budgets, setup +0.346 ns, hold +0.096 ns) and flat
        timing of both levels.
+   * - R32
+     - The rule for leaving test mode asks only for ``rst_n`` low. With ``axi_aresetn`` high,
+       which the rule allows, the configuration registers, the AXI slave's handshake registers
+       and the AXI reset synchronizer keep the last values shifted in, since ``rst_n`` does not
+       reach them. When ``axi_aclk`` restarts on release edge 10 the slave can raise ``bvalid``
+       or ``rvalid`` for a transfer that the master never made, and the first pilot symbol loads
+       ``SIGMA``, ``GAIN``, ``LEVEL`` and ``DETECT_ENABLE`` from scan data. The rule gives no
+       phase of ``clk`` either, and ``test_mode`` falling just after a rising edge of ``clk``
+       cuts that high phase short on the AXI registers, whose mux then moves to the stopped
+       divider.
+     - medium
+     - The interface should let ``test_mode`` fall only while ``clk`` is low and both resets are
+       low, and then hold ``axi_aresetn`` low for its minimum length after the AXI clock
+       restarts, as in the case of both resets low. If the core synchronizer is bypassed only
+       at its output, its second register still holds a scanned value after the one edge that
+       the rule gives, so the rule should ask for two edges.
+     - Open: no test named in the specification.
+   * - R33
+     - The table puts ``u_reset_fft`` on ``clk``, while the FFT has a clock gate of its own and
+       each pipeline is said to run on its loads' branch. The specification gives neither the
+       gate's enable nor whether the FFT's registers clear on a clock edge. If the gate opens
+       only on a push and the clear is synchronous, a core reset of 16 cycles with
+       ``sample_valid`` low and no flush running clears none of the gated registers. The FFT's
+       stage and frame counts then keep their values from before the reset, and the first
+       symbol after framing starts meets the butterflies at the wrong positions of their
+       blocks, so its bins are wrong.
+     - medium
+     - The specification should say which FFT registers the gate covers and that the gate is
+       enabled while the FFT's reset is low, or that those registers clear without a clock
+       edge, and put ``u_reset_fft`` on the branch of the registers that it clears.
+     - Open: no test named in the specification. The requirements' reset from a random start
+       state, with the stream stopped, would show it.
+   * - R34
+     - The partition gives a wide-spacing rule to the nets that are over 200 um on the first
+       global routes, so that the estimate and the extraction see the same free neighbour
+       tracks, but no section of the specification states the rule. The requirement on nets
+       over 200 um applies to the final database. A net that first routes at 180 um and passes
+       200 um later, through a detour in detailed routing or a cell that a later repair moves,
+       has no rule, is routed with neighbours on both sides and is extracted with more coupling
+       than its estimate. A ruled wire needs about twice the tracks of a plain one, on Metal1 to
+       Metal5 with the grid on Metal5, so the detours that the rule causes add such nets.
+     - medium
+     - The Floorplan should state the rule, its spacing, its layers and the nets that carry it.
+       The rule should be given again to every net over 200 um on the global routes that the
+       correlation is taken from, after the last step that moves cells or adds nets, and the
+       correlation record should report the nets with and without the rule apart.
+     - Open: no test named in the specification. The correlation record that the requirements
+       ask for would show it.
+   * - R35
+     - Two other layout changes appear nowhere in the specification. These are the repeaters
+       along the corner turn's links to the partitions and along the partitions' scan outputs,
+       which later sizing may not change, and the designed latency of each clock branch that
+       placement is given before the tree is built. The repeaters cannot be checked against the
+       interface's rule that only buffers stand between a partition pin and its register, with
+       half the period on each side. The Clocking and port timing section gives latencies only
+       for the partition pins (2.2 ns), inside a partition (1.8 ns) and the top's registers
+       (about 4.0 ns). None is given for the merge, divider, AXI mux or clock gate branches, nor
+       for the reset stages that run on the merge branch at the southwest corner, 3.3 to 4.9 mm
+       from the merge's own registers.
+     - low
+     - The Floorplan should give the nets that carry repeaters, their spacing and cell, and the
+       reason that they are kept from sizing. The Clocking and port timing section should list
+       the designed latency of each branch at the slow corner, which placement is given and the
+       tree is built to.
+     - Open: no test named in the specification.
+   * - R36
+     - The core synchronizer feeds the first stage of nine pipelines, five regions and four
+       partitions. A stage takes its input at its data pin and at its test-mode bypass, which
+       is how four copies give a stage eight loads, so the synchronizer's net has 18 pins. The
+       specification limits only the stages to eight loads and says that the synchronizer drives
+       its local loads directly.
+     - low
+     - The specification should have the synchronizer drive the first stages through buffers,
+       or give the fan-out limit for every net of the reset and not only for the stages.
+     - Open: no test named in the specification. The sign-off fan-out check would show it.
+   * - R37
+     - After power-on with both resets low, the interface defines the outputs only from edge 7
+       of the first core reset. The divider is unknown until then and may stay stopped, so the
+       AXI reset synchronizer need not sample ``axi_aresetn`` before the AXI clock stops.
+       ``awready``, ``wready``, ``arready``, ``bvalid`` and ``rvalid`` are then unknown until
+       the AXI reset takes effect on the second rising edge of ``axi_aclk`` after it restarts,
+       release edge 12 at the earliest, and the AXI domain may never be reset if one system
+       reset drives both pins.
+     - low
+     - The interface should say that the AXI port's outputs are unknown until an AXI reset has
+       taken effect after the core reset ends, and that ``axi_aresetn`` therefore cannot be
+       released together with ``rst_n``.
+     - Open: no test named in the specification. The requirements' four-state reset
+       simulation would show the unknown outputs.
+   * - R38
+     - The partition port table says that the top holds a partition's ``rst_n`` low for at least
+       16 cycles. A 16-cycle ``rst_n`` that falls just before a rising edge of ``clk`` can be
+       sampled high at that edge by the first synchronizer register, and it is sampled high at
+       the edge just after it rises, so the core, and with it each partition pin, can be low for
+       15 cycles.
+     - low
+     - Say 15 cycles, which still meets the partition's own minimum of 14, or that the pin is
+       low for as long as ``rst_n`` to within one cycle.
+     - Open: no test named in the specification. RTL simulation does not model the sample at
+       the edge.
