@@ -835,6 +835,23 @@ stand in the middle, from 881 to 1312 um, beside the result port. The merge's lo
 registers. The strip offers about 140 upright tracks, and a merge spread over its whole height
 needed 200.
 
+Long nets of the top are designed rather than left to repair. Each region's reset stages stand on
+the way from the core reset synchronizer to the region, about a millimetre apart, and each copy
+of a last stage in the middle of the registers that it resets. A stage on the way to the result
+merge crosses the channel between partitions 1 and 2 on the channel's repeaters. The corner
+turn's links, the configuration outputs and the partitions' scan pins carry repeaters at most
+400 um apart along each net, and the links' shared data nets and registered ready fan-out keep
+their designed buffers. None of these cells is resized by later repairs, and no register is
+added on a link, so its cycle timing is unchanged. Before the clock tree is built, placement takes
+the designed clock arrival of the FFT's clock gates and of the partitions' registers against the
+top's registers, and the routed clock slew at every register (0.08 ns), read off the last routed
+layout, so that only the offsets between branches move a path.
+
+In a partition, every net whose first global route is longer than 200 um is given twice the
+spacing on every layer, and the partition is routed again with that rule, so that the wire
+estimate from global routing and the extraction see the same free tracks beside it. A net that
+grows past 200 um only after that has no rule.
+
 Inside a partition factor bank A fills the east part of the north edge and factor bank B the
 east part of the south edge, under bank A, and the channel SRAM stands on the north edge just
 west of bank A. Every SRAM's pins face the middle of the partition (north row R0, south row MX,
