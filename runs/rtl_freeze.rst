@@ -88,7 +88,7 @@ reason given.
        had moved on to its next tone. The sizing parameter's range is 1 to 3 (run record Pipes
        per partition).
 
-   * - 3b8791d
+   * - 3b8791d and 34367b1
      - The synchronized core reset reaches each region through a reset pipeline of five
        registers on the region's own clock branch, the same depth everywhere, with copies of the
        last stage for the FFT's SRAM stages, the corner turn's links and the merge queues. The
@@ -191,8 +191,8 @@ Not checked yet: gate-level simulation of the routed netlists (no layout of this
 built), the scan shift simulation and the equivalence check, whose scripts take the routed
 netlists with their stitched chains, and the mutants and coverage of both levels.
 
-Reset pipeline (commit 3b8791d)
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Reset pipeline (commits 3b8791d and 34367b1)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The margin check of the sign-off run of the merge strip and lockup layouts (``make signoff`` at
 commit 22713cc) lost 2.798 ns at the 99th percentile of the worst 1,000 endpoints between
@@ -211,15 +211,17 @@ edges pass through the same depth and every region enters and leaves reset on th
 after ``rst_n`` changes. The first stage sits beside the synchronizer and the other four are
 meant to be placed about a millimetre apart on the line to the region, since the merge queues
 lie 3.3 to 4.9 mm of Manhattan distance away. In test mode every stage passes its input on, as
-the partitions' reset did before. The specification (Clocks, resets and test) lists the
-pipelines and their copies, and the interface specification (Resets) the new edges.
+the partitions' reset did before. The divider's own synchronizer samples the AXI region's copy
+and stands outside the clock and reset logic, so that it can be placed with the divider under
+the AXI pins rather than at the southwest corner. The specification (Clocks, resets and test)
+lists the pipelines and their copies, and the interface specification (Resets) the new edges.
 
 .. list-table::
    :header-rows: 1
 
    * - Region
      - Reset pins, RTL of 56e1469
-     - Reset pins, RTL of 3b8791d, per net
+     - Reset pins, RTL of 34367b1, per net
    * - FFT
      - 5,358
      - 325 and 267 (SRAM stages)
@@ -253,7 +255,7 @@ of nine pipelines beside it.
 
    * - Check
      - RTL of 56e1469
-     - RTL of 3b8791d
+     - RTL of 34367b1
    * - Top bench on the RTL
      - 12 of 12, 575 cycles a symbol
      - 12 of 12, 575 cycles a symbol
@@ -266,6 +268,9 @@ of nine pipelines beside it.
    * - Coverage, lines and branches
      - pass
      - pass, 67 of 67 items
+   * - Top mutants
+     - 25 of 30, control 15 of 20 (sign-off run at 22713cc)
+     - 25 of 30, control 15 of 20, the same survivors
    * - Synthesized netlist against the RTL
      - equivalent
      - equivalent
@@ -276,13 +281,16 @@ of nine pipelines beside it.
      - -1.045 ns
      - -1.276 ns, in the FFT's second complex multiplier
 
-The bench, gate-level and coverage figures of the new RTL come from ``signoff run --only
-design,bench``, ``--only gatesim`` and ``--only coverage`` at commit 90de2f9, and the
+The bench, gate-level, coverage and mutant figures of the new RTL come from ``signoff run
+--only design,bench``, ``--only gatesim``, ``--only coverage`` and ``--only mutants`` with the
+bench of commit 30a3837, and the
 equivalence from the project's equivalence script on the synthesized netlist with its scan
-outputs taken off, as on a routed netlist. The bench was seen to fail with a pipeline of four
-and of six stages (on the start of ``axi_aclk``), and with the merge's pipeline one stage
-shorter (``result_valid fell before the word was taken``) or longer (``result_valid high during
-core reset``). The reset check was seen to fail with one partition's pipeline a stage longer.
+outputs taken off, as on a routed netlist. The bench was seen to fail with every pipeline a
+stage shorter or longer than it expects (on the start of ``axi_aclk``), with the merge's
+pipeline alone a stage shorter (``result_valid fell before the word was taken``) or longer
+(``result_valid high during core reset``), and with the sample input's test-mode bypass held
+inactive (``read of 024: 6, expected 0``), a survivor of the first mutant draw on this RTL. The
+reset check was seen to fail with one partition's pipeline a stage longer.
 The worst slack after synthesis moved on the multiplier's product registers, which lost their
 reset and are mapped again. The flow's later stages are to show whether it holds.
 
