@@ -20,15 +20,16 @@ module fft_tb;
   wire [8:0]  out_index;
 
   fft dut (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .scan_en   (1'b0),
-    .clear     (clear),
-    .push      (push),
-    .push_data (push_data),
-    .out_valid (out_valid),
-    .out_data  (out_data),
-    .out_index (out_index)
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .sram_rst_n (rst_n),
+    .scan_en    (1'b0),
+    .clear      (clear),
+    .push       (push),
+    .push_data  (push_data),
+    .out_valid  (out_valid),
+    .out_data   (out_data),
+    .out_index  (out_index)
   );
 
   always #3.333 clk = ~clk;
