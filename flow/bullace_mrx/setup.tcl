@@ -94,7 +94,7 @@ set placement_clock_arrivals {
 # Nets on these partition pins get repeaters of their own after global placement, at most the spacing
 # apart in um, kept from later sizing: the links' tone and configuration outputs and tone_ready, about
 # 0.3 to 0.8 mm from the corner turn, and the scan pins, which run up to 2 mm to the south edge and
-# are timed in the functional mode too. Repair after the tree sized their drivers down to sg13g2_buf_1.
+# are timed in the functional mode too. Repair after the tree left them on chains of sg13g2_buf_1.
 set partition_repeater sg13g2_buf_4
 set partition_repeater_spacing 400.0
 set partition_repeater_pins {tone_* cfg_* scan_in* scan_out*}

@@ -165,9 +165,9 @@ if {[info exists partition_repeater_pins]} {
 # Each link's registers take their data from nets that the corner turn's split shares among the four
 # links, about 1.1 mm from the first link to the last. Such a net, read through at most one logic cell
 # by registers of two or more links, gets a buffer for each link at the middle of that link's loads.
-# The fan-out of each link's registered ready, a tree of synthesis about 0.4 mm across that repair after
-# the clock tree sized down to sg13g2_buf_1, is held at link_buffer and link_inverter up to
-# link_ready_depth cells from the register. All are kept from later sizing.
+# The fan-out of each link's registered ready, a tree of synthesis about 0.4 mm across on sg13g2_buf_1 and
+# sg13g2_buf_2, is held at link_buffer and link_inverter up to link_ready_depth cells from the register.
+# All are kept from later sizing.
 if {[info exists link_register_pattern]} {
     set block [ord::get_db_block]
     set link_loads [dict create]
