@@ -523,6 +523,6 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - +0.08
      - 7,476 tracks on 4,468 gcell edges
      - 0
-     - 6,160,769 um2 with the SRAMs and partitions (94%); stage losses 1.629, 0.942 and 0.783 ns, sign-off not run
+     - 6,160,769 um2 with the SRAMs and partitions (94%); stage losses 1.629, 0.942 and 0.783 ns; sign-off slack and electrical pass (setup +0.215, hold +0.099 ns), the rest not run
 
 The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts and Stage margins by design stand beside this table.

@@ -122,7 +122,9 @@ run of these scripts is repeatable. Its layer check had Metal4 capacitance 11.6%
 extraction, against 10%, the other layers within 4.7%, and nets over 200 um 9.8% off at the median
 and 29.9% at the 95th percentile, against 10% and 25%.
 
-Run 6 repeated run 3 from the committed scripts, with the same figures. It built 176 repeaters on
+Run 6 repeated run 3 from the committed scripts, with the same figures. The sign-off command's slack
+and electrical checks passed on it (``signoff run --only slack,electrical``, setup +0.215 ns, hold
++0.099 ns), with the partitions timed by their views. It built 176 repeaters on
 108 partition nets and 651 link buffers on 167 shared nets, held 248 buffers and inverters of the
 four ready fan-outs (run 3 printed 331, counting cells reached twice), and kept the 64 channel
 repeaters on 16 nets. Its layer check had every layer within 8.6% of the extraction (Metal3 +2.2%,
@@ -138,7 +140,8 @@ Not met and not checked
 -----------------------
 
 No run meets a stage margin, and the margins stay as they are. The layer check misses on nets over
-200 um in every run that was checked. Sign-off was not run on these layouts. The placement latencies
+200 um in every run that was checked. The whole sign-off was not run on these layouts, only the
+slack and electrical checks on run 6. The placement latencies
 are read off the routed layout of commit ``22713cc`` and must be read again when the clock structure
 changes. The trunks of the links' shared data nets are still repaired with ``sg13g2_buf_1`` after
 the tree, and the reset stages have not been placed by a run.
