@@ -541,7 +541,7 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - +0.08
      - 7,476 tracks on 4,468 gcell edges
      - 0
-     - 6,160,769 um2 with the SRAMs and partitions (94%); stage losses 1.629, 0.942 and 0.783 ns, sign-off not run
+     - 6,160,769 um2 with the SRAMs and partitions (94%); stage losses 1.629, 0.942 and 0.783 ns; sign-off slack and electrical pass (setup +0.215, hold +0.099 ns), the rest not run
    * - nets over 200 um on twice the spacing, layer values refitted (Layer RC correlation run NR5, commit 205ad18)
      - detect_partition
      - eco
