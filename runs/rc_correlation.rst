@@ -921,14 +921,15 @@ Cost
 
 The rule costs routing resource and setup slack. In NR5 the global route with the rule asks for
 18.9% more tracks than the first one of the same run (235,012), and the ECO stage ends at +0.04 ns
-of setup against +0.18 ns in NR0. The sign-off command's slack, electrical, placement, antenna,
-routing, DRC and LVS checks pass on NR5. Its routing check holds ruled nets to the technology's
-spacing, not to the rule's, so that the rule was kept is seen only in the extraction. Sign-off
-slack falls from +0.415 to +0.260 ns of setup and from +0.062 to +0.053 ns of hold. Utilization
-after placement is 89.3% (691,027 um2 of cells), against 89.6% in the sign-off run. The stage
-margins of NR5 lose 0.516, 0.400 and 0.142 ns at placement, after the tree and after global
-routing, against margins of 0.20, 0.45 and 0.25 ns, so placement misses as before (0.330 ns in NR0)
-and the other two pass.
+of setup against +0.18 ns in NR0. A whole sign-off run on NR5 (``signoff run``, not recorded)
+passes 28 checks and fails one, the record check, because sign-off setup slack falls from the
+recorded +0.415 ns to +0.260 ns, beyond its allowance of 0.133 ns. Its lock check found no locked
+files beside that working copy and was not applicable. Hold falls from +0.062 to +0.053 ns. The
+routing check holds ruled nets to the technology's spacing, not to the rule's, so that the rule was
+kept is seen only in the extraction. Utilization after placement is 89.3% (691,027 um2 of cells),
+against 89.6% in the sign-off run. The stage margins of NR5 lose 0.516, 0.400 and 0.142 ns at
+placement, after the tree and after global routing, against margins of 0.20, 0.45 and 0.25 ns, so
+placement misses as before (0.330 ns in NR0) and the other two pass.
 
 The top
 ~~~~~~~
@@ -971,6 +972,7 @@ Open
 - At the top the rule does not work, because its routes are too crowded for the router to keep it.
   Its long nets stay at 9.9% and 30.1% (sign-off run at ``22713cc``), over the 25% bound at the
   95th percentile, and its Metal3 and Metal4 values at +11.9% and -10.5%.
-- Only the sign-off command's slack, electrical, placement, antenna, routing, DRC and LVS checks
-  were run on NR5. Its other checks, equivalence and the hand-off views were not.
+- The sign-off record holds the figures of the run at ``22713cc``, so a sign-off run of a layout
+  with the rule fails the record check on setup slack until a recorded run replaces them. The
+  hand-off views and the top on the partition's new views were not built.
 - NR5 widens the placement stage's loss from 0.330 to 0.516 ns against its 0.20 ns margin.

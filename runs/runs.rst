@@ -541,6 +541,6 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - +0.03
      - 90 tracks on 86 gcell edges
      - 0
-     - long nets 5.0% and 15.4%, every layer within 4.4%; sign-off slack, electrical, placement, antenna, routing, DRC and LVS pass (setup +0.260, hold +0.053 ns)
+     - long nets 5.0% and 15.4%, every layer within 4.4%; whole sign-off run passes but for the record check on setup slack (setup +0.260, hold +0.053 ns)
 
 The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts and Stage margin ranking stand beside this table.
