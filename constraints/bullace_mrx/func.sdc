@@ -65,7 +65,14 @@ set_output_delay -clock axi_aclk -min 0.0 $axi_outputs
 # asynchronous resets
 # rst_n and axi_aresetn change at any time and each is sampled by a two-register synchronizer beside
 # its pin, so the wire to the first stage keeps a bound of half a core period and has no hold check.
-set_max_delay -ignore_clock_latency 3.333 -from [get_ports {rst_n axi_aresetn}]
+# Their other paths run only through the test-mode bypasses of the synchronizers and reset stages,
+# which test_mode low deselects, so the bound names the first stages.
+set reset_first_stages [get_pins -quiet {u_clock_reset.u_core_reset_sync.first_stage*/D u_clock_reset.u_axi_reset_sync.first_stage*/D}]
+if {[llength $reset_first_stages] == 2} {
+    set_max_delay -ignore_clock_latency 3.333 -from [get_ports {rst_n axi_aresetn}] -to $reset_first_stages
+} else {
+    set_max_delay -ignore_clock_latency 3.333 -from [get_ports {rst_n axi_aresetn}]
+}
 set_false_path -hold -from [get_ports {rst_n axi_aresetn}]
 
 # scan ports

@@ -252,6 +252,19 @@ proc centroid_of {insts} {
     }
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
+# a stage's test-mode bypass multiplexer, the only load of its output
+proc stage_bypass {inst} {
+    set loads {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach load [[$iterm getNet] getITerms] {
+            if {[$load isInputSignal]} { lappend loads [$load getInst] }
+        }
+    }
+    if {[llength $loads] == 1 && ![[[lindex $loads 0] getMaster] isSequential]} { return [lindex $loads 0] }
+    return {}
+}
+
 # what a stage drives, through the test-mode bypass multiplexer that is its only load
 proc stage_loads {inst} {
     set loads {}
@@ -317,6 +330,15 @@ proc place_register_line {source stages} {
             $inst setLocation $x $y
             $inst setPlacementStatus FIRM
             lappend ::held_cells $inst
+            # the stage's test-mode bypass stands on it and in its fence, or the two pull apart and the
+            # register drives a long wire
+            set bypass [stage_bypass $inst]
+            if {$bypass ne {}} {
+                $bypass setLocation $x $y
+                $bypass setPlacementStatus FIRM
+                lappend ::held_cells $bypass
+                if {[$inst getGroup] ne "NULL" && [$bypass getGroup] eq "NULL"} { [$inst getGroup] addInst $bypass }
+            }
         }
     }
     return [list [expr {$total / 1000.0}] $crossing]
