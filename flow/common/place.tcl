@@ -258,7 +258,7 @@ proc stage_bypass {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} { lappend loads [$load getInst] }
+            if {[$load isInputSignal] && [$load getInst] ne $inst} { lappend loads [$load getInst] }
         }
     }
     if {[llength $loads] == 1 && ![[[lindex $loads 0] getMaster] isSequential]} { return [lindex $loads 0] }
@@ -271,7 +271,7 @@ proc stage_loads {inst} {
     foreach iterm [$inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         foreach load [[$iterm getNet] getITerms] {
-            if {[$load isInputSignal]} { lappend loads [$load getInst] }
+            if {[$load isInputSignal] && [$load getInst] ne $inst} { lappend loads [$load getInst] }
         }
     }
     if {[llength $loads] == 1 && ![[[lindex $loads 0] getMaster] isSequential]} {
@@ -280,7 +280,7 @@ proc stage_loads {inst} {
         foreach iterm [$bypass getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             foreach load [[$iterm getNet] getITerms] {
-                if {[$load isInputSignal]} { lappend loads [$load getInst] }
+                if {[$load isInputSignal] && [$load getInst] ne $inst} { lappend loads [$load getInst] }
             }
         }
     }
