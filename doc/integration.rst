@@ -217,8 +217,9 @@ Test mode and scan
 In functional mode ``scan_en`` and ``test_mode`` must be tied low. ``test_mode`` high clocks
 the AXI registers from ``clk`` and lets both reset pins act directly, bypassing their
 synchronizers and the core reset's stages, so that the tester controls them. Leave test mode
-with ``rst_n`` low, after at least one rising edge of ``clk`` with ``scan_en`` low. ``scan_en`` high shifts every chain and opens
-every clock gate. Shift runs at 25 MHz.
+while ``clk`` is low and both resets are low, after at least two rising edges of ``clk`` with both
+resets and ``scan_en`` low, and release the resets as at power-on. ``scan_en`` high shifts every
+chain and opens every clock gate. Shift runs at 25 MHz.
 
 Every register lies on one of 20 chains. The top connects chains 0 to 15 straight to the
 partitions, chain ``4p + c`` being chain ``c`` of ``u_partition<p>``, and chains 16 to 19 run

@@ -383,13 +383,20 @@ offered on any port in the first cycle after its reset ends.
 A low pulse on ``rst_n`` that spans at least one rising edge of ``clk`` reaches every region
 seven edges later with the same length, but one shorter than the minimum length need not clear
 every handshake. After power-on the core's registers are unknown until edge 7 of the first core
-reset, so no core output is defined before then.
+reset, so no core output is defined before then. The AXI port's outputs are defined only once an
+AXI reset has taken effect after the first core reset ends, since the AXI clock can stop before
+the AXI synchronizer has sampled ``axi_aresetn``. ``axi_aresetn`` is therefore never released
+together with ``rst_n`` and stays low for its minimum length after the core leaves reset.
 
 In test mode (``test_mode`` high) the synchronizer and every stage pass ``rst_n`` on, so every
 region, the partitions included, follows the level of the pin as the tester drives it, and
-shifting the chains never resets a region. ``test_mode`` may fall only while ``rst_n`` is low
-and after at least one rising edge of ``clk`` with ``rst_n`` and ``scan_en`` low, so that every
-stage holds the reset when the synchronizer takes over.
+shifting the chains never resets a region. ``test_mode`` may fall only while ``clk`` is low and
+both resets are low, after at least two rising edges of ``clk`` with both resets and ``scan_en``
+low, so that both synchronizers and every stage hold the reset when the synchronizers take over.
+A fall while ``clk`` is high would cut short a high phase of the AXI clock, because the clock mux
+then moves to the stopped divider. With ``axi_aresetn`` high the AXI registers would keep the
+values shifted in, since ``rst_n`` does not reach them. Both resets are then released as after
+power-on.
 
 Partition ports
 ---------------
@@ -413,7 +420,8 @@ Partition ports
      - 1
      - west
      - Core reset, active low, synchronous to ``clk`` (already synchronized at the top), at
-       least 14 cycles of ``clk`` long; the top holds it low for at least 16. The partition is
+       least 14 cycles of ``clk`` long; the top holds it low for at least 15, since the core
+       synchronizer can sample a 16-cycle ``rst_n`` one edge late as it falls. The partition is
        in reset as soon as it is low, with ``tone_ready`` and ``result_valid`` low. It leaves
        reset on the second rising edge at which ``rst_n`` is high, and ``tone_ready`` is first
        high after the third, so the first beat can be taken on the fourth.

@@ -629,9 +629,11 @@ The synchronized core reset reaches each region of the core through a reset pipe
 (``reset_pipeline``) of five plain registers, each sampling the one before, so that the reset
 asserts and releases through the same depth. Every region has the same depth, so the whole core
 enters and leaves reset on the seventh edge of ``clk`` after ``rst_n`` changes, and the result
-port and the core's copies read by the AXI side change only on that edge. The first stage sits
-beside the synchronizer, which then drives only local loads, and the other four are spread about
-a millimetre apart on the line to the centre of the region's loads. The depth is set by the
+port and the core's copies read by the AXI side change only on that edge. The five stages are
+spread evenly along the line from the synchronizer to the centre of the region's loads, about a
+millimetre apart on the longest lines. The synchronizer's net therefore reaches the first stage of
+all nine pipelines at its data pin and its test-mode bypass, 18 loads, and placement buffers it
+like every net over the library's fan-out limit. The depth is set by the
 farthest loads, the merge queues in the strip east of the partitions, which lie 3.3 to 4.9 mm of
 Manhattan distance from the synchronizer at the southwest corner. Each pipeline runs on its
 loads' clock branch. The last stage is split into equal copies where a region's loads lie apart,
@@ -685,12 +687,17 @@ its input on, so every region takes the level of ``rst_n`` as the tester drives 
 the chains never resets a region at random. On leaving test mode with ``rst_n`` low, one edge with
 ``scan_en`` low fills every stage with the reset.
 
+The FFT's registers that have a reset clear as soon as the FFT's copy of the reset falls, without
+a clock edge, and the FFT's clock gate is enabled while that copy is low, so a core reset clears
+them whether or not samples arrive. ``u_reset_fft`` runs on ``clk``, which feeds that gate.
+
 Registers whose content no output uses before valid data reaches them have no reset: the FFT's
 register delay lines, the data words of its butterfly stages and its complex multiplier, and the
 merge's boundary words, which a queue takes only with its own cleared flag. The words that a
 reset leaves in the FFT leave it ahead of the first symbol, like those of its SRAM delay lines.
-The core reset needs at least 16 cycles of ``clk``, which every region sees in full seven edges
-later, for the handshakes to settle. The AXI reset needs at least 4 cycles of
+The core reset needs at least 16 cycles of ``clk`` for the handshakes to settle. Every region sees
+it seven edges later and at least 15 cycles long, since the synchronizer can take the fall one edge
+late. The AXI reset needs at least 4 cycles of
 the AXI clock with the core out of reset.
 
 Every register is a scan register. There are 20 chains, four in the top's own logic and four
@@ -838,19 +845,25 @@ needed 200.
 Long nets of the top are designed rather than left to repair. Each region's reset stages stand on
 the way from the core reset synchronizer to the region, about a millimetre apart, and each copy
 of a last stage in the middle of the registers that it resets. A stage on the way to the result
-merge crosses the channel between partitions 1 and 2 on the channel's repeaters. The corner
-turn's links, the configuration outputs and the partitions' scan pins carry repeaters at most
-400 um apart along each net, and the links' shared data nets and registered ready fan-out keep
-their designed buffers. None of these cells is resized by later repairs, and no register is
-added on a link, so its cycle timing is unchanged. Before the clock tree is built, placement takes
-the designed clock arrival of the FFT's clock gates and of the partitions' registers against the
-top's registers, and the routed clock slew at every register (0.08 ns), read off the last routed
-layout, so that only the offsets between branches move a path.
+merge crosses the channel between partitions 1 and 2 on the channel's repeaters. The nets on
+the partitions' ``tone_*``, ``cfg_*``, ``scan_in*`` and ``scan_out*`` pins carry ``sg13g2_buf_4``
+repeaters at most 400 um apart along each net, and the links' shared data nets and registered
+ready fan-out keep their designed buffers. None of these cells is resized by later repairs, since
+the repairs after the clock tree had left the same nets on chains of ``sg13g2_buf_1``. Only
+buffers stand between a partition pin and its register, and no register is added on a link, so
+its cycle timing and the half period that each side owns are unchanged. Before the clock tree is
+built, placement takes the designed clock arrival of the FFT's clock gates (1.34 to 2.00 ns) and
+of the partitions' registers (2.73 ns) against the top's registers (2.78 ns), and the routed
+clock slew at every register (0.08 ns), all read off the routed layout of commit ``22713cc`` at
+the slow corner, so that only the offsets between branches move a path. The registers of the
+FFT, the result merge and the rest of the top reach the clock within 0.1 ns of each other on that
+layout and take no arrival of their own.
 
 In a partition, every net whose first global route is longer than 200 um is given twice the
 spacing on every layer, and the partition is routed again with that rule, so that the wire
 estimate from global routing and the extraction see the same free tracks beside it. A net that
-grows past 200 um only after that has no rule.
+grows past 200 um only after that has no rule, and is compared with the extraction among the long
+nets all the same.
 
 Inside a partition factor bank A fills the east part of the north edge and factor bank B the
 east part of the south edge, under bank A, and the channel SRAM stands on the north edge just
