@@ -628,17 +628,16 @@ In test mode both resets bypass their synchronizers so that the tester controls 
 The synchronized core reset reaches each region of the core through a reset pipeline
 (``reset_pipeline``) of five plain registers, each sampling the one before, so that the reset
 asserts and releases through the same depth. Every region has the same depth, so the whole core
-enters and leaves reset on the seventh edge of ``clk`` after ``rst_n`` changes, and the result
-port and the core's copies read by the AXI side change only on that edge. The five stages are
-spread evenly along the line from the synchronizer to the centre of the region's loads, about a
-millimetre apart on the longest lines. The synchronizer's net therefore reaches the first stage of
-all nine pipelines at its data pin and its test-mode bypass, 18 loads, and placement buffers it
-like every net over the library's fan-out limit. The depth is set by the
-farthest loads, the merge queues in the strip east of the partitions, which lie 3.3 to 4.9 mm of
-Manhattan distance from the synchronizer at the southwest corner. Each pipeline runs on its
-loads' clock branch. The last stage is split into equal copies where a region's loads lie apart,
-each clearing its own share, and no region has more than four copies, so that no stage drives
-more than eight loads.
+enters and leaves reset on the seventh edge of ``clk`` after ``rst_n`` changes, and the result port
+and the core's copies read by the AXI side change only on that edge. The five stages are spread
+evenly along the line from the synchronizer to the centre of the region's loads, about a millimetre
+apart on the longest lines. The synchronizer's net therefore reaches the first stage of all nine
+pipelines at its data pin and its test-mode bypass, 18 loads, and placement buffers it like every
+net over the library's fan-out limit. The depth is set by the farthest loads, the merge queues in
+the strip east of the partitions, which lie 3.3 to 4.9 mm of Manhattan distance from the
+synchronizer at the southwest corner. Each pipeline runs on its loads' clock branch. The last stage
+is split into equal copies where a region's loads lie apart, each clearing its own share, and no
+region has more than four copies, so that no stage drives more than eight loads.
 
 .. list-table::
    :header-rows: 1
@@ -693,12 +692,11 @@ them whether or not samples arrive. ``u_reset_fft`` runs on ``clk``, which feeds
 
 Registers whose content no output uses before valid data reaches them have no reset: the FFT's
 register delay lines, the data words of its butterfly stages and its complex multiplier, and the
-merge's boundary words, which a queue takes only with its own cleared flag. The words that a
-reset leaves in the FFT leave it ahead of the first symbol, like those of its SRAM delay lines.
-The core reset needs at least 16 cycles of ``clk`` for the handshakes to settle. Every region sees
-it seven edges later and at least 15 cycles long, since the synchronizer can take the fall one edge
-late. The AXI reset needs at least 4 cycles of
-the AXI clock with the core out of reset.
+merge's boundary words, which a queue takes only with its own cleared flag. The words that a reset
+leaves in the FFT leave it ahead of the first symbol, like those of its SRAM delay lines. The core
+reset needs at least 16 cycles of ``clk`` for the handshakes to settle. Every region sees it seven
+edges later and at least 15 cycles long, since the synchronizer can take the fall one edge late.
+The AXI reset needs at least 4 cycles of the AXI clock with the core out of reset.
 
 Every register is a scan register. There are 20 chains, four in the top's own logic and four
 in each partition. Clock gates are ``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper with
