@@ -11,7 +11,9 @@ requirements and the changed specification. Rows R22 to R31 come from a review o
 floorplan (specification, Floorplan) by a reader who had only the requirements and the changed
 specification. Rows R32 to R38 come from a review of the reset pipeline and the layout changes of
 release 1.1 (specification, Clocks and resets and Floorplan, and interface, Resets) by a reader
-who had only the requirements and the changed specification.
+who had only the requirements and the changed specification. Rows R39 to R42 come from a review
+of the release 1.1 work order before design work, by a reader who had the requirements, the
+plan, the work order and the design as it then stood.
 
 .. list-table::
    :header-rows: 1
@@ -344,12 +346,14 @@ who had only the requirements and the changed specification.
        cuts that high phase short on the AXI registers, whose mux then moves to the stopped
        divider.
      - medium
-     - The interface should let ``test_mode`` fall only while ``clk`` is low and both resets are
-       low, and then hold ``axi_aresetn`` low for its minimum length after the AXI clock
-       restarts, as in the case of both resets low. If the core synchronizer is bypassed only
-       at its output, its second register still holds a scanned value after the one edge that
-       the rule gives, so the rule should ask for two edges.
-     - Open: no test named in the specification.
+     - The interface (Resets) now lets ``test_mode`` fall only while ``clk`` is low and both resets
+       are low, after at least two rising edges of ``clk`` with both resets and ``scan_en`` low,
+       and has both resets released as after power-on. With one edge the core synchronizer's second
+       register could still hold a shifted value, which the first stages would take at the next
+       edge. The design is unchanged.
+     - Top bench run ``sweep``, which leaves test mode in each phase of the divider, with ``clk``
+       low and both resets low for two edges, and checks the AXI clock in test mode and every
+       register read and result word after it.
    * - R33
      - The table puts ``u_reset_fft`` on ``clk``, while the FFT has a clock gate of its own and
        each pipeline is said to run on its loads' branch. The specification gives neither the
@@ -360,11 +364,14 @@ who had only the requirements and the changed specification.
        symbol after framing starts meets the butterflies at the wrong positions of their
        blocks, so its bins are wrong.
      - medium
-     - The specification should say which FFT registers the gate covers and that the gate is
-       enabled while the FFT's reset is low, or that those registers clear without a clock
-       edge, and put ``u_reset_fft`` on the branch of the registers that it clears.
-     - Open: no test named in the specification. The requirements' reset from a random start
-       state, with the stream stopped, would show it.
+     - None needed. The FFT's registers that have a reset clear without a clock edge, and the FFT's
+       clock gate is enabled while its reset is low, so a core reset clears them with the stream
+       stopped. ``u_reset_fft`` runs on ``clk``, which feeds the gate. The specification (Clocks
+       and resets) now says so.
+     - Top bench runs ``poweron``, ``poweron_axi`` and ``shadow`` from a random start state, whose
+       first core reset comes with ``sample_valid`` low, and the core resets of run ``sweep`` with
+       the stream stopped, each followed by bit-exact results. The sign-off command's gate-level
+       simulation from every start state.
    * - R34
      - The partition gives a wide-spacing rule to the nets that are over 200 um on the first
        global routes, so that the estimate and the extraction see the same free neighbour
@@ -375,12 +382,14 @@ who had only the requirements and the changed specification.
        than its estimate. A ruled wire needs about twice the tracks of a plain one, on Metal1 to
        Metal5 with the grid on Metal5, so the detours that the rule causes add such nets.
      - medium
-     - The Floorplan should state the rule, its spacing, its layers and the nets that carry it.
-       The rule should be given again to every net over 200 um on the global routes that the
-       correlation is taken from, after the last step that moves cells or adds nets, and the
-       correlation record should report the nets with and without the rule apart.
-     - Open: no test named in the specification. The correlation record that the requirements
-       ask for would show it.
+     - The specification (Floorplan) states the rule: twice the spacing on every layer for every
+       net whose first global route is over 200 um, with the partition routed again. The rule is
+       not given again after later steps. No fix for that, because the correlation check takes
+       every net over 200 um on the global routes or the routed layout, ruled or not, so a net that
+       grows past 200 um later is held to the same bounds, as the specification now says. The check
+       does not report ruled and unruled nets apart.
+     - ``make check-rc-detect_partition`` on the partition's layout (run record Layer RC
+       correlation, section Rules for long nets).
    * - R35
      - Two other layout changes appear nowhere in the specification. These are the repeaters
        along the corner turn's links to the partitions and along the partitions' scan outputs,
@@ -393,11 +402,17 @@ who had only the requirements and the changed specification.
        for the reset stages that run on the merge branch at the southwest corner, 3.3 to 4.9 mm
        from the merge's own registers.
      - low
-     - The Floorplan should give the nets that carry repeaters, their spacing and cell, and the
-       reason that they are kept from sizing. The Clocking and port timing section should list
-       the designed latency of each branch at the slow corner, which placement is given and the
-       tree is built to.
-     - Open: no test named in the specification.
+     - The specification (Floorplan) now names the nets that carry repeaters (the partitions'
+       ``tone_*``, ``cfg_*``, ``scan_in*`` and ``scan_out*`` pins), their cell (``sg13g2_buf_4``),
+       their spacing (at most 400 um) and why later repairs may not size them, and says that only
+       buffers stand between a partition pin and its register, so each side keeps its half period.
+       It gives the arrivals that placement takes, read off the routed layout of commit
+       ``22713cc``: 1.34 to 2.00 ns for the FFT's clock gates and 2.73 ns for the partitions'
+       registers against 2.78 ns for the top's registers. The FFT's registers, the merge and the
+       rest of the top lie within 0.1 ns of each other and take none. The Clocking and port timing
+       section is unchanged.
+     - Run record Stage margins by design (run 6: 176 repeaters on 108 partition nets, slack and
+       electrical checks passed). The partition port budgets in the sign-off command's slack check.
    * - R36
      - The core synchronizer feeds the first stage of nine pipelines, five regions and four
        partitions. A stage takes its input at its data pin and at its test-mode bypass, which
@@ -405,9 +420,12 @@ who had only the requirements and the changed specification.
        specification limits only the stages to eight loads and says that the synchronizer drives
        its local loads directly.
      - low
-     - The specification should have the synchronizer drive the first stages through buffers,
-       or give the fan-out limit for every net of the reset and not only for the stages.
-     - Open: no test named in the specification. The sign-off fan-out check would show it.
+     - The stages are placed evenly from the synchronizer to each region, so the synchronizer's net
+       is not local. It has 18 loads (the data pin and test-mode bypass of nine first stages), and
+       placement's repair buffers it like every net over the library's fan-out limit. The
+       specification (Clocks and resets) now says so in place of local loads.
+     - The sign-off command's electrical check (slew, capacitance and fan-out) at the top, on the
+       layout of run record Release 1.1.
    * - R37
      - After power-on with both resets low, the interface defines the outputs only from edge 7
        of the first core reset. The divider is unknown until then and may stay stopped, so the
@@ -417,11 +435,14 @@ who had only the requirements and the changed specification.
        release edge 12 at the earliest, and the AXI domain may never be reset if one system
        reset drives both pins.
      - low
-     - The interface should say that the AXI port's outputs are unknown until an AXI reset has
-       taken effect after the core reset ends, and that ``axi_aresetn`` therefore cannot be
-       released together with ``rst_n``.
-     - Open: no test named in the specification. The requirements' four-state reset
-       simulation would show the unknown outputs.
+     - The interface (Resets) now says that the AXI port's outputs are defined only once an AXI
+       reset has taken effect after the first core reset ends, and that ``axi_aresetn`` is never
+       released together with ``rst_n`` but stays low for its minimum length after the core leaves
+       reset. The integration notes already release ``rst_n`` first at power-on.
+     - Four-state reset simulation of the top, which holds ``axi_aresetn`` low through the first
+       core reset and judges the AXI outputs from the third rising edge of ``axi_aclk`` after it.
+       Every top bench run, which starts with both resets low and checks the AXI outputs from the
+       second edge of ``axi_aclk`` after the core reset ends.
    * - R38
      - The partition port table says that the top holds a partition's ``rst_n`` low for at least
        16 cycles. A 16-cycle ``rst_n`` that falls just before a rising edge of ``clk`` can be
@@ -429,7 +450,65 @@ who had only the requirements and the changed specification.
        the edge just after it rises, so the core, and with it each partition pin, can be low for
        15 cycles.
      - low
-     - Say 15 cycles, which still meets the partition's own minimum of 14, or that the pin is
-       low for as long as ``rst_n`` to within one cycle.
-     - Open: no test named in the specification. RTL simulation does not model the sample at
-       the edge.
+     - The interface (Partition ports) now says that the top holds a partition's ``rst_n`` low for
+       at least 15 cycles, and the specification (Clocks and resets) that every region sees a core
+       reset of 16 cycles at least 15 cycles long. Both meet the partition's own minimum of 14.
+     - Partition bench run ``reset`` (resets of 14 cycles, also from a random start state). RTL
+       simulation does not model the sample at the edge, so the top's side of the case rests on the
+       synchronizer's structure alone.
+   * - R39
+     - A register on the links from the corner turn to the partitions would break the tone
+       handshake or the symbol rate. ``tone_link`` counts a beat as taken from ``tone_ready`` in
+       the cycle in which it drives the beat, so a register on the forward wires alone loses or
+       repeats a beat when ``tone_ready`` changes in that cycle. Registers in both directions hold
+       back the first beat of every tone by about six cycles against ``FIRST_LEAD``, about 22
+       cycles a tone and 700 a symbol at ``PIPES`` = 1, so symbols are dropped at the sustained
+       rate while the 40-cycle latency still passes.
+     - high
+     - None needed. No register is added on a link. The links carry only repeaters and designed
+       buffers, kept from sizing, so the link's cycle timing is unchanged (specification,
+       Floorplan).
+     - Top bench run ``workload`` at ``PIPES`` = 1 with sustained data: ``symbol_cycles`` 575
+       (sign-off bench at commit ``c217231``) against the 576 cycles of the symbol rate,
+       ``BUSY_DROPS`` read as 0, and every result word checked in its exact cycle. The same
+       word-cycle check holds in every run whose symbols come back to back.
+   * - R40
+     - If the core reset asserted without waiting for an edge, ``rst_n`` falling about 1 ns after
+       the edge that raised the AXI clock would clear the divider at once and cut that high phase
+       to a runt, and the status copies read over AXI and the result port's registers would clear
+       in mid-cycle in a domain that is not in reset.
+     - high
+     - None needed. The core reset is still sampled by its synchronizer and reaches every region
+       through register stages of one depth, so it asserts and releases on the same edge of ``clk``
+       everywhere, and the divider is cleared on a clock edge (specification, Clocks and resets).
+     - Top bench run ``sweep``: the core reset alone, the AXI reset alone and both, asserted in
+       each cycle of a write and a read that cross between the clocks, and a core reset that acts
+       in each cycle around the first two result groups of a data symbol. Run ``shadow`` around the
+       shadow load. The four-state reset simulation, which checks every region's reset edge by
+       edge. The sign-off command's gate-level simulation from every start state.
+   * - R41
+     - Taking ``rst_n`` raw to each stage would add about ten endpoints under the reset's maximum
+       delay and crossings that the sign-off configuration does not list. Clearing each stage from
+       the one before over 2 to 3 mm would keep one-load nets like those whose drivers repair had
+       sized down.
+     - high
+     - Every stage samples the one before on ``clk``, and no stage takes ``rst_n`` other than
+       through its test-mode bypass, so the only crossings are still the two synchronizers. The
+       core's copies on the AXI side have a pipeline of their own (``u_reset_axi``). The layout
+       places each pipeline's stages evenly along the way from the core synchronizer to its region,
+       about a millimetre apart, with each bypass beside its register and the line to the result
+       merge through the channel between partitions 1 and 2 on the channel's repeaters.
+     - Stage placement in the layout of run record Release 1.1, and the sign-off command's crossing
+       check on that layout.
+   * - R42
+     - With the reset and the links fixed, other endpoints would take their place beyond the stage
+       margins: the partitions' scan outputs, about 2 mm long and timed in the functional mode too,
+       the offsets between clock branches (about 0.8 ns for the merge and 0.44 ns for the FFT), and
+       stages that drive thousands of clear pins through repaired trees.
+     - high
+     - The worst 1,000 endpoints of the reference layout are ranked by loss and cause. The scan
+       nets carry designed repeaters, each reset pipeline runs on its loads' clock branch and ends
+       in copies that each stand in the middle of their own share, and placement takes the designed
+       arrival of every branch that differs from the top's registers (specification, Clocks and
+       resets and Floorplan).
+     - Run record Stage margin ranking, and the margin check at every stage of both levels.
