@@ -392,10 +392,10 @@ In test mode (``test_mode`` high) the synchronizer and every stage pass ``rst_n`
 region, the partitions included, follows the level of the pin as the tester drives it, and
 shifting the chains never resets a region. ``test_mode`` may fall only while ``clk`` is low and
 both resets are low, after at least two rising edges of ``clk`` with both resets and ``scan_en``
-low, so that both synchronizers and every stage hold the reset when the synchronizers take over.
-A fall while ``clk`` is high would cut short a high phase of the AXI clock, because the clock mux
-then moves to the stopped divider. With ``axi_aresetn`` high the AXI registers would keep the
-values shifted in, since ``rst_n`` does not reach them. Both resets are then released as after
+low, so that every synchronizer and every stage holds the reset when test mode ends. A fall
+while ``clk`` is high would cut short a high phase of the AXI clock, because the clock mux then
+moves to the stopped divider. With ``axi_aresetn`` high the AXI registers would keep the values
+shifted in, since ``rst_n`` does not reach them. Both resets are then released as after
 power-on.
 
 Partition ports
