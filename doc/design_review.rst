@@ -366,8 +366,10 @@ plan, the work order and the design as it then stood.
      - medium
      - None needed. The FFT's registers that have a reset clear without a clock edge, and the FFT's
        clock gate is enabled while its reset is low, so a core reset clears them with the stream
-       stopped. ``u_reset_fft`` runs on ``clk``, which feeds the gate. The specification (Clocks
-       and resets) now says so.
+       stopped. The specification (Clocks and resets) now says so. ``u_reset_fft`` was later moved
+       from ``clk`` to the core clock with the partitions' pipelines, since on ``clk`` its
+       registers took the clock at the root of the tree (clock tree check of the first release 1.1
+       build).
      - Top bench runs ``poweron``, ``poweron_axi`` and ``shadow`` from a random start state, whose
        first core reset comes with ``sample_valid`` low, and the core resets of run ``sweep`` with
        the stream stopped, each followed by bit-exact results. The sign-off command's gate-level

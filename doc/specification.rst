@@ -635,7 +635,9 @@ apart on the longest lines. The synchronizer's net therefore reaches the first s
 pipelines at its data pin and its test-mode bypass, 18 loads, and placement buffers it like every
 net over the library's fan-out limit. The depth is set by the farthest loads, the merge queues in
 the strip east of the partitions, which lie 3.3 to 4.9 mm of Manhattan distance from the
-synchronizer at the southwest corner. Each pipeline runs on its loads' clock branch. The last stage
+synchronizer at the southwest corner. Every pipeline runs on the core clock, which reaches its
+registers level with the FFT's and the partitions' own, since a register on ``clk`` itself would
+take the clock at the root of the tree, over 2 ns ahead of every other register. The last stage
 is split into equal copies where a region's loads lie apart, each clearing its own share, and no
 region has more than four copies, so that no stage drives more than eight loads.
 
@@ -649,7 +651,7 @@ region has more than four copies, so that no stage drives more than eight loads.
      - Copies of the last stage
    * - ``u_reset_fft``
      - FFT
-     - ``clk``
+     - core
      - 2: the SRAM stages 0 and 1, the rest
    * - ``u_reset_sample_input``
      - sample input
@@ -669,7 +671,7 @@ region has more than four copies, so that no stage drives more than eight loads.
      - 1
    * - ``u_reset_partition0`` to ``u_reset_partition3``
      - ``rst_n`` of each partition
-     - ``clk``
+     - core
      - 1
 
 The core clock is the top's free-running gate on ``clk``. A pipeline's registers are
@@ -688,7 +690,7 @@ the chains never resets a region at random. On leaving test mode with ``rst_n`` 
 
 The FFT's registers that have a reset clear as soon as the FFT's copy of the reset falls, without
 a clock edge, and the FFT's clock gate is enabled while that copy is low, so a core reset clears
-them whether or not samples arrive. ``u_reset_fft`` runs on ``clk``, which feeds that gate.
+them whether or not samples arrive.
 
 Registers whose content no output uses before valid data reaches them have no reset: the FFT's
 register delay lines, the data words of its butterfly stages and its complex multiplier, and the

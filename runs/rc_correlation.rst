@@ -966,6 +966,18 @@ The ECO stage of TR1 did not end. Its detailed routing after the repairs rose fr
 to 173,651 over ten iterations, and the run was stopped there, so its margins and slacks were not
 measured. The top keeps no rule.
 
+Top layer values refitted
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run TR2 refitted the top's layer values by the generator from the routed extraction of run 10 of
+the record Stage margins by design alone (``make layer-rc-fit FIT_LEVELS=bullace_mrx``), which had
+Metal3 at +11.6% and Metal4 at -7.9%, and routed the top again. Every layer then came within 10%
+(Metal3 -8.3%, Metal4 +4.1%), but the long nets stayed at 9.6% and 30.4%, global routing ended with
+the router's congestion warning (759 gcell edges short of tracks), and setup after the ECO stage was
+-0.08 ns, which fails the flow's own check. The refit moved the layer assignment again, by about
+the same amount in the other direction on Metal3, so it was not kept, and what in the router reads
+the values to assign layers was not found in this run.
+
 Open
 ~~~~
 

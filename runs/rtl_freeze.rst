@@ -294,7 +294,10 @@ reset check was seen to fail with one partition's pipeline a stage longer.
 The worst slack after synthesis moved on the multiplier's product registers, which lost their
 reset and are mapped again. The flow's later stages are to show whether it holds.
 
-Not checked yet: no layout of this RTL has been built, so the stage margins, the sign-off
-command's crossing check, the scan shift simulation, gate-level simulation of the routed
-netlist and the equivalence of the routed netlist are open. The flow is yet to place the stages
-along their lines.
+The first whole build of this RTL (``make signoff`` at commit ``c2b95e3``) failed the clock tree
+check with 3.001 ns of skew against 0.8 ns: the pipelines of the FFT and of the partitions ran on
+``clk`` itself, so the tree left their registers on the root's net, where the clock arrives at
+0.31 ns against about 2.8 ns at every other register. Those five pipelines were moved to the core
+clock, one gate from ``clk`` like the FFT's and the partitions' own registers, with no change in
+any cycle count. The bench and the reset check passed again on that RTL. The layout, sign-off and
+release figures of the final RTL are in the run record Release 1.1.

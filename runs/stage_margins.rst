@@ -136,22 +136,101 @@ to keep the trunks off ``sg13g2_buf_1``. Placement then ended at -2.06 ns on the
 result merge's reset synchronizer, where run 6 had +0.31 ns. The run was stopped after placement,
 the cause was not traced, and the change was not kept.
 
+Reset lines
+-----------
+
+With the reset pipeline in the RTL (run record RTL freeze, section Reset pipeline), the place stage
+puts the nine pipelines' stages evenly along the way from the core reset synchronizer to their
+regions (``register_lines``), each copy of a last stage in the middle of its own share of reset
+pins and the result merge's copies in their queue's fence. The runs below went from synthesis
+through the ECO stage on the partition views of commit ``22713cc``, and their losses are against
+their own routed tables.
+
+In run 8 (commit ``888af9c``) the stages were placed but their test-mode bypass multiplexers were
+not, so the merge's last stages drove 0.43 pF to bypasses that the legalizer had put 2.4 mm away,
+west of the partitions, and placement ended at -1.40 ns on the merge's recovery::
+
+     2    0.43    2.66    2.04    2.04 ^ u_reset_result_merge.final_stage[1]$_DFF_P_/Q (sg13g2_sdfrbpq_1)
+     2    0.42    2.64    2.86    4.90 ^ _0814_/X (sg13g2_mux2_1)
+
+Run 9 (commit ``3ee32ab``) placed each bypass on its register and in its fence, but found none,
+since the scan swap ties each register's own scan input to its output until the chains are
+stitched and the register therefore had two loads. Placement ended at -0.15 ns. Run 10 (commit
+``3b6d182``) leaves the register's own pin out and places every bypass. The ports' reset bound
+names the synchronizers' first stages from run 9 on, since a path from ``rst_n`` to any other
+register runs through the bypasses, which ``test_mode`` low deselects; those paths had ended at the
+bypass inputs 2 mm away and missed the 3.333 ns bound by 0.33 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Loss after placement, the tree and global routing (ns)
+     - Setup after placement, the tree, global routing and the ECO stage (ns)
+     - Reset endpoints among the 1,000 (over the placement margin)
+     - Global routing
+   * - 6 (no reset pipeline)
+     - 1.629, 0.942, 0.783
+     - +0.31, -, -, +0.17
+     - 201
+     - 7,476 tracks, no congestion warning
+   * - 9
+     - 1.575, 0.938, 0.823
+     - -0.15, +0.30, +0.42, +0.23
+     - 58 (58)
+     - 2,108 tracks over 115%, 268 gcell edges short, congestion warning
+   * - 10
+     - 1.387, 0.759, 0.380
+     - +0.28, +0.44, +0.36, +0.18
+     - 24 (24)
+     - 1,908 tracks over 115%, 141 gcell edges short, congestion warning
+
+The losses of run 10 by class (``make margin-ranking``):
+
+   ==============  =======================  =========  ====  ======  =======  ========
+   Stage           Class                    Endpoints  Over  Median  Largest  Dominant
+   ==============  =======================  =========  ====  ======  =======  ========
+   placement       reset release            24         24    1.276   4.886    data
+                   partition links          332        143   0.095   1.845    data
+                   port budgets             59         59    0.778   1.242    clock
+                   clock branch offsets     266        21    0.064   0.524    clock
+                   data                     318        71    -0.048  1.641    data
+   clock tree      reset release            24         24    0.473   0.486    data
+                   partition links          332        123   0.081   1.027    data
+                   port budgets             78         72    0.395   0.996    data
+                   data                     437        40    -0.015  0.745    data
+   global routing  reset release            24         23    0.372   0.516    data
+                   partition links          332        59    -0.007  0.508    data
+                   port budgets             59         59    0.273   0.362    clock
+                   data                     429        38    0.004   0.673    data
+   ==============  =======================  =========  ====  ======  =======  ========
+
+The reset lines took the reset endpoints among the worst 1,000 from 201 to 24, and those left are
+the sample input's status counters (``symbol_count``, ``cut_drops``), whose 267 reset pins lie
+between the west pins and the AXI registers under the north pins, so the last stage's tree spans
+about 1.5 mm, and the AXI clock divider, which the clock structure moves to the north pins after
+placement timed it (4.89 ns). The largest losses after placement and the tree are now the links'
+shared data nets (``head_data[27]`` of every link loses about 1.0 ns after the tree) and the
+``result_ready`` port paths into the merge, whose input delay is taken from the mean clock
+arrival with the late derate while the capturing registers take the early one. Global routing
+now ends with the router's congestion warning where the channel between partitions 1 and 2 meets
+the merge's middle fence (x 3125, y 1008 um). Detailed routing and the ECO stage end with no
+router violation.
+
+Margins of the measured loss
+----------------------------
+
+Two runs from run 10 set a stage's margin to its measured loss and closed the stage with it. With
+a global routing margin of 0.40 ns (run 11) the stage ended at +0.41 ns, but the loss after global
+routing grew with the margin from 0.380 to 0.482 ns, and after placement from 1.387 to 2.291 ns.
+With a tree margin of 0.80 ns as well (run 12) global routing ended at -0.38 ns and the run was
+stopped. In the partition (run P1, from synthesis), a placement margin of 0.35 ns against the
+measured 0.322 ns left placement at +0.28 ns and the loss grew to 0.442 ns, the median from 0.037
+to 0.102 ns. In both levels the stage's own slack rises with the margin and the routed slack, which
+the ECO stage repairs to its own smaller margin, does not follow, so the margins were left as
+they were.
+
 Not met and not checked
 -----------------------
 
-No run meets a stage margin, and the margins stay as they are. The layer check misses on nets over
-200 um in every run that was checked. The whole sign-off was not run on these layouts, only the
-slack and electrical checks on run 6. The placement latencies
-are read off the routed layout of commit ``22713cc`` and must be read again when the clock structure
-changes. The trunks of the links' shared data nets are still repaired with ``sg13g2_buf_1`` after
-the tree, and the reset stages have not been placed by a run.
-
-Reset stages
-------------
-
-The place stage can also put named register stages evenly along the way from their source cells to
-the middle of what the last stage drives (``register_lines``). A way from west of the partitions to
-the result merge runs through the channel between partitions 1 and 2, whose span takes no stage, so
-the channel repeaters buffer the stage net that crosses it. The setting is empty until the RTL has
-the reset stages. The proc was tried only on existing registers of a placed layout, where it put
-three stages over 1,855 um with the channel leg, and no run has placed a real reset line yet.
+RELEASE_NOTE

@@ -82,9 +82,10 @@ module bullace_mrx (
 
   // core reset pipelines
   // The synchronized core reset reaches every region through the same number of register stages, so that
-  // every region enters and leaves reset on the same edge of clk. The first stage of each pipeline sits
-  // beside the synchronizer, which then drives only local loads, and the others about a millimetre apart
-  // on the way to the region's loads. Each pipeline runs on its region's clock branch.
+  // every region enters and leaves reset on the same edge of clk. The stages stand about a millimetre
+  // apart on the way from the synchronizer to the region's loads. Every pipeline runs on core_clk, one
+  // gate from clk like the FFT's and the partitions' own registers, since a register on clk itself
+  // would take the clock at the root of the tree, over 2 ns ahead of every other register.
   localparam RESET_DEPTH = 5;
 
   // The FFT's SRAM stages, each partition link of the corner turn and each partition queue of the
@@ -101,7 +102,7 @@ module bullace_mrx (
     .DEPTH  (RESET_DEPTH),
     .COPIES (2)
   ) u_reset_fft (
-    .clk         (clk),
+    .clk         (core_clk),
     .reset_in_n  (core_reset_n),
     .test_mode   (test_mode),
     .reset_out_n (fft_reset_n)
@@ -157,7 +158,7 @@ module bullace_mrx (
   reset_pipeline #(
     .DEPTH (RESET_DEPTH)
   ) u_reset_partition0 (
-    .clk         (clk),
+    .clk         (core_clk),
     .reset_in_n  (core_reset_n),
     .test_mode   (test_mode),
     .reset_out_n (partition_rst_n[0])
@@ -166,7 +167,7 @@ module bullace_mrx (
   reset_pipeline #(
     .DEPTH (RESET_DEPTH)
   ) u_reset_partition1 (
-    .clk         (clk),
+    .clk         (core_clk),
     .reset_in_n  (core_reset_n),
     .test_mode   (test_mode),
     .reset_out_n (partition_rst_n[1])
@@ -175,7 +176,7 @@ module bullace_mrx (
   reset_pipeline #(
     .DEPTH (RESET_DEPTH)
   ) u_reset_partition2 (
-    .clk         (clk),
+    .clk         (core_clk),
     .reset_in_n  (core_reset_n),
     .test_mode   (test_mode),
     .reset_out_n (partition_rst_n[2])
@@ -184,7 +185,7 @@ module bullace_mrx (
   reset_pipeline #(
     .DEPTH (RESET_DEPTH)
   ) u_reset_partition3 (
-    .clk         (clk),
+    .clk         (core_clk),
     .reset_in_n  (core_reset_n),
     .test_mode   (test_mode),
     .reset_out_n (partition_rst_n[3])
