@@ -182,5 +182,5 @@ set clock_pad_rounds 6
 # In shift mode the forwarded axi_aclk is data at its pin, held to the registers' mean arrival, and it
 # comes through the test-mode input. Level with the divided clock it reached the pin 0.12 ns early
 # after the ECO stage, and 0.2 ns later still 0.02 ns early at the fast corner, so that input arrives
-# this much later, in ns.
-set clock_test_lead 0.35
+# this much later, in ns. At 0.35 ns, with the reset pipelines on the core clock, it was 0.01 ns early.
+set clock_test_lead 0.40
