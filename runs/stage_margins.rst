@@ -233,4 +233,13 @@ they were.
 Not met and not checked
 -----------------------
 
-RELEASE_NOTE
+The release build (run record Release 1.1) runs the reset pipelines of the FFT and the partitions
+on the core clock, and with them every reset endpoint but seven left the worst 1,000, whose losses
+after placement fell to 0.51 ns at most. Its losses of 1.760, 0.753 and 0.323 ns after placement,
+the tree and global routing lie on the links' shared data nets (``tail_data``, ``head_data`` and
+``tail_tag`` bits of every link, up to 2.18 ns after placement), the ``result_ready`` paths into the
+merge, and the top's own scan outputs ``scan_out[16]`` to ``scan_out[18]``, which are timed in the
+functional mode and lose about 1.1 ns after the tree. No stage margin is met at the top, and the
+partition's placement margin is not met either (0.322 ns against 0.20 ns). Sign-off was run only on
+the release build. The placement latencies are read off the routed layout of commit ``22713cc`` and
+were not read again after the reset pipelines changed the tree.
