@@ -551,5 +551,23 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 90 tracks on 86 gcell edges
      - 0
      - long nets 5.0% and 15.4%, every layer within 4.4%; whole sign-off run passes but for the record check on setup slack (setup +0.260, hold +0.053 ns)
+   * - release 1.1, reset pipelines and their lines, link and scan repeaters, placement latencies, the partition's rule for long nets (Release 1.1, make signoff at commit 3e3d744)
+     - detect_partition
+     - eco
+     - +0.19
+     - 0.00
+     - +0.02
+     - 62 tracks, no congestion warning
+     - 0
+     - 712,602 um2 at sign-off, 89.3% after placement; sign-off +0.426 and +0.037 ns, SIGNOFF PASS
+   * - the same release
+     - bullace_mrx
+     - eco
+     - +0.42
+     - 0.00
+     - +0.06
+     - 1,992 tracks over 115%, 306 gcell edges short, congestion warning
+     - 0
+     - 864,712 um2 at sign-off, region 72.8% after placement; sign-off +0.435 and +0.082 ns, SIGNOFF OPEN on mutants; stage losses 1.760, 0.753 and 0.323 ns
 
-The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts, Stage margin ranking and Stage margins by design stand beside this table.
+The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts, Stage margin ranking, Stage margins by design and Release 1.1 stand beside this table.
