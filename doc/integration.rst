@@ -6,15 +6,16 @@ holds four instances of the hardened partition ``detect_partition`` (2340 x 507.
 in one column). The chip has one instance of the block. Ports and registers are specified in the
 Bullace-MRX interface document and the function in the Bullace-MRX specification.
 
-The partition is signed off, and its release run gives ``SIGNOFF PASS`` with 30 checks passed.
-The top's release run gives ``SIGNOFF FAIL`` on its mutant count alone, with 25 of 30 mutants
-caught against 26, and passes its other 30 checks. The other open items stand with their figures
+The partition is signed off, and its sign-off run gives ``SIGNOFF PASS`` with 29 checks passed.
+The top's sign-off run gives ``SIGNOFF OPEN`` on its mutant count alone, with 25 of 30 mutants
+caught against 26, and passes its other 29 checks. The other open items stand with their figures
 in the project's list of open items.
 
-Every figure in this document comes from one build, the sign-off run of the merge strip and
-lockup layouts (``make signoff`` from a clean checkout of commit ``22713cc``, with ``make
-handoff`` and ``make release`` on the same build). Its figures are taken from three sources,
-named at each table:
+Every figure in this document comes from one build, the release 1.1 build. ``make signoff``
+ran on it at commit ``3e3d744``, and the figures that its record wrote were committed unchanged
+as commit ``53f2dba``, which differs from ``3e3d744`` in ``runs/signoff.csv`` alone. ``make
+handoff`` and ``make release`` then ran on a clean checkout of ``53f2dba`` with the same build.
+Its figures are taken from three sources, named at each table:
 
 - The reports of ``make signoff``, which are the sign-off report of each level, the clock tree
   check, flat timing and the scan shift simulation.
@@ -54,40 +55,65 @@ the ``clk`` pin (read-back, functional mode).
      - Fast (ns)
    * - Sample input, from the front end
      - 51
-     - 2.830 to 2.914
-     - 1.784 to 1.842
-     - 1.217 to 1.259
+     - 2.762 to 2.835
+     - 1.749 to 1.804
+     - 1.197 to 1.239
    * - Result output and ``result_ready``, to the demapper
      - 100
-     - 2.853 to 2.892
-     - 1.860 to 1.888
-     - 1.303 to 1.324
+     - 2.985 to 3.019
+     - 1.955 to 1.981
+     - 1.368 to 1.391
    * - AXI4-Lite registers
      - 98
-     - 2.839 to 2.846
-     - 1.787 to 1.793
-     - 1.211 to 1.216
+     - 2.750 to 2.756
+     - 1.723 to 1.728
+     - 1.158 to 1.163
    * - ``axi_aclk`` at its pin
      - 
-     - 2.896 to 3.263
-     - 1.811 to 2.050
-     - 1.214 to 1.380
+     - 2.809 to 3.168
+     - 1.748 to 1.980
+     - 1.162 to 1.324
 
-At the slow corner the front end therefore sees an insertion delay of 2.83 to 2.91 ns, within
-84 ps across its port, and the demapper one of 2.85 to 2.89 ns, within 39 ps. Sign-off holds
-the port registers of each clock within 0.5 ns of their mean. On its own extraction the
-register of ``clk`` furthest from the mean lies 0.120 ns from it at the slow corner (a sample
-input register), 0.112 ns at the typical corner and 0.110 ns at the fast corner (a result
-register). The AXI registers lie within 4 ps of their mean at every corner.
+At the slow corner the front end therefore sees an insertion delay of 2.76 to 2.84 ns, within
+73 ps across its port, and the demapper one of 2.99 to 3.02 ns, within 34 ps. Sign-off holds
+the port registers of each clock within 0.5 ns of their mean in functional mode (158 registers
+of ``clk`` and 97 of the AXI clock) and within 1.2 ns in shift mode, whose check takes in 3600
+registers of ``clk``. On its own extraction it finds the following distances from the mean.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk``, func (ns)
+     - AXI clock, func (ns)
+     - ``clk``, shift (ns)
+   * - Slow
+     - 0.278
+     - 0.004
+     - 0.947
+   * - Typical
+     - 0.229
+     - 0.003
+     - 0.622
+   * - Fast
+     - 0.187
+     - 0.003
+     - 0.437
+
+In functional mode the register of ``clk`` furthest from the mean is a skid register of the
+result merge at the slow and typical corners and the register of ``result_valid`` at the fast
+corner, each late. In shift mode it is the register of the AXI clock divider, early.
 
 Over every flip-flop and SRAM clock pin of both levels, the clock tree check of ``make signoff``
-measured 2.846 ns of insertion delay against the limit of 5.1 ns and 0.530 ns of skew against
-the limit of 0.8 ns, at the slow corner with OCV and clock reconvergence pessimism removed
-(0.553 ns without it). The latest sink is a register of the corner turn and the earliest a
-register of the factor engine in ``u_partition3``. The check leaves out the register of the AXI
-clock divider, which the clock reaches at 1.773 ns, and the lockup latches. Inside a partition
-the port registers see the clock 1.77 to 1.86 ns after the partition's clock pin at the slow
-corner (read-back).
+measured 2.920 ns of insertion delay against the limit of 5.1 ns and 0.667 ns of skew against
+the limit of 0.8 ns, at the slow corner with a 5% derate and clock reconvergence pessimism
+removed (0.689 ns without it). The latest sink is a skid register of the result merge and the
+earliest a bank SRAM of the store in ``u_partition0``. The check leaves out the register of the
+AXI clock divider, which the clock reaches at 1.671 ns, and the lockup latches. Inside a
+partition the port registers see the clock 1.74 to 1.84 ns after the partition's clock pin at
+the slow corner (read-back), and sign-off finds the partition's 171 port registers within
+0.074 ns of their mean at the slow corner, 0.052 ns at the typical corner and 0.038 ns at the
+fast corner.
 
 Port budgets and interface timing
 ---------------------------------
@@ -142,41 +168,45 @@ partition's timing models.
      - Hold, fast (ns)
    * - ``bullace_mrx``
      - func
-     - +0.183
-     - +0.248
-     - +0.155
-     - +0.096
+     - +0.417
+     - +0.224
+     - +0.154
+     - +0.072
    * - ``bullace_mrx``
      - shift
-     - +8.643
-     - +0.242
-     - +0.137
-     - +0.070
+     - +8.573
+     - +0.224
+     - +0.144
+     - +0.053
    * - ``detect_partition``
      - func
-     - +0.175
-     - +0.259
-     - +0.155
-     - +0.041
+     - +0.191
+     - +0.193
+     - +0.073
+     - +0.022
    * - ``detect_partition``
      - shift
-     - +18.609
-     - +0.259
-     - +0.155
-     - +0.041
+     - +18.977
+     - +0.193
+     - +0.073
+     - +0.022
 
-Every path meets its check. The worst top setup path ends at a result data register of the
-result merge, and in shift mode at the forwarded ``axi_aclk``. The worst top hold is the output
-``result_symbol[4]`` at the slow corner in both modes and at the typical corner in functional
-mode, a register of the FFT at the fast corner in functional mode, and the forwarded
-``axi_aclk`` in shift mode at the typical and fast corners. The partition's worst setup path
-ends in a CORDIC stage of the factor engine, and in shift mode at a lockup latch. Its worst hold
-is an SRAM input of the channel store at the slow and typical corners and of a bank SRAM of the
-same store at the fast corner.
-Sign-off extracts the layout afresh and reads +0.364 ns of setup and +0.098 ns of hold at the
-top, and +0.415 ns and +0.062 ns at the partition, over every mode and corner. Flat timing of
-both levels together reads +0.270 ns of setup and +0.077 ns of hold. Sign-off's extraction is
-not the hand-off SPEF, so the figures differ.
+Every path meets its check. The worst top setup path ends at a data register of the corner
+turn, fed from one of its SRAMs, and in shift mode at the forwarded ``axi_aclk``. The worst top
+hold is a data input of an SRAM of the FFT's first stage at the slow corner in both modes, an
+address input of a corner turn SRAM at the typical corner in functional mode, a sample input
+register at the fast corner in functional mode, and a write data register of the AXI registers
+in shift mode at the typical and fast corners. The partition's worst setup path ends in a
+CORDIC stage of the factor engine, and in shift mode at the scan data input of a register behind
+a lockup latch (the partition's second reset register at the slow and typical corners, a result
+register of the detect engine at the fast corner). Its worst hold is a data input of a bank
+SRAM of the store at every corner in both modes.
+
+Sign-off extracts the layout afresh and reads +0.435 ns of setup and +0.082 ns of hold at the
+top, and +0.426 ns and +0.037 ns at the partition, over every mode and corner. Flat timing of
+both levels together reads +0.295 ns of setup, in functional mode at the slow corner, and
++0.051 ns of hold, at the fast corner in both modes. Sign-off's extraction is not the hand-off
+SPEF, so the figures differ.
 
 Resets
 ------
@@ -184,8 +214,12 @@ Resets
 Both resets are active low and asynchronous to their clocks. Each is sampled by its own clock
 through a two-register synchronizer. The AXI reset takes effect on the second rising edge of
 ``axi_aclk`` after it falls and ends on the second edge after it rises. The core reset then
-passes through five more registers on its way to each region, so it takes effect on the
-seventh rising edge of ``clk`` after it falls and ends on the seventh edge after it rises.
+reaches each region of the core through a reset pipeline of five register stages on the core
+clock. Edges below are rising edges of ``clk``, counted from the first at which ``rst_n`` is low
+(edge 1) and, for the release, from the first at which it is high again (release edge 1).
+Every region enters reset on edge 7 and leaves it after release edge 7, and the logic inside
+the partitions leaves reset after release edge 9. ``axi_aclk`` stays low through the reset and
+first rises on release edge 10, then on every second edge.
 
 .. list-table::
    :header-rows: 1
@@ -204,12 +238,13 @@ seventh rising edge of ``clk`` after it falls and ends on the seventh edge after
        without a response. The core keeps its shadow copies until the next pilot symbol.
        ``axi_aclk`` keeps running through it, which needs the core out of reset.
 
-At power-on, release ``rst_n`` first. No core output is defined before the seventh edge of the
-first core reset. A transfer may be offered on any port in the first cycle after its reset
-ends. Every region of the core, the result merge included, enters and leaves reset on the same
-edge, so the result port is idle from the edge on which the core reset acts, and the logic
-inside the partitions leaves reset two edges later, as the interface document gives cycle by
-cycle (Resets).
+At power-on, release ``rst_n`` first. No core output is defined before edge 7 of the first core
+reset. The AXI port's outputs are defined only once an AXI reset has taken effect after the
+first core reset ends, so ``axi_aresetn`` is never released together with ``rst_n`` and stays
+low for its minimum length after the core leaves reset. A transfer may be offered on any port
+in the first cycle after its reset ends. Every region of the core, the result merge included,
+enters and leaves reset on the same edge, so the result outputs are low after edge 7, as the
+interface document gives cycle by cycle (Resets).
 
 Test mode and scan
 ------------------
@@ -237,7 +272,7 @@ A lockup latch adds no shift cycle, so each chain is as long as its count of fli
      - 1303, 1303, 1303 and 1300 for chains ``c`` = 0 to 3 of each partition
    * - 16, 17, 18, 19
      - the top's own logic
-     - 2120, 2130, 2117, 2113
+     - 2132, 2112, 2163, 2119
 
 Within a chain the flip-flops of each clock branch are taken together, in a serpentine over the
 rows, so the order is that of the layout and is given by the hand-off netlist, from each
@@ -247,20 +282,21 @@ shift simulation of the routed netlists passed every chain of both levels on thi
 
 Where a chain passes from one clock branch to the next, a lockup latch (``sg13g2_dllrq_1``,
 named ``scan_lockup_latch_<n>``, reset tied high) follows the last flip-flop of the first
-branch. The hand-off netlists hold 27 latches in the top's own logic and 9 in the partition, 63
+branch. The hand-off netlists hold 25 latches in the top's own logic and 9 in the partition, 61
 in the block. Each latch is clocked on its ``GATE_N`` pin by the clock net of the flip-flop that
-feeds it, so it is transparent while that clock is low. At the top, 19 latches are clocked from
-the FFT's clock gates, 5 from the core clock, and one each from the result merge's trunk, the
-AXI clock and the divider's trunk. The partition's nine are clocked from its three clock gates.
-Every latch drives exactly one scan data input, through buffers and inverters at most.
+feeds it, so it is transparent while that clock is low. At the top, 18 latches are clocked from
+the FFT's clock gates, 4 from the core clock, 2 from the AXI clock and one from the divider's
+trunk. The partition's nine are clocked from its three clock gates. Every latch drives exactly
+one scan data input, through buffers and inverters at most.
 
 The top's functional constraints make every path from a latch false, because ``scan_en`` low
 deselects the scan data input that it drives. The partition's functional constraints name no
 exception for its latches. The shift mode times the latches at both levels. Of the shift-mode
 paths that end at a register, the worst at the top in sign-off runs from a latch to the scan
-data input of the divider (+15.784 ns at the slow corner), and the partition's ends at a latch
-(+18.659 ns). Sign-off reads shift-mode hold at +0.098 ns at the top and +0.062 ns at the
-partition, both at the fast corner and both on a functional path.
+data input of the divider (+15.630 ns at the slow corner), and the partition's from a latch to
+the scan data input of its second reset register (+19.022 ns). Sign-off reads shift-mode hold
+at +0.082 ns at the top and +0.037 ns at the partition, both at the fast corner and both on a
+functional path.
 
 Power
 -----
@@ -301,20 +337,20 @@ is left out.
      - IR drop, VSS
    * - ``detect_partition``
      - real-time run, one tone every 18 cycles, from 49,845 to 106,839 ns
-     - 70.11
-     - 0.118% (1.41 mV)
-     - 0.081% (0.97 mV)
+     - 69.64
+     - 0.105% (1.26 mV)
+     - 0.044% (0.53 mV)
    * - ``bullace_mrx``
      - sustained workload, symbols 17 to 54, from 73,827 to 219,446 ns
-     - 402.3, of which 121.9 in the top's logic and SRAMs and 70.11 in each partition
-     - 0.165% (1.98 mV)
-     - 0.185% (2.21 mV)
+     - 401.4, of which 122.8 in the top's logic and SRAMs and 69.64 in each partition
+     - 0.145% (1.74 mV)
+     - 0.460% (5.52 mV)
 
 The top's power report gives the four partition instances no power of their own and counts the
-70.11 mW of each only in its total. The top's drop analysis, however, assigns each partition
-instance those 70.11 mW (402 mW in all), so the top's drop includes the current that the
+69.64 mW of each only in its total. The top's drop analysis, however, assigns each partition
+instance those 69.64 mW (401 mW in all), so the top's drop includes the current that the
 partitions draw through the top's grid. The drop inside a partition adds to it. The two levels'
-worst drops add up to 0.283% on ``VDD`` and 0.266% on ``VSS``, within the limit of 3%. No single
+worst drops add up to 0.251% on ``VDD`` and 0.504% on ``VSS``, within the limit of 3%. No single
 analysis computes the combined drop.
 
 Hand-off views
@@ -360,12 +396,9 @@ a warning that is not expected. Nothing of these is committed.
      - Each file with its view, corner or mode, the commit that built it and its SHA-256.
 
 Each level's folder holds 11 files besides the manifest. The manifests of this build name
-commit ``22713cc-dirty`` on every file, since the checkout was changed in two places before the
-views were written and read back. The sign-off run's ``--record`` rewrote ``runs/signoff.csv``,
-and the read-back's timing script was corrected in that checkout before the hand-off was read
-back. The correction is the one of commit ``294ce30``, which counts the scan data inputs behind
-a lockup latch as left open by the functional constraints, whose latch paths are false. The
-views themselves come from the layout of commit ``22713cc``.
+commit ``53f2dba`` on every file, with no local change, since ``make handoff`` ran on a clean
+checkout of that commit. The layout itself was built by ``make signoff`` at commit
+``3e3d744``, whose sources are those of ``53f2dba``.
 
 The read-back puts each LEF on the kit's own technology LEF into a layout database and each GDS
 into KLayout, where the top cell, outline and pin labels must match the abstract. Each corner
