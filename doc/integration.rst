@@ -215,7 +215,7 @@ Both resets are active low and asynchronous to their clocks. Each is sampled by 
 through a two-register synchronizer. The AXI reset takes effect on the second rising edge of
 ``axi_aclk`` after it falls and ends on the second edge after it rises. The core reset then
 reaches each region of the core through a reset pipeline of five register stages on the core
-clock. Edges below are rising edges of ``clk``, counted from the first at which ``rst_n`` is low
+clock. Edges are rising edges of ``clk``, counted from the first at which ``rst_n`` is low
 (edge 1) and, for the release, from the first at which it is high again (release edge 1).
 Every region enters reset on edge 7 and leaves it after release edge 7, and the logic inside
 the partitions leaves reset after release edge 9. ``axi_aclk`` stays low through the reset and
