@@ -6,10 +6,11 @@ holds four instances of the hardened partition ``detect_partition`` (2340 x 507.
 in one column). The chip has one instance of the block. Ports and registers are specified in the
 Bullace-MRX interface document and the function in the Bullace-MRX specification.
 
-The partition is signed off, and its sign-off run gives ``SIGNOFF PASS`` with 29 checks passed.
-The top's sign-off run gives ``SIGNOFF OPEN`` on its mutant count alone, with 25 of 30 mutants
-caught against 26, and passes its other 29 checks. The other open items stand with their figures
-in the project's list of open items.
+The partition is signed off, and its release run gives ``SIGNOFF PASS`` with 30 checks passed.
+The top's release run gives ``SIGNOFF FAIL`` on its mutant count alone, with 25 of 30 mutants
+caught against 26, and passes its other 30 checks, among them the comparison of its figures
+with the committed record. The other open items stand with their figures in the project's list
+of open items.
 
 Every figure in this document comes from one build, the release 1.1 build. ``make signoff``
 ran on it at commit ``3e3d744``, and the figures that its record wrote were committed unchanged
