@@ -19,51 +19,61 @@ Bullace-MRX is not signed off. The partition `detect_partition` is signed off: i
 says `SIGNOFF PASS`, and so does its release run (`signoff run --release`). The top `bullace_mrx`
 passes every sign-off check but the mutant count, 25 of 30 against 26, so its run says `SIGNOFF
 OPEN` and its release run fails on that check. No better test has been found that can close the
-count with this RTL. The hand-off goes on from the routed databases of the sign-off run below.
+count with this RTL. The project's own layout checks still miss the stage margins at both levels,
+the top's layer RC correlation, both utilization targets and the top's global-route congestion.
 
-Every figure below comes from the sign-off run of the merge strip and lockup layouts (run record
-Sign-off of the merge strip and lockup layouts): `make signoff` from a clean checkout of commit
-`22713cc`, then `make release` and `make handoff` on that build. The figures of the benches at two
-and three pipes come from CI. Release 1.0 (commit `d5c179f`, run record Release run) was the build
-before it, without lockup latches.
+Every figure below comes from release 1.1 (run record Release 1.1): `make signoff` from a clean
+checkout of commit `3e3d744` with an empty build folder, whose recorded figures were committed
+unchanged as commit `53f2dba`, then `make release` and `make handoff` on that clean checkout. The
+figures of the benches at two and three pipes come from CI. The column "before" gives the sign-off
+run of the merge strip and lockup layouts (commit `22713cc`), where a figure moved.
 
-| Target | Limit | Measured | Status |
-| --- | --- | --- | --- |
-| Partition sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; release run `SIGNOFF PASS`, 30 checks | closed |
-| Top sign-off | SIGNOFF PASS | `SIGNOFF OPEN`, 29 checks pass, mutants open; release run fails on mutants, 30 checks pass | open |
-| Partition bench | BENCH PASS | 12 of 12 runs | closed |
-| Top bench | BENCH PASS | 12 of 12 runs | closed |
-| Detection latency | 40 cycles | 36 | met |
-| Tone rate | 18 cycles | 15 | met |
-| Symbol rate | 576 cycles | 575 | met |
-| Factor rate | 64 cycles per pipe | 60 cycles; a refresh of 32 tones in 2,043 cycles (engine unit bench) | met |
-| Partition at PIPES = 1, 2 and 3, own workload | BENCH PASS | 11 of 11 runs at each (CI) | closed |
-| Partition mutants | 26 of 30, 14 of 20 in control | 26 of 30, control 16 of 20 | met |
-| Top mutants | 26 of 30, 14 of 20 in control | 25 of 30 (1 more proved equivalent), control 15 of 20 | open |
-| Coverage, lines and branches | 90% | both levels pass; top branches with the unreachable twiddle ROM entries excluded | met |
-| Gate-level simulation from every start state | BENCH PASS | both levels, synthesized and routed netlists | met |
-| Partition utilization | 62% | 89.6% after placement | open |
-| Top region utilization | 62% | 68.9% after placement | open |
-| Channels between partitions | 30 um | 10, 30 and 10 um | met |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | met at both levels | met |
-| Layer R and C against extraction | 10% a layer | partition within 8.4%; top Metal3 +11.9% and Metal4 -10.5%, the rest within 4.8% | open |
-| Capacitance of nets over 200 um | 10% median, 25% at the 95th percentile | partition 9.5% and 31.3%; top 9.9% and 30.1% | open |
-| Stage margins | cover 99% of the worst 1,000 endpoints | partition 0.330, 0.240 and 0.129 ns lost against 0.20, 0.45 and 0.25 ns; top 2.798, 0.942 and 0.636 ns against 0.20, 0.15 and 0.10 ns | open |
-| Stage setup slack in the flow | 0 ns | met at every stage of both levels (top +0.08, +0.10, +0.40, +0.40 and +0.24 ns from placement to the ECO stage) | met |
-| Top global route | no overflow | no gcell edge short of tracks and no congestion warning from the router (325 edges short in release 1.0); 6,711 tracks over the capacity that the layer adjustments leave for pin access, on 2,712 gcell edges; detailed routing clean | met |
-| Detailed routing | no router or antenna violation | none at either level | met |
-| Setup and hold, all modes and corners, extracted | 0 ns | partition +0.415 and +0.062 ns; top +0.364 and +0.098 ns | met |
-| Electrical limits and port buffers | none over, a buffer at every port | none over at either level | met |
-| DRC and LVS | no marker, every net and device | both levels, the top taking the partition's GDS as checked by its own run | met |
-| Scan chains | every chain shifts | partition 4 chains, top 20 chains through the four partitions, in the scan shift simulation of the routed netlists; lockup latches where a chain changes clock branch (9 in a partition, 27 at the top) | met |
-| Clock tree over both levels, slow corner with OCV | insertion 5.1 ns, skew 0.8 ns | 2.846 ns, 0.530 ns | met |
-| Port skew at the port registers | 0.5 ns | at most 0.120 ns, every corner and mode | met |
-| Flat timing of both levels, all modes and corners | 0 ns | setup +0.270 ns, hold +0.077 ns | met |
-| Last netlist against the RTL | equivalent | both levels' routed netlists after the ECO stage | met |
-| Power on the sustained workload, typical corner | none set | 402.3 mW, of which 280.4 mW in the four partitions (70.11 mW each on its real-time run) | measured |
-| Static IR drop | 1.5% at each level | top 0.165% VDD, 0.185% VSS; partition 0.118% VDD, 0.081% VSS | met |
+| Target | Limit | Measured | Before | Status |
+| --- | --- | --- | --- | --- |
+| Partition sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; release run `SIGNOFF PASS`, 30 checks | | closed |
+| Top sign-off | SIGNOFF PASS | `SIGNOFF OPEN`, 29 checks pass, mutants open; release run fails on mutants alone, 30 checks pass | | open |
+| Partition bench | BENCH PASS | 12 of 12 runs | | closed |
+| Top bench | BENCH PASS | 12 of 12 runs | | closed |
+| Detection latency | 40 cycles | 36 | | met |
+| Tone rate | 18 cycles | 15 | | met |
+| Symbol rate | 576 cycles | 575 | | met |
+| Factor rate | 64 cycles per pipe | 60 cycles; a refresh of 32 tones in 2,043 cycles (engine unit bench) | | met |
+| Partition at PIPES = 1, 2 and 3, own workload | BENCH PASS | 11 of 11 runs at each (CI) | | closed |
+| Partition mutants | 26 of 30, 14 of 20 in control | 26 of 30, control 16 of 20 | | met |
+| Top mutants | 26 of 30, 14 of 20 in control | 25 of 30 (1 more proved equivalent), control 15 of 20 | | open |
+| Coverage, lines and branches | 90% | both levels pass; top branches with the unreachable twiddle ROM entries excluded | | met |
+| Gate-level simulation from every start state | BENCH PASS | both levels, synthesized and routed netlists | | met |
+| Partition utilization | 62% | 89.3% after placement | 89.6% | open |
+| Top region utilization | 62% | 72.8% after placement | 68.9% | open |
+| Channels between partitions | 30 um | 10, 30 and 10 um | | met |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | met at both levels | | met |
+| Layer R and C against extraction | 10% a layer | partition within 5.3%; top Metal4 -10.1%, the rest within 5.8% | partition 8.4%; top Metal3 +11.9%, Metal4 -10.5% | open |
+| Capacitance of nets over 200 um | 10% median, 25% at the 95th percentile | partition 5.1% and 14.1%; top 10.1% and 31.7% | partition 9.5% and 31.3%; top 9.9% and 30.1% | open |
+| Stage margins | cover 99% of the worst 1,000 endpoints | partition 0.322, 0.268 and 0.086 ns lost against 0.20, 0.45 and 0.25 ns; top 1.760, 0.753 and 0.323 ns against 0.20, 0.15 and 0.10 ns | partition 0.330, 0.240, 0.129; top 2.798, 0.942, 0.636 | open |
+| Stage setup slack in the flow | 0 ns | met at every stage of both levels (top +0.19, +0.41, +0.37, +0.41 and +0.42 ns from placement to the ECO stage) | | met |
+| Top global route | no overflow | the router's congestion warning: 1,992 tracks over 115% and 306 gcell edges short of free tracks where the merge strip meets partition 1; detailed routing clean | no edge short, no warning | open |
+| Detailed routing | no router or antenna violation | none at either level | | met |
+| Setup and hold, all modes and corners, extracted | 0 ns | partition +0.426 and +0.037 ns; top +0.435 and +0.082 ns | partition +0.415 and +0.062; top +0.364 and +0.098 | met |
+| Electrical limits and port buffers | none over, a buffer at every port | none over at either level | | met |
+| DRC and LVS | no marker, every net and device | both levels, the top taking the partition's GDS as checked by its own run | | met |
+| Scan chains | every chain shifts | partition 4 chains, top 20 chains through the four partitions, in the scan shift simulation of the routed netlists; lockup latches where a chain changes clock branch (9 in a partition, 25 at the top) | 27 at the top | met |
+| Clock tree over both levels, slow corner with OCV | insertion 5.1 ns, skew 0.8 ns | 2.920 ns, 0.667 ns | 2.846 ns, 0.530 ns | met |
+| Port skew at the port registers | 0.5 ns | at most 0.278 ns at the top and 0.074 ns in the partition, every corner and mode | 0.120 ns | met |
+| Flat timing of both levels, all modes and corners | 0 ns | setup +0.295 ns, hold +0.051 ns | +0.270, +0.077 | met |
+| Last netlist against the RTL | equivalent | both levels' routed netlists after the ECO stage | | met |
+| Power on the sustained workload, typical corner | none set | 401.4 mW, of which 278.5 mW in the four partitions (69.64 mW each on its real-time run) | 402.3 mW | measured |
+| Static IR drop | 1.5% at each level | top 0.145% VDD, 0.460% VSS; partition 0.105% VDD, 0.044% VSS | top 0.165%, 0.185%; partition 0.118%, 0.081% | met |
 
-The open items are listed below. Each but the last three has a row in `signoff/pending`, which CI counts as open.
+Release 1.1 met the partition's layer RC correlation and took the top's stage losses down by a
+third to a half, but six figures are worse than in the run before it, each still within its
+limit: the partition's hold slack (+0.037 ns), the top's hold slack (+0.082 ns), the clock tree's
+insertion and skew (2.920 and 0.667 ns), the top's port skew (0.278 ns), flat hold (+0.051 ns) and
+the top's VSS drop (0.460%, at the test-mode clock's padding cells). The top's region utilization
+rose to 72.8% with the designed repeaters, and its global routing ends with the router's congestion
+warning again.
+
+The open items are listed below. Each but the last two has a row in `signoff/pending`, which CI
+counts as open.
 
 - Top mutants: 25 of 30 caught against 26. Cases written after tracing the survivors raised the
   count from 23 to 25. Of the five left, four cannot change an output for any legal input and
@@ -71,27 +81,29 @@ The open items are listed below. Each but the last three has a row in `signoff/p
   closure). 25 is the best figure with this RTL, and the top's release fails on it alone.
 - The factor engine of four column units (specification, Factor engine) factors a tone every 60
   cycles, but any engine of this arithmetic at that rate needs about 276,600 um2, so the
-  partition holds 89.6% cells against 62% (run record Factor engine rate). It routes clean and
+  partition holds 89.3% cells against 62% (run record Factor engine rate). It routes clean and
   meets timing at that density.
-- The top's logic region holds 68.9% cells after placement against the plan's 62%. Its cells take
-  751,771 um2, 4,032 of its registers being the FFT's register delay lines, in an outline fixed at
-  RTL freeze. Scan segments of plain shift registers, smaller merge queues and high-effort
-  synthesis brought it down from 79.8% (run records Top placement and Top routing).
-- The capacitance of nets over 200 um before routing differs from extraction by more than the
-  25% bound at the 95th percentile at both levels, from the neighbours of single long wires that
-  no estimate on the global routes sees, and the top's Metal3 and Metal4 values are 11.9% and
-  10.5% off after the layout moved under its own fit (run record Layer RC correlation).
-- The stage margins do not cover the slack lost to routing at the partition's placement and at
-  every stage of the top, whose losses lie at the core reset's recovery and the corner turn's
-  partition links. Margins of the measured size made the top's final setup negative.
-- The top's global routing leaves no gcell edge short of tracks, but 6,711 tracks over the capacity
-  that the layer adjustments leave for pin access, in the middle of the result merge's strip, where
-  the turn's muxes take two words from each side, and beside the corner turn's SRAM columns. Fences
-  by partition queue, cells moved off the partitions before repair and repeaters through the channel
-  halved it (run record Top routing); detailed routing ends clean.
+- The top's logic region holds 72.8% cells after placement against the plan's 62%, in an outline
+  fixed at RTL freeze. Scan segments of plain shift registers, smaller merge queues and high-effort
+  synthesis had brought it down from 79.8% to 68.9%; the repeaters on the links' shared data nets
+  and the partitions' pin nets took it up again (run records Top routing and Stage margins by
+  design).
+- The stage margins do not cover the slack lost to routing at the partition's placement (0.322 ns
+  against 0.20 ns, on the factor engine's first column unit, whose nets carry up to twice their
+  placement estimate after routing) and at every stage of the top (1.760, 0.753 and 0.323 ns). The
+  reset pipelines took the core reset out of the losses; what is left lies on the links' shared
+  data nets, the `result_ready` paths into the merge and the top's own scan outputs in the
+  functional mode. Margins of the measured loss moved the loss with them at both levels (run
+  records Stage margin ranking and Stage margins by design).
+- The top's Metal4 value is 10.1% off the extraction, and its nets over 200 um 10.1% and 31.7%.
+  The partition's spacing rule for long nets made the top's routing diverge, and a refit of the
+  top's values moved its layer assignment and left setup negative (run record Layer RC
+  correlation).
+- The top's global routing ends with the router's congestion warning where the result merge's
+  strip meets the east edge of partition 1, since the reset pipelines' lines came in; detailed
+  routing ends clean.
 - Most lockup latches are clocked from a leaf next to their launching register's rather than from
-  the same leaf (none of 9 in a partition, and 2 of 31 at the top in the layout of run record Scan
-  lockup latches). Shift-mode hold is timed by sign-off and met at every corner.
+  the same leaf. Shift-mode hold is timed by sign-off and met at every corner.
 - At two and three pipes the factor word queues (8 and 16 words) are sized by simulation, not by
   a bound (run record Pipes per partition).
 
