@@ -978,6 +978,19 @@ the router's congestion warning (759 gcell edges short of tracks), and setup aft
 the same amount in the other direction on Metal3, so it was not kept, and what in the router reads
 the values to assign layers was not found in this run.
 
+Rule on the longest top nets
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run TR3 gave the partition's rule (twice the spacing) only to the top's nets whose first global
+route is over 1 mm, on the release 1.1 build's synthesis and partition (commit ``ae49de1`` with
+``long_net_um`` 1000 and ``long_net_spacing`` ``*2`` in the top's settings, not committed), since in
+TR1 the top's routes had been too crowded to keep the rule on the 200 um nets. 168 nets took the
+rule, and global routing left it off 164 of them where gcells were short of room (GRT-9039).
+Detailed routing ended with no violation and setup after the ECO stage was +0.22 ns. The long nets
+came to 9.5% at the median and 27.6% at the 95th percentile, against 10.1% and 31.7% on the release
+build, still over the 25% bound, Metal4 moved from -10.1% to -11.6%, and global routing still ended
+with the router's congestion warning (405 gcell edges short). The run was not kept.
+
 Open
 ~~~~
 

@@ -216,8 +216,8 @@ Not met
   each gave are in the run record Stage margins by design; margins of the measured loss moved the
   loss with them at both levels.
 - Layer RC at the top: Metal4 -10.1%, and nets over 200 um 10.1% at the median and 31.7% at the
-  95th percentile. The partition's rule and a refit of the top's values both failed at the top (run
-  record Layer RC correlation).
+  95th percentile. The partition's rule, a refit of the top's values and the rule on the nets over
+  1 mm alone all failed at the top (run record Layer RC correlation).
 - The top's global routing ends with the router's congestion warning.
 - The placement latencies were read off the layout of commit ``22713cc`` and not read again after
   the reset pipelines changed the tree.

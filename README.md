@@ -96,8 +96,9 @@ counts as open.
   functional mode. Margins of the measured loss moved the loss with them at both levels (run
   records Stage margin ranking and Stage margins by design).
 - The top's Metal4 value is 10.1% off the extraction, and its nets over 200 um 10.1% and 31.7%.
-  The partition's spacing rule for long nets made the top's routing diverge, and a refit of the
-  top's values moved its layer assignment and left setup negative (run record Layer RC
+  The partition's spacing rule for long nets made the top's routing diverge, a refit of the
+  top's values moved its layer assignment and left setup negative, and the rule on the nets over
+  1 mm alone reached 27.6% at the 95th percentile but took Metal4 to -11.6% (run record Layer RC
   correlation).
 - The top's global routing ends with the router's congestion warning where the result merge's
   strip meets the east edge of partition 1, since the reset pipelines' lines came in; detailed
