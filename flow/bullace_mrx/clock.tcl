@@ -118,7 +118,8 @@ foreach row [$block getRows] {
 set obstacles {}
 foreach blockage [$block getBlockages] { lappend obstacles [[$blockage getBBox] getBox] }
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} { lappend obstacles [[$inst getBBox] getBox] }
+    # macros, and the cells that placement left FIRM or LOCKED, such as the repeaters held in the channel
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] in {FIRM LOCKED}} { lappend obstacles [[$inst getBBox] getBox] }
 }
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set fence_boxes [lmap region [$block getRegions] {
@@ -449,7 +450,10 @@ dict for {name branch} $branches {
 }
 
 # branch padding
-# Buffers go in series at a branch's head, each fixed on the row nearest that head.
+# Buffers go in series at a branch's head, each fixed on a row near that head, taking four rows in turn
+# two rows apart. On the row nearest the head alone, the test-mode clock's twelve buffers and the core
+# branch's padding stood side by side at the channel's west end, where the release 1.1 build had its
+# largest VSS drop (0.460%).
 proc pad_branch {name head count} {
     lassign [center_of [[driver_of [[lindex $head 0] getNet]] getBBox]] x y
     for {set index 0} {$index < $count} {incr index} {
@@ -457,16 +461,18 @@ proc pad_branch {name head count} {
         set buffer_name clock_pad_${name}_[dict get $::padding $name]
         set buffer [insert_buffer -buffer_cell $::branch_master -load_pins [pins_of $head] -buffer_name $buffer_name -net_name ${buffer_name}_net]
         set inst [[ord::get_db_block] findInst [get_full_name $buffer]]
-        fix_on_row $inst $x $y
+        set row_offset [expr {(([dict get $::padding $name] % 4) - 1.5) * 2.0 * $::row_height / 1000.0}]
+        fix_on_row $inst $x [expr {$y + $row_offset}]
         lappend ::clock_structure $inst
     }
 }
 
-# The middle arrival of each branch is brought to that of the latest one, the AXI branch aside. The FFT
-# gates first share padding at their hub, up to two buffers short of the least that one of them needs.
-# Then each early branch gets one buffer, which gives its delay per buffer, then as many as four fifths of
-# its need ask for, since buffers on the other branches of a net also move it, and then at most two a round
-# until it lies within half a buffer. The divider is also held within clock_divider_lead of the latest
+# The middle arrival of each branch is brought to that of the latest one, the AXI branch aside; the result
+# merge's counts merge_clock_lead later than its estimate, as routing puts it. The FFT gates first share
+# padding at their hub, up to two buffers short of the least that one of them needs. Then each early
+# branch gets one buffer, which gives its delay per buffer, then as many as four fifths of its need ask
+# for, since buffers on the other branches of a net also move it, and then at most two a round until it
+# lies within half a buffer. The divider is also held within clock_divider_lead of the latest
 # middle, because in shift mode it is a port register that sign-off holds to the mean of the others.
 set padding [dict create fft 0]
 set step_delay [dict create]
@@ -478,6 +484,7 @@ proc branch_needs {} {
         lassign [spread_of [lindex $branch 1]] early late
         dict set middles $name [expr {($early + $late) / 2.0}]
     }
+    dict set middles merge [expr {[dict get $middles merge] + $::merge_clock_lead}]
     set target [expr {[info exists ::pad_target] ? $::pad_target : [tcl::mathfunc::max {*}[dict values [dict remove $middles axi]]]}]
     set needs [dict create]
     dict for {name middle} $middles { dict set needs $name [expr {$target - $middle}] }
@@ -573,31 +580,30 @@ foreach inst $clock_structure {
 global_connect
 detailed_placement
 
+set channel_cells {}
+set pieces 0
 foreach blockage $partial_blockages {
     lassign $blockage box density
-    set gaps {}
+    set inside {}
     foreach inst $clock_structure {
         set cell [$inst getBBox]
         if {[$cell xMin] < [$box xMax] && [$cell xMax] > [$box xMin] && [$cell yMin] < [$box yMax] && [$cell yMax] > [$box yMin]} {
-            lappend gaps [list [expr {[$cell xMin] - 1000}] [expr {[$cell xMax] + 1000}]]
+            lappend inside $inst
         }
     }
-    set x [$box xMin]
-    foreach gap [lsort -integer -index 0 $gaps] {
-        lassign $gap left right
-        if {$left > $x} {
-            create_blockage -region [list [expr {$x / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {$left / 1000.0}] [expr {[$box yMax] / 1000.0}]] -max_density $density
-        }
-        set x [expr {max($x, $right)}]
-    }
-    if {$x < [$box xMax]} {
-        create_blockage -region [list [expr {$x / 1000.0}] [expr {[$box yMin] / 1000.0}] [expr {[$box xMax] / 1000.0}] [expr {[$box yMax] / 1000.0}]] -max_density $density
-    }
-    puts "channel blockage put back around [llength $gaps] trunk cells"
+    lappend channel_cells {*}$inside
+    incr pieces [cut_blockage [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $density $inside]
 }
+puts "channel blockage put back in $pieces pieces around [llength $channel_cells] trunk cells"
 
-# once legal, the structure's cells are placed like any other; dont_touch keeps the repairs off them
-foreach inst [concat $clock_structure $moved $fft_gates] { $inst setPlacementStatus PLACED }
+# once legal, the structure's cells are placed like any other; dont_touch keeps the repairs off them.
+# The trunk cells in the channel stay LOCKED: placed, the legalizer after the tree's repair took the five
+# buffers of the trunk to the result merge out of the channel to its east end (2,577 um), which left
+# 2.5 mm of unbuffered clock wire from the core branch and made the merge's registers the tree's latest
+# sinks at sign-off (2.920 ns, against 2.688 ns planned here).
+foreach inst [concat $clock_structure $moved $fft_gates] {
+    $inst setPlacementStatus [expr {$inst in $channel_cells ? "LOCKED" : "PLACED"}]
+}
 estimate_parasitics -placement
 
 # arrivals by branch, with the partitions' trees from their view

@@ -78,22 +78,26 @@ set place_repair_options {-sequence {size swap remap unbuffer}}
 # the slow corner (0.075 ns at the top, 0.079 ns in the partition). With none, placement had each launching
 # register's clock to output about 0.05 ns short of the routed one.
 set placement_clock_transition 0.08
-# Designed clock arrivals in ns at the slow corner, read off the routed layout of commit 22713cc, against
-# the top's registers at placement_register_arrival. The FFT gates sit at the heads of their branches, so
-# with ideal clocks placement saw their enables up to 1.4 ns later than the tree puts them, and they lost
-# up to 3.2 ns to the routed extraction. An ideal latency on a partition's clock pin counts to the
-# partition's registers, since the timer takes the view's own tree off it, so the partitions' entry is
-# the middle arrival at their registers (2.65 to 2.81 ns), not that at the pin (1.08 ns).
-set placement_register_arrival 2.78
+# Designed clock arrivals in ns at the slow corner, against the top's registers at
+# placement_register_arrival, read by flow/clock_arrivals.tcl off the routed layout and sign-off
+# parasitics of run 14 of the run record Stage margins by design (section Held channel cells and
+# repairs on failing paths). The partitions' entry is the top registers' mean less the 0.05 ns by which
+# the middle of the partitions' registers lay ahead of the middle of the top's in the clock tree check
+# of that layout. The FFT gates sit at the heads of their branches, so with ideal clocks placement saw
+# their enables up to 1.4 ns later than the tree puts them, and they lost up to 3.2 ns to the routed
+# extraction. An ideal latency on a partition's clock pin counts to the partition's registers, since
+# the timer takes the view's own tree off it, so the partitions' entry is the middle arrival at their
+# registers, not that at the pin (1.10 ns).
+set placement_register_arrival 2.73
 set placement_clock_arrivals {
-    u_fft.gate.gate/CLK 1.34
+    u_fft.gate.gate/CLK 1.35
     u_fft.stage2.delay_line.gate.gate/CLK 1.57
-    u_fft.stage3.delay_line.gate.gate/CLK 1.57
-    u_fft.stage4.delay_line.gate.gate/CLK 1.74
-    u_fft.stage5.delay_line.gate.gate/CLK 1.84
-    u_fft.stage6.delay_line.gate.gate/CLK 1.95
-    u_fft.stage7.delay_line.gate.gate/CLK 2.00
-    u_partition*/clk 2.73
+    u_fft.stage3.delay_line.gate.gate/CLK 1.48
+    u_fft.stage4.delay_line.gate.gate/CLK 1.77
+    u_fft.stage5.delay_line.gate.gate/CLK 1.79
+    u_fft.stage6.delay_line.gate.gate/CLK 1.92
+    u_fft.stage7.delay_line.gate.gate/CLK 1.93
+    u_partition*/clk 2.68
 }
 # Nets on these partition pins get repeaters of their own after global placement, at most the spacing
 # apart in um, kept from later sizing: the links' tone and configuration outputs and tone_ready, about
@@ -130,6 +134,12 @@ set link_ready_depth 6
 # 6 ns.
 set place_setup_margin 0.20
 set cts_setup_margin 0.15
+# The setup repairs after placement change only the cells of failing paths. Sizing all cells together for
+# slack and area, the repair after the tree took back 1.7 to 2.1 ns of the slack that placement had left
+# on the links' data paths (5,052 cells sized down and 1,330 buffers removed in the release 1.1 build),
+# and that loss set the placement stage's margin figure.
+set cts_repair_options {-few_cells}
+set groute_repair_options {-few_cells}
 set cts_hold_margin 0.10
 # corners of the hold repair after the tree, with the routed partition's view of each
 set hold_corners {slow fast}
@@ -149,8 +159,12 @@ set diode_min_span 300.0
 set groute_setup_margin 0.10
 
 # repair on the routed database, each corner extracted as sign-off extracts it
+# A setup margin of 0.40 ns here took sign-off setup from +0.27 to +0.36 ns, but the losses after the
+# tree and global routing from 0.65 and 0.55 to 0.96 and 0.95 ns (run record Stage margins by design,
+# run 17), so it stays at 0.15 ns. With 0.08 ns of hold margin, hold at sign-off was +0.082 ns in the
+# first release 1.1 build, below the +0.098 ns of the sign-off run of the merge strip and lockup layouts.
 set eco_setup_margin 0.15
-set eco_hold_margin 0.08
+set eco_hold_margin 0.10
 # Electrical margins, and the nets of test_mode and scan_en, which repair else leaves whole under case
 # analysis: two corner-turn outputs stayed 0.04 to 0.06 pF over their limit and three pins 0.18 ns over
 # their slew limit at sign-off.
@@ -179,6 +193,11 @@ set merge_tap_levels 4
 set clock_divider_lead 1.1
 # most rounds of branch padding after the first
 set clock_pad_rounds 6
+# The result merge's branch counts this much later, in ns, when the branches are padded. Its routed
+# registers came 0.07 and 0.13 ns later than the estimate that pads it (runs 14 and 15 of the run
+# record Stage margins by design), which made them the tree's latest sinks and set the port skew of the
+# result port's registers.
+set merge_clock_lead 0.07
 # In shift mode the forwarded axi_aclk is data at its pin, held to the registers' mean arrival, and it
 # comes through the test-mode input. Level with the divided clock it reached the pin 0.12 ns early
 # after the ECO stage, and 0.2 ns later still 0.02 ns early at the fast corner, so that input arrives

@@ -53,6 +53,7 @@ if {[info exists clock_dividers]} {
 if {[file exists $flow_dir/$level/clock.tcl]} {
     source $flow_dir/$level/clock.tcl
 } else {
+    set tree_held [hold_placed_cells]
     clock_tree_synthesis -root_buf [lindex [cell_list clock_tree] 0] -buf_list [cell_list clock_tree] \
         -sink_clustering_size 8 -max_skew $cts_max_skew
     set_propagated_clock [all_clocks]
@@ -95,10 +96,11 @@ if {[info exists macro_clock_balance] && $macro_clock_balance} {
 }
 
 # repair with the tree, setup first, then hold from the delay cells
-repair_timing -setup -setup_margin $cts_setup_margin
+repair_timing -setup -setup_margin $cts_setup_margin {*}[expr {[info exists cts_repair_options] ? $cts_repair_options : {}}]
 repair_timing -hold -hold_margin $cts_hold_margin
 join_groups
 detailed_placement
+if {[info exists tree_held]} { release_placed_cells $tree_held }
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -89,7 +89,7 @@ estimate_parasitics -global_routing
 if {$groute_repair} {
     global_route -start_incremental
     if {[info exists groute_repair_design] && $groute_repair_design} { repair_design -slew_margin $groute_slew_margin }
-    repair_timing -setup -setup_margin $groute_setup_margin
+    repair_timing -setup -setup_margin $groute_setup_margin {*}[expr {[info exists groute_repair_options] ? $groute_repair_options : {}}]
     join_groups
     detailed_placement
     global_route -end_incremental -allow_congestion

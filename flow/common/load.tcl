@@ -215,6 +215,67 @@ proc join_groups {} {
     puts "join groups: $joined cells joined a group"
 }
 
+# Where the level asks for it (tree_holds_placement), the cells that placement left stay where they are
+# while the tree is built and repaired, and the new and resized cells take the free sites around them; the
+# held cells are placed like any other once the new ones are legal. In the partition, at 89% of its rows,
+# the tree's buffers and the repair after it moved the factor engine's cells by 2 to 40 um, which
+# stretched its micro-rotation nets and cost those paths up to 0.66 ns after placement.
+proc hold_placed_cells {} {
+    set held {}
+    if {![info exists ::tree_holds_placement] || !$::tree_holds_placement} { return $held }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![[$inst getMaster] isBlock]} {
+            $inst setPlacementStatus FIRM
+            lappend held $inst
+        }
+    }
+    return $held
+}
+proc release_placed_cells {held} {
+    if {![llength $held]} return
+    foreach inst $held { if {[$inst getPlacementStatus] eq "FIRM"} { $inst setPlacementStatus PLACED } }
+    detailed_placement
+    puts "placement held: [llength $held] cells"
+}
+
+# A partial blockage cut around cells that stand inside it: the pieces cover the box less each cell's
+# footprint widened by 1 um on either side, in bands of the cells' rows, so that the cells stand on rows
+# that the legalizer counts and no other cell finds room beside them in the channel.
+proc cut_blockage {box density cells} {
+    lassign $box x0 y0 x1 y1
+    set edges [list $y0 $y1]
+    foreach inst $cells {
+        set cell [$inst getBBox]
+        if {[$cell xMax] <= $x0 || [$cell xMin] >= $x1 || [$cell yMax] <= $y0 || [$cell yMin] >= $y1} continue
+        lappend edges [expr {max($y0, [$cell yMin])}] [expr {min($y1, [$cell yMax])}]
+    }
+    set edges [lsort -integer -unique $edges]
+    set pieces 0
+    foreach low [lrange $edges 0 end-1] high [lrange $edges 1 end] {
+        set gaps {}
+        foreach inst $cells {
+            set cell [$inst getBBox]
+            if {[$cell yMin] < $high && [$cell yMax] > $low && [$cell xMax] > $x0 && [$cell xMin] < $x1} {
+                lappend gaps [list [expr {[$cell xMin] - 1000}] [expr {[$cell xMax] + 1000}]]
+            }
+        }
+        set x $x0
+        foreach gap [lsort -integer -index 0 $gaps] {
+            lassign $gap left right
+            if {$left > $x} {
+                create_blockage -region [list [expr {$x / 1000.0}] [expr {$low / 1000.0}] [expr {$left / 1000.0}] [expr {$high / 1000.0}]] -max_density $density
+                incr pieces
+            }
+            set x [expr {max($x, $right)}]
+        }
+        if {$x < $x1} {
+            create_blockage -region [list [expr {$x / 1000.0}] [expr {$low / 1000.0}] [expr {$x1 / 1000.0}] [expr {$high / 1000.0}]] -max_density $density
+            incr pieces
+        }
+    }
+    return $pieces
+}
+
 proc save_stage {stage} {
     set folder $::build_dir/$stage
     file mkdir $folder

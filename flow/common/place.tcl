@@ -447,6 +447,7 @@ if {[info exists channel_repeater_spacing]} {
         if {[llength $far]} { lappend crossing [list $net $driver_x $far] }
     }
     set repeaters 0
+    set channel_chains {}
     foreach item $crossing {
         lassign $item net driver_x far
         set eastward [expr {$driver_x < $west_edge}]
@@ -466,8 +467,73 @@ if {[info exists channel_repeater_spacing]} {
             if {($eastward && $x <= $west_edge) || (!$eastward && $x >= $east_edge)} break
         }
         foreach buffer $chain { $buffer setDoNotTouch 1 }
+        set source [lindex [lmap iterm [$net getITerms] { if {[$iterm isOutputSignal]} { $iterm getInst } else continue }] 0]
+        lappend channel_chains {*}$chain
+        puts "    [$net getName] from [expr {$source eq {} ? "a port" : [[$source getMaster] getName]}]: chain [lmap buffer $chain { $buffer getName }]"
     }
     puts "channel repeaters: [llength $crossing] nets, $repeaters buffers"
+
+    # The channel's rows lie under its partial blockage, which the legalizer counts as no rows: placed,
+    # every repeater went out of the channel to its east end (x 3,000 to 3,250 um in the release 1.1
+    # build), which left each crossing net 2.3 mm of wire on one driver. Each repeater inside the channel
+    # stands LOCKED on the free site of a channel row nearest its place, and the blockage is cut around them.
+    # The rows next to the partitions are left out: a repeater on the lowest row failed the placement
+    # check's rows test.
+    set channel_blockage {}
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$blockage getMaxDensity] > 0 && [$box yMin] <= $channel_y && [$box yMax] >= $channel_y} { set channel_blockage $blockage }
+    }
+    if {$channel_blockage ne {}} {
+        set box [$channel_blockage getBBox]
+        set box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        set density [$channel_blockage getMaxDensity]
+        lassign $box box_x0 box_y0 box_x1 box_y1
+        set channel_rows {}
+        foreach row [$block getRows] {
+            set row_box [$row getBBox]
+            if {[$row_box yMin] >= $box_y0 + [$row_box dy] && [$row_box yMax] <= $box_y1 - [$row_box dy]} {
+                lappend channel_rows [list [$row_box yMin] [$row_box xMin] [$row_box xMax] [[$row getSite] getWidth] [$row getOrient]]
+            }
+        }
+        set row_taken [dict create]
+        set held {}
+        foreach inst $channel_chains {
+            lassign [$inst getLocation] x y
+            if {$x < $box_x0 || $x >= $box_x1} continue
+            set width [[$inst getMaster] getWidth]
+            set best {}
+            foreach row $channel_rows {
+                lassign $row row_y row_x row_end site orientation
+                set column [expr {round(($x - $row_x) / double($site))}]
+                for {set offset 0} {$offset * $site < 60000} {incr offset} {
+                    foreach next [list [expr {$column + $offset}] [expr {$column - $offset}]] {
+                        set left [expr {$row_x + $next * $site}]
+                        if {$left < $box_x0 || $left + $width > $box_x1} continue
+                        set free 1
+                        foreach other [expr {[dict exists $row_taken $row_y] ? [dict get $row_taken $row_y] : {}}] {
+                            if {$left < [lindex $other 1] + 1000 && $left + $width + 1000 > [lindex $other 0]} { set free 0; break }
+                        }
+                        if {!$free} continue
+                        set cost [expr {abs($left - $x) + abs($row_y - $channel_y)}]
+                        if {$best eq {} || $cost < [lindex $best 0]} { set best [list $cost $left $row_y $orientation] }
+                        break
+                    }
+                    if {$best ne {} && $offset * $site > [lindex $best 0]} break
+                }
+            }
+            if {$best eq {}} { error "channel repeaters: no free site in the channel for [$inst getName]" }
+            lassign $best cost left row_y orientation
+            $inst setOrient $orientation
+            $inst setLocation $left $row_y
+            $inst setPlacementStatus LOCKED
+            dict lappend row_taken $row_y [list $left [expr {$left + $width}]]
+            lappend held $inst
+        }
+        odb::dbBlockage_destroy $channel_blockage
+        set pieces [cut_blockage $box $density $held]
+        puts "channel repeaters: [llength $held] held on channel rows, blockage in $pieces pieces"
+    }
     foreach item $crossing { puts "    [[lindex $item 0] getName]: [llength [lindex $item 2]] loads across" }
 }
 

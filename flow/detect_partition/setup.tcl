@@ -69,6 +69,12 @@ set place_setup_margin 0.20
 # the slow corner (0.075 ns at the top, 0.079 ns in the partition). With none, placement had each launching
 # register's clock to output about 0.05 ns short of the routed one.
 set placement_clock_transition 0.08
+# Placed cells held through the tree and its repair (load.tcl, hold_placed_cells): the placement stage's
+# loss fell from 0.325 to 0.205 ns, but the partition's own tree came out 0.1 to 0.2 ns later, its setup
+# at sign-off fell from +0.43 to +0.34 ns, its port skew rose from 0.07 to 0.13 ns and its VDD drop from
+# 0.11% to 0.16%, and the top's tree on it ended 0.24 ns later (run P3 of the run record Stage margins
+# by design), so it stays off.
+set tree_holds_placement 0
 set cts_setup_margin 0.45
 set cts_hold_margin 0.10
 # corners of the hold repair after the tree; hold into the SRAMs binds at the fast corner
@@ -82,7 +88,9 @@ set groute_setup_margin 0.25
 
 # repair on the routed database
 set eco_setup_margin 0.05
-set eco_hold_margin 0.02
+# With 0.02 ns here, hold at sign-off was +0.037 ns in the release 1.1 build and +0.062 ns in the sign-off
+# run of the merge strip and lockup layouts; 0.07 ns keeps it at least at the latter.
+set eco_hold_margin 0.07
 
 # scan
 set scan_chains 4
