@@ -849,13 +849,16 @@ merge crosses the channel between partitions 1 and 2 on the channel's repeaters.
 the partitions' ``tone_*``, ``cfg_*``, ``scan_in*`` and ``scan_out*`` pins carry ``sg13g2_buf_4``
 repeaters at most 400 um apart along each net, and the links' shared data nets and registered
 ready fan-out keep their designed buffers. None of these cells is resized by later repairs, since
-the repairs after the clock tree had left the same nets on chains of ``sg13g2_buf_1``. Only
-buffers stand between a partition pin and its register, and no register is added on a link, so
-its cycle timing and the half period that each side owns are unchanged. Before the clock tree is
-built, placement takes the designed clock arrival of the FFT's clock gates (1.34 to 2.00 ns) and
-of the partitions' registers (2.73 ns) against the top's registers (2.78 ns), and the routed
-clock slew at every register (0.08 ns), all read off the routed layout of commit ``22713cc`` at
-the slow corner, so that only the offsets between branches move a path. The registers of the
+the repairs after the clock tree had left the same nets on chains of ``sg13g2_buf_1``. The
+repeaters of the nets that cross the channel between partitions 1 and 2, and the clock trunk to the
+result merge, stand locked on the channel's inner rows, with the channel's 20% blockage cut around
+them, since the legalizer counts no rows under a blockage and had moved them all to the channel's
+east end. Only buffers stand between a partition pin and its register, and no register is added on
+a link, so its cycle timing and the half period that each side owns are unchanged. Before the clock tree is
+built, placement takes the designed clock arrival of the FFT's clock gates (1.35 to 1.93 ns) and
+of the partitions' registers (2.68 ns) against the top's registers (2.73 ns), read off a routed
+layout with the channel's trunk in place, and the routed clock slew at every register (0.08 ns), all
+at the slow corner, so that only the offsets between branches move a path. The registers of the
 FFT, the result merge and the rest of the top reach the clock within 0.1 ns of each other on that
 layout and take no arrival of their own.
 
