@@ -569,5 +569,68 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 1,992 tracks over 115%, 306 gcell edges short, congestion warning
      - 0
      - 864,712 um2 at sign-off, region 72.8% after placement; sign-off +0.435 and +0.082 ns, SIGNOFF OPEN on mutants; stage losses 1.760, 0.753 and 0.323 ns
+   * - stage margins run 13: channel repeaters and trunk held on the channel's rows, hold margin 0.10 ns (Stage margins by design)
+     - bullace_mrx
+     - eco
+     - +0.16
+     - 0.00
+     - +0.10
+     - congestion warning
+     - 0
+     - sign-off +0.194 and +0.101 ns; stage losses 1.814, 0.798 and 0.556 ns
+   * - run 14: run 13 with repairs on failing paths after placement
+     - bullace_mrx
+     - eco
+     - +0.10
+     - 0.00
+     - +0.08
+     - congestion warning
+     - 0
+     - sign-off +0.471 and +0.102 ns, clock slew 181 ps at one register; stage losses 0.962, 0.670 and 0.652 ns
+   * - run 15: run 14 with the blockage cut to the cells, padding spread, arrivals read again, on partition P3
+     - bullace_mrx
+     - eco
+     - +0.16
+     - 0.00
+     - +0.08
+     - congestion warning
+     - 0
+     - sign-off +0.420 and +0.103 ns, clock tree 3.010 and 0.606 ns; stage losses 0.894, 0.584 and 0.489 ns
+   * - run 16: run 15 with the merge lead and inner channel rows, on partition P7 (commit 1033896)
+     - bullace_mrx
+     - eco
+     - +0.17
+     - 0.00
+     - +0.10
+     - 1,528 tracks over 115%, 148 gcell edges short, congestion warning
+     - 0
+     - sign-off +0.274 and +0.099 ns, clock tree 2.770 and 0.470 ns, port skew 0.081 ns; stage losses 0.898, 0.645 and 0.546 ns
+   * - run 17: run 16 with a setup margin of 0.40 ns at the ECO stage (not kept)
+     - bullace_mrx
+     - eco
+     - +0.34
+     - 0.00
+     - +0.08
+     - 1,528 tracks over 115%, 148 gcell edges short, congestion warning
+     - 0
+     - sign-off +0.359 and +0.099 ns; stage losses 0.816, 0.960 and 0.952 ns
+   * - partition runs P2 to P6: placed cells held through the tree, its repair and global routing's, placement margin 0.25 ns, repairs on failing paths (Stage margins by design)
+     - detect_partition
+     - eco
+     - +0.12 to +0.20
+     - 0.00
+     - +0.07
+     - not read
+     - 0
+     - placement losses 0.244, 0.205, 0.347, 0.366 and 0.344 ns; P3 sign-off +0.343 and +0.090 ns
+   * - partition run P7: hold margin 0.07 ns at the ECO stage (commit 1033896)
+     - detect_partition
+     - eco
+     - +0.19
+     - 0.00
+     - +0.07
+     - not read
+     - 0
+     - sign-off +0.426 and +0.082 ns; stage losses 0.325, 0.270 and 0.119 ns
 
 The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts, Stage margin ranking, Stage margins by design and Release 1.1 stand beside this table.

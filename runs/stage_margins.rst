@@ -230,6 +230,142 @@ to 0.102 ns. In both levels the stage's own slack rises with the margin and the 
 the ECO stage repairs to its own smaller margin, does not follow, so the margins were left as
 they were.
 
+Held channel cells and repairs on failing paths
+-----------------------------------------------
+
+Reading the release 1.1 build's paths and cells found three causes that the margins had hidden.
+
+The channel between partitions 1 and 2 lies under a partial blockage, and the legalizer counts no
+rows under a blockage, so every channel repeater and the five trunk buffers of the clock to the
+result merge had been moved out of the channel to its east end (the repeaters to x 3,000 to 3,250
+um, the trunk buffers by up to 2,577 um in the tree stage's last legalization). Each crossing net
+then ran 2.3 mm on one driver, and the merge's clock came 2.5 mm from the core branch unbuffered, so
+the merge's registers were the tree's latest sinks at sign-off (2.920 ns, where the structure had
+planned 2.688 ns) and set the port skew (0.278 ns). The test-mode clock's twelve padding buffers
+stood side by side on one row beside the core trunk's last buffer, which drove that 2.5 mm wire,
+and that spot had the build's largest VSS drop (0.460%). The repeaters and the trunk cells inside
+the channel now stand LOCKED on the channel's inner rows, with the blockage cut to pieces around
+their footprints (on its lowest row a repeater failed the placement check's rows test, and pieces
+cut only across the channel's width let the legalizer put an FFT register into a slot, run 14), and
+branch padding takes four rows in turn.
+
+The top's repairs after placement sized every cell for slack and area, and the tree stage's repair
+sized 5,052 cells down and removed 1,330 buffers, taking 1.7 to 2.1 ns from the links' data paths
+that placement had left with 3 ns to spare; that was most of the placement stage's loss. From run
+14 on, the repairs at the tree and at global routing change only the cells of failing paths
+(``cts_repair_options`` and ``groute_repair_options``), and the ECO stage repairs setup up to
+0.40 ns, which it reaches on the AXI reset's path from its port.
+
+In the partition the placement loss arises in the tree stage: the 27 cells of the worst path, the
+same cells before and after, moved by 2 to 40 um while the tree's 804 buffers and the repair's
+1,578 were legalized into a die at 89%, and the path's data delay rose from 5.16 to 5.82 ns. A run
+that gave placement's last repair the parasitics of a global route was stopped before its checks,
+since the loss does not arise at routing. Holding every placed cell FIRM while the tree is built and
+repaired (``tree_holds_placement``) took the loss to 0.205 ns (run P3), but the partition's own tree
+came out 0.1 to 0.2 ns later, and its sign-off setup fell to +0.343 ns, its port skew rose to 0.132
+ns and its VDD drop to 0.162%, and the top's tree on it ended at 3.010 ns (run 15). A placement
+margin of 0.25 ns (P4), repairs on failing paths only (P5) and the hold through global routing's
+repair as well (P6) each moved the loss back to 0.34 to 0.37 ns, onto the ``result_ready`` paths
+into the output stage, whose input delay comes from the mean clock arrival with the late derate
+while the output stage's registers take the early one. So the hold stays off and the partition
+keeps its placement margin of 0.20 ns.
+
+The FFT gates' and the partitions' placement arrivals were read again off run 14's routed layout
+by ``flow/clock_arrivals.tcl`` (1.35 to 1.93 ns for the gates, 2.68 ns for the partitions against
+2.73 ns for the top's registers), and the result merge's branch counts 0.07 ns later when the
+branches are padded (``merge_clock_lead``), since its routed registers came 0.07 and 0.13 ns later
+than the padding's estimate in runs 14 and 15.
+
+Runs 13 and 14 took the release 1.1 partition, run 15 partition P3 and runs 16 and 17 partition P7.
+Sign-off figures are from ``signoff run --only parasitics,slack,clocks,ir,electrical`` on each run's
+own layout, flat timing and the clock tree check from ``make flat-timing`` and ``make clock-check``,
+and the losses from ``make check-margins-bullace_mrx``. Each run was built in a folder of its own
+from the scripts of its row, which commit ``1033896`` holds as run 16.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Loss after placement, the tree and global routing (ns)
+     - Sign-off setup and hold (ns)
+     - Clock tree insertion and skew, port skew (ns)
+     - IR drop VDD, VSS
+     - Flat setup and hold (ns)
+   * - release 1.1 build (``3e3d744``)
+     - 1.760, 0.753, 0.323
+     - +0.435, +0.082
+     - 2.920, 0.667, 0.278
+     - 0.145%, 0.460%
+     - +0.295, +0.051
+   * - 13, channel cells held, hold margin 0.10 ns at the ECO stage (release 1.1 partition)
+     - 1.814, 0.798, 0.556
+     - +0.194, +0.101
+     - 2.878, 0.635, 0.163
+     - 0.095%, 0.201%
+     - setup not kept, hold +0.051
+   * - 14, run 13 with repairs on failing paths after placement
+     - 0.962, 0.670, 0.652
+     - +0.471, +0.102; clock slew 181 ps at one FFT register in a blockage slot
+     - 2.780, 0.523, 0.143
+     - 0.134%, 0.206%
+     - +0.295, +0.079
+   * - 15, run 14 with the blockage cut to the cells, padding over four rows, arrivals read off run 14 (partition P3)
+     - 0.894, 0.584, 0.489
+     - +0.420, +0.103
+     - 3.010, 0.606, 0.204
+     - 0.115%, 0.143%
+     - +0.286, +0.094
+   * - 16, run 15 with the merge lead and the channel's inner rows (partition P7)
+     - 0.898, 0.645, 0.546
+     - +0.274, +0.099
+     - 2.770, 0.470, 0.081
+     - 0.116%, 0.143%
+     - +0.295, +0.090
+   * - 17, run 16 with a setup margin of 0.40 ns at the ECO stage (not kept)
+     - 0.816, 0.960, 0.952
+     - +0.359, +0.099
+     - 2.772, 0.495, 0.078
+     - 0.120%, 0.146%
+     - +0.295, +0.090
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition run
+     - Loss after placement, the tree and global routing (ns)
+     - ECO stage setup and hold (ns)
+   * - release 1.1 build
+     - 0.322, 0.268, 0.086
+     - +0.19, +0.02
+   * - P2, cells held while the tree is built, hold margin 0.07 ns at the ECO stage
+     - 0.244, 0.248, 0.076
+     - +0.12, +0.07
+   * - P3, cells held while the tree is built and repaired
+     - 0.205, 0.097, 0.145
+     - +0.19, +0.07
+   * - P4, P3 with a placement margin of 0.25 ns
+     - 0.347, 0.217, 0.189
+     - not read
+   * - P5, P3 with repairs on failing paths after placement
+     - 0.366, 0.089, 0.171
+     - +0.20, +0.07
+   * - P6, P3 with the cells also held through global routing's repair
+     - 0.344, 0.108, 0.184
+     - +0.15, +0.07
+   * - P7, hold margin 0.07 ns alone (kept)
+     - 0.325, 0.270, 0.119
+     - +0.19, +0.07
+
+P7's sign-off slacks are +0.426 and +0.082 ns, its port skew 0.077 ns and its IR drop 0.106% and
+0.044%; P3's were +0.343 and +0.090 ns, 0.132 ns, 0.162% and 0.052%.
+
+In run 16 the top's sign-off setup fell to +0.274 ns, on the AXI reset's path from its port to its
+synchronizer (a maximum delay of 3.333 ns), whose last buffer drives 0.35 pF after the clock structure
+has moved the synchronizer north; the repairs on failing paths no longer touch it. A setup margin of
+0.40 ns at the ECO stage (run 17) took setup to +0.359 ns, where the corner turn's SRAM read paths
+bind, but the losses after the tree and global routing rose to 0.96 and 0.95 ns, since the endpoints
+that the ECO stage lifted left the worst 1,000 to endpoints that lose more. The ECO stage keeps 0.15 ns.
+
 Not met and not checked
 -----------------------
 
