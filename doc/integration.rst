@@ -12,10 +12,9 @@ caught against 26, and passes its other 30 checks, among them the comparison of 
 with the committed record. The other open items stand with their figures in the project's list
 of open items.
 
-Every figure in this document comes from one build, the release 1.1 build. ``make signoff``
-ran on it at commit ``3e3d744``, and the figures that its record wrote were committed unchanged
-as commit ``53f2dba``, which differs from ``3e3d744`` in ``runs/signoff.csv`` alone. ``make
-handoff`` and ``make release`` then ran on a clean checkout of ``53f2dba`` with the same build.
+Every figure in this document comes from one build, the release 1.1 build: ``make signoff``,
+``make release`` and ``make handoff`` ran one after the other on a clean checkout of commit
+``3e20e0e`` with an empty build folder, and none of them changed a file of the checkout.
 Its figures are taken from three sources, named at each table:
 
 - The reports of ``make signoff``, which are the sign-off report of each level, the clock tree
@@ -56,29 +55,29 @@ the ``clk`` pin (read-back, functional mode).
      - Fast (ns)
    * - Sample input, from the front end
      - 51
-     - 2.762 to 2.835
-     - 1.749 to 1.804
-     - 1.197 to 1.239
+     - 2.742 to 2.779
+     - 1.741 to 1.770
+     - 1.191 to 1.214
    * - Result output and ``result_ready``, to the demapper
      - 100
-     - 2.985 to 3.019
-     - 1.955 to 1.981
-     - 1.368 to 1.391
+     - 2.829 to 2.846
+     - 1.818 to 1.833
+     - 1.255 to 1.269
    * - AXI4-Lite registers
      - 98
-     - 2.750 to 2.756
-     - 1.723 to 1.728
-     - 1.158 to 1.163
+     - 2.807 to 2.813
+     - 1.773 to 1.783
+     - 1.197 to 1.209
    * - ``axi_aclk`` at its pin
      - 
-     - 2.809 to 3.168
-     - 1.748 to 1.980
-     - 1.162 to 1.324
+     - 2.868 to 3.234
+     - 1.802 to 2.041
+     - 1.205 to 1.373
 
-At the slow corner the front end therefore sees an insertion delay of 2.76 to 2.84 ns, within
-73 ps across its port, and the demapper one of 2.99 to 3.02 ns, within 34 ps. Sign-off holds
+At the slow corner the front end therefore sees an insertion delay of 2.74 to 2.78 ns, within
+37 ps across its port, and the demapper one of 2.83 to 2.85 ns, within 17 ps. Sign-off holds
 the port registers of each clock within 0.5 ns of their mean in functional mode (158 registers
-of ``clk`` and 97 of the AXI clock) and within 1.2 ns in shift mode, whose check takes in 3600
+of ``clk`` and 97 of the AXI clock) and within 1.2 ns in shift mode, whose check takes in 3601
 registers of ``clk``. On its own extraction it finds the following distances from the mean.
 
 .. list-table::
@@ -89,31 +88,31 @@ registers of ``clk``. On its own extraction it finds the following distances fro
      - AXI clock, func (ns)
      - ``clk``, shift (ns)
    * - Slow
-     - 0.278
+     - 0.081
      - 0.004
-     - 0.947
+     - 1.001
    * - Typical
-     - 0.229
-     - 0.003
-     - 0.622
+     - 0.065
+     - 0.006
+     - 0.638
    * - Fast
-     - 0.187
-     - 0.003
+     - 0.055
+     - 0.007
      - 0.437
 
 In functional mode the register of ``clk`` furthest from the mean is a skid register of the
-result merge at the slow and typical corners and the register of ``result_valid`` at the fast
-corner, each late. In shift mode it is the register of the AXI clock divider, early.
+result merge at every corner, late. In shift mode it is the register of the AXI clock divider,
+early.
 
 Over every flip-flop and SRAM clock pin of both levels, the clock tree check of ``make signoff``
-measured 2.920 ns of insertion delay against the limit of 5.1 ns and 0.667 ns of skew against
+measured 2.770 ns of insertion delay against the limit of 5.1 ns and 0.470 ns of skew against
 the limit of 0.8 ns, at the slow corner with a 5% derate and clock reconvergence pessimism
-removed (0.689 ns without it). The latest sink is a skid register of the result merge and the
-earliest a bank SRAM of the store in ``u_partition0``. The check leaves out the register of the
-AXI clock divider, which the clock reaches at 1.671 ns, and the lockup latches. Inside a
-partition the port registers see the clock 1.74 to 1.84 ns after the partition's clock pin at
+removed (0.492 ns without it). The latest sink is an output register of the FFT's last stage and
+the earliest a bank SRAM of the store in ``u_partition3``. The check leaves out the register of
+the AXI clock divider, which the clock reaches at 1.644 ns, and the lockup latches. Inside a
+partition the port registers see the clock 1.74 to 1.85 ns after the partition's clock pin at
 the slow corner (read-back), and sign-off finds the partition's 171 port registers within
-0.074 ns of their mean at the slow corner, 0.052 ns at the typical corner and 0.038 ns at the
+0.077 ns of their mean at the slow corner, 0.054 ns at the typical corner and 0.039 ns at the
 fast corner.
 
 Port budgets and interface timing
@@ -169,44 +168,44 @@ partition's timing models.
      - Hold, fast (ns)
    * - ``bullace_mrx``
      - func
-     - +0.417
-     - +0.224
-     - +0.154
-     - +0.072
+     - +0.175
+     - +0.251
+     - +0.177
+     - +0.100
    * - ``bullace_mrx``
      - shift
-     - +8.573
-     - +0.224
-     - +0.144
-     - +0.053
+     - +8.627
+     - +0.251
+     - +0.177
+     - +0.100
    * - ``detect_partition``
      - func
      - +0.191
-     - +0.193
-     - +0.073
-     - +0.022
+     - +0.240
+     - +0.142
+     - +0.071
    * - ``detect_partition``
      - shift
-     - +18.977
-     - +0.193
-     - +0.073
-     - +0.022
+     - +18.980
+     - +0.240
+     - +0.142
+     - +0.071
 
-Every path meets its check. The worst top setup path ends at a data register of the corner
-turn, fed from one of its SRAMs, and in shift mode at the forwarded ``axi_aclk``. The worst top
-hold is a data input of an SRAM of the FFT's first stage at the slow corner in both modes, an
-address input of a corner turn SRAM at the typical corner in functional mode, a sample input
-register at the fast corner in functional mode, and a write data register of the AXI registers
-in shift mode at the typical and fast corners. The partition's worst setup path ends in a
-CORDIC stage of the factor engine, and in shift mode at the scan data input of a register behind
-a lockup latch (the partition's second reset register at the slow and typical corners, a result
-register of the detect engine at the fast corner). Its worst hold is a data input of a bank
-SRAM of the store at every corner in both modes.
+Every path meets its check. The worst top setup path ends at a twiddle register of the FFT at
+the slow corner and at the AXI reset's synchronizer at the typical and fast corners, and in
+shift mode at the forwarded ``axi_aclk``. The worst top hold is a data input of an SRAM of the
+FFT's first stage at the slow corner and a register of an FFT delay line at the typical and fast
+corners, in both modes. The partition's worst setup path ends in a CORDIC stage of the factor
+engine, and in shift mode at the scan data input of a register behind a lockup latch (the
+partition's second reset register at the slow and typical corners, a result register of the
+detect engine at the fast corner). Its worst hold is an input of an SRAM of the store in both
+modes: the channel store's data input at the slow corner, a bank's data input at the typical
+corner and a bank's address input at the fast corner.
 
-Sign-off extracts the layout afresh and reads +0.435 ns of setup and +0.082 ns of hold at the
-top, and +0.426 ns and +0.037 ns at the partition, over every mode and corner. Flat timing of
+Sign-off extracts the layout afresh and reads +0.274 ns of setup and +0.099 ns of hold at the
+top, and +0.426 ns and +0.082 ns at the partition, over every mode and corner. Flat timing of
 both levels together reads +0.295 ns of setup, in functional mode at the slow corner, and
-+0.051 ns of hold, at the fast corner in both modes. Sign-off's extraction is not the hand-off
++0.090 ns of hold, at the fast corner in both modes. Sign-off's extraction is not the hand-off
 SPEF, so the figures differ.
 
 Resets
@@ -294,10 +293,10 @@ The top's functional constraints make every path from a latch false, because ``s
 deselects the scan data input that it drives. The partition's functional constraints name no
 exception for its latches. The shift mode times the latches at both levels. Of the shift-mode
 paths that end at a register, the worst at the top in sign-off runs from a latch to the scan
-data input of the divider (+15.630 ns at the slow corner), and the partition's from a latch to
-the scan data input of its second reset register (+19.022 ns). Sign-off reads shift-mode hold
-at +0.082 ns at the top and +0.037 ns at the partition, both at the fast corner and both on a
-functional path.
+data input of a result merge register (+15.678 ns at the slow corner), and the partition's from
+a latch to the scan data input of its second reset register (+19.026 ns). Sign-off reads
+shift-mode hold at +0.099 ns at the top and +0.082 ns at the partition, both at the fast corner
+and both on a functional path.
 
 Power
 -----
@@ -338,20 +337,20 @@ is left out.
      - IR drop, VSS
    * - ``detect_partition``
      - real-time run, one tone every 18 cycles, from 49,845 to 106,839 ns
-     - 69.64
-     - 0.105% (1.26 mV)
+     - 69.66
+     - 0.106% (1.27 mV)
      - 0.044% (0.53 mV)
    * - ``bullace_mrx``
      - sustained workload, symbols 17 to 54, from 73,827 to 219,446 ns
-     - 401.4, of which 122.8 in the top's logic and SRAMs and 69.64 in each partition
-     - 0.145% (1.74 mV)
-     - 0.460% (5.52 mV)
+     - 402.4, of which 123.7 in the top's logic and SRAMs and 69.66 in each partition
+     - 0.116% (1.39 mV)
+     - 0.143% (1.71 mV)
 
 The top's power report gives the four partition instances no power of their own and counts the
-69.64 mW of each only in its total. The top's drop analysis, however, assigns each partition
-instance those 69.64 mW (401 mW in all), so the top's drop includes the current that the
+69.66 mW of each only in its total. The top's drop analysis, however, assigns each partition
+instance those 69.66 mW (402 mW in all), so the top's drop includes the current that the
 partitions draw through the top's grid. The drop inside a partition adds to it. The two levels'
-worst drops add up to 0.251% on ``VDD`` and 0.504% on ``VSS``, within the limit of 3%. No single
+worst drops add up to 0.222% on ``VDD`` and 0.187% on ``VSS``, within the limit of 3%. No single
 analysis computes the combined drop.
 
 Hand-off views
@@ -397,9 +396,8 @@ a warning that is not expected. Nothing of these is committed.
      - Each file with its view, corner or mode, the commit that built it and its SHA-256.
 
 Each level's folder holds 11 files besides the manifest. The manifests of this build name
-commit ``53f2dba`` on every file, with no local change, since ``make handoff`` ran on a clean
-checkout of that commit. The layout itself was built by ``make signoff`` at commit
-``3e3d744``, whose sources are those of ``53f2dba``.
+commit ``3e20e0e`` on every file, with no local change, since ``make signoff`` and ``make
+handoff`` ran on a clean checkout of that commit.
 
 The read-back puts each LEF on the kit's own technology LEF into a layout database and each GDS
 into KLayout, where the top cell, outline and pin labels must match the abstract. Each corner

@@ -551,7 +551,7 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 90 tracks on 86 gcell edges
      - 0
      - long nets 5.0% and 15.4%, every layer within 4.4%; whole sign-off run passes but for the record check on setup slack (setup +0.260, hold +0.053 ns)
-   * - release 1.1, reset pipelines and their lines, link and scan repeaters, placement latencies, the partition's rule for long nets (Release 1.1, make signoff at commit 3e3d744)
+   * - release 1.1, first build: reset pipelines and their lines, link and scan repeaters, placement latencies, the partition's rule for long nets (Release 1.1, make signoff at commit 3e3d744)
      - detect_partition
      - eco
      - +0.19
@@ -632,5 +632,23 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - not read
      - 0
      - sign-off +0.426 and +0.082 ns; stage losses 0.325, 0.270 and 0.119 ns
+   * - release 1.1: the first build's design with the channel cells held, repairs on failing paths at the top and the hold margins (Release 1.1, make signoff at commits a2a4ee0 and 3e20e0e, the same figures)
+     - detect_partition
+     - eco
+     - +0.19
+     - 0.00
+     - +0.07
+     - 62 tracks, no congestion warning
+     - 0
+     - 712,958 um2 at sign-off, 89.3% after placement; sign-off +0.426 and +0.082 ns, SIGNOFF PASS; stage losses 0.325, 0.270 and 0.119 ns
+   * - the same release
+     - bullace_mrx
+     - eco
+     - +0.17
+     - 0.00
+     - +0.10
+     - 1,528 tracks over 115%, 148 gcell edges short, congestion warning
+     - 0
+     - 877,553 um2 at sign-off, region 72.7% after placement; sign-off +0.274 and +0.099 ns, SIGNOFF OPEN on mutants; stage losses 0.898, 0.645 and 0.546 ns
 
 The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts, Stage margin ranking, Stage margins by design and Release 1.1 stand beside this table.

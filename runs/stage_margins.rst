@@ -369,13 +369,14 @@ that the ECO stage lifted left the worst 1,000 to endpoints that lose more. The 
 Not met and not checked
 -----------------------
 
-The release build (run record Release 1.1) runs the reset pipelines of the FFT and the partitions
-on the core clock, and with them every reset endpoint but seven left the worst 1,000, whose losses
-after placement fell to 0.51 ns at most. Its losses of 1.760, 0.753 and 0.323 ns after placement,
-the tree and global routing lie on the links' shared data nets (``tail_data``, ``head_data`` and
-``tail_tag`` bits of every link, up to 2.18 ns after placement), the ``result_ready`` paths into the
-merge, and the top's own scan outputs ``scan_out[16]`` to ``scan_out[18]``, which are timed in the
-functional mode and lose about 1.1 ns after the tree. No stage margin is met at the top, and the
-partition's placement margin is not met either (0.322 ns against 0.20 ns). Sign-off was run only on
-the release build. The placement latencies are read off the routed layout of commit ``22713cc`` and
-were not read again after the reset pipelines changed the tree.
+The release build (run record Release 1.1, the scripts of run 16) loses 0.898, 0.645 and 0.546 ns
+at the top after placement, the tree and global routing, and 0.325 ns after the partition's
+placement; no stage margin is met at the top, and the partition's placement margin is not met.
+What is left at the top lies on the port budgets (76 endpoints after placement, a median of 0.49 ns,
+from the clock: the input delay takes the mean arrival with the late derate and the registers the
+early one), the links' shared data nets, FFT data paths whose nets grow between global and detailed
+routing, and after the tree the reset release class (11 endpoints, a median of 0.8 ns of data delay
+to routing, the AXI reset's synchronizer and the reset pins of FFT twiddle registers). The
+partition's loss arises in the tree stage, as above. Sign-off was run on the release build and, in
+part, on runs 13 to 17; the partition runs P2 to P6 were judged by their margin checks and ECO
+stage alone, P3 also by sign-off's timing, clock and IR checks.

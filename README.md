@@ -11,7 +11,8 @@ integration notes and design review are in `doc/`, the runs and their records in
 ![bullace_mrx after detailed routing and the ECO stage](doc/bullace_mrx_routed.png)
 
 The pictures are written by `make routed-picture-detect_partition` and `make
-routed-picture-bullace_mrx` from the build of the sign-off run below and copied to `doc/`.
+routed-picture-bullace_mrx` and copied to `doc/`, from the build of commit `a2a4ee0`, whose routed
+layouts (`eco.def`) are identical to those of the release build below.
 
 ## Status
 
@@ -22,11 +23,11 @@ OPEN` and its release run fails on that check. No better test has been found tha
 count with this RTL. The project's own layout checks still miss the stage margins at both levels,
 the top's layer RC correlation, both utilization targets and the top's global-route congestion.
 
-Every figure below comes from release 1.1 (run record Release 1.1): `make signoff` from a clean
-checkout of commit `3e3d744` with an empty build folder, whose recorded figures were committed
-unchanged as commit `53f2dba`, then `make release` and `make handoff` on that clean checkout. The
-figures of the benches at two and three pipes come from CI. The column "before" gives the sign-off
-run of the merge strip and lockup layouts (commit `22713cc`), where a figure moved.
+Every figure below comes from release 1.1 (run record Release 1.1): `make signoff`, `make
+release` and `make handoff` one after the other on a clean checkout of commit `3e20e0e` with an
+empty build folder, with no file of the checkout changed by any of them. The figures of the benches
+at two and three pipes come from CI. The column "before" gives the sign-off run of the merge strip
+and lockup layouts (commit `22713cc`), where a figure moved.
 
 | Target | Limit | Measured | Before | Status |
 | --- | --- | --- | --- | --- |
@@ -44,35 +45,39 @@ run of the merge strip and lockup layouts (commit `22713cc`), where a figure mov
 | Coverage, lines and branches | 90% | both levels pass; top branches with the unreachable twiddle ROM entries excluded | | met |
 | Gate-level simulation from every start state | BENCH PASS | both levels, synthesized and routed netlists | | met |
 | Partition utilization | 62% | 89.3% after placement | 89.6% | open |
-| Top region utilization | 62% | 72.8% after placement | 68.9% | open |
+| Top region utilization | 62% | 72.7% after placement | 68.9% | open |
 | Channels between partitions | 30 um | 10, 30 and 10 um | | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | met at both levels | | met |
-| Layer R and C against extraction | 10% a layer | partition within 5.3%; top Metal4 -10.1%, the rest within 5.8% | partition 8.4%; top Metal3 +11.9%, Metal4 -10.5% | open |
-| Capacitance of nets over 200 um | 10% median, 25% at the 95th percentile | partition 5.1% and 14.1%; top 10.1% and 31.7% | partition 9.5% and 31.3%; top 9.9% and 30.1% | open |
-| Stage margins | cover 99% of the worst 1,000 endpoints | partition 0.322, 0.268 and 0.086 ns lost against 0.20, 0.45 and 0.25 ns; top 1.760, 0.753 and 0.323 ns against 0.20, 0.15 and 0.10 ns | partition 0.330, 0.240, 0.129; top 2.798, 0.942, 0.636 | open |
-| Stage setup slack in the flow | 0 ns | met at every stage of both levels (top +0.19, +0.41, +0.37, +0.41 and +0.42 ns from placement to the ECO stage) | | met |
-| Top global route | no overflow | the router's congestion warning: 1,992 tracks over 115% and 306 gcell edges short of free tracks where the merge strip meets partition 1; detailed routing clean | no edge short, no warning | open |
+| Layer R and C against extraction | 10% a layer | partition within 5.3%; top Metal3 +12.2%, Metal4 -10.4%, the rest within 6.6% | partition 8.4%; top Metal3 +11.9%, Metal4 -10.5% | open |
+| Capacitance of nets over 200 um | 10% median, 25% at the 95th percentile | partition 5.1% and 14.1%; top 9.8% and 30.6% | partition 9.5% and 31.3%; top 9.9% and 30.1% | open |
+| Stage margins | cover 99% of the worst 1,000 endpoints | partition 0.325, 0.270 and 0.119 ns lost against 0.20, 0.45 and 0.25 ns; top 0.898, 0.645 and 0.546 ns against 0.20, 0.15 and 0.10 ns | partition 0.330, 0.240, 0.129; top 2.798, 0.942, 0.636 | open |
+| Stage setup slack in the flow | 0 ns | met at every stage of both levels (top +0.02, +0.21, +0.17, +0.33 and +0.17 ns from placement to the ECO stage) | | met |
+| Top global route | no overflow | the router's congestion warning: 1,528 tracks over 115% and 148 gcell edges short of free tracks in the result merge's middle fence; detailed routing clean | no edge short, no warning | open |
 | Detailed routing | no router or antenna violation | none at either level | | met |
-| Setup and hold, all modes and corners, extracted | 0 ns | partition +0.426 and +0.037 ns; top +0.435 and +0.082 ns | partition +0.415 and +0.062; top +0.364 and +0.098 | met |
+| Setup and hold, all modes and corners, extracted | 0 ns | partition +0.426 and +0.082 ns; top +0.274 and +0.099 ns | partition +0.415 and +0.062; top +0.364 and +0.098 | met |
 | Electrical limits and port buffers | none over, a buffer at every port | none over at either level | | met |
 | DRC and LVS | no marker, every net and device | both levels, the top taking the partition's GDS as checked by its own run | | met |
 | Scan chains | every chain shifts | partition 4 chains, top 20 chains through the four partitions, in the scan shift simulation of the routed netlists; lockup latches where a chain changes clock branch (9 in a partition, 25 at the top) | 27 at the top | met |
-| Clock tree over both levels, slow corner with OCV | insertion 5.1 ns, skew 0.8 ns | 2.920 ns, 0.667 ns | 2.846 ns, 0.530 ns | met |
-| Port skew at the port registers | 0.5 ns | at most 0.278 ns at the top and 0.074 ns in the partition, every corner and mode | 0.120 ns | met |
-| Flat timing of both levels, all modes and corners | 0 ns | setup +0.295 ns, hold +0.051 ns | +0.270, +0.077 | met |
+| Clock tree over both levels, slow corner with OCV | insertion 5.1 ns, skew 0.8 ns | 2.770 ns, 0.470 ns | 2.846 ns, 0.530 ns | met |
+| Port skew at the port registers | 0.5 ns functional, 1.2 ns shift | functional mode at most 0.081 ns at the top and 0.077 ns in the partition over the three corners; shift mode at the top 1.001 ns, set by the AXI clock divider, and 0.077 ns in the partition | 0.120 ns functional, 0.899 ns shift | met |
+| Flat timing of both levels, all modes and corners | 0 ns | setup +0.295 ns, hold +0.090 ns | +0.270, +0.077 | met |
 | Last netlist against the RTL | equivalent | both levels' routed netlists after the ECO stage | | met |
-| Power on the sustained workload, typical corner | none set | 401.4 mW, of which 278.5 mW in the four partitions (69.64 mW each on its real-time run) | 402.3 mW | measured |
-| Static IR drop | 1.5% at each level | top 0.145% VDD, 0.460% VSS; partition 0.105% VDD, 0.044% VSS | top 0.165%, 0.185%; partition 0.118%, 0.081% | met |
+| Power on the sustained workload, typical corner | none set | 402.4 mW, of which 278.6 mW in the four partitions (69.66 mW each on its real-time run) | 402.3 mW | measured |
+| Static IR drop | 1.5% at each level | top 0.116% VDD, 0.143% VSS; partition 0.106% VDD, 0.044% VSS | top 0.165%, 0.185%; partition 0.118%, 0.081% | met |
 
-Release 1.1 met the partition's layer RC correlation and took the top's stage losses down by a
-third to a half, but six figures are worse than in the run before it, each still within its
-limit: the partition's hold slack (+0.037 ns), the top's hold slack (+0.082 ns), the clock tree's
-insertion and skew (2.920 and 0.667 ns), the top's port skew (0.278 ns), flat hold (+0.051 ns) and
-the top's VSS drop (0.460%, at the test-mode clock's padding cells). The top's region utilization
-rose to 72.8% with the designed repeaters, and its global routing ends with the router's congestion
-warning again.
+Release 1.1 met the partition's layer RC correlation and took the top's stage losses after
+placement and the tree down to a third and two thirds of the run before it. Holding the channel's
+repeaters and clock trunk on the channel's rows brought the clock tree, the port skew, hold at both
+levels, flat hold and the top's IR drop back to at least the run before it. Worse than that run,
+each still within its limit, are the top's setup at sign-off (+0.274 against +0.364 ns, on the AXI
+reset's path from its port to its synchronizer), the top's shift-mode port skew (1.001 against
+0.899 ns, set by the AXI clock divider), its layer RC on Metal3 (+12.2% against +11.9%), its cell
+area and region utilization (72.7%) with the designed repeaters, and its global routing, which ends
+with the router's congestion warning in the result merge's middle fence. The top's stage loss after
+global routing (0.546 ns) is below that run's 0.636 ns but above the first release 1.1 build's
+0.323 ns.
 
-The open items are listed below. Each but the last two has a row in `signoff/pending`, which CI
+The open items are listed below. Each but the last three has a row in `signoff/pending`, which CI
 counts as open.
 
 - Top mutants: 25 of 30 caught against 26. Cases written after tracing the survivors raised the
@@ -83,26 +88,31 @@ counts as open.
   cycles, but any engine of this arithmetic at that rate needs about 276,600 um2, so the
   partition holds 89.3% cells against 62% (run record Factor engine rate). It routes clean and
   meets timing at that density.
-- The top's logic region holds 72.8% cells after placement against the plan's 62%, in an outline
+- The top's logic region holds 72.7% cells after placement against the plan's 62%, in an outline
   fixed at RTL freeze. Scan segments of plain shift registers, smaller merge queues and high-effort
   synthesis had brought it down from 79.8% to 68.9%; the repeaters on the links' shared data nets
   and the partitions' pin nets took it up again (run records Top routing and Stage margins by
   design).
-- The stage margins do not cover the slack lost to routing at the partition's placement (0.322 ns
-  against 0.20 ns, on the factor engine's first column unit, whose nets carry up to twice their
-  placement estimate after routing) and at every stage of the top (1.760, 0.753 and 0.323 ns). The
-  reset pipelines took the core reset out of the losses; what is left lies on the links' shared
-  data nets, the `result_ready` paths into the merge and the top's own scan outputs in the
-  functional mode. Margins of the measured loss moved the loss with them at both levels (run
+- The stage margins do not cover the slack lost to routing at the partition's placement (0.325 ns
+  against 0.20 ns) and at every stage of the top (0.898, 0.645 and 0.546 ns against 0.20, 0.15 and
+  0.10 ns). In the partition the loss arises in the tree stage, whose buffers move the factor
+  engine's placed cells by up to 40 um in a die at 89%; holding the placed cells through the tree
+  took it to 0.205 ns but cost setup, skew and IR drop and is not kept. At the top the reset
+  pipelines and the repairs on failing paths took out the core reset and the repairs' own losses;
+  what is left lies on the port budgets, the links' shared data nets, FFT data paths and the reset
+  lines after the tree. Margins of the measured loss moved the loss with them at both levels (run
   records Stage margin ranking and Stage margins by design).
-- The top's Metal4 value is 10.1% off the extraction, and its nets over 200 um 10.1% and 31.7%.
-  The partition's spacing rule for long nets made the top's routing diverge, a refit of the
-  top's values moved its layer assignment and left setup negative, and the rule on the nets over
-  1 mm alone reached 27.6% at the 95th percentile but took Metal4 to -11.6% (run record Layer RC
-  correlation).
-- The top's global routing ends with the router's congestion warning where the result merge's
-  strip meets the east edge of partition 1, since the reset pipelines' lines came in; detailed
-  routing ends clean.
+- The top's Metal3 and Metal4 values are +12.2% and -10.4% off the extraction, and its nets over
+  200 um 30.6% at the 95th percentile. The partition's spacing rule for long nets made the top's
+  routing diverge, a refit of the top's values moved its layer assignment and left setup negative,
+  and the rule on the nets over 1 mm alone reached 27.6% at the 95th percentile but took Metal4 to
+  -11.6% (run record Layer RC correlation).
+- The top's global routing ends with the router's congestion warning in the result merge's middle
+  fence, since the reset pipelines' lines came in; detailed routing ends clean.
+- The top's setup at sign-off (+0.274 ns) is below the run before release 1.1 (+0.364 ns): the
+  clock structure moves the AXI reset synchronizer north after placement and its last buffer then
+  drives 0.35 pF; a setup margin of 0.40 ns at the ECO stage reached +0.359 ns but raised the stage
+  losses (run record Stage margins by design, run 17).
 - Most lockup latches are clocked from a leaf next to their launching register's rather than from
   the same leaf. Shift-mode hold is timed by sign-off and met at every corner.
 - At two and three pipes the factor word queues (8 and 16 words) are sized by simulation, not by
