@@ -351,6 +351,23 @@ clock-check:
 	@cat $(FLAT)/clock_tree/clock_tree.rpt
 .PHONY: flat-timing clock-check
 
+# Release 1.2 is an ECO on the routed top of release 1.1, whose sources stay as they are. Its changes to
+# the RTL, model, case generator, testbench and cases are patches in eco/, applied to a copy here.
+ECO_LEVEL := bullace_mrx_eco1
+ECO_SOURCE := $(BUILD)/$(ECO_LEVEL)/source
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
+ECO_ORIGINALS := $(RTL_bullace_mrx) tb/bullace_mrx_tb.sv model/bullace_model.py tests/cases/generate.py $(sort $(wildcard tests/cases/top/*))
+$(eval $(call inputs,$(BUILD)/$(ECO_LEVEL)/source.sha,$(ECO_PATCHES) $(ECO_ORIGINALS),))
+$(ECO_SOURCE)/patched: $(BUILD)/$(ECO_LEVEL)/source.sha
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)/tests/cases
+	cp -r rtl tb model $(ECO_SOURCE)/
+	cp -r tests/cases/top tests/cases/generate.py $(ECO_SOURCE)/tests/cases/
+	for patch in $(ECO_PATCHES); do patch -d $(ECO_SOURCE) -p1 -s --forward --no-backup-if-mismatch < $$patch || exit 1; done
+	touch $@
+eco-source: $(ECO_SOURCE)/patched
+.PHONY: eco-source
+
 include flow/correlation.mk
 
 clean:
