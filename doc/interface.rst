@@ -5,6 +5,10 @@ This document gives every port and register of the two levels, ``bullace_mrx`` a
 ``detect_partition``, with the rules that a testbench needs to check them. Arithmetic and
 timing inside the block are in the specification (Bullace-MRX specification).
 
+It describes revision 0x02 of the block (release 1.2), in which a write to a drop or
+resynchronisation counter subtracts from it. Revision 0x01 (release 1.1) differs only where the
+register section says so.
+
 Conventions
 -----------
 
@@ -147,7 +151,8 @@ The block classifies each ``sample_sync`` as follows.
      - Normal. If ``sample_frame`` is high and the pilot count is not 0, it is a resynchronisation.
    * - On any other sample (early or late)
      - Resynchronisation: the symbol being received and the symbol still inside the FFT are
-       dropped and counted in ``CUT_DROPS``, and framing restarts on this sample.
+       dropped and counted in ``CUT_DROPS`` (Counting edges), and framing restarts on this
+       sample.
    * - Missing where a pilot symbol is expected
      - Ignored. The count goes on and the symbol is taken as a pilot symbol.
    * - First ``sample_sync`` after reset
@@ -218,9 +223,15 @@ The port is a 32-bit AXI4-Lite slave with a 12-bit byte address. ``awprot`` and 
 ignored. Address bits 1:0 are ignored. The slave takes one write and one read at a time:
 ``awready`` and ``wready`` rise together once both ``awvalid`` and ``wvalid`` are high, and no
 new write is accepted until its response has been taken. ``arready`` is high while no read
-response is waiting. A write updates the register on the edge that accepts it, honouring
-``wstrb`` byte by byte, and ``bvalid`` rises on the next edge. ``rvalid`` rises on the edge
-after the read is accepted, with the value that the register held on the accepting edge.
+response is waiting. A write to a configuration register updates it on the edge that accepts
+it, honouring ``wstrb`` byte by byte, and ``bvalid`` rises on the next edge. A write to a counter
+subtracts from it one core edge later (Counter subtraction). ``rvalid`` rises on the edge after
+the read is accepted, with the value that the register held on the accepting edge. For a status
+register that value is its AXI copy (Counter subtraction).
+
+Core edges are rising edges of ``clk``. ``axi_aclk`` rises on every second core edge (an AXI
+edge) and falls on the others, so an AXI edge ``A`` is followed by the falling edge ``A + 1``
+and the next AXI edge ``A + 2``.
 
 .. list-table::
    :header-rows: 1
@@ -233,8 +244,53 @@ after the read is accepted, with the value that the register held on the accepti
    * - A write to a configuration register during a symbol
      - The register changes at once. The core uses the new value from the next pilot symbol
        whose dispatch starts after the write (Configuration timing).
-   * - A counter increments on the edge that a read of it is accepted
+   * - A counter increments on the edge that a read of it is accepted, or on the core edge
+       before
      - The read returns the value before the increment.
+   * - A counter subtraction and increments of the same counter on one core edge (``A + 1``)
+     - Both apply: the counter becomes its value plus the increments less the subtracted value,
+       held within 0 and 65,535. No count is lost.
+   * - A subtraction larger than the counter plus its increments of that edge
+     - The counter becomes 0.
+   * - Increments that take a counter past 65,535 on the edge of a subtraction
+     - The sum is taken first and then held, so the counter becomes at most 65,535.
+   * - A read of a counter accepted on the same AXI edge ``A`` as a write to it
+     - The read returns the value before the subtraction.
+   * - A read of a counter accepted on ``A + 2``, the first AXI edge after the write to it
+     - The read returns the value before the subtraction, since the copy that it returns was
+       taken on ``A + 1`` from the counter before that edge.
+   * - A read of a counter accepted on ``A + 4`` or later
+     - The read returns the value after the subtraction, with the counts made up to two core
+       edges before the read's own edge.
+   * - The AXI copy is taken on ``A + 1``, the edge of the subtraction
+     - The copy of ``A + 1`` holds the counter before the subtraction. The copy taken on
+       ``A + 3`` holds it after.
+   * - A write to ``ID``, ``STATUS`` or ``SYMBOL_COUNT``
+     - ``OKAY``, write ignored.
+   * - A counter write offered in the first AXI cycle after an AXI reset ends
+     - ``awready`` and ``wready`` rise on the AXI edge that ends that cycle and the write is
+       accepted on the next AXI edge ``A``. It subtracts on ``A + 1`` as in operation.
+   * - A counter write offered in the first AXI cycle after a core reset ends, which starts on
+       release edge 10 (Resets)
+     - Accepted on release edge 14 and applied on release edge 15, to a counter that left reset
+       after release edge 7 and still holds 0, so the counter stays 0.
+   * - ``rst_n`` alone during a counter write, the core reset taking effect on core edge ``A - 1``
+       or earlier
+     - The AXI clock stops before ``A``, so the write is not accepted during the reset. A write
+       that was waiting with ``awready`` high is accepted on release edge 10 and applied on
+       release edge 11 to a counter at 0.
+   * - ``rst_n`` alone, the core reset taking effect on ``A`` or ``A + 1``
+     - The counter is cleared on that edge and the subtraction is lost. The counter reads 0.
+       ``bvalid`` with ``OKAY`` follows once the AXI clock runs again.
+   * - ``rst_n`` alone, the core reset taking effect on ``A + 2`` or later
+     - The subtraction applies on ``A + 1`` and the counter is then cleared by the reset.
+       ``bvalid`` with ``OKAY`` is held until the AXI clock runs again.
+   * - ``axi_aresetn`` alone during a counter write, the AXI reset taking effect on ``A`` or
+       earlier
+     - The write is ended without a response and nothing is subtracted, although ``awready``
+       was high on ``A``. The counter keeps its value and its counts.
+   * - ``axi_aresetn`` alone, the AXI reset taking effect on ``A + 2`` or later
+     - The subtraction has applied on ``A + 1``. A response that was not yet taken is lost.
    * - Read or write of an unmapped address
      - ``SLVERR``, write ignored, read data zero.
 
@@ -259,8 +315,8 @@ Registers
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D525801
-     - Block identifier and version.
+     - 0x4D525802
+     - Block identifier (bits 31:8, 0x4D5258) and revision (bits 7:0, 0x02).
    * - 0x004
      - ``CONTROL``
      - RW
@@ -294,24 +350,137 @@ Registers
      - Symbols started since framing began, 32 bits, wrapping.
    * - 0x028
      - ``CUT_DROPS``
-     - RO
+     - RW
      - 0
-     - Symbols dropped at a stop or resynchronisation, 16 bits, saturating.
+     - Symbols dropped at a stop or resynchronisation, 16 bits, saturating. A write subtracts.
    * - 0x02C
      - ``BUSY_DROPS``
-     - RO
+     - RW
      - 0
      - Symbols dropped because their corner-turn bank was still being read, 16 bits,
-       saturating.
+       saturating. A write subtracts.
    * - 0x030
      - ``RESYNC_COUNT``
-     - RO
+     - RW
      - 0
-     - Resynchronisations, 16 bits, saturating.
+     - Resynchronisations, 16 bits, saturating. A write subtracts.
 
 Bits of a field that the table doesn't list read 0 and ignore writes. The configuration
 registers (``CONTROL``, ``NOISE``, ``PILOT_GAIN``, ``LEVEL``) are reset by ``axi_aresetn``
-alone. The status registers are counted in the core domain and reset by ``rst_n`` alone.
+alone. The status registers are counted in the core domain and reset by ``rst_n`` alone. A write
+to ``CUT_DROPS``, ``BUSY_DROPS`` or ``RESYNC_COUNT`` subtracts from the counter (Counter
+subtraction), and a write to ``ID``, ``STATUS`` or ``SYMBOL_COUNT`` is answered ``OKAY`` and
+ignored.
+
+In revision 0x01 (release 1.1) ``ID`` reads 0x4D525801, and a write to ``CUT_DROPS``,
+``BUSY_DROPS`` or ``RESYNC_COUNT`` is answered ``OKAY`` and ignored, so that only ``rst_n``
+clears the counters. Every other register, port and timing rule is the same in both revisions.
+
+Counter subtraction
+~~~~~~~~~~~~~~~~~~~
+
+Software takes counts out of ``CUT_DROPS``, ``BUSY_DROPS`` and ``RESYNC_COUNT`` by writing back
+the value that it has just read. The value is ``wdata[15:0]``, with bits 7:0 taken as 0 when
+``wstrb[0]`` is low and bits 15:8 taken as 0 when ``wstrb[1]`` is low. Bits 31:16 and
+``wstrb[3:2]`` are ignored. The write is answered ``OKAY``.
+
+A write accepted on AXI edge ``A`` subtracts its value on core edge ``A + 1``, where the AXI clock
+falls. On that edge the counter becomes its value plus the increments of that edge less the value,
+computed as one sum and then held within 0 and 65,535. An increment on that edge is therefore
+kept, a value larger than the count leaves 0, and the counter still stops at 65,535.
+
+Every status register is read from an AXI copy. The copy is taken on each core edge where the AXI
+clock falls, from the value before that edge. A read accepted on AXI edge ``R`` returns the copy
+taken on ``R - 1``, so it shows every count made up to core edge ``R - 2`` and none made on
+``R - 1`` or ``R``. Counts that arrive after the copy stay in the counter and show in the next
+read, which is why a write subtracts instead of clearing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Core edge
+     - Counter write accepted on AXI edge ``A``
+   * - ``A``
+     - The write is accepted. A read accepted on the same edge returns the value before the
+       subtraction.
+   * - ``A + 1``
+     - The counter is decreased by the value, with the increments of this edge. The copy taken
+       on this edge still holds the counter before the subtraction.
+   * - ``A + 2``
+     - ``bvalid`` rises. A read accepted on this edge returns the value before the
+       subtraction.
+   * - ``A + 3``
+     - The copy taken on this edge holds the counter after the subtraction.
+   * - ``A + 4`` and later
+     - A read accepted on these edges returns the value after the subtraction.
+
+The subtraction applies only if the AXI domain is still out of reset after ``A``. A core reset
+clears the counters whatever the subtraction does, as the table of requests that meet gives edge
+by edge.
+
+Counting edges
+~~~~~~~~~~~~~~
+
+Each count is made on a fixed core edge after the sample that causes it, so that a write can be
+aimed at it. In the table, ``P`` is the core edge that transfers the sample named in the second
+column (``sample_valid`` high on that edge, with ``sample_sync`` and ``sample_frame`` as given).
+The counter changes on the edge in the last column. Every count of one cause lands on its own
+edge, and counts of several causes that land on one edge add up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 30 33 20
+
+   * - Counter
+     - Sample at ``P``
+     - Cause
+     - Changes on
+   * - ``RESYNC_COUNT``
+     - ``sample_sync`` high
+     - A resynchronisation: the sync is not on the first prefix sample of an expected pilot
+       symbol, or comes during a flush, or comes with ``sample_frame`` on a pilot symbol whose
+       rotation would not be 0
+     - ``P + 1``, by 1
+   * - ``CUT_DROPS``
+     - ``sample_sync`` high
+     - A resynchronisation other than by ``sample_frame`` alone, while part of a symbol has been
+       received (the symbol being received is cut)
+     - ``P + 2``, by 1
+   * - ``CUT_DROPS``
+     - ``sample_sync`` high
+     - The same resynchronisation clears the FFT, and the symbol left inside it is dropped
+     - ``P + 36``, by 0 or 1 (see below)
+   * - ``CUT_DROPS``
+     - The first useful sample (``c`` = 32 or later) of a symbol that arrives while the FFT is
+       flushed after a stop
+     - A collision: the symbol is dropped
+     - ``P + 2``, by 1
+   * - ``CUT_DROPS``
+     - The last sample before a stop, with ``sample_valid`` low on edges ``P + 1`` to
+       ``P + 576``
+     - A stop while part of a symbol has been received
+     - ``P + 578``, by 1
+   * - ``BUSY_DROPS``
+     - The last sample (``c`` = 287) of the dropped symbol
+     - The symbol's first FFT word reaches the corner-turn buffer while both banks are busy
+     - ``P + 24``, by 1
+
+The count on ``P + 36`` is that of the complete symbols which the FFT still held in part when it
+was cleared and which the corner-turn buffer had not dropped. It is 1 when the symbol before the
+cut one, or the symbol being flushed, had started to leave the FFT and was being written to the
+corner-turn buffer. It is 0 when the FFT held no complete symbol, for example when framing started
+or restarted less than one symbol earlier, when the symbol before was itself dropped, or when the
+corner-turn buffer dropped it as busy. One resynchronisation can therefore add to ``CUT_DROPS`` on
+two edges 34 apart, and a write whose subtraction lands between them leaves the second count in
+the counter. A ``sample_sync`` that only ends a flush cuts no received symbol, so it gives the
+count on ``P + 36`` alone. A stop never clears the FFT while a complete symbol is inside it, so
+it gives no second count.
+
+A symbol that is cut or collides is counted once, on the first sample that drops it, and the rest
+of its samples are discarded without a count. A ``sample_sync`` with ``sample_frame`` that is also
+misplaced is one resynchronisation. The first ``sample_sync`` after a core reset starts framing
+and counts nothing.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
