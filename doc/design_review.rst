@@ -229,9 +229,10 @@ plan, the work order and the design as it then stood.
        ``test_mode`` for its reset synchronizer. The partitions fill the core from y = 40 to
        2120 um, so these ten wires can reach the merge only through a channel.
      - medium
-     - No fix. The wires pass the partitions through the channels, and the top routes them
-       without violation and meets setup and hold. The Floorplan still says that no other
-       signal crosses a channel.
+     - The wires pass the partitions through the channel between partitions 1 and 2 on repeaters
+       of their own, and the top routes them without violation and meets setup and hold. The
+       specification (Floorplan) now names every signal that crosses that channel and says that
+       none crosses the other two.
      - Top bench back-pressure run, which checks the symbol numbers (R10). Release run, top
        detailed routing clean, setup +0.346 ns and hold +0.096 ns.
    * - R24
@@ -246,7 +247,8 @@ plan, the work order and the design as it then stood.
        up the band west of the east SRAM column and through the channel, then a binary tree of
        16 taps down the merge strip with leaf buffers of its own, padded to the latest branch.
        At the tree stage the merge lands at 2.875 to 2.892 ns against 2.812 to 2.906 ns for the
-       top's core registers (run record Top clock tree). The specification still gives 2.4 mm.
+       top's core registers (run record Top clock tree). The specification (Floorplan) now gives
+       the branch's route and length of about 5 mm and the way it is built.
      - Clock tree check over both levels in the release run, insertion 2.872 ns and skew
        0.607 ns, and flat timing of both levels in the same run.
    * - R25
@@ -270,8 +272,8 @@ plan, the work order and the design as it then stood.
      - medium
      - The top's grid crosses its SRAMs' Metal4 pins with TopMetal1 straps 2 um wide at a 20 um
        pitch, with vias through Metal5, and leaves Metal5 to the wires. The partition keeps
-       Metal5 straps over its unturned SRAMs. The Floorplan's sentence still reads as if for
-       both levels.
+       Metal5 straps over its unturned SRAMs. The specification (Floorplan) now gives the straps
+       of each level apart.
      - Sign-off grid, IR drop (top 0.120% on VDD and 0.193% on VSS), DRC and LVS of the top in
        the release run.
    * - R27

@@ -823,10 +823,19 @@ each side, so the core is 3160 x 2080 um. Data flows from west to east.
 
 The partitions are 2340 x 507.5 um, placed R0 in one column. The channels between partitions 0
 and 1 and between 2 and 3 are 10 um and carry only the top's power straps. The channel between
-partitions 1 and 2 is 30 um and has placement rows for the buffered clock, reset, scan enable
-and scan chain that reach the result merge from the southwest corner, 2.4 mm away. That branch
-is part of the top trunk's budget. No other signal crosses a channel: each partition's west
-edge faces the corner turn and its east edge the result merge.
+partitions 1 and 2 is 30 um and has placement rows for every signal between the region west of
+the partitions and the result merge. These are the clock branch and the reset line of the merge,
+scan enable, test mode, the scan chain's hops, and the symbol queue that the corner turn
+fills (``queue_push`` and the 8-bit ``queue_number``). No signal crosses the other two channels,
+since each partition's west edge faces the corner turn and its east edge the result merge.
+
+The clock branch to the result merge is the longest clock path of the design, about 5 mm. From
+the root at the southwest corner it runs about 1.0 mm north up the logic band west of the corner
+turn's east SRAM column, about 3.1 mm east through the channel, and up to 1.0 mm more along the
+merge strip. It is a trunk of buffers at most 700 um apart as far as the strip, then a binary
+tree of 16 taps down the strip with leaf buffers of up to eight registers each. Like every
+branch it is padded at its head, so that the merge's registers take the clock level with the
+top's other registers.
 
 In the top region the six SRAMs (702.8 x 137.0 um) stand on their side, two to a column, from
 115 to 1521 um: the FFT's at the west edge with their pins facing east, the corner turn's two
@@ -877,7 +886,10 @@ estimation sit under the east end of the channel SRAM, beside its pins, and the 
 result output in the band between the banks, the result output at the east end. The clock pin is
 at the middle of the west edge. Partitions route signals on Metal1 to Metal5, with their power grid on
 Metal5 and TopMetal1 and their power pins on TopMetal1. The top routes signals up to TopMetal1
-and uses TopMetal2 for power alone. SRAM supply pins on Metal4 are crossed by Metal5 straps.
+and uses TopMetal2 for power alone. In a partition the SRAMs' Metal4 supply pins are crossed by
+Metal5 straps 2 um wide at a 20 um pitch. The top's SRAMs stand on their side, so their Metal4
+pins run east to west, parallel to Metal5. They are crossed by TopMetal1 straps 2 um wide at a
+20 um pitch, with vias through Metal5, which keeps Metal5 free for the wires that cross the SRAMs.
 TopMetal2 lines wider than 5 um keep 5 um from any neighbour that they run beside for over
 50 um. The static IR drop limit of 3% is shared as 1.5% at the top and 1.5% in a partition.
 
