@@ -588,6 +588,15 @@ domain, and the status counters in the core domain. Every crossing between ``clk
 clock is synchronous, since the AXI clock is ``clk`` divided by two, and is timed. The core
 loads its shadow copies when the corner turn starts a pilot symbol.
 
+Revision 0x02 (release 1.2, ``ID`` 0x4D525802) adds one function to revision 0x01. A write to
+``CUT_DROPS``, ``BUSY_DROPS`` or ``RESYNC_COUNT`` subtracts its value from the counter on the
+core edge after the accepting edge, where the AXI clock falls, together with the increments of
+that edge and held within 0 and 65,535 (interface, Counter subtraction). The subtraction crosses
+from the AXI clock to the core clock as a timed single-cycle path with no synchronizer, and the
+counters keep their reset by ``rst_n`` alone. Release 1.2 is an ECO of the release 1.1 top's
+routed layout, so the partition and the clock tree stay as release 1.1 built them and the top's
+unchanged cells keep their places.
+
 Clocks and resets
 -----------------
 
