@@ -516,3 +516,71 @@ plan, the work order and the design as it then stood.
        arrival of every branch that differs from the top's registers (specification, Clocks and
        resets and Floorplan).
      - Run record Stage margin ranking, and the margin check at every stage of both levels.
+
+Release 1.2 ECO review
+----------------------
+
+Release 1.2 lets software subtract from the drop and resynchronisation counters by a write, and
+is built as an ECO of the release 1.1 top (interface, Counter subtraction, and specification,
+Configuration). Rows E1 to E5 come from a review of that plan before design work, by a reader who
+had the requirements, the plan and the design as built. The plan was changed as the rows give
+before it was filed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan cleared a counter on a write. The AXI copy takes a counter on the core edge where
+       the AXI clock falls, and a read accepted on the next AXI edge returns that copy. An
+       increment on the copy's edge is in the counter but not in the copy, so a clear that
+       software sends after that read drops it, and the count is neither returned nor kept.
+     - high
+     - A write subtracts the value written, stopping at 0, and software writes back the value
+       that it has read. Increments and a subtraction on one core edge both apply (interface,
+       Counter subtraction).
+     - The ECO level's bench cases that aim a counter subtraction at the increment edges and at
+       the copy's edge, with the values read adding up to the events at the ports.
+   * - E2
+     - The bench reads its cases by a path from the project's root, where it runs, so a patched
+       copy of the bench would still read the release 1.1 cases, none of which writes a counter.
+       Every run would pass without a subtraction, and the new branches would stay uncovered with
+       their mutants alive.
+     - high
+     - The patched bench reads its cases from the patched copy, and the model and the case
+       generator are patched with it. A case fails unless ``ID`` reads 0x4D525802.
+     - The ECO level's bench, coverage and mutants in CI, with its list of uncovered lines read.
+   * - E3
+     - A resynchronisation counts its cut symbol in ``CUT_DROPS`` at once and the symbol drained
+       from the FFT 34 core edges later, so a clear that lands between the two leaves the second
+       count with no port event after the write. The plan gave no counting edge for any counter,
+       so no testbench could aim a write at one.
+     - medium
+     - The subtraction keeps late counts. The interface (Counting edges) gives the core edge of
+       every count relative to the sample that causes it.
+     - The ECO level's bench cases that aim a subtraction at the first count of a cut, between
+       the two counts of one cut and at the second.
+   * - E4
+     - The plan kept every start cell in place, but the ECO stage removes fillers, legalizes with
+       nothing locked and resizes cells in a region at 72.7%, and the old counter and ``ID`` logic
+       is swept, so the [frozen] placement check fails on removed and moved start cells.
+     - medium
+     - Unchanged cells are locked while the new ones are legalized, cells move only where they
+       are resized, fillers and swept gates are named as exceptions with their reasons, and hold
+       is mended with inserted delay cells instead of a full repair round.
+     - The ECO level's [frozen] check with its figures (cells added, removed, resized and moved,
+       nets rerouted).
+   * - E5
+     - A sign-off configuration includes the locked limits of its own name, and only the two
+       levels' limits were locked. The base top's configuration must stay so that make rebuilds
+       its database, and CI, make release and the hand-off read only the base top's database.
+     - medium
+     - The ECO is the level ``bullace_mrx_eco1``, with locked limits of that name equal to the
+       top's and its own rows in the sign-off record. CI, make release and make handoff run on it.
+     - CI's lock and source checks of the ECO level, and the manifests of make handoff naming the
+       ECO database.
