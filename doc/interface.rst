@@ -284,11 +284,11 @@ and the next AXI edge ``A + 2``.
        ``bvalid`` with ``OKAY`` follows once the AXI clock runs again.
    * - ``rst_n`` alone, the core reset taking effect on ``A + 2`` or later
      - The subtraction applies on ``A + 1`` and the counter is then cleared by the reset.
-       ``bvalid`` with ``OKAY`` is held until the AXI clock runs again.
-   * - ``axi_aresetn`` alone during a counter write, the AXI reset taking effect on ``A`` or
-       earlier
-     - The write is ended without a response and nothing is subtracted, although ``awready``
-       was high on ``A``. The counter keeps its value and its counts.
+       ``bvalid`` rises on ``A + 2`` as in operation.
+   * - ``axi_aresetn`` alone during a counter write, the AXI reset taking effect on ``A``
+       (``axi_aresetn`` falling between AXI edges ``A - 4`` and ``A - 2``)
+     - ``awready`` was high on ``A``, but the write is ended without a response and nothing is
+       subtracted. The counter keeps its value and its counts.
    * - ``axi_aresetn`` alone, the AXI reset taking effect on ``A + 2`` or later
      - The subtraction has applied on ``A + 1``. A response that was not yet taken is lost.
    * - Read or write of an unmapped address
@@ -415,9 +415,8 @@ read, which is why a write subtracts instead of clearing.
    * - ``A + 4`` and later
      - A read accepted on these edges returns the value after the subtraction.
 
-The subtraction applies only if the AXI domain is still out of reset after ``A``. A core reset
-clears the counters whatever the subtraction does, as the table of requests that meet gives edge
-by edge.
+An AXI reset that takes effect on ``A`` cancels the subtraction, and a core reset clears the
+counters whatever the subtraction does. The table of requests that meet gives both edge by edge.
 
 Counting edges
 ~~~~~~~~~~~~~~
