@@ -229,9 +229,10 @@ plan, the work order and the design as it then stood.
        ``test_mode`` for its reset synchronizer. The partitions fill the core from y = 40 to
        2120 um, so these ten wires can reach the merge only through a channel.
      - medium
-     - No fix. The wires pass the partitions through the channels, and the top routes them
-       without violation and meets setup and hold. The Floorplan still says that no other
-       signal crosses a channel.
+     - The wires pass the partitions through the channel between partitions 1 and 2 on repeaters
+       of their own, and the top routes them without violation and meets setup and hold. The
+       specification (Floorplan) now names every signal that crosses that channel and says that
+       none crosses the other two.
      - Top bench back-pressure run, which checks the symbol numbers (R10). Release run, top
        detailed routing clean, setup +0.346 ns and hold +0.096 ns.
    * - R24
@@ -246,7 +247,8 @@ plan, the work order and the design as it then stood.
        up the band west of the east SRAM column and through the channel, then a binary tree of
        16 taps down the merge strip with leaf buffers of its own, padded to the latest branch.
        At the tree stage the merge lands at 2.875 to 2.892 ns against 2.812 to 2.906 ns for the
-       top's core registers (run record Top clock tree). The specification still gives 2.4 mm.
+       top's core registers (run record Top clock tree). The specification (Floorplan) now gives
+       the branch's route and length of about 5 mm and the way it is built.
      - Clock tree check over both levels in the release run, insertion 2.872 ns and skew
        0.607 ns, and flat timing of both levels in the same run.
    * - R25
@@ -270,8 +272,8 @@ plan, the work order and the design as it then stood.
      - medium
      - The top's grid crosses its SRAMs' Metal4 pins with TopMetal1 straps 2 um wide at a 20 um
        pitch, with vias through Metal5, and leaves Metal5 to the wires. The partition keeps
-       Metal5 straps over its unturned SRAMs. The Floorplan's sentence still reads as if for
-       both levels.
+       Metal5 straps over its unturned SRAMs. The specification (Floorplan) now gives the straps
+       of each level apart.
      - Sign-off grid, IR drop (top 0.120% on VDD and 0.193% on VSS), DRC and LVS of the top in
        the release run.
    * - R27
@@ -514,3 +516,71 @@ plan, the work order and the design as it then stood.
        arrival of every branch that differs from the top's registers (specification, Clocks and
        resets and Floorplan).
      - Run record Stage margin ranking, and the margin check at every stage of both levels.
+
+Release 1.2 ECO review
+----------------------
+
+Release 1.2 lets software subtract from the drop and resynchronisation counters by a write, and
+is built as an ECO of the release 1.1 top (interface, Counter subtraction, and specification,
+Configuration). Rows E1 to E5 come from a review of that plan before design work, by a reader who
+had the requirements, the plan and the design as built. The plan was changed as the rows give
+before it was filed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The plan cleared a counter on a write. The AXI copy takes a counter on the core edge where
+       the AXI clock falls, and a read accepted on the next AXI edge returns that copy. An
+       increment on the copy's edge is in the counter but not in the copy, so a clear that
+       software sends after that read drops it, and the count is neither returned nor kept.
+     - high
+     - A write subtracts the value written, stopping at 0, and software writes back the value
+       that it has read. Increments and a subtraction on one core edge both apply (interface,
+       Counter subtraction).
+     - The ECO level's bench cases that aim a counter subtraction at the increment edges and at
+       the copy's edge, with the values read adding up to the events at the ports.
+   * - E2
+     - The bench reads its cases by a path from the project's root, where it runs, so a patched
+       copy of the bench would still read the release 1.1 cases, none of which writes a counter.
+       Every run would pass without a subtraction, and the new branches would stay uncovered with
+       their mutants alive.
+     - high
+     - The patched bench reads its cases from the patched copy, and the model and the case
+       generator are patched with it. A case fails unless ``ID`` reads 0x4D525802.
+     - The ECO level's bench, coverage and mutants in CI, with its list of uncovered lines read.
+   * - E3
+     - A resynchronisation counts its cut symbol in ``CUT_DROPS`` at once and the symbol drained
+       from the FFT 34 core edges later, so a clear that lands between the two leaves the second
+       count with no port event after the write. The plan gave no counting edge for any counter,
+       so no testbench could aim a write at one.
+     - medium
+     - The subtraction keeps late counts. The interface (Counting edges) gives the core edge of
+       every count relative to the sample that causes it.
+     - The ECO level's bench cases that aim a subtraction at the first count of a cut, between
+       the two counts of one cut and at the second.
+   * - E4
+     - The plan kept every start cell in place, but the ECO stage removes fillers, legalizes with
+       nothing locked and resizes cells in a region at 72.7%, and the old counter and ``ID`` logic
+       is swept, so the [frozen] placement check fails on removed and moved start cells.
+     - medium
+     - Unchanged cells are locked while the new ones are legalized, cells move only where they
+       are resized, fillers and swept gates are named as exceptions with their reasons, and hold
+       is mended with inserted delay cells instead of a full repair round.
+     - The ECO level's [frozen] check with its figures (cells added, removed, resized and moved,
+       nets rerouted).
+   * - E5
+     - A sign-off configuration includes the locked limits of its own name, and only the two
+       levels' limits were locked. The base top's configuration must stay so that make rebuilds
+       its database, and CI, make release and the hand-off read only the base top's database.
+     - medium
+     - The ECO is the level ``bullace_mrx_eco1``, with locked limits of that name equal to the
+       top's and its own rows in the sign-off record. CI, make release and make handoff run on it.
+     - CI's lock and source checks of the ECO level, and the manifests of make handoff naming the
+       ECO database.
