@@ -3,12 +3,20 @@
 SYNTHESIS_VERSION := $(shell gatesyn --version 2>/dev/null | head -1)
 LAYOUT_VERSION := $(shell laypnr -version 2>/dev/null | head -1)
 
-# $(call synthesize,LEVEL,RTL,BLACKBOXES,LOG)
+# $(call synthesize,LEVEL,RTL,BLACKBOXES,LOG[,OUTPUT])
 define synthesize
-	LEVEL=$(1) RTL="$(2)" BLACKBOXES="$(3)" OUTPUT=$(BUILD)/$(1)/synth/netlist.v \
+	LEVEL=$(1) RTL="$(2)" BLACKBOXES="$(3)" OUTPUT=$(if $(5),$(5),$(BUILD)/$(1)/synth/netlist.v) \
 	FLOW_DIR=flow TECH_DIR=$(BUILD)/tech CONSTRAINTS_DIR=constraints SDC_HELPER_DIR=$(SDC_HELPER_DIR) \
 	PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS) \
 	gatesyn tools/synth.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+endef
+
+# $(call synthesize_module,LEVEL,TOP,RTL,SETTINGS,LOG,OUTPUT)
+# one module alone, with the settings of the level that takes it
+define synthesize_module
+	LEVEL=$(1) TOP=$(2) RTL="$(3)" SETTINGS=$(4) OUTPUT=$(6) FLOW_DIR=flow TECH_DIR=$(BUILD)/tech \
+	PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS) \
+	gatesyn tools/synth_module.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
 
 # $(call layout,LEVEL,SCRIPT,LOG,NETLIST,BLOCK_LEF,BLOCK_LIB)
@@ -33,10 +41,10 @@ endef
 # equivalence of a netlist with the RTL; the checker's time limit in seconds
 EQUIVALENCE_BUDGET ?= 600
 
-# $(call equivalence,LEVEL,RTL,BLACKBOXES,NETLIST,RESETS,LOG)
+# $(call equivalence,LEVEL,RTL,BLACKBOXES,NETLIST,RESETS,LOG[,LEVEL_BUILD])
 define equivalence
 	LEVEL=$(1) RTL="$(2)" BLACKBOXES="$(3)" NETLIST=$(4) RESETS="$(5)" RESET_CYCLES=$(RESET_CYCLES) \
-	STAGES=$(BUILD)/$(1)/synth/stages FOLDER=$(BUILD)/$(1)/equiv FLOW_DIR=flow CONSTRAINTS_DIR=constraints \
+	STAGES=$(if $(7),$(7),$(BUILD)/$(1))/synth/stages FOLDER=$(if $(7),$(7),$(BUILD)/$(1))/equiv FLOW_DIR=flow CONSTRAINTS_DIR=constraints \
 	PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS) BUDGET=$(EQUIVALENCE_BUDGET) \
 	bash tools/equiv.sh > $(6) 2>&1 || { tail -20 $(6); exit 1; }
 	@tail -1 $(6)
