@@ -368,6 +368,56 @@ $(ECO_SOURCE)/patched: $(BUILD)/$(ECO_LEVEL)/source.sha
 eco-source: $(ECO_SOURCE)/patched
 .PHONY: eco-source
 
+# The patched RTL is synthesized whole for the level's reference netlist and its changed registers,
+# and the modules that replace the counters' next state are synthesized apart, so that their ports
+# can be joined to the routed top's own nets.
+ECO_BUILD := $(BUILD)/$(ECO_LEVEL)
+ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_COMMON) $(RTL_TOP) rtl/top/count_take.v rtl/top/count_update.v rtl/top/take_pick.v rtl/top/take_replace.v $(RTL_PARTITION))
+ECO_MODULES := count_take take_pick take_replace
+ECO_MODULE_RTL_count_take := rtl/top/count_take.v rtl/top/count_update.v
+ECO_SETTINGS := flow/$(ECO_LEVEL)/setup.tcl
+
+$(ECO_BUILD)/synth/netlist.v: $(ECO_SOURCE)/patched tools/synth.tcl $(CELLS) flow/bullace_mrx/setup.tcl constraints/bullace_mrx/func.sdc $(TECH)/layer_rc.tcl
+	@mkdir -p $(ECO_BUILD)/synth
+	$(call synthesize,bullace_mrx,$(ECO_RTL),$(BLACKBOXES_bullace_mrx),$(ECO_BUILD)/synth/synth.log,$@)
+
+$(ECO_BUILD)/modules/%.v: $(ECO_SOURCE)/patched tools/synth_module.tcl $(ECO_SETTINGS) flow/cells/dont_use.txt $(TECH)/layer_rc.tcl
+	@mkdir -p $(ECO_BUILD)/modules
+	$(call synthesize_module,bullace_mrx,$*,$(addprefix $(ECO_SOURCE)/,$(or $(ECO_MODULE_RTL_$*),rtl/top/$*.v)),$(ECO_SETTINGS),$(ECO_BUILD)/modules/$*.log,$@)
+
+# the patch as layout commands, from both syntheses and the routed top's netlist
+ECO_LIBERTY := $(KIT)/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(KIT)/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib $(BUILD)/detect_partition/views/detect_partition_slow.lib
+$(ECO_BUILD)/patch/patch.tcl: $(ECO_BUILD)/synth/netlist.v $(addprefix $(ECO_BUILD)/modules/,$(addsuffix .v,$(ECO_MODULES))) $(BUILD)/bullace_mrx/eco/bullace_mrx.v \
+        flow/$(ECO_LEVEL)/patch_netlist.py flow/$(ECO_LEVEL)/changed_registers.txt flow/$(ECO_LEVEL)/instances.txt
+	@mkdir -p $(ECO_BUILD)/patch
+	python3 flow/$(ECO_LEVEL)/patch_netlist.py $(ECO_BUILD)/synth/netlist.v $(BUILD)/bullace_mrx/eco/bullace_mrx.v \
+	    flow/$(ECO_LEVEL)/changed_registers.txt $@ --instances flow/$(ECO_LEVEL)/instances.txt $(ECO_BUILD)/modules $(ECO_LIBERTY)
+
+# the ECO stage on the routed top, then the layout as sign-off reads it
+$(ECO_BUILD)/eco/eco.odb: $(ECO_BUILD)/patch/patch.tcl $(BUILD)/bullace_mrx/eco/eco.odb flow/$(ECO_LEVEL)/eco.tcl $(ECO_SETTINGS) \
+        flow/$(ECO_LEVEL)/free_sites.py constraints/$(ECO_LEVEL)/func.sdc $(FLOW_COMMON) $(CELLS) flow/cells/filler.txt $(LAYOUT_HOOKS)
+	@mkdir -p $(ECO_BUILD)/eco
+	PATCH=$(ECO_BUILD)/patch/patch.tcl ECO_DIR=$(ECO_BUILD) $(call layout,bullace_mrx,flow/$(ECO_LEVEL)/eco.tcl,$(ECO_BUILD)/eco/eco.log,,$(BLOCK_LEF_bullace_mrx),$(BLOCK_LIB_bullace_mrx))
+
+$(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/eco/eco.odb flow/common/gds.py $(BLOCK_GDS_bullace_mrx)
+	@mkdir -p $(ECO_BUILD)/final
+	cp $(ECO_BUILD)/eco/eco.def $(ECO_BUILD)/final/final.def
+	cp $(ECO_BUILD)/eco/bullace_mrx.v $(ECO_BUILD)/final/final.v
+	cp $(ECO_BUILD)/eco/bullace_mrx.spef $(ECO_BUILD)/final/final.spef
+	$(PYTHON_EXE) flow/common/gds.py $(KIT) $(TECH)/sg13g2_tech.lef $(ECO_BUILD)/final/final.def $@ $(MACRO_LEFS_bullace_mrx) $(BLOCK_GDS_bullace_mrx) \
+	    > $(ECO_BUILD)/final/gds.log 2>&1 || { cat $(ECO_BUILD)/final/gds.log; exit 1; }
+
+# equivalence of the ECO's netlist with the patched RTL
+equiv-$(ECO_LEVEL): $(ECO_BUILD)/eco/eco.odb
+	@mkdir -p $(ECO_BUILD)/equiv
+	$(call equivalence,bullace_mrx,$(ECO_RTL),$(BLACKBOXES_bullace_mrx),$(ECO_BUILD)/eco/bullace_mrx.v,$(RESETS_bullace_mrx),$(ECO_BUILD)/equiv/equiv.log,$(ECO_BUILD))
+
+synth-$(ECO_LEVEL): $(ECO_BUILD)/synth/netlist.v
+eco-$(ECO_LEVEL): $(ECO_BUILD)/eco/eco.odb
+final-$(ECO_LEVEL): $(ECO_BUILD)/final/final.gds
+.PHONY: synth-$(ECO_LEVEL) eco-$(ECO_LEVEL) final-$(ECO_LEVEL) equiv-$(ECO_LEVEL)
+
 include flow/correlation.mk
 
 clean:

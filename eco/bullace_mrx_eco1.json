@@ -5,6 +5,8 @@
     "build/bullace_mrx_eco1/source/rtl/top/bullace_mrx.v",
     "build/bullace_mrx_eco1/source/rtl/top/clock_reset.v",
     "build/bullace_mrx_eco1/source/rtl/top/corner_turn.v",
+    "build/bullace_mrx_eco1/source/rtl/top/count_take.v",
+    "build/bullace_mrx_eco1/source/rtl/top/count_update.v",
     "build/bullace_mrx_eco1/source/rtl/top/fft.v",
     "build/bullace_mrx_eco1/source/rtl/top/fft_butterfly.v",
     "build/bullace_mrx_eco1/source/rtl/top/fft_complex_multiplier.v",
@@ -18,6 +20,8 @@
     "build/bullace_mrx_eco1/source/rtl/top/result_merge.v",
     "build/bullace_mrx_eco1/source/rtl/top/reset_pipeline.v",
     "build/bullace_mrx_eco1/source/rtl/top/sample_input.v",
+    "build/bullace_mrx_eco1/source/rtl/top/take_pick.v",
+    "build/bullace_mrx_eco1/source/rtl/top/take_replace.v",
     "build/bullace_mrx_eco1/source/rtl/top/tone_link.v",
     "build/bullace_mrx_eco1/source/rtl/top/tone_split.v",
     "build/bullace_mrx_eco1/source/rtl/partition/channel_estimate.v",

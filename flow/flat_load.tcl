@@ -61,6 +61,10 @@ if {[llength $unread]} { error "[llength $unread] loaded nets have no parasitics
 # constraints of the mode on the built tree
 set ::clock_tree_built 1
 read_sdc $constraints_dir/$mode.sdc
+# an ECO level adds constraints of its own to the functional mode
+if {$mode eq "func" && [info exists ::env(EXTRA_SDC)]} {
+    foreach path $::env(EXTRA_SDC) { read_sdc $path }
+}
 set_propagated_clock [all_clocks]
 
 # on-chip variation as at sign-off

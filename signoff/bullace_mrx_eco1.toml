@@ -20,7 +20,7 @@ lib = { slow = "build/detect_partition/views/detect_partition_slow.lib", typical
 
 [[mode]]
 name = "func"
-sdc = ["constraints/bullace_mrx/func.sdc"]
+sdc = ["constraints/bullace_mrx/func.sdc", "constraints/bullace_mrx_eco1/func.sdc"]
 
 [[mode]]
 name = "shift"
