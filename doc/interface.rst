@@ -225,9 +225,10 @@ ignored. Address bits 1:0 are ignored. The slave takes one write and one read at
 new write is accepted until its response has been taken. ``arready`` is high while no read
 response is waiting. A write to a configuration register updates it on the edge that accepts
 it, honouring ``wstrb`` byte by byte, and ``bvalid`` rises on the next edge. A write to a counter
-subtracts from it one core edge later (Counter subtraction). ``rvalid`` rises on the edge after
-the read is accepted, with the value that the register held on the accepting edge. For a status
-register that value is its AXI copy (Counter subtraction).
+takes its value out of the counter on that next edge, two core edges after the accepting edge
+(Counter subtraction). ``rvalid`` rises on the edge after the read is accepted, with the value
+that the register held on the accepting edge. For a status register that value is its AXI copy
+(Counter subtraction).
 
 Core edges are rising edges of ``clk``. ``axi_aclk`` rises on every second core edge (an AXI
 edge) and falls on the others, so an AXI edge ``A`` is followed by the falling edge ``A + 1``
@@ -247,50 +248,60 @@ and the next AXI edge ``A + 2``.
    * - A counter increments on the edge that a read of it is accepted, or on the core edge
        before
      - The read returns the value before the increment.
-   * - A counter subtraction and increments of the same counter on one core edge (``A + 1``)
-     - Both apply: the counter becomes its value plus the increments less the subtracted value,
-       held within 0 and 65,535. No count is lost.
+   * - A counter subtraction and increments of the same counter on one core edge (``A + 2``)
+     - Both apply. The increments are added first and the sum is held at 65,535, then the value
+       is subtracted, stopping at 0. An increment is lost only where the counter is held at
+       65,535, as in revision 0x01.
+   * - Increments of a counter on ``A`` or ``A + 1``, between a write to it and its subtraction
+     - The increments are in the counter that ``A + 2`` subtracts from, so they stay in it
+       unless the value takes them out.
    * - A subtraction larger than the counter plus its increments of that edge
      - The counter becomes 0.
    * - Increments that take a counter past 65,535 on the edge of a subtraction
-     - The sum is taken first and then held, so the counter becomes at most 65,535.
+     - The sum is held at 65,535 before the subtraction, so the counter becomes 65,535 less the
+       value.
    * - A read of a counter accepted on the same AXI edge ``A`` as a write to it
      - The read returns the value before the subtraction.
-   * - A read of a counter accepted on ``A + 2``, the first AXI edge after the write to it
+   * - A read of a counter accepted on ``A + 2``, the edge of the subtraction
      - The read returns the value before the subtraction, since the copy that it returns was
        taken on ``A + 1`` from the counter before that edge.
    * - A read of a counter accepted on ``A + 4`` or later
      - The read returns the value after the subtraction, with the counts made up to two core
        edges before the read's own edge.
-   * - The AXI copy is taken on ``A + 1``, the edge of the subtraction
-     - The copy of ``A + 1`` holds the counter before the subtraction. The copy taken on
-       ``A + 3`` holds it after.
+   * - The AXI copies taken on ``A + 1`` and ``A + 3``, on either side of the subtraction
+     - The copy of ``A + 1`` holds the counter before the subtraction. The copy of ``A + 3``
+       holds it after, with the increments of ``A + 2``.
    * - A write to ``ID``, ``STATUS`` or ``SYMBOL_COUNT``
      - ``OKAY``, write ignored.
    * - A counter write offered in the first AXI cycle after an AXI reset ends
      - ``awready`` and ``wready`` rise on the AXI edge that ends that cycle and the write is
-       accepted on the next AXI edge ``A``. It subtracts on ``A + 1`` as in operation.
+       accepted on the next AXI edge ``A``. It subtracts on ``A + 2`` as in operation.
    * - A counter write offered in the first AXI cycle after a core reset ends, which starts on
        release edge 10 (Resets)
-     - Accepted on release edge 14 and applied on release edge 15, to a counter that left reset
-       after release edge 7 and still holds 0, so the counter stays 0.
+     - Accepted on release edge 14 and subtracted on release edge 16 as in operation, from a
+       counter that left reset at 0 after release edge 7 and holds the counts made since then.
    * - ``rst_n`` alone during a counter write, the core reset taking effect on core edge ``A - 1``
        or earlier
      - The AXI clock stops before ``A``, so the write is not accepted during the reset. A write
-       that was waiting with ``awready`` high is accepted on release edge 10 and applied on
-       release edge 11 to a counter at 0.
+       that was waiting with ``awready`` high is accepted on release edge 10 and subtracted on
+       release edge 12 as in operation.
    * - ``rst_n`` alone, the core reset taking effect on ``A`` or ``A + 1``
-     - The counter is cleared on that edge and the subtraction is lost. The counter reads 0.
-       ``bvalid`` with ``OKAY`` follows once the AXI clock runs again.
+     - The counter is cleared on that edge. The AXI clock stops low after ``A + 1`` and does not
+       rise on ``A + 2``, so the write waits in the AXI port through the reset. The counter
+       leaves reset at 0 after release edge 7 and the write reaches it on release edges 8 to 10,
+       before the first count that a reset allows (release edge 11), so the counter reads 0.
+       ``bvalid`` with ``OKAY`` rises on release edge 10.
    * - ``rst_n`` alone, the core reset taking effect on ``A + 2`` or later
-     - The subtraction applies on ``A + 1`` and the counter is then cleared by the reset.
+     - The subtraction applies on ``A + 2`` and the counter is then cleared by the reset.
        ``bvalid`` rises on ``A + 2`` as in operation.
    * - ``axi_aresetn`` alone during a counter write, the AXI reset taking effect on ``A``
        (``axi_aresetn`` falling between AXI edges ``A - 4`` and ``A - 2``)
-     - ``awready`` was high on ``A``, but the write is ended without a response and nothing is
-       subtracted. The counter keeps its value and its counts.
+     - ``awready`` was high on ``A``, but the reset clears the write before ``A + 2``, so it is
+       ended without a response and nothing is subtracted. The counter keeps its value and its
+       counts.
    * - ``axi_aresetn`` alone, the AXI reset taking effect on ``A + 2`` or later
-     - The subtraction has applied on ``A + 1``. A response that was not yet taken is lost.
+     - The subtraction applies on ``A + 2``, since the counter takes it on the core edge before
+       the reset reaches the AXI registers. A response that was not yet taken is lost.
    * - Read or write of an unmapped address
      - ``SLVERR``, write ignored, read data zero.
 
@@ -384,10 +395,37 @@ the value that it has just read. The value is ``wdata[15:0]``, with bits 7:0 tak
 ``wstrb[0]`` is low and bits 15:8 taken as 0 when ``wstrb[1]`` is low. Bits 31:16 and
 ``wstrb[3:2]`` are ignored. The write is answered ``OKAY``.
 
-A write accepted on AXI edge ``A`` subtracts its value on core edge ``A + 1``, where the AXI clock
-falls. On that edge the counter becomes its value plus the increments of that edge less the value,
-computed as one sum and then held within 0 and 65,535. An increment on that edge is therefore
-kept, a value larger than the count leaves 0, and the counter still stops at 65,535.
+A write accepted on AXI edge ``A`` subtracts its value on core edge ``A + 2``, the next AXI edge,
+and not on the falling edge ``A + 1`` between them. On that edge the counter first makes its own
+count of the edge as in revision 0x01, held at 65,535, and the value is then subtracted, stopping
+at 0:
+
+    next = max(0, min(65535, count + increments) - value)
+
+where ``count`` is the counter before ``A + 2`` and ``increments`` are its counts of that edge
+(Counting edges). Note the order. A counter at 65,535 with an increment on ``A + 2`` and a value
+of 10 becomes 65,525, whereas holding only the final sum would give 65,526.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Counter before ``A + 2``
+     - Increments on ``A + 2``
+     - Value
+     - Counter after ``A + 2``
+   * - 65,535
+     - 1
+     - 10
+     - 65,525
+   * - 3
+     - 1
+     - 2
+     - 2
+   * - 1
+     - 0
+     - 5
+     - 0
 
 Every status register is read from an AXI copy. The copy is taken on each core edge where the AXI
 clock falls, from the value before that edge. A read accepted on AXI edge ``R`` returns the copy
@@ -405,11 +443,11 @@ read, which is why a write subtracts instead of clearing.
      - The write is accepted. A read accepted on the same edge returns the value before the
        subtraction.
    * - ``A + 1``
-     - The counter is decreased by the value, with the increments of this edge. The copy taken
-       on this edge still holds the counter before the subtraction.
+     - The AXI clock falls. The counter counts as usual, and the copy taken on this edge holds
+       the counter before the subtraction.
    * - ``A + 2``
-     - ``bvalid`` rises. A read accepted on this edge returns the value before the
-       subtraction.
+     - The counter is decreased by the value, after the increments of this edge. ``bvalid``
+       rises. A read accepted on this edge returns the value before the subtraction.
    * - ``A + 3``
      - The copy taken on this edge holds the counter after the subtraction.
    * - ``A + 4`` and later
