@@ -589,13 +589,72 @@ clock is synchronous, since the AXI clock is ``clk`` divided by two, and is time
 loads its shadow copies when the corner turn starts a pilot symbol.
 
 Revision 0x02 (release 1.2, ``ID`` 0x4D525802) adds one function to revision 0x01. A write to
-``CUT_DROPS``, ``BUSY_DROPS`` or ``RESYNC_COUNT`` subtracts its value from the counter on the
-core edge after the accepting edge, where the AXI clock falls, together with the increments of
-that edge and held within 0 and 65,535 (interface, Counter subtraction). The subtraction crosses
-from the AXI clock to the core clock as a timed single-cycle path with no synchronizer, and the
-counters keep their reset by ``rst_n`` alone. Release 1.2 is an ECO of the release 1.1 top's
-routed layout, so the partition and the clock tree stay as release 1.1 built them and the top's
-unchanged cells keep their places.
+``CUT_DROPS``, ``BUSY_DROPS`` or ``RESYNC_COUNT`` accepted on AXI edge ``A`` takes its value out
+of the counter on core edge ``A + 2``, the next core edge where the AXI clock rises. The counter's
+own count of that edge is made first and held at 65,535 as in revision 0x01, and the value is
+then subtracted, stopping at 0 (interface, Counter subtraction). The counters keep their reset by
+``rst_n`` alone. Release 1.2 is an ECO of the release 1.1 top's routed layout, so the partition
+and the clock tree stay as release 1.1 built them and the top's unchanged cells keep their places.
+
+Counter take
+~~~~~~~~~~~~
+
+The write registers of ``axi_config`` (``write_done``, ``write_word``, ``write_value`` and
+``write_strobe``) load on every AXI edge, so an accepted write stands in them from ``A`` to
+``A + 2``. A counter takes the write on a core edge at which ``write_done`` is high,
+``write_word`` is its address and the divider register ``axi_clock_high`` is low, which is the
+case before every core edge where the AXI clock rises (``take_edge``). On every other edge the
+counter takes its release 1.1 next count. The take is built from four modules at the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 27 55
+
+   * - Module
+     - Instances
+     - Function
+   * - ``count_take``
+     - one, ``u_count_take``
+     - Decodes the write, zeroes each byte of the value whose strobe is low, and gives two
+       results for the addressed counter: ``taken`` with the counter's own increment of the
+       edge (``cut_increment`` for ``CUT_DROPS``, none for the others) and ``taken_counted``
+       with an increment of 1. A write takes from one counter at a time, so the three counters
+       share it.
+   * - ``count_update``
+     - two, in ``count_take``
+     - Computes ``max(0, min(65535, count + increment) - value)``. The three terms are reduced
+       to two by a carry-save stage and added with a parallel-prefix carry of five levels.
+   * - ``take_pick``
+     - one each for ``BUSY_DROPS`` and ``RESYNC_COUNT``
+     - Picks ``taken_counted`` where the counter counts one on this edge and ``taken``
+       otherwise. It finds the count by comparing bit 0 of the counter's next count without a
+       take with bit 0 of the counter, since a counter held at 65,535 counts nothing.
+   * - ``take_replace``
+     - one each for the three counters
+     - Puts the take's result in place of the counter's next count on the edge of the take.
+
+``CUT_DROPS`` needs no ``take_pick``, because its increment is already a register
+(``cut_increment``) when the edge begins. For the other two counters the event of the edge only
+chooses between two finished results, so it stays off the adder's path.
+
+The write registers are clocked by the AXI clock and the counters by the core clock. Both clocks
+are synchronous, so the crossing has no synchronizer. The counters use the write registers only
+on core edges where the AXI clock rises, and the registers load only on those edges, so a value
+is used on the second core edge after it was loaded. The paths from the four write registers to
+the counters are therefore two-core-cycle paths for setup, and hold is still checked at the
+launching edge. The functional constraints of the level ``bullace_mrx_eco1`` declare them as a
+multicycle path with that reason. ``take_edge`` itself comes from the divider register and
+stays a single-cycle path. The multicycle path rests on one premise, that the four
+write registers never change on a core edge where the AXI clock falls. The testbench must assert it
+on every such edge in every functional test, and that assertion is the proof that the multicycle
+path needs.
+
+While a core reset stops the AXI clock, ``axi_clock_high`` stays low, so every core edge is a take
+edge. A write that the reset catches between ``A`` and ``A + 2`` stays in the write registers, and
+the counter takes it on release edges 8, 9 and 10, until the AXI clock rises again. The counter
+has left reset at 0 after release edge 7 and can make no count before release edge 11, so each
+of these takes leaves 0, which is the outcome that the interface gives. The write registers do
+not change while the clock is stopped, so the premise holds.
 
 Clocks and resets
 -----------------
