@@ -289,7 +289,7 @@ and the next AXI edge ``A + 2``.
      - The counter is cleared on that edge. The AXI clock stops low after ``A + 1`` and does not
        rise on ``A + 2``, so the write waits in the AXI port through the reset. The counter
        leaves reset at 0 after release edge 7 and the write reaches it on release edges 8 to 10,
-       before the first count that a reset allows (release edge 11), so the counter reads 0.
+       before the earliest count after a reset (release edge 11), so the counter reads 0.
        ``bvalid`` with ``OKAY`` rises on release edge 10.
    * - ``rst_n`` alone, the core reset taking effect on ``A + 2`` or later
      - The subtraction applies on ``A + 2`` and the counter is then cleared by the reset.
