@@ -33,7 +33,7 @@ endef
 # Both levels are linked from Liberty alone, for which the layout tool warns (LPN-0068); any other
 # warning, from the netlists, parasitics or constraints, fails the session.
 define flat_session
-MODE=$(2) CORNER=$(3) REPORT_DIR=$(4) PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS_LAYOUT) \
+MODE=$(2) CORNER=$(3) REPORT_DIR=$(4) PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS_LAYOUT) $(if $(FLAT_EXTRA_SDC),EXTRA_SDC="$(FLAT_EXTRA_SDC)") \
 TOP_NETLIST=$(TOP_NETLIST) TOP_SPEF=$(TOP_SPEF) PARTITION_NETLIST=$(PARTITION_NETLIST) PARTITION_SPEF=$(PARTITION_SPEF) \
 laypnr -exit -no_splash -threads $(THREADS_LAYOUT) $(1) > $(4).log 2>&1 && ! grep WARNING $(4).log | grep -v LPN-0068
 endef
