@@ -22,6 +22,11 @@ RTL_detect_partition := $(RTL_COMMON) $(RTL_PARTITION)
 RTL_bullace_mrx := $(RTL_COMMON) $(RTL_TOP) $(RTL_PARTITION)
 BLACKBOXES_bullace_mrx := detect_partition
 
+# the ECO level of release 1.2, built on the routed top
+ECO_LEVEL := bullace_mrx_eco1
+ECO_SOURCE := $(BUILD)/$(ECO_LEVEL)/source
+ECO_BUILD := $(BUILD)/$(ECO_LEVEL)
+
 # the hardened partition, as the top sees it: views of an early stage (floorplan or place), or of
 # the routed partition with its GDS
 ABSTRACT_STAGE ?= route
@@ -188,19 +193,20 @@ views: $(VIEWS)/detect_partition.lef $(VIEWS)/detect_partition_slow.lib $(VIEWS)
 # The project's own checks of a level, each with a report in build/LEVEL/checks. They read what the build
 # holds and build nothing, so a missing stage fails them. STAGE, DATABASE or DEF in the environment point
 # the floorplan and TopMetal2 checks elsewhere.
+# BUILD_CHECKS names another folder for the reports, with DATABASE another layout to check
 check-floorplan-%:
-	@mkdir -p $(BUILD)/$*/checks
-	@rm -f $(BUILD)/$*/checks/floorplan.rpt
-	@( REPORT=$(BUILD)/$*/checks/floorplan.rpt $(call layout,$*,flow/check_floorplan.tcl,$(BUILD)/$*/checks/floorplan.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null; \
-	    status=$$?; cat $(BUILD)/$*/checks/floorplan.rpt 2>/dev/null; \
-	    [ $$status -eq 0 ] || echo "log: $(BUILD)/$*/checks/floorplan.log"; exit $$status
+	@mkdir -p $(or $(BUILD_CHECKS),$(BUILD)/$*/checks)
+	@rm -f $(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/floorplan.rpt
+	@( REPORT=$(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/floorplan.rpt $(call layout,$*,flow/check_floorplan.tcl,$(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/floorplan.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null; \
+	    status=$$?; cat $(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/floorplan.rpt 2>/dev/null; \
+	    [ $$status -eq 0 ] || echo "log: $(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/floorplan.log"; exit $$status
 
 check-topmetal2-%:
-	@mkdir -p $(BUILD)/$*/checks
-	@rm -f $(BUILD)/$*/checks/topmetal2.rpt
-	@( REPORT=$(BUILD)/$*/checks/topmetal2.rpt $(call layout,$*,flow/check_topmetal2.tcl,$(BUILD)/$*/checks/topmetal2.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null; \
-	    status=$$?; cat $(BUILD)/$*/checks/topmetal2.rpt 2>/dev/null; \
-	    [ $$status -eq 0 ] || echo "log: $(BUILD)/$*/checks/topmetal2.log"; exit $$status
+	@mkdir -p $(or $(BUILD_CHECKS),$(BUILD)/$*/checks)
+	@rm -f $(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/topmetal2.rpt
+	@( REPORT=$(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/topmetal2.rpt $(call layout,$*,flow/check_topmetal2.tcl,$(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/topmetal2.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null; \
+	    status=$$?; cat $(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/topmetal2.rpt 2>/dev/null; \
+	    [ $$status -eq 0 ] || echo "log: $(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/topmetal2.log"; exit $$status
 
 check-rc-%:
 	@mkdir -p $(BUILD)/$*/checks
@@ -300,31 +306,49 @@ signoff-bullace_mrx: $(BUILD)/bullace_mrx/final/final.gds views
 	$(call signoff_step,run-bullace_mrx,signoff run signoff/bullace_mrx.toml -j $(THREADS_LAYOUT) --record --out $(BUILD)/signoff/bullace_mrx); \
 	tail -1 $(BUILD)/signoff/run-bullace_mrx.log; exit $$status
 
-# both levels from a clean checkout, the partition first, since the top reads its routed views and GDS
+# The ECO level: scan shift through its netlist, the floorplan and TopMetal2 checks on its database,
+# flat timing and the clock tree check with its own constraints, and the sign-off command. The layer RC
+# and stage margin checks read the stages before routing, which the ECO leaves as they were.
+ECO_FLAT := FLAT=$(ECO_BUILD)/flat TOP_NETLIST=$(ECO_BUILD)/final/final.v TOP_SPEF=$(ECO_BUILD)/final/final.spef \
+    FLAT_EXTRA_SDC=constraints/$(ECO_LEVEL)/func.sdc
+signoff-$(ECO_LEVEL): $(ECO_BUILD)/final/final.gds views
+	@test -s $(BUILD)/signoff/detect_partition/report.json || { echo "no sign-off run of the partition in $(BUILD)/signoff/detect_partition: make signoff-detect_partition first"; exit 1; }
+	@mkdir -p $(BUILD)/signoff $(ECO_BUILD)/checks; status=0; \
+	$(call signoff_step,scan-$(ECO_LEVEL),NETLIST=$(ECO_BUILD)/final/final.v bash tools/scan_shift.sh bullace_mrx 20); \
+	$(call signoff_step,floorplan-$(ECO_LEVEL),$(MAKE) --no-print-directory check-floorplan-bullace_mrx BUILD_CHECKS=$(ECO_BUILD)/checks DATABASE=$(ECO_BUILD)/eco/eco.odb); \
+	$(call signoff_step,topmetal2-$(ECO_LEVEL),$(MAKE) --no-print-directory check-topmetal2-bullace_mrx BUILD_CHECKS=$(ECO_BUILD)/checks DATABASE=$(ECO_BUILD)/eco/eco.odb); \
+	$(call signoff_step,flat-timing-$(ECO_LEVEL),$(MAKE) --no-print-directory flat-timing $(ECO_FLAT)); \
+	$(call signoff_step,clock-check-$(ECO_LEVEL),$(MAKE) --no-print-directory clock-check $(ECO_FLAT)); \
+	$(call signoff_step,run-$(ECO_LEVEL),signoff run signoff/$(ECO_LEVEL).toml -j $(THREADS_LAYOUT) --record --out $(BUILD)/signoff/$(ECO_LEVEL)); \
+	tail -1 $(BUILD)/signoff/run-$(ECO_LEVEL).log; exit $$status
+
+# both levels from a clean checkout, the partition first, since the top reads its routed views and GDS,
+# then the ECO on the routed top
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-detect_partition ABSTRACT_STAGE=route || status=1; \
 	$(MAKE) --no-print-directory signoff-bullace_mrx ABSTRACT_STAGE=route || status=1; \
+	$(MAKE) --no-print-directory signoff-$(ECO_LEVEL) ABSTRACT_STAGE=route || status=1; \
 	exit $$status
 # release: the sign-off command with the release bars, each level in a folder of its own, after make
 # signoff has built both levels and left the partition's run in build/signoff for the top's levels check
 release:
 	@test -s $(BUILD)/signoff/detect_partition/report.json || { echo "no sign-off run of the partition: make signoff first"; exit 1; }
 	@mkdir -p $(BUILD)/release; status=0; \
-	for level in detect_partition bullace_mrx; do \
+	for level in detect_partition bullace_mrx $(ECO_LEVEL); do \
 	    signoff run signoff/$$level.toml --release -j $(THREADS_LAYOUT) --out $(BUILD)/release/$$level \
 	        > $(BUILD)/release/$$level.log 2>&1 & \
 	done; \
 	wait; \
-	for level in detect_partition bullace_mrx; do \
+	for level in detect_partition bullace_mrx $(ECO_LEVEL); do \
 	    echo "$$level: $$(tail -1 $(BUILD)/release/$$level.log)"; \
 	    tail -1 $(BUILD)/release/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
 	exit $$status
-.PHONY: signoff release signoff-detect_partition signoff-bullace_mrx check-floorplan check-topmetal2 check-rc check-margins margin-ranking checks long-nets
+.PHONY: signoff release signoff-detect_partition signoff-bullace_mrx signoff-$(ECO_LEVEL) check-floorplan check-topmetal2 check-rc check-margins margin-ranking checks long-nets
 
 # flat timing of both levels, each partition instance with the partition's own netlist and parasitics
-FLAT := $(BUILD)/flat
+FLAT ?= $(BUILD)/flat
 TOP_NETLIST ?= $(BUILD)/bullace_mrx/final/final.v
 TOP_SPEF ?= $(BUILD)/bullace_mrx/final/final.spef
 PARTITION_NETLIST ?= $(BUILD)/detect_partition/final/final.v
@@ -353,8 +377,6 @@ clock-check:
 
 # Release 1.2 is an ECO on the routed top of release 1.1, whose sources stay as they are. Its changes to
 # the RTL, model, case generator, testbench and cases are patches in eco/, applied to a copy here.
-ECO_LEVEL := bullace_mrx_eco1
-ECO_SOURCE := $(BUILD)/$(ECO_LEVEL)/source
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/bench.patch)
 ECO_ORIGINALS := $(RTL_bullace_mrx) tb/bullace_mrx_tb.sv model/bullace_model.py tests/cases/generate.py $(sort $(wildcard tests/cases/top/*))
 $(eval $(call inputs,$(BUILD)/$(ECO_LEVEL)/source.sha,$(ECO_PATCHES) $(ECO_ORIGINALS),))
@@ -371,7 +393,6 @@ eco-source: $(ECO_SOURCE)/patched
 # The patched RTL is synthesized whole for the level's reference netlist and its changed registers,
 # and the modules that replace the counters' next state are synthesized apart, so that their ports
 # can be joined to the routed top's own nets.
-ECO_BUILD := $(BUILD)/$(ECO_LEVEL)
 ECO_RTL := $(addprefix $(ECO_SOURCE)/,$(RTL_COMMON) $(RTL_TOP) rtl/top/count_take.v rtl/top/count_update.v rtl/top/take_pick.v rtl/top/take_replace.v $(RTL_PARTITION))
 ECO_MODULES := count_take take_pick take_replace
 ECO_MODULE_RTL_count_take := rtl/top/count_take.v rtl/top/count_update.v

@@ -249,7 +249,7 @@ diff -ruN a/rtl/top/count_take.v b/rtl/top/count_take.v
 diff -ruN a/rtl/top/count_update.v b/rtl/top/count_update.v
 --- a/rtl/top/count_update.v
 +++ b/rtl/top/count_update.v
-@@ -0,0 +1,49 @@
+@@ -0,0 +1,50 @@
 +module count_update (
 +  input  wire [15:0] count,
 +  input  wire [2:0]  increment,
@@ -258,7 +258,8 @@ diff -ruN a/rtl/top/count_update.v b/rtl/top/count_update.v
 +);
 +
 +  // The increment is added first and held at 65,535, then the value is taken out, stopping at zero.
-+  wire saturated = ({1'b0, count} + {14'd0, increment}) > 17'h0ffff;
++  // An increment of at most seven passes 65,535 only from a count whose upper bits are all ones.
++  wire saturated = (&count[15:3]) & (({1'b0, count[2:0]} + {1'b0, increment}) > 4'd7);
 +
 +  // count plus increment less value, the three terms first reduced to two by a carry-save stage
 +  wire [17:0] term_count = {2'd0, count};

@@ -6,6 +6,21 @@ synth = "build/bullace_mrx_eco1/synth/netlist.v"
 def = "build/bullace_mrx_eco1/final/final.def"
 gds = "build/bullace_mrx_eco1/final/final.gds"
 
+# The ECO keeps the release 1.1 top as it was routed and signed off: its placement, pins, outline and
+# clock tree. The exceptions are the swept gates of the two read data bits' old next state, which the
+# ECO stage lists in its swept.txt, and the four new write registers on leaves of the AXI clock's tree.
+[frozen]
+start = "build/bullace_mrx/final/final.def"
+keep = ["placement", "pins", "pin_order", "outline", "clock_tree"]
+except = ["hold95153", "hold96195", "hold96217", "u_axi_config._0895_", "u_axi_config._0896_",
+          "u_axi_config._0898_", "u_axi_config._0902_", "u_axi_config._0903_", "u_axi_config._0906_",
+          "u_axi_config._0907_", "u_axi_config._0908_", "u_axi_config._0912_", "u_axi_config._0913_",
+          "u_axi_config._0914_", "u_axi_config._0915_", "u_axi_config._0916_", "u_axi_config._0917_",
+          "u_axi_config._0918_", "u_axi_config._0919_", "u_axi_config._0920_",
+          "u_axi_config.write_value[12]$_DFF_PN0_", "u_axi_config.write_value[13]$_DFF_PN0_",
+          "u_axi_config.write_value[14]$_DFF_PN0_", "u_axi_config.write_value[15]$_DFF_PN0_"]
+reason = "the gates of the two read data bits' old next state and their hold buffers read nothing after the patch and are swept; the four new write registers are clocked from leaves of the AXI clock's tree"
+
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
@@ -97,3 +112,42 @@ workload = "test=workload"
 mode = "func"
 from_ns = 73827
 to_ns = 219446
+
+# The ECO's own targets: no start cell moved but a resized one, a bound on the cells that it adds, and
+# the release 1.1 top's sign-off figures held within the sign-off record's 2%.
+[[goal]]
+figure = "cells_moved_not_resized"
+value = "cells_moved - cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 800
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.2682
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0974
+
+[[goal]]
+figure = "clock_latency_ns"
+max = 2.6956
+
+[[goal]]
+figure = "clock_skew_ns"
+max = 1.4994
+
+[[goal]]
+figure = "port_skew_ns"
+max = 1.0206
+
+[[goal]]
+figure = "ir_drop_pct"
+max = 0.1458
+
+[[goal]]
+figure = "drc_violations"
+max = 0

@@ -142,7 +142,9 @@ proc new_register {name cell} {
     dict set ::register_by_name [regsub {\$.*$} $name {}] $inst
     [$inst findITerm Q] connect $output
     foreach pin {RESET_B SCE} {
-        [$inst findITerm $pin] connect [[$sibling findITerm $pin] getNet]
+        set net [[$sibling findITerm $pin] getNet]
+        [$inst findITerm $pin] connect $net
+        lappend ::touched_nets [$net getName]
     }
     if {[dict exists $::register_clocks $sibling]} {
         dict set ::register_clocks $inst [dict get $::register_clocks $sibling]
@@ -299,6 +301,26 @@ puts "changed registers around [expr {[lindex $patch_center 0] / 1000.0}] [expr 
 source $::env(PATCH)
 foreach data $module_data {
     take_data_pin [string map {\\ {}} [lindex $data 0]] [lindex $data 1]
+}
+
+# A start net that the patch's loads take over the fan-out limit gets a buffer for the new loads, and
+# for as many of its own as the limit needs.
+foreach name [lsort -unique $touched_nets] {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set new_loads {}
+    set start_loads {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+        if {[dict exists $start_cells [[$iterm getInst] getName]]} { lappend start_loads $pin } else { lappend new_loads $pin }
+    }
+    set loads [expr {[llength $new_loads] + [llength $start_loads]}]
+    if {$loads <= $clock_leaf_sinks || ![llength $new_loads]} continue
+    set moved [expr {max(0, [llength $start_loads] + 1 - $clock_leaf_sinks)}]
+    set pins [concat $new_loads [lrange $start_loads 0 [expr {$moved - 1}]]]
+    insert_buffer -load_pins $pins -load_pins_on_diff_nets -buffer_cell $fanout_buffer -buffer_name eco1_fanout -net_name eco1_fanout_net
+    puts "fan-out buffer on $name: [llength $pins] of $loads loads"
 }
 
 # gates that feed nothing any more, swept until none is left
@@ -474,7 +496,24 @@ proc legalize_new_cells {folder} {
             dict set places $inst [$inst getLocation]
         }
     }
-    place_new_cells $cells $places $folder
+    if {$::eco1_legalizer eq "dpl"} {
+        # Cells that stand beside a register take the free sites nearest to it first, and stay there
+        # while the legalizer places the rest.
+        set beside {}
+        set beside_places {}
+        foreach inst $cells {
+            if {[dict exists $::near $inst]} {
+                lappend beside $inst
+                dict set beside_places $inst [[dict get $::near $inst] getLocation]
+            }
+        }
+        if {[llength $beside]} { place_new_cells $beside $beside_places $folder }
+        foreach inst $beside { $inst setPlacementStatus FIRM }
+        detailed_placement
+        foreach inst $beside { $inst setPlacementStatus PLACED }
+    } else {
+        place_new_cells $cells $places $folder
+    }
     return $cells
 }
 spread_new_cells $folder

@@ -10,6 +10,7 @@ set module_dont_use {sg13g2_a21oi_1 sg13g2_a22oi_1 sg13g2_a221oi_1 sg13g2_o21ai_
 # cells of the patch
 set scan_cells {sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
 set port_buffer sg13g2_buf_2
+set fanout_buffer sg13g2_buf_4
 set pin_places {}
 set near {}
 
@@ -19,7 +20,7 @@ set eco1_setup_margin 0.3
 set eco1_repair_rounds 3
 set eco1_density 0.95
 set eco1_repair_options {-skip_cell_moves -skip_size_down}
-set eco1_window 175
+set eco1_window 125
 
 # registers around which the patch is placed
 set eco1_center_registers {u_sample_input.cut_drops u_sample_input.resync_count u_corner_turn.busy_drops}
@@ -77,3 +78,4 @@ set eco1_ports {
 }
 set eco1_routed_setup_margin 0.15
 set eco1_routed_rounds 2
+set eco1_legalizer dpl
