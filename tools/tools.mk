@@ -19,12 +19,12 @@ define synthesize_module
 	gatesyn tools/synth_module.tcl > $(5) 2>&1 || { tail -20 $(5); exit 1; }
 endef
 
-# $(call layout,LEVEL,SCRIPT,LOG,NETLIST,BLOCK_LEF,BLOCK_LIB)
+# $(call layout,LEVEL,SCRIPT,LOG,NETLIST,BLOCK_LEF,BLOCK_LIB[,LEVEL_BUILD])
 # the layout tool's own commands that the stages call, sourced by name
 LAYOUT_HOOKS := tools/routed_repair.tcl tools/estimate.tcl
 
 define layout
-	ROUTED_REPAIR=tools/routed_repair.tcl ESTIMATE_HOOK=tools/estimate.tcl LEVEL=$(1) NETLIST=$(4) BLOCK_LEF="$(5)" BLOCK_LIB="$(6)" BUILD_DIR=$(BUILD)/$(1) TECH_DIR=$(BUILD)/tech \
+	ROUTED_REPAIR=tools/routed_repair.tcl ESTIMATE_HOOK=tools/estimate.tcl LEVEL=$(1) NETLIST=$(4) BLOCK_LEF="$(5)" BLOCK_LIB="$(6)" BUILD_DIR=$(if $(7),$(7),$(BUILD)/$(1)) TECH_DIR=$(BUILD)/tech \
 	PDK_ROOT=$(PDK_ROOT) THREADS=$(THREADS_LAYOUT) \
 	laypnr -exit -no_splash -threads $(THREADS_LAYOUT) $(2) > $(3) 2>&1 || { tail -20 $(3); exit 1; }
 endef
