@@ -10,55 +10,67 @@ CAPACITANCE_SCALE_max := 1.12
 # the partition's LEF and Liberty are the views that the top was built and signed off against
 PARTITION_HANDOFF := $(HANDOFF)/detect_partition
 
-# $(call handoff_rules,LEVEL)
+# $(call handoff_rules,LEVEL[,DESIGN,LEVEL_BUILD,FUNC_SDC])
+# An ECO level is the design of another level, laid out with that level's settings and constraints from
+# a build folder of its own, and its functional mode adds the constraints in FUNC_SDC. Its views keep
+# the design's file names in a folder of the level's name.
 define handoff_rules
 $(eval H := $(HANDOFF)/$(1))
+$(eval DESIGN := $(or $(2),$(1)))
+$(eval LEVEL_BUILD := $(or $(3),$(BUILD)/$(1)))
 $(eval LOGS := $(HANDOFF)/logs/$(1))
 $(eval READBACK := $(HANDOFF)/readback/$(1))
-$(eval MODES_$(1) := $(sort $(basename $(notdir $(wildcard constraints/$(1)/*.sdc)))))
-$(eval FILES_$(1) := $(1).gds:gds:- $(1).lef:lef:- $(1).v:netlist:- \
-    $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib:liberty:$(corner)) \
-    $(foreach extraction,$(HANDOFF_EXTRACTIONS),$(1)_$(extraction).spef:spef:$(extraction)) \
-    $(foreach mode,$(MODES_$(1)),$(1)_$(mode).sdc:sdc:$(mode)))
+$(eval MODES_$(1) := $(sort $(basename $(notdir $(wildcard constraints/$(DESIGN)/*.sdc)))))
+$(eval FILES_$(1) := $(DESIGN).gds:gds:- $(DESIGN).lef:lef:- $(DESIGN).v:netlist:- \
+    $(foreach corner,$(HANDOFF_CORNERS),$(DESIGN)_$(corner).lib:liberty:$(corner)) \
+    $(foreach extraction,$(HANDOFF_EXTRACTIONS),$(DESIGN)_$(extraction).spef:spef:$(extraction)) \
+    $(foreach mode,$(MODES_$(1)),$(DESIGN)_$(mode).sdc:sdc:$(mode)))
 
 # the final stage writes the netlist and the nominal SPEF beside its GDS
-$(H)/$(1).gds: $(BUILD)/$(1)/final/final.gds
+$(H)/$(DESIGN).gds: $(LEVEL_BUILD)/final/final.gds
 	@mkdir -p $(H)
 	cp $$< $$@
-$(H)/$(1).v: $(BUILD)/$(1)/final/final.gds
+$(H)/$(DESIGN).v: $(LEVEL_BUILD)/final/final.gds
 	@mkdir -p $(H)
-	cp $(BUILD)/$(1)/final/final.v $$@
-$(H)/$(1)_typ.spef: $(BUILD)/$(1)/final/final.gds
+	cp $(LEVEL_BUILD)/final/final.v $$@
+$(H)/$(DESIGN)_typ.spef: $(LEVEL_BUILD)/final/final.gds
 	@mkdir -p $(H)
-	cp $(BUILD)/$(1)/final/final.spef $$@
-$(H)/$(1)_min.spef $(H)/$(1)_max.spef: $(H)/$(1)_%.spef: $(H)/$(1)_typ.spef flow/handoff/scale_spef.py
+	cp $(LEVEL_BUILD)/final/final.spef $$@
+$(H)/$(DESIGN)_min.spef $(H)/$(DESIGN)_max.spef: $(H)/$(DESIGN)_%.spef: $(H)/$(DESIGN)_typ.spef flow/handoff/scale_spef.py
 	$(PYTHON_EXE) flow/handoff/scale_spef.py $$< $$@ $$(CAPACITANCE_SCALE_$$*)
 
 # constraints of each mode, resolved on the layout, so that they need neither the flow nor sign-off
-$(H)/$(1)_%.sdc: constraints/$(1)/%.sdc $(BUILD)/$(1)/eco/eco.odb $(H)/$(1)_max.spef flow/handoff/constraints.tcl
+$(H)/$(DESIGN)_%.sdc: constraints/$(DESIGN)/%.sdc $(LEVEL_BUILD)/eco/eco.odb $(H)/$(DESIGN)_max.spef flow/handoff/constraints.tcl
 	@mkdir -p $(LOGS)
-	MODE=$$* SPEF=$(H)/$(1)_max.spef OUTPUT=$$@ $$(call layout,$(1),flow/handoff/constraints.tcl,$(LOGS)/sdc_$$*.log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
+	MODE=$$* SPEF=$(H)/$(DESIGN)_max.spef OUTPUT=$$@ $$(call layout,$(DESIGN),flow/handoff/constraints.tcl,$(LOGS)/sdc_$$*.log,,$(BLOCK_LEF_$(DESIGN)),$(BLOCK_LIB_$(DESIGN)),$(3))
+$(if $(4),
+$(H)/$(DESIGN)_func.sdc: $(4)
+$(H)/$(DESIGN)_func.sdc: private export EXTRA_SDC := $(4)
+)
 
-# the list of what the folder holds, written once every view is there
-$(H)/manifest.tsv: $(addprefix $(H)/,$(foreach file,$(FILES_$(1)),$(word 1,$(subst :, ,$(file))))) flow/handoff/manifest.py
-	$(PYTHON_EXE) flow/handoff/manifest.py $(1) $(H) signoff/$(1).toml $(FILES_$(1))
+# The list of what the folder holds, written once every view is there. An ECO level's views carry the
+# base level's names, so its list also names its sign-off configuration and the layout files of its own
+# build that the views were written from.
+$(eval SOURCES_$(1) := $(if $(3),signoff/$(1).toml $(LEVEL_BUILD)/eco/eco.odb $(addprefix $(LEVEL_BUILD)/final/,final.gds final.v final.spef)))
+$(H)/manifest.tsv: $(addprefix $(H)/,$(foreach file,$(FILES_$(1)),$(word 1,$(subst :, ,$(file))))) flow/handoff/manifest.py $(SOURCES_$(1))
+	$(PYTHON_EXE) flow/handoff/manifest.py $(1) $(H) signoff/$(1).toml $(FILES_$(1))$(foreach source,$(SOURCES_$(1)), --source $(source))
 
 # read back: the LEF and GDS into layout databases, then every corner and mode into timing
-$(READBACK)/lef.tsv: $(H)/$(1).lef flow/handoff/read_lef.tcl
+$(READBACK)/lef.tsv: $(H)/$(DESIGN).lef flow/handoff/read_lef.tcl
 	@mkdir -p $(READBACK) $(LOGS)
-	HANDOFF_DIR=$(H) REPORT=$$@.part $$(call readback,$(1),flow/handoff/read_lef.tcl,$(LOGS)/read_lef.log,,)
+	HANDOFF_DIR=$(H) REPORT=$$@.part $$(call readback,$(DESIGN),flow/handoff/read_lef.tcl,$(LOGS)/read_lef.log,,)
 	@mv $$@.part $$@
 
-$(READBACK)/gds.rpt: $(H)/$(1).gds $(READBACK)/lef.tsv flow/handoff/read_gds.py
-	$(PYTHON_EXE) flow/handoff/read_gds.py $(1) $(H)/$(1).gds $(READBACK)/lef.tsv $$@.part > $(LOGS)/read_gds.log 2>&1 || \
+$(READBACK)/gds.rpt: $(H)/$(DESIGN).gds $(READBACK)/lef.tsv flow/handoff/read_gds.py
+	$(PYTHON_EXE) flow/handoff/read_gds.py $(DESIGN) $(H)/$(DESIGN).gds $(READBACK)/lef.tsv $$@.part > $(LOGS)/read_gds.log 2>&1 || \
 	    { cat $(LOGS)/read_gds.log; exit 1; }
 	@! grep -i warning $(LOGS)/read_gds.log
 	@mv $$@.part $$@
 
 $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(MODES_$(1)),
-$(READBACK)/timing_$(corner)_$(mode).rpt: $(H)/manifest.tsv $(READBACK)/lef.tsv flow/handoff/read_timing.tcl $(if $(filter bullace_mrx,$(1)),$(PARTITION_HANDOFF)/manifest.tsv)
+$(READBACK)/timing_$(corner)_$(mode).rpt: $(H)/manifest.tsv $(READBACK)/lef.tsv flow/handoff/read_timing.tcl $(if $(filter bullace_mrx,$(DESIGN)),$(PARTITION_HANDOFF)/manifest.tsv)
 	CORNER=$(corner) MODE=$(mode) HANDOFF_DIR=$(H) LEF_PINS=$(READBACK)/lef.tsv REPORT=$$@.part \
-	    $$(call readback,$(1),flow/handoff/read_timing.tcl,$(LOGS)/read_timing_$(corner)_$(mode).log,$(HANDOFF_LEF_$(1)),$(HANDOFF_LIB_$(1)))
+	    $$(call readback,$(DESIGN),flow/handoff/read_timing.tcl,$(LOGS)/read_timing_$(corner)_$(mode).log,$(HANDOFF_LEF_$(DESIGN)),$(HANDOFF_LIB_$(DESIGN)))
 	@mv $$@.part $$@
 ))
 
@@ -85,20 +97,31 @@ $(PARTITION_HANDOFF)/detect_partition_%.lib: $(VIEWS)/detect_partition_%.lib
 	@mkdir -p $(@D)
 	cp $< $@
 
-# top views, a session a corner, each timed on its own extraction corner
-TOP_HANDOFF := $(HANDOFF)/bullace_mrx
-$(TOP_HANDOFF)/bullace_mrx.lef $(TOP_HANDOFF)/bullace_mrx_slow.lib &: $(BUILD)/bullace_mrx/eco/eco.odb $(TOP_HANDOFF)/bullace_mrx_func.sdc $(TOP_HANDOFF)/bullace_mrx_max.spef flow/handoff/views.tcl
-	@mkdir -p $(HANDOFF)/logs/bullace_mrx
-	CORNER=slow HANDOFF_DIR=$(TOP_HANDOFF) LOG_DIR=$(HANDOFF)/logs/bullace_mrx \
-	    $(call layout,bullace_mrx,flow/handoff/views.tcl,$(HANDOFF)/logs/bullace_mrx/views_slow.log,,$(BLOCK_LEF_bullace_mrx),$(BLOCK_LIB_bullace_mrx))
-$(TOP_HANDOFF)/bullace_mrx_typ.lib: $(TOP_HANDOFF)/bullace_mrx_typ.spef
-$(TOP_HANDOFF)/bullace_mrx_fast.lib: $(TOP_HANDOFF)/bullace_mrx_min.spef
-$(TOP_HANDOFF)/bullace_mrx_typ.lib $(TOP_HANDOFF)/bullace_mrx_fast.lib: $(TOP_HANDOFF)/bullace_mrx_%.lib: $(BUILD)/bullace_mrx/eco/eco.odb $(TOP_HANDOFF)/bullace_mrx_func.sdc flow/handoff/views.tcl
-	@mkdir -p $(HANDOFF)/logs/bullace_mrx
-	CORNER=$* HANDOFF_DIR=$(TOP_HANDOFF) LOG_DIR=$(HANDOFF)/logs/bullace_mrx \
-	    $(call layout,bullace_mrx,flow/handoff/views.tcl,$(HANDOFF)/logs/bullace_mrx/views_$*.log,,$(BLOCK_LEF_bullace_mrx),$(BLOCK_LIB_bullace_mrx))
+# $(call top_view_rules,LEVEL[,DESIGN,LEVEL_BUILD])
+# views of a level at the top, a session a corner, each timed on its own extraction corner
+define top_view_rules
+$(eval H := $(HANDOFF)/$(1))
+$(eval DESIGN := $(or $(2),$(1)))
+$(eval LEVEL_BUILD := $(or $(3),$(BUILD)/$(1)))
+$(eval LOGS := $(HANDOFF)/logs/$(1))
+$(H)/$(DESIGN).lef $(H)/$(DESIGN)_slow.lib &: $(LEVEL_BUILD)/eco/eco.odb $(H)/$(DESIGN)_func.sdc $(H)/$(DESIGN)_max.spef flow/handoff/views.tcl
+	@mkdir -p $(LOGS)
+	CORNER=slow HANDOFF_DIR=$(H) LOG_DIR=$(LOGS) \
+	    $$(call layout,$(DESIGN),flow/handoff/views.tcl,$(LOGS)/views_slow.log,,$(BLOCK_LEF_$(DESIGN)),$(BLOCK_LIB_$(DESIGN)),$(3))
+$(H)/$(DESIGN)_typ.lib: $(H)/$(DESIGN)_typ.spef
+$(H)/$(DESIGN)_fast.lib: $(H)/$(DESIGN)_min.spef
+$(H)/$(DESIGN)_typ.lib $(H)/$(DESIGN)_fast.lib: $(H)/$(DESIGN)_%.lib: $(LEVEL_BUILD)/eco/eco.odb $(H)/$(DESIGN)_func.sdc flow/handoff/views.tcl
+	@mkdir -p $(LOGS)
+	CORNER=$$* HANDOFF_DIR=$(H) LOG_DIR=$(LOGS) \
+	    $$(call layout,$(DESIGN),flow/handoff/views.tcl,$(LOGS)/views_$$*.log,,$(BLOCK_LEF_$(DESIGN)),$(BLOCK_LIB_$(DESIGN)),$(3))
+endef
 
+$(eval $(call top_view_rules,bullace_mrx))
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# the release 1.2 ECO of the top, from its own database and with its own functional constraints
+$(eval $(call top_view_rules,$(ECO_LEVEL),bullace_mrx,$(ECO_BUILD)))
+$(eval $(call handoff_rules,$(ECO_LEVEL),bullace_mrx,$(ECO_BUILD),constraints/$(ECO_LEVEL)/func.sdc))
 
 # cell lists, as the layout stages read them
 CELL_LISTS := $(addprefix flow/cells/,dont_use.txt clock_tree.txt hold_fix.txt filler.txt)
@@ -109,10 +132,11 @@ $(HANDOFF)/readback/cells.tsv: $(CELL_LISTS) flow/handoff/check_cells.tcl $(FLOW
 handoff-cells: $(HANDOFF)/readback/cells.tsv
 .PHONY: handoff-cells
 
-# both levels; the top's views come from its layout on the routed partition
+# both levels and the ECO of the top; the top's views come from its layout on the routed partition
 handoff:
 	@test "$(ABSTRACT_STAGE)" = route || { echo "handoff: the top must be built on the routed partition (ABSTRACT_STAGE=route)"; exit 1; }
 	@$(MAKE) --no-print-directory handoff-cells
 	@$(MAKE) --no-print-directory handoff-detect_partition
 	@$(MAKE) --no-print-directory handoff-bullace_mrx
+	@$(MAKE) --no-print-directory handoff-$(ECO_LEVEL)
 .PHONY: handoff

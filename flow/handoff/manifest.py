@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 """Writes the manifest of a level's hand-off folder.
 
-usage: manifest.py LEVEL FOLDER SIGNOFF.toml FILE:VIEW:CORNER_OR_MODE ...
+usage: manifest.py LEVEL FOLDER SIGNOFF.toml FILE:VIEW:CORNER_OR_MODE ... [--source PATH ...]
 """
 
+import argparse
 import hashlib
 import os
 import subprocess
@@ -29,8 +30,16 @@ def digest(path):
 
 
 def main(argv):
-    level, folder, configuration = argv[1:4]
-    entries = [item.split(":") for item in argv[4:]]
+    parser = argparse.ArgumentParser(prog="manifest.py")
+    parser.add_argument("level")
+    parser.add_argument("folder")
+    parser.add_argument("configuration")
+    parser.add_argument("entries", nargs="+", metavar="FILE:VIEW:CORNER_OR_MODE")
+    parser.add_argument("--source", action="append", default=[],
+                        help="a file outside the folder that the views were made from, listed after them")
+    arguments = parser.parse_args(argv[1:])
+    level, folder, configuration = arguments.level, arguments.folder, arguments.configuration
+    entries = [item.split(":") for item in arguments.entries]
     faults = []
 
     for name, view, _ in entries:
@@ -41,6 +50,9 @@ def main(argv):
     extra = sorted(set(os.listdir(folder)) - listed)
     if extra:
         faults.append("files that no rule lists: %s" % ", ".join(extra))
+    for path in arguments.source:
+        if not os.path.isfile(path) or os.path.getsize(path) == 0:
+            faults.append("source %s is missing or empty" % path)
 
     with open(configuration, "rb") as text:
         signed_off = sorted(mode["name"] for mode in tomllib.load(text).get("mode", []))
@@ -56,7 +68,10 @@ def main(argv):
         out.write("file\tview\tcorner_or_mode\tcommit\tsha256\n")
         for name, view, place in entries:
             out.write("%s\t%s\t%s\t%s\t%s\n" % (name, view, place, built_by, digest(os.path.join(folder, name))))
-    print("manifest: %d files of %s at commit %s" % (len(entries), level, built_by))
+        for path in arguments.source:
+            out.write("%s\tsource\t-\t%s\t%s\n" % (path, built_by, digest(path)))
+    print("manifest: %d files of %s at commit %s%s" % (len(entries), level, built_by,
+          "".join(", from %s" % path for path in arguments.source)))
 
 
 if __name__ == "__main__":
