@@ -11,9 +11,9 @@ CAPACITANCE_SCALE_max := 1.12
 PARTITION_HANDOFF := $(HANDOFF)/detect_partition
 
 # $(call handoff_rules,LEVEL[,DESIGN,LEVEL_BUILD,FUNC_SDC])
-# An ECO level is the design of another level, laid out with that level's settings and constraints from
-# a build folder of its own, and its functional mode adds the constraints in FUNC_SDC. Its views keep
-# the design's file names in a folder of the level's name.
+# An ECO level is another level's design, laid out with that level's settings and constraints in a build
+# folder of its own, and FUNC_SDC adds to its functional constraints. Its views keep the design's file
+# names in a folder named after the level.
 define handoff_rules
 $(eval H := $(HANDOFF)/$(1))
 $(eval DESIGN := $(or $(2),$(1)))
@@ -43,6 +43,8 @@ $(H)/$(DESIGN)_min.spef $(H)/$(DESIGN)_max.spef: $(H)/$(DESIGN)_%.spef: $(H)/$(D
 $(H)/$(DESIGN)_%.sdc: constraints/$(DESIGN)/%.sdc $(LEVEL_BUILD)/eco/eco.odb $(H)/$(DESIGN)_max.spef flow/handoff/constraints.tcl
 	@mkdir -p $(LOGS)
 	MODE=$$* SPEF=$(H)/$(DESIGN)_max.spef OUTPUT=$$@ $$(call layout,$(DESIGN),flow/handoff/constraints.tcl,$(LOGS)/sdc_$$*.log,,$(BLOCK_LEF_$(DESIGN)),$(BLOCK_LIB_$(DESIGN)),$(3))
+
+# an ECO level's own functional constraints
 $(if $(4),
 $(H)/$(DESIGN)_func.sdc: $(4)
 $(H)/$(DESIGN)_func.sdc: private export EXTRA_SDC := $(4)
@@ -98,7 +100,7 @@ $(PARTITION_HANDOFF)/detect_partition_%.lib: $(VIEWS)/detect_partition_%.lib
 	cp $< $@
 
 # $(call top_view_rules,LEVEL[,DESIGN,LEVEL_BUILD])
-# views of a level at the top, a session a corner, each timed on its own extraction corner
+# abstract and timing models of a level at the top, a session a corner, each on its own extraction
 define top_view_rules
 $(eval H := $(HANDOFF)/$(1))
 $(eval DESIGN := $(or $(2),$(1)))

@@ -70,8 +70,8 @@ def main(argv):
             out.write("%s\t%s\t%s\t%s\t%s\n" % (name, view, place, built_by, digest(os.path.join(folder, name))))
         for path in arguments.source:
             out.write("%s\tsource\t-\t%s\t%s\n" % (path, built_by, digest(path)))
-    print("manifest: %d files of %s at commit %s%s" % (len(entries), level, built_by,
-          "".join(", from %s" % path for path in arguments.source)))
+    sources = ", from %d sources" % len(arguments.source) if arguments.source else ""
+    print("manifest: %d files of %s at commit %s%s" % (len(entries), level, built_by, sources))
 
 
 if __name__ == "__main__":
