@@ -571,8 +571,8 @@ before it was filed.
        is swept, so the [frozen] placement check fails on removed and moved start cells.
      - medium
      - Unchanged cells are locked while the new ones are legalized, cells move only where they
-       are resized, fillers and swept gates are named as exceptions with their reasons, and hold
-       is mended with inserted delay cells instead of a full repair round.
+       are resized, swept gates and the new registers' clock sinks are named as exceptions with
+       their reasons, and hold is mended with inserted delay cells instead of a full repair round.
      - The ECO level's [frozen] check with its figures (cells added, removed, resized and moved,
        nets rerouted).
    * - E5
@@ -584,3 +584,89 @@ before it was filed.
        top's and its own rows in the sign-off record. CI, make release and make handoff run on it.
      - CI's lock and source checks of the ECO level, and the manifests of make handoff naming the
        ECO database.
+
+Rows I1 to I10 come from a review of the changed interface by a reader who had only the
+requirements and the interface document, made after the change was built. Three of them are
+answered by rules for software in the interface (Counter subtraction). The others concern
+behaviour that revision 0x01 already had or edges that the interface leaves unstated, and stay
+open as listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - I1
+     - Software reads 7 from ``RESYNC_COUNT``, a core reset takes effect before its write of 7 is
+       subtracted, and the counter then counts 1. The subtraction of 7 leaves 0, and the count is
+       never read.
+     - high
+     - Software discards values read before a core reset and reads again before it writes
+       (interface, Counter subtraction). The hardware has no stale flag; none was added in this
+       ECO.
+     - None in the bench; a rule for software.
+   * - I2
+     - The count of a drained symbol in ``CUT_DROPS`` on ``P + 36`` is 0 or 1 by whether the
+       previous symbol had started to leave the FFT, which the ports do not show, and the clear's
+       edge is not stated.
+     - high
+     - Not changed: revision 0x01 counts the same way. The interface's rule stands as written;
+       open.
+     - The bench cases that aim a take at both counts of one cut, where the drained count is
+       known from the case's own timing.
+   * - I3
+     - A read accepted on release edge 10 after a core reset has no copy taken on the edge
+       before it, and returns the last copy or the reset value by the reset's phase.
+     - high
+     - Not changed in this ECO; software reads again after a core reset before it writes
+       (interface, Counter subtraction). Open for the AXI copies' reset.
+     - None.
+   * - I4
+     - A read accepted on ``A`` or ``A + 2`` of a write to the same counter still holds the value
+       that the write takes out, and writing it back takes the counts out twice.
+     - medium
+     - Software writes back only a value read after the previous write's response (interface,
+       Counter subtraction).
+     - The bench's reads on ``A - 2``, ``A``, ``A + 2`` and ``A + 4`` of a write, checked against
+       the model.
+   * - I5
+     - The row for both resets low together does not agree with the AXI reset synchronizer's
+       own row on the edge where the AXI reset acts.
+     - medium
+     - Not changed: release 1.1 behaviour; open.
+     - The bench's reset sweep with both resets.
+   * - I6
+     - An AXI reset on ``A`` cancels the subtraction and one on ``A + 2`` does not, and the master
+       sees the same handshake and no response in both.
+     - medium
+     - Software reads the counter again after an AXI reset that met a counter write (interface,
+       Counter subtraction).
+     - The bench's AXI reset sweep over each cycle of a counter write.
+   * - I7
+     - ``BUSY_DROPS`` depends on buffer state that the ports do not show, so the first dropped
+       symbol cannot be predicted from the ports alone.
+     - medium
+     - Not changed: release 1.1 behaviour; open.
+     - The back-pressure case, whose drops the bench counts at the ports.
+   * - I8
+     - A misplaced sync on the first sample of a data symbol has two readings for ``CUT_DROPS``
+       and ``SYMBOL_COUNT``.
+     - medium
+     - Not changed: release 1.1 behaviour; open.
+     - None.
+   * - I9
+     - After a core reset that meets a write on ``A`` or ``A + 1``, the interface gives the
+       subtraction as release edges 8 to 10, a range rather than one edge.
+     - low
+     - Open; nothing at the ports depends on it, since the counter is 0 until release edge 11.
+     - None.
+   * - I10
+     - The earliest edge on which the second of two back-to-back writes is accepted is not
+       given, so a write aimed at a counting edge may land one AXI cycle later.
+     - low
+     - Open.
+     - The bench's own timing of its writes, which waits for each response.

@@ -23,6 +23,31 @@ Its figures are taken from three sources, named at each table:
 - The read-back of ``make handoff`` on that build (slow corner with maximum RC, typical, fast
   corner with minimum RC, 5% derates).
 
+Release 1.2
+-----------
+
+Release 1.2 is revision 0x02 of the block: ``ID`` reads 0x4D525802, and a write to
+``CUT_DROPS``, ``BUSY_DROPS`` or ``RESYNC_COUNT`` takes its strobed low 16 bits out of that counter
+on the second core edge after the write is accepted, after the edge's own count and stopping at
+zero (interface, Counter subtraction). Software writes back the value that it has read and keeps
+to the interface's three rules for resets and outstanding writes. Nothing else at the ports
+changes, and ``axi_wdata[15:12]`` is now read.
+
+The change is an ECO on the routed top of release 1.1, and the block to integrate is the ECO's
+database, ``build/bullace_mrx_eco1/eco/eco.odb``, with its final DEF, netlist, SPEF and GDS in
+``build/bullace_mrx_eco1/final/``. Its outline, pins, pin order, placement of every release 1.1
+cell and clock tree are those of release 1.1, as its sign-off run's frozen check confirms, with
+the exceptions named there: 20 gates swept from the old read data logic and four new write
+registers on leaves of the AXI clock's tree. The partition is not touched, so its views are those
+of release 1.1.
+
+``make handoff`` writes the views of the changed top to ``build/handoff/bullace_mrx_eco1/``, with
+the file names of the design (``bullace_mrx.gds``, ``bullace_mrx_slow.lib`` and the rest) and a
+manifest that also lists the ECO's sign-off configuration and layout files with their SHA-256.
+The base top's views stay in ``build/handoff/bullace_mrx/``. The functional SDC of the ECO's views
+holds the top's constraints and the ECO's multicycle path from the AXI write registers to the
+three counters, whose reason stands with the project's constraints.
+
 Placement and layers
 --------------------
 

@@ -456,6 +456,15 @@ read, which is why a write subtracts instead of clearing.
 An AXI reset that takes effect on ``A`` cancels the subtraction, and a core reset clears the
 counters whatever the subtraction does. The table of requests that meet gives both edge by edge.
 
+A written value is only right for the counts that it was read from, so software keeps to three
+rules. It writes back a value from a read accepted after the response to its previous write to
+that counter was taken, since a read accepted on ``A`` or ``A + 2`` of a write still holds the
+value that the write takes out. After a core reset it discards every value read before the reset
+and reads again before it writes, since the counters restart at 0. After an AXI reset that met a
+write to a counter, whose response never comes, it reads the counter again before it writes,
+since the subtraction may or may not have happened. A write that breaks these rules takes out
+counts that were never read, down to 0.
+
 Counting edges
 ~~~~~~~~~~~~~~
 

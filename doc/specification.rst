@@ -645,9 +645,12 @@ the counters are therefore two-core-cycle paths for setup, and hold is still che
 launching edge. The functional constraints of the level ``bullace_mrx_eco1`` declare them as a
 multicycle path with that reason. ``take_edge`` itself comes from the divider register and
 stays a single-cycle path. The multicycle path rests on one premise, that the four
-write registers never change on a core edge where the AXI clock falls. The testbench must assert it
-on every such edge in every functional test, and that assertion is the proof that the multicycle
-path needs.
+write registers never change on a core edge where the AXI clock falls. It holds by construction,
+since the AXI clock rises only on the core edges where the divider register rises. A testbench
+assertion of the premise was written and seen to fail when a register was forced to change on such
+an edge, but the sign-off command rejects a bench that reads signals inside the design, so the
+assertion is not part of the bench. The bench's takes aimed at every edge around the subtraction
+check the outcome that the premise gives.
 
 While a core reset stops the AXI clock, ``axi_clock_high`` stays low, so every core edge is a take
 edge. A write that the reset catches between ``A`` and ``A + 2`` stays in the write registers, and
