@@ -650,5 +650,32 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - 1,528 tracks over 115%, 148 gcell edges short, congestion warning
      - 0
      - 877,553 um2 at sign-off, region 72.7% after placement; sign-off +0.274 and +0.099 ns, SIGNOFF OPEN on mutants; stage losses 0.898, 0.645 and 0.546 ns
+   * - release 1.2 ECO, first design: cones of the changed registers copied from the patched synthesis (Release 1.2, Attempts)
+     - bullace_mrx_eco1
+     - ECO stage, routed
+     - -3 to -5
+     - not read
+     - not read
+     - not read
+     - not read
+     - 550 to 1,000 new cells spread 100 to 250 um in the full region around the counters
+   * - release 1.2 ECO, second design: take sources over two core cycles, a parallel-prefix subtraction beside each counter
+     - bullace_mrx_eco1
+     - ECO stage, routed
+     - -0.5 to -0.9
+     - not read
+     - +0.06 to +0.10
+     - not read
+     - 0
+     - 750 to 1,100 new cells
+   * - release 1.2 ECO as released: shared take modules beside the release 1.1 next counts, placed in a window and legalized with the cells beside the counters first
+     - bullace_mrx_eco1
+     - ECO stage, routed
+     - +0.16
+     - 0.00
+     - +0.08
+     - not read (incremental)
+     - 0
+     - 654 cells added, 20 removed, 0 resized or moved, 829 nets routed again; sign-off +0.259 and +0.099 ns
 
-The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts, Stage margin ranking, Stage margins by design and Release 1.1 stand beside this table.
+The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts, Stage margin ranking, Stage margins by design, Release 1.1 and Release 1.2 stand beside this table.

@@ -3,36 +3,50 @@
 Bullace-MRX is a 4x4 optical MIMO-OFDM detector for a Li-Fi access point: one streaming real
 FFT, a corner-turn buffer and four hardened detection partitions (`detect_partition`) that
 estimate the channel from rotating pilots, factor it by CORDIC Givens QR and detect four 16-QAM
-layers by successive cancellation, at 150 MHz on IHP SG13G2. The specification, interface,
+layers by successive cancellation, at 150 MHz on IHP SG13G2. It is released at revision 0x02
+(release 1.2), whose drop and resynchronisation counters take counts out by a write: the change
+is an ECO on the routed top of release 1.1, the level `bullace_mrx_eco1`, with the release 1.1
+sources left as they were and the changes as patches in `eco/`. The specification, interface,
 integration notes and design review are in `doc/`, the runs and their records in `runs/`.
 
 ![detect_partition after detailed routing](doc/detect_partition_routed.png)
 
-![bullace_mrx after detailed routing and the ECO stage](doc/bullace_mrx_routed.png)
+![bullace_mrx at release 1.2, after the ECO on the routed top](doc/bullace_mrx_eco1_routed.png)
 
-The pictures are written by `make routed-picture-detect_partition` and `make
-routed-picture-bullace_mrx` and copied to `doc/`, from the build of commit `a2a4ee0`, whose routed
-layouts (`eco.def`) are identical to those of the release build below.
+The partition's picture is written by `make routed-picture-detect_partition` from the build of
+commit `a2a4ee0`, whose routed layout is identical to release 1.2's. The top's is written by
+`flow/common/picture.tcl` from an ECO `eco.def` byte for byte equal to the release 1.2 build's.
 
 ## Status
 
 Bullace-MRX is not signed off. The partition `detect_partition` is signed off: its sign-off run
-says `SIGNOFF PASS`, and so does its release run (`signoff run --release`). The top `bullace_mrx`
-passes every sign-off check but the mutant count, 25 of 30 against 26, so its run says `SIGNOFF
-OPEN` and its release run fails on that check. No better test has been found that can close the
-count with this RTL. The project's own layout checks still miss the stage margins at both levels,
-the top's layer RC correlation, both utilization targets and the top's global-route congestion.
+says `SIGNOFF PASS`, and so does its release run (`signoff run --release`). The released top, the
+ECO level `bullace_mrx_eco1`, passes every sign-off check but two, which stand as open items: the
+mutant count, 25 of 30 against 26 with the release 1.1 top's own survivors, and its own goal of
+setup within 2% of release 1.1, where it reaches +0.259 ns against +0.268 ns on release 1.1's own
+path from the AXI reset port to its synchronizer. Its frozen check confirms that the placement,
+pins, outline and clock tree of release 1.1 are kept, with 20 swept gates and four new clock
+sinks named. The base top of release 1.1, which make still rebuilds with its recorded figures,
+stays `SIGNOFF OPEN` on its mutant count. The project's own layout checks still miss the stage
+margins at both levels, the top's layer RC correlation, both utilization targets and the top's
+global-route congestion, all as in release 1.1.
 
-Every figure below comes from release 1.1 (run record Release 1.1): `make signoff`, `make
-release` and `make handoff` one after the other on a clean checkout of commit `3e20e0e` with an
-empty build folder, with no file of the checkout changed by any of them. The figures of the benches
-at two and three pipes come from CI. The column "before" gives the sign-off run of the merge strip
-and lockup layouts (commit `22713cc`), where a figure moved.
+Every figure below comes from release 1.2 (run record Release 1.2): `make signoff` on a clean
+checkout of commit `b87d582` with an empty build folder, which rebuilt both levels of release 1.1
+with their recorded figures and then the ECO, and whose record of the ECO level's first rows was
+committed in that checkout as `55b1b66`; `make release` and `make handoff` then ran on `55b1b66`
+with no file of the checkout changed. The top's rows give the ECO level, the released top. The
+figures of the benches at two and three pipes come from CI. The column "Release 1.1" gives the
+release 1.1 figure where one moved; the partition and every stage before the top's routing are
+those of release 1.1.
 
-| Target | Limit | Measured | Before | Status |
+| Target | Limit | Measured | Release 1.1 | Status |
 | --- | --- | --- | --- | --- |
 | Partition sign-off | SIGNOFF PASS | `SIGNOFF PASS`, 29 checks; release run `SIGNOFF PASS`, 30 checks | | closed |
-| Top sign-off | SIGNOFF PASS | `SIGNOFF OPEN`, 29 checks pass, mutants open; release run fails on mutants alone, 30 checks pass | | open |
+| Top sign-off, level `bullace_mrx_eco1` | SIGNOFF PASS | `SIGNOFF OPEN`, 29 checks pass, mutants and the setup goal open; release run fails on those two alone | `SIGNOFF OPEN` on mutants alone | open |
+| ECO frozen items | placement, pins, pin order, outline and clock tree of release 1.1 | kept; 20 swept cells and 4 new clock sinks named | | met |
+| ECO start cells moved but not resized, cells added | 0, at most 800 | 0 (none resized); 654 added, 20 removed, 1,141 nets routed again | | met |
+| ECO setup held | within 2% of release 1.1 (+0.268 ns) | +0.259 ns, on release 1.1's own AXI reset path whose last net the ECO's routing slowed | +0.274 ns | open |
 | Partition bench | BENCH PASS | 12 of 12 runs | | closed |
 | Top bench | BENCH PASS | 12 of 12 runs | | closed |
 | Detection latency | 40 cycles | 36 | | met |
@@ -41,29 +55,29 @@ and lockup layouts (commit `22713cc`), where a figure moved.
 | Factor rate | 64 cycles per pipe | 60 cycles; a refresh of 32 tones in 2,043 cycles (engine unit bench) | | met |
 | Partition at PIPES = 1, 2 and 3, own workload | BENCH PASS | 11 of 11 runs at each (CI) | | closed |
 | Partition mutants | 26 of 30, 14 of 20 in control | 26 of 30, control 16 of 20 | | met |
-| Top mutants | 26 of 30, 14 of 20 in control | 25 of 30 (1 more proved equivalent), control 15 of 20 | | open |
+| Top mutants | 26 of 30, 14 of 20 in control | 25 of 30 (1 more proved equivalent), control 15 of 20, the release 1.1 survivors; the drawn mutants in the changed RTL caught | | open |
 | Coverage, lines and branches | 90% | both levels pass; top branches with the unreachable twiddle ROM entries excluded | | met |
 | Gate-level simulation from every start state | BENCH PASS | both levels, synthesized and routed netlists | | met |
-| Partition utilization | 62% | 89.3% after placement | 89.6% | open |
-| Top region utilization | 62% | 72.7% after placement | 68.9% | open |
+| Partition utilization | 62% | 89.3% after placement | | open |
+| Top region utilization | 62% | 72.7% after placement | | open |
 | Channels between partitions | 30 um | 10, 30 and 10 um | | met |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | met at both levels | | met |
-| Layer R and C against extraction | 10% a layer | partition within 5.3%; top Metal3 +12.2%, Metal4 -10.4%, the rest within 6.6% | partition 8.4%; top Metal3 +11.9%, Metal4 -10.5% | open |
-| Capacitance of nets over 200 um | 10% median, 25% at the 95th percentile | partition 5.1% and 14.1%; top 9.8% and 30.6% | partition 9.5% and 31.3%; top 9.9% and 30.1% | open |
-| Stage margins | cover 99% of the worst 1,000 endpoints | partition 0.325, 0.270 and 0.119 ns lost against 0.20, 0.45 and 0.25 ns; top 0.898, 0.645 and 0.546 ns against 0.20, 0.15 and 0.10 ns | partition 0.330, 0.240, 0.129; top 2.798, 0.942, 0.636 | open |
+| Layer R and C against extraction | 10% a layer | partition within 5.3%; top Metal3 +12.2%, Metal4 -10.4%, the rest within 6.6% | | open |
+| Capacitance of nets over 200 um | 10% median, 25% at the 95th percentile | partition 5.1% and 14.1%; top 9.8% and 30.6% | | open |
+| Stage margins | cover 99% of the worst 1,000 endpoints | partition 0.325, 0.270 and 0.119 ns lost against 0.20, 0.45 and 0.25 ns; top 0.898, 0.645 and 0.546 ns against 0.20, 0.15 and 0.10 ns | | open |
 | Stage setup slack in the flow | 0 ns | met at every stage of both levels (top +0.02, +0.21, +0.17, +0.33 and +0.17 ns from placement to the ECO stage) | | met |
-| Top global route | no overflow | the router's congestion warning: 1,528 tracks over 115% and 148 gcell edges short of free tracks in the result merge's middle fence; detailed routing clean | no edge short, no warning | open |
+| Top global route | no overflow | the router's congestion warning: 1,528 tracks over 115% and 148 gcell edges short of free tracks in the result merge's middle fence; detailed routing clean | | open |
 | Detailed routing | no router or antenna violation | none at either level | | met |
-| Setup and hold, all modes and corners, extracted | 0 ns | partition +0.426 and +0.082 ns; top +0.274 and +0.099 ns | partition +0.415 and +0.062; top +0.364 and +0.098 | met |
+| Setup and hold, all modes and corners, extracted | 0 ns | partition +0.426 and +0.082 ns; top +0.259 and +0.099 ns | top +0.274 and +0.099 ns | met |
 | Electrical limits and port buffers | none over, a buffer at every port | none over at either level | | met |
 | DRC and LVS | no marker, every net and device | both levels, the top taking the partition's GDS as checked by its own run | | met |
-| Scan chains | every chain shifts | partition 4 chains, top 20 chains through the four partitions, in the scan shift simulation of the routed netlists; lockup latches where a chain changes clock branch (9 in a partition, 25 at the top) | 27 at the top | met |
-| Clock tree over both levels, slow corner with OCV | insertion 5.1 ns, skew 0.8 ns | 2.770 ns, 0.470 ns | 2.846 ns, 0.530 ns | met |
-| Port skew at the port registers | 0.5 ns functional, 1.2 ns shift | functional mode at most 0.081 ns at the top and 0.077 ns in the partition over the three corners; shift mode at the top 1.001 ns, set by the AXI clock divider, and 0.077 ns in the partition | 0.120 ns functional, 0.899 ns shift | met |
-| Flat timing of both levels, all modes and corners | 0 ns | setup +0.295 ns, hold +0.090 ns | +0.270, +0.077 | met |
-| Last netlist against the RTL | equivalent | both levels' routed netlists after the ECO stage | | met |
-| Power on the sustained workload, typical corner | none set | 402.4 mW, of which 278.6 mW in the four partitions (69.66 mW each on its real-time run) | 402.3 mW | measured |
-| Static IR drop | 1.5% at each level | top 0.116% VDD, 0.143% VSS; partition 0.106% VDD, 0.044% VSS | top 0.165%, 0.185%; partition 0.118%, 0.081% | met |
+| Scan chains | every chain shifts | partition 4 chains, top 20 chains through the four partitions with the four new write registers, in the scan shift simulation of the routed netlists; lockup latches where a chain changes clock branch (9 in a partition, 25 at the top) | | met |
+| Clock tree over both levels, slow corner with OCV | insertion 5.1 ns, skew 0.8 ns | 2.789 ns, 0.488 ns, the latest sink a new write register | 2.770 ns, 0.470 ns | met |
+| Port skew at the port registers | 0.5 ns functional, 1.2 ns shift | functional mode at most 0.081 ns at the top and 0.077 ns in the partition over the three corners; shift mode at the top 0.994 ns, set by the AXI clock divider, and 0.077 ns in the partition | top shift 1.001 ns | met |
+| Flat timing of both levels, all modes and corners | 0 ns | setup +0.295 ns, hold +0.090 ns | | met |
+| Last netlist against the RTL | equivalent | the partition's and the ECO's routed netlists, the ECO's against the patched RTL | | met |
+| Power on the sustained workload, typical corner | none set | 402.5 mW, of which 278.6 mW in the four partitions (69.66 mW each on its real-time run) | 402.4 mW | measured |
+| Static IR drop | 1.5% at each level | top 0.116% VDD, 0.143% VSS; partition 0.106% VDD, 0.044% VSS | | met |
 
 Release 1.1 met the partition's layer RC correlation and took the top's stage losses after
 placement and the tree down to a third and two thirds of the run before it. Holding the channel's
@@ -77,8 +91,15 @@ with the router's congestion warning in the result merge's middle fence. The top
 global routing (0.546 ns) is below that run's 0.636 ns but above the first release 1.1 build's
 0.323 ns.
 
-The open items are listed below. Each but the last three has a row in `signoff/pending`, which CI
+The open items are listed below. Each but the last five has a row in `signoff/pending`, which CI
 counts as open.
+
+- ECO setup goal: +0.259 ns at sign-off against +0.268 ns (release 1.1's +0.274 ns less 2%). The
+  worst path is release 1.1's own, from the AXI reset port to its synchronizer, whose last net the
+  ECO's routing made 0.012 ns slower. Three designs of the patch were tried (run record Release
+  1.2, Attempts).
+- ECO mutants: 25 of 30 against 26, the release 1.1 top's survivors in RTL that the ECO does not
+  change; the drawn mutants in the changed RTL are caught.
 
 - Top mutants: 25 of 30 caught against 26. Cases written after tracing the survivors raised the
   count from 23 to 25. Of the five left, four cannot change an output for any legal input and
@@ -117,6 +138,14 @@ counts as open.
   the same leaf. Shift-mode hold is timed by sign-off and met at every corner.
 - At two and three pipes the factor word queues (8 and 16 words) are sized by simulation, not by
   a bound (run record Pipes per partition).
+- The ECO's two-cycle path from the AXI write registers to the counters rests on a premise that
+  holds by construction; a bench assertion of it failed as it should on a forced change but is not
+  part of the bench, since the sign-off command rejects a bench that reads inside the design.
+- The review of the changed interface left seven rows open (design review, rows I1 to I10), among
+  them a count that a core reset between a read and its write-back loses, which the interface
+  answers only by a rule for software.
+- The ECO's clock tree ends 0.019 ns later with 0.018 ns more skew than release 1.1's, at a new
+  write register that the legalizer placed away from its neighbours.
 
 The design needs the `signoff` command for sign-off. The tools used for each step and their
 versions are listed in `tools/README.rst`.
