@@ -12,7 +12,11 @@ caught against 26, and passes its other 30 checks, among them the comparison of 
 with the committed record. The other open items stand with their figures in the project's list
 of open items.
 
-Every figure in this document comes from one build, the release 1.1 build: ``make signoff``,
+The block as released is revision 0x02, the ECO of release 1.2 (section Release 1.2), whose
+figures come from the release 1.2 build (run record Release 1.2). Its release run gives ``SIGNOFF FAIL`` on its
+mutant count and on its own goal of setup within 2% of release 1.1 (+0.259 ns against +0.268 ns),
+and passes its other 30 checks, the frozen check and the record among them. Every other figure in this
+document comes from the release 1.1 build, whose layouts the release 1.2 build rebuilt unchanged: ``make signoff``,
 ``make release`` and ``make handoff`` ran one after the other on a clean checkout of commit
 ``3e20e0e`` with an empty build folder, and none of them changed a file of the checkout.
 Its figures are taken from three sources, named at each table:

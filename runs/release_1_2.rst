@@ -57,6 +57,15 @@ file, which ``make signoff`` itself wrote.
    make signoff, partition:  SIGNOFF PASS detect_partition: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
    make signoff, top:        SIGNOFF OPEN bullace_mrx (not signed off): 29 passed; open: mutants; not applicable: frozen, rebuilt, faults, record
    make signoff, ECO level:  SIGNOFF OPEN bullace_mrx_eco1 (not signed off): 29 passed; open: mutants, goals; not applicable: rebuilt, faults, record
+   make release, partition:  SIGNOFF PASS detect_partition: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   make release, top:        SIGNOFF FAIL bullace_mrx (not signed off): 30 passed; failed: mutants; not applicable: frozen, rebuilt, faults
+   make release, ECO level:  SIGNOFF FAIL bullace_mrx_eco1 (not signed off): 30 passed; failed: mutants, goals; not applicable: rebuilt, faults
+
+``make release`` took 32 minutes and ``make handoff`` 58 seconds. The ECO level's release run
+passes its comparison with the committed record. The hand-off's manifests name ``55b1b66`` on
+every file, and the ECO level's views in ``build/handoff/bullace_mrx_eco1/`` read back with slow
+functional setup +0.157 ns (into ``BUSY_DROPS``) and fast hold +0.099 ns on the views' own
+extraction corners, against +0.175 and +0.100 ns for the base top's views.
 
 Figures
 -------
