@@ -85,6 +85,16 @@ $(TECH)/rcx_%.rules: flow/tech/scale_rules.py $(RULES)
 TECH_RULES := $(TECH)/rcx_max.rules $(TECH)/rcx_nom.rules $(TECH)/rcx_min.rules
 tech: $(TECH)/layer_rc.tcl $(TECH_RULES)
 
+# $(call floorplan_check,LEVEL,ITEMS,REPORT)
+# the floorplan and scan items of the placed level, or its utilization, judged by flow/check_floorplan.tcl;
+# the report is written anew on every call, pass or fail, and the log lies beside it
+define floorplan_check
+@mkdir -p $(dir $(3))
+@rm -f $(3)
+@( ITEMS=$(2) REPORT=$(3) $(call layout,$(1),flow/check_floorplan.tcl,$(basename $(3)).log,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1))) ) > /dev/null; \
+    status=$$?; cat $(3) 2>/dev/null; [ $$status -eq 0 ] || echo "log: $(basename $(3)).log"; exit $$status
+endef
+
 # $(call level_rules,LEVEL)
 define level_rules
 $(eval B := $(BUILD)/$(1))
@@ -152,16 +162,13 @@ $(B)/eco/eco.png: $(B)/eco/eco.odb flow/common/picture.tcl
 	LEVEL=$(1) DEF=$(B)/eco/eco.def IMAGE=$$@ TECH_DIR=$(TECH) PDK_ROOT=$(PDK_ROOT) BLOCK_LEF="$(BLOCK_LEF_$(1))" \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash flow/common/picture.tcl > $(B)/eco/picture.log 2>&1
 
-$(B)/place/check.rpt: $(B)/place/place.odb flow/check_floorplan.tcl
-	$$(call layout,$(1),flow/check_floorplan.tcl,$$@,,$(BLOCK_LEF_$(1)),$(BLOCK_LIB_$(1)))
-	@cat $$@
-
 synth-$(1): $(B)/synth/netlist.v
 floorplan-$(1): $(B)/floorplan/floorplan.odb
 place-$(1): $(B)/place/place.odb
 picture-$(1): $(B)/place/place.png
 routed-picture-$(1): $(B)/eco/eco.png
-check-$(1): $(B)/place/check.rpt
+check-$(1): $(B)/place/place.odb
+	$$(call floorplan_check,$(1),floorplan,$(B)/place/check.rpt)
 cts-$(1): $(B)/cts/cts.odb
 groute-$(1): $(B)/groute/groute.odb
 route-$(1): $(B)/route/route.odb
@@ -195,11 +202,10 @@ views: $(VIEWS)/detect_partition.lef $(VIEWS)/detect_partition_slow.lib $(VIEWS)
 # the floorplan and TopMetal2 checks elsewhere.
 # BUILD_CHECKS names another folder for the reports, with DATABASE another layout to check
 check-floorplan-%:
-	@mkdir -p $(or $(BUILD_CHECKS),$(BUILD)/$*/checks)
-	@rm -f $(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/floorplan.rpt
-	@( REPORT=$(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/floorplan.rpt $(call layout,$*,flow/check_floorplan.tcl,$(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/floorplan.log,,$(BLOCK_LEF_$*),$(BLOCK_LIB_$*)) ) > /dev/null; \
-	    status=$$?; cat $(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/floorplan.rpt 2>/dev/null; \
-	    [ $$status -eq 0 ] || echo "log: $(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/floorplan.log"; exit $$status
+	$(call floorplan_check,$*,floorplan,$(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/floorplan.rpt)
+
+check-utilization-%:
+	$(call floorplan_check,$*,utilization,$(or $(BUILD_CHECKS),$(BUILD)/$*/checks)/utilization.rpt)
 
 check-topmetal2-%:
 	@mkdir -p $(or $(BUILD_CHECKS),$(BUILD)/$*/checks)
@@ -250,7 +256,7 @@ long-nets-%:
 	done; exit $$status
 
 # every check of a level, run to the end whatever fails
-CHECK_NAMES := floorplan topmetal2 rc margins
+CHECK_NAMES := floorplan utilization topmetal2 rc margins
 checks-%:
 	@mkdir -p $(BUILD)/$*/checks
 	@rm -f $(BUILD)/$*/checks/summary.new; status=0; for name in $(CHECK_NAMES); do \
@@ -271,6 +277,7 @@ route: route-$(LEVEL)
 eco: eco-$(LEVEL)
 final: final-$(LEVEL)
 check-floorplan: check-floorplan-$(LEVEL)
+check-utilization: check-utilization-$(LEVEL)
 check-topmetal2: check-topmetal2-$(LEVEL)
 check-rc: check-rc-$(LEVEL)
 check-margins: check-margins-$(LEVEL)
@@ -345,7 +352,7 @@ release:
 	    tail -1 $(BUILD)/release/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
 	exit $$status
-.PHONY: signoff release signoff-detect_partition signoff-bullace_mrx signoff-$(ECO_LEVEL) check-floorplan check-topmetal2 check-rc check-margins margin-ranking checks long-nets
+.PHONY: signoff release signoff-detect_partition signoff-bullace_mrx signoff-$(ECO_LEVEL) check-floorplan check-utilization check-topmetal2 check-rc check-margins margin-ranking checks long-nets
 
 # flat timing of both levels, each partition instance with the partition's own netlist and parasitics
 FLAT ?= $(BUILD)/flat

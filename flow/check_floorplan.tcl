@@ -7,21 +7,37 @@ if {[info exists ::env(DATABASE)] && $::env(DATABASE) ne ""} { set design $::env
 set report [expr {[info exists ::env(REPORT)] && $::env(REPORT) ne "" ? [open $::env(REPORT) w] : ""}]
 set misses 0
 
+# The utilization target is judged apart from every other item (ITEMS=utilization or floorplan), so
+# that its open miss can't hide a miss of pins, layers, macros, keep-outs or chains. A miss of the
+# item that the other run judges is still written, marked as such.
+set items [expr {[info exists ::env(ITEMS)] && $::env(ITEMS) ne "" ? $::env(ITEMS) : "floorplan utilization"}]
+foreach item $items {
+    if {$item ni {floorplan utilization}} {
+        puts "unknown item $item in ITEMS"
+        exit 1
+    }
+}
+
 proc note {text} {
     if {$::report ne ""} { puts $::report $text } else { puts $text }
 }
-proc miss {what} {
+proc miss {what {item floorplan}} {
+    if {$item ni $::items} {
+        note "($item, judged apart) $what"
+        return
+    }
     note "MISS $what"
     incr ::misses
 }
 proc finish {} {
-    note "$::misses misses"
+    note "$::misses misses in [join $::items { and }]"
     if {$::report ne ""} { close $::report }
     if {$::misses} { exit 1 }
 }
 
 if {![file readable $design]} {
-    miss "no database to check: $design is missing"
+    note "MISS no database to check: $design is missing"
+    incr misses
     finish
 }
 read_db $design
@@ -87,7 +103,7 @@ set top_level [[$tech findLayer $top_layer] getRoutingLevel]
 set plan_edges [dict create \
     bullace_mrx {clk south rst_n south sample_* west result_* east axi_* north scan_* south test_mode south} \
     detect_partition {result_* east clk west rst_n west tone_* west cfg_* west scan_* west test_mode west}]
-set utilization_limits [dict create detect_partition 0.62]
+set utilization_limits [dict create detect_partition 0.62 bullace_mrx 0.62]
 set channel_limit 30.0
 
 # routing layers
@@ -194,9 +210,10 @@ foreach row [$block getRows] {
     set free [expr {$free + ($x1 - $x0) * ($y1 - $y0) - [covered $window $taken]}]
 }
 set utilization [expr {$cell_area / $free}]
-note [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows)" [expr {100 * $utilization}] $cell_area $free]
-if {[dict exists $utilization_limits $level] && $utilization > [dict get $utilization_limits $level]} {
-    miss [format "utilization %.1f%% over the limit of %.0f%%" [expr {100 * $utilization}] [expr {100 * [dict get $utilization_limits $level]}]]
+set utilization_limit [dict get $utilization_limits $level]
+note [format "utilization %.1f%% (%.0f um2 of cells over %.0f um2 of rows) against %.0f%%" [expr {100 * $utilization}] $cell_area $free [expr {100 * $utilization_limit}]]
+if {$utilization > $utilization_limit} {
+    miss [format "utilization %.1f%% over the limit of %.0f%%" [expr {100 * $utilization}] [expr {100 * $utilization_limit}]] utilization
 }
 
 # channels between partitions, each to its nearest neighbour above and to the east
