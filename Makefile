@@ -330,12 +330,13 @@ signoff-$(ECO_LEVEL): $(ECO_BUILD)/final/final.gds views
 	tail -1 $(BUILD)/signoff/run-$(ECO_LEVEL).log; exit $$status
 
 # both levels from a clean checkout, the partition first, since the top reads its routed views and GDS,
-# then the ECO on the routed top
+# then the ECO on the routed top, and the four-state reset simulation of both tops' RTL
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-detect_partition ABSTRACT_STAGE=route || status=1; \
 	$(MAKE) --no-print-directory signoff-bullace_mrx ABSTRACT_STAGE=route || status=1; \
 	$(MAKE) --no-print-directory signoff-$(ECO_LEVEL) ABSTRACT_STAGE=route || status=1; \
+	$(MAKE) --no-print-directory reset-x || status=1; \
 	exit $$status
 # release: the sign-off command with the release bars, each level in a folder of its own, after make
 # signoff has built both levels and left the partition's run in build/signoff for the top's levels check
@@ -440,6 +441,19 @@ $(ECO_BUILD)/final/final.gds: $(ECO_BUILD)/eco/eco.odb flow/common/gds.py $(BLOC
 equiv-$(ECO_LEVEL): $(ECO_BUILD)/eco/eco.odb
 	@mkdir -p $(ECO_BUILD)/equiv
 	$(call equivalence,bullace_mrx,$(ECO_RTL),$(BLACKBOXES_bullace_mrx),$(ECO_BUILD)/eco/bullace_mrx.v,$(RESETS_bullace_mrx),$(ECO_BUILD)/equiv/equiv.log,$(ECO_BUILD))
+
+# four-state simulation of the top from unknown registers, on the release 1.1 sources and on the ECO
+# level's patched sources, whose counters take a written value out (COUNTER_TAKE in the testbench)
+reset-x-bullace_mrx:
+	BUILD=$(BUILD)/reset_x/bullace_mrx bash tools/reset_x.sh
+reset-x-$(ECO_LEVEL): $(ECO_SOURCE)/patched
+	BUILD=$(BUILD)/reset_x/$(ECO_LEVEL) bash tools/reset_x.sh $(ECO_SOURCE) COUNTER_TAKE
+reset-x:
+	@status=0; \
+	$(MAKE) --no-print-directory reset-x-bullace_mrx || status=1; \
+	$(MAKE) --no-print-directory reset-x-$(ECO_LEVEL) || status=1; \
+	exit $$status
+.PHONY: reset-x reset-x-bullace_mrx reset-x-$(ECO_LEVEL)
 
 synth-$(ECO_LEVEL): $(ECO_BUILD)/synth/netlist.v
 eco-$(ECO_LEVEL): $(ECO_BUILD)/eco/eco.odb

@@ -140,6 +140,61 @@ module bullace_mrx_reset_x_tb;
     end
   end
 
+  // Drop and resynchronisation counters, which are 0 while their region's reset acts. In revision
+  // 0x02 (COUNTER_TAKE) a counter takes a written value out on an edge that the AXI write registers
+  // select, and those are unknown until the AXI reset has acted, so a core reset that ends first
+  // leaves the counters unknown until the next core reset. Such an unknown is reported with its
+  // cycles when it began on an edge whose take was unknown and whose count without the take was
+  // known; any other unknown count fails. The counters feed only the AXI read copies and the take,
+  // so they can reach axi_rdata but no control output.
+  wire [15:0] cut_drops = dut.u_sample_input.cut_drops;
+  wire [15:0] resync_count = dut.u_sample_input.resync_count;
+  wire [15:0] busy_drops = dut.u_corner_turn.busy_drops;
+  wire counters_unknown = $isunknown({cut_drops, resync_count, busy_drops});
+  int counter_errors;
+  bit unknown_counts;
+  int unknown_from;
+  bit take_explains;
+  bit explained;
+
+`ifdef COUNTER_TAKE
+  always @(posedge clk)
+    take_explains <= $isunknown({dut.cut_taking, dut.busy_taking, dut.resync_taking}) &&
+                     !$isunknown({dut.u_sample_input.cut_kept, dut.u_sample_input.resync_kept,
+                                  dut.u_corner_turn.busy_kept});
+`else
+  initial take_explains = 1'b0;
+`endif
+
+  always @(negedge clk) begin
+    if (core_checked) begin
+      if (dut.u_sample_input.reset_n === 1'b0 && {cut_drops, resync_count} !== 32'd0) begin
+        counter_errors = counter_errors + 1;
+        $error("cycle %0d: cut_drops %h resync_count %h in reset", cycle, cut_drops, resync_count);
+      end
+      if (dut.u_corner_turn.reset_n === 1'b0 && busy_drops !== 16'd0) begin
+        counter_errors = counter_errors + 1;
+        $error("cycle %0d: busy_drops %h in reset", cycle, busy_drops);
+      end
+      if (counters_unknown && !unknown_counts) begin
+        unknown_counts = 1'b1;
+        unknown_from = cycle;
+        explained = take_explains;
+        if (!explained) begin
+          counter_errors = counter_errors + 1;
+          $error("cycle %0d: unknown counter after reset: cut_drops %h resync_count %h busy_drops %h",
+                 cycle, cut_drops, resync_count, busy_drops);
+        end
+      end else if (!counters_unknown && unknown_counts) begin
+        unknown_counts = 1'b0;
+        if (explained)
+          $display("RESET X NOTE: the drop and resynchronisation counters were unknown from cycle %0d",
+                   unknown_from, " to %0d, their take selected by AXI write registers not yet reset",
+                   cycle);
+      end
+    end
+  end
+
   // a handshake output seen mid-cycle while axi_aclk is low holds at the next axi edge
   function automatic logic handshake_output(input int which);
     case (which)
@@ -172,8 +227,26 @@ module bullace_mrx_reset_x_tb;
     axi_bready = 1'b0;
   endtask
 
+  // Read data must be known, except a counter's word during a reported unknown of the counters. The
+  // handshake is judged mid-cycle while axi_aclk is low, as in wait_axi_handshake.
+  logic [11:0] read_address;
+
+  always @(negedge clk) begin
+    if (axi_checked && axi_aclk === 1'b0 && axi_rvalid === 1'b1 && axi_rready === 1'b1 &&
+        $isunknown(axi_rdata)) begin
+      if (unknown_counts && explained && read_address inside {12'h028, 12'h02c, 12'h030})
+        $display("RESET X NOTE: read of %h in cycle %0d gave %h, rresp %b", read_address, cycle,
+                 axi_rdata, axi_rresp);
+      else begin
+        counter_errors = counter_errors + 1;
+        $error("cycle %0d: read of %h gave %h", cycle, read_address, axi_rdata);
+      end
+    end
+  end
+
   task automatic axi_read(input logic [11:0] address);
     @(negedge clk);
+    read_address = address;
     axi_araddr = address;
     axi_arvalid = 1'b1;
     wait_axi_handshake(2);
@@ -187,6 +260,10 @@ module bullace_mrx_reset_x_tb;
     cycle = 0;
     errors = 0;
     region_errors = 0;
+    counter_errors = 0;
+    unknown_counts = 1'b0;
+    unknown_from = 0;
+    explained = 1'b0;
     core_checked = 1'b0;
     axi_checked = 1'b0;
     rst_n = 1'b0;
@@ -248,6 +325,7 @@ module bullace_mrx_reset_x_tb;
         axi_write(12'h010, 32'h0000_0080);
         axi_read(12'h010);
         axi_read(12'h024);
+        axi_read(12'h028);
         axi_read(12'h100);
       end
     join
@@ -279,11 +357,14 @@ module bullace_mrx_reset_x_tb;
       @(negedge clk);
     axi_read(12'h004);
 
-    if (errors == 0 && region_errors == 0)
+    if (unknown_counts && explained)
+      $display("RESET X NOTE: the drop and resynchronisation counters were unknown from cycle %0d",
+               unknown_from, " to the end, their take selected by AXI write registers not yet reset");
+    if (errors == 0 && region_errors == 0 && counter_errors == 0)
       $display("RESET X PASS");
     else
-      $display("RESET X FAIL: %0d unknown outputs, %0d region reset mismatches", errors,
-               region_errors);
+      $display("RESET X FAIL: %0d unknown outputs, %0d region reset mismatches, %0d counter errors",
+               errors, region_errors, counter_errors);
     $finish;
   end
 
