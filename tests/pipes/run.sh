@@ -30,7 +30,7 @@ for count in $pipes; do
   grep -q "PIPES = $count;" "$build/detect_partition_tb.sv"
   verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
     -DFUNCTIONAL --top-module detect_partition_tb --Mdir "$build/obj" -o sim \
-    "$build/detect_partition_tb.sv" rtl/partition/*.v rtl/common/*.v \
+    "$build/detect_partition_tb.sv" tests/pipes/word_rate.sv rtl/partition/*.v rtl/common/*.v \
     "$cells/sg13g2_stdcell/verilog/sg13g2_udp.v" "$cells/sg13g2_stdcell/verilog/sg13g2_stdcell.v" \
     "$cells/sg13g2_sram/verilog/RM_IHPSG13_1P_256x48_c2_bm_bist.v" \
     "$cells/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v" \
