@@ -29,7 +29,8 @@ pins, outline and clock tree of release 1.1 are kept, with 20 swept gates and fo
 sinks named. The base top of release 1.1, which make still rebuilds with its recorded figures,
 stays `SIGNOFF OPEN` on its mutant count. The project's own layout checks still miss the stage
 margins at both levels, the top's layer RC correlation, both utilization targets and the top's
-global-route congestion, all as in release 1.1.
+global-route overflow, all as in release 1.1, and a partition takes a data tone every 17 cycles
+with one pipe and 8.5 with two, where the specification gives 16 and 8.
 
 Every figure below comes from release 1.2 (run record Release 1.2): `make signoff` on a clean
 checkout of commit `b87d582` with an empty build folder, which rebuilt both levels of release 1.1
@@ -53,11 +54,13 @@ those of release 1.1.
 | Tone rate | 18 cycles | 15 | | met |
 | Symbol rate | 576 cycles | 575 | | met |
 | Factor rate | 64 cycles per pipe | 60 cycles; a refresh of 32 tones in 2,043 cycles (engine unit bench) | | met |
+| Data tone rate, back to back with `result_ready` high | 16 cycles with one pipe, 8 with two or three | 17.00, 8.50 and 8.00 cycles (pipes runs of the workload, CI step `rate-detect_partition`) | | open |
 | Partition at PIPES = 1, 2 and 3, own workload | BENCH PASS | 11 of 11 runs at each (CI) | | closed |
 | Partition mutants | 26 of 30, 14 of 20 in control | 26 of 30, control 16 of 20 | | met |
 | Top mutants | 26 of 30, 14 of 20 in control | 25 of 30 (1 more proved equivalent), control 15 of 20, the release 1.1 survivors; the drawn mutants in the changed RTL caught | | open |
 | Coverage, lines and branches | 90% | both levels pass; top branches with the unreachable twiddle ROM entries excluded | | met |
 | Gate-level simulation from every start state | BENCH PASS | both levels, synthesized and routed netlists | | met |
+| Control outputs after reset, four-state simulation | none unknown | none in the RTL of release 1.1 or in the patched RTL of revision 0x02, where the drop and resynchronisation counters are unknown from the first core reset until the next one after the AXI reset, and reach `axi_rdata` alone (`make reset-x`, also in CI) | | met |
 | Partition utilization | 62% | 89.3% after placement | | open |
 | Top region utilization | 62% | 72.7% after placement | | open |
 | Channels between partitions | 30 um | 10, 30 and 10 um | | met |
@@ -66,7 +69,7 @@ those of release 1.1.
 | Capacitance of nets over 200 um | 10% median, 25% at the 95th percentile | partition 5.1% and 14.1%; top 9.8% and 30.6% | | open |
 | Stage margins | cover 99% of the worst 1,000 endpoints | partition 0.325, 0.270 and 0.119 ns lost against 0.20, 0.45 and 0.25 ns; top 0.898, 0.645 and 0.546 ns against 0.20, 0.15 and 0.10 ns | | open |
 | Stage setup slack in the flow | 0 ns | met at every stage of both levels (top +0.02, +0.21, +0.17, +0.33 and +0.17 ns from placement to the ECO stage) | | met |
-| Top global route | no overflow | the router's congestion warning: 1,528 tracks over 115% and 148 gcell edges short of free tracks in the result merge's middle fence; detailed routing clean | | open |
+| Top global route | no overflow | 1% of the die over what detailed routing can fill, up to 163% in the result merge's middle fence, with 1,528 tracks over 115% and 148 gcell edges short of free tracks, and the router's congestion warning; detailed routing clean | | open |
 | Detailed routing | no router or antenna violation | none at either level | | met |
 | Setup and hold, all modes and corners, extracted | 0 ns | partition +0.426 and +0.082 ns; top +0.259 and +0.099 ns | top +0.274 and +0.099 ns | met |
 | Electrical limits and port buffers | none over, a buffer at every port | none over at either level | | met |
@@ -91,7 +94,7 @@ with the router's congestion warning in the result merge's middle fence. The top
 global routing (0.546 ns) is below that run's 0.636 ns but above the first release 1.1 build's
 0.323 ns.
 
-The open items are listed below. Each but the last five has a row in `signoff/pending`, which CI
+The open items are listed below. Each but the last six has a row in `signoff/pending`, which CI
 counts as open.
 
 - ECO setup goal: +0.259 ns at sign-off against +0.268 ns (release 1.1's +0.274 ns less 2%). The
@@ -128,8 +131,13 @@ counts as open.
   routing diverge, a refit of the top's values moved its layer assignment and left setup negative,
   and the rule on the nets over 1 mm alone reached 27.6% at the 95th percentile but took Metal4 to
   -11.6% (run record Layer RC correlation).
-- The top's global routing ends with the router's congestion warning in the result merge's middle
-  fence, since the reset pipelines' lines came in; detailed routing ends clean.
+- The top's global routing leaves 1% of the die over what detailed routing can fill, up to 163% in
+  the result merge's middle fence, and ends with the router's congestion warning, since the reset
+  pipelines' lines came in; detailed routing ends clean.
+- A partition takes a data tone every 17 cycles with one pipe and every 8.5 with two, against the
+  specification's 16 and 8 (8 with three is met). A detect engine raises ready in its last step
+  and the tone input registers the start that follows, so every engine spends a seventeenth cycle
+  taking its next start. The real-time rate of 18 cycles a tone is met.
 - The top's setup at sign-off (+0.274 ns) is below the run before release 1.1 (+0.364 ns): the
   clock structure moves the AXI reset synchronizer north after placement and its last buffer then
   drives 0.35 pF; a setup margin of 0.40 ns at the ECO stage reached +0.359 ns but raised the stage
@@ -157,13 +165,17 @@ LEVEL=detect_partition` (or `LEVEL=bullace_mrx`, which reads the routed partitio
 GDS, or the views of an earlier partition stage with `ABSTRACT_STAGE=floorplan`), and the
 partition's views of each corner with `make views`. `make signoff` rebuilds both levels from a
 clean checkout to GDS and runs, for each, the scan shift simulation, the layout checks, flat
-timing and the clock tree check (at the top) and the sign-off command, whole; `make
-signoff-detect_partition` and `make signoff-bullace_mrx` do one level. After it, `make release` runs the sign-off command with
+timing and the clock tree check (at the top) and the sign-off command, whole, and then the
+four-state reset simulation (`make reset-x`) on the release 1.1 RTL and on the ECO level's patched
+RTL; `make signoff-detect_partition` and `make signoff-bullace_mrx` do one level. After it, `make release` runs the sign-off command with
 the release bars at both levels into `build/release/LEVEL`. The scan shift simulation of a routed
 netlist is `tools/scan_shift.sh`. Flat timing of both levels is `make flat-timing` and the clock tree's insertion delay and skew `make
 clock-check`, both on each level's `final/final.v` and `final/final.spef` unless `TOP_NETLIST`,
 `TOP_SPEF`, `PARTITION_NETLIST` or `PARTITION_SPEF` name others; their reports go to
-`build/flat/`. `make checks LEVEL=...` runs the project's layout checks on what the build holds (floorplan limits, TopMetal2
+`build/flat/`. `make check LEVEL=...` holds the placed level to its floorplan and scan targets
+(pin sides, routing layers, macro places and orientation, keep-outs, channels and chains), and
+`make check-utilization LEVEL=...` to its utilization, which is judged apart so that its open miss
+hides no other. `make checks LEVEL=...` runs the project's layout checks on what the build holds (floorplan limits, utilization, TopMetal2
 spacing, layer RC correlation and stage margins, each also as `make check-NAME`) and writes
 their reports to `build/LEVEL/checks/`. Beside each stage's margin report, the margin check writes a
 table of every reference endpoint with its worst path at the stage and after routing, split into
