@@ -53,6 +53,8 @@
       "+test=race",
       "+test=resync",
       "+test=reclaim",
+      "+test=factorwords",
+      "+test=factorpaced",
       "+test=reset +verilator+rand+reset+2"
     ]
   },

@@ -1126,6 +1126,10 @@ RECLAIM_TONE = 17
 RECLAIM_FIRST_DELAY = 310
 RECLAIM_LAST_DELAY = 326
 RACE_DELAYS = 32
+FACTORWORDS_WAIT = 3000
+FACTORWORDS_DATA_TONES = 200
+FACTORPACED_SEED = 2514
+FACTORPACED_PILOTS = 10
 
 
 class PartitionCase:
@@ -1457,9 +1461,72 @@ def partition_reclaim(pool, blocks):
     return case
 
 
+def partition_factorwords(pool, blocks):
+    """Three factor engines writing the bank that full-rate data tones of one tone read.
+
+    The first pass flips every tone once, and pilot tones of tones 1 to 15 alone flip those
+    again, so the refreshes of tones 1 to 15 in the last pilot symbol write the bank that local
+    tone 0 reads. The 200 data tones of local tone 0 behind them are offered as fast as
+    tone_ready takes them, and each must give the word of the first pass's factors. A data
+    symbol after the refreshes shows the factors that they wrote, which those tones do not read.
+    """
+    case = PartitionCase("factorwords", pool, blocks, partition=1)
+    case.reset(20)
+
+    # corner turn pace: four beats and four idle cycles a tone
+    case.pace(1, 8)
+    names = stream("a", 16)
+    case.symbol(names[0], restart=True)
+    case.sequence(names[1:])
+    case.idle(FACTORWORDS_WAIT)
+
+    case.pace(0)
+    case.symbol("a_pilot0", first=1, count=15)
+    case.idle(FACTORWORDS_WAIT)
+
+    case.symbol("a_pilot1", first=1, count=20)
+    for n in range(FACTORWORDS_DATA_TONES):
+        case.symbol("a_data%d" % (n % 6), count=1)
+
+    # every tone's factors once the refreshes are done
+    case.idle(FACTORWORDS_WAIT)
+    case.symbol("a_data0")
+    case.drain()
+    return case
+
+
+def partition_factorpaced(pool, blocks):
+    """The traffic of the factorwords case at the corner turn's pace, drawn at random.
+
+    Ten pilot symbols, each followed by 15 to 60 data tones of random local tones from random
+    data symbols, every tone four beats and four idle cycles. The first pilot symbol restarts,
+    and so does each later one after three without a restart with a chance of 0.4. A restart
+    during a refresh pass leaves the tones in both banks, and where most data tones read the
+    bank that the running refreshes write, the factor words wait in their queues.
+    """
+    # pilot symbols as close as 376 cycles apart, where the two-pipe run uses factors of two
+    # pilot symbols back; one more is allowed
+    case = PartitionCase("factorpaced", pool, blocks, partition=1,
+                         stale_pilots=FAST_STALE_PILOTS + 1)
+    case.reset(20)
+    case.pace(1, 8)
+    rng = model.random.Random(FACTORPACED_SEED)
+    since_restart = 0
+    for number in range(FACTORPACED_PILOTS):
+        restart = number == 0 or (since_restart >= 3 and rng.random() < 0.4)
+        since_restart = 0 if restart else since_restart + 1
+        case.symbol("a_pilot%d" % (case.detection.pilot_index % 4), restart=restart)
+        for _ in range(rng.randint(15, 60)):
+            case.symbol("a_data%d" % rng.randrange(6), first=rng.randrange(PARTITION_TONES),
+                        count=1)
+    case.drain()
+    return case
+
+
 PARTITION_CASES = [partition_workload, partition_realtime, partition_backpressure,
                    partition_reset, partition_restart, partition_stall, partition_config,
-                   partition_estimate, partition_race, partition_resync, partition_reclaim]
+                   partition_estimate, partition_race, partition_resync, partition_reclaim,
+                   partition_factorwords, partition_factorpaced]
 
 
 def main():

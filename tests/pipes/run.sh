@@ -16,7 +16,7 @@ for argument in "$@"; do
   esac
 done
 pipes=${pipes:-1 2 3}
-tests=${tests:-workload realtime backpressure reset restart stall config estimate race resync reclaim}
+tests=${tests:-workload realtime backpressure reset restart stall config estimate race resync reclaim factorwords factorpaced}
 
 passed=0
 failed=0
