@@ -47,7 +47,7 @@ for count in $pipes; do
       result=FAIL
     fi
     echo "PIPES=$count $test: $result $(grep -h '^FIGURE' "$log" | tr '\n' ' ')"
-    grep -m 4 "^ERROR" "$log" | sed "s/^/  /" || true
+    grep -m 4 -e "^ERROR" -e "%Error:" "$log" | sed "s/^/  /" || true
   done
 done
 echo "$passed passed, $failed failed"
