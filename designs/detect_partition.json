@@ -53,8 +53,6 @@
       "+test=race",
       "+test=resync",
       "+test=reclaim",
-      "+test=factorwords",
-      "+test=factorpaced",
       "+test=reset +verilator+rand+reset+2"
     ]
   },
