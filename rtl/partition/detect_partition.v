@@ -110,6 +110,8 @@ module detect_partition #(
     wire [31:0] factor_valid;
     wire [PIPES-1:0] detect_ready;
     wire result_released;
+    wire [PIPES-1:0] factor_filling;
+    wire write_stalled;
     wire beat_first;
     wire [4:0] beat_index;
     wire [1:0] beat_column;
@@ -152,6 +154,7 @@ module detect_partition #(
         .factor_valid(factor_valid),
         .detect_ready(detect_ready),
         .result_released(result_released),
+        .factor_hold((|factor_filling) | write_stalled),
         .beat_first(beat_first),
         .beat_index(beat_index),
         .beat_column(beat_column),
@@ -263,6 +266,7 @@ module detect_partition #(
         .f_write_data(f_write_data),
         .f_write_ready(f_write_ready),
         .factor_done(factor_done),
+        .write_stalled(write_stalled),
         .read_request(read_request),
         .read_word(read_word),
         .read_bank(read_bank),
@@ -299,6 +303,7 @@ module detect_partition #(
                 .f_write_data(f_write_data[index*48 +: 48]),
                 .f_write_ready(f_write_ready[index]),
                 .factor_done(factor_done[index]),
+                .factor_filling(factor_filling[index]),
                 .detect_start(detect_start[index]),
                 .detect_tone(beat_index),
                 .detect_bank(detect_bank),

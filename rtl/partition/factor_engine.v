@@ -1,5 +1,6 @@
 module factor_engine #(
-    parameter QUEUE_DEPTH = 3
+    parameter QUEUE_DEPTH = 3,
+    parameter QUEUE_FILL = 3
 ) (
     input clk,
     input rst_n,
@@ -18,7 +19,8 @@ module factor_engine #(
     output [47:0] f_wdata,
     input f_wready,
     output done,
-    output [4:0] done_tone
+    output [4:0] done_tone,
+    output filling
 );
 
     integer unit;
@@ -374,7 +376,8 @@ module factor_engine #(
     endgenerate
 
     factor_output #(
-        .DEPTH(QUEUE_DEPTH)
+        .DEPTH(QUEUE_DEPTH),
+        .FILL(QUEUE_FILL)
     ) output_words (
         .clk(clk),
         .rst_n(rst_n),
@@ -387,7 +390,8 @@ module factor_engine #(
         .f_word(f_word),
         .f_wdata(f_wdata),
         .f_wready(f_wready),
-        .done(done)
+        .done(done),
+        .filling(filling)
     );
 
     assign done_tone = final_tone;

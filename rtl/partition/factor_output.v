@@ -1,5 +1,6 @@
 module factor_output #(
-    parameter DEPTH = 3
+    parameter DEPTH = 3,
+    parameter FILL = 3
 ) (
     input clk,
     input rst_n,
@@ -14,7 +15,8 @@ module factor_output #(
     output [3:0] f_word,
     output [47:0] f_wdata,
     input f_wready,
-    output reg done
+    output reg done,
+    output filling
 );
 
     localparam COUNT_BITS = $clog2(DEPTH + 1);
@@ -179,5 +181,6 @@ module factor_output #(
     end
 
     assign busy = (count != {COUNT_BITS{1'b0}}) | done;
+    assign filling = count >= FILL;
 
 endmodule

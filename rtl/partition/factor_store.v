@@ -39,6 +39,7 @@ module factor_store #(
     input [PIPES*48-1:0] f_write_data,
     output reg [PIPES-1:0] f_write_ready,
     input [PIPES-1:0] factor_done,
+    output write_stalled,
 
     input [READERS-1:0] read_request,
     input [READERS*4-1:0] read_word,
@@ -117,6 +118,7 @@ module factor_store #(
     wire [PIPES-1:0] done_stale;
     wire [PIPES*5-1:0] done_tone;
     wire [PIPES-1:0] tone_inside;
+    wire [PIPES-1:0] record_room;
 
     // a flipped tone gets no new refresh for a while, so that no detect engine
     // that started on the old bank is still reading it when it is written again
@@ -166,11 +168,11 @@ module factor_store #(
         engine_coming = 1'b0;
         chosen = {PIPES{1'b0}};
         for (e = 0; e < PIPES; e = e + 1) begin
-            if (!engine_found && factor_ready[e] && !factor_start[e] && slot_now[e]) begin
+            if (!engine_found && factor_ready[e] && !factor_start[e] && slot_now[e] && record_room[e]) begin
                 chosen[e] = 1'b1;
                 engine_found = 1'b1;
             end
-            if (factor_ready[e] && !factor_start[e] && slot_next[e])
+            if (factor_ready[e] && !factor_start[e] && slot_next[e] && record_room[e])
                 engine_coming = 1'b1;
         end
     end
@@ -286,6 +288,11 @@ module factor_store #(
                     end
                 end
             end
+
+            // With one pipe a tone's last word leaves in time for the record to
+            // hold four tones. With more pipes the words can wait long, so an
+            // engine gets no tone while its record is full.
+            assign record_room[engine] = (PIPES == 1) ? 1'b1 : ~occupied[tail];
 
             // an engine holds at most four tones, or a tone's words would lose their slot
             always @(posedge clk) begin
@@ -445,8 +452,12 @@ module factor_store #(
     generate
         if (PIPES == 1) begin : single_writer
             assign first_writer = 2'd0;
+            assign write_stalled = 1'b0;
         end else begin : rotating_writer
+            localparam [4:0] STALL = 5'd16;
+
             reg [1:0] writer_turn;
+            wire [PIPES-1:0] stalled;
 
             always @(posedge clk or negedge rst_n) begin
                 if (!rst_n)
@@ -456,6 +467,25 @@ module factor_store #(
             end
 
             assign first_writer = writer_turn;
+
+            // a word refused for 16 cycles in a row holds back new tones at
+            // tone_input until it is written
+            for (slot = 0; slot < PIPES; slot = slot + 1) begin : refusals
+                reg [4:0] count;
+
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n)
+                        count <= 5'd0;
+                    else if (f_write_valid[slot] && !f_write_ready[slot])
+                        count <= (count == STALL) ? STALL : count + 5'd1;
+                    else
+                        count <= 5'd0;
+                end
+
+                assign stalled[slot] = count == STALL;
+            end
+
+            assign write_stalled = |stalled;
         end
     endgenerate
 

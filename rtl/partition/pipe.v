@@ -19,6 +19,7 @@ module pipe #(
     output [47:0] f_write_data,
     input f_write_ready,
     output factor_done,
+    output factor_filling,
 
     input detect_start,
     input [4:0] detect_tone,
@@ -64,12 +65,12 @@ module pipe #(
         .gated_clk(detect_clock)
     );
 
-    // With more pipes the detect engines keep an SRAM for three cycles in a
-    // row and several factor engines write one bank, so a word can wait far
-    // longer. The depths cover the deepest queues of the partition's cases
-    // (6 words at two pipes, 13 at three) with room to spare.
+    // With more pipes several factor engines can write the bank that the data
+    // tones read, and tone_input lets no tone in while a queue holds 14 words.
+    // Up to five data tones still read after that, so a queue can reach 31.
     factor_engine #(
-        .QUEUE_DEPTH(PIPES == 1 ? 3 : PIPES == 2 ? 8 : 16)
+        .QUEUE_DEPTH(PIPES == 1 ? 3 : 32),
+        .QUEUE_FILL(PIPES == 1 ? 3 : 14)
     ) factor (
         .clk(factor_clock),
         .rst_n(rst_n),
@@ -88,7 +89,8 @@ module pipe #(
         .f_wdata(f_write_data),
         .f_wready(f_write_ready),
         .done(factor_done),
-        .done_tone()
+        .done_tone(),
+        .filling(factor_filling)
     );
 
     detect_engine detect (

@@ -26,6 +26,7 @@ module tone_input #(
     input [31:0] factor_valid,
     input [PIPES-1:0] detect_ready,
     input result_released,
+    input factor_hold,
 
     output reg beat_first,
     output reg [4:0] beat_index,
@@ -164,7 +165,12 @@ module tone_input #(
     reg first_pending;
     wire first_arriving = arrival & tone_first_in;
     wire first_held = (first_pending | first_arriving) & ~take_first;
-    wire ready_next = room & (~maybe_first | (start_soon & ~first_held));
+
+    // With more pipes the data tones can keep the factor engines from writing
+    // the bank that they read, so no first beat is let in while a word queue
+    // fills or a word waits long. Tones already let in go on as usual.
+    wire admission_held = (PIPES == 1) ? 1'b0 : factor_hold;
+    wire ready_next = room & (~maybe_first | (start_soon & ~first_held & ~admission_held));
 
     genvar slot;
     generate
