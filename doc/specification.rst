@@ -173,9 +173,10 @@ Detection partition
 A partition holds ``tone_input``, ``channel_estimate``, ``factor_store``, ``result_output``
 and ``PIPES`` copies of ``pipe``, each with a ``factor_engine`` and a ``detect_engine`` that
 run at the same time on different tones. ``PIPES`` is a parameter of ``detect_partition`` (1
-to 3, set in that module). A partition takes a data tone every 16 cycles with one pipe and
-every 8 cycles with two or three (section Factor bank reads), and each pipe starts factoring a
-tone every 60 cycles.
+to 3, set in that module). Data tones offered back to back leave a partition every 17 cycles
+with one pipe, 8 and 9 cycles in turn (8.5 on average) with two and every 8 cycles with three
+(sections Latency and rates and Factor bank reads), and each pipe starts factoring a tone every
+60 cycles.
 
 Channel estimate
 ~~~~~~~~~~~~~~~~
@@ -367,8 +368,10 @@ Latency and rates
    * - Total (bound 40)
      - 35
 
-A pipe detects a tone every 16 cycles and starts factoring one every 60 cycles. The factors of a
-tone taken by an empty engine are complete 183 cycles later, so a refresh of 32 tones at
+A pipe detects a data tone every 17 cycles and starts factoring one every 60 cycles. The detect
+engine reads in 16 steps from the second cycle after the tone is handed to it and is ready for
+the next tone in its last step, 17 cycles after the hand-out. The factors of a tone taken by an
+empty engine are complete 183 cycles later, so a refresh of 32 tones at
 ``PIPES`` = 1 takes 31 x 60 + 183 = 2,043 cycles, within the 2,048 cycles that the pilot spacing
 leaves at one pipe. The engine's timing is fixed, so it needs each channel read granted by the
 cycle after its request and room in its word queue for every factor word (section Factor
@@ -469,15 +472,15 @@ since its turn comes 2 cycles before each of its 60-cycle boundaries.
      - ``31 j + 74 + e``
 
 The factor output saturates each value (``sat12(M >>> 1)``), pairs the fields into words and
-writes them to the factor store as they complete, through a queue of 3 words at one pipe, 8 at
-two and 16 at three. Words 9 and 10 join fields of two rows and word 11 takes the diagonal of all
+writes them to the factor store as they complete, through a queue of 3 words at one pipe and 32
+at two or three (section Factor word bounds). Words 9 and 10 join fields of two rows and word 11 takes the diagonal of all
 four, so those fields are held. Final rows of two tones overlap at the output, so the store
 writes each word to the oldest tone in the engine that has not yet received that word, and the
 engine signals the end of a tone with its word 7, which is always its last. The store then
 flips the bank of the oldest tone in that engine, since the engine's own record of the tone has
-moved on to the next tone when word 7 waits long in the queue. The store refuses a word for at
-most two cycles in a row at one pipe, and the queue covers that (section Factor bank reads). A
-word pushed into a full queue would be lost, and an assertion of the RTL fails if that happens.
+moved on to the next tone when word 7 waits long in the queue. A word pushed into a full queue
+would be lost, and so would the words of a fifth tone handed to an engine that holds four, so
+an assertion of the RTL fails on either.
 
 Factor bank reads
 ~~~~~~~~~~~~~~~~~
@@ -545,7 +548,7 @@ fixed order, and each word lies in one of the bank's two SRAMs:
      - 0
 
 Reads are never refused or delayed, so no two detect engines may read one SRAM in the same
-cycle. With one pipe the engine's tones start at least 16 cycles apart and never overlap. With
+cycle. With one pipe the engine's tones start at least 17 cycles apart and never overlap. With
 two or three pipes, data starts are at least 8 cycles apart. Two engines that overlap are then
 8 to 15 steps apart, so one reads SRAM 1 while the other reads SRAM 0, and no third engine
 overlaps them. Closer starts cannot be served at three pipes, because a bank's two SRAMs give
@@ -553,16 +556,77 @@ at most two words a cycle and three engines that overlap for four cycles need th
 of them. A third pipe therefore adds factoring rate but no detection rate.
 
 Factor words are written between the reads. A factor engine's word waits in its queue while its
-SRAM is read. With one pipe the layout keeps each SRAM read for at most two cycles in a row, which
-the factor engine's queue of three words covers (section Factor engine).
+SRAM is read. With one pipe the layout keeps each SRAM read for at most two cycles in a row.
 
 With two or three pipes a detect engine keeps an SRAM for three cycles in a row (steps 3 to 5 and
 11 to 13), and while data tones start every 8 cycles on one bank each of its SRAMs is free in only
-two cycles of eight. Several factor engines may then write that bank, and their words can wait
-for many cycles. Of the engines whose words need one SRAM, the first claim moves to the next
-engine every cycle, so that no queue is left behind the others. The queues of 8 and 16 words are
-sized from the partition's cases, in which the deepest queue held 6 words at two pipes and 13 at
-three. No bound is proved for other traffic.
+two cycles of eight, 0.25 words a cycle. An engine writes 6 words into each SRAM of a bank every
+60 cycles, so three engines that all write the bank that is read need 0.3 words a cycle from each
+of its SRAMs, more than it has free. Of the engines whose words need one SRAM, the first claim
+moves to the next engine every cycle, so that no queue is left behind the others. With two or
+three pipes ``tone_input`` lets no first beat in while a word queue holds 14 words or more, or
+while a word has been refused for 16 cycles in a row (the admission hold). Tones already let in
+are detected as usual, so the result timing and the latency stay as they are and only
+``tone_ready`` stays low for longer. The store hands no tone to an engine that already holds four.
+
+Factor word bounds
+~~~~~~~~~~~~~~~~~~
+
+An engine pushes the words of a tone into its queue 78, 84 and 88 cycles after the tone's start
+(words 8, 0 and 1 from final row 0), 107, 113 and 117 (words 9, 2 and 3), 138, 142 and 146 (words
+10, 4 and 5) and 167, 171 and 175 (words 11, 6 and 7), each in the cycle of the last entry that the
+word takes (section Factor engine). An engine's tones start at least 60 cycles apart, so in any
+``d`` consecutive cycles it pushes at most ``P(d)`` words:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - ``d``
+     - ``P(d)``
+   * - 1
+     - 2
+   * - 11
+     - 6
+   * - 60
+     - 12
+   * - 71 to 89
+     - 18
+   * - 120
+     - 24
+
+With one pipe the detect engine reads an SRAM for at most two cycles in a row, so the word at the
+head of the queue is written within three cycles and, while words wait, at least one is written in
+every three cycles. ``d`` cycles after the first word of a spell in which the queue is not empty,
+the queue holds at most ``P(d + 1) - floor(d / 3)`` words. That is never more than 3 (at ``d`` = 8,
+10 and 11, for example 6 - 3 at 11), so the queue of 3 words never overflows. Word 7 of a tone has
+at most two words ahead of it and is written by cycle 184 after the tone's start, and the tone
+leaves the store's record of the engine at 186. The engine takes a tone only after the last channel
+read of the tone before, 33 cycles after that tone's start, and its tones start 60 cycles apart, so
+a fifth tone is handed to it no sooner than 214 cycles after the first one's start, and the record
+of four tones never overflows.
+
+With two or three pipes (``N`` = ``PIPES``), let a push in cycle ``t`` fill the queue of engine
+``e`` from 13 words or fewer to 14 or more, which starts an admission hold. A data tone reads the
+banks from 2 to 17 cycles after it is handed to a detect engine, and data tones are handed out at
+least 8 cycles apart, so at most three that were handed out by ``t + 1`` still read after ``t``. At
+most two more start later, because the tone queue holds the beats of two tones, its room counts a
+beat that is on its way, and no first beat is let in during the hold. Engine ``e`` has the first
+claim in every ``N``-th cycle, and in such a cycle its head word is written unless a read holds its
+SRAM. Of ``e``'s claims during the 16 read steps of one tone, at most 5 meet a read at three pipes
+and 8 at two, so the five tones refuse at most ``R`` = 25 (three pipes) or 40 (two pipes) of them.
+After the cycles ``t`` to ``t + d - 1`` the queue therefore holds at most
+``13 + P(d) - max(0, floor((d - 1) / N) - R)`` words. That is largest at 13 + 18 = 31 words,
+for ``d`` from 71 to 78 at three pipes and to 82 at two, and it falls after that, since ``e``'s claims come
+every ``N`` cycles and its words 0.2 a cycle. A queue that falls below 14 words and fills again
+starts from 13 words in a new hold, so the queue of 32 words never overflows, at two pipes as at
+three.
+
+A word that is refused for 16 cycles in a row also starts a hold, and it is written within
+``N (R + 1)`` more cycles (78 at three pipes, 82 at two). No word therefore waits at the head of its
+queue for more than 98 cycles, and none stays in the queue for more than 31 x 98 = 3,038 cycles,
+which is how much later than at its own pace a refresh can complete with two or three pipes. The
+store hands no tone to an engine whose record holds four tones, so the record never overflows.
 
 Back-pressure
 ~~~~~~~~~~~~~
