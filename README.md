@@ -54,7 +54,7 @@ those of release 1.1.
 | Tone rate | 18 cycles | 15 | | met |
 | Symbol rate | 576 cycles | 575 | | met |
 | Factor rate | 64 cycles per pipe | 60 cycles; a refresh of 32 tones in 2,043 cycles (engine unit bench) | | met |
-| Data tone rate, back to back with `result_ready` high | 16 cycles with one pipe, 8 with two or three | 17.00, 8.50 and 8.00 cycles (pipes runs of the workload, CI step `rate-detect_partition`) | | open |
+| Data tone rate, back to back with `result_ready` high | 16 cycles a pipe; 8 with two or three pipes | 17.00, 8.50 and 8.00 cycles (pipes runs of the workload, CI step `rate-detect_partition`) | | open |
 | Partition at PIPES = 1, 2 and 3, own workload | BENCH PASS | 11 of 11 runs at each (CI) | | closed |
 | Partition mutants | 26 of 30, 14 of 20 in control | 26 of 30, control 16 of 20 | | met |
 | Top mutants | 26 of 30, 14 of 20 in control | 25 of 30 (1 more proved equivalent), control 15 of 20, the release 1.1 survivors; the drawn mutants in the changed RTL caught | | open |
