@@ -380,10 +380,83 @@ Results
 Not checked
 ~~~~~~~~~~~
 
-The queue depths rest on simulation of the partition's cases, and no bound is proved. Under a
-long run of data tones every 8 cycles on the bank that several engines write, three engines can
-ask for more write cycles than the bank's SRAMs leave free, and a word would then be lost in
-silicon. The deeper queues add 5 x 52 registers to each engine at two pipes and 13 x 52 at
-three. Areas include the five SRAMs. Layout, mutants and coverage at two and three pipes were not
-run, and a partition of two pipes is about 1.6 times the area of one, far beyond the outline at
-62%.
+Layout, mutants and coverage at two and three pipes were not run, and a partition of two pipes is
+about 1.6 times the area of one, far beyond the outline at 62%. The queue depths of this section
+were later replaced (section Factor words at three pipes).
+
+Factor words at three pipes
+---------------------------
+
+The queues above were sized from the cases, and the documents said that no bound was proved. At
+commit ``6807272`` two new cases, ``factorwords`` (a corner-turn pass, a second pass of pilot
+tones that flips tones 1 to 15 twice, then pilot tones of tones 1 to 20 back to back with 200
+data tones of local tone 0) and ``factorpaced`` (ten pilot symbols at the corner turn's pace with
+restarts and data tones of random local tones, seed 2514), fail at three pipes and pass at one
+and two:
+
+::
+
+    PIPES=3 factorwords: FAIL
+      [69970000] %Error: factor_store.v:294: Assertion failed in detect_partition_tb.dut.store.flight[2]: factor_store: engine 2 takes a fifth tone
+    PIPES=3 factorpaced: FAIL
+      [29907000] %Error: factor_store.v:294: Assertion failed in detect_partition_tb.dut.store.flight[1]: factor_store: engine 1 takes a fifth tone
+
+With the assertion's stop turned off, ``factorwords`` goes on to overflow the 16-word queues and a
+closing data symbol shows wrong words on tones 11, 16, 19 and 20.
+
+Cause
+~~~~~
+
+With two or three pipes data tones start every 8 cycles and a detect read always wins its SRAM,
+so each SRAM of the bank being read is free in 2 cycles of 8. An engine writes 6 words into each
+SRAM of a bank every 60 cycles, so three engines writing the bank that data tones read need 0.3
+words a cycle against 0.25 free, and nothing held the data tones back. Word 7 then waited so long
+that the store handed an engine a fifth tone while its record still held four. Two engines need
+0.2 words a cycle, which is why two pipes passed.
+
+Fix
+~~~
+
+At two or three pipes only (commit ``d101a26``): ``tone_input`` lets no first beat in while a word
+queue holds 14 words or more or a word has been refused for 16 cycles in a row, the store hands
+no tone to an engine whose record is full, and the queues hold 32 words. The specification
+(Factor word bounds) derives a bound of 31 words and of 98 cycles at the head of a queue. A first
+version held at 6 words with 24-word queues and passed the same cases, but the three-pipe
+workload then gave a data tone every 8.27 cycles instead of 8.00.
+
+Every new term is a constant at one pipe. Synthesis of the partition at commit ``d101a26`` gives a
+netlist byte for byte equal to that of ``6807272``, and ``make equiv-detect_partition`` with the
+routed partition netlist of a build of ``6807272`` as the netlist passes against the new RTL:
+
+::
+
+    equivalence detect_partition: PASS in 19 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run, with the cases of this section
+     - RTL of ``6807272``
+     - RTL of ``d101a26``
+   * - Pipes runs, PIPES = 1
+     - 13 of 13
+     - 13 of 13, a data tone every 17.00 cycles
+   * - Pipes runs, PIPES = 2
+     - 13 of 13
+     - 13 of 13, 8.50 cycles
+   * - Pipes runs, PIPES = 3
+     - 11 of 13 (factorwords, factorpaced)
+     - 13 of 13, 8.00 cycles
+   * - Deepest queue at three pipes (scratch copy with monitors)
+     - over 16 (overflow)
+     - 16 words (factorwords), the admission hold on for 50 cycles, no word refused 16 times
+   * - Smoke bench at 1, 2 and 3 pipes
+     - pass
+     - pass
+   * - ``signoff run --only design,bench,coverage,mutants``, partition
+     - pass
+     - pass (mutants 2 of 2 items)
+
+The monitors were a scratch copy of the RTL and are not in the tree. The hold and the record rule
+are dead at one pipe, so the sign-off bench and its mutants do not exercise them; the pipes runs
+at two and three pipes do, by their results only, with no assertion on the hold itself.
