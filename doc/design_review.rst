@@ -670,3 +670,49 @@ open as listed.
      - low
      - Open.
      - The bench's own timing of its writes, which waits for each response.
+
+Faults after release 1.2
+------------------------
+
+Rows F1 to F4 are faults found in the design and its checks after release 1.2 was built. None
+changes the delivered one-pipe logic or a layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - At three pipes, three factor engines that write the bank that data tones read every 8
+       cycles need 0.3 words a cycle from each of its SRAMs, which have 0.25 free. The word
+       queues grow without bound, and an engine is handed a fifth tone while the store still
+       holds four for it.
+     - high at ``PIPES`` = 3; none at 1
+     - An admission hold at ``tone_input``, an engine gets no tone while its record is full,
+       and queues of 32 words, all at two or three pipes (specification, Factor word bounds).
+     - The partition cases ``factorwords`` and ``factorpaced`` in the pipes runs at 1, 2 and 3.
+   * - F2
+     - The partition's floorplan and scan step in CI was listed open for its utilization, so
+       any other miss of that step would have landed as the same open row.
+     - medium
+     - Utilization is judged in a step of its own at both levels, and the floorplan step fails
+       on every other miss.
+     - Doctored reports and placements, each seen to fail.
+   * - F3
+     - The top's overflow step was listed open for the router's congestion warning, while the
+       step also fails on gcells that need more than detailed routing can fill.
+     - medium
+     - The warning is judged in a step of its own; the real overflow stays listed as open with
+       its figures.
+     - Doctored routing logs, each seen to fail.
+   * - F4
+     - The four-state reset simulation ran on the release 1.1 sources only, so revision 0x02's
+       counters never had the check.
+     - medium
+     - It also runs on the ECO level's patched sources, from ``make signoff`` and CI, and the
+       counters' unknowns before the AXI reset are reported with their reason.
+     - A patched copy without a counter's reset, seen to fail.
