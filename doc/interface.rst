@@ -137,7 +137,7 @@ useful samples, with ``sample_valid`` high every second cycle while a symbol is 
 every fourth symbol, the pilot symbol, and the block counts samples from there.
 ``sample_frame`` is high with ``sample_sync`` on the first pilot symbol of each sequence of
 four pilot symbols (every sixteenth symbol). ``sample_sync`` and ``sample_frame`` are ignored
-when ``sample_valid`` is low.
+when ``sample_valid`` is low, and ``sample_frame`` is ignored without ``sample_sync``.
 
 The block classifies each ``sample_sync`` as follows.
 
@@ -160,17 +160,22 @@ The block classifies each ``sample_sync`` as follows.
 
 If no sample arrives for 576 cycles, the stream has stopped. A symbol of which only part was
 received is dropped and counted in ``CUT_DROPS``. The FFT is then flushed with zeros until the
-last complete symbol has left it, and that symbol is detected normally. When samples return
-without ``sample_sync`` they continue the count as if no gap had occurred.
+last complete symbol has left it, and that symbol is detected normally. With ``P`` the edge of
+the last sample before the stop and ``u`` the number of useful samples of the dropped symbol (0
+when none arrived or no symbol was cut), the flush pushes one zero word after each of edges
+``P + 577`` to ``P + 1088 - 2u``. A useful sample on any of these edges collides, and a
+``sample_sync`` on any of them is a resynchronisation (Counting edges). Samples from edge
+``P + 1089 - 2u`` on are taken as after any other gap. When samples return without
+``sample_sync`` they continue the count as if no gap had occurred.
 
 Result port
 ~~~~~~~~~~~
 
 Each data symbol gives exactly 128 result words, tones 0 to 127 in order, and ``result_last``
 is high on tone 127. Pilot symbols give no result words. ``result_symbol`` is the number of the
-symbol, counted at the sample input over every symbol that starts after framing begins, pilot
-and dropped symbols included. A gap in ``result_symbol`` between two data symbols other than
-the pilot symbol shows a dropped symbol. ``result_valid`` stays high and the word stays
+symbol, the value of ``SYMBOL_COUNT`` (Registers) before the symbol started, modulo 256, so
+pilot and dropped symbols are counted too. A gap in ``result_symbol`` between two data symbols
+other than the pilot symbol shows a dropped symbol. ``result_valid`` stays high and the word stays
 unchanged until it is taken. ``result_ready`` may be low for any time. Back-pressure reaches
 the corner-turn buffer, which drops a whole symbol and counts it in ``BUSY_DROPS`` when that
 symbol's bank is still being read (specification, Back-pressure). No word of a symbol that has
@@ -220,15 +225,15 @@ AXI4-Lite port
 ~~~~~~~~~~~~~~
 
 The port is a 32-bit AXI4-Lite slave with a 12-bit byte address. ``awprot`` and ``arprot`` are
-ignored. Address bits 1:0 are ignored. The slave takes one write and one read at a time:
-``awready`` and ``wready`` rise together once both ``awvalid`` and ``wvalid`` are high, and no
-new write is accepted until its response has been taken. ``arready`` is high while no read
-response is waiting. A write to a configuration register updates it on the edge that accepts
-it, honouring ``wstrb`` byte by byte, and ``bvalid`` rises on the next edge. A write to a counter
-takes its value out of the counter on that next edge, two core edges after the accepting edge
-(Counter subtraction). ``rvalid`` rises on the edge after the read is accepted, with the value
-that the register held on the accepting edge. For a status register that value is its AXI copy
-(Counter subtraction).
+ignored. Address bits 1:0 are ignored. The slave takes one write and one read at a time.
+``awready`` and ``wready`` rise on an AXI edge at which ``awvalid`` and ``wvalid`` are high and no
+write or response is pending, the edge that takes the previous response included, and the write
+is accepted on the next AXI edge. ``arready`` is high while no read response is waiting. A write
+to a configuration register updates it on the edge that accepts it, honouring ``wstrb`` byte by
+byte, and ``bvalid`` rises on the next edge. A write to a counter takes its value out of the
+counter on that next edge, two core edges after the accepting edge (Counter subtraction).
+``rvalid`` rises on the edge after the read is accepted, with the value that the register held on
+the accepting edge. For a status register that value is its AXI copy (Counter subtraction).
 
 Core edges are rising edges of ``clk``. ``axi_aclk`` rises on every second core edge (an AXI
 edge) and falls on the others, so an AXI edge ``A`` is followed by the falling edge ``A + 1``
@@ -244,7 +249,7 @@ and the next AXI edge ``A + 2``.
      - The read returns the value before the write.
    * - A write to a configuration register during a symbol
      - The register changes at once. The core uses the new value from the next pilot symbol
-       whose dispatch starts after the write (Configuration timing).
+       whose copies load after the accepting edge (Configuration timing).
    * - A counter increments on the edge that a read of it is accepted, or on the core edge
        before
      - The read returns the value before the increment.
@@ -358,7 +363,8 @@ Registers
      - ``SYMBOL_COUNT``
      - RO
      - 0
-     - Symbols started since framing began, 32 bits, wrapping.
+     - Symbols started since framing began, 32 bits, wrapping. A resynchronisation does not
+       restart the count.
    * - 0x028
      - ``CUT_DROPS``
      - RW
@@ -469,8 +475,9 @@ Counting edges
 ~~~~~~~~~~~~~~
 
 Each count is made on a fixed core edge after the sample that causes it, so that a write can be
-aimed at it. In the table, ``P`` is the core edge that transfers the sample named in the second
-column (``sample_valid`` high on that edge, with ``sample_sync`` and ``sample_frame`` as given).
+aimed at it, except the FFT drop of a resynchronisation that another follows closely (below).
+In the table, ``P`` is the core edge that transfers the sample named in the second column
+(``sample_valid`` high on that edge, with ``sample_sync`` and ``sample_frame`` as given).
 The counter changes on the edge in the last column. Every count of one cause lands on its own
 edge, and counts of several causes that land on one edge add up.
 
@@ -511,6 +518,19 @@ edge, and counts of several causes that land on one edge add up.
      - The last sample (``c`` = 287) of the dropped symbol
      - The symbol's first FFT word reaches the corner-turn buffer while both banks are busy
      - ``P + 24``, by 1
+   * - ``SYMBOL_COUNT``
+     - The first prefix sample (``c`` = 0) of a symbol, a ``sample_sync`` that starts framing or
+       resynchronises included
+     - A symbol starts
+     - ``P + 1``, by 1
+   * - ``FRAMED`` (``STATUS``)
+     - The first ``sample_sync`` after a core reset
+     - Framing starts
+     - ``P + 1``, to 1
+   * - ``PILOT_COUNT`` (``STATUS``)
+     - The first prefix sample of a pilot symbol
+     - The pilot symbol's rotation is taken
+     - ``P + 1``
 
 The count on ``P + 36`` is that of the complete symbols which the FFT still held in part when it
 was cleared and which the corner-turn buffer had not dropped. It is 1 when the symbol before the
@@ -519,14 +539,18 @@ corner-turn buffer. It is 0 when the FFT held no complete symbol, for example wh
 or restarted less than one symbol earlier, when the symbol before was itself dropped, or when the
 corner-turn buffer dropped it as busy. One resynchronisation can therefore add to ``CUT_DROPS`` on
 two edges 34 apart, and a write whose subtraction lands between them leaves the second count in
-the counter. A ``sample_sync`` that only ends a flush cuts no received symbol, so it gives the
-count on ``P + 36`` alone. A stop never clears the FFT while a complete symbol is inside it, so
-it gives no second count.
+the counter. A second resynchronisation other than by ``sample_frame`` alone on ``P + 32`` or
+earlier moves this count to its own ``P + 36``, since the FFT is then cleared 32 cycles after the
+second. The count itself is unchanged, since no sample enters the FFT between the two. A
+``sample_sync`` that only ends a flush cuts no received symbol, so it gives the count on
+``P + 36`` alone, and none on the flush's last edge (Sample port), by which the symbol being
+flushed has left the FFT. A stop never clears the FFT while a complete symbol is inside it, so it
+gives no second count.
 
 A symbol that is cut or collides is counted once, on the first sample that drops it, and the rest
 of its samples are discarded without a count. A ``sample_sync`` with ``sample_frame`` that is also
 misplaced is one resynchronisation. The first ``sample_sync`` after a core reset starts framing
-and counts nothing.
+and counts nothing in ``CUT_DROPS``, ``BUSY_DROPS`` or ``RESYNC_COUNT``.
 
 Configuration timing
 ~~~~~~~~~~~~~~~~~~~~
@@ -537,6 +561,12 @@ pilot symbol and the data symbols that follow it use one set. A partition latche
 ``cfg_*`` inputs with each pilot tone. ``GAIN`` applies to that pilot tone, ``SIGMA`` to the
 factoring that the pilot tone starts, and ``LEVEL`` and ``DETECT_ENABLE`` to every data tone
 accepted after it.
+
+While the stream runs without gaps and ``result_ready`` is high, the copies load on core edge
+``P + 1176``, with ``P`` the edge that transfers the pilot symbol's first prefix sample.
+Back-pressure delays the load with the dispatch. The copies take the registers as they stand
+before the load edge, so a write accepted on an AXI edge before it reaches this pilot symbol,
+and a write accepted on it or later reaches the next one.
 
 Resets
 ~~~~~~
@@ -664,9 +694,10 @@ Partition ports
      - in
      - 1
      - west
-     - The tone is the first that the partition receives of the first pilot symbol after the
-       start of framing or a resynchronisation. It clears the partition's channel and factor
-       state before its own column is written. Held on all four beats.
+     - The tone is the first that the partition receives of the first pilot symbol that starts
+       at or after the start of framing or a resynchronisation and is not dropped (specification,
+       Synchronisation and drops). It clears the partition's channel and factor state before its
+       own column is written. Held on all four beats.
    * - ``tone_column``
      - in
      - 2

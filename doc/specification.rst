@@ -76,7 +76,9 @@ streams 0 and 1 and frame B from streams 2 and 3:
 
 as 16-bit parts, and pushed into the FFT, A first. A pilot symbol's rotation is 0 when
 ``sample_frame`` is high with its ``sample_sync``, and the previous rotation plus one (mod 4)
-otherwise. The rotation before the first pilot after framing starts is 3.
+otherwise. Framing starts at the first ``sample_sync`` after a core reset, and the rotation before
+the first pilot symbol after it is 3. A resynchronisation keeps the rotation count, so without
+``sample_frame`` its pilot symbol takes the previous rotation plus one.
 
 Synchronisation and drops
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -85,12 +87,15 @@ A ``sample_sync`` on a sample other than ``c = 0, q = 0`` is a resynchronisation
 symbol being received, if any of its samples have arrived, and the symbol still inside the FFT,
 if any of its output has not yet left, and counts each in ``CUT_DROPS``. A half-written
 corner-turn bank is released without dispatch. The FFT restarts empty, and the new pilot
-symbol starts at this sample. The FFT is cleared 32 cycles after the resynchronisation, so the
-output words that earlier pushes have released still reach the corner turn, and a symbol whose
-every word was released is kept. A ``sample_frame`` on a pilot symbol whose rotation would not be
-0 is also a resynchronisation, but drops nothing. Each resynchronisation is counted in
-``RESYNC_COUNT`` and makes the next dispatched pilot symbol a restart (``tone_restart``), which
-clears every partition's channel and factor state.
+symbol starts at this sample. The FFT is cleared 32 cycles after the resynchronisation, or after
+the last of several that clear it and come 32 cycles apart or closer, since each starts the wait
+again. The output words that earlier pushes have released therefore still reach the corner turn,
+and a symbol whose every word was released is kept. A ``sample_frame`` on a pilot symbol whose
+rotation would not be 0 is also a resynchronisation, but drops nothing. Each resynchronisation
+is counted in ``RESYNC_COUNT`` and makes the first pilot symbol that starts at or after it and is
+not dropped a restart (``tone_restart``), which clears every partition's channel and factor
+state. Where the corner-turn buffer drops that symbol while an earlier pilot symbol waits in the
+other bank, the earlier one is dispatched next and carries the restart.
 
 When ``sample_valid`` has been low for 576 consecutive cycles the stream has stopped. A
 symbol of which part has arrived is then dropped and counted in ``CUT_DROPS``, and the FFT is
@@ -161,9 +166,10 @@ A complete bank is dispatched in tone order. For tone ``k`` with ``a = Z(k)`` an
 Streams 0 and 1 are even and odd of frame A, streams 2 and 3 of frame B. Tone ``k`` goes to
 partition ``k mod 4`` as local tone ``k div 4`` in four beats, stream 0 first, and the
 partitions are served in turn, at most one tone every 2 cycles. Tone 0 of a pilot symbol is not
-sent. A pilot tone carries ``tone_column = led(k, m)``. In the first pilot symbol dispatched
-after a resynchronisation or the start of framing, the first tone sent to each partition
-carries ``tone_restart`` (tones 4, 1, 2 and 3 for partitions 0 to 3).
+sent. A pilot tone carries ``tone_column = led(k, m)``. In the first pilot symbol that starts at
+or after a resynchronisation or the start of framing and is not dropped (Synchronisation and
+drops), the first tone sent to each partition carries ``tone_restart`` (tones 4, 1, 2 and 3 for
+partitions 0 to 3).
 The configuration shadow copies are loaded as the first tone of a pilot symbol is dispatched.
 The number of each data symbol is queued at the start of its dispatch for the result merge.
 
