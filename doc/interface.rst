@@ -759,12 +759,22 @@ give none. A pilot tone whose channel column is still needed by a running refres
 ``tone_ready`` low until the refresh has read it. Every partition port is registered on both
 sides of the boundary, with only buffers between pin and register.
 
+The partition takes whole tones in any order and at any rate that ``tone_ready`` admits.
+``cfg_noise`` may change only between pilot symbols, and only where every pilot symbol has a
+pilot tone for each tone whose refresh is still waiting, because the partition keeps only the two
+latest values of ``SIGMA``.
+
+The hold of a pilot tone for a refresh runs from the cycle before the refresh is handed out to an
+engine, which may then wait for the engine's next 60-cycle boundary, to the refresh's last channel
+read. It lasts at most 98 cycles at ``PIPES`` = 1 and 69 with two or three pipes, and
+``tone_ready`` stays low for at most 97 and 67 of those cycles.
+
 Partition result timing
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The figures are those of ``PIPES`` = 1, the delivered value. Edges are rising edges of
-``clk``, and a word is presented on the edge after which ``result_valid`` is high with it.
-With ``result_ready`` high, the word of a data tone is presented on the later of two edges:
+Edges are rising edges of ``clk``, and a word is presented on the edge after which
+``result_valid`` is high with it. With ``result_ready`` high, the word of a data tone is
+presented on the latest of three edges, for every value of ``PIPES``:
 
 .. list-table::
    :header-rows: 1
@@ -774,12 +784,15 @@ With ``result_ready`` high, the word of a data tone is presented on the later of
      - Counted from
    * - 25th
      - the edge that transfers the tone's fourth beat
-   * - 17th
+   * - 8th
      - the edge that presented the word of the data tone before it
+   * - 17th
+     - the edge that presented the word of the data tone ``PIPES`` data tones before it
 
-The second term does not apply to the first data tone after a reset. The rule holds once
-``result_ready`` has been high since at least 64 cycles before the previous data tone's first
-beat, because earlier words may still wait in the result buffer. Pilot tones between data
-tones leave it unchanged. A first beat is taken no earlier than 12 cycles before its tone
-starts, so when the four beats of a data tone come at most two cycles apart, its word is
-presented at most 36 edges after the edge that transfers its first beat.
+The second and third terms apply only to words since the last reset. At ``PIPES`` = 1 the
+second term never decides. The rule holds once ``result_ready`` has been high since at least 64
+cycles before the previous data tone's first beat, because earlier words may still wait in the
+result buffer. Pilot tones between data tones leave it unchanged. A first beat is taken no
+earlier than 12 cycles before its tone starts, so when the four beats of a data tone come at most
+two cycles apart, its word is presented at most 36 edges after the edge that transfers its first
+beat.

@@ -220,7 +220,9 @@ own column is written, and a refresh that was started before it completes withou
 factor valid bit. Refreshes still in the queue are dropped, and a refresh that has been handed
 to an engine counts as started, even if the engine has not yet taken it into its frame. A tone
 therefore gives words of zeros from the restart until four new columns of it have been written
-and its refresh has completed. Only one tone of a pilot symbol carries it.
+and its refresh has completed. Only one tone of a pilot symbol carries it. A restart acts after
+every tone before it has been handed out, so a data tone before it is detected with the factors
+before the restart.
 
 A data tone is detected with the factors that are valid when it is handed to a detect engine,
 at most 12 cycles after its first beat is taken (Bullace-MRX interface, section Partition result
@@ -577,6 +579,21 @@ When ``result_ready`` stays low, the result buffers fill, the partitions hold ``
 low and the corner turn stops dispatching. A symbol is dispatched whole or not at all, so the
 next symbol that needs a busy bank is dropped and counted in ``BUSY_DROPS``. No word of a
 symbol whose dispatch has started is lost.
+
+Drops can go on after ``result_ready`` returns high. A pilot symbol that the stall held back is
+dispatched late, and its refreshes may still run when the next pilot symbol arrives. That
+symbol's tones then meet the refreshes in tone order and each waits until its own refresh has
+read the channel (Refresh and bank rules), so the symbol moves at the engine's 60 cycles a tone
+instead of 8 and delays the symbols behind it. Its own refreshes hold the next pilot symbol in
+the same way from about seven tones further on, since the refreshes of one pilot symbol take
+32 x 60 = 1,920 of the 2,304 cycles between pilot symbols. The first hold cannot start before
+about tone 6, since the pilot symbol before takes 254 cycles to dispatch, and one that starts
+early enough for a fourth hold makes the second so long that the third pilot symbol is dropped,
+which ends the chain. With the stream running without gaps, the last symbol that can be dropped
+as busy is therefore the third after the third held pilot symbol, 5,760 cycles after the first
+held one starts its dispatch. For three holds that start comes at most about 550 cycles after
+``result_ready`` returns high, so a symbol can be dropped as busy up to about 6,300 cycles after
+``result_ready`` returns high.
 
 Result merge
 ------------
