@@ -756,8 +756,11 @@ A beat is transferred on a rising edge with ``tone_valid`` and ``tone_ready`` bo
 four beats of a tone come in order and another tone's beats never interleave with them. Every
 data tone gives exactly one result word, in the order in which the tones came in. Pilot tones
 give none. A pilot tone whose channel column is still needed by a running refresh is held with
-``tone_ready`` low until the refresh has read it. Every partition port is registered on both
-sides of the boundary, with only buffers between pin and register.
+``tone_ready`` low until the refresh has read it. With two or three pipes ``tone_ready`` also
+stays low for a first beat while the factor engines' words wait for the bank that data tones
+read (specification, Factor bank reads), and a tone already taken is not delayed by it. Every
+partition port is registered on both sides of the boundary, with only buffers between pin and
+register.
 
 The partition takes whole tones in any order and at any rate that ``tone_ready`` admits.
 ``cfg_noise`` may change only between pilot symbols, and only where every pilot symbol has a

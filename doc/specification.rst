@@ -385,11 +385,8 @@ leaves at one pipe. The engine's timing is fixed, so it needs each channel read 
 cycle after its request and room in its word queue for every factor word (section Factor
 engine). Detection never waits for a refresh.
 
-With ``result_ready`` high, the word of a data tone is presented on the latest of three edges:
-the 25th after the edge that transfers the tone's fourth beat, the 8th after the word of the data
-tone before it, and the 17th after the word of the data tone ``PIPES`` tones before it, which the
-same pipe detected. The last two terms apply only to words since the last reset. At ``PIPES`` = 1
-the second term never decides, and the rule is that of the interface (Partition result timing).
+With ``result_ready`` high, a data tone's word follows the rule of the interface (Partition result
+timing), whose third term is the same pipe's 17 cycles a tone.
 
 Factor engine
 ~~~~~~~~~~~~~
