@@ -13,7 +13,10 @@ with the committed record. The other open items stand with their figures in the 
 of open items.
 
 The block as released is revision 0x02, the ECO of release 1.2 (section Release 1.2), whose
-figures come from the release 1.2 build (run record Release 1.2). Its release run gives ``SIGNOFF FAIL`` on its
+figures come from the release 1.2 build (run record Release 1.2). Release 1.3 hands off the same
+layouts and views: its build (run record Release 1.3) rebuilt them with the same figures, the
+partition's RTL changed only where ``PIPES`` is 2 or 3, and its hand-off manifests name commit
+``20c7310``. Its release run gives ``SIGNOFF FAIL`` on its
 mutant count and on its own goal of setup within 2% of release 1.1 (+0.259 ns against +0.268 ns),
 and passes its other 30 checks, the frozen check and the record among them. Every other figure in this
 document comes from the release 1.1 build, whose layouts the release 1.2 build rebuilt unchanged: ``make signoff``,

@@ -677,5 +677,14 @@ was placed against the partition's floorplan views, which carry no clock tree, u
      - not read (incremental)
      - 0
      - 654 cells added, 20 removed, 0 resized or moved, 829 nets routed again; sign-off +0.259 and +0.099 ns
+   * - release 1.3: make signoff at commit 20c7310, the partition's RTL changed at two and three pipes only (Release 1.3)
+     - all three levels
+     - eco and ECO stage
+     - as release 1.2
+     - 0.00
+     - as release 1.2
+     - as release 1.2
+     - 0
+     - the partition's routed DEF byte for byte that of a build of commit 6807272, and both routed pictures the committed ones of release 1.2; sign-off figures as release 1.2
 
-The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts, Stage margin ranking, Stage margins by design, Release 1.1 and Release 1.2 stand beside this table.
+The records Partition area, Factor engine, Partition sign-off, Top placement, Top clock tree, Top routing, Bench closure, Flat timing, Layout checks, Equivalence, RTL freeze, Pipes per partition, Top sign-off: decks, shift-mode hold, slew and port buffers, Factor engine rate, Layer RC correlation, Whole sign-off run, Partition floorplan, Release run, Scan lockup latches, Sign-off of the merge strip and lockup layouts, Stage margin ranking, Stage margins by design, Release 1.1, Release 1.2 and Release 1.3 stand beside this table.

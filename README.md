@@ -3,19 +3,21 @@
 Bullace-MRX is a 4x4 optical MIMO-OFDM detector for a Li-Fi access point: one streaming real
 FFT, a corner-turn buffer and four hardened detection partitions (`detect_partition`) that
 estimate the channel from rotating pilots, factor it by CORDIC Givens QR and detect four 16-QAM
-layers by successive cancellation, at 150 MHz on IHP SG13G2. It is released at revision 0x02
-(release 1.2), whose drop and resynchronisation counters take counts out by a write: the change
-is an ECO on the routed top of release 1.1, the level `bullace_mrx_eco1`, with the release 1.1
-sources left as they were and the changes as patches in `eco/`. The specification, interface,
+layers by successive cancellation, at 150 MHz on IHP SG13G2. It is released at revision 0x02,
+whose drop and resynchronisation counters take counts out by a write: the change is an ECO on the
+routed top of release 1.1, the level `bullace_mrx_eco1`, with the release 1.1 sources left as
+they were and the changes as patches in `eco/`. Release 1.3 keeps release 1.2's layouts and GDS
+and changes the partition's RTL only where `PIPES` is 2 or 3, which the delivered partition is
+not; it also restores three checks and corrects the documents (run record Release 1.3). The specification, interface,
 integration notes and design review are in `doc/`, the runs and their records in `runs/`.
 
 ![detect_partition after detailed routing](doc/detect_partition_routed.png)
 
-![bullace_mrx at release 1.2, after the ECO on the routed top](doc/bullace_mrx_eco1_routed.png)
+![bullace_mrx at revision 0x02, after the ECO on the routed top](doc/bullace_mrx_eco1_routed.png)
 
-The partition's picture is written by `make routed-picture-detect_partition` from the build of
-commit `a2a4ee0`, whose routed layout is identical to release 1.2's. The top's is written by
-`flow/common/picture.tcl` from an ECO `eco.def` byte for byte equal to the release 1.2 build's.
+The partition's picture is written by `make routed-picture-detect_partition`, the top's by
+`flow/common/picture.tcl` from the ECO level's `eco.def`. Both pictures as written from the
+release 1.3 build (commit `20c7310`) are byte for byte the committed ones.
 
 ## Status
 
@@ -30,16 +32,17 @@ sinks named. The base top of release 1.1, which make still rebuilds with its rec
 stays `SIGNOFF OPEN` on its mutant count. The project's own layout checks still miss the stage
 margins at both levels, the top's layer RC correlation, both utilization targets and the top's
 global-route overflow, all as in release 1.1, and a partition takes a data tone every 17 cycles
-with one pipe and 8.5 with two, where the specification gives 16 and 8.
+with one pipe and 8.5 with two, where the requirements ask for 16 cycles a pipe. At two and three
+pipes the factor word queues and the factor engines' records now have derived bounds
+(specification, Factor word bounds), and no factor word is lost.
 
-Every figure below comes from release 1.2 (run record Release 1.2): `make signoff` on a clean
-checkout of commit `b87d582` with an empty build folder, which rebuilt both levels of release 1.1
-with their recorded figures and then the ECO, and whose record of the ECO level's first rows was
-committed in that checkout as `55b1b66`; `make release` and `make handoff` then ran on `55b1b66`
-with no file of the checkout changed. The top's rows give the ECO level, the released top. The
-figures of the benches at two and three pipes come from CI. The column "Release 1.1" gives the
-release 1.1 figure where one moved; the partition and every stage before the top's routing are
-those of release 1.1.
+Every figure below comes from release 1.3 (run record Release 1.3): `make signoff`, then `make
+release` and `make handoff`, on a clean checkout of commit `20c7310` with an empty build folder and
+no file of the checkout changed between them. It rebuilt release 1.1's levels and the ECO with
+release 1.2's figures. The top's rows give the ECO level, the released top. The figures of the
+benches at two and three pipes come from the pipes runs of CI on the same commit. The column
+"Release 1.1" gives the release 1.1 figure where one moved; the partition and every stage before
+the top's routing are those of release 1.1.
 
 | Target | Limit | Measured | Release 1.1 | Status |
 | --- | --- | --- | --- | --- |
@@ -55,8 +58,9 @@ those of release 1.1.
 | Symbol rate | 576 cycles | 575 | | met |
 | Factor rate | 64 cycles per pipe | 60 cycles; a refresh of 32 tones in 2,043 cycles (engine unit bench) | | met |
 | Data tone rate, back to back with `result_ready` high | 16 cycles a pipe; 8 with two or three pipes | 17.00, 8.50 and 8.00 cycles (pipes runs of the workload, CI step `rate-detect_partition`) | | open |
-| Partition at PIPES = 1, 2 and 3, own workload | BENCH PASS | 11 of 11 runs at each (CI) | | closed |
-| Partition mutants | 26 of 30, 14 of 20 in control | 26 of 30, control 16 of 20 | | met |
+| Partition at PIPES = 1, 2 and 3, own workload | BENCH PASS | 13 of 13 runs at each, with the factor word cases `factorwords` and `factorpaced` (CI) | | closed |
+| Factor words at every PIPES | none lost | derived bounds of 3 of 3 words a queue at one pipe and 31 of 32 at two or three, and of four tones in an engine's record (specification, Factor word bounds); the factor word cases pass at 1, 2 and 3 pipes | | met |
+| Partition mutants | 26 of 30, 14 of 20 in control | 27 of 30 (2 more proved equivalent), control 16 of 20 | | met |
 | Top mutants | 26 of 30, 14 of 20 in control | 25 of 30 (1 more proved equivalent), control 15 of 20, the release 1.1 survivors; the drawn mutants in the changed RTL caught | | open |
 | Coverage, lines and branches | 90% | both levels pass; top branches with the unreachable twiddle ROM entries excluded | | met |
 | Gate-level simulation from every start state | BENCH PASS | both levels, synthesized and routed netlists | | met |
@@ -135,17 +139,16 @@ counts as open.
   the result merge's middle fence, and ends with the router's congestion warning, since the reset
   pipelines' lines came in; detailed routing ends clean.
 - A partition takes a data tone every 17 cycles with one pipe and every 8.5 with two, against the
-  specification's 16 and 8 (8 with three is met). A detect engine raises ready in its last step
-  and the tone input registers the start that follows, so every engine spends a seventeenth cycle
-  taking its next start. The real-time rate of 18 cycles a tone is met.
+  requirement of 16 cycles a pipe (8 with three, the most that the bank reads allow, is met). A
+  detect engine raises ready in its last step and the tone input registers the start that
+  follows, so every engine spends a seventeenth cycle taking its next start. The real-time rate of
+  18 cycles a tone is met.
 - The top's setup at sign-off (+0.274 ns) is below the run before release 1.1 (+0.364 ns): the
   clock structure moves the AXI reset synchronizer north after placement and its last buffer then
   drives 0.35 pF; a setup margin of 0.40 ns at the ECO stage reached +0.359 ns but raised the stage
   losses (run record Stage margins by design, run 17).
 - Most lockup latches are clocked from a leaf next to their launching register's rather than from
   the same leaf. Shift-mode hold is timed by sign-off and met at every corner.
-- At two and three pipes the factor word queues (8 and 16 words) are sized by simulation, not by
-  a bound (run record Pipes per partition).
 - The ECO's two-cycle path from the AXI write registers to the counters rests on a premise that
   holds by construction; a bench assertion of it failed as it should on a forced change but is not
   part of the bench, since the sign-off command rejects a bench that reads inside the design.
@@ -154,6 +157,9 @@ counts as open.
   answers only by a rule for software.
 - The ECO's clock tree ends 0.019 ns later with 0.018 ns more skew than release 1.1's, at a new
   write register that the legalizer placed away from its neighbours.
+- At two and three pipes the admission hold and the record rule are checked only by the pipes
+  runs' result words and the RTL's assertions, with no assertion on the hold itself, and no
+  layout, coverage or mutant run was made at those settings (run record Pipes per partition).
 
 The design needs the `signoff` command for sign-off. The tools used for each step and their
 versions are listed in `tools/README.rst`.
