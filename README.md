@@ -1,14 +1,14 @@
 # Bullace-MRX
 
-Bullace-MRX is a 4x4 optical MIMO-OFDM detector for a Li-Fi access point: one streaming real
-FFT, a corner-turn buffer and four hardened detection partitions (`detect_partition`) that
-estimate the channel from rotating pilots, factor it by CORDIC Givens QR and detect four 16-QAM
-layers by successive cancellation, at 150 MHz on IHP SG13G2. It is released at revision 0x02,
-whose drop and resynchronisation counters take counts out by a write: the change is an ECO on the
-routed top of release 1.1, the level `bullace_mrx_eco1`, with the release 1.1 sources left as
-they were and the changes as patches in `eco/`. Release 1.3 keeps release 1.2's layouts and GDS
-and changes the partition's RTL only where `PIPES` is 2 or 3, which the delivered partition is
-not; it also restores three checks and corrects the documents (run record Release 1.3). The specification, interface,
+Bullace-MRX is a 4x4 optical MIMO-OFDM detector for a Li-Fi access point: one streaming real FFT, a
+corner-turn buffer and four hardened detection partitions (`detect_partition`) that estimate the
+channel from rotating pilots, factor it by CORDIC Givens QR and detect four 16-QAM layers by
+successive cancellation, at 150 MHz on IHP SG13G2. It is released at revision 0x02, whose drop and
+resynchronisation counters take counts out by a write: the change is an ECO on the routed top of
+release 1.1, the level `bullace_mrx_eco1`, with the release 1.1 sources left as they were and the
+changes as patches in `eco/`. Release 1.3 keeps release 1.2's layouts and GDS and changes the
+partition's RTL only where `PIPES` is 2 or 3, which the delivered partition is not; it also restores
+three checks and corrects the documents (run record Release 1.3). The specification, interface,
 integration notes and design review are in `doc/`, the runs and their records in `runs/`.
 
 ![detect_partition after detailed routing](doc/detect_partition_routed.png)
