@@ -52,13 +52,13 @@ Symbol timing
    * - Useful samples enter the FFT
      - 64 to 575
    * - FFT output of symbol ``n``, pushed out by symbol ``n+1``
-     - about 640 to 1150
+     - about 600 to 1170
    * - Corner-turn dispatch, at most one tone every 2 cycles
-     - about 1160 to 1420 (1680 with one pipe)
+     - about 1175 to 1450 (1720 with one pipe)
    * - Detection in a partition
      - at most 40 per tone
    * - Symbol ``n+2`` starts to overwrite symbol ``n``'s corner-turn bank
-     - about 1720
+     - about 1750
 
 Sample input
 ------------
@@ -208,8 +208,10 @@ Q1^H and R into the factor bank that the tone is not using. Each tone has its ow
 flipped when its new factors are complete, and then the tone's factors are valid. A refresh is
 never restarted or dropped. A pilot tone of a tone whose refresh is queued but has not started
 writes its column, which that refresh then reads, and queues no second refresh (the refreshes
-merge). A pilot tone waits with ``tone_ready`` low only while a refresh is reading its tone's
-channel words, so that a refresh never reads half of an old column and half of a new one.
+merge). A pilot tone waits with ``tone_ready`` low only from the cycle before a refresh of its
+tone is handed to an engine, through the engine's wait for its next 60-cycle boundary, until the
+refresh has read the tone's channel words (interface, Partition ports), so that a refresh never
+reads half of an old column and half of a new one.
 
 The partition keeps the two latest values of ``SIGMA`` and one bit per tone that selects the
 value of the tone's latest pilot tone. Two values are enough because ``SIGMA`` changes only
