@@ -211,7 +211,8 @@ writes its column, which that refresh then reads, and queues no second refresh (
 merge). A pilot tone waits with ``tone_ready`` low only from the cycle before a refresh of its
 tone is handed to an engine, through the engine's wait for its next 60-cycle boundary, until the
 refresh has read the tone's channel words (interface, Partition ports), so that a refresh never
-reads half of an old column and half of a new one.
+reads half of an old column and half of a new one. With two or three pipes an admission hold
+also keeps it out (section Factor bank reads).
 
 The partition keeps the two latest values of ``SIGMA`` and one bit per tone that selects the
 value of the tone's latest pilot tone. Two values are enough because ``SIGMA`` changes only
