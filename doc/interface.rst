@@ -769,8 +769,11 @@ latest values of ``SIGMA``.
 
 The hold of a pilot tone for a refresh runs from the cycle before the refresh is handed out to an
 engine, which may then wait for the engine's next 60-cycle boundary, to the refresh's last channel
-read. It lasts at most 98 cycles at ``PIPES`` = 1 and 69 with two or three pipes, and
-``tone_ready`` stays low for at most 97 and 67 of those cycles.
+read, and a pilot tone that comes during it is held for the rest of it. A pilot tone is held for at
+most 98 cycles at ``PIPES`` = 1 and 69 with two or three pipes, and the first beat of the tone
+after it finds ``tone_ready`` low for at most 97 and 69 cycles in a row, up to the cycle after the
+hold, because the held tone's first beat can come in while one beat (``PIPES`` = 1) or two (two or
+three pipes) of the tone before it still wait in the partition.
 
 Partition result timing
 ~~~~~~~~~~~~~~~~~~~~~~~
