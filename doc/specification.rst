@@ -243,16 +243,41 @@ still reads that bank. A tone claimed again while its refresh runs therefore fli
 refresh's factors no sooner than 9 + 183 + 33 + 183 = 408 cycles after the first pilot tone's
 first beat.
 
-A refresh that waits only for the k refreshes ahead of it in the queue is complete at most
-60 (k + 1) + 183 cycles after the pilot tone that queued or joined it, because it waits for the
-engine's next 60-cycle boundary and for those refreshes and then takes 183 cycles. With all 31
-other tones ahead that is 2,103 cycles. A refresh of a tone whose previous refresh is still in
-the engine also waits for that one to flip and for the hold. At the rate of the sample stream a
-partition receives a tone every 18 cycles, pilot symbols start 2,304 cycles apart and a refresh
-of all 32 tones ends within 2,043 cycles, so no refresh waits for its tone's previous one, and
-every data symbol uses, tone by tone, the factors of the latest pilot symbol or of the one before
-it. Where pilot symbols come closer together, the testbench lets a data symbol use the factors
-of the newest pilot symbol that started at least 2,103 cycles before the latest one, or any
+A refresh that waits only for the k refreshes ahead of it in the queue is complete, with one pipe,
+at most 60 (k + 2) + 193 cycles after the edge that transfers the first beat of the pilot tone that
+queued or joined it. That tone claims the refresh 2 cycles after the edge, or 3 when a beat of the
+tone before it still waits in the partition. The engine may hold a tone that it starts at its next
+60-cycle boundary, up to 64 cycles after the claim. The k refreshes and then this one start 60
+cycles after the one before, and a tone leaves the engine's record, flipping its factors, at most
+186 cycles after its start (Factor word bounds). With all 31 other tones ahead that is 2,173 cycles.
+
+With two or three pipes (``N`` = ``PIPES``) the claim comes at most 4 cycles after the edge, since
+up to two beats of the tone before can still wait, and an engine starts the tone that it holds at
+most 35 cycles after the claim. A factor word also waits in its queue while data tones read the
+bank, for at most ``S`` cycles, and a tone flips at most 177 + ``S`` cycles after its start. An
+engine whose record holds four tones takes no tone until the oldest has flipped. The tone three
+starts before an engine's last one started at least 180 cycles before it, so it has flipped by the
+engine's slot 54 cycles after the last start while ``S`` is at most 56, and every engine starts a
+tone at most ``G`` = 60 + 60 ceil(max(0, ``S`` - 56) / 60) cycles after its last. The k + 1 starts
+that the refresh waits for therefore come within 35 + ``G`` (floor(k / ``N``) + 1) cycles of the
+claim, and the refresh is complete at most 216 + ``S`` + ``G`` (floor(k / ``N``) + 1) cycles after
+the edge. While no word stays in its queue for more than 56 cycles that is at most 332 + 60
+floor(k / ``N``). The admission hold keeps ``S`` at most 3,038 cycles (Factor word bounds), for
+which the bound is 3,254 + 3,060 (floor(k / ``N``) + 1) cycles: with all 31 other tones ahead,
+36,914 cycles at three pipes and 52,214 at two.
+
+A refresh of a tone whose previous refresh is still in the engine also waits for that one to flip
+and for the hold, and a refresh at the head of the queue waits while a later pilot tone of its tone
+that joins it is being written, which can cost it and those behind it a frame of 60 cycles. At the
+rate of the sample stream a partition receives a tone every 18 cycles and pilot symbols start 2,304
+cycles apart. A refresh of all 32 tones then ends within 2,052 cycles of its first hand-out with one
+pipe (2,043 at the factor engine's own pace, section Latency and rates), and with two or three pipes
+within 1,790 cycles of its first pilot tone's first beat while no word stays in its queue for more
+than 56 cycles. No refresh then waits for its tone's previous one, and every data symbol uses, tone
+by tone, the factors of the latest pilot symbol or of the one before it. The Factor word bounds do
+not keep every word's wait within 56 cycles, so with two or three pipes this is not derived for
+every input. Where pilot symbols come closer together, the testbench lets a data symbol use the
+factors of the newest pilot symbol that started at least 2,173 cycles before the latest one, or any
 newer ones.
 
 QR factoring
@@ -633,7 +658,7 @@ three.
 A word that is refused for 16 cycles in a row also starts a hold, and it is written within
 ``N (R + 1)`` more cycles (78 at three pipes, 82 at two). No word therefore waits at the head of its
 queue for more than 98 cycles, and none stays in the queue for more than 31 x 98 = 3,038 cycles,
-which is how much later than at its own pace a refresh can complete with two or three pipes. The
+the bound on ``S`` in Refresh and bank rules. The
 store hands no tone to an engine whose record holds four tones, so the record never overflows.
 
 Back-pressure

@@ -1112,10 +1112,11 @@ TOP_CASES = [case_workload, case_resets, case_sweep, case_gaps, case_backpressur
 PARTITION_TONES = 32
 # Oldest pilot symbol whose factors a data symbol may still use, counted back from the latest
 # (specification, Refresh and bank rules). Pilot symbols at the rate of the sample stream start
-# 2,304 cycles apart, so one back is enough. Tones offered faster bring them closer than the
-# 2,103 cycles of a refresh behind a full queue: 1,664 cycles apart at one pipe without pacing,
-# where the detect engine takes a data tone every 16 cycles, and 1,824 or 1,888 cycles with a
-# pace of 9 or 11, so those cases need two.
+# 2,304 cycles apart, so one back is enough (derived for one pipe, and for two or three while no
+# factor word waits in its queue for more than 56 cycles). Tones offered faster bring them closer
+# than the 2,173 cycles of a refresh behind a full queue: 1,664 cycles apart at one pipe without
+# pacing, where the detect engine takes a data tone every 16 cycles, and 1,824 or 1,888 cycles
+# with a pace of 9 or 11, so those cases need two.
 PACED_STALE_PILOTS = 1
 FAST_STALE_PILOTS = 2
 # delays after which the racing pilot tone of the race case is sent, from about 16 cycles
