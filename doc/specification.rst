@@ -181,8 +181,8 @@ and ``PIPES`` copies of ``pipe``, each with a ``factor_engine`` and a ``detect_e
 run at the same time on different tones. ``PIPES`` is a parameter of ``detect_partition`` (1
 to 3, set in that module). Data tones offered back to back leave a partition every 17 cycles
 with one pipe, 8 and 9 cycles in turn (8.5 on average) with two and every 8 cycles with three
-(sections Latency and rates and Factor bank reads), and each pipe starts factoring a tone every
-60 cycles.
+while no admission hold acts, and less often while one does (sections Latency and rates and Factor
+bank reads), and each pipe starts factoring a tone every 60 cycles.
 
 Channel estimate
 ~~~~~~~~~~~~~~~~

@@ -98,7 +98,7 @@ with the router's congestion warning in the result merge's middle fence. The top
 global routing (0.546 ns) is below that run's 0.636 ns but above the first release 1.1 build's
 0.323 ns.
 
-The open items are listed below. Each but the last six has a row in `signoff/pending`, which CI
+The open items are listed below. Each but the last seven has a row in `signoff/pending`, which CI
 counts as open.
 
 - ECO setup goal: +0.259 ns at sign-off against +0.268 ns (release 1.1's +0.274 ns less 2%). The
@@ -139,10 +139,12 @@ counts as open.
   the result merge's middle fence, and ends with the router's congestion warning, since the reset
   pipelines' lines came in; detailed routing ends clean.
 - A partition takes a data tone every 17 cycles with one pipe and every 8.5 with two, against the
-  requirement of 16 cycles a pipe (8 with three, the most that the bank reads allow, is met). A
-  detect engine raises ready in its last step and the tone input registers the start that
-  follows, so every engine spends a seventeenth cycle taking its next start. The real-time rate of
-  18 cycles a tone is met.
+  requirement of 16 cycles a pipe (8 with three, the most that the bank reads allow, is met while no
+  admission hold acts). A detect engine raises ready in its last step and the tone input registers
+  the start that follows, so every engine spends a seventeenth cycle taking its next start. While an
+  admission hold acts, at two or three pipes, tones are let in less often: 8.15 cycles a tone at
+  three pipes on an input built like the factorwords case's, in a scratch run (run record Pipes per
+  partition). The real-time rate of 18 cycles a tone is met.
 - The top's setup at sign-off (+0.274 ns) is below the run before release 1.1 (+0.364 ns): the
   clock structure moves the AXI reset synchronizer north after placement and its last buffer then
   drives 0.35 pF; a setup margin of 0.40 ns at the ECO stage reached +0.359 ns but raised the stage
@@ -160,6 +162,13 @@ counts as open.
 - At two and three pipes the admission hold and the record rule are checked only by the pipes
   runs' result words and the RTL's assertions, with no assertion on the hold itself, and no
   layout, coverage or mutant run was made at those settings (run record Pipes per partition).
+- At two and three pipes the specification bounds a refresh's completion only through the time that
+  factor words wait in their queues, which its Factor word bounds limit to 3,038 cycles a word.
+  That limit gives up to 36,914 cycles (three pipes) and 52,214 (two) behind a full queue, and the
+  rule that a data symbol at the stream's rate uses the factors of the latest pilot symbol or the
+  one before is derived at those settings only while no word waits more than 56 cycles. Scratch
+  runs saw waits of up to 109 cycles with data tones at the full rate and 8 at the stream's rate
+  (run record Pipes per partition).
 
 The design needs the `signoff` command for sign-off. The tools used for each step and their
 versions are listed in `tools/README.rst`.
