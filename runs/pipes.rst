@@ -460,3 +460,110 @@ routed partition netlist of a build of ``6807272`` as the netlist passes against
 The monitors were a scratch copy of the RTL and are not in the tree. The hold and the record rule
 are dead at one pipe, so the sign-off bench and its mutants do not exercise them; the pipes runs
 at two and three pipes do, by their results only, with no assertion on the hold itself.
+
+Pilot hold, refresh completion and rate at two and three pipes
+--------------------------------------------------------------
+
+Three figures that release 1.3 added to the documents were checked again: the longest pilot-tone
+hold and the cycles of ``tone_ready`` low that it causes, the bound on a refresh's completion,
+and the three-pipe data tone rate. The RTL was not changed. The figures were derived from
+``tone_input``, ``factor_store`` and ``factor_engine`` and then compared with a scratch partition
+testbench with monitors on the store and the tone input, which is not in the tree. It ran the
+partition RTL of commit ``596e454``, unchanged since ``d101a26``, at ``PIPES`` = 1, 2 and 3. Every
+run starts with a pilot tone of each column of each of the 32 tones and 3,000 idle cycles.
+
+Pilot hold
+~~~~~~~~~~
+
+The interface gave 69 cycles of hold and 67 of ``tone_ready`` low at two or three pipes. A hand-out
+in an engine's slot 32 cycles before the end of a frame that holds no tone waits 31 cycles for the
+boundary, and the last channel read comes 37 cycles later, so the hold lasts 69 cycles. When the
+held tone's first beat comes in behind two beats of the tone before it, which two or three pipes
+allow after a data tone or an earlier hold, the next first beat is refused from the hold's first
+cycle and ``tone_ready`` stays low for all 69 cycles, ending with the cycle after the hold. With one
+pipe the beat queue lets only one beat wait, so the figures stay 98 and 97. The interface now gives
+97 and 69.
+
+A directed sweep sent two pilot tones that keep an engine busy, after ``g1`` cycles a pilot tone
+that claims a refresh of tone 2, after ``g2`` more cycles either a data tone followed at once by a
+second pilot tone of tone 2 or that pilot tone alone, and at once the next tone, for ``g1`` from 0
+to 130 and ``g2`` from 0 to 100 (13,231 runs for each row and setting). Random runs
+sent 20,000 tones each, pilot tones only or with 20% data tones, back to back or with gaps of up
+to 3 cycles, 40 seeds for each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (scratch testbench)
+     - ``PIPES`` = 1
+     - ``PIPES`` = 2
+     - ``PIPES`` = 3
+   * - Sweep, no data tone: longest hold, longest ``tone_ready`` low
+     - 98, 97
+     - 69, 67
+     - 69, 67
+   * - Sweep, data tone before the held tone
+     - 94, 93
+     - 69, 69
+     - 69, 69
+   * - Random runs, 160 each
+     - 79, 76
+     - 69, 69
+     - 69, 69
+
+The refresh's own window from the cycle before the hand-out to its last read reached 70 cycles in
+random runs at two and three pipes, where a channel estimate write refused the last read. There
+the held tone came late in the window: a tone held from the window's start stops the pilot tones
+whose writes could refuse a read.
+
+Refresh completion
+~~~~~~~~~~~~~~~~~~
+
+The specification gave 60 (k + 1) + 183 cycles from the pilot tone to the flip for every ``PIPES``,
+and a separate bound of 3,038 cycles on a factor word's wait at two or three pipes. The first bound
+leaves out the tone that the engine may hold when the refresh is claimed: it starts at the next
+60-cycle boundary, up to 59 cycles later, and the refresh ahead starts a frame after it. With one
+pipe the monitors saw the flip up to 240 cycles later than 60 (k + 1) after the edge that
+transferred the pilot tone's first beat, and 200 at the stream's pace. The specification now
+derives 60 (k + 2) + 193 at one pipe, and at two or three pipes a bound that adds the words' waits
+in their queues and the engines' records that they fill (Refresh and bank rules). A refresh at the
+head of the queue also waits while a joining pilot tone of its tone is being written; such
+refreshes were left out of the check below, as were those that waited for their tone's previous
+refresh.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run (scratch testbench), refreshes checked
+     - flip - edge - 60 (k + 2), one pipe (bound 193)
+     - flip - edge - 60 floor(k / N), two and three pipes (bound 276 + S while S <= 56)
+     - longest word wait S in the queue, two and three pipes
+   * - Mixed traffic: bursts of 8 to 20 refreshes, each followed by 40 to 239 tones with 5% pilot tones and up to 2,000 idle cycles, 40 seeds of 40 bursts (about 20,000)
+     - 180
+     - 280, 284
+     - 24, 50
+   * - Factor word traffic: a set of tones flipped, then refreshed again while data tones of a tone that reads the bank they write come back to back, with no pilot tones or 3% among them, 60 seeds of 20 rounds each (about 27,000 each)
+     - 150
+     - 269, 342
+     - 26, 109
+   * - The stream's pace: a tone every 18 cycles, a pilot symbol every four symbols, 30 seeds of 20 pilot symbols (about 17,000)
+     - 140
+     - 244, 247
+     - 4, 8
+
+At three pipes in the factor word traffic the admission hold acted for 3,578 cycles in all and an
+engine's full record held back a hand-out for 113 cycles; with ``S`` = 109, ``G`` is 120 and the
+bound 445 cycles at k = 0, against 342 measured. The longest time from a hand-out to the flip was
+288 cycles. No admission hold acted at two pipes or at the stream's pace. The derived worst cases
+at two and three pipes (``S`` = 3,038) were not approached in these runs and are not known to be
+reachable.
+
+Rate while the admission hold acts
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An input built like the factorwords case (tones 1 to 15 flipped again, 3,000 idle cycles, pilot
+tones of tones 1 to 20, then 200 data tones of local tone 0 back to back with ``result_ready``
+high) gave the last 200 words 17.000 cycles apart at one pipe, 8.497 at two and 8.146 at three,
+where the admission hold acted for 62 cycles. The specification and README now give 8 cycles at
+three pipes while no admission hold acts and a lower rate while one does; no bound on that rate
+was derived.
