@@ -244,41 +244,44 @@ refresh's factors no sooner than 9 + 183 + 33 + 183 = 408 cycles after the first
 first beat.
 
 A refresh that waits only for the k refreshes ahead of it in the queue is complete, with one pipe,
-at most 60 (k + 2) + 193 cycles after the edge that transfers the first beat of the pilot tone that
-queued or joined it. That tone claims the refresh 2 cycles after the edge, or 3 when a beat of the
-tone before it still waits in the partition. The engine may hold a tone that it starts at its next
-60-cycle boundary, up to 64 cycles after the claim. The k refreshes and then this one start 60
-cycles after the one before, and a tone leaves the engine's record, flipping its factors, at most
-186 cycles after its start (Factor word bounds). With all 31 other tones ahead that is 2,173 cycles.
+at most 60 (k + 2) + 193 cycles after the edge that transfers the last beat of the pilot tone that
+queued or joined it. That tone claims the refresh when its first beat is taken, 2 cycles after the
+edge that transfers that beat or 3 when a beat of the tone before it still waits in the partition,
+and the refresh is handed out only after the tone's last beat has been written. The engine may hold
+a tone that it starts at its next 60-cycle boundary, up to 64 cycles after the claim. The k
+refreshes and then this one start 60 cycles after the one before, and a tone leaves the engine's
+record, flipping its factors, at most 186 cycles after its start (Factor word bounds). With all 31
+other tones ahead that is 2,173 cycles.
 
-With two or three pipes (``N`` = ``PIPES``) the claim comes at most 4 cycles after the edge, since
-up to two beats of the tone before can still wait, and an engine starts the tone that it holds at
-most 35 cycles after the claim. A factor word also waits in its queue while data tones read the
-bank, for at most ``S`` cycles, and a tone flips at most 177 + ``S`` cycles after its start. An
-engine whose record holds four tones takes no tone until the oldest has flipped. The tone three
-starts before an engine's last one started at least 180 cycles before it, so it has flipped by the
-engine's slot 54 cycles after the last start while ``S`` is at most 56, and every engine starts a
-tone at most ``G`` = 60 + 60 ceil(max(0, ``S`` - 56) / 60) cycles after its last. The k + 1 starts
-that the refresh waits for therefore come within 35 + ``G`` (floor(k / ``N``) + 1) cycles of the
-claim, and the refresh is complete at most 216 + ``S`` + ``G`` (floor(k / ``N``) + 1) cycles after
-the edge. While no word stays in its queue for more than 56 cycles that is at most 332 + 60
-floor(k / ``N``). The admission hold keeps ``S`` at most 3,038 cycles (Factor word bounds), for
-which the bound is 3,254 + 3,060 (floor(k / ``N``) + 1) cycles: with all 31 other tones ahead,
-36,914 cycles at three pipes and 52,214 at two.
+With two or three pipes (``N`` = ``PIPES``) the claim comes at most 4 cycles after the edge that
+transfers the first beat, since up to two beats of the tone before can still wait, and an engine
+starts the tone that it holds at most 35 cycles after the claim. A factor word also waits in its
+queue while data tones read the bank, for at most ``S`` cycles, and a tone flips at most 177 + ``S``
+cycles after its start. An engine whose record holds four tones takes no tone until the oldest has
+flipped. The tone three starts before an engine's last one started at least 180 cycles before it, so
+it has flipped by the engine's slot 54 cycles after the last start while ``S`` is at most 56, and
+every engine starts a tone at most ``G`` = 60 + 60 ceil(max(0, ``S`` - 56) / 60) cycles after its
+last. The k + 1 starts that the refresh waits for therefore come within 35 + ``G``
+(floor(k / ``N``) + 1) cycles of the claim, and the refresh is complete at most 216 + ``S`` + ``G``
+(floor(k / ``N``) + 1) cycles after the edge that transfers the last beat. While no word stays in
+its queue for more than 56 cycles that is at most 332 + 60 floor(k / ``N``). The admission hold
+keeps ``S`` at most 3,038 cycles (Factor word bounds), for which the bound is 3,254 + 3,060
+(floor(k / ``N``) + 1) cycles: with all 31 other tones ahead, 36,914 cycles at three pipes and
+52,214 at two.
 
 A refresh of a tone whose previous refresh is still in the engine also waits for that one to flip
 and for the hold, and a refresh at the head of the queue waits while a later pilot tone of its tone
-that joins it is being written, which can cost it and those behind it a frame of 60 cycles. At the
-rate of the sample stream a partition receives a tone every 18 cycles and pilot symbols start 2,304
-cycles apart. A refresh of all 32 tones then ends within 2,052 cycles of its first hand-out with one
-pipe (2,043 at the factor engine's own pace, section Latency and rates), and with two or three pipes
-within 1,790 cycles of its first pilot tone's first beat while no word stays in its queue for more
-than 56 cycles. No refresh then waits for its tone's previous one, and every data symbol uses, tone
-by tone, the factors of the latest pilot symbol or of the one before it. The Factor word bounds do
-not keep every word's wait within 56 cycles, so with two or three pipes this is not derived for
-every input. Where pilot symbols come closer together, the testbench lets a data symbol use the
-factors of the newest pilot symbol that started at least 2,173 cycles before the latest one, or any
-newer ones.
+that joins it is being written, which can cost it and those behind it one or more frames of 60
+cycles. At the rate of the sample stream a partition receives a tone every 18 cycles and pilot
+symbols start 2,304 cycles apart. A refresh of all 32 tones then ends within 2,052 cycles of its
+first hand-out with one pipe (2,043 at the factor engine's own pace, section Latency and rates), and
+with two or three pipes within 1,793 cycles of its first pilot tone's first beat while no word stays
+in its queue for more than 56 cycles. No refresh then waits for its tone's previous one, and every
+data symbol uses, tone by tone, the factors of the latest pilot symbol or of the one before it. The
+Factor word bounds do not keep every word's wait within 56 cycles, so with two or three pipes this
+is not derived for every input. Where pilot symbols come closer together, the testbench lets a data
+symbol use the factors of the newest pilot symbol that started at least 2,173 cycles before the
+latest one, or any newer ones.
 
 QR factoring
 ~~~~~~~~~~~~

@@ -529,14 +529,16 @@ derives 60 (k + 2) + 193 at one pipe, and at two or three pipes a bound that add
 in their queues and the engines' records that they fill (Refresh and bank rules). A refresh at the
 head of the queue also waits while a joining pilot tone of its tone is being written; such
 refreshes were left out of the check below, as were those that waited for their tone's previous
-refresh.
+refresh. The runs measured from the edge that transferred the pilot tone's first beat, which comes
+no later than its last beat's, so each figure is at least as large as the one that the bound
+limits.
 
 .. list-table::
    :header-rows: 1
 
    * - Run (scratch testbench), refreshes checked
-     - flip - edge - 60 (k + 2), one pipe (bound 193)
-     - flip - edge - 60 floor(k / N), two and three pipes (bound 276 + S while S <= 56)
+     - flip - first-beat edge - 60 (k + 2), one pipe (bound 193 from the last beat's edge)
+     - flip - first-beat edge - 60 floor(k / N), two and three pipes (bound 276 + S from the last beat's edge while S <= 56)
      - longest word wait S in the queue, two and three pipes
    * - Mixed traffic: bursts of 8 to 20 refreshes, each followed by 40 to 239 tones with 5% pilot tones and up to 2,000 idle cycles, 40 seeds of 40 bursts (about 20,000)
      - 180
