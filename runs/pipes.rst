@@ -553,6 +553,13 @@ limits.
      - 244, 247
      - 4, 8
 
+The bound counts from the pilot tone's last beat because the store hands out no refresh while a
+pilot tone of its tone is still being written. With the pilot tones' beats spaced by up to 40
+cycles at random, the factor word traffic without joining pilot tones (30 seeds, 17,258
+refreshes) gave, counted from the last beat's edge, 137 cycles over 60 (k + 2) at one pipe and 255
+(``S`` = 17) and 247 (``S`` = 28) over 60 floor(k / ``N``) at two and three pipes, within the
+bounds; counted from the first beat's edge the one-pipe figure was 230, over the bound of 193.
+
 At three pipes in the factor word traffic the admission hold acted for 3,578 cycles in all and an
 engine's full record held back a hand-out for 113 cycles; with ``S`` = 109, ``G`` is 120 and the
 bound 445 cycles at k = 0, against 342 measured. The longest time from a hand-out to the flip was
