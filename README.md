@@ -42,7 +42,9 @@ no file of the checkout changed between them. It rebuilt release 1.1's levels an
 release 1.2's figures. The top's rows give the ECO level, the released top. The figures of the
 benches at two and three pipes come from the pipes runs of CI on the same commit. The column
 "Release 1.1" gives the release 1.1 figure where one moved; the partition and every stage before
-the top's routing are those of release 1.1.
+the top's routing are those of release 1.1. Later commits change only documents, run records and
+one comment in the case generator, whose generated cases are unchanged; the scratch figures named
+in the open items come from the partition RTL of those commits, which is that of `20c7310`.
 
 | Target | Limit | Measured | Release 1.1 | Status |
 | --- | --- | --- | --- | --- |
